@@ -1,0 +1,121 @@
+Design review
+=============
+
+The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows S1 to S6 from the second. The S rows are finding numbers, not pipeline stages, and rule numbers refer to section Ordering rules of "stpw specification".
+
+The last column names the testbench run (by its plusargs), the flow run or the protocol model that checks the fix. The results of those runs are kept with the run records, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The fill for line L is merged while L has no store entry and then waits in the fill queue. A store to L in the next cycle misses the tags and opens an entry, and L is installed without the store's bytes, so a load after that entry is freed returns stale data. A load to L in the same gap joins a get whose data has already gone, or fetches L into a second way.
+     - High
+     - The get entry stays live in a merged state until its install is settled. A store that matches it cancels the install, a load that matches it waits and looks up again, and a fill looks for its line in the set before it chooses a victim (rule 4 and section Load misses and fills).
+     - test=merge (store and load in the gap at each gap length), pipeline model
+   * - R2
+     - Load X hits line L in way 2. At the next edge a fill for line M takes way 2 of the same set, and X's data read then returns M's bytes as L. An update write can land on the replaced way in the same manner.
+     - High
+     - Each bank compares the set and way of a fill with the lookups in S2 and S3 and with pending update writes, and the fill waits or takes another victim (rule 5).
+     - test=misses (a fill to a hit's set at each pipeline offset)
+   * - R3
+     - Store A coalesces into open entry E in the cycle in which put issue picks E. The put reads E before A's masked write lands, and A's bytes never reach the remote.
+     - High
+     - Coalescing wins over issue, and issue skips an entry that a store coalesces into in that cycle or whose store-data write is pending (rule 2).
+     - test=stores (a store in its entry's issue cycle), message model, pipeline model
+   * - R4
+     - A store to a line whose put is in flight waits in S1 for the acknowledgment. Every request behind it waits a whole network round trip, about 1,400 cycles for the round trip taken in the case.
+     - High
+     - A line may have one issued and one open entry, and the open entry's put follows the older one (rule 1).
+     - test=stores (repeated rewrites of one line while unrelated hits keep their 7-cycle latency)
+   * - R5
+     - With a read-merge-write for each store, eight 8-byte stores to one line take 16 accesses of one bank, and stores pass at half rate. The second store also reads the line before the first one's write lands and writes the old bytes back.
+     - Medium
+     - The cache is updated once per put, when the put is issued, by one read-merge-write through the bank pipeline that reuses the put's read of the store data.
+     - test=stores (back-to-back update-mode stores, checked after the acknowledgment)
+   * - R6
+     - Load merges, fill merges and put issue share one store-data read port. With loads always first, a loop that rereads eight freshly written lines starves the puts and fills of those lines.
+     - High
+     - One arbiter owns the port. A load reads it only when its match found an entry and waits when it loses, and puts and fills have a guaranteed share.
+     - test=merge (the write-then-reread loop must make progress)
+   * - R7
+     - Window W is remapped from node 1 to node 2 while it has traffic. Stores on both sides of the write coalesce into one put, and a load after the write joins a get to node 1.
+     - High
+     - Store and get entries take the node and remote address when they are created. A descriptor write waits until W has no live store or get entry and then sweeps the tags.
+     - test=ring (remap in mid-traffic with stores and gets in flight)
+   * - R8
+     - A one-bit epoch that marks responses from before a reset repeats after two resets and is unknown at power-up. A late response from before both resets is taken by a new entry with the same index.
+     - High
+     - No epoch. After a core reset no command is sent, and every response is accepted, dropped and counted for 4,096 cycles, the network's longest response time, by a counter loaded by reset.
+     - test=core_reset (two resets with late responses), test=protocol (dropped responses)
+   * - R9
+     - The ring has no flow control. A frame that starts in the first ring cycles after ring_rst_n rises, or that arrives while the core is in reset, is lost or decoded from its middle, and the master is not told.
+     - High
+     - Each write frame carries a taken flag that the station sets only when it accepts the frame. The pass-through registers have no reset, and the master retries a frame that comes back not taken.
+     - test=ring_reset (ring reset mid-frame, frame in the first ring cycle after reset), test=core_reset (ring writes during a core reset), test=ring (retries)
+   * - R10
+     - core_rst_n falls 200 ps before an edge while host_req_ready is still high from its register. The block takes a load at that edge although the logic behind the port is already in reset.
+     - Medium
+     - host_req_ready and net_rsp_ready are gated by the synchronized reset after their registers. S5 refines this fix.
+     - test=core_reset (reset with valid high)
+   * - R11
+     - A macro clock offset of 40 ps built at SS shrinks to about 23 ps at FF, where clock buffers are about twice as fast, and flops that feed macros miss the 50 ps macro hold at FF. The budget also counted 35 macro clock pins, but the 17 register files have two each, which makes 52.
+     - Medium
+     - The offset is sized at FF, one delay cell is budgeted on each of the 6,480 macro input pins, and flop-to-macro paths give up about 70 ps of setup at SS.
+     - Hold at FF after the clock tree
+   * - R12
+     - Host and network strips 30 um wide beside two banks of 80.5 um leave 3 um between the banks in a core 224 um wide.
+     - Medium
+     - The host and network pins and registers lie within the height of the middle band, and the banks may reach the west and east core edges.
+     - Floorplan check, global-route congestion map at the middle band
+   * - R13
+     - With the merge on the west side, fill data, merged fills, bank reads, store bytes and host store data cross the middle band twice. That is about 3,200 wires through one cut with about 4,200 tracks, over 90% where the register files sit.
+     - Medium
+     - stpw_rsp_merge sits at the centre between the four channel mouths, so bank reads stay local and one 512-bit completion bus runs west.
+     - Global-route congestion map at the middle band
+   * - R14
+     - The cell setting in the limits, 164,000, is above the 110,000 synthesized cells that one sign-off level holds.
+     - Not adopted
+     - The setting is the size against which sign-off checks the synthesized cell count, kept at twice the estimate, and does not claim that one level holds that many cells. The capacity of one level is protected by counting cells at the first synthesis and setting BANKS to 2 if the count is too high.
+     - First synthesis cell count
+   * - R15
+     - A flat layout of this size takes about two hours, which misses the 30-minute CI target.
+     - Not adopted
+     - The two-hour figure is for the open placer and router. The flow places and routes with a different tool, which is expected to fit the target at full size.
+     - CI flow time
+   * - S1
+     - A descriptor write fences window W while its entry E for line L is open. A store to L waits in S1 for the fence and matches E in every cycle, and the original rule 2 then kept E from issuing. The fence waits for E, E waits for the store, and the block deadlocks.
+     - High
+     - Only a store that coalesces into an entry and leaves S1 in that cycle blocks the entry's issue. A request that only waits in S1 does not (rule 2).
+     - test=ring (a descriptor write with a waiting request to an open entry's line), message model
+   * - S2
+     - Entry A for line L is acknowledged but stays live because a get for L is live. The original rule 1 then issued the newer entry B for L, and a fill merged the two issued entries in no defined order, so A's older bytes could cover B's.
+     - High
+     - The newer entry's put is issued only after the older entry is freed, and a line has at most one issued entry (rule 1).
+     - test=merge (two issued entries with a slow get), test=stores (two stores across a put), message model
+   * - S3
+     - With host_cpl_ready low, a get entry whose install has settled is freed while loads still wait for its data. The entry is reused and the waiting loads are never answered. In another case a load joins after the merge and receives data merged before a store that was taken ahead of the load.
+     - High
+     - The entry stays live until its install is settled and every waiting load has been handed to the completion queue, and no load joins it after the merge (rule 4).
+     - test=merge (waiting loads with host_cpl_ready low and a store), test=misses (two loads to one line), message model
+   * - S4
+     - A lookup reads a tag word at the same edge at which a fill writes that word. The register file's output is undefined, the lookup can match a tag that is neither the old nor the new one, and it returns another line's data. The original rule 5 compared only lookups in S2 and S3.
+     - High
+     - A lookup whose tag read meets a tag write to the same word is discarded and repeated. The register-file model returns unknown data for that collision, so the testbench sees it.
+     - test=misses (a lookup meeting a tag write)
+   * - S5
+     - core_rst_n falls just before an edge. The synchronizer output follows at once, so the synchronous-reset registers see an untimed reset at that edge and some take it while others do not, and the ready outputs fall in mid-cycle on an untimed path to the port.
+     - Medium
+     - The synchronizer output is registered twice, which makes assertion and release synchronous and timed. The ready outputs are driven low from the first registered stage, one cycle before the internal reset asserts.
+     - test=core_reset (reset in mid-traffic, reset with valid high, access in the first ready cycle)
+   * - S6
+     - A stream in window W keeps running through a descriptor write to W. It issues a get after the fence has counted W's gets, and a line fetched from the old node is installed under the new mapping. A stream that runs past W's size fetches remote data outside W's mapping, or crosses into the next window's lines.
+     - High
+     - A descriptor write clears W's stream trackers before it waits for W's gets, no stream starts in W until the sweep ends, and every stream stops at its window's size (rule 6).
+     - test=ring (remap with a held-back stream), test=misses (prefetch streams)

@@ -1,0 +1,604 @@
+stpw specification
+==================
+
+stpw is the store-to-put window cache of the network adapter. It sits beside the adapter's PCIe Gen5 x16 controller and turns host stores to a mapped window into remote puts and host loads into gets. A load is answered from a 32 KiB cache of remote lines when its line is present. The block is one level, implemented flat in ASAP7 at 1.41 GHz (709 ps) at the SS corner (0.63 V, 100 C), with about 82,000 cell instances and 35 SRAM macros.
+
+The behaviour at the ports and registers, including the outcome wherever two requests meet, is specified in "stpw interface". This document gives the design behind that behaviour and does not repeat the interface's tables.
+
+Operation
+---------
+
+The block serves one 32 GiB region of host addresses, cut into 128 windows of 256 MiB. You map a window by writing its descriptor over the register ring. A descriptor gives the remote node, the remote base address, the window size in lines, a prefetch depth and the cache mode (update or invalidate).
+
+A store is matched against the pending-store buffer one cycle after it is taken. It joins the open entry for its line or opens a new one, and its bytes are written into the entry under its byte enables. The entry later leaves as one put that carries every byte stored into it, and it keeps those bytes until the put is acknowledged.
+
+A load looks up the tags of its bank. On a hit the line is read from the data array, the bytes of any pending store entry for that line are laid over it, and the completion leaves 7 cycles after the request. On a miss the get tracker sends a get for the whole line at once, without waiting for pending stores. The returning line is merged with the pending-store bytes, installed in the cache and returned to every load that waits for it. Stream trackers fetch the lines that follow a miss before they are asked for.
+
+Puts and gets leave through one command port, and the network may answer them in any order. Faults, dropped responses and errors are counted in registers that you can read over the ring.
+
+Sizing parameter
+----------------
+
+The cache is split into ``BANKS`` banks, interleaved by set. The data array of a bank takes one access per cycle, which is a load read, a fill write or the write of a store update. The planned value is 4. The value 2 is accepted if the first synthesis does not fit one sign-off level. The value 3 is excluded, because the 128 sets, 16 data macros and 8 tag macros do not divide evenly into three banks, and the bank number would no longer be a field of the address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BANKS
+     - Bank select
+     - Sets per bank
+     - Data macros per bank
+     - Tag macros per bank
+     - Sustained fills per cycle
+   * - 4
+     - [7:6]
+     - 32
+     - 4
+     - 2
+     - 1
+   * - 2
+     - [6]
+     - 64
+     - 8
+     - 4
+     - 0.5
+
+The rest of this document describes the design with four banks.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Storage
+   * - stpw_host_if
+     - Host ingress and egress registers, completion queue and its arbiter
+     - Flops
+   * - stpw_req_pipe
+     - Request pipeline, region and window checks, bank dispatch, stalls
+     - Flops
+   * - stpw_window_table
+     - 128 descriptors, region base, stream and store settings
+     - 2 x fakeram7_128x64, valid bits in flops
+   * - stpw_cache_bank (one per bank)
+     - Tag lookup and compare, data read, fill install, update read-merge-write, fill queue
+     - 2 x fakeregfile_32x46, 4 x fakeram7_64x256
+   * - stpw_store_buffer
+     - 64-entry address match and allocation, coalescing, closing, put issue, acknowledgment
+     - Match in flops, 9 x fakeregfile_64x64
+   * - stpw_get_tracker
+     - 32 get entries, waiting loads, fill routing
+     - Flops
+   * - stpw_prefetch
+     - 32 sequential stream trackers, assigned to windows
+     - Flops
+   * - stpw_rsp_merge
+     - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port
+     - Flops
+   * - stpw_net_if
+     - Network ingress and egress registers, command arbiter for puts and gets
+     - Flops
+   * - stpw_ring_station
+     - Ring pass-through, frame decode, register handshake to the core (ring_clk domain)
+     - Flops
+   * - Wrappers
+     - SRAMs, register files, clock gate, synchronizer, reset synchronizer
+     -
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Macro
+     - Count
+     - Organisation
+   * - Window table
+     - fakeram7_128x64
+     - 2
+     - One word per window. One macro holds the remote base, the other the node, size, prefetch depth and mode. The valid bits are flops.
+   * - Cache data
+     - fakeram7_64x256
+     - 16
+     - Four per bank in two pairs. One pair holds ways 0 and 1, the other ways 2 and 3, with bytes 0 to 31 of the line in one macro and bytes 32 to 63 in the other. The word address is way bit 0 followed by host address bits [12:8].
+   * - Cache tags
+     - fakeregfile_32x46
+     - 8
+     - Two per bank, one for ways 0 and 1 and one for ways 2 and 3. A word holds two ways of 23 bits (valid bit and tag [34:13]) at word address [12:8]. The write mask changes one way.
+   * - Store data
+     - fakeregfile_64x64
+     - 8
+     - One word per store entry. Macro k holds bytes 8k to 8k+7 of the line and is written with the store's byte enables as the mask.
+   * - Store byte enables
+     - fakeregfile_64x64
+     - 1
+     - One word per store entry, one bit per byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Host address bits
+     - Use
+   * - [63:35]
+     - Compared with REGION_BASE
+   * - [34:0]
+     - Offset in the region
+   * - [34:28]
+     - Window
+   * - [34:13]
+     - Tag
+   * - [12:6]
+     - Set
+   * - [7:6]
+     - Bank
+   * - [5:0]
+     - Byte in the line, ignored
+
+Because the tag includes the window bits, lines of different windows never share a tag. The cache has 128 sets of 4 ways of 64-byte lines.
+
+The data macros have no write mask, and any partial write of a cached line is therefore a read-merge-write in its bank. The tags sit in two-port register files so that a fill can write one way through the mask while the read port keeps serving lookups. A single-port tag array without a mask would turn each fill into a tag read-modify-write.
+
+The store byte-enable word of an entry is written whole by the store that allocates the entry, and a store that coalesces sets only its own bits through the mask.
+
+Each macro is instantiated in a wrapper, and the project supplies a behavioural model of each macro. The register-file models return unknown data when a read and a write meet on one word at one edge, because the macro does not define that result.
+
+Pipeline
+--------
+
+A request moves through seven stages. In the table, edge n is the edge at which the request is taken on host_req.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register loaded at edge
+     - Work
+   * - S0
+     - n
+     - Host ingress register
+   * - S1
+     - n + 1
+     - Tag read address to the bank, window table read, region and valid checks, store-buffer and get-tracker match
+   * - S2
+     - n + 2
+     - Compare of the four ways, hit and way registered, size check against the descriptor, store-data read for a matched load, a store's bytes written into its entry
+   * - S3
+     - n + 3
+     - Data macro address and enable for the hit pair, store data and byte enables registered
+   * - S4
+     - n + 4
+     - Data macro output to the bank output register
+   * - S5
+     - n + 5
+     - Bank select and pending-store merge in stpw_rsp_merge
+   * - S6
+     - n + 6
+     - Completion queue to the host egress register
+
+The egress register drives host_cpl_valid from edge n + 6, and with host_cpl_ready high the completion is taken at edge n + 7. This meets the 7-cycle load-hit limit with no cycle to spare, because the tag read (S1 to S2) and the data read (S3 to S4) must run in series. A stage added anywhere on the hit path breaks the limit.
+
+The pipeline is in order. A request that waits in a stage holds the requests behind it, and host_req_ready falls when S0 cannot move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - The request waits while
+     - Until
+   * - S1
+     - a descriptor write fences its window
+     - the write is applied and the tag sweep ends
+   * - S1
+     - it is a load that matches a get entry whose fill has been merged
+     - that get entry is no longer live
+   * - S1
+     - it is a store that needs a new entry and none is free
+     - an entry is freed
+   * - S1
+     - its tag read met a tag write to the same word
+     - the next cycle, when the lookup is repeated
+   * - S1
+     - an update request takes its tag read
+     - the next cycle
+   * - S2
+     - it is a matched load that lost the store-data read port
+     - it wins the port
+   * - S2
+     - it is a load miss and no get entry is free
+     - a get entry is freed
+   * - S6
+     - the completion queue is full
+     - the host takes a completion
+   * - All
+     - a tag sweep runs
+     - the sweep ends
+
+A request that waits in S1 does not use its bank. Fills, update writes and put issue go on while it waits.
+
+Stores
+------
+
+In S1 the store's line address is compared with the 64 store entries. The store coalesces into the open entry for its line if there is one, or allocates a free entry in the same cycle. A store to the same line in the next cycle then finds the entry. A new entry takes the window's remote node and remote line address from the descriptor, and a later descriptor write does not change them.
+
+The window valid bit and the region base are flops and are checked in S1. The size check needs the descriptor from the window table and is made in S2. A store that passes it writes its bytes into the store-data register files at the end of S2. A store that fails it frees the entry it allocated and writes no bytes. No other store coalesces into an entry that a faulting store allocated, because all stores to that line fail the same check.
+
+An entry is open from allocation until its put is issued. It is marked for issue when any of these holds:
+
+- all 64 bytes have been written,
+- it has been open for STORE_CTRL.timeout cycles,
+- the number of open entries not yet marked exceeds STORE_CTRL.threshold (the oldest is marked first),
+- a descriptor write fences its window.
+
+A store may still coalesce into an entry that is marked but not yet issued. Put issue takes a marked entry, reads its data and byte enables through the store-data read port, and hands the put to the command arbiter in stpw_net_if, which interleaves puts and gets. The entry keeps its bytes until it is freed (rule 3).
+
+In an invalidate-mode window, a store that hits the cache clears the valid bit of its way through the tag write mask. The next load of the line misses and fetches it again.
+
+In an update-mode window the cache is updated once for each put, not for each store. When the put is issued, an update request for the line takes the next tag read of its bank in place of the request in S1, which waits a cycle, and then follows the hit path. If the line is present, its bank reads it, lays the entry's bytes over it and writes it back. The update uses the store data that the put has already read and needs no second read of the store-data port. The entry is not freed until the update write is done.
+
+Load misses and fills
+---------------------
+
+A load that misses in S2 joins the live get entry for its line, or allocates a free one. A new entry takes the remote node and line address from the descriptor. Its get for the whole line leaves through the command arbiter at once, except during the drain after a core reset, when it waits for the drain to end. The entry records the tags of the loads that wait on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Get entry state
+     - Meaning
+   * - Free
+     - Available for allocation
+   * - Allocated
+     - Get not yet sent
+   * - Issued
+     - Get sent, response outstanding
+   * - Merged
+     - Response merged with the pending-store bytes, install and answers under way
+
+When the response arrives, stpw_rsp_merge lays the bytes of the pending store entries for the line over it, the issued entry first and the open one above it. The merged line goes to the fill queue of its bank and to the completion queue once for each waiting load. A response with net_rsp_err set is not installed, and its waiting loads complete with the error status.
+
+A fill first reads the tags of its set, in a cycle that no lookup uses, and writes over the way that holds its line if the line is there. A line is therefore not held in two ways. Otherwise the fill chooses a victim. A host read keeps its fixed slot in S3. Fill writes and update writes take the data port of the bank in cycles that no host read uses, and wait in the fill queue otherwise. When a fill queue is full, net_rsp_ready is held low.
+
+The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges and put issue. Its arbiter is in stpw_rsp_merge. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. No read of an entry is granted at the edge at which a store writes that entry, because the register file's output is undefined then. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
+
+Prefetch streams
+----------------
+
+Each of the 32 stream trackers follows one window at a time. A load miss in a window that has no stream starts one, if STREAM_CTRL enables prefetch and the window's prefetch depth is not zero. When no tracker is free, the tracker that has been idle longest is taken over. A stream moves with the demand loads of its window and issues gets for the following lines, at most the prefetch depth ahead of them. It skips a line that already has a live get.
+
+A stream allocates a get entry only while more entries are free than STREAM_CTRL reserves for demand misses (8 after reset). The reserve is then still free after the allocation. A stream stops at the last line of its window. It issues no get past the window's size.
+
+Ordering rules
+--------------
+
+The store buffer, get tracker and banks follow these rules. Each rule is followed by its reason.
+
+1. A line has at most two store entries, at most one of them issued and at most one open. A store to a line whose only entry is issued opens a second entry, and that entry's put is issued only after the older entry has been freed. Loads and fills merge the older entry first and the newer one over it. A store therefore never waits a network round trip for an earlier put, and a line has one issued entry at most, so the merge order always follows store order.
+
+2. A store that coalesces wins over put issue in the same cycle. Put issue skips an entry into which a store coalesces in that cycle (a store that leaves S1 with a match on it), and an entry whose store-data write is still pending. A request that only waits in S1 does not hold back the entry it matches. The put must carry all bytes coalesced into it, and a descriptor fence must be able to issue the put of an entry that a waiting request matches.
+
+3. A store entry is freed when its put has been acknowledged, its cache update has been written (update mode) and no get for its line is live. A get may have read the remote line before the put reached it, so its fill and the loads it answers must still be merged with the entry's bytes.
+
+4. A get entry is live from allocation until its install is settled (installed or cancelled) and every load waiting on it has been handed to the completion queue. Once the fill has been merged, no load joins the entry. A load that matches it then waits in S1 and looks up again when the entry is no longer live. A store that matches an entry that is merged but not yet installed cancels the install. The merged line lacks the stores taken after the merge, so a later load must see such a store through a fresh lookup, and the line must not be installed without it.
+
+5. Each bank compares the set and way of a fill with the lookups in S2 and S3 and with its pending update writes. On a match the fill waits or takes another victim. A lookup whose tag read falls on the same edge as a tag write to the same word of the same register file is discarded and repeated. A lookup must read the data of the line whose tag it matched, and the register file's output is undefined when a read and a write meet on one word.
+
+6. A fill whose get was issued before a tag sweep is returned to its waiting loads but not installed. A stream stops at its window's size, and a descriptor write stops the window's streams before it waits for the window's gets (see Descriptor writes). A line fetched under an old mapping, or from outside its window, must never enter the cache.
+
+7. Puts and gets may be answered in any order. A response whose tag names no live entry of its kind is dropped and counted in RSP_DROPPED. A put acknowledgment for an entry that has no put outstanding is dropped and counted in PROTOCOL_ERR. The network is free to reorder, and a stray response, such as one from before a reset, must change no state.
+
+The message model and the pipeline model check these rules at the smallest sizes at which requests collide. "Protocol models" gives what each model covers and what it leaves out.
+
+Descriptor writes
+-----------------
+
+A descriptor write is a fence for its window. It runs in these steps:
+
+1. The ring write reaches the core and STATUS shows the fence. Later frames come back not taken, because the ring handshake stays busy.
+2. The window's stream trackers are cleared, and no new stream starts in the window until step 5 ends.
+3. The window's open store entries are marked for issue. New requests to the window wait in S1.
+4. Once no store entry and no get entry of the window is live, both halves of the descriptor and its valid bit are written in the first cycle of the sweep, when no request reads the window table.
+5. All tags of all banks are invalidated by a 32-cycle sweep, during which no request moves. Requests that waited then continue under the new mapping.
+
+Requests to other windows keep moving until a request to the fenced window reaches S1. That request holds the requests behind it until step 5 ends. A request that waits in S1 for the fence does not block put issue (rule 2) or update requests, and the window's entries can drain.
+
+Resets
+------
+
+The two reset domains are independent. Each reset port asserts asynchronously at a reset synchronizer, which releases on its own clock. The synchronizer output is registered twice, and the reset seen by the logic therefore asserts and releases at clock edges, where both edges are timed. In the core domain the first of the two registers (the early reset) forces the ready and valid outputs of the four core ports low. They fall one cycle before the internal reset asserts, so no port takes a transfer at an edge at which the logic behind it is in reset.
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears the store buffer, get tracker and stream trackers, the window valid bits, the region base, the stream and store settings and the counters. Loads in the block get no completion, and store entries are discarded whether or not their puts have left. The descriptor macros keep their contents, but every window is invalid until its descriptor is written again.
+
+After the internal reset releases, a 32-cycle sweep invalidates every tag, and host_req_ready stays low until the sweep ends. A request in the first cycle that host_req_ready is high is served normally. From the release, for 4,096 cycles (the network's longest response time, from "stpw interface", section Network commands and responses), net_cmd_valid stays low and every response is accepted, dropped and counted, because it may answer a command issued before the reset. The drain counter is loaded by reset to keep its state known. Loads that miss during the drain allocate get entries whose gets wait for the drain to end.
+
+The ring station takes no frame while the core is in reset, because the core holds its armed signal low (see Clock domain crossing). A ring write that the core has not taken when the core reset asserts is lost.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset leaves the core running with its registers and descriptors. Ring words keep flowing, because the pass-through registers have no reset. A frame that is half received when ring_rst_n falls is dropped and comes back not taken. The register handshake restarts cleanly from a reset of either side, as described under Clock domain crossing. The first frame after ring_rst_n rises is served once the synchronized reset has settled.
+
+Test mode
+~~~~~~~~~
+
+With test_mode high, each reset synchronizer is bypassed so that the tester drives reset from the port. The two registered stages stay in the path.
+
+Clocking and test
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - core_clk
+     - 709 ps
+     - 5.0 ns
+     - All logic except the ring station's ring side
+   * - ring_clk
+     - 4.0 ns
+     - 5.0 ns
+     - Ring station, asynchronous to core_clk
+
+There are two modes, functional and scan shift, with one constraint file each. In scan shift, test_mode and scan_en are held high by case analysis and both clocks run at 200 MHz on their ports. The clocks are asynchronous in both modes. Uncertainty is 25 ps for setup and 8 ps for hold on both clocks. Setup is checked at SS, and hold at SS and FF, with 5% on-chip variation.
+
+Clock domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+Register accesses cross between the ring and core domains by a four-phase request and acknowledge handshake. The ring side holds the address, data and direction stable and raises a request. The core samples the request through a two-flop synchronizer, takes the payload, and raises an acknowledgment that returns the same way, carrying the read value for a read. Only the request and acknowledgment are synchronized. The payload is stable whenever the other side samples it.
+
+The core also returns an armed signal. It is low during a core reset and stays low until the core has seen the request low, which keeps a request that was up when the core reset, or that the ring withdrew during its own reset, from being served twice. The ring side raises a request only while armed is high and the acknowledgment is low.
+
+Clock gating
+~~~~~~~~~~~~
+
+The wide registers (the 512-bit data stages and the queue entries) are clocked through the clock-gate wrapper. Its test enable is driven by scan_en to make the gated registers shift during scan.
+
+Scan
+~~~~
+
+The design is full scan. All flops are replaced by the ASAP7 scan flop (SDFH), which has no asynchronous clear. Every register except the reset synchronizers therefore uses a synchronous reset. After a first global placement the flops are stitched by location into chains of at most 700 flops, with one clock per chain. The asynchronous-clear flops of the reset synchronizers stay off the chains and are bypassed in test mode. The RTL carries scan_in and scan_out with the outputs tied low until the chains are stitched.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock tree has its root at the middle of the south edge, and its trunk routes on M5 to M7. The 52 macro clock pins are on an earlier branch than the flops (see Macro timing).
+
+Floorplan
+---------
+
+The core is a rectangle 1.3 times as tall as it is wide, with long west and east edges, sized for 62% starting utilization. Utilization is (synthesized cell area + macro area) / core area.
+
+- Banks 0 and 1 sit flush with the north core edge and banks 2 and 3 flush with the south edge, with the even banks to the west. A bank block may reach the west or east core edge.
+- Each bank is two columns of two data macros. A pair stands in one column, and both columns turn their pin edges to a vertical channel between them. The channel opens into the middle band.
+- The two tag register files of a bank, its output register and its fill queue sit at the channel mouth, on the middle-band side.
+- The middle band holds stpw_rsp_merge at the centre, between the four channel mouths, so that bank reads stay local and a single 512-bit completion bus runs west. stpw_req_pipe and the window table sit west of the merge, and the store buffer with its nine register files beside it. The get tracker, prefetch and the put and get issue sit east.
+- The host pins and their registers lie within the height of the middle band on the west edge, and the network pins and registers on the east edge. Each port register is placed within 30 um of its pin.
+- The ring pins and the ring station are in the north gap between banks 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - West
+     - host_req_*, host_cpl_*
+     - M4, M6
+     - 1,175
+   * - East
+     - net_cmd_*, net_rsp_*
+     - M4, M6
+     - 1,190
+   * - North
+     - ring_clk, ring_rst_n, ring_in_*, ring_out_*
+     - M5
+     - 36
+   * - South
+     - core_clk, core_rst_n, test_mode, scan_en, scan_in, scan_out
+     - M5
+     - 132
+
+Power grid
+~~~~~~~~~~
+
+The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that carries the supply pins. Signals use M1 to M7 only. The via stacks from M6 to M8 are placed clear of the reserved M7 tracks. The macros block M1 to M4 and have their supply pins on M4. They are joined from M5 straps laid over them.
+
+Technology rules
+~~~~~~~~~~~~~~~~
+
+Three rules tighten the kit. They are applied by script from the installed PDK at build time and leave the stock rule decks valid.
+
+- A clock net above the last branch to its sinks routes on M5 to M7 only.
+- A cell with six or more signal pins gets one placement site of padding on each side.
+- Every third M7 track, counted from the block origin, carries no block wiring, because the top level routes across the block on those tracks.
+
+A rule report on the routed database counts the violations of each rule, and each count must be zero.
+
+Sizes and margins
+-----------------
+
+The figures in this section are derived by arithmetic from the inputs they name. None of them is a measurement, and the run records give the measured values. Figures that rest on the SRAM models' single typical view are estimates.
+
+Macro area
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area each (um2)
+     - Count
+     - Area (um2)
+   * - fakeram7_64x256
+     - 33.25 x 46.80
+     - 1,556.10
+     - 16
+     - 24,897.60
+   * - fakeram7_128x64
+     - 16.72 x 21.60
+     - 361.15
+     - 2
+     - 722.30
+   * - fakeregfile_32x46
+     - 6.08 x 16.80
+     - 102.14
+     - 8
+     - 817.15
+   * - fakeregfile_64x64
+     - 8.36 x 28.00
+     - 234.08
+     - 9
+     - 2,106.72
+   * - Total
+     -
+     -
+     - 35
+     - 28,543.78
+
+Core size
+~~~~~~~~~
+
+With an estimated 15,000 um2 of cells after scan insertion, the core area at 62% is (15,000 + 28,544) / 0.62 = 70,232 um2. A 1.3:1 outline gives a width of sqrt(70,232 / 1.3) = 232.4 um. The core is therefore about 233 um wide and 303 um tall. This size is recomputed from the cell area of the first synthesis, which the run records give.
+
+Bank channels and middle band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank channel carries the 512-bit write line in, the 512-bit read line out and the 36 address, enable and clock pins of the four macros, 1,060 wires in all. M3, M5 and the usable two thirds of M7 offer 1 / 0.036 + 1 / 0.048 + (2/3) / 0.064 = 59 vertical tracks per micron. Taking 70% of them as routable, because wires can also climb over the macros on M5 to M7, gives 1,060 / (59 x 0.7) = 25.7 um, so the channel starts at 26 um. A bank block is then 2 x 33.25 + 26 = 92.5 um wide and 2 x 46.80 = 93.6 um tall. The global-route congestion map confirms the channel width.
+
+The middle band is what remains between the north and south bank rows. With a 2 um halo on each row it is 303 - 2 x 93.6 - 2 x 2 = 111.8 um tall. The band offers 111.8 / 0.048 = 2,329 M4 tracks and 111.8 / 0.064 = 1,746 M6 tracks, about 4,075 horizontal tracks for the 1,190 pins of the busier side. The pins use under a third of the tracks.
+
+The gap between the two banks of a row is 233 - 2 x 92.5 - 2 x 2 = 44 um, which gives 916 M5 tracks for the 36 ring pins at the north and the 132 clock, reset and scan pins at the south.
+
+Port budgets
+~~~~~~~~~~~~
+
+The time left inside the block is the period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Inside the block
+   * - Host
+     - 285 ps
+     - 709 - 285 - 25 = 399 ps
+   * - Network
+     - 355 ps
+     - 709 - 355 - 25 = 329 ps
+   * - Ring
+     - 1.8 ns
+     - 4000 - 1800 - 25 = 2,175 ps
+
+The host and network budgets leave room for a wire and a register but not for logic. The host and network ports are therefore registered within 30 um of their pins.
+
+Macro timing
+~~~~~~~~~~~~
+
+The macro models give a 218 ps clock-to-output delay, and a 50 ps setup and 50 ps hold, at their only view, which is typical. Sign-off derates a typical-only view by 10%, and the read delay counts as 240 ps at SS. A path from a macro output to a register has 709 - 25 - 240 = 444 ps for the wire, one stage of logic and the register's setup. This is an estimate, because it rests on the typical view.
+
+A macro input needs its data stable for 50 ps after the macro's clock, plus the 8 ps hold uncertainty, which is 58 ps at FF. There are 52 macro clock pins, one on each of the 18 single-port macros and two (rclk and wclk) on each of the 17 register files. These pins sit on an earlier branch of the tree than the flops, and the offset is sized at FF, where clock buffers are about twice as fast as at SS. The offset alone does not cover the hold, and one delay cell is budgeted on each macro input pin. The HB1xp67 to HB4xp67 hold buffers are taken off the don't-use list for this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Input pins each
+     - Count
+     - Input pins
+   * - fakeram7_64x256
+     - 264
+     - 16
+     - 4,224
+   * - fakeram7_128x64
+     - 73
+     - 2
+     - 146
+   * - fakeregfile_32x46
+     - 104
+     - 8
+     - 832
+   * - fakeregfile_64x64
+     - 142
+     - 9
+     - 1,278
+   * - Total
+     -
+     - 35
+     - 6,480
+
+The offset, which is about twice as long at SS as at FF, and the delay cell cost flop-to-macro paths about 70 ps of setup at SS. Such a path has 709 - 25 - 50 - 70 = 564 ps for the launching flop, logic and wire. Both figures are estimates.
+
+Clock, threshold voltage and cell count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock insertion delay must be 380 ps or less, and the skew between flops 60 ps or less. The macro clock offset is intended and is not counted as skew.
+
+Cells are LVT, and SLVT is used only where timing needs it, for at most 28% of cells. With about 82,000 cells from synthesis and 6,480 delay cells, that is at most 0.28 x 88,480 = 24,774 SLVT cells before the clock tree.
+
+Synthesis is expected to give about 82,000 cells, below the 110,000 synthesized cells that one sign-off level holds. The cell setting in the limits is twice the estimate, 164,000. If the first synthesis gives more than 110,000 cells, BANKS is set to 2.
+
+Scan chains
+~~~~~~~~~~~
+
+The 64 scan inputs allow at most 64 chains, or 64 x 700 = 44,800 flops. The core and ring domains have separate chains, and the flop count of the first synthesis sets the number of chains in use.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - fakeram7_128x64
+     - 2
+     - 2
+     - 4
+   * - fakeregfile_32x46
+     - 8
+     - 1
+     - 8
+   * - fakeram7_64x256
+     - 16
+     - 3
+     - 48
+   * - fakeregfile_64x64 (two-port)
+     - 9
+     - 1
+     - 9
+   * - Macros
+     - 35
+     -
+     - 69
+   * - Logic
+     -
+     -
+     - 150
+   * - Block
+     -
+     -
+     - 219
+
+All power figures are estimates. The macro figures are per-macro assumptions, and the logic figure is to be replaced by the power analysis with the activity of the sustained workload. At 0.63 V the block draws about 219 / 0.63 = 348 mA. The static drop may be 3% on each rail, 0.03 x 630 = 18.9 mV.
+
+Throughput
+~~~~~~~~~~
+
+With four banks the block takes one host request and installs one returning fill every cycle. A streaming load reads its line once and the line is filled once. Each line costs two data accesses against four available per cycle, and each bank is busy half the time. With two banks the fill rate is halved, and (1 + 0.5) / 2 = 75% of each bank's cycles are busy. The remaining cycles absorb uneven spread over the banks and update writes.
+
+A get entry is held for about the network round trip plus a few cycles to issue the get and merge the fill. At one fill per cycle the 32 entries therefore cover a round trip below about 30 cycles. The 8 entries reserved for demand misses count toward the 32, because the loads of a stream miss and allocate them when the reserve holds the stream's gets back. The sustained workload run assumes a round trip within that bound. A longer round trip lowers the fill rate in proportion, down to 32 fills per 4,096 cycles at the network's longest response time.
