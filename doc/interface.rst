@@ -411,7 +411,7 @@ All registers are 64 bits and live in the core domain. A core reset sets them to
 
 The size field allows up to 4,194,304 lines (256 MiB); a larger value is taken as 4,194,304, and 0 makes every access to the window fault. A descriptor write whose valid bit is 0 takes the window out of use after the same fence.
 
-A descriptor write is a fence for its window. The window's open store entries close and are issued, its stream trackers are cleared, and new requests to it wait in the request pipeline. Once no store entry or get entry of the window is live, both halves of the descriptor and its valid bit are written at once and all tags are invalidated by a 32-cycle sweep. Requests to other windows keep flowing during the fence, except during the sweep. The ring handshake stays busy until the write is applied, so frames sent meanwhile come back not taken.
+A descriptor write is a fence for its window. The window's open store entries close and are issued, its stream trackers are cleared, and new requests to it wait in the request pipeline. Once no store entry or get entry of the window is live, both halves of the descriptor and its valid bit are written at once and all tags are invalidated by a 32-cycle sweep. Because the request pipeline is in order, a request to the fenced window that waits also holds the requests behind it, whatever their window, so software should stop traffic to the window before it writes the descriptor. The ring handshake stays busy until the write is applied, so frames sent meanwhile come back not taken.
 
 Resets
 ------
