@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows S1 to S6 from the second. The S rows are finding numbers, not pipeline stages, and rule numbers refer to section Ordering rules of "stpw specification".
+The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows V1 to V6 from the second. Rule numbers refer to section Ordering rules of "stpw specification".
 
 The last column names the testbench run (by its plusargs), the flow run or the protocol model that checks the fix. The results of those runs are kept with the run records, not here.
 
@@ -89,32 +89,32 @@ The last column names the testbench run (by its plusargs), the flow run or the p
      - Not adopted
      - The two-hour figure is for the open placer and router. The flow places and routes with a different tool, which is expected to fit the target at full size.
      - CI flow time
-   * - S1
+   * - V1
      - A descriptor write fences window W while its entry E for line L is open. A store to L waits in S1 for the fence and matches E in every cycle, and the original rule 2 then kept E from issuing. The fence waits for E, E waits for the store, and the block deadlocks.
      - High
      - Only a store that coalesces into an entry and leaves S1 in that cycle blocks the entry's issue. A request that only waits in S1 does not (rule 2).
      - test=ring (a descriptor write with a waiting request to an open entry's line), message model
-   * - S2
+   * - V2
      - Entry A for line L is acknowledged but stays live because a get for L is live. The original rule 1 then issued the newer entry B for L, and a fill merged the two issued entries in no defined order, so A's older bytes could cover B's.
      - High
      - The newer entry's put is issued only after the older entry is freed, and a line has at most one issued entry (rule 1).
      - test=merge (two issued entries with a slow get), test=stores (two stores across a put), message model
-   * - S3
+   * - V3
      - With host_cpl_ready low, a get entry whose install has settled is freed while loads still wait for its data. The entry is reused and the waiting loads are never answered. In another case a load joins after the merge and receives data merged before a store that was taken ahead of the load.
      - High
      - The entry stays live until its install is settled and every waiting load has been handed to the completion queue, and no load joins it after the merge (rule 4).
      - test=merge (waiting loads with host_cpl_ready low and a store), test=misses (two loads to one line), message model
-   * - S4
+   * - V4
      - A lookup reads a tag word at the same edge at which a fill writes that word. The register file's output is undefined, the lookup can match a tag that is neither the old nor the new one, and it returns another line's data. The original rule 5 compared only lookups in S2 and S3.
      - High
      - A lookup whose tag read meets a tag write to the same word is discarded and repeated. The register-file model returns unknown data for that collision, so the testbench sees it.
      - test=misses (a lookup meeting a tag write)
-   * - S5
+   * - V5
      - core_rst_n falls just before an edge. The synchronizer output follows at once, so the synchronous-reset registers see an untimed reset at that edge and some take it while others do not, and the ready outputs fall in mid-cycle on an untimed path to the port.
      - Medium
      - The synchronizer output is registered twice, which makes assertion and release synchronous and timed. The ready outputs are driven low from the first registered stage, one cycle before the internal reset asserts.
      - test=core_reset (reset in mid-traffic, reset with valid high, access in the first ready cycle)
-   * - S6
+   * - V6
      - A stream in window W keeps running through a descriptor write to W. It issues a get after the fence has counted W's gets, and a line fetched from the old node is installed under the new mapping. A stream that runs past W's size fetches remote data outside W's mapping, or crosses into the next window's lines.
      - High
      - A descriptor write clears W's stream trackers before it waits for W's gets, no stream starts in W until the sweep ends, and every stream stops at its window's size (rule 6).
