@@ -44,7 +44,7 @@ A register access crosses from the ring to the core and back by a four-phase han
 4. The ring side sees the acknowledgment through its own synchronizer. It drops request_q and, for a read, copies read_data_q into answer_data_q.
 5. The core sees the request low and drops acknowledge_q. The ring side starts no new request until it sees the acknowledgment low.
 
-Only request_q, acknowledge_q and armed_q are synchronized. The payload is never sampled while it can change, because each register that samples it is enabled by a synchronized signal that was raised after the payload settled. hold_write_q, hold_addr_q and hold_data_q change only while request_q is low, and the core copies them only after it has seen the request high. read_data_q changes only at cfg_done, before acknowledge_q rises, and the ring side copies it only after it has seen the acknowledgment high.
+Only request_q, acknowledge_q and armed_q are synchronized. The payload is never sampled while it can change, because each register that samples it is enabled by a synchronized signal that was raised after the payload settled. hold_write_q, hold_addr_q and hold_data_q load at the edge at which request_q rises and then hold until the request has been acknowledged, and the core copies them only after the request has passed its synchronizer. read_data_q loads at the edge at which acknowledge_q rises and then holds until the next read, and the ring side copies it only after the acknowledgment has passed its synchronizer.
 
 The core also returns armed_q. It is low in a core reset, and it rises once the core has seen the request low and is not serving a request. It falls when the request drops while the core still serves it. The ring side raises a request only while it sees armed high and the acknowledgment low, and it drops a request that it sees the core disarm.
 
