@@ -341,9 +341,9 @@ A frame is six words. ring_in_frame is 1 on the first word and 0 on the other fi
      - [15:1]
      - Reserved, 0
 
-The station sets the taken flag of a frame addressed to it when it accepts the frame, and leaves it at 0 when it cannot. It cannot accept a frame while ring_rst_n or core_rst_n is low or its synchronized copy is still settling, while it is still handling an earlier frame, or when a frame is cut short by a new first word. The ring master retries a frame that comes back with the flag at 0. A frame that already has its taken flag set is passed on unchanged.
+The station sets the taken flag of a frame addressed to it when it accepts the frame, and leaves it at 0 when it cannot. It cannot accept a frame while ring_rst_n is low or its synchronized copy is still settling, from 2 to 3 ring_clk cycles after the core enters reset until it leaves reset, while it is still handling an earlier frame, or when a frame is cut short by a new first word. The ring master retries a frame that comes back with the flag at 0, and must keep retrying a read until it is answered, because the station holds the answer and takes no other frame until then. A frame that already has its taken flag set is not taken again. Its words 1 to 4 may still be overwritten by a waiting read answer, since they pass the station before word 5 shows the flag.
 
-A write is taken when its six words have been received and handed to the core. A read is answered in two steps. The first frame for a register starts the read and comes back not taken. A later frame for the same register, once the value has crossed to the ring side, gets the value in words 1 to 4 and comes back taken. A read frame for another register meanwhile comes back not taken.
+A write is taken when its six words have been received and handed to the core. A read starts only at the last word of a clean frame, so a frame that is cut short starts nothing. A read is answered in two steps. The first frame for a register starts the read and comes back not taken. A later frame for the same register, once the value has crossed to the ring side, gets the value in words 1 to 4 and comes back taken. A read frame for another register meanwhile comes back not taken.
 
 Registers
 ~~~~~~~~~
