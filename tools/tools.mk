@@ -1,0 +1,11 @@
+# Tools of the stpw build
+
+# Synthesis
+SYNTH_EXE ?= gatesyn
+export SYNTH_THREADS ?= 8
+SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# Place and route, run by the ORFS makefile in place of openroad
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 8
