@@ -1,0 +1,99 @@
+# stpw build
+
+ROOT := $(abspath .)
+include $(ROOT)/tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export DESIGN_NAME := stpw
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export MACRO_NAMES := fakeram7_64x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
+
+BUILD := $(ROOT)/build/flow
+STAMPS := $(BUILD)/stamps
+export SYNTH_DIR := $(BUILD)/synth
+ORFS_WORK := $(BUILD)/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
+
+# Sources and constraints
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES := $(addprefix $(ROOT)/,$(RTL_SOURCES))
+export SYNTH_SDC := $(ROOT)/constraints/stpw_func.sdc
+SHIFT_SDC := $(ROOT)/constraints/stpw_shift.sdc
+
+# Synthesis settings
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
+export SYNTH_LEAK_PRICE ?= 0.04
+
+# Layout settings and hooks
+FLOW_CONFIG := $(ROOT)/flow/config.mk
+FLOW_SCRIPTS := $(FLOW_CONFIG) $(wildcard $(ROOT)/flow/*.tcl)
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) STPW_ROOT=$(ROOT) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Record each stage's inputs by content, so that a stage runs again only when they change
+define content_key
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } | sed 's|$(ROOT)/||' > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+.PHONY: all synth floorplan place early check-floorplan test-check-floorplan picture clean-flow FORCE
+all: place
+
+# Synthesis
+$(STAMPS)/synth.key: FORCE
+	$(call content_key,$@,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk,$(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE))
+
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMPS)/synth.key
+	@echo "synthesizing $(DESIGN_NAME)"
+	cd $(BUILD) && $(SYNTH_CMD) > $(SYNTH_DIR).log 2>&1 || { tail -30 $(SYNTH_DIR).log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR).log || true
+
+synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+# Floorplan: macros, pins, scan flops, taps and power grid
+$(STAMPS)/floorplan.key: $(SYNTH_DIR)/$(DESIGN_NAME).v FORCE
+	$(call content_key,$@,$(SYNTH_DIR)/$(DESIGN_NAME).v $(SYNTH_SDC) $(FLOW_SCRIPTS) $(ROOT)/tools/tools.mk,)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key
+	@echo "floorplanning $(DESIGN_NAME)"
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS_MAKE) do-1_synth do-floorplan
+	DEF_DATABASE=$(RESULTS)/2_floorplan.odb DEF_OUTPUT=$(BUILD)/floorplan.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/floorplan_def.log 2>&1
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement
+$(STAMPS)/place.key: $(RESULTS)/2_floorplan.odb FORCE
+	$(call content_key,$@,$(RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS),)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.key
+	@echo "placing $(DESIGN_NAME)"
+	$(ORFS_MAKE) do-place
+	DEF_DATABASE=$(RESULTS)/3_place.odb DEF_OUTPUT=$(BUILD)/placed.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/placed_def.log 2>&1
+
+place: $(RESULTS)/3_place.odb
+
+# Sign-off of constraints and taps on the placed design
+early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/stpw.toml --early $(BUILD)/placed.def
+
+SIGNOFF ?= signoff
+
+# Floorplan and scan targets
+check-floorplan: $(RESULTS)/3_place.odb
+	$(VIEW) $(ROOT)/scripts/check_floorplan.tcl $(BUILD)/floorplan.def $(BUILD)/placed.def $(FLOW_CONFIG)
+
+test-check-floorplan:
+	$(ROOT)/tests/check_floorplan_test.sh
+
+# Layout picture
+picture: $(RESULTS)/3_place.odb
+	$(VIEW) $(ROOT)/scripts/layout_picture.tcl $(BUILD)/placed.def $(ROOT)/doc/layout_placed.png
+
+clean-flow:
+	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)

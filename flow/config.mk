@@ -1,0 +1,54 @@
+# stpw layout settings
+
+STPW_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+include $(STPW_ROOT)/tools/tools.mk
+
+# Design
+export DESIGN_NAME = stpw
+export DESIGN_NICKNAME = stpw
+export PLATFORM = asap7
+export VERILOG_FILES = $(STPW_ROOT)/build/flow/synth/stpw.v
+export SDC_FILE = $(STPW_ROOT)/constraints/stpw_func.sdc
+
+# Tools
+export OPENROAD_EXE = $(PNR_EXE)
+export NUM_CORES = $(PNR_THREADS)
+
+# Libraries: slow corner, LVT with SLVT beside it
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+MACRO_NAMES = fakeram7_64x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Free the scan flops and clock gates for sizing, and keep the platform's other bars.
+# The platform assigns this list after this file, so the setting is an override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*
+
+# Floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = $(STPW_ROOT)/flow/scan.tcl
+export SCAN_EXCLUDE = *_sync.stage*
+export FOOTPRINT_TCL = $(STPW_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(STPW_ROOT)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(STPW_ROOT)/flow/rules.tcl
+export PDN_TCL = $(STPW_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(STPW_ROOT)/flow/pdn_vias.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(STPW_ROOT)/flow/rules.tcl
+export PRE_DETAIL_PLACE_TCL = $(STPW_ROOT)/flow/rules.tcl
+
+# Routing layers: signals on M2 to M7, clock trunks on M5 to M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
