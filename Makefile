@@ -35,7 +35,7 @@ VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # Record each stage's inputs by content, so that a stage runs again only when they change
 define content_key
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } | sed 's|$(ROOT)/||' > $(1).new
+	@sha256sum $(2) > $(1).new && echo '$(3)' >> $(1).new && sed -i 's|$(ROOT)/||' $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
@@ -86,14 +86,16 @@ SIGNOFF ?= signoff
 
 # Floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.odb
-	$(VIEW) $(ROOT)/scripts/check_floorplan.tcl $(BUILD)/floorplan.def $(BUILD)/placed.def $(FLOW_CONFIG)
+	CHECK_FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_PLACED_DEF=$(BUILD)/placed.def CHECK_SETTINGS=$(FLOW_CONFIG) \
+	$(VIEW) $(ROOT)/scripts/check_floorplan.tcl
 
 test-check-floorplan:
 	$(ROOT)/tests/check_floorplan_test.sh
 
 # Layout picture
 picture: $(RESULTS)/3_place.odb
-	$(VIEW) $(ROOT)/scripts/layout_picture.tcl $(BUILD)/placed.def $(ROOT)/doc/layout_placed.png
+	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(ROOT)/doc/layout_placed.png PICTURE_RESOLUTION=0.5 \
+	$(VIEW) $(ROOT)/scripts/layout_picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)

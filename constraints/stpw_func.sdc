@@ -68,3 +68,34 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
+
+# Ring handshake
+# Each path below crosses between the asynchronous ring_clk and core_clk inside the ring station: the request,
+# acknowledgment and armed flags into the first stage of their two-flop synchronizers, and the held payloads
+# into registers that a synchronized flag enables only after the payload has settled. Bound each path to one
+# core period so that a payload settles a period before it is sampled, and drop the hold check, which the
+# clock relationship cannot define.
+set request_from [get_cells *.request_q*]
+set request_to [get_cells *.u_request_sync.stage1_q*]
+set_max_delay 709 -ignore_clock_latency -from $request_from -to $request_to
+set_false_path -hold -from $request_from -to $request_to
+
+set acknowledge_from [get_cells *.acknowledge_q*]
+set acknowledge_to [get_cells *.u_acknowledge_sync.stage1_q*]
+set_max_delay 709 -ignore_clock_latency -from $acknowledge_from -to $acknowledge_to
+set_false_path -hold -from $acknowledge_from -to $acknowledge_to
+
+set armed_from [get_cells *.armed_q*]
+set armed_to [get_cells *.u_armed_sync.stage1_q*]
+set_max_delay 709 -ignore_clock_latency -from $armed_from -to $armed_to
+set_false_path -hold -from $armed_from -to $armed_to
+
+set payload_from [get_cells {*.hold_write_q* *.hold_addr_q* *.hold_data_q*}]
+set payload_to [get_cells {*.cfg_write_q* *.cfg_addr_q* *.cfg_wdata_q*}]
+set_max_delay 709 -ignore_clock_latency -from $payload_from -to $payload_to
+set_false_path -hold -from $payload_from -to $payload_to
+
+set answer_from [get_cells *.read_data_q*]
+set answer_to [get_cells *.answer_data_q*]
+set_max_delay 709 -ignore_clock_latency -from $answer_from -to $answer_to
+set_false_path -hold -from $answer_from -to $answer_to

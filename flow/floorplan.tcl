@@ -10,7 +10,10 @@ proc macros_of {master_name} {
   return [lsort -dictionary $found]
 }
 
+# Keep the macro's M4 pins on the M4 tracks, rounding down so that a north bank stays inside the core
 proc put {name x y orientation} {
+  set pitch [um [[[[ord::get_db] getTech] findLayer M4] getPitch]]
+  set y [expr {floor($y / $pitch + 1e-6) * $pitch}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }

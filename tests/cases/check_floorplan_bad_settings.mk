@@ -1,0 +1,7 @@
+# Flow settings with signals up to M9 and clock trunks down to M2, which the floorplan check must refuse
+export CORE_UTILIZATION = 62
+export MACRO_ROWS_HALO_X = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
+export MIN_CLK_ROUTING_LAYER = M2
+export SCAN_EXCLUDE = *_sync.stage*
