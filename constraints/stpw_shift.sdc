@@ -1,0 +1,77 @@
+# stpw scan shift mode
+
+# Clocks
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# Bypass the reset synchronizers and shift every chain.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Add 10% on the macros, which have typical views only.
+set macro_masters [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 $macro_masters
+set_timing_derate -cell_delay -late 1.10 $macro_masters
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Core ports, resets included, since the tester drives core_rst_n through the bypass
+set core_inputs [get_ports -filter "direction == input" {host_* net_* scan_in* scan_en test_mode core_rst_n}]
+set core_outputs [get_ports -filter "direction == output" {host_* net_* scan_out*}]
+set_input_delay {*}$core_outside -max 1000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 1000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Ring ports, ring_rst_n included
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame ring_rst_n}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
+set_input_delay {*}$ring_outside -max 1000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 1000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Ring handshake
+# Each path below crosses between the asynchronous ring_clk and core_clk inside the ring station: the request,
+# acknowledgment and armed flags into the first stage of their two-flop synchronizers, and the held payloads
+# into registers that a synchronized flag enables only after the payload has settled. Bound each path to one
+# shift period so that a payload settles a period before it is sampled, and drop the hold check, which the
+# clock relationship cannot define.
+set request_from [get_cells *.request_q*]
+set request_to [get_cells *.u_request_sync.stage1_q*]
+set_max_delay 5000 -ignore_clock_latency -from $request_from -to $request_to
+set_false_path -hold -from $request_from -to $request_to
+
+set acknowledge_from [get_cells *.acknowledge_q*]
+set acknowledge_to [get_cells *.u_acknowledge_sync.stage1_q*]
+set_max_delay 5000 -ignore_clock_latency -from $acknowledge_from -to $acknowledge_to
+set_false_path -hold -from $acknowledge_from -to $acknowledge_to
+
+set armed_from [get_cells *.armed_q*]
+set armed_to [get_cells *.u_armed_sync.stage1_q*]
+set_max_delay 5000 -ignore_clock_latency -from $armed_from -to $armed_to
+set_false_path -hold -from $armed_from -to $armed_to
+
+set payload_from [get_cells {*.hold_write_q* *.hold_addr_q* *.hold_data_q*}]
+set payload_to [get_cells {*.cfg_write_q* *.cfg_addr_q* *.cfg_wdata_q*}]
+set_max_delay 5000 -ignore_clock_latency -from $payload_from -to $payload_to
+set_false_path -hold -from $payload_from -to $payload_to
+
+set answer_from [get_cells *.read_data_q*]
+set answer_to [get_cells *.answer_data_q*]
+set_max_delay 5000 -ignore_clock_latency -from $answer_from -to $answer_to
+set_false_path -hold -from $answer_from -to $answer_to

@@ -1,0 +1,80 @@
+include = "signoff/stpw.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/stpw.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/stpw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stpw_shift.sdc"]
+
+# Macros, with typical views only
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
+# Test modes first: in shift the tester drives each reset through the bypass multiplexer
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives reset as a data input of its own domain"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion at the port, released by the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion at the port, released by the ring reset synchronizer"
+
+# Ring handshake flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_station.request_q", "u_ring_station.acknowledge_q", "u_ring_station.armed_q"]
+reason = "four-phase handshake flags, each through its own two-flop synchronizer"
+
+# Ring handshake payloads
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.hold_write_q", "u_ring_station.hold_addr_q", "u_ring_station.hold_data_q", "u_ring_station.read_data_q"]
+reason = "held while the request or acknowledgment that enables their capture passes its synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after synthesis and the chains are stitched in the layout"
