@@ -61,41 +61,51 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Resets
 # core_rst_n and ring_rst_n assert asynchronously and reach only the clear pins of their reset synchronizers,
-# which release on their own clock. Bound the wire to those pins and drop the hold check, which has no meaning
-# for an asynchronous assertion.
+# which release on their own clock.
+# Core reset port to its synchronizer, bounded to one core period
 set_max_delay 709 -ignore_clock_latency -from [get_ports core_rst_n]
+# Core reset port, no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports core_rst_n]
+# Ring reset port to its synchronizer, bounded to one ring period
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Ring reset port, no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports ring_rst_n]
 
-
 # Ring handshake
-# Each path below crosses between the asynchronous ring_clk and core_clk inside the ring station: the request,
-# acknowledgment and armed flags into the first stage of their two-flop synchronizers, and the held payloads
-# into registers that a synchronized flag enables only after the payload has settled. Bound each path to one
-# core period so that a payload settles a period before it is sampled, and drop the hold check, which the
-# clock relationship cannot define.
+# These paths cross between the asynchronous ring_clk and core_clk inside the ring station. Each is bounded to
+# one core period, so that a held payload settles a period before a synchronized flag lets it be
+# sampled, and has its hold check removed, since the clock relationship cannot define one.
 set request_from [get_cells *.request_q*]
 set request_to [get_cells *.u_request_sync.stage1_q*]
+# Request flag into the first stage of its core_clk synchronizer
 set_max_delay 709 -ignore_clock_latency -from $request_from -to $request_to
+# Request flag, no hold check between asynchronous clocks
 set_false_path -hold -from $request_from -to $request_to
 
 set acknowledge_from [get_cells *.acknowledge_q*]
 set acknowledge_to [get_cells *.u_acknowledge_sync.stage1_q*]
+# Acknowledgment flag into the first stage of its ring_clk synchronizer
 set_max_delay 709 -ignore_clock_latency -from $acknowledge_from -to $acknowledge_to
+# Acknowledgment flag, no hold check between asynchronous clocks
 set_false_path -hold -from $acknowledge_from -to $acknowledge_to
 
 set armed_from [get_cells *.armed_q*]
 set armed_to [get_cells *.u_armed_sync.stage1_q*]
+# Armed flag into the first stage of its ring_clk synchronizer
 set_max_delay 709 -ignore_clock_latency -from $armed_from -to $armed_to
+# Armed flag, no hold check between asynchronous clocks
 set_false_path -hold -from $armed_from -to $armed_to
 
 set payload_from [get_cells {*.hold_write_q* *.hold_addr_q* *.hold_data_q*}]
 set payload_to [get_cells {*.cfg_write_q* *.cfg_addr_q* *.cfg_wdata_q*}]
+# Held ring payload, captured on core_clk only after the request has passed its synchronizer
 set_max_delay 709 -ignore_clock_latency -from $payload_from -to $payload_to
+# Held ring payload, no hold check between asynchronous clocks
 set_false_path -hold -from $payload_from -to $payload_to
 
 set answer_from [get_cells *.read_data_q*]
 set answer_to [get_cells *.answer_data_q*]
+# Held read data, captured on ring_clk only after the acknowledgment has passed its synchronizer
 set_max_delay 709 -ignore_clock_latency -from $answer_from -to $answer_to
+# Held read data, no hold check between asynchronous clocks
 set_false_path -hold -from $answer_from -to $answer_to
