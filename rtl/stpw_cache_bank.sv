@@ -1,0 +1,267 @@
+// Cache bank
+
+module stpw_cache_bank
+  import stpw_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // Tag read of the request leaving S0
+  input  logic                  lookup,
+  input  logic [BANK_SET_W-1:0] lookup_set,
+
+  // Tags captured for S2
+  input  logic                  capture,
+
+  // Way compare in S2
+  input  logic [TAG_W-1:0]      s2_tag,
+  input  logic [BANK_SET_W-1:0] s2_set,
+  output logic [3:0]            hit_ways,
+  output logic [1:0]            victim_way,
+  input  logic                  victim_used,
+
+  // Data read of the hit way, S2 to S3
+  input  logic                  read,
+  output logic [511:0]          read_line,
+
+  // Invalidate the hit way, S2 to S3
+  input  logic                  invalidate,
+
+  // Fill install
+  input  logic                  fill,
+  input  logic [BANK_SET_W-1:0] fill_set,
+  input  logic [1:0]            fill_way,
+  input  logic [TAG_W-1:0]      fill_tag,
+
+  // Update write-back
+  input  logic                  update,
+  input  logic [BANK_SET_W-1:0] update_set,
+  input  logic [1:0]            update_way,
+
+  // Line written by a fill or an update
+  input  logic [511:0]          write_line,
+
+  // Tag sweep
+  input  logic                  sweep,
+  input  logic [4:0]            sweep_index
+);
+
+  // Tags of the set in S2
+  logic [45:0]  tags_01_q;
+  logic [45:0]  tags_23_q;
+  logic [3:0]   way_valid;
+  logic [1:0]   hit_way;
+  logic [1:0]   round_robin_q;
+  logic [GROUPS-1:0][45:0] tag_rdata_01;
+  logic [GROUPS-1:0][45:0] tag_rdata_23;
+  logic [GROUPS-1:0][511:0] pair0_rdata;
+  logic [GROUPS-1:0][511:0] pair1_rdata;
+  logic [45:0]  group_rdata_01;
+  logic [45:0]  group_rdata_23;
+  logic [511:0] group_pair0_rdata;
+  logic [511:0] group_pair1_rdata;
+  logic         read_q;
+  logic         read_pair_q;
+  logic         output_clk;
+
+  // Data macro access of this cycle
+  logic         data_enable;
+  logic         data_write;
+  logic [1:0]   data_way;
+  logic [BANK_SET_W-1:0] data_set;
+
+  // Tag write of this cycle
+  logic         tag_write;
+  logic [1:0]   tag_way;
+  logic [BANK_SET_W-1:0] tag_set;
+  logic [45:0]  tag_wdata;
+  logic [45:0]  tag_wmask;
+
+  function automatic logic group_of(input logic [BANK_SET_W-1:0] set);
+    return (GROUPS > 1) ? set[BANK_SET_W-1] : 1'b0;
+  endfunction
+
+  // Compare the four ways
+  assign way_valid = {tags_23_q[45], tags_23_q[22], tags_01_q[45], tags_01_q[22]};
+  assign hit_ways[0] = tags_01_q[22] && tags_01_q[21:0] == s2_tag;
+  assign hit_ways[1] = tags_01_q[45] && tags_01_q[44:23] == s2_tag;
+  assign hit_ways[2] = tags_23_q[22] && tags_23_q[21:0] == s2_tag;
+  assign hit_ways[3] = tags_23_q[45] && tags_23_q[44:23] == s2_tag;
+  assign hit_way = {hit_ways[3] || hit_ways[2], hit_ways[3] || hit_ways[1]};
+
+  // Victim: the first invalid way, else the next in turn
+  always_comb begin
+    victim_way = round_robin_q;
+    for (int w = 3; w >= 0; w--) begin
+      if (!way_valid[w]) begin
+        victim_way = 2'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_robin_q <= '0;
+    end
+    else if (victim_used) begin
+      round_robin_q <= round_robin_q + 2'd1;
+    end
+  end
+
+  // Capture the tags read at the previous edge
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      tags_01_q <= group_rdata_01;
+      tags_23_q <= group_rdata_23;
+    end
+  end
+
+  // One data access per cycle: a hit read, a fill write or an update write
+  assign data_enable = read || fill || update;
+  assign data_write = fill || update;
+  assign data_way = read ? hit_way : fill ? fill_way : update_way;
+  assign data_set = read ? s2_set : fill ? fill_set : update_set;
+
+  // Tag writes: sweep, then invalidate, then fill
+  assign tag_write = invalidate || fill;
+  assign tag_way = invalidate ? hit_way : fill_way;
+  assign tag_set = invalidate ? s2_set : fill_set;
+  assign tag_wdata = sweep ? '0 : invalidate ? '0 : {1'b1, fill_tag, 1'b1, fill_tag};
+  assign tag_wmask = sweep ? '1 : invalidate ? (tag_way[0] ? 46'h2000_0000_0000 : 46'h0000_0040_0000)
+                                             : (tag_way[0] ? 46'h3FFF_FF80_0000 : 46'h0000_007F_FFFF);
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    logic group_data;
+    logic group_tag;
+
+    assign group_data = data_enable && group_of(data_set) == 1'(g);
+    assign group_tag = tag_write && group_of(tag_set) == 1'(g);
+
+    stpw_regfile_32x46 u_tag_ways01 (
+      .clk   (clk),
+      .ren   (lookup && group_of(lookup_set) == 1'(g)),
+      .raddr (lookup_set[4:0]),
+      .rdata (tag_rdata_01[g]),
+      .wen   (sweep || (group_tag && !tag_way[1])),
+      .waddr (sweep ? sweep_index : tag_set[4:0]),
+      .wdata (tag_wdata),
+      .wmask (tag_wmask)
+    );
+
+    stpw_regfile_32x46 u_tag_ways23 (
+      .clk   (clk),
+      .ren   (lookup && group_of(lookup_set) == 1'(g)),
+      .raddr (lookup_set[4:0]),
+      .rdata (tag_rdata_23[g]),
+      .wen   (sweep || (group_tag && tag_way[1])),
+      .waddr (sweep ? sweep_index : tag_set[4:0]),
+      .wdata (tag_wdata),
+      .wmask (tag_wmask)
+    );
+
+    stpw_ram_64x256 u_data_pair0_lo (
+      .clk   (clk),
+      .ce    (group_data && !data_way[1]),
+      .we    (data_write),
+      .addr  ({data_way[0], data_set[4:0]}),
+      .wdata (write_line[255:0]),
+      .rdata (pair0_rdata[g][255:0])
+    );
+
+    stpw_ram_64x256 u_data_pair0_hi (
+      .clk   (clk),
+      .ce    (group_data && !data_way[1]),
+      .we    (data_write),
+      .addr  ({data_way[0], data_set[4:0]}),
+      .wdata (write_line[511:256]),
+      .rdata (pair0_rdata[g][511:256])
+    );
+
+    stpw_ram_64x256 u_data_pair1_lo (
+      .clk   (clk),
+      .ce    (group_data && data_way[1]),
+      .we    (data_write),
+      .addr  ({data_way[0], data_set[4:0]}),
+      .wdata (write_line[255:0]),
+      .rdata (pair1_rdata[g][255:0])
+    );
+
+    stpw_ram_64x256 u_data_pair1_hi (
+      .clk   (clk),
+      .ce    (group_data && data_way[1]),
+      .we    (data_write),
+      .addr  ({data_way[0], data_set[4:0]}),
+      .wdata (write_line[511:256]),
+      .rdata (pair1_rdata[g][511:256])
+    );
+  end
+
+  // Select the group that was read
+  if (GROUPS > 1) begin : gen_group_select
+    logic lookup_group_q;
+    logic read_group_q;
+
+    always_ff @(posedge clk) begin
+      if (lookup) begin
+        lookup_group_q <= group_of(lookup_set);
+      end
+      if (read) begin
+        read_group_q <= group_of(s2_set);
+      end
+    end
+
+    assign group_rdata_01 = tag_rdata_01[lookup_group_q];
+    assign group_rdata_23 = tag_rdata_23[lookup_group_q];
+    assign group_pair0_rdata = pair0_rdata[read_group_q];
+    assign group_pair1_rdata = pair1_rdata[read_group_q];
+  end
+  else begin : gen_one_group
+    assign group_rdata_01 = tag_rdata_01[0];
+    assign group_rdata_23 = tag_rdata_23[0];
+    assign group_pair0_rdata = pair0_rdata[0];
+    assign group_pair1_rdata = pair1_rdata[0];
+  end
+
+  // Register the line read at the previous edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end
+    else begin
+      read_q <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_pair_q <= hit_way[1];
+    end
+  end
+
+  stpw_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    read_line <= read_pair_q ? group_pair1_rdata : group_pair0_rdata;
+  end
+
+  // Port checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read && (fill || update)) && !(fill && update))
+        else $error("two data accesses in one bank at one edge");
+      assert (!(sweep && (invalidate || fill)) && !(invalidate && fill))
+        else $error("two tag writes in one bank at one edge");
+      assert (!read || |hit_ways)
+        else $error("data read without a hit");
+      assert (!read || $countones(hit_ways) <= 1)
+        else $error("line held in two ways");
+    end
+  end
+
+endmodule
