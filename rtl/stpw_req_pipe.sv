@@ -1,0 +1,698 @@
+// Request pipeline
+
+module stpw_req_pipe
+  import stpw_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Ingress head (S0) and the host request in S1
+  input  logic                  head_valid,
+  input  logic                  head_write,
+  input  logic [LINE_W-1:0]     head_line,
+  input  logic [28:0]           head_region,
+  input  logic [7:0]            head_tag,
+  output logic                  head_take,
+  output logic                  s1_retire,
+  output logic                  s1_bounce,
+  input  logic [63:0]           s1_be,
+
+  // Window table and settings
+  input  logic [28:0]           region_base,
+  input  logic [127:0]          window_valid,
+  input  logic                  fence_active,
+  input  logic [WINDOW_W-1:0]   fence_window,
+  input  logic                  hold,
+  input  logic                  sweep_active,
+  input  logic [4:0]            sweep_index,
+  input  logic                  table_busy,
+  output logic                  table_read,
+  output logic [WINDOW_W-1:0]   table_window,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the descriptor fields are used
+  input  logic [63:0]           table_lo,
+  input  logic [63:0]           table_hi,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                  pipe_quiet,
+  input  logic                  drain_active,
+  output logic                  fault_event,
+
+  // Completion credits
+  input  logic                  cpl_launch_ok,
+  output logic                  cpl_reserve,
+
+  // Store buffer
+  input  logic [SB_ENTRIES-1:0] sb_head_match_open,
+  input  logic [SB_ENTRIES-1:0] sb_head_match_held,
+  input  logic                  sb_alloc_ready,
+  input  logic [SB_INDEX_W-1:0] sb_alloc_index,
+  output logic                  sb_alloc,
+  input  logic [SB_ENTRIES-1:0] sb_entry_open,
+  output logic                  sb_write,
+  output logic [SB_INDEX_W-1:0] sb_write_index,
+  output logic                  sb_write_alloc,
+  output logic [7:0]            sb_write_chunks,
+  output logic                  sb_write_older_valid,
+  output logic [SB_INDEX_W-1:0] sb_write_older_index,
+  output logic                  sb_undo_s1,
+  output logic [SB_INDEX_W-1:0] sb_undo_s1_index,
+  output logic                  sb_undo_s2,
+  output logic [SB_INDEX_W-1:0] sb_undo_s2_index,
+  output logic                  sb_capture,
+  output logic [SB_INDEX_W-1:0] sb_capture_index,
+  output logic [15:0]           sb_capture_node,
+  output logic [REMOTE_W-1:0]   sb_capture_remote,
+  output logic                  sb_capture_update,
+  output logic [SB_ENTRIES-1:0] sb_busy,
+  input  logic                  sb_freed,
+  input  logic [SB_INDEX_W-1:0] sb_freed_index,
+
+  // Get tracker
+  output logic [LINE_W-1:0]     gt_s1_line,
+  input  logic                  gt_s1_match_valid,
+  input  logic [GT_INDEX_W-1:0] gt_s1_match_index,
+  input  logic [GT_ENTRIES-1:0] gt_entry_live,
+  input  logic [GT_ENTRIES-1:0] gt_entry_merged,
+  input  logic                  gt_alloc_ready,
+  input  logic [GT_INDEX_W-1:0] gt_alloc_index,
+  input  logic                  gt_spare_ready,
+  input  logic                  gt_get_queue_ready,
+  input  logic                  gt_waiter_ready,
+  output logic                  gt_alloc,
+  output logic [LINE_W-1:0]     gt_alloc_line,
+  output logic [1:0]            gt_alloc_way,
+  output logic                  gt_alloc_merge_stores,
+  output logic                  gt_get_push,
+  output logic [GT_INDEX_W-1:0] gt_get_push_index,
+  output logic [15:0]           gt_get_push_node,
+  output logic [REMOTE_W-1:0]   gt_get_push_remote,
+  output logic                  gt_waiter_add,
+  output logic [7:0]            gt_waiter_tag,
+  output logic [GT_INDEX_W-1:0] gt_waiter_index,
+  output logic                  gt_link,
+  output logic [GT_INDEX_W-1:0] gt_link_index,
+
+  // Cache banks
+  output logic [BANKS-1:0]      bank_lookup,
+  output logic [BANK_SET_W-1:0] bank_lookup_set,
+  output logic [BANKS-1:0]      bank_capture,
+  output logic [TAG_W-1:0]      bank_s2_tag,
+  output logic [BANK_SET_W-1:0] bank_s2_set,
+  input  logic [BANKS-1:0][3:0] bank_hit_ways,
+  input  logic [BANKS-1:0][1:0] bank_victim_way,
+  output logic [BANKS-1:0]      bank_victim_used,
+  output logic [BANKS-1:0]      bank_read,
+  output logic [BANKS-1:0]      bank_invalidate,
+  output logic [BANKS-1:0]      bank_fill,
+  output logic [BANK_SET_W-1:0] bank_fill_set,
+  output logic [1:0]            bank_fill_way,
+  output logic [TAG_W-1:0]      bank_fill_tag,
+  output logic [BANKS-1:0]      bank_update,
+  output logic [BANK_SET_W-1:0] bank_update_set,
+  output logic [1:0]            bank_update_way,
+  output logic                  bank_sweep,
+  output logic [4:0]            bank_sweep_index,
+
+  // Store-data read port
+  output logic                  load_read_request,
+  output logic [SB_INDEX_W-1:0] load_read_index,
+  output logic                  load_read_first,
+  input  logic                  load_read_grant,
+  output logic                  s1_write_valid,
+  output logic [SB_INDEX_W-1:0] s1_write_index,
+
+  // Conveyor to the merge (S4)
+  output logic                  s4_cpl,
+  output logic [7:0]            s4_tag,
+  output logic [1:0]            s4_status,
+  output logic [BANK_W-1:0]     s4_bank,
+  output logic                  s4_overlay,
+  output logic                  s4_update,
+  output logic                  s5_update_write,
+
+  // Update of a put
+  input  logic                  update_pending,
+  input  logic [LINE_W-1:0]     update_line,
+  output logic                  update_injected,
+  output logic                  update_done,
+
+  // Fill install
+  input  logic                  fill_request,
+  input  logic [BANK_W-1:0]     fill_bank,
+  input  logic [BANK_SET_W-1:0] fill_set,
+  input  logic [1:0]            fill_way,
+  input  logic [TAG_W-1:0]      fill_tag,
+  output logic                  fill_go,
+
+  // Prefetch
+  input  logic                  prefetch_valid,
+  input  logic [LINE_W-1:0]     prefetch_line,
+  output logic                  prefetch_result,
+  output logic                  prefetch_advance,
+  output logic                  prefetch_stop,
+  output logic                  trigger,
+  output logic [LINE_W-1:0]     trigger_line,
+  output logic [3:0]            trigger_depth
+);
+
+  // S0 selection
+  logic                  s0_valid;
+  source_t               s0_source;
+  logic [LINE_W-1:0]     s0_line;
+  logic [7:0]            s0_tag;
+  logic                  s0_write;
+  logic [BANK_W-1:0]     s0_bank;
+  logic [BANK_SET_W-1:0] s0_set;
+  logic                  s0_store;
+  logic                  s0_region_fault;
+  logic                  s0_invalid;
+  logic                  s0_fenced;
+  logic                  s0_advance;
+  logic                  s0_needs_alloc;
+  logic                  s0_collided;
+
+  // S1
+  logic                  s1_valid_q;
+  source_t               s1_source_q;
+  logic [LINE_W-1:0]     s1_line_q;
+  logic [7:0]            s1_tag_q;
+  logic                  s1_write_q;
+  logic                  s1_region_fault_q;
+  logic                  s1_invalid_q;
+  logic                  s1_collided_q;
+  logic [SB_ENTRIES-1:0] s1_match_open_q;
+  logic [SB_ENTRIES-1:0] s1_match_held_q;
+  logic                  s1_alloc_q;
+  logic [SB_INDEX_W-1:0] s1_alloc_index_q;
+  logic [BANK_W-1:0]     s1_bank;
+  logic [BANK_SET_W-1:0] s1_set;
+  logic                  s1_store;
+  logic [SB_ENTRIES-1:0] s1_target_onehot;
+  logic [SB_INDEX_W-1:0] s1_target_index;
+  logic                  s1_target_valid;
+  logic                  s1_gt_valid;
+  logic [GT_INDEX_W-1:0] s1_gt_index;
+  logic [SB_ENTRIES-1:0] s1_held_live;
+  logic                  s1_bounce_any;
+  logic                  s1_advance;
+
+  // S2
+  logic                  s2_valid_q;
+  source_t               s2_source_q;
+  logic [LINE_W-1:0]     s2_line_q;
+  logic [7:0]            s2_tag_q;
+  logic                  s2_write_q;
+  logic                  s2_region_fault_q;
+  logic                  s2_invalid_q;
+  logic [15:0]           s2_node_q;
+  logic [22:0]           s2_size_q;
+  logic [3:0]            s2_depth_q;
+  logic                  s2_update_mode_q;
+  logic [REMOTE_W-1:0]   s2_base_q;
+  logic                  s2_gt_valid_q;
+  logic [GT_INDEX_W-1:0] s2_gt_index_q;
+  logic                  s2_older_valid_q;
+  logic [SB_INDEX_W-1:0] s2_older_index_q;
+  logic                  s2_newer_valid_q;
+  logic [SB_INDEX_W-1:0] s2_newer_index_q;
+  logic                  s2_older_done_q;
+  logic                  s2_newer_done_q;
+  logic                  s2_read_any_q;
+  logic                  s2_alloc_q;
+  logic [SB_INDEX_W-1:0] s2_target_index_q;
+  logic                  s2_target_valid_q;
+  logic                  replay_pending_q;
+  logic [BANK_W-1:0]     s2_bank;
+  logic [BANK_SET_W-1:0] s2_set;
+  logic [3:0]            s2_hit_ways;
+  logic                  s2_hit;
+  logic [1:0]            s2_hit_way;
+  logic                  s2_load;
+  logic                  s2_early_fault;
+  logic                  s2_size_fault;
+  logic                  s2_fault;
+  logic                  s2_update_mode;
+  logic                  s2_joinable;
+  logic                  s2_stale_gt;
+  logic                  s2_need_older;
+  logic                  s2_need_newer;
+  logic                  s2_reads_complete;
+  logic                  s2_port_ok;
+  logic                  s2_load_ok;
+  logic                  s2_advance;
+  logic                  s2_replay;
+  logic                  s2_leave;
+  logic                  s2_read_now;
+  logic                  s2_invalidate_now;
+  logic                  s2_load_alloc;
+  logic                  s2_prefetch_alloc;
+  logic [REMOTE_W-1:0]   s2_remote;
+
+  // S3 to S5
+  logic                  s3_cpl_q;
+  logic [7:0]            s3_tag_q;
+  logic [1:0]            s3_status_q;
+  logic [BANK_W-1:0]     s3_bank_q;
+  logic                  s3_overlay_q;
+  logic                  s3_update_q;
+  logic [BANK_SET_W-1:0] s3_set_q;
+  logic [1:0]            s3_way_q;
+  logic                  s3_capture_q;
+  logic [SB_INDEX_W-1:0] s3_sb_index_q;
+  logic                  s3_get_q;
+  logic [GT_INDEX_W-1:0] s3_gt_index_q;
+  logic [15:0]           s3_node_q;
+  logic [REMOTE_W-1:0]   s3_remote_q;
+  logic                  s3_update_mode_q;
+  logic                  s4_cpl_q;
+  logic [7:0]            s4_tag_q;
+  logic [1:0]            s4_status_q;
+  logic [BANK_W-1:0]     s4_bank_q;
+  logic                  s4_overlay_q;
+  logic                  s4_update_q;
+  logic [BANK_SET_W-1:0] s4_set_q;
+  logic [1:0]            s4_way_q;
+  logic                  s5_update_q;
+  logic [BANK_W-1:0]     s5_bank_q;
+  logic [BANK_SET_W-1:0] s5_set_q;
+  logic [1:0]            s5_way_q;
+
+  // Fill install
+  logic [3:0]            fill_protected;
+  logic [1:0]            fill_way_final;
+
+  // Choose the request for S0: a replay, then an update, then the host, then a prefetch
+  always_comb begin
+    s0_valid = 1'b0;
+    s0_source = SOURCE_HOST;
+    s0_line = head_line;
+    s0_tag = head_tag;
+    s0_write = head_write;
+    if (replay_pending_q && !(s1_valid_q && s1_source_q == SOURCE_REPLAY)) begin
+      s0_valid = 1'b1;
+      s0_source = SOURCE_REPLAY;
+      s0_line = s2_line_q;
+      s0_tag = s2_tag_q;
+      s0_write = 1'b0;
+    end
+    else if (update_pending && !(s1_valid_q && s1_source_q == SOURCE_UPDATE)) begin
+      s0_valid = 1'b1;
+      s0_source = SOURCE_UPDATE;
+      s0_line = update_line;
+      s0_write = 1'b0;
+    end
+    else if (head_valid) begin
+      s0_valid = 1'b1;
+    end
+    else if (prefetch_valid && !(s1_valid_q && s1_source_q == SOURCE_PREFETCH)
+             && !(s2_valid_q && s2_source_q == SOURCE_PREFETCH)) begin
+      s0_valid = 1'b1;
+      s0_source = SOURCE_PREFETCH;
+      s0_line = prefetch_line;
+      s0_write = 1'b0;
+    end
+  end
+
+  // Check the request in S0
+  assign s0_bank = s0_line[BANK_W-1:0];
+  assign s0_set = s0_line[6:BANK_W];
+  assign s0_store = s0_source == SOURCE_HOST && s0_write;
+  assign s0_region_fault = s0_source == SOURCE_HOST && head_region != region_base;
+  assign s0_invalid = !window_valid[s0_line[LINE_W-1:OFFSET_W]];
+  assign s0_fenced = fence_active && s0_line[LINE_W-1:OFFSET_W] == fence_window && s0_source != SOURCE_UPDATE;
+  assign s0_needs_alloc = s0_store && !s0_region_fault && !s0_invalid && !(|sb_head_match_open);
+
+  // A store waits while no entry is free, whether or not it would coalesce
+  assign s0_advance = s0_valid && (!s1_valid_q || s1_advance) && !hold && !sweep_active && !table_busy && !s0_fenced
+                   && !(s0_store && !sb_alloc_ready);
+
+  assign head_take = s0_advance && s0_source == SOURCE_HOST;
+  assign sb_alloc = s0_advance && s0_needs_alloc;
+
+  // Tag and descriptor reads of the request leaving S0
+  for (genvar b = 0; b < BANKS; b++) begin : gen_lookup
+    assign bank_lookup[b] = s0_valid && s0_bank == BANK_W'(b);
+    assign bank_capture[b] = s1_advance && s1_bank == BANK_W'(b);
+  end
+
+  assign bank_lookup_set = s0_set;
+  assign table_read = s0_valid && !table_busy;
+  assign table_window = s0_line[LINE_W-1:OFFSET_W];
+
+  // A tag write at the edge of the tag read makes the lookup unusable
+  assign s0_collided = (s2_invalidate_now && s2_bank == s0_bank && s2_set == s0_set)
+                    || (fill_request && fill_bank == s0_bank && fill_set == s0_set);
+
+  // S1 register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid_q <= 1'b0;
+    end
+    else begin
+      s1_valid_q <= s0_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_advance) begin
+      s1_source_q <= s0_source;
+      s1_line_q <= s0_line;
+      s1_tag_q <= s0_tag;
+      s1_write_q <= s0_store;
+      s1_region_fault_q <= s0_region_fault;
+      s1_invalid_q <= s0_invalid && s0_source != SOURCE_UPDATE;
+      s1_collided_q <= s0_collided;
+      s1_alloc_q <= s0_needs_alloc;
+      s1_alloc_index_q <= sb_alloc_index;
+      if (s0_source == SOURCE_HOST) begin
+        s1_match_open_q <= sb_head_match_open;
+        s1_match_held_q <= sb_head_match_held;
+      end
+      else begin
+        s1_match_open_q <= '0;
+        s1_match_held_q <= '0;
+      end
+    end
+    else if (sb_freed) begin
+      s1_match_held_q[sb_freed_index] <= 1'b0;
+    end
+  end
+
+  // Store target and get match of S1
+  assign s1_bank = s1_line_q[BANK_W-1:0];
+  assign s1_set = s1_line_q[6:BANK_W];
+  assign s1_store = s1_valid_q && s1_write_q && !s1_region_fault_q && !s1_invalid_q;
+  assign s1_target_index = s1_alloc_q ? s1_alloc_index_q : index_of_64(s1_match_open_q);
+  assign s1_target_valid = s1_store;
+  assign s1_target_onehot = s1_store ? (s1_alloc_q ? (SB_ENTRIES'(1) << s1_alloc_index_q) : s1_match_open_q) : '0;
+  assign s1_write_valid = s1_target_valid;
+  assign s1_write_index = s1_target_index;
+  assign gt_s1_line = s1_line_q;
+
+  // Forward the allocation that S2 makes at this edge
+  assign s1_gt_valid = gt_s1_match_valid || (s2_load_alloc || s2_prefetch_alloc) && s2_line_q == s1_line_q;
+  assign s1_gt_index = ((s2_load_alloc || s2_prefetch_alloc) && s2_line_q == s1_line_q) ? gt_alloc_index : gt_s1_match_index;
+
+  // S1 never holds: it moves on or returns to S0
+  assign s1_bounce_any = (s2_valid_q && !s2_leave) || s2_replay || s1_collided_q
+                      || (fill_request && fill_bank == s1_bank && fill_set == s1_set)
+                      || (s1_target_valid && !sb_entry_open[s1_target_index]);
+  assign s1_advance = s1_valid_q && !s1_bounce_any;
+  assign s1_retire = s1_advance && s1_source_q == SOURCE_HOST;
+  assign s1_bounce = s1_valid_q && !s1_advance && s1_source_q == SOURCE_HOST;
+  assign update_injected = s1_advance && s1_source_q == SOURCE_UPDATE;
+
+  // Write the store's bytes as it leaves S1; a bounced store gives back its new entry
+  assign s1_held_live = s1_match_held_q & ~((sb_freed ? (SB_ENTRIES'(1) << sb_freed_index) : '0));
+  assign sb_write = s1_advance && s1_target_valid;
+  assign sb_write_index = s1_target_index;
+  assign sb_write_alloc = s1_alloc_q;
+  assign sb_write_older_valid = |s1_held_live;
+  assign sb_write_older_index = index_of_64(s1_held_live);
+  assign sb_undo_s1 = s1_valid_q && !s1_advance && s1_store && s1_alloc_q;
+  assign sb_undo_s1_index = s1_alloc_index_q;
+
+  for (genvar c = 0; c < 8; c++) begin : gen_chunk
+    assign sb_write_chunks[c] = &s1_be[8*c +: 8];
+  end
+
+  // S2 register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid_q <= 1'b0;
+      replay_pending_q <= 1'b0;
+    end
+    else begin
+      s2_valid_q <= s1_advance || (s2_valid_q && !s2_leave);
+      if (s2_replay) begin
+        replay_pending_q <= 1'b1;
+      end
+      else if (s1_advance && s1_source_q == SOURCE_REPLAY) begin
+        replay_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_advance) begin
+      s2_source_q <= s1_source_q;
+      s2_line_q <= s1_line_q;
+      s2_tag_q <= s1_tag_q;
+      s2_write_q <= s1_write_q;
+      s2_region_fault_q <= s1_region_fault_q;
+      s2_invalid_q <= s1_invalid_q;
+      s2_node_q <= table_lo[15:0];
+      s2_size_q <= table_lo[38:16];
+      s2_depth_q <= table_lo[43:40];
+      s2_update_mode_q <= table_lo[48];
+      s2_base_q <= table_hi[63:6];
+      s2_gt_valid_q <= s1_gt_valid;
+      s2_gt_index_q <= s1_gt_index;
+      s2_alloc_q <= s1_store && s1_alloc_q;
+      s2_target_valid_q <= s1_target_valid;
+      s2_target_index_q <= s1_target_index;
+    end
+  end
+
+  // Pending store entries a load lays over its line; a replay keeps its own
+  always_ff @(posedge clk) begin
+    if (s1_advance && s1_source_q != SOURCE_REPLAY) begin
+      s2_older_valid_q <= |s1_held_live && !s1_write_q;
+      s2_older_index_q <= index_of_64(s1_held_live);
+      s2_newer_valid_q <= |s1_match_open_q && !s1_write_q;
+      s2_newer_index_q <= index_of_64(s1_match_open_q);
+    end
+    else if (sb_freed) begin
+      if (sb_freed_index == s2_older_index_q) begin
+        s2_older_valid_q <= 1'b0;
+      end
+      if (sb_freed_index == s2_newer_index_q) begin
+        s2_newer_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_advance) begin
+      s2_older_done_q <= 1'b0;
+      s2_newer_done_q <= 1'b0;
+      s2_read_any_q <= 1'b0;
+    end
+    else if (load_read_grant) begin
+      s2_read_any_q <= 1'b1;
+      if (s2_need_older) begin
+        s2_older_done_q <= 1'b1;
+      end
+      else begin
+        s2_newer_done_q <= 1'b1;
+      end
+    end
+  end
+
+  // Compare, check and decide in S2
+  assign s2_bank = s2_line_q[BANK_W-1:0];
+  assign s2_set = s2_line_q[6:BANK_W];
+  assign bank_s2_tag = s2_line_q[LINE_W-1:7];
+  assign bank_s2_set = s2_set;
+  assign s2_hit_ways = bank_hit_ways[s2_bank];
+  assign s2_hit = |s2_hit_ways;
+  assign s2_hit_way = {s2_hit_ways[3] || s2_hit_ways[2], s2_hit_ways[3] || s2_hit_ways[1]};
+  assign s2_load = s2_source_q == SOURCE_HOST && !s2_write_q || s2_source_q == SOURCE_REPLAY;
+  assign s2_early_fault = s2_region_fault_q || s2_invalid_q;
+  assign s2_size_fault = {1'b0, s2_line_q[OFFSET_W-1:0]} >= s2_size_q;
+  assign s2_fault = s2_early_fault || s2_size_fault;
+  assign s2_update_mode = s2_update_mode_q;
+  assign s2_joinable = s2_gt_valid_q && gt_entry_live[s2_gt_index_q] && !gt_entry_merged[s2_gt_index_q];
+  assign s2_stale_gt = s2_gt_valid_q && !s2_joinable;
+  assign s2_remote = s2_base_q + REMOTE_W'(s2_line_q[OFFSET_W-1:0]);
+
+  // Store-data reads of a load, the older entry first
+  assign s2_need_older = s2_older_valid_q && !s2_older_done_q;
+  assign s2_need_newer = s2_newer_valid_q && !s2_newer_done_q;
+  assign load_read_request = s2_valid_q && s2_load && !s2_early_fault && (s2_need_older || s2_need_newer);
+  assign load_read_index = s2_need_older ? s2_older_index_q : s2_newer_index_q;
+  assign load_read_first = !s2_read_any_q;
+  assign s2_reads_complete = !(s2_need_older || s2_need_newer) || (load_read_grant && !(s2_need_older && s2_need_newer));
+
+  // A load leaves only when it has what any outcome could need, so that its hit does not steer the stall
+  assign s2_port_ok = !(s5_update_q && s5_bank_q == s2_bank);
+  assign s2_load_ok = cpl_launch_ok && s2_reads_complete && s2_port_ok && gt_waiter_ready
+                   && (s2_gt_valid_q || (gt_alloc_ready && gt_get_queue_ready));
+  assign s2_replay = s2_valid_q && s2_load && s2_stale_gt;
+  assign s2_advance = s2_valid_q && (s2_load ? (s2_load_ok && !s2_stale_gt) : (s2_source_q == SOURCE_UPDATE) ? s2_port_ok : 1'b1);
+  assign s2_leave = s2_advance || s2_replay;
+
+  // Outcomes
+  assign s2_read_now = s2_advance && s2_hit && (s2_load && !s2_fault || s2_source_q == SOURCE_UPDATE);
+  assign s2_invalidate_now = s2_advance && s2_source_q == SOURCE_HOST && s2_write_q && !s2_fault && s2_hit && !s2_update_mode;
+  assign s2_load_alloc = s2_advance && s2_load && !s2_fault && !s2_hit && !s2_gt_valid_q;
+  assign s2_prefetch_alloc = s2_advance && s2_source_q == SOURCE_PREFETCH && !s2_fault && !s2_hit && !s2_gt_valid_q
+                          && gt_alloc_ready && gt_get_queue_ready && gt_spare_ready && !drain_active;
+
+  assign cpl_reserve = s2_advance && s2_load && (s2_fault || s2_hit);
+  assign fault_event = s2_advance && (s2_load || s2_source_q == SOURCE_HOST) && s2_fault;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_s2_bank
+    assign bank_read[b] = s2_read_now && s2_bank == BANK_W'(b);
+    assign bank_invalidate[b] = s2_invalidate_now && s2_bank == BANK_W'(b);
+    assign bank_victim_used[b] = (s2_load_alloc || s2_prefetch_alloc) && s2_bank == BANK_W'(b);
+  end
+
+  assign gt_alloc = s2_load_alloc || s2_prefetch_alloc;
+  assign gt_alloc_line = s2_line_q;
+  assign gt_alloc_way = bank_victim_way[s2_bank];
+  assign gt_alloc_merge_stores = s2_older_valid_q || s2_newer_valid_q || s2_source_q == SOURCE_PREFETCH;
+  assign gt_waiter_add = s2_advance && s2_load && !s2_fault && !s2_hit;
+  assign gt_waiter_tag = s2_tag_q;
+  assign gt_waiter_index = s2_gt_valid_q ? s2_gt_index_q : gt_alloc_index;
+  assign gt_link = s2_valid_q && s2_source_q == SOURCE_HOST && s2_write_q && !s2_fault && s2_gt_valid_q;
+  assign gt_link_index = s2_gt_index_q;
+
+  assign sb_undo_s2 = s2_advance && s2_alloc_q && s2_fault;
+  assign sb_undo_s2_index = s2_target_index_q;
+
+  assign prefetch_result = s2_advance && s2_source_q == SOURCE_PREFETCH;
+  assign prefetch_stop = s2_fault;
+  assign prefetch_advance = !s2_fault && (s2_hit || s2_gt_valid_q || s2_prefetch_alloc);
+  assign trigger = s2_load_alloc && s2_depth_q != '0;
+  assign trigger_line = s2_line_q;
+  assign trigger_depth = s2_depth_q;
+
+  // S3 to S5 conveyor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_cpl_q <= 1'b0;
+      s3_update_q <= 1'b0;
+      s3_capture_q <= 1'b0;
+      s3_get_q <= 1'b0;
+      s4_cpl_q <= 1'b0;
+      s4_update_q <= 1'b0;
+      s5_update_q <= 1'b0;
+    end
+    else begin
+      s3_cpl_q <= cpl_reserve;
+      s3_update_q <= s2_advance && s2_source_q == SOURCE_UPDATE && s2_hit;
+      s3_capture_q <= s2_advance && s2_alloc_q && !s2_fault;
+      s3_get_q <= gt_alloc;
+      s4_cpl_q <= s3_cpl_q;
+      s4_update_q <= s3_update_q;
+      s5_update_q <= s4_update_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_tag_q <= s2_tag_q;
+    s3_status_q <= s2_fault ? 2'd1 : 2'd0;
+    s3_bank_q <= s2_bank;
+    s3_overlay_q <= s2_read_any_q || load_read_grant;
+    s3_set_q <= s2_set;
+    s3_way_q <= s2_hit_way;
+    s3_sb_index_q <= s2_target_index_q;
+    s3_gt_index_q <= gt_alloc_index;
+    s3_node_q <= s2_node_q;
+    s3_remote_q <= s2_remote;
+    s3_update_mode_q <= s2_update_mode;
+    s4_tag_q <= s3_tag_q;
+    s4_status_q <= s3_status_q;
+    s4_bank_q <= s3_bank_q;
+    s4_overlay_q <= s3_overlay_q;
+    s4_set_q <= s3_set_q;
+    s4_way_q <= s3_way_q;
+    s5_bank_q <= s4_bank_q;
+    s5_set_q <= s4_set_q;
+    s5_way_q <= s4_way_q;
+  end
+
+  assign s4_cpl = s4_cpl_q;
+  assign s4_tag = s4_tag_q;
+  assign s4_status = s4_status_q;
+  assign s4_bank = s4_bank_q;
+  assign s4_overlay = s4_overlay_q;
+  assign s4_update = s4_update_q;
+  assign s5_update_write = s5_update_q;
+
+  // New store entries and gets take the descriptor's node and remote line address
+  assign sb_capture = s3_capture_q;
+  assign sb_capture_index = s3_sb_index_q;
+  assign sb_capture_node = s3_node_q;
+  assign sb_capture_remote = s3_remote_q;
+  assign sb_capture_update = s3_update_mode_q;
+  assign gt_get_push = s3_get_q;
+  assign gt_get_push_index = s3_gt_index_q;
+  assign gt_get_push_node = s3_node_q;
+  assign gt_get_push_remote = s3_remote_q;
+
+  // Update write-back; a miss in S2 ends the update at once
+  for (genvar b = 0; b < BANKS; b++) begin : gen_update
+    assign bank_update[b] = s5_update_q && s5_bank_q == BANK_W'(b);
+  end
+
+  assign bank_update_set = s5_set_q;
+  assign bank_update_way = s5_way_q;
+  assign update_done = s5_update_q || (s2_advance && s2_source_q == SOURCE_UPDATE && !s2_hit);
+
+  // Entries whose store has yet to write its bytes or descriptor
+  assign sb_busy = s1_target_onehot
+                | (s2_valid_q && s2_target_valid_q ? (SB_ENTRIES'(1) << s2_target_index_q) : '0)
+                | (s3_capture_q ? (SB_ENTRIES'(1) << s3_sb_index_q) : '0);
+
+  // Fill install: wait for the data port, and never take a way that a lookup or update still uses
+  always_comb begin
+    fill_protected = '0;
+    if (s2_valid_q && s2_bank == fill_bank && s2_set == fill_set && s2_hit) begin
+      fill_protected[s2_hit_way] = 1'b1;
+    end
+    if (s3_update_q && s3_bank_q == fill_bank && s3_set_q == fill_set) begin
+      fill_protected[s3_way_q] = 1'b1;
+    end
+    if (s4_update_q && s4_bank_q == fill_bank && s4_set_q == fill_set) begin
+      fill_protected[s4_way_q] = 1'b1;
+    end
+    if (s5_update_q && s5_bank_q == fill_bank && s5_set_q == fill_set) begin
+      fill_protected[s5_way_q] = 1'b1;
+    end
+    fill_way_final = fill_way;
+    if (fill_protected[fill_way]) begin
+      for (int w = 3; w >= 0; w--) begin
+        if (!fill_protected[w]) begin
+          fill_way_final = 2'(w);
+        end
+      end
+    end
+  end
+
+  assign fill_go = fill_request && !sweep_active && !s5_update_q
+                && !((s2_read_now || s2_invalidate_now) && s2_bank == fill_bank);
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_fill
+    assign bank_fill[b] = fill_go && fill_bank == BANK_W'(b);
+  end
+
+  assign bank_fill_set = fill_set;
+  assign bank_fill_way = fill_way_final;
+  assign bank_fill_tag = fill_tag;
+  assign bank_sweep = sweep_active;
+  assign bank_sweep_index = sweep_index;
+
+  // The sweep starts only with S1 and S2 empty
+  assign pipe_quiet = !s1_valid_q && !s2_valid_q;
+
+  // Pipeline checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(s2_read_now && s2_bank == fill_bank && fill_go))
+        else $error("fill and lookup share a data port");
+      assert (!(sb_write && !sb_entry_open[sb_write_index]))
+        else $error("store written into a closed entry");
+      assert (!(gt_waiter_add && !gt_waiter_ready))
+        else $error("waiting load added with no free slot");
+      assert (!(s2_load_alloc && !(gt_alloc_ready && gt_get_queue_ready)))
+        else $error("get entry allocated with no room");
+      assert (!(cpl_reserve && !cpl_launch_ok))
+        else $error("completion launched with no room in the completion queue");
+      assert (!(sweep_active && (s1_valid_q || s2_valid_q)))
+        else $error("tag sweep with a lookup in flight");
+    end
+  end
+
+endmodule
