@@ -1,0 +1,262 @@
+// Network interface
+
+module stpw_net_if
+  import stpw_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  rst_early_n,
+  input  logic                  scan_en,
+
+  // Network command port
+  output logic                  net_cmd_valid,
+  input  logic                  net_cmd_ready,
+  output logic                  net_cmd_put,
+  output logic [15:0]           net_cmd_node,
+  output logic [63:0]           net_cmd_addr,
+  output logic [63:0]           net_cmd_be,
+  output logic [511:0]          net_cmd_data,
+  output logic [7:0]            net_cmd_tag,
+
+  // Network response port
+  input  logic                  net_rsp_valid,
+  output logic                  net_rsp_ready,
+  input  logic [7:0]            net_rsp_tag,
+  input  logic [511:0]          net_rsp_data,
+  input  logic                  net_rsp_err,
+
+  // Post-reset drain
+  output logic                  drain_active,
+
+  // Put from the put register
+  input  logic                  put_valid,
+  input  logic [SB_INDEX_W-1:0] put_index,
+  input  logic [15:0]           put_node,
+  input  logic [REMOTE_W-1:0]   put_remote,
+  input  logic [63:0]           put_be,
+  input  logic [511:0]          put_data,
+  output logic                  put_taken,
+
+  // Get from the get queue
+  input  logic                  get_valid,
+  input  logic [GT_INDEX_W-1:0] get_index,
+  input  logic [15:0]           get_node,
+  input  logic [REMOTE_W-1:0]   get_remote,
+  output logic                  get_taken,
+
+  // Command transferred
+  output logic                  sent,
+  output logic                  sent_put,
+  output logic [SB_INDEX_W-1:0] sent_index,
+
+  // Response being decoded (FA) and response being served (FC)
+  output logic                  decode_valid,
+  output logic [7:0]            decode_tag,
+  output logic                  decode_err,
+  input  logic                  decode_take,
+  input  logic                  serve_retire,
+  output logic [511:0]          serve_data
+);
+
+  // Drain counter
+  logic [12:0] drain_count_q;
+
+  // Command egress
+  logic         cmd_valid_q;
+  logic         cmd_put_q;
+  logic [15:0]  cmd_node_q;
+  logic [REMOTE_W-1:0] cmd_remote_q;
+  logic [63:0]  cmd_be_q;
+  logic [511:0] cmd_data_q;
+  logic [7:0]   cmd_tag_q;
+  logic         prefer_put_q;
+  logic         cmd_transfer;
+  logic         cmd_free;
+  logic         command_clk;
+  logic         data_clk;
+
+  // Response slots
+  logic [INGRESS_DEPTH-1:0][7:0]   slot_tag;
+  logic [INGRESS_DEPTH-1:0]        slot_err;
+  logic [INGRESS_DEPTH-1:0][511:0] slot_data;
+  logic       arrived_valid_q;
+  logic       arrived_ready_q;
+  logic [1:0] last_slot_q;
+  logic [1:0] read_slot_q;
+  logic [1:0] count_q;
+  logic       ready_q;
+  logic       serving_q;
+  logic       arrived;
+  logic [1:0] write_slot;
+  logic [2:0] occupancy;
+  logic [2:0] room_needed;
+  logic [1:0] decode_slot;
+  logic       ready_out;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(INGRESS_DEPTH - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  // Count the drain down from reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_count_q <= 13'(DRAIN_CYCLES);
+    end
+    else if (drain_active) begin
+      drain_count_q <= drain_count_q - 13'd1;
+    end
+  end
+
+  assign drain_active = drain_count_q != '0;
+
+  // Choose the next command, alternating when both wait
+  assign net_cmd_valid = cmd_valid_q && rst_early_n;
+  assign cmd_transfer = net_cmd_valid && net_cmd_ready;
+  assign cmd_free = (!cmd_valid_q || cmd_transfer) && !drain_active;
+  assign put_taken = cmd_free && put_valid && (prefer_put_q || !get_valid);
+  assign get_taken = cmd_free && get_valid && !put_taken;
+
+  stpw_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (put_taken || get_taken),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  stpw_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (put_taken),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_put_q <= put_taken;
+    if (put_taken) begin
+      cmd_node_q <= put_node;
+      cmd_remote_q <= put_remote;
+      cmd_be_q <= put_be;
+      cmd_tag_q <= {2'b10, put_index};
+    end
+    else begin
+      cmd_node_q <= get_node;
+      cmd_remote_q <= get_remote;
+      cmd_be_q <= '1;
+      cmd_tag_q <= {3'b000, get_index};
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    cmd_data_q <= put_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_q <= 1'b0;
+      prefer_put_q <= 1'b0;
+    end
+    else begin
+      cmd_valid_q <= put_taken || get_taken || (cmd_valid_q && !cmd_transfer);
+      if (put_taken) begin
+        prefer_put_q <= 1'b0;
+      end
+      else if (get_taken) begin
+        prefer_put_q <= 1'b1;
+      end
+    end
+  end
+
+  assign net_cmd_put = cmd_put_q;
+  assign net_cmd_node = cmd_node_q;
+  assign net_cmd_addr = {cmd_remote_q, 6'b0};
+  assign net_cmd_be = cmd_be_q;
+  assign net_cmd_data = cmd_data_q;
+  assign net_cmd_tag = cmd_tag_q;
+
+  assign sent = cmd_transfer;
+  assign sent_put = cmd_put_q;
+  assign sent_index = cmd_tag_q[SB_INDEX_W-1:0];
+
+  // Response slots, filled straight from the pins
+  assign arrived = arrived_valid_q && arrived_ready_q;
+  assign write_slot = arrived ? next_slot(last_slot_q) : last_slot_q;
+  assign occupancy = {1'b0, count_q} + {2'b0, arrived};
+  assign ready_out = ready_q && rst_early_n;
+  assign net_rsp_ready = ready_out;
+
+  for (genvar s = 0; s < INGRESS_DEPTH; s++) begin : gen_slot
+    logic         slot_clk;
+    logic [7:0]   tag_q;
+    logic         err_q;
+    logic [511:0] data_q;
+
+    stpw_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (ready_out && write_slot == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      tag_q <= net_rsp_tag;
+      err_q <= net_rsp_err;
+      data_q <= net_rsp_data;
+    end
+
+    assign slot_tag[s] = tag_q;
+    assign slot_err[s] = err_q;
+    assign slot_data[s] = data_q;
+  end
+
+  assign room_needed = occupancy - {2'b0, serve_retire} + {2'b0, ready_out};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_valid_q <= 1'b0;
+      arrived_ready_q <= 1'b0;
+      last_slot_q <= '0;
+      read_slot_q <= '0;
+      count_q <= '0;
+      ready_q <= 1'b0;
+      serving_q <= 1'b0;
+    end
+    else begin
+      arrived_valid_q <= net_rsp_valid;
+      arrived_ready_q <= ready_out;
+      last_slot_q <= write_slot;
+      count_q <= 2'(occupancy - {2'b0, serve_retire});
+      ready_q <= room_needed < 3'(INGRESS_DEPTH);
+      if (serve_retire) begin
+        read_slot_q <= next_slot(read_slot_q);
+      end
+      if (decode_take) begin
+        serving_q <= 1'b1;
+      end
+      else if (serve_retire) begin
+        serving_q <= 1'b0;
+      end
+    end
+  end
+
+  // Decode the oldest response not yet served
+  assign decode_slot = serving_q ? next_slot(read_slot_q) : read_slot_q;
+  assign decode_valid = occupancy > {2'b0, serving_q};
+  assign decode_tag = slot_tag[decode_slot];
+  assign decode_err = slot_err[decode_slot];
+  assign serve_data = slot_data[read_slot_q];
+
+  // Queue checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (occupancy <= 3'(INGRESS_DEPTH))
+        else $error("response queue overflow");
+      assert (!(decode_take && !decode_valid))
+        else $error("response decoded while none waits");
+      assert (!(serve_retire && !serving_q))
+        else $error("response retired while none is served");
+      assert (!(net_cmd_valid && drain_active))
+        else $error("command sent during the post-reset drain");
+    end
+  end
+
+endmodule
