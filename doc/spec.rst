@@ -291,6 +291,10 @@ The store buffer, get tracker and banks follow these rules. Each rule is followe
 
 7. Puts and gets may be answered in any order. A response whose tag names no live entry of its kind is dropped and counted in RSP_DROPPED. A put acknowledgment for an entry that has no put outstanding is dropped and counted in PROTOCOL_ERR. The network is free to reorder, and a stray response, such as one from before a reset, must change no state.
 
+Three further rules came out of the protocol models. S1 treats a fill that is being merged in the same cycle as already merged, so a load waits and a store cancels the install, because otherwise a load can join a get whose data no longer covers it. A fill is not merged at an edge where a store-data write to its line is pending, and no store-data read of an entry is granted at the edge at which the entry is written. A lookup that is repeated holds in S1 and reads the tags again, and its store-buffer action takes effect only at the edge at which it leaves S1.
+
+A load can return the bytes of a store that the host sent after the load, as long as that store was taken before the load's completion. "stpw interface" (section Outcomes where requests meet) allows this.
+
 The message model and the pipeline model check these rules at the smallest sizes at which requests collide. "Protocol models" gives what each model covers and what it leaves out.
 
 Descriptor writes
@@ -301,7 +305,7 @@ A descriptor write is a fence for its window. It runs in these steps:
 1. The ring write reaches the core and STATUS shows the fence. Later frames come back not taken, because the ring handshake stays busy.
 2. The window's stream trackers are cleared, and no new stream starts in the window until step 5 ends.
 3. The window's open store entries are marked for issue. New requests to the window wait in S1.
-4. Once no store entry and no get entry of the window is live, both halves of the descriptor and its valid bit are written in the first cycle of the sweep, when no request reads the window table.
+4. Once no store entry and no get entry of the window is live, and every request that left S1 before the fence started has passed S3, both halves of the descriptor and its valid bit are written in the first cycle of the sweep, when no request reads the window table.
 5. All tags of all banks are invalidated by a 32-cycle sweep, during which no request moves. Requests that waited then continue under the new mapping.
 
 Requests to other windows keep moving until a request to the fenced window reaches S1. That request holds the requests behind it until step 5 ends. A request that waits in S1 for the fence does not block put issue (rule 2) or update requests, and the window's entries can drain.
