@@ -41,12 +41,14 @@ set_memory_limit 65536
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Price the leakiest threshold, which holds the SLVT share down
-set_layout_estimate -figures [list derate 0.05 leak_price $::env(SYNTH_LEAK_PRICE)]
+# Price the leakiest threshold, which holds the SLVT share down. Port budgets count from the mean clock
+# arrival at the registers, so the tree's latency cancels on port paths as on the others: estimate none.
+set_layout_estimate -figures [list derate 0.05 leak_price $::env(SYNTH_LEAK_PRICE) latency 0]
 
 synthesize -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
+report_estimate -path_count 10 > $out/estimate.rpt
 write_netlist -flat $out/$top.v
