@@ -39,7 +39,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all synth floorplan place early check-floorplan test-check-floorplan picture clean-flow FORCE
+.PHONY: all synth floorplan place early report check-floorplan test-check-floorplan picture clean-flow FORCE
 all: place
 
 # Synthesis
@@ -91,6 +91,12 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 test-check-floorplan:
 	$(ROOT)/tests/check_floorplan_test.sh
+
+# Timing, cells and thresholds of the placed design
+report: $(RESULTS)/3_place.odb
+	REPORT_DATABASE=$(RESULTS)/3_place.odb REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=40 \
+	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_place.rpt 2>&1
+	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_place.rpt
 
 # Layout picture
 picture: $(RESULTS)/3_place.odb

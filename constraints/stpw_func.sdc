@@ -51,6 +51,14 @@ set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 141.8 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
+# scan_en also enables the ring-domain scan flops, which time it against ring_clk by a fifth of its period
+set_input_delay {*}$ring_outside -max 800 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+# scan_en arrives in each domain by that domain's own delay, so its arrival on one clock is not timed at the other
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# scan_en arrives in each domain by that domain's own delay, so its arrival on one clock is not timed at the other
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
 # Register ring
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]

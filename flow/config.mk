@@ -45,8 +45,9 @@ export REMOVE_ABC_BUFFERS = 0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(STPW_ROOT)/flow/rules.tcl
-export PRE_DETAIL_PLACE_TCL = $(STPW_ROOT)/flow/rules.tcl
+export PRE_GLOBAL_PLACE_TCL = $(STPW_ROOT)/flow/place.tcl
+export PRE_RESIZE_TCL = $(STPW_ROOT)/flow/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(STPW_ROOT)/flow/recover.tcl
 
 # Routing layers: signals on M2 to M7, clock trunks on M5 to M7
 export MIN_ROUTING_LAYER = M2

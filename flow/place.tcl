@@ -1,0 +1,3 @@
+# Placement settings
+
+source [file join [file dirname [info script]] rules.tcl]
