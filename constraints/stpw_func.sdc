@@ -46,18 +46,21 @@ set_output_delay {*}$core_outside -min 0 $net_outputs
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max 141.8 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 141.8 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 141.8 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
-# scan_en also enables the ring-domain scan flops, which time it against ring_clk by a fifth of its period
-set_input_delay {*}$ring_outside -max 800 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-# scan_en arrives in each domain by that domain's own delay, so its arrival on one clock is not timed at the other
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# scan_en arrives in each domain by that domain's own delay, so its arrival on one clock is not timed at the other
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# The scan ports also serve the ring-domain flops and their chain, timed against ring_clk by a fifth of its period
+set_input_delay {*}$ring_outside -max 800 -add_delay $scan_inputs
+set_input_delay {*}$ring_outside -min 0 -add_delay $scan_inputs
+set_output_delay {*}$ring_outside -max 800 -add_delay $scan_outputs
+set_output_delay {*}$ring_outside -min 0 -add_delay $scan_outputs
+# Each domain times the scan ports by its own clock's delay, so a core_clk arrival is not timed at ring_clk
+set_false_path -from [get_clocks core_clk] -through [concat $scan_inputs $scan_outputs] -to [get_clocks ring_clk]
+# Each domain times the scan ports by its own clock's delay, so a ring_clk arrival is not timed at core_clk
+set_false_path -from [get_clocks ring_clk] -through [concat $scan_inputs $scan_outputs] -to [get_clocks core_clk]
 
 # Register ring
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]

@@ -31,8 +31,8 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Core ports, resets included, since the tester drives core_rst_n through the bypass
-set core_inputs [get_ports -filter "direction == input" {host_* net_* scan_in* scan_en test_mode core_rst_n}]
-set core_outputs [get_ports -filter "direction == output" {host_* net_* scan_out*}]
+set core_inputs [get_ports -filter "direction == input" {host_* net_* test_mode core_rst_n}]
+set core_outputs [get_ports -filter "direction == output" {host_* net_*}]
 set_input_delay {*}$core_outside -max 1000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 1000 $core_outputs
@@ -45,6 +45,22 @@ set_input_delay {*}$ring_outside -max 1000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 1000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Scan ports, which serve chains of both domains, timed against each clock
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max 1000 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 1000 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_input_delay {*}$ring_outside -max 1000 -add_delay $scan_inputs
+set_input_delay {*}$ring_outside -min 0 -add_delay $scan_inputs
+set_output_delay {*}$ring_outside -max 1000 -add_delay $scan_outputs
+set_output_delay {*}$ring_outside -min 0 -add_delay $scan_outputs
+# Each chain runs on one clock and the tester times its ports by that clock, so a core_clk arrival is not timed at ring_clk
+set_false_path -from [get_clocks core_clk] -through [concat $scan_inputs $scan_outputs] -to [get_clocks ring_clk]
+# Each chain runs on one clock and the tester times its ports by that clock, so a ring_clk arrival is not timed at core_clk
+set_false_path -from [get_clocks ring_clk] -through [concat $scan_inputs $scan_outputs] -to [get_clocks core_clk]
 
 # Ring handshake
 # These paths cross between the asynchronous ring_clk and core_clk inside the ring station. Each is bounded to
