@@ -46,6 +46,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(STPW_ROOT)/flow/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(STPW_ROOT)/flow/stitch.tcl
 export PRE_RESIZE_TCL = $(STPW_ROOT)/flow/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(STPW_ROOT)/flow/recover.tcl
 

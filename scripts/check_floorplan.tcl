@@ -371,6 +371,86 @@ check scan_flops {
     "$scan scan flops, $unhooked without scan_en, [llength $plain] plain flops off the synchronizers[expr {[llength $plain] ? ", such as [lindex $plain 0]" : ""}]"
 }
 
+# Scan chains: from each scan_in port through scan flops of one clock to its scan_out port, at most 700 long
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$name eq "SI" && [string match SDFH* $master]} { lappend found [list flop [$iterm getInst]] }
+        if {$name eq "A" && [string match BUF* $master]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+      }
+    }
+    set nets $further
+  }
+  if {[llength $found] != 1} { return "" }
+  return [lindex $found 0]
+}
+
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+check scan_chains {
+  set wrong {}
+  set chained 0
+  set lengths {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+    set length 0
+    set clocks {}
+    set step [chain_next [$bterm getNet]]
+    while {[lindex $step 0] eq "flop"} {
+      set inst [lindex $step 1]
+      incr length
+      dict set clocks [clock_of $inst] 1
+      if {$length > 5000} break
+      set step [chain_next [[$inst findITerm QN] getNet]]
+    }
+    if {[lindex $step 0] ne "port"} {
+      lappend wrong "scan_in\[$index\] ends after $length flops without a scan output"
+      continue
+    }
+    if {[lindex $step 1] ne "scan_out\[$index\]"} { lappend wrong "scan_in\[$index\] ends at [lindex $step 1]" }
+    if {$length > 700} { lappend wrong "chain $index holds $length flops" }
+    if {[dict size $clocks] != 1} { lappend wrong "chain $index runs on [dict size $clocks] clocks" }
+    incr chained $length
+    lappend lengths $length
+  }
+  set scan 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan }
+  }
+  if {$chained != $scan} { lappend wrong "$chained of $scan scan flops on chains" }
+  if {[llength $lengths] == 0} { lappend wrong "no chain" }
+  report scan_chains [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? [join [lrange $wrong 0 4] "; "] : "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $chained scan flops in all"}]
+}
+
 # Pin-dense cells keep one free site on each side
 check padding {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
