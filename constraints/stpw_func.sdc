@@ -52,15 +52,15 @@ set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 141.8 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
-# The scan ports also serve the ring-domain flops and their chain, timed against ring_clk by a fifth of its period
-set_input_delay {*}$ring_outside -max 800 -add_delay $scan_inputs
-set_input_delay {*}$ring_outside -min 0 -add_delay $scan_inputs
-set_output_delay {*}$ring_outside -max 800 -add_delay $scan_outputs
-set_output_delay {*}$ring_outside -min 0 -add_delay $scan_outputs
-# Each domain times the scan ports by its own clock's delay, so a core_clk arrival is not timed at ring_clk
-set_false_path -from [get_clocks core_clk] -through [concat $scan_inputs $scan_outputs] -to [get_clocks ring_clk]
-# Each domain times the scan ports by its own clock's delay, so a ring_clk arrival is not timed at core_clk
-set_false_path -from [get_clocks ring_clk] -through [concat $scan_inputs $scan_outputs] -to [get_clocks core_clk]
+# The scan ports, timed on core_clk, also reach the ring-domain flops and their chain.
+# Scan inputs into ring_clk flops, bounded to one core period like the other crossings
+set_max_delay 709 -ignore_clock_latency -from $scan_inputs -to [get_clocks ring_clk]
+# Scan inputs into ring_clk flops, no hold check between asynchronous clocks
+set_false_path -hold -from $scan_inputs -to [get_clocks ring_clk]
+# Ring chain to its scan output, bounded to one core period like the other crossings
+set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_outputs
+# Ring chain to its scan output, no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to $scan_outputs
 
 # Register ring
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]

@@ -46,21 +46,23 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 1000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Scan ports, which serve chains of both domains, timed against each clock
+# Scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max 1000 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 1000 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
-set_input_delay {*}$ring_outside -max 1000 -add_delay $scan_inputs
-set_input_delay {*}$ring_outside -min 0 -add_delay $scan_inputs
-set_output_delay {*}$ring_outside -max 1000 -add_delay $scan_outputs
-set_output_delay {*}$ring_outside -min 0 -add_delay $scan_outputs
-# Each chain runs on one clock and the tester times its ports by that clock, so a core_clk arrival is not timed at ring_clk
-set_false_path -from [get_clocks core_clk] -through [concat $scan_inputs $scan_outputs] -to [get_clocks ring_clk]
-# Each chain runs on one clock and the tester times its ports by that clock, so a ring_clk arrival is not timed at core_clk
-set_false_path -from [get_clocks ring_clk] -through [concat $scan_inputs $scan_outputs] -to [get_clocks core_clk]
+
+# The scan ports, timed on core_clk, also carry the ring-domain chain.
+# Scan input of the ring chain, bounded to one shift period like the other crossings
+set_max_delay 5000 -ignore_clock_latency -from $scan_inputs -to [get_clocks ring_clk]
+# Scan input of the ring chain, no hold check between asynchronous clocks
+set_false_path -hold -from $scan_inputs -to [get_clocks ring_clk]
+# Scan output of the ring chain, bounded to one shift period like the other crossings
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_outputs
+# Scan output of the ring chain, no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to $scan_outputs
 
 # Ring handshake
 # These paths cross between the asynchronous ring_clk and core_clk inside the ring station. Each is bounded to

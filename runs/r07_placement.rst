@@ -87,3 +87,14 @@ Setup misses by about 150 ps more than the target, and 5,374 endpoints are below
 The macro inputs are the worst case, because a fakeram input needs 50 ps of setup and carries the 10% derate of a typical-only view. The two ready inputs have 399 ps (host) and 329 ps (network) inside the block, and each steers a queue and a 512-bit register behind it.
 
 The layout picture is doc/layout_placed.png, made by make picture from this database.
+
+Early sign-off
+--------------
+
+``signoff run signoff/stpw.toml --early build/flow/placed.def`` on this database first failed its check ``constrained``. The scan ports had delays against both clocks with full false paths between them, which left the crossings from a ring_clk arrival into core flops without a bound:
+
+::
+
+   fail crossings/func: ... ring_clk to core_clk: no bound on the paths to gen_bank[0].u_bank.read_line[0]$_DFF_P_/SE ... and 25639 more
+
+The scan ports are now timed on core_clk alone, and their paths into and out of the ring domain are bounded by set_max_delay with the hold check removed, as the other crossings are. The same database then gave SIGNOFF PARTIAL, with lock, placement, constrained, exceptions and sdc passing in both modes. Its only note is that scan_in[63] and scan_out[63], which carry the ring chain, are timed by their maximum delays and have no port budget.
