@@ -26,7 +26,8 @@ export SYNTH_LEAK_PRICE ?= 0.04
 
 # Layout settings and hooks
 FLOW_CONFIG := $(ROOT)/flow/config.mk
-FLOW_SCRIPTS := $(FLOW_CONFIG) $(wildcard $(ROOT)/flow/*.tcl)
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,prepare.tcl scan.tcl geometry.tcl pins.tcl floorplan.tcl rules.tcl pdn.tcl pdn_vias.tcl write_def.tcl)
+PLACE_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl stitch.tcl recover.tcl rules.tcl write_def.tcl)
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) STPW_ROOT=$(ROOT) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
@@ -39,7 +40,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all synth floorplan place early report check-floorplan test-check-floorplan picture clean-flow FORCE
+.PHONY: all ci synth floorplan place early report check-floorplan test-check-floorplan picture clean-flow FORCE
 all: place
 
 # Synthesis
@@ -55,7 +56,7 @@ synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 # Floorplan: macros, pins, scan flops, taps and power grid
 $(STAMPS)/floorplan.key: $(SYNTH_DIR)/$(DESIGN_NAME).v FORCE
-	$(call content_key,$@,$(SYNTH_DIR)/$(DESIGN_NAME).v $(SYNTH_SDC) $(FLOW_SCRIPTS) $(ROOT)/tools/tools.mk,)
+	$(call content_key,$@,$(SYNTH_DIR)/$(DESIGN_NAME).v $(SYNTH_SDC) $(FLOORPLAN_SCRIPTS) $(ROOT)/tools/tools.mk,)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key
 	@echo "floorplanning $(DESIGN_NAME)"
@@ -69,7 +70,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement
 $(STAMPS)/place.key: $(RESULTS)/2_floorplan.odb FORCE
-	$(call content_key,$@,$(RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS),)
+	$(call content_key,$@,$(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS),)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.key
 	@echo "placing $(DESIGN_NAME)"
@@ -102,6 +103,14 @@ report: $(RESULTS)/3_place.odb
 picture: $(RESULTS)/3_place.odb
 	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(ROOT)/doc/layout_placed.png PICTURE_RESOLUTION=0.5 \
 	$(VIEW) $(ROOT)/scripts/layout_picture.tcl
+
+# Continuous integration: sign-off of the sources, the flow as far as it goes, and its checks
+ci:
+	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) test-check-floorplan
+	$(MAKE) early
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)
