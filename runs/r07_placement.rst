@@ -86,7 +86,7 @@ Setup misses by about 150 ps more than the target, and 5,374 endpoints are below
 
 The macro inputs are the worst case, because a fakeram input needs 50 ps of setup and carries the 10% derate of a typical-only view. The two ready inputs have 399 ps (host) and 329 ps (network) inside the block, and each steers a queue and a 512-bit register behind it.
 
-The layout picture is doc/layout_placed.png, made by make picture from this database.
+The layout picture doc/layout_placed.png was first made from this database by make picture, and now shows r09.
 
 Early sign-off
 --------------

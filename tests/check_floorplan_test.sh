@@ -39,10 +39,10 @@ done
 # Settings that route signals on M8 and M9 and clock trunks below M5
 expect_failure bad_settings routing_layers $build/floorplan.def $build/placed.def $cases/check_floorplan_bad_settings.mk
 
-# A data macro of bank 0 turned so that its pins face away from the channel
-echo "test turned_macro: turning the first data macro of bank 0"
+# A mirrored data macro turned back, so that its pins face away from its channel
+echo "test turned_macro: turning the first mirrored data macro"
 awk 'BEGIN { done = 0 }
-     !done && /u_bank_gen\\\[0\\\]/ && / fakeram7_64x256 / && / FN ;/ { sub(/ FN ;/, " N ;"); done = 1 }
+     !done && / fakeram7_64x256 / && / FN ;/ { sub(/ FN ;/, " N ;"); done = 1 }
      { print }' $build/placed.def > "$work/turned_macro.def"
 if cmp -s $build/placed.def "$work/turned_macro.def"; then
     echo "test turned_macro: FAILED, found no macro to turn"
