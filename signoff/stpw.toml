@@ -63,13 +63,13 @@ reason = "asynchronous assertion at the port, released by the ring reset synchro
 # Ring handshake flags
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_station.request_q", "u_ring_station.acknowledge_q", "u_ring_station.armed_q"]
+from = ["u_ring_station.request_q*", "u_ring_station.acknowledge_q*", "u_ring_station.armed_q*"]
 reason = "four-phase handshake flags, each through its own two-flop synchronizer"
 
 # Ring handshake payloads
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_station.hold_write_q", "u_ring_station.hold_addr_q", "u_ring_station.hold_data_q", "u_ring_station.read_data_q"]
+from = ["u_ring_station.hold_write_q*", "u_ring_station.hold_addr_q*", "u_ring_station.hold_data_q*", "u_ring_station.read_data_q*"]
 reason = "held while the request or acknowledgment that enables their capture passes its synchronizer"
 
 # Scan
