@@ -33,3 +33,8 @@ r08 put soft placement blockages over the far part of each bank channel, beyond 
      - -238.6 ps
 
 r09 is the committed flow. Its placement was run twice with the same figures, at 8 threads. The remaining overflow is to be worked at the clock tree and routing stages, which were not run. doc/layout_placed.png now shows r09.
+
+Checks on the r09 database
+--------------------------
+
+The early sign-off run of r09 (make early) ended SIGNOFF PARTIAL, with lock, placement, constrained, exceptions and sdc passing. With a copy of signoff/stpw.toml that names build/flow/placed.def as its layout, ``--only crossings,grid,macros`` passed grid (7 of 7 items) and macros (19 of 19). Crossings first failed on the ring chain's last flop, u_ring_station.ring_out_frame_q, which drives scan_out[63] while the constraints time that port on core_clk. signoff/stpw.toml now lists that crossing as scheme "other" with its reason, and the check then passed 8 of 8 items. The shift mode was not searched, since it only shifts the chains.

@@ -72,6 +72,13 @@ scheme = "qualified"
 from = ["u_ring_station.hold_write_q*", "u_ring_station.hold_addr_q*", "u_ring_station.hold_data_q*", "u_ring_station.read_data_q*"]
 reason = "held while the request or acknowledgment that enables their capture passes its synchronizer"
 
+# Ring-domain scan chain
+[[crossing]]
+scheme = "other"
+from = ["u_ring_station.*"]
+to = ["scan_out*"]
+reason = "the ring_clk scan chain ends on a scan output that the constraints time on core_clk; the tester reads it only while shifting, on ring_clk"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
