@@ -114,3 +114,5 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)
+
+include $(ROOT)/verify.mk

@@ -1,0 +1,10 @@
+# Verification targets of the stpw build
+
+# Protocol models, run outside CI
+.PHONY: model bench
+model:
+	bash $(ROOT)/model/murphi/run.sh $(ROOT)/build/murphi
+
+# Testbench as sign-off runs it
+bench:
+	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench
