@@ -78,40 +78,58 @@ module stpw_tb;
   end
 
   // Random numbers, own generator so that every simulator gives the same run
-  bit [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+  class tb_random;
+    static bit [63:0] state = 64'h2545_F491_4F6C_DD1D;
+
+    static function bit [63:0] next64();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    static function int below(int limit);
+      if (limit <= 1) return 0;
+      return int'(next64() % 64'(limit));
+    endfunction
+
+    static function line_t line();
+      line_t value;
+      for (int i = 0; i < 8; i++) value[64*i +: 64] = next64();
+      return value;
+    endfunction
+
+    static function mask_t be();
+      mask_t value;
+      case (below(6))
+        0: value = '1;
+        1: value = 64'hFF << (8 * below(8));
+        2: value = 64'h1 << below(64);
+        3: value = 64'hFFFF_FFFF << (32 * below(2));
+        default: value = next64() & next64();
+      endcase
+      return value == 0 ? 64'h1 : value;
+    endfunction
+  endclass
 
   function automatic bit [63:0] random64();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state;
+    return tb_random::next64();
   endfunction
 
   function automatic int random_below(int limit);
-    if (limit <= 1) return 0;
-    return int'(random64() % 64'(limit));
+    return tb_random::below(limit);
   endfunction
 
   function automatic int random_range(int low, int high);
-    return low + random_below(high - low + 1);
+    return low + tb_random::below(high - low + 1);
   endfunction
 
   function automatic line_t random_line();
-    line_t line;
-    for (int i = 0; i < 8; i++) line[64*i +: 64] = random64();
-    return line;
+    return tb_random::line();
   endfunction
 
   function automatic mask_t random_be();
-    mask_t be;
-    case (random_below(6))
-      0: be = '1;
-      1: be = 64'hFF << (8 * random_below(8));
-      2: be = 64'h1 << random_below(64);
-      3: be = 64'hFFFF_FFFF << (32 * random_below(2));
-      default: be = random64() & random64();
-    endcase
-    return be == 0 ? 64'h1 : be;
+    return tb_random::be();
   endfunction
 
   function automatic mask_t chunk(int index);
@@ -1706,7 +1724,7 @@ module stpw_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("trace=%h", model.trace_key)) model.tracing = 1;
-    random_state = mix64(64'(seed) ^ 64'h1234_5678);
+    tb_random::state = mix64(64'(seed) ^ 64'h1234_5678);
     foreach (tag_users[t]) tag_users[t] = 0;
 
     case (test_name)
