@@ -264,7 +264,7 @@ module stpw
   logic [BANK_W-1:0]     s4_bank;
   logic                  s4_overlay;
   logic                  s4_update;
-  logic                  s5_update_write;
+  logic                  update_write;
   logic                  update_pending;
   logic [LINE_W-1:0]     update_line;
   logic [SB_INDEX_W-1:0] update_entry;
@@ -639,7 +639,7 @@ module stpw
     .s4_overlay          (s4_overlay),
     .s4_update           (s4_update),
     .bank_lines          (bank_lines),
-    .s5_update_write     (s5_update_write),
+    .update_write     (update_write),
     .cpl_push            (cpl_push),
     .cpl_push_unreserved (cpl_push_unreserved),
     .cpl_push_tag        (cpl_push_tag),
@@ -808,7 +808,7 @@ module stpw
     .s4_bank               (s4_bank),
     .s4_overlay            (s4_overlay),
     .s4_update             (s4_update),
-    .s5_update_write       (s5_update_write),
+    .update_write       (update_write),
     .update_pending        (update_pending),
     .update_line           (update_line),
     .update_injected       (update_injected),

@@ -128,7 +128,7 @@ module stpw_req_pipe
   output logic [BANK_W-1:0]     s4_bank,
   output logic                  s4_overlay,
   output logic                  s4_update,
-  output logic                  s5_update_write,
+  output logic                  update_write,
 
   // Update of a put
   input  logic                  update_pending,
@@ -156,6 +156,10 @@ module stpw_req_pipe
 );
 
   // S0 selection
+  logic                  update_ready;
+  logic                  host_stuck;
+  logic                  update_first;
+  logic [3:0]            update_wait_q;
   logic                  s0_valid;
   source_t               s0_source;
   logic [LINE_W-1:0]     s0_line;
@@ -193,6 +197,7 @@ module stpw_req_pipe
   logic                  s1_gt_valid;
   logic [GT_INDEX_W-1:0] s1_gt_index;
   logic [SB_ENTRIES-1:0] s1_held_live;
+  logic [SB_ENTRIES-1:0] freed_onehot;
   logic                  s1_bounce_any;
   logic                  s1_advance;
 
@@ -237,7 +242,6 @@ module stpw_req_pipe
   logic                  s2_need_older;
   logic                  s2_need_newer;
   logic                  s2_reads_complete;
-  logic                  s2_port_ok;
   logic                  s2_load_ok;
   logic                  s2_advance;
   logic                  s2_replay;
@@ -272,16 +276,35 @@ module stpw_req_pipe
   logic                  s4_update_q;
   logic [BANK_SET_W-1:0] s4_set_q;
   logic [1:0]            s4_way_q;
-  logic                  s5_update_q;
-  logic [BANK_W-1:0]     s5_bank_q;
-  logic [BANK_SET_W-1:0] s5_set_q;
-  logic [1:0]            s5_way_q;
+  logic                  writeback_q;
+  logic [BANK_W-1:0]     writeback_bank_q;
+  logic [BANK_SET_W-1:0] writeback_set_q;
+  logic [1:0]            writeback_way_q;
+  logic                  writeback_go;
 
   // Fill install
   logic [3:0]            fill_protected;
   logic [1:0]            fill_way_final;
 
-  // Choose the request for S0: a replay, then an update, then the host, then a prefetch
+  // Let an update go first when the host head is stuck or the update has waited long
+  assign update_ready = update_pending && !(s1_valid_q && s1_source_q == SOURCE_UPDATE);
+  assign host_stuck = head_write && !sb_alloc_ready
+                   || fence_active && head_line[LINE_W-1:OFFSET_W] == fence_window;
+  assign update_first = update_ready && (!head_valid || host_stuck || update_wait_q == '1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_wait_q <= '0;
+    end
+    else if (!update_ready || update_first) begin
+      update_wait_q <= '0;
+    end
+    else begin
+      update_wait_q <= update_wait_q + 4'd1;
+    end
+  end
+
+  // Choose the request for S0: a replay, then the host, then an update, then a prefetch
   always_comb begin
     s0_valid = 1'b0;
     s0_source = SOURCE_HOST;
@@ -295,7 +318,7 @@ module stpw_req_pipe
       s0_tag = s2_tag_q;
       s0_write = 1'b0;
     end
-    else if (update_pending && !(s1_valid_q && s1_source_q == SOURCE_UPDATE)) begin
+    else if (update_first) begin
       s0_valid = 1'b1;
       s0_source = SOURCE_UPDATE;
       s0_line = update_line;
@@ -343,6 +366,9 @@ module stpw_req_pipe
   assign s0_collided = (s2_invalidate_now && s2_bank == s0_bank && s2_set == s0_set)
                     || (fill_request && fill_bank == s0_bank && fill_set == s0_set);
 
+  // An entry freed at this edge leaves every match taken before it
+  assign freed_onehot = sb_freed ? (SB_ENTRIES'(1) << sb_freed_index) : '0;
+
   // S1 register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -366,7 +392,7 @@ module stpw_req_pipe
       s1_alloc_index_q <= sb_alloc_index;
       if (s0_source == SOURCE_HOST) begin
         s1_match_open_q <= sb_head_match_open;
-        s1_match_held_q <= sb_head_match_held;
+        s1_match_held_q <= sb_head_match_held & ~freed_onehot;
       end
       else begin
         s1_match_open_q <= '0;
@@ -403,7 +429,7 @@ module stpw_req_pipe
   assign update_injected = s1_advance && s1_source_q == SOURCE_UPDATE;
 
   // Write the store's bytes as it leaves S1; a bounced store gives back its new entry
-  assign s1_held_live = s1_match_held_q & ~((sb_freed ? (SB_ENTRIES'(1) << sb_freed_index) : '0));
+  assign s1_held_live = s1_match_held_q & ~freed_onehot;
   assign sb_write = s1_advance && s1_target_valid;
   assign sb_write_index = s1_target_index;
   assign sb_write_alloc = s1_alloc_q;
@@ -515,11 +541,10 @@ module stpw_req_pipe
   assign s2_reads_complete = !(s2_need_older || s2_need_newer) || (load_read_grant && !(s2_need_older && s2_need_newer));
 
   // A load leaves only when it has what any outcome could need, so that its hit does not steer the stall
-  assign s2_port_ok = !(s5_update_q && s5_bank_q == s2_bank);
-  assign s2_load_ok = cpl_launch_ok && s2_reads_complete && s2_port_ok && gt_waiter_ready
+  assign s2_load_ok = cpl_launch_ok && s2_reads_complete && gt_waiter_ready
                    && (s2_gt_valid_q || (gt_alloc_ready && gt_get_queue_ready));
   assign s2_replay = s2_valid_q && s2_load && s2_stale_gt;
-  assign s2_advance = s2_valid_q && (s2_load ? (s2_load_ok && !s2_stale_gt) : (s2_source_q == SOURCE_UPDATE) ? s2_port_ok : 1'b1);
+  assign s2_advance = s2_valid_q && (!s2_load || s2_load_ok && !s2_stale_gt);
   assign s2_leave = s2_advance || s2_replay;
 
   // Outcomes
@@ -567,7 +592,7 @@ module stpw_req_pipe
       s3_get_q <= 1'b0;
       s4_cpl_q <= 1'b0;
       s4_update_q <= 1'b0;
-      s5_update_q <= 1'b0;
+      writeback_q <= 1'b0;
     end
     else begin
       s3_cpl_q <= cpl_reserve;
@@ -576,7 +601,12 @@ module stpw_req_pipe
       s3_get_q <= gt_alloc;
       s4_cpl_q <= s3_cpl_q;
       s4_update_q <= s3_update_q;
-      s5_update_q <= s4_update_q;
+      if (s4_update_q) begin
+        writeback_q <= 1'b1;
+      end
+      else if (writeback_go) begin
+        writeback_q <= 1'b0;
+      end
     end
   end
 
@@ -598,9 +628,11 @@ module stpw_req_pipe
     s4_overlay_q <= s3_overlay_q;
     s4_set_q <= s3_set_q;
     s4_way_q <= s3_way_q;
-    s5_bank_q <= s4_bank_q;
-    s5_set_q <= s4_set_q;
-    s5_way_q <= s4_way_q;
+    if (s4_update_q) begin
+      writeback_bank_q <= s4_bank_q;
+      writeback_set_q <= s4_set_q;
+      writeback_way_q <= s4_way_q;
+    end
   end
 
   assign s4_cpl = s4_cpl_q;
@@ -609,7 +641,7 @@ module stpw_req_pipe
   assign s4_bank = s4_bank_q;
   assign s4_overlay = s4_overlay_q;
   assign s4_update = s4_update_q;
-  assign s5_update_write = s5_update_q;
+  assign update_write = writeback_go;
 
   // New store entries and gets take the descriptor's node and remote line address
   assign sb_capture = s3_capture_q;
@@ -622,14 +654,16 @@ module stpw_req_pipe
   assign gt_get_push_node = s3_node_q;
   assign gt_get_push_remote = s3_remote_q;
 
-  // Update write-back; a miss in S2 ends the update at once
+  // Write the merged line back when no lookup reads the bank; a miss in S2 ends the update at once
+  assign writeback_go = writeback_q && !((s2_read_now || s2_invalidate_now) && s2_bank == writeback_bank_q);
+
   for (genvar b = 0; b < BANKS; b++) begin : gen_update
-    assign bank_update[b] = s5_update_q && s5_bank_q == BANK_W'(b);
+    assign bank_update[b] = writeback_go && writeback_bank_q == BANK_W'(b);
   end
 
-  assign bank_update_set = s5_set_q;
-  assign bank_update_way = s5_way_q;
-  assign update_done = s5_update_q || (s2_advance && s2_source_q == SOURCE_UPDATE && !s2_hit);
+  assign bank_update_set = writeback_set_q;
+  assign bank_update_way = writeback_way_q;
+  assign update_done = writeback_go || (s2_advance && s2_source_q == SOURCE_UPDATE && !s2_hit);
 
   // Entries whose store has yet to write its bytes or descriptor
   assign sb_busy = s1_target_onehot
@@ -648,8 +682,8 @@ module stpw_req_pipe
     if (s4_update_q && s4_bank_q == fill_bank && s4_set_q == fill_set) begin
       fill_protected[s4_way_q] = 1'b1;
     end
-    if (s5_update_q && s5_bank_q == fill_bank && s5_set_q == fill_set) begin
-      fill_protected[s5_way_q] = 1'b1;
+    if (writeback_q && writeback_bank_q == fill_bank && writeback_set_q == fill_set) begin
+      fill_protected[writeback_way_q] = 1'b1;
     end
     fill_way_final = fill_way;
     if (fill_protected[fill_way]) begin
@@ -661,7 +695,7 @@ module stpw_req_pipe
     end
   end
 
-  assign fill_go = fill_request && !sweep_active && !s5_update_q
+  assign fill_go = fill_request && !sweep_active && !writeback_go
                 && !((s2_read_now || s2_invalidate_now) && s2_bank == fill_bank);
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_fill

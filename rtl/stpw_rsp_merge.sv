@@ -30,7 +30,7 @@ module stpw_rsp_merge
   input  logic                  s4_overlay,
   input  logic                  s4_update,
   input  logic [BANKS-1:0][511:0] bank_lines,
-  input  logic                  s5_update_write,
+  input  logic                  update_write,
 
   // Completion queue
   output logic                  cpl_push,
@@ -271,7 +271,7 @@ module stpw_rsp_merge
 
   stpw_clock_gate u_s5_gate (
     .clk         (clk),
-    .enable      (s4_cpl || s4_update),
+    .enable      (s4_cpl),
     .test_enable (scan_en),
     .gated_clk   (s5_clk)
   );
@@ -279,7 +279,7 @@ module stpw_rsp_merge
   always_ff @(posedge s5_clk) begin
     s5_tag_q <= s4_tag;
     s5_status_q <= s4_status;
-    s5_data_q <= (s4_status == 2'd0 || s4_update) ? s4_merged : '0;
+    s5_data_q <= (s4_status == 2'd0) ? s4_merged : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -298,7 +298,7 @@ module stpw_rsp_merge
   assign cpl_push_status = s5_cpl_q ? s5_status_q : serve_err_q ? 2'd2 : 2'd0;
   assign cpl_push_data = s5_cpl_q ? s5_data_q : serve_err_q ? '0 : fill_merged;
 
-  // Put register: fields at the grant, data one cycle later
+  // Put register: fields at the grant, data one cycle later; an update merges the cached line into it after the put has left
   assign put_free = !put_loading_q && !put_valid_q;
   assign put_done = put_valid_q && (put_sent_q || put_taken) && (!put_update_q || put_updated_q || update_done);
 
@@ -319,14 +319,19 @@ module stpw_rsp_merge
 
   stpw_clock_gate u_put_data_gate (
     .clk         (clk),
-    .enable      (put_read_q),
+    .enable      (put_read_q || s4_update),
     .test_enable (scan_en),
     .gated_clk   (put_data_clk)
   );
 
   always_ff @(posedge put_data_clk) begin
-    put_be_q <= read_be;
-    put_data_q <= read_data;
+    if (put_read_q) begin
+      put_be_q <= read_be;
+      put_data_q <= read_data;
+    end
+    else begin
+      put_data_q <= s4_merged;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -368,7 +373,7 @@ module stpw_rsp_merge
   assign put_out_remote = put_remote_q;
   assign put_be = put_be_q;
   assign put_data = put_data_q;
-  assign update_pending = put_valid_q && put_update_q && !put_injected_q;
+  assign update_pending = put_valid_q && put_update_q && put_sent_q && !put_injected_q;
   assign update_line = put_line_q;
   assign update_entry = put_entry_q;
 
@@ -481,7 +486,7 @@ module stpw_rsp_merge
   assign serve_index = serve_index_q;
 
   // One write bus for all banks
-  assign write_line = s5_update_write ? s5_data_q : fill_merged;
+  assign write_line = update_write ? put_data_q : fill_merged;
 
   // Merge checks
   always_ff @(posedge clk) begin
