@@ -345,8 +345,8 @@ module stpw_req_pipe
   assign s0_fenced = fence_active && s0_line[LINE_W-1:OFFSET_W] == fence_window && s0_source != SOURCE_UPDATE;
   assign s0_needs_alloc = s0_store && !s0_region_fault && !s0_invalid && !(|sb_head_match_open);
 
-  // A store waits while no entry is free, whether or not it would coalesce
-  assign s0_advance = s0_valid && (!s1_valid_q || s1_advance) && !hold && !sweep_active && !table_busy && !s0_fenced
+  // A store waits while no entry is free, whether or not it would coalesce; nothing overtakes a replay
+  assign s0_advance = s0_valid && (!s1_valid_q || s1_advance) && !s2_replay && !hold && !sweep_active && !table_busy && !s0_fenced
                    && !(s0_store && !sb_alloc_ready);
 
   assign head_take = s0_advance && s0_source == SOURCE_HOST;

@@ -97,6 +97,7 @@ module stpw_store_buffer
   logic [SB_ENTRIES-1:0][REMOTE_W-1:0]        remote_q;
   logic [SB_ENTRIES-1:0]                      update_q;
   logic [SB_ENTRIES-1:0]                      update_done_q;
+  logic [SB_ENTRIES-1:0]                      written_q;
   logic [SB_ENTRIES-1:0]                      older_valid_q;
   logic [SB_ENTRIES-1:0][SB_INDEX_W-1:0]      older_index_q;
   logic [SB_ENTRIES-1:0][7:0]                 chunks_q;
@@ -166,7 +167,7 @@ module stpw_store_buffer
     assign in_window[e] = valid[e] && line_q[e][LINE_W-1:OFFSET_W] == fence_window;
     assign head_match_open[e] = (open_entry[e] || marked[e]) && line_q[e] == head_line;
     assign head_match_held[e] = held[e] && line_q[e] == head_line;
-    assign fill_match_open[e] = (open_entry[e] || marked[e]) && line_q[e] == fill_line;
+    assign fill_match_open[e] = (open_entry[e] || marked[e]) && written_q[e] && line_q[e] == fill_line;
     assign fill_match_held[e] = held[e] && line_q[e] == fill_line;
   end
 
@@ -356,6 +357,7 @@ module stpw_store_buffer
         update_done_q[e] <= 1'b0;
         older_valid_q[e] <= 1'b0;
         chunks_q[e] <= '0;
+        written_q[e] <= 1'b0;
       end
       else begin
         if (undone_here || (free_now && check_index_q == SB_INDEX_W'(e))) begin
@@ -378,6 +380,14 @@ module stpw_store_buffer
         end
         else if (ack && ack_index == SB_INDEX_W'(e)) begin
           state_q[e] <= STORE_ACKED;
+        end
+
+        // A fill merges an entry only once its first store has written it
+        if (allocated_here) begin
+          written_q[e] <= 1'b0;
+        end
+        else if (written_here) begin
+          written_q[e] <= 1'b1;
         end
 
         // Chunks written whole, for the full-line rule
