@@ -368,113 +368,11 @@ module stpw_tb;
   endfunction
 
   // Core side: monitor, scoreboard and drivers
+  bit next_cpl_ready = 0;
+  bit next_cmd_ready = 0;
+
   always @(posedge core_clk) begin
-    bit cpl_fire;
-    bit cmd_fire;
-    bit rsp_fire;
-    bit req_fire;
-    string why;
-    cycle++;
-
-    if (!core_rst_n) edges_in_reset++;
-    else edges_in_reset = 0;
-    if (edges_in_reset == 2) core_reset_acted();
-
-    // Check control outputs for unknowns
-    if (reset_acted && $isunknown({host_req_ready, host_cpl_valid, net_cmd_valid, net_rsp_ready}))
-      fail($sformatf("unknown control output: host_req_ready %b host_cpl_valid %b net_cmd_valid %b net_rsp_ready %b",
-                     host_req_ready, host_cpl_valid, net_cmd_valid, net_rsp_ready));
-
-    // Check the ports while the core is in reset
-    if (edges_in_reset >= 2 && (host_req_ready !== 1'b0 || net_rsp_ready !== 1'b0 || host_cpl_valid !== 1'b0 || net_cmd_valid !== 1'b0))
-      fail($sformatf("port open during core reset: host_req_ready %b net_rsp_ready %b host_cpl_valid %b net_cmd_valid %b",
-                     host_req_ready, net_rsp_ready, host_cpl_valid, net_cmd_valid));
-
-    // Check the sweep and the drain after core reset
-    if (core_rst_n && reset_acted) begin
-      longint since;
-      since = cycle - release_cycle;
-      if (since < 32 && host_req_ready === 1'b1) fail($sformatf("host_req_ready is 1 %0d cycles after core reset, before the tag sweep ends", since));
-      if (host_req_ready === 1'b1 && first_ready_cycle < release_cycle) first_ready_cycle = cycle;
-      if (since == 400 && first_ready_cycle < release_cycle) fail("host_req_ready still 0 400 cycles after core reset");
-      if (since < 4096 && net_cmd_valid === 1'b1) fail($sformatf("net_cmd_valid is 1 %0d cycles after core reset, inside the drain", since));
-      if (since >= 8 && since < 4096 && net_rsp_ready !== 1'b1) fail($sformatf("net_rsp_ready is 0 %0d cycles after core reset, inside the drain", since));
-      if (since == 4096 + 16) model.draining = 0;
-    end
-
-    // Check that offered completions and commands stay put
-    if (cpl_waiting && edges_in_reset == 0 && (host_cpl_valid !== 1'b1 || {host_cpl_tag, host_cpl_status, host_cpl_data} !== cpl_held))
-      fail("host_cpl changed or dropped before its transfer");
-    if (cmd_waiting && edges_in_reset == 0 && (net_cmd_valid !== 1'b1 || {net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_data, net_cmd_tag} !== cmd_held))
-      fail("net_cmd changed or dropped before its transfer");
-
-    cpl_fire = host_cpl_valid === 1'b1 && host_cpl_ready === 1'b1;
-    cmd_fire = net_cmd_valid === 1'b1 && net_cmd_ready === 1'b1;
-    rsp_fire = net_rsp_valid === 1'b1 && net_rsp_ready === 1'b1;
-    req_fire = host_req_valid === 1'b1 && host_req_ready === 1'b1;
-    cpl_waiting = host_cpl_valid === 1'b1 && !cpl_fire;
-    cpl_held = {host_cpl_tag, host_cpl_status, host_cpl_data};
-    cmd_waiting = net_cmd_valid === 1'b1 && !cmd_fire;
-    cmd_held = {net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_data, net_cmd_tag};
-
-    // Completion
-    if (cpl_fire) begin
-      longint seq;
-      seq = model.complete(host_cpl_tag, host_cpl_status, host_cpl_data, why);
-      if (seq < 0) fail(why);
-      else begin
-        completed_at[seq] = cycle;
-        completed_status[seq] = host_cpl_status;
-        if (tag_users[host_cpl_tag] > 0) tag_users[host_cpl_tag]--;
-        loads_completed++;
-      end
-    end
-
-    // Command
-    if (cmd_fire) begin
-      why = model.command(cycle, net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_data, net_cmd_tag);
-      if (why != "") fail(why);
-      network_command();
-      if (model.draining) model.draining = 0;
-    end
-
-    // Response
-    if (rsp_fire) begin
-      int kind;
-      kind = model.response(cycle, net_rsp_tag, net_rsp_err);
-      if (rsp_current.stale) begin
-        stale_delivered++;
-        if (core_rst_n && kind != RSP_DROP) fail($sformatf("response tag 0x%02h to a command from before the core reset was not dropped", net_rsp_tag));
-      end
-      rsp_presenting = 0;
-    end
-
-    // Request
-    if (req_fire) begin
-      accepted_at[host_current.seq] = cycle;
-      requests_taken++;
-      if (first_taken_seq < 0 && core_rst_n) first_taken_seq = host_current.seq;
-      if (host_current.write) begin
-        why = model.accept_store(host_current.seq, cycle, host_current.address, host_current.be, host_current.data);
-        if (why != "") fail(why);
-      end
-      else void'(model.accept_load(host_current.seq, cycle, host_current.address, host_current.tag));
-      host_presenting = 0;
-    end
-
-    // Drive the next request
-    if (!host_presenting && host_queue.size() > 0 && host_queue[0].not_before <= cycle + 1) begin
-      int tag;
-      tag = host_queue[0].auto_tag ? free_tag() : host_queue[0].tag;
-      if (tag >= 0) begin
-        host_current = host_queue.pop_front();
-        if (host_current.auto_tag) begin
-          host_current.tag = 8'(tag);
-          tag_users[tag]++;
-        end
-        host_presenting = 1;
-      end
-    end
+    monitors.core_edge();
     host_req_valid <= host_presenting;
     if (host_presenting) begin
       host_req_write <= host_current.write;
@@ -483,24 +381,8 @@ module stpw_tb;
       host_req_data <= host_current.data;
       host_req_tag <= host_current.tag;
     end
-
-    // Drive completion and command readiness
-    host_cpl_ready <= !cpl_ready_low && random_below(100) < cpl_ready_percent;
-    net_cmd_ready <= !cmd_ready_low && random_below(100) < cmd_ready_percent;
-
-    // Drive the next response
-    if (!rsp_presenting) begin
-      int chosen;
-      chosen = network_pick();
-      if (chosen >= 0) begin
-        rsp_current = responses[chosen];
-        responses.delete(chosen);
-        if (rsp_current.put && !rsp_current.err && !rsp_current.applied) model.remote_write(rsp_current.key, rsp_current.be, rsp_current.data);
-        if (!rsp_current.put && !rsp_current.snapshot) rsp_current.data = model.remote_line(rsp_current.key);
-        if (rsp_current.err || rsp_current.put) rsp_current.data = random_line();
-        rsp_presenting = 1;
-      end
-    end
+    host_cpl_ready <= next_cpl_ready;
+    net_cmd_ready <= next_cmd_ready;
     net_rsp_valid <= rsp_presenting;
     if (rsp_presenting) begin
       net_rsp_tag <= rsp_current.tag;
@@ -508,10 +390,6 @@ module stpw_tb;
       net_rsp_err <= rsp_current.err;
     end
 
-    if (cycle >= cycle_limit && !finished) begin
-      fail($sformatf("watchdog: the run did not end within %0d cycles", cycle_limit));
-      verdict();
-    end
   end
 
   // Put a bogus response on the network port
@@ -555,6 +433,7 @@ module stpw_tb;
   bit [15:0] ring_sent[6];
   bit [15:0] ring_back[6];
   longint ring_not_taken = 0;
+  bit ring_trace = 0;
 
   function automatic int ring_push(bit [15:0] words[6], int count = 6);
     ring_word_t w;
@@ -599,6 +478,10 @@ module stpw_tb;
     else
       for (int p = 0; p < ring_collect_count; p++)
         if (ring_back[p] != ring_sent[p]) fail($sformatf("ring word %0d of a frame not for this station changed", p));
+    if (ring_trace)
+      $display("[%0d] ring frame %0d back: sent %04h %04h %04h %04h %04h %04h, got %04h %04h %04h %04h %04h %04h, %0d words", cycle, ring_collect_id,
+               ring_sent[0], ring_sent[1], ring_sent[2], ring_sent[3], ring_sent[4], ring_sent[5],
+               ring_back[0], ring_back[1], ring_back[2], ring_back[3], ring_back[4], ring_back[5], ring_collect_count);
     ring_taken[ring_collect_id] = taken;
     ring_value[ring_collect_id] = value;
     ring_done[ring_collect_id] = 1;
@@ -606,1124 +489,1275 @@ module stpw_tb;
     ring_collect_count = 0;
   endfunction
 
+  ring_word_t ring_next;
+
   always @(posedge ring_clk) begin
-    ring_word_t twin;
-    ring_word_t word;
-    ring_cycle++;
-
-    // Compare the word leaving with the word that entered one cycle before it
-    twin = ring_history[1];
-    if (ring_history_valid[1]) begin
-      if ($isunknown(ring_out_frame)) fail("ring_out_frame is unknown");
-      else if (ring_out_frame !== twin.frame) fail($sformatf("ring_out_frame %b differs from the frame flag sent %b", ring_out_frame, twin.frame));
-      if (twin.id == 0 || twin.position == 0) begin
-        if (ring_collect_id != 0) ring_finish(0);
-      end
-      if (twin.id == 0) begin
-        if (ring_out_data !== twin.data) fail($sformatf("ring idle word 0x%04h came out as 0x%04h", twin.data, ring_out_data));
-      end
-      else begin
-        if (twin.position == 0) begin
-          ring_collect_id = twin.id;
-          ring_collect_count = 0;
-          ring_collect_reset = ring_reset_history[0];
-        end
-        if (ring_collect_id == twin.id) begin
-          ring_sent[twin.position] = twin.data;
-          ring_back[twin.position] = ring_out_data;
-          ring_collect_count = twin.position + 1;
-          ring_collect_reset |= ring_reset_history[0];
-          if (twin.position == 5) ring_finish(1);
-        end
-      end
-    end
-
-    // Drive the next word
-    if (ring_queue.size() > 0) word = ring_queue.pop_front();
-    else begin
-      word.frame = 0;
-      word.data = 16'(random64());
-      word.id = 0;
-      word.position = 0;
-    end
-    ring_history[1] = ring_history[0];
-    ring_history_valid[1] = ring_history_valid[0];
-    ring_history[0] = word;
-    ring_history_valid[0] = 1;
-    ring_reset_history[1] = ring_reset_history[0];
-    ring_reset_history[0] = !core_rst_n || !ring_rst_n;
-    ring_in_frame <= word.frame;
-    ring_in_data <= word.data;
+    monitors.ring_edge();
+    ring_in_frame <= ring_next.frame;
+    ring_in_data <= ring_next.data;
   end
-
-  task automatic ring_wait(int id);
-    while (!ring_done.exists(id)) @(posedge ring_clk);
-  endtask
-
-  // Send one frame and give its taken flag
-  task automatic ring_attempt(bit write, bit [7:0] address, bit [63:0] value, output bit taken, output bit [63:0] read_value);
-    bit [15:0] words[6];
-    int id;
-    ring_frame_words(write, 6'd1, address, value, 0, words);
-    id = ring_push(words);
-    ring_wait(id);
-    taken = ring_taken[id];
-    read_value = ring_value[id];
-  endtask
-
-  task automatic ring_write(bit [7:0] address, bit [63:0] value);
-    bit taken;
-    bit [63:0] unused;
-    for (int attempt = 0; attempt < 3000; attempt++) begin
-      ring_attempt(1, address, value, taken, unused);
-      if (taken) return;
-      repeat (1 + random_below(3)) @(posedge ring_clk);
-    end
-    fail($sformatf("ring write to 0x%02h never taken", address));
-  endtask
-
-  task automatic ring_read(bit [7:0] address, output bit [63:0] value);
-    bit taken;
-    for (int attempt = 0; attempt < 3000; attempt++) begin
-      ring_attempt(0, address, 0, taken, value);
-      if (taken) return;
-      repeat (1 + random_below(3)) @(posedge ring_clk);
-    end
-    fail($sformatf("ring read of 0x%02h never taken", address));
-  endtask
-
-  // Read a register and compare it with the model; a counter may move while the read crosses
-  task automatic ring_check(bit [7:0] address);
-    bit [63:0] value;
-    bit [63:0] expected;
-    bit [63:0] latest;
-    bit [63:0] checked;
-    bit [63:0] high;
-    bit counter = address >= REG_RSP_DROPPED && address <= REG_PUT_ERR_COUNT;
-    expected = model.expected_read(address, checked, high);
-    ring_read(address, value);
-    latest = model.expected_read(address, checked, high);
-    if (address != REG_FAULT_COUNT) high = latest;
-    if (counter) begin
-      if (value[31:0] < expected[31:0] || value[31:0] > high[31:0] || value[63:32] != 0)
-        fail($sformatf("register 0x%02h reads %0d, expected %0d to %0d", address, value, expected, high));
-    end
-    else if ((value & checked) != (latest & checked))
-      fail($sformatf("register 0x%02h reads 0x%016h, expected 0x%016h (mask 0x%016h)", address, value, latest, checked));
-  endtask
-
-  // Wait until a register write is applied and its sweep is over
-  task automatic ring_sync();
-    bit [63:0] status;
-    for (int i = 0; i < 400; i++) begin
-      ring_read(REG_STATUS, status);
-      if (status[0] == 0 && status[2] == 0) return;
-      repeat (8) @(posedge ring_clk);
-    end
-    fail($sformatf("STATUS stays 0x%0h", status));
-  endtask
-
-  // Wait until the fence, sweep and drain are over
-  task automatic ring_settle();
-    bit [63:0] status;
-    for (int i = 0; i < 400; i++) begin
-      ring_read(REG_STATUS, status);
-      if (status[2:0] == 0) return;
-      repeat (8) @(posedge ring_clk);
-    end
-    fail($sformatf("STATUS stays 0x%0h", status));
-  endtask
 
   // Descriptor
   function automatic bit [63:0] descriptor(bit [15:0] node, longint size, int depth, bit update, bit valid = 1);
     return {valid, 14'b0, update, 4'b0, 4'(depth), 1'b0, 23'(size), node};
   endfunction
 
-  task automatic map_window(int window, bit [15:0] node, bit [63:0] base, longint size, int depth, bit update);
-    ring_write(REG_DESC_BASE, base);
-    ring_write(8'(window), descriptor(node, size, depth, update));
-  endtask
-
-  // Waits
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge core_clk);
-  endtask
-
   function automatic bit host_idle();
     return host_queue.size() == 0 && !host_presenting && model.outstanding_loads() == 0;
   endfunction
 
-  task automatic wait_quiet(string what, int limit = 20000);
-    longint start = cycle;
-    while (!host_idle()) begin
-      if (cycle - start > limit) begin
-        fail($sformatf("%s: %0d loads and %0d requests still waiting after %0d cycles", what, model.outstanding_loads(), host_queue.size(), limit));
-        return;
-      end
-      @(posedge core_clk);
-    end
-  endtask
+  // Reset both domains and wait for the post-reset drain
+  localparam bit [63:0] REGION = 64'hA5A5_A5A0_0000_0000;
 
-  task automatic wait_drained(string what, int limit = 20000);
-    longint start = cycle;
-    while (!(host_idle() && model.stores_done() && model.outstanding_commands() == 0 && responses.size() == 0 && !rsp_presenting)) begin
-      if (cycle - start > limit) begin
-        fail($sformatf("%s: not drained after %0d cycles (%0d loads, %0d stores without put, %0d commands, %0d responses)", what, limit,
-                       model.outstanding_loads(), model.waiting_stores(), model.outstanding_commands(), responses.size()));
-        return;
-      end
-      @(posedge core_clk);
-    end
-  endtask
+  // Per-edge monitors, kept in a class so that the simulator does not inline every helper into the clock blocks
+  class stpw_monitors;
+    function void core_edge();
+      bit cpl_fire;
+      bit cmd_fire;
+      bit rsp_fire;
+      bit req_fire;
+      string why;
+      cycle++;
 
-  task automatic wait_done(longint seqs[$], string what, int limit = 5000);
-    longint start = cycle;
-    foreach (seqs[i])
-      while (!completed_at.exists(seqs[i])) begin
+      if (!core_rst_n) edges_in_reset++;
+      else edges_in_reset = 0;
+      if (edges_in_reset == 2) core_reset_acted();
+
+      // Check control outputs for unknowns
+      if (reset_acted && $isunknown({host_req_ready, host_cpl_valid, net_cmd_valid, net_rsp_ready}))
+        fail($sformatf("unknown control output: host_req_ready %b host_cpl_valid %b net_cmd_valid %b net_rsp_ready %b",
+                       host_req_ready, host_cpl_valid, net_cmd_valid, net_rsp_ready));
+
+      // Check the ports while the core is in reset
+      if (edges_in_reset >= 2 && (host_req_ready !== 1'b0 || net_rsp_ready !== 1'b0 || host_cpl_valid !== 1'b0 || net_cmd_valid !== 1'b0))
+        fail($sformatf("port open during core reset: host_req_ready %b net_rsp_ready %b host_cpl_valid %b net_cmd_valid %b",
+                       host_req_ready, net_rsp_ready, host_cpl_valid, net_cmd_valid));
+
+      // Check the sweep and the drain after core reset
+      if (core_rst_n && reset_acted) begin
+        longint since;
+        since = cycle - release_cycle;
+        if (since < 32 && host_req_ready === 1'b1) fail($sformatf("host_req_ready is 1 %0d cycles after core reset, before the tag sweep ends", since));
+        if (host_req_ready === 1'b1 && first_ready_cycle < release_cycle) first_ready_cycle = cycle;
+        if (since == 400 && first_ready_cycle < release_cycle) fail("host_req_ready still 0 400 cycles after core reset");
+        if (since < 4096 && net_cmd_valid === 1'b1) fail($sformatf("net_cmd_valid is 1 %0d cycles after core reset, inside the drain", since));
+        if (since >= 8 && since < 4096 && net_rsp_ready !== 1'b1) fail($sformatf("net_rsp_ready is 0 %0d cycles after core reset, inside the drain", since));
+        if (since == 4096 + 16) model.draining = 0;
+      end
+
+      // Check that offered completions and commands stay put
+      if (cpl_waiting && edges_in_reset == 0 && (host_cpl_valid !== 1'b1 || {host_cpl_tag, host_cpl_status, host_cpl_data} !== cpl_held))
+        fail("host_cpl changed or dropped before its transfer");
+      if (cmd_waiting && edges_in_reset == 0 && (net_cmd_valid !== 1'b1 || {net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_data, net_cmd_tag} !== cmd_held))
+        fail("net_cmd changed or dropped before its transfer");
+
+      cpl_fire = host_cpl_valid === 1'b1 && host_cpl_ready === 1'b1;
+      cmd_fire = net_cmd_valid === 1'b1 && net_cmd_ready === 1'b1;
+      rsp_fire = net_rsp_valid === 1'b1 && net_rsp_ready === 1'b1;
+      req_fire = host_req_valid === 1'b1 && host_req_ready === 1'b1;
+      cpl_waiting = host_cpl_valid === 1'b1 && !cpl_fire;
+      cpl_held = {host_cpl_tag, host_cpl_status, host_cpl_data};
+      cmd_waiting = net_cmd_valid === 1'b1 && !cmd_fire;
+      cmd_held = {net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_data, net_cmd_tag};
+
+      // Completion
+      if (cpl_fire) begin
+        longint seq;
+        seq = model.complete(host_cpl_tag, host_cpl_status, host_cpl_data, why);
+        if (seq < 0) fail(why);
+        else begin
+          completed_at[seq] = cycle;
+          completed_status[seq] = host_cpl_status;
+          if (tag_users[host_cpl_tag] > 0) tag_users[host_cpl_tag]--;
+          loads_completed++;
+        end
+      end
+
+      // Command
+      if (cmd_fire) begin
+        why = model.command(cycle, net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_data, net_cmd_tag);
+        if (why != "") fail(why);
+        network_command();
+        if (model.draining) model.draining = 0;
+      end
+
+      // Response
+      if (rsp_fire) begin
+        int kind;
+        kind = model.response(cycle, net_rsp_tag, net_rsp_err);
+        if (rsp_current.stale) begin
+          stale_delivered++;
+          if (core_rst_n && kind != RSP_DROP) fail($sformatf("response tag 0x%02h to a command from before the core reset was not dropped", net_rsp_tag));
+        end
+        rsp_presenting = 0;
+      end
+
+      // Request
+      if (req_fire) begin
+        accepted_at[host_current.seq] = cycle;
+        requests_taken++;
+        if (first_taken_seq < 0 && core_rst_n) first_taken_seq = host_current.seq;
+        if (host_current.write) begin
+          why = model.accept_store(host_current.seq, cycle, host_current.address, host_current.be, host_current.data);
+          if (why != "") fail(why);
+        end
+        else void'(model.accept_load(host_current.seq, cycle, host_current.address, host_current.tag));
+        host_presenting = 0;
+      end
+
+      // Drive the next request
+      if (!host_presenting && host_queue.size() > 0 && host_queue[0].not_before <= cycle + 1) begin
+        int tag;
+        tag = host_queue[0].auto_tag ? free_tag() : host_queue[0].tag;
+        if (tag >= 0) begin
+          host_current = host_queue.pop_front();
+          if (host_current.auto_tag) begin
+            host_current.tag = 8'(tag);
+            tag_users[tag]++;
+          end
+          host_presenting = 1;
+        end
+      end
+      // Choose completion and command readiness
+      next_cpl_ready = !cpl_ready_low && random_below(100) < cpl_ready_percent;
+      next_cmd_ready = !cmd_ready_low && random_below(100) < cmd_ready_percent;
+
+      // Drive the next response
+      if (!rsp_presenting) begin
+        int chosen;
+        chosen = network_pick();
+        if (chosen >= 0) begin
+          rsp_current = responses[chosen];
+          responses.delete(chosen);
+          if (rsp_current.put && !rsp_current.err && !rsp_current.applied) model.remote_write(rsp_current.key, rsp_current.be, rsp_current.data);
+          if (!rsp_current.put && !rsp_current.snapshot) rsp_current.data = model.remote_line(rsp_current.key);
+          if (rsp_current.err || rsp_current.put) rsp_current.data = random_line();
+          rsp_presenting = 1;
+        end
+      end
+      if (cycle >= cycle_limit && !finished) begin
+        fail($sformatf("watchdog: the run did not end within %0d cycles", cycle_limit));
+        verdict();
+      end
+    endfunction
+
+    function void ring_edge();
+      ring_word_t twin;
+      ring_word_t word;
+      ring_cycle++;
+
+      // Compare the word leaving with the word that entered one cycle before it
+      twin = ring_history[1];
+      if (ring_history_valid[1]) begin
+        if ($isunknown(ring_out_frame)) fail("ring_out_frame is unknown");
+        else if (ring_out_frame !== twin.frame) fail($sformatf("ring_out_frame %b differs from the frame flag sent %b", ring_out_frame, twin.frame));
+        if (twin.id == 0 || twin.position == 0) begin
+          if (ring_collect_id != 0) ring_finish(0);
+        end
+        if (twin.id == 0) begin
+          if (ring_out_data !== twin.data) fail($sformatf("ring idle word 0x%04h came out as 0x%04h", twin.data, ring_out_data));
+        end
+        else begin
+          if (twin.position == 0) begin
+            ring_collect_id = twin.id;
+            ring_collect_count = 0;
+            ring_collect_reset = ring_reset_history[0];
+          end
+          if (ring_collect_id == twin.id) begin
+            ring_sent[twin.position] = twin.data;
+            ring_back[twin.position] = ring_out_data;
+            ring_collect_count = twin.position + 1;
+            ring_collect_reset |= ring_reset_history[0];
+            if (twin.position == 5) ring_finish(1);
+          end
+        end
+      end
+
+      // Drive the next word
+      if (ring_queue.size() > 0) word = ring_queue.pop_front();
+      else begin
+        word.frame = 0;
+        word.data = 16'(random64());
+        word.id = 0;
+        word.position = 0;
+      end
+      ring_history[1] = ring_history[0];
+      ring_history_valid[1] = ring_history_valid[0];
+      ring_history[0] = word;
+      ring_history_valid[0] = 1;
+      ring_reset_history[1] = ring_reset_history[0];
+      ring_reset_history[0] = !core_rst_n || !ring_rst_n;
+      ring_next = word;
+    endfunction
+  endclass
+
+  stpw_monitors monitors = new();
+
+  // Test sequences, kept in a class so that the simulator compiles each task once
+  class stpw_scenarios;
+
+    task ring_wait(int id);
+        while (!ring_done.exists(id)) @(posedge ring_clk);
+    endtask
+
+    // Send one frame and give its taken flag
+    task ring_attempt(bit write, bit [7:0] address, bit [63:0] value, output bit taken, output bit [63:0] read_value);
+        bit [15:0] words[6];
+      int id;
+      ring_frame_words(write, 6'd1, address, value, 0, words);
+      id = ring_push(words);
+      ring_wait(id);
+      taken = ring_taken[id];
+      read_value = ring_value[id];
+    endtask
+
+    task ring_write(bit [7:0] address, bit [63:0] value);
+        bit taken;
+      bit [63:0] unused;
+      for (int attempt = 0; attempt < 3000; attempt++) begin
+        ring_attempt(1, address, value, taken, unused);
+        if (taken) return;
+        repeat (1 + random_below(3)) @(posedge ring_clk);
+      end
+      fail($sformatf("ring write to 0x%02h never taken", address));
+    endtask
+
+    task ring_read(bit [7:0] address, output bit [63:0] value);
+        bit taken;
+      for (int attempt = 0; attempt < 3000; attempt++) begin
+        ring_attempt(0, address, 0, taken, value);
+        if (taken) return;
+        repeat (1 + random_below(3)) @(posedge ring_clk);
+      end
+      fail($sformatf("ring read of 0x%02h never taken", address));
+    endtask
+
+    // Read a register and compare it with the model; a counter may move while the read crosses
+    task ring_check(bit [7:0] address);
+        bit [63:0] value;
+      bit [63:0] expected;
+      bit [63:0] latest;
+      bit [63:0] checked;
+      bit [63:0] high;
+      bit counter = address >= REG_RSP_DROPPED && address <= REG_PUT_ERR_COUNT;
+      expected = model.expected_read(address, checked, high);
+      ring_read(address, value);
+      latest = model.expected_read(address, checked, high);
+      if (address != REG_FAULT_COUNT) high = latest;
+      if (counter) begin
+        if (value[31:0] < expected[31:0] || value[31:0] > high[31:0] || value[63:32] != 0)
+          fail($sformatf("register 0x%02h reads %0d, expected %0d to %0d", address, value, expected, high));
+      end
+      else if ((value & checked) != (latest & checked))
+        fail($sformatf("register 0x%02h reads 0x%016h, expected 0x%016h (mask 0x%016h)", address, value, latest, checked));
+    endtask
+
+    // Wait until a register write is applied and its sweep is over
+    task ring_sync();
+        bit [63:0] status;
+      for (int i = 0; i < 400; i++) begin
+        ring_read(REG_STATUS, status);
+        if (status[0] == 0 && status[2] == 0) return;
+        repeat (8) @(posedge ring_clk);
+      end
+      fail($sformatf("STATUS stays 0x%0h", status));
+    endtask
+
+    // Wait until the fence, sweep and drain are over
+    task ring_settle();
+        bit [63:0] status;
+      for (int i = 0; i < 400; i++) begin
+        ring_read(REG_STATUS, status);
+        if (status[2:0] == 0) return;
+        repeat (8) @(posedge ring_clk);
+      end
+      fail($sformatf("STATUS stays 0x%0h", status));
+    endtask
+
+    task map_window(int window, bit [15:0] node, bit [63:0] base, longint size, int depth, bit update);
+        ring_write(REG_DESC_BASE, base);
+      ring_write(8'(window), descriptor(node, size, depth, update));
+    endtask
+
+    // Waits
+    task wait_cycles(int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    task wait_quiet(string what, int limit = 20000);
+        longint start = cycle;
+      while (!host_idle()) begin
         if (cycle - start > limit) begin
-          fail($sformatf("%s: load %0d not complete after %0d cycles", what, seqs[i], limit));
+          fail($sformatf("%s: %0d loads and %0d requests still waiting after %0d cycles", what, model.outstanding_loads(), host_queue.size(), limit));
           return;
         end
         @(posedge core_clk);
       end
-  endtask
+    endtask
 
-  task automatic wait_gets(key_t key, int count, int limit = 5000);
-    longint start = cycle;
-    while (model.gets_of(key) < count) begin
-      if (cycle - start > limit) begin
-        fail($sformatf("no get for %s within %0d cycles", key_text(key), limit));
-        return;
+    task wait_drained(string what, int limit = 20000);
+        longint start = cycle;
+      while (!(host_idle() && model.stores_done() && model.outstanding_commands() == 0 && responses.size() == 0 && !rsp_presenting)) begin
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: not drained after %0d cycles (%0d loads, %0d stores without put, %0d commands, %0d responses)", what, limit,
+                         model.outstanding_loads(), model.waiting_stores(), model.outstanding_commands(), responses.size()));
+          return;
+        end
+        @(posedge core_clk);
       end
-      @(posedge core_clk);
-    end
-  endtask
+    endtask
 
-  task automatic wait_puts(key_t key, int count, int limit = 5000);
-    longint start = cycle;
-    while (model.puts_of(key) < count) begin
-      if (cycle - start > limit) begin
-        fail($sformatf("no put for %s within %0d cycles", key_text(key), limit));
-        return;
+    task wait_done(longint seqs[$], string what, int limit = 5000);
+        longint start = cycle;
+      foreach (seqs[i])
+        while (!completed_at.exists(seqs[i])) begin
+          if (cycle - start > limit) begin
+            fail($sformatf("%s: load %0d not complete after %0d cycles", what, seqs[i], limit));
+            return;
+          end
+          @(posedge core_clk);
+        end
+    endtask
+
+    task wait_gets(key_t key, int count, int limit = 5000);
+        longint start = cycle;
+      while (model.gets_of(key) < count) begin
+        if (cycle - start > limit) begin
+          fail($sformatf("no get for %s within %0d cycles", key_text(key), limit));
+          return;
+        end
+        @(posedge core_clk);
       end
-      @(posedge core_clk);
-    end
-  endtask
+    endtask
 
-  task automatic set_store_ctrl(int timeout, int threshold);
-    ring_write(REG_STORE_CTRL, {41'b0, 7'(threshold), 16'(timeout)});
-    ring_settle();
-  endtask
+    task wait_puts(key_t key, int count, int limit = 5000);
+        longint start = cycle;
+      while (model.puts_of(key) < count) begin
+        if (cycle - start > limit) begin
+          fail($sformatf("no put for %s within %0d cycles", key_text(key), limit));
+          return;
+        end
+        @(posedge core_clk);
+      end
+    endtask
 
-  // Reset both domains and wait for the post-reset drain
-  localparam bit [63:0] REGION = 64'hA5A5_A5A0_0000_0000;
+    task set_store_ctrl(int timeout, int threshold);
+        ring_write(REG_STORE_CTRL, {41'b0, 7'(threshold), 16'(timeout)});
+      ring_settle();
+    endtask
 
-  task automatic start_up();
-    core_rst_n = 0;
-    ring_rst_n = 0;
-    wait_cycles(20);
-    #0.3 ring_rst_n = 1;
-    wait_cycles(10);
-    #0.2 core_rst_n = 1;
-    release_cycle = cycle + 1;
-    cpl_ready_percent = 100;
-    cmd_ready_percent = 100;
-    note("resets released, mapping windows during the drain");
-    ring_write(REG_REGION_BASE, REGION);
-    map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
-    map_window(1, 16'd2, 64'h0000_0002_0000_0000, 4096, 4, 0);
-    map_window(2, 16'd3, 64'h0000_0000_8000_0000, 64, 2, 1);
-    map_window(3, 16'd1, 64'h0000_0004_0000_0000, 1024, 0, 0);
-    ring_settle();
-    note("drain over");
-  endtask
+    task start_up();
+        core_rst_n = 0;
+      ring_rst_n = 0;
+      wait_cycles(20);
+      #0.3 ring_rst_n = 1;
+      wait_cycles(10);
+      #0.2 core_rst_n = 1;
+      release_cycle = cycle + 1;
+      cpl_ready_percent = 100;
+      cmd_ready_percent = 100;
+      note("resets released, mapping windows during the drain");
+      ring_write(REG_REGION_BASE, REGION);
+      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
+      map_window(1, 16'd2, 64'h0000_0002_0000_0000, 4096, 4, 0);
+      map_window(2, 16'd3, 64'h0000_0000_8000_0000, 64, 2, 1);
+      map_window(3, 16'd1, 64'h0000_0004_0000_0000, 1024, 0, 0);
+      ring_settle();
+      note("drain over");
+    endtask
 
-  // Compare the counters, drain and compare the remote memory
-  task automatic finish_run();
-    string first;
-    int bad;
-    note("final drain");
-    cpl_ready_percent = 100;
-    cmd_ready_percent = 100;
-    cpl_ready_low = 0;
-    cmd_ready_low = 0;
-    hold_get.delete();
-    hold_put.delete();
-    foreach (responses[i]) responses[i].held = 0;
-    wait_drained("final drain", 30000);
-    ring_settle();
-    ring_check(REG_FAULT_COUNT);
-    ring_check(REG_RSP_DROPPED);
-    ring_check(REG_PROTOCOL_ERR);
-    ring_check(REG_PUT_ERR_COUNT);
-    bad = model.compare_memory(first);
-    if (bad > 0) fail($sformatf("%0d remote lines differ from the host's stores, first: %s", bad, first));
-    note($sformatf("%0d requests, %0d loads completed, %0d gets (%0d prefetch), %0d puts, %0d stores, %0d lines compared",
-                   requests_taken, loads_completed, model.get_count, model.prefetch_count, model.put_count, model.stores, model.view.size()));
-  endtask
+    // Compare the counters, drain and compare the remote memory
+    task finish_run();
+        string first;
+      int bad;
+      note("final drain");
+      cpl_ready_percent = 100;
+      cmd_ready_percent = 100;
+      cpl_ready_low = 0;
+      cmd_ready_low = 0;
+      hold_get.delete();
+      hold_put.delete();
+      foreach (responses[i]) responses[i].held = 0;
+      wait_drained("final drain", 30000);
+      ring_settle();
+      ring_check(REG_FAULT_COUNT);
+      ring_check(REG_RSP_DROPPED);
+      ring_check(REG_PROTOCOL_ERR);
+      ring_check(REG_PUT_ERR_COUNT);
+      bad = model.compare_memory(first);
+      if (bad > 0) fail($sformatf("%0d remote lines differ from the host's stores, first: %s", bad, first));
+      note($sformatf("%0d requests, %0d loads completed, %0d gets (%0d prefetch), %0d puts, %0d stores, %0d lines compared",
+                     requests_taken, loads_completed, model.get_count, model.prefetch_count, model.put_count, model.stores, model.view.size()));
+    endtask
 
-  // Load-hit latency
-  task automatic test_latency();
-    longint seq;
-    longint latency;
-    longint first = -1;
-    note("fill one line in each bank");
-    for (int b = 0; b < 4; b++) void'(load(0, 100 + b));
-    wait_quiet("fills");
-    wait_cycles(20);
-    note("hit each line alone");
-    for (int b = 0; b < 4; b++) begin
-      seq = load(0, 100 + b);
-      wait_quiet("hit");
-      latency = completed_at[seq] - accepted_at[seq];
-      if (first < 0) first = latency;
-      note($sformatf("hit in bank %0d completes after %0d cycles", b % BANKS, latency));
-      if (latency != 7) fail($sformatf("load hit took %0d cycles, expected 7", latency));
-      wait_cycles(12);
-    end
-    $display("FIGURE load_hit_cycles %0d", first);
-    note("two loads with one tag to one line");
-    void'(load(0, 100, 0, 8'h33));
-    void'(load(0, 100, 0, 8'h33));
-    void'(load(0, 140, 0, 8'h34));
-    void'(load(0, 140, 0, 8'h34));
-    wait_quiet("same tag");
-  endtask
+    // Load-hit latency
+    task test_latency();
+        longint seq;
+      longint latency;
+      longint first = -1;
+      note("fill one line in each bank");
+      for (int b = 0; b < 4; b++) void'(load(0, 100 + b));
+      wait_quiet("fills");
+      wait_cycles(20);
+      note("hit each line alone");
+      for (int b = 0; b < 4; b++) begin
+        seq = load(0, 100 + b);
+        wait_quiet("hit");
+        latency = completed_at[seq] - accepted_at[seq];
+        if (first < 0) first = latency;
+        note($sformatf("hit in bank %0d completes after %0d cycles", b % BANKS, latency));
+        if (latency != 7) fail($sformatf("load hit took %0d cycles, expected 7", latency));
+        wait_cycles(12);
+      end
+      $display("FIGURE load_hit_cycles %0d", first);
+      note("two loads with one tag to one line");
+      void'(load(0, 100, 0, 8'h33));
+      void'(load(0, 100, 0, 8'h33));
+      void'(load(0, 140, 0, 8'h34));
+      void'(load(0, 140, 0, 8'h34));
+      wait_quiet("same tag");
+    endtask
 
-  // Sustained streaming misses
-  task automatic test_workload();
-    longint start;
-    longint taken_start;
-    longint fills_start;
-    real host_rate;
-    real fill_rate;
-    int total = 3000;
-    int window = 2000;
-    note("map four streaming windows without prefetch");
-    for (int w = 4; w < 8; w++) map_window(w, 16'(10 + w), 64'h0000_0010_0000_0000 * w, 1 << 20, 0, w[0]);
-    ring_write(REG_STREAM_CTRL, 64'h800);
-    ring_settle();
-    get_delay_min = 14;
-    get_delay_max = 20;
-    put_delay_min = 14;
-    put_delay_max = 20;
-    wait_cycles(4);
-    for (int i = 0; i < total; i++) void'(load(4 + i / 750, 1000 + i % 750));
-    while (requests_taken < 600 && cycle < cycle_limit) @(posedge core_clk);
-    start = cycle;
-    taken_start = requests_taken;
-    fills_start = model.fill_count;
-    wait_cycles(window);
-    host_rate = real'(requests_taken - taken_start) / real'(window);
-    fill_rate = real'(model.fill_count - fills_start) / real'(window);
-    note($sformatf("%0d requests and %0d fills in %0d cycles from cycle %0d", requests_taken - taken_start, model.fill_count - fills_start, window, start));
-    $display("FIGURE host_req_per_cycle %0.4f", host_rate);
-    $display("FIGURE fill_per_cycle %0.4f", fill_rate);
-    $display("FIGURE banks %0d", BANKS);
-    wait_quiet("stream");
-    note("a store phase for activity");
-    for (int i = 0; i < 256; i++) void'(store(4 + i % 4, 1000 + i, random_be()));
-    wait_quiet("stores");
-    ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
-    get_delay_min = 6;
-    get_delay_max = 40;
-  endtask
+    // Sustained streaming misses
+    task test_workload();
+        longint start;
+      longint taken_start;
+      longint fills_start;
+      real host_rate;
+      real fill_rate;
+      int total = 3000;
+      int window = 2000;
+      note("map four streaming windows without prefetch");
+      for (int w = 4; w < 8; w++) map_window(w, 16'(10 + w), 64'h0000_0010_0000_0000 * w, 1 << 20, 0, w[0]);
+      ring_write(REG_STREAM_CTRL, 64'h800);
+      ring_settle();
+      get_delay_min = 14;
+      get_delay_max = 20;
+      put_delay_min = 14;
+      put_delay_max = 20;
+      wait_cycles(4);
+      for (int i = 0; i < total; i++) void'(load(4 + i / 750, 1000 + i % 750));
+      while (requests_taken < 600 && cycle < cycle_limit) @(posedge core_clk);
+      start = cycle;
+      taken_start = requests_taken;
+      fills_start = model.fill_count;
+      wait_cycles(window);
+      host_rate = real'(requests_taken - taken_start) / real'(window);
+      fill_rate = real'(model.fill_count - fills_start) / real'(window);
+      note($sformatf("%0d requests and %0d fills in %0d cycles from cycle %0d", requests_taken - taken_start, model.fill_count - fills_start, window, start));
+      $display("FIGURE host_req_per_cycle %0.4f", host_rate);
+      $display("FIGURE fill_per_cycle %0.4f", fill_rate);
+      $display("FIGURE banks %0d", BANKS);
+      wait_quiet("stream");
+      note("a store phase for activity");
+      for (int i = 0; i < 256; i++) void'(store(4 + i % 4, 1000 + i, random_be()));
+      wait_quiet("stores");
+      ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
+      get_delay_min = 6;
+      get_delay_max = 40;
+    endtask
 
-  // Stores, puts and the two cache modes
-  task automatic test_stores();
-    key_t key;
-    longint seq;
-    longint base;
-    longint lag;
+    // Stores, puts and the two cache modes
+    task test_stores();
+        key_t key;
+      longint seq;
+      longint base;
+      longint lag;
 
-    note("coalesce eight stores into one put");
-    for (int i = 0; i < 8; i++) void'(store(0, 200, chunk(i)));
-    for (int i = 0; i < 6; i++) void'(store(0, 201, random_be() & ~64'h1));
-    wait_drained("coalescing");
-    for (int o = 200; o <= 201; o++)
-      if (model.puts_of(line_key(0, o)) != 1) fail($sformatf("stores to line %0d left as %0d puts, expected one", o, model.puts_of(line_key(0, o))));
+      note("coalesce eight stores into one put");
+      for (int i = 0; i < 8; i++) void'(store(0, 200, chunk(i)));
+      for (int i = 0; i < 6; i++) void'(store(0, 201, random_be() & ~64'h1));
+      wait_drained("coalescing");
+      for (int o = 200; o <= 201; o++)
+        if (model.puts_of(line_key(0, o)) != 1) fail($sformatf("stores to line %0d left as %0d puts, expected one", o, model.puts_of(line_key(0, o))));
 
-    note("close an entry by timeout");
-    set_store_ctrl(100, 32);
-    seq = store(0, 210, chunk(3));
-    wait_drained("timeout");
-    lag = model.lines[line_key(0, 210)].last_put - accepted_at[seq];
-    note($sformatf("put left %0d cycles after the store with timeout 100", lag));
-    if (lag < 100 || lag > 124) fail($sformatf("put left %0d cycles after its store, timeout is 100", lag));
-    set_store_ctrl(0, 32);
-    seq = store(0, 211, chunk(4));
-    wait_drained("timeout 0");
-    lag = model.lines[line_key(0, 211)].last_put - accepted_at[seq];
-    if (lag < 1 || lag > 25) fail($sformatf("put left %0d cycles after its store, timeout is 0 (1 cycle)", lag));
+      note("close an entry by timeout");
+      set_store_ctrl(100, 32);
+      seq = store(0, 210, chunk(3));
+      wait_drained("timeout");
+      lag = model.lines[line_key(0, 210)].last_put - accepted_at[seq];
+      note($sformatf("put left %0d cycles after the store with timeout 100", lag));
+      if (lag < 100 || lag > 124) fail($sformatf("put left %0d cycles after its store, timeout is 100", lag));
+      set_store_ctrl(0, 32);
+      seq = store(0, 211, chunk(4));
+      wait_drained("timeout 0");
+      lag = model.lines[line_key(0, 211)].last_put - accepted_at[seq];
+      if (lag < 1 || lag > 25) fail($sformatf("put left %0d cycles after its store, timeout is 0 (1 cycle)", lag));
 
-    note("close the oldest entries past the threshold");
-    set_store_ctrl(16'hFFFF, 4);
-    base = cycle + 4;
-    for (int i = 0; i < 6; i++) void'(store(0, 300 + i, chunk(i), base + 3 * i));
-    wait_cycles(200);
-    for (int i = 0; i < 6; i++) begin
-      int expected = i < 2 ? 1 : 0;
-      if (model.puts_of(line_key(0, 300 + i)) != expected)
-        fail($sformatf("threshold 4: line %0d has %0d puts, expected %0d", i, model.puts_of(line_key(0, 300 + i)), expected));
-    end
-    if (model.lines[line_key(0, 300)].last_put > model.lines[line_key(0, 301)].last_put) fail("threshold closed a younger entry first");
-    note("close the others by writing whole lines");
-    for (int i = 2; i < 6; i++) void'(store(0, 300 + i, '1));
-    wait_cycles(80);
-    for (int i = 2; i < 6; i++)
-      if (model.puts_of(line_key(0, 300 + i)) != 1) fail($sformatf("full line %0d did not close its entry", i));
-    wait_drained("threshold");
+      note("close the oldest entries past the threshold");
+      set_store_ctrl(16'hFFFF, 4);
+      base = cycle + 4;
+      for (int i = 0; i < 6; i++) void'(store(0, 300 + i, chunk(i), base + 3 * i));
+      wait_cycles(200);
+      for (int i = 0; i < 6; i++) begin
+        int expected = i < 2 ? 1 : 0;
+        if (model.puts_of(line_key(0, 300 + i)) != expected)
+          fail($sformatf("threshold 4: line %0d has %0d puts, expected %0d", i, model.puts_of(line_key(0, 300 + i)), expected));
+      end
+      if (model.lines[line_key(0, 300)].last_put > model.lines[line_key(0, 301)].last_put) fail("threshold closed a younger entry first");
+      note("close the others by writing whole lines");
+      for (int i = 2; i < 6; i++) void'(store(0, 300 + i, '1));
+      wait_cycles(80);
+      for (int i = 2; i < 6; i++)
+        if (model.puts_of(line_key(0, 300 + i)) != 1) fail($sformatf("full line %0d did not close its entry", i));
+      wait_drained("threshold");
 
-    note("update mode keeps the line after a store");
-    set_store_ctrl(32, 32);
-    void'(load(0, 400));
-    wait_quiet("update fill");
-    void'(store(0, 400, chunk(2)));
-    wait_drained("update put");
-    wait_cycles(20);
-    key = line_key(0, 400);
-    begin
-      int gets = model.gets_of(key);
-      seq = load(0, 400);
-      wait_quiet("update hit");
-      if (model.gets_of(key) != gets) fail("update mode: the load after a store fetched the line again");
-      if (completed_at[seq] - accepted_at[seq] != 7) fail($sformatf("update mode: hit after the put took %0d cycles", completed_at[seq] - accepted_at[seq]));
-    end
+      note("update mode keeps the line after a store");
+      set_store_ctrl(32, 32);
+      void'(load(0, 400));
+      wait_quiet("update fill");
+      void'(store(0, 400, chunk(2)));
+      wait_drained("update put");
+      wait_cycles(20);
+      key = line_key(0, 400);
+      begin
+        int gets = model.gets_of(key);
+        seq = load(0, 400);
+        wait_quiet("update hit");
+        if (model.gets_of(key) != gets) fail("update mode: the load after a store fetched the line again");
+        if (completed_at[seq] - accepted_at[seq] != 7) fail($sformatf("update mode: hit after the put took %0d cycles", completed_at[seq] - accepted_at[seq]));
+      end
 
-    note("invalidate mode drops the line on a store");
-    void'(load(3, 10));
-    wait_quiet("invalidate fill");
-    void'(store(3, 10, chunk(5)));
-    wait_drained("invalidate put");
-    key = line_key(3, 10);
-    begin
-      int gets = model.gets_of(key);
+      note("invalidate mode drops the line on a store");
       void'(load(3, 10));
-      wait_quiet("invalidate reload");
-      if (model.gets_of(key) != gets + 1) fail("invalidate mode: the load after a store did not fetch the line again");
-    end
-
-    note("two stores across a put");
-    set_store_ctrl(20, 32);
-    key = line_key(0, 420);
-    hold_put[key] = 1;
-    void'(store(0, 420, 64'h0000_0000_0000_FFFF));
-    wait_puts(key, 1);
-    void'(store(0, 420, 64'h0000_0000_FFFF_FF00));
-    wait_cycles(120);
-    if (model.puts_of(key) != 1) fail("second put to a line left before the first was acknowledged");
-    release_held(key, 1, cycle + 2);
-    wait_drained("across a put");
-    if (model.puts_of(key) != 2) fail($sformatf("two stores across a put gave %0d puts", model.puts_of(key)));
-
-    note("a store in the cycle its entry is issued (R3)");
-    set_store_ctrl(32, 32);
-    for (int d = -3; d <= 8; d++) begin
-      base = cycle + 4;
-      void'(store(0, 500 + d + 3, chunk(d + 3), base));
-      void'(store(0, 500 + d + 3, chunk(d + 4) | chunk(d + 3), base + 33 + d));
-      void'(load(0, 500 + d + 3, base + 36 + d));
-      wait_quiet("R3 timeout");
-    end
-    for (int d = 0; d <= 8; d++) begin
-      base = cycle + 4;
-      void'(store(0, 520 + d, '1, base));
-      void'(store(0, 520 + d, chunk(d), base + 1 + d));
-      void'(load(0, 520 + d, base + 2 + d));
-      wait_quiet("R3 full line");
-    end
-    wait_drained("R3");
-
-    note("rewrite one line while hits keep their latency (R4)");
-    for (int i = 0; i < 8; i++) void'(load(0, 600 + i));
-    wait_quiet("R4 fills");
-    put_delay_min = 150;
-    put_delay_max = 250;
-    base = cycle + 6;
-    begin
-      longint hits[$];
-      for (int k = 0; k < 100; k++) begin
-        void'(store(0, 700, chunk(k), base + 4 * k));
-        if (k % 2 == 1) hits.push_back(load(0, 600 + (k / 2) % 8, base + 4 * k + 2));
+      wait_quiet("invalidate fill");
+      void'(store(3, 10, chunk(5)));
+      wait_drained("invalidate put");
+      key = line_key(3, 10);
+      begin
+        int gets = model.gets_of(key);
+        void'(load(3, 10));
+        wait_quiet("invalidate reload");
+        if (model.gets_of(key) != gets + 1) fail("invalidate mode: the load after a store did not fetch the line again");
       end
-      wait_quiet("R4");
-      foreach (hits[i])
-        if (completed_at[hits[i]] - accepted_at[hits[i]] != 7)
-          fail($sformatf("R4: hit %0d took %0d cycles while one line was rewritten", i, completed_at[hits[i]] - accepted_at[hits[i]]));
-      if (cycle - base > 500) fail($sformatf("R4: 150 requests took %0d cycles", cycle - base));
-    end
-    put_delay_min = 6;
-    put_delay_max = 40;
-    wait_drained("R4 puts");
 
-    note("back-to-back update-mode stores to one line (R5)");
-    void'(load(0, 800));
-    wait_quiet("R5 fill");
-    for (int i = 0; i < 8; i++) void'(store(0, 800, chunk(i) | chunk(i + 1)));
-    wait_drained("R5 put");
-    wait_cycles(10);
-    key = line_key(0, 800);
-    begin
-      int gets = model.gets_of(key);
+      note("two stores across a put");
+      set_store_ctrl(20, 32);
+      key = line_key(0, 420);
+      hold_put[key] = 1;
+      void'(store(0, 420, 64'h0000_0000_0000_FFFF));
+      wait_puts(key, 1);
+      void'(store(0, 420, 64'h0000_0000_FFFF_FF00));
+      wait_cycles(120);
+      if (model.puts_of(key) != 1) fail("second put to a line left before the first was acknowledged");
+      release_held(key, 1, cycle + 2);
+      wait_drained("across a put");
+      if (model.puts_of(key) != 2) fail($sformatf("two stores across a put gave %0d puts", model.puts_of(key)));
+
+      note("a store in the cycle its entry is issued (R3)");
+      set_store_ctrl(32, 32);
+      for (int d = -3; d <= 8; d++) begin
+        base = cycle + 4;
+        void'(store(0, 500 + d + 3, chunk(d + 3), base));
+        void'(store(0, 500 + d + 3, chunk(d + 4) | chunk(d + 3), base + 33 + d));
+        void'(load(0, 500 + d + 3, base + 36 + d));
+        wait_quiet("R3 timeout");
+      end
+      for (int d = 0; d <= 8; d++) begin
+        base = cycle + 4;
+        void'(store(0, 520 + d, '1, base));
+        void'(store(0, 520 + d, chunk(d), base + 1 + d));
+        void'(load(0, 520 + d, base + 2 + d));
+        wait_quiet("R3 full line");
+      end
+      wait_drained("R3");
+
+      note("rewrite one line while hits keep their latency (R4)");
+      for (int i = 0; i < 8; i++) void'(load(0, 600 + i));
+      wait_quiet("R4 fills");
+      put_delay_min = 150;
+      put_delay_max = 250;
+      base = cycle + 6;
+      begin
+        longint hits[$];
+        for (int k = 0; k < 100; k++) begin
+          void'(store(0, 700, chunk(k), base + 4 * k));
+          if (k % 2 == 1) hits.push_back(load(0, 600 + (k / 2) % 8, base + 4 * k + 2));
+        end
+        wait_quiet("R4");
+        foreach (hits[i])
+          if (completed_at[hits[i]] - accepted_at[hits[i]] != 7)
+            fail($sformatf("R4: hit %0d took %0d cycles while one line was rewritten", i, completed_at[hits[i]] - accepted_at[hits[i]]));
+        if (cycle - base > 500) fail($sformatf("R4: 150 requests took %0d cycles", cycle - base));
+      end
+      put_delay_min = 6;
+      put_delay_max = 40;
+      wait_drained("R4 puts");
+
+      note("back-to-back update-mode stores to one line (R5)");
       void'(load(0, 800));
-      wait_quiet("R5 check");
-      if (model.gets_of(key) != gets) fail("R5: the update-mode line was fetched again");
-    end
-    base = cycle + 4;
-    void'(store(0, 800, chunk(1), base));
-    void'(store(0, 800, chunk(2), base + 1));
-    void'(store(0, 800, chunk(2) | chunk(3), base + 60));
-    void'(store(0, 800, chunk(1), base + 61));
-    wait_drained("R5 two puts");
-    void'(load(0, 800));
-    wait_quiet("R5 second check");
-    set_store_ctrl(256, 32);
-  endtask
-
-  // Misses, fills, prefetch and errors
-  task automatic test_misses();
-    key_t key;
-    longint seq[$];
-    int prefetches;
-
-    note("scattered misses");
-    get_delay_min = 5;
-    get_delay_max = 60;
-    for (int i = 0; i < 48; i++) void'(load(i % 3, random_range(2000, 2999)));
-    wait_quiet("misses");
-
-    note("two loads to one missing line");
-    for (int g = 0; g < 7; g++) begin
-      longint base = cycle + 4;
-      void'(load(0, 1000 + 10 * g, base, g % 2 == 0 ? 8'h50 : -1));
-      void'(load(0, 1000 + 10 * g, base + g, g % 2 == 0 ? 8'h50 : -1));
-      wait_quiet("pair");
-      if (model.gets_of(line_key(0, 1000 + 10 * g)) != 1)
-        fail($sformatf("two loads %0d cycles apart gave %0d gets", g, model.gets_of(line_key(0, 1000 + 10 * g))));
-    end
-
-    note("prefetch stream within depth and size");
-    prefetches = model.prefetch_count;
-    for (int i = 0; i < 16; i++) void'(load(1, 2000 + i, cycle + 10 * i));
-    wait_quiet("stream");
-    if (model.prefetch_count == prefetches) fail("a stream of 16 loads in a window of depth 4 issued no prefetch");
-    note($sformatf("%0d prefetch gets", model.prefetch_count - prefetches));
-    for (int i = 58; i < 64; i++) void'(load(2, i, cycle + 12 * (i - 58)));
-    void'(load(2, 64));
-    wait_quiet("stream end");
-    wait_drained("stream");
-    ring_write(REG_STREAM_CTRL, 64'h800);
-    ring_settle();
-    prefetches = model.prefetch_count;
-    for (int i = 0; i < 8; i++) void'(load(1, 2100 + i, cycle + 10 * i));
-    wait_quiet("prefetch off");
-    if (model.prefetch_count != prefetches) fail("prefetch gets with prefetch disabled");
-    ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
-    ring_settle();
-
-    note("get error response");
-    key = line_key(0, 1200);
-    err_get[key] = 1;
-    seq.delete();
-    for (int i = 0; i < 3; i++) seq.push_back(load(0, 1200));
-    wait_quiet("get error");
-    foreach (seq[i]) if (completed_status[seq[i]] != 2) fail($sformatf("load waiting on a failed get completed with status %0d", completed_status[seq[i]]));
-    seq.delete();
-    seq.push_back(load(0, 1200));
-    wait_quiet("after get error");
-    if (model.gets_of(key) != 2) fail("the line of a failed get was not fetched again");
-    if (completed_status[seq[0]] != 0) fail("load after a failed get did not return the line");
-
-    note("fills to the set of a hit at each pipeline offset (R2)");
-    get_delay_min = 6;
-    get_delay_max = 12;
-    for (int k = -3; k <= 8; k++)
-      for (int i = 0; i < 4; i++) begin
-        longint set_base = 16'h1000 + 20 + (k + 3) * 4 + i;
-        key_t fill_key = line_key(0, set_base + 128 * 4);
-        longint base;
-        longint hit;
-        for (int j = 0; j < 4; j++) void'(load(0, set_base + 128 * j));
-        wait_quiet("R2 set");
-        hold_get[fill_key] = 1;
-        void'(load(0, set_base + 128 * 4));
-        wait_gets(fill_key, 1);
-        wait_cycles(4);
-        base = cycle + 6;
-        hit = load(0, set_base + 128 * i, base);
-        void'(load(0, set_base + 128 * 5, base + 1));
-        release_held(fill_key, 0, base + k);
-        wait_quiet("R2");
-        if (accepted_at[hit] != base) note($sformatf("R2 hit taken at %0d instead of %0d", accepted_at[hit], base));
+      wait_quiet("R5 fill");
+      for (int i = 0; i < 8; i++) void'(store(0, 800, chunk(i) | chunk(i + 1)));
+      wait_drained("R5 put");
+      wait_cycles(10);
+      key = line_key(0, 800);
+      begin
+        int gets = model.gets_of(key);
+        void'(load(0, 800));
+        wait_quiet("R5 check");
+        if (model.gets_of(key) != gets) fail("R5: the update-mode line was fetched again");
       end
-    get_delay_min = 6;
-    get_delay_max = 40;
-  endtask
+      base = cycle + 4;
+      void'(store(0, 800, chunk(1), base));
+      void'(store(0, 800, chunk(2), base + 1));
+      void'(store(0, 800, chunk(2) | chunk(3), base + 60));
+      void'(store(0, 800, chunk(1), base + 61));
+      wait_drained("R5 two puts");
+      void'(load(0, 800));
+      wait_quiet("R5 second check");
+      set_store_ctrl(256, 32);
+    endtask
 
-  // Stores and loads around fills
-  task automatic test_merge();
-    key_t key;
-    longint base;
+    // Misses, fills, prefetch and errors
+    task test_misses();
+        key_t key;
+      longint seq[$];
+      int prefetches;
 
-    note("store and load between a fill's merge and install (R1)");
-    get_delay_min = 6;
-    get_delay_max = 12;
-    for (int g = 0; g <= 10; g++)
+      note("scattered misses");
+      get_delay_min = 5;
+      get_delay_max = 60;
+      for (int i = 0; i < 48; i++) void'(load(i % 3, random_range(2000, 2999)));
+      wait_quiet("misses");
+
+      note("two loads to one missing line");
+      for (int g = 0; g < 7; g++) begin
+        longint base = cycle + 4;
+        void'(load(0, 1000 + 10 * g, base, g % 2 == 0 ? 8'h50 : -1));
+        void'(load(0, 1000 + 10 * g, base + g, g % 2 == 0 ? 8'h50 : -1));
+        wait_quiet("pair");
+        if (model.gets_of(line_key(0, 1000 + 10 * g)) != 1)
+          fail($sformatf("two loads %0d cycles apart gave %0d gets", g, model.gets_of(line_key(0, 1000 + 10 * g))));
+      end
+
+      note("prefetch stream within depth and size");
+      prefetches = model.prefetch_count;
+      for (int i = 0; i < 16; i++) void'(load(1, 2000 + i, cycle + 10 * i));
+      wait_quiet("stream");
+      if (model.prefetch_count == prefetches) fail("a stream of 16 loads in a window of depth 4 issued no prefetch");
+      note($sformatf("%0d prefetch gets", model.prefetch_count - prefetches));
+      for (int i = 58; i < 64; i++) void'(load(2, i, cycle + 12 * (i - 58)));
+      void'(load(2, 64));
+      wait_quiet("stream end");
+      wait_drained("stream");
+      ring_write(REG_STREAM_CTRL, 64'h800);
+      ring_settle();
+      prefetches = model.prefetch_count;
+      for (int i = 0; i < 8; i++) void'(load(1, 2100 + i, cycle + 10 * i));
+      wait_quiet("prefetch off");
+      if (model.prefetch_count != prefetches) fail("prefetch gets with prefetch disabled");
+      ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
+      ring_settle();
+
+      note("get error response");
+      key = line_key(0, 1200);
+      err_get[key] = 1;
+      seq.delete();
+      for (int i = 0; i < 3; i++) seq.push_back(load(0, 1200));
+      wait_quiet("get error");
+      foreach (seq[i]) if (completed_status[seq[i]] != 2) fail($sformatf("load waiting on a failed get completed with status %0d", completed_status[seq[i]]));
+      seq.delete();
+      seq.push_back(load(0, 1200));
+      wait_quiet("after get error");
+      if (model.gets_of(key) != 2) fail("the line of a failed get was not fetched again");
+      if (completed_status[seq[0]] != 0) fail("load after a failed get did not return the line");
+
+      note("fills to the set of a hit at each pipeline offset (R2)");
+      get_delay_min = 6;
+      get_delay_max = 12;
+      for (int k = -3; k <= 8; k++)
+        for (int i = 0; i < 4; i++) begin
+          longint set_base = 16'h1000 + 20 + (k + 3) * 4 + i;
+          key_t fill_key = line_key(0, set_base + 128 * 4);
+          longint base;
+          longint hit;
+          for (int j = 0; j < 4; j++) void'(load(0, set_base + 128 * j));
+          wait_quiet("R2 set");
+          hold_get[fill_key] = 1;
+          void'(load(0, set_base + 128 * 4));
+          wait_gets(fill_key, 1);
+          wait_cycles(4);
+          base = cycle + 6;
+          hit = load(0, set_base + 128 * i, base);
+          void'(load(0, set_base + 128 * 5, base + 1));
+          release_held(fill_key, 0, base + k);
+          wait_quiet("R2");
+          if (accepted_at[hit] != base) note($sformatf("R2 hit taken at %0d instead of %0d", accepted_at[hit], base));
+        end
+      get_delay_min = 6;
+      get_delay_max = 40;
+    endtask
+
+    // Stores and loads around fills
+    task test_merge();
+        key_t key;
+      longint base;
+
+      note("store and load between a fill's merge and install (R1)");
+      get_delay_min = 6;
+      get_delay_max = 12;
+      for (int g = 0; g <= 10; g++)
+        for (int variant = 0; variant < 2; variant++) begin
+          longint offset = 16'h2000 + 3 * g + 40 * variant;
+          key = line_key(0, offset);
+          hold_get[key] = 1;
+          void'(load(0, offset));
+          wait_gets(key, 1);
+          wait_cycles(3);
+          base = cycle + 6;
+          release_held(key, 0, base);
+          if (variant == 0) void'(store(0, offset, chunk(g), base + g));
+          void'(load(0, offset, base + g + variant));
+          void'(load(0, offset, base + g + 2));
+          wait_quiet("R1");
+        end
+      wait_drained("R1 puts");
+      for (int g = 0; g <= 10; g++) begin
+        void'(load(0, 16'h2000 + 3 * g));
+        void'(load(0, 16'h2000 + 3 * g + 40));
+      end
+      wait_quiet("R1 reread");
+
+      note("write and reread eight lines (R6)");
+      for (int window = 0; window < 4; window += 3) begin
+        base = cycle;
+        for (int round = 0; round < 12; round++)
+          for (int i = 0; i < 8; i++) begin
+            void'(store(window, 16'h300 + 5 * i, random_be()));
+            void'(load(window, 16'h300 + 5 * i));
+          end
+        wait_quiet("R6", 6000);
+        note($sformatf("192 requests to eight lines done in %0d cycles", cycle - base));
+      end
+      wait_drained("R6 puts");
+
+      note("two entries of one line with a slow get outstanding");
+      set_store_ctrl(8, 32);
       for (int variant = 0; variant < 2; variant++) begin
-        longint offset = 16'h2000 + 3 * g + 40 * variant;
+        int window = variant == 0 ? 0 : 3;
+        longint offset = 16'h380 + variant;
+        key = line_key(window, offset);
+        hold_get[key] = 1;
+        stale_snapshot[key] = 1;
+        void'(load(window, offset));
+        wait_gets(key, 1);
+        void'(store(window, offset, 64'h0000_0000_0000_FFFF));
+        wait_puts(key, 1);
+        while (model.lines[key].live_puts > 0) @(posedge core_clk);
+        wait_cycles(10);
+        void'(store(window, offset, 64'h0000_0000_00FF_FF00));
+        wait_cycles(60);
+        if (model.puts_of(key) != 1) fail("the second entry's put left while the first entry waited on a live get");
+        void'(load(window, offset));
+        release_held(key, 0, cycle + 4);
+        stale_snapshot.delete(key);
+        wait_quiet("two entries");
+        wait_drained("two entries");
+        void'(load(window, offset));
+        wait_quiet("two entries reread");
+      end
+      set_store_ctrl(256, 32);
+
+      note("loads waiting on a get while completions are held and a store arrives");
+      key = line_key(0, 16'h3A0);
+      hold_get[key] = 1;
+      cpl_ready_low = 1;
+      for (int i = 0; i < 4; i++) void'(load(0, 16'h3A0));
+      wait_gets(key, 1);
+      void'(store(0, 16'h3A0, chunk(6)));
+      for (int i = 0; i < 8; i++) void'(load(1, 16'h3B0 + i));
+      wait_cycles(10);
+      release_held(key, 0, cycle + 2);
+      wait_cycles(60);
+      cpl_ready_low = 0;
+      wait_quiet("held completions");
+      get_delay_min = 6;
+      get_delay_max = 40;
+    endtask
+
+    // Register ring
+    task test_ring();
+        bit [63:0] value;
+      bit [63:0] saved;
+      bit [15:0] words[6];
+      int id;
+      int windows[] = '{8, 9, 10, 31, 64, 100, 127};
+      key_t key;
+      longint base;
+
+      note("write and read every register");
+      ring_write(REG_DESC_BASE, 64'hFEDC_BA98_7654_3210);
+      ring_check(REG_DESC_BASE);
+      ring_write(REG_REGION_BASE, '1);
+      ring_check(REG_REGION_BASE);
+      ring_write(REG_REGION_BASE, REGION);
+      ring_check(REG_REGION_BASE);
+      ring_write(REG_STREAM_CTRL, '1);
+      ring_check(REG_STREAM_CTRL);
+      ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
+      ring_check(REG_STREAM_CTRL);
+      ring_write(REG_STORE_CTRL, '1);
+      ring_check(REG_STORE_CTRL);
+      ring_write(REG_STORE_CTRL, STORE_CTRL_RESET);
+      ring_check(REG_STORE_CTRL);
+      foreach (windows[i]) begin
+        ring_write(REG_DESC_BASE, random64() & 64'h0000_FFFF_FFFF_FFC0);
+        ring_write(8'(windows[i]), random64() & 64'h7FFF_FFFF_FFFF_FFFF);
+        ring_check(8'(windows[i]));
+      end
+      ring_check(8'd0);
+      ring_check(8'd3);
+      foreach (windows[i]) if (i > 0) begin
+        ring_write(8'(windows[i]), descriptor(16'd9, 8, 0, 0, 0));
+        ring_check(8'(windows[i]));
+      end
+      for (int a = 8'h84; a <= 8'hFF; a += 11) begin
+        if (a >= 8'h90 && a <= 8'h94) continue;
+        ring_write(8'(a), random64());
+        ring_check(8'(a));
+      end
+      ring_check(REG_STATUS);
+      ring_check(REG_RSP_DROPPED);
+      ring_check(REG_PROTOCOL_ERR);
+      ring_check(REG_PUT_ERR_COUNT);
+
+      note("frames back to back, cut short, already taken and for another station");
+      begin
+        longint refused = ring_not_taken;
+        int first;
+        ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h1234_0000_0000_0040, 0, words);
+        first = ring_push(words);
+        ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h5678_0000_0000_0080, 0, words);
+        id = ring_push(words);
+        ring_wait(id);
+        if (ring_not_taken == refused) note("both back-to-back frames were taken");
+        ring_write(REG_DESC_BASE, 64'h5678_0000_0000_0080);
+        ring_check(REG_DESC_BASE);
+        ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h0000_0000_0000_1000, 0, words);
+        id = ring_push(words, 3);
+        ring_frame_words(1, 6'd1, 8'h84, 64'h55, 0, words);
+        first = ring_push(words);
+        ring_wait(first);
+        if (ring_taken[id]) fail("a frame cut short by a new first word was taken");
+        ring_check(REG_DESC_BASE);
+        ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h0000_0000_0000_2000, 1, words);
+        id = ring_push(words);
+        ring_wait(id);
+        ring_frame_words(1, 6'd2, REG_DESC_BASE, 64'h0000_0000_0000_3000, 0, words);
+        id = ring_push(words);
+        ring_wait(id);
+        ring_frame_words(0, 6'd5, REG_STATUS, 64'h0000_0000_0000_3000, 0, words);
+        id = ring_push(words);
+        ring_wait(id);
+        ring_check(REG_DESC_BASE);
+      end
+
+      note("region, window and size faults");
+      map_window(9, 16'd4, 64'h0000_0009_0000_0000, 0, 0, 0);
+      map_window(10, 16'd4, 64'h0000_000A_0000_0000, 23'h7F_FFFF, 0, 1);
+      map_window(11, 16'd4, 64'h0000_000B_0000_0000, 5, 0, 1);
+      ring_settle();
+      void'(send(0, host_address(0, 5) ^ (64'h1 << 35), 0, 0));
+      void'(send(1, host_address(0, 5) ^ (64'h1 << 63), '1, random_line()));
+      void'(load(12, 0));
+      void'(store(12, 1, chunk(1)));
+      void'(load(9, 0));
+      void'(store(9, 0, chunk(0)));
+      void'(load(11, 4));
+      void'(load(11, 5));
+      void'(store(11, 5, chunk(2)));
+      void'(store(11, 4, chunk(2)));
+      void'(load(10, 4194303));
+      void'(store(10, 4194303, chunk(7)));
+      void'(load(2, 64));
+      void'(load(2, 63));
+      wait_quiet("faults");
+      ring_check(REG_FAULT_COUNT);
+
+      note("remap a window with stores and gets in flight (R7)");
+      map_window(5, 16'd5, 64'h0000_0050_0000_0000, 4096, 0, 1);
+      ring_settle();
+      set_store_ctrl(24, 32);
+      for (int i = 0; i < 6; i++) begin
+        key = line_key(5, 100 + i);
+        hold_get[key] = 1;
+        void'(load(5, 100 + i));
+      end
+      for (int i = 0; i < 6; i++) begin
+        key = line_key(5, 200 + i);
+        hold_put[key] = 1;
+        void'(store(5, 200 + i, random_be()));
+      end
+      for (int i = 0; i < 4; i++) void'(store(5, 300 + i, random_be()));
+      wait_puts(line_key(5, 205), 1);
+      saved = model.cfg.desc_base;
+      ring_write(REG_DESC_BASE, 64'h0000_0060_0000_0000);
+      ring_write(8'd5, descriptor(16'd6, 4096, 0, 1));
+      note("descriptor write taken; the fence waits for held responses");
+      begin
+        longint others[$];
+        for (int i = 0; i < 4; i++) others.push_back(load(0, 16'h4000 + i));
+        wait_done(others, "other window during the fence", 2000);
+      end
+      begin
+        bit taken;
+        bit [63:0] unused;
+        for (int i = 0; i < 3; i++) begin
+          ring_attempt(1, REG_DESC_BASE, 64'h0000_0060_0000_0000, taken, unused);
+          if (taken) fail("a ring frame was taken while a descriptor fence waited for its window's entries");
+          repeat (4) @(posedge ring_clk);
+        end
+      end
+      for (int i = 0; i < 6; i++) begin
+        release_held(line_key(5, 100 + i), 0, cycle + 3 * i + 1);
+        release_held(line_key(5, 200 + i), 1, cycle + 3 * i + 2);
+      end
+      ring_settle();
+      if (model.cfg.desc[5].node != 6) fail("the remap did not reach the model");
+      note("requests after the fence use the new mapping");
+      for (int i = 0; i < 6; i++) void'(load(5, 100 + i));
+      for (int i = 0; i < 4; i++) void'(store(5, 300 + i, random_be()));
+      wait_quiet("after remap");
+      wait_drained("after remap");
+      set_store_ctrl(256, 32);
+
+      note("descriptor write while the next request meets an open entry");
+      set_store_ctrl(16'hFFFF, 32);
+      for (int d = 0; d < 4; d++) begin
+        void'(store(0, 16'h4100 + d, chunk(d)));
+        void'(load(0, 16'h4100 + d));
+        wait_quiet("open entry");
+        base = cycle + 20 * d;
+        void'(store(0, 16'h4100 + d, chunk(d + 1), base));
+        void'(load(0, 16'h4100 + d, base));
+        void'(store(0, 16'h4100 + d, chunk(d + 2), base));
+        map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, d[0]);
+        ring_settle();
+        wait_quiet("fence with open entry", 4000);
+      end
+      set_store_ctrl(256, 32);
+      wait_drained("fences");
+      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
+
+      note("remap while a prefetch stream is held back");
+      cmd_ready_low = 1;
+      for (int i = 0; i < 3; i++) void'(load(1, 3000 + i));
+      wait_cycles(30);
+      fork
+        begin
+          ring_write(REG_DESC_BASE, 64'h0000_0070_0000_0000);
+          ring_write(8'd1, descriptor(16'd7, 4096, 4, 0));
+        end
+        begin
+          wait_cycles(200);
+          cmd_ready_low = 0;
+        end
+      join
+      ring_settle();
+      wait_quiet("held stream");
+      for (int i = 0; i < 10; i++) void'(load(1, 3000 + i));
+      wait_quiet("after stream remap");
+      ring_write(REG_DESC_BASE, saved);
+    endtask
+
+    // Core reset in mid-traffic
+    task reset_core(string what, bit write, output longint seq);
+        @(posedge core_clk);
+      #(period_ns - 0.2) core_rst_n = 0;
+      note($sformatf("core reset asserted (%s)", what));
+      host_queue.delete();
+      if (write) seq = store(7, 3, chunk(1));
+      else seq = load(0, 90);
+      if (responses.size() > 0) responses[0].due = cycle;
+      else bogus_response(8'h1E);
+      wait_cycles(40);
+      #0.25 core_rst_n = 1;
+      release_cycle = cycle + 1;
+      first_ready_cycle = -1;
+      first_taken_seq = -1;
+    endtask
+
+    task check_first_request();
+        wait_cycles(4);
+      if (first_taken_seq < 0) fail("no request was taken in the first cycles after the core reset");
+      else if (accepted_at[first_taken_seq] != first_ready_cycle) fail("the request held through the core reset was not taken in the first ready cycle");
+    endtask
+
+    task wait_ready();
+        while (first_ready_cycle <= release_cycle) @(posedge core_clk);
+      note($sformatf("host_req_ready rose %0d cycles after release", first_ready_cycle - release_cycle));
+    endtask
+
+    task test_core_reset();
+        longint seq;
+      bit [63:0] status;
+      bit ring_done_flag = 0;
+
+      note("traffic with slow responses");
+      get_delay_min = 600;
+      get_delay_max = 2800;
+      put_delay_min = 600;
+      put_delay_max = 2800;
+      set_store_ctrl(16, 32);
+      for (int i = 0; i < 60; i++) begin
+        if (random_below(2) == 0) void'(load(random_below(4), random_below(32)));
+        else void'(store(random_below(4), random_below(32), random_be()));
+      end
+      wait_cycles(300);
+      for (int i = 0; i < 20; i++) void'(load(0, 40 + i));
+      wait_cycles(2);
+
+      note("ring write sent into the core reset (R9), valid held on both inputs (R10)");
+      fork
+        begin
+          ring_write(REG_STREAM_CTRL, 64'h1501);
+          ring_done_flag = 1;
+        end
+      join_none
+      reset_core("first", 0, seq);
+      wait_ready();
+      check_first_request();
+      while (!ring_done_flag) @(posedge core_clk);
+      ring_check(REG_STREAM_CTRL);
+      ring_check(REG_DESC_BASE);
+      ring_check(REG_REGION_BASE);
+      ring_check(REG_STORE_CTRL);
+      ring_check(8'd0);
+      ring_check(8'd1);
+      ring_read(REG_STATUS, status);
+      if (!status[1]) fail("STATUS does not show the drain after core reset");
+      ring_check(REG_FAULT_COUNT);
+
+      note("remap and queue traffic inside the drain");
+      ring_write(REG_REGION_BASE, REGION);
+      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
+      map_window(3, 16'd1, 64'h0000_0004_0000_0000, 1024, 0, 0);
+      ring_sync();
+      ring_check(REG_RSP_DROPPED);
+      for (int i = 0; i < 10; i++) void'(store(0, 40 + i, random_be()));
+      for (int i = 0; i < 10; i++) void'(load(0, 30 + i));
+      wait_cycles(400);
+
+      note("second core reset with late responses pending (R8)");
+      reset_core("second", 1, seq);
+      wait_ready();
+      check_first_request();
+      get_delay_min = 6;
+      get_delay_max = 40;
+      put_delay_min = 6;
+      put_delay_max = 40;
+      ring_check(REG_FAULT_COUNT);
+      ring_write(REG_REGION_BASE, REGION);
+      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
+      map_window(1, 16'd2, 64'h0000_0002_0000_0000, 4096, 4, 0);
+      map_window(2, 16'd3, 64'h0000_0000_8000_0000, 64, 2, 1);
+      map_window(3, 16'd1, 64'h0000_0004_0000_0000, 1024, 0, 0);
+      ring_sync();
+      for (int i = 0; i < 10; i++) void'(load(0, 30 + i));
+      for (int i = 0; i < 10; i++) void'(store(3, i, random_be()));
+      while (cycle < release_cycle + 4000) @(posedge core_clk);
+      note($sformatf("%0d late responses delivered after the resets", stale_delivered));
+      ring_check(REG_RSP_DROPPED);
+      ring_settle();
+
+      note("traffic after the drain on the same lines");
+      for (int i = 0; i < 40; i++) begin
+        if (random_below(2) == 0) void'(load(random_below(4), random_below(32)));
+        else void'(store(random_below(4), random_below(32), random_be()));
+      end
+      wait_quiet("after resets");
+    endtask
+
+    // Ring reset in mid-frame
+    task test_ring_reset();
+        bit [15:0] words[6];
+      int id;
+      longint completions;
+      bit [63:0] value;
+      bit taken;
+
+      note("host traffic during the ring resets");
+      for (int i = 0; i < 400; i++) begin
+        if (random_below(3) == 0) void'(store(random_below(4), random_below(64), random_be(), cycle + 2 * i));
+        else void'(load(random_below(4), random_below(64), cycle + 2 * i));
+      end
+      completions = loads_completed;
+
+      note("ring reset in the middle of a frame");
+      ring_frame_words(1, 6'd1, REG_STREAM_CTRL, 64'h0C01, 0, words);
+      @(posedge ring_clk);
+      id = ring_push(words);
+      repeat (3) @(posedge ring_clk);
+      #1.3 ring_rst_n = 0;
+      ring_wait(id);
+      if (ring_taken[id]) fail("a frame cut by a ring reset was taken");
+      ring_frame_words(1, 6'd1, REG_STREAM_CTRL, 64'h0D01, 0, words);
+      id = ring_push(words);
+      ring_wait(id);
+      if (ring_taken[id]) fail("a frame was taken during a ring reset");
+      repeat (6) @(posedge ring_clk);
+      if (loads_completed == completions) fail("no host completion while the ring was in reset");
+
+      note("frame in the first ring cycle after the reset");
+      ring_frame_words(1, 6'd1, REG_STREAM_CTRL, 64'h0E01, 0, words);
+      @(posedge ring_clk);
+      id = ring_push(words);
+      #1.0 ring_rst_n = 1;
+      ring_wait(id);
+      note($sformatf("first frame after the ring reset came back %s", ring_taken[id] ? "taken" : "not taken"));
+      ring_write(REG_STREAM_CTRL, 64'h0E01);
+      ring_check(REG_STREAM_CTRL);
+
+      note("ring reset just after a write was taken");
+      ring_write(REG_STORE_CTRL, 64'h20_0080);
+      #0.7 ring_rst_n = 0;
+      repeat (5) @(posedge ring_clk);
+      #0.9 ring_rst_n = 1;
+      ring_write(REG_STORE_CTRL, 64'h20_0080);
+      ring_check(REG_STORE_CTRL);
+      ring_check(REG_REGION_BASE);
+      ring_check(8'd0);
+      wait_quiet("traffic");
+      ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
+      ring_write(REG_STORE_CTRL, STORE_CTRL_RESET);
+    endtask
+
+    // Random mixed traffic
+    task test_random();
+        int requests = 2500;
+      note("random traffic");
+      map_window(6, 16'd6, 64'h0000_0066_0000_0000, 200, 3, 0);
+      map_window(7, 16'd6, 64'h0000_0077_0000_0000, 1 << 16, 1, 1);
+      ring_settle();
+      set_store_ctrl(random_range(4, 80), random_range(2, 40));
+      get_delay_min = 2;
+      get_delay_max = 120;
+      put_delay_min = 2;
+      put_delay_max = 120;
+      get_err_percent = 2;
+      put_err_percent = 1;
+      cpl_ready_percent = 70;
+      cmd_ready_percent = 75;
+      for (int i = 0; i < requests; i++) begin
+        int kind = random_below(100);
+        int window;
+        longint offset;
+        case (random_below(8))
+          0, 1, 2: window = 0;
+          3: window = 1;
+          4: window = 3;
+          5: window = 6;
+          6: window = 7;
+          default: window = 2;
+        endcase
+        offset = random_below(10) == 0 ? random_range(0, 300) : random_range(0, 40);
+        if (random_below(50) == 0) window = 13;
+        if (kind < 55) void'(load(window, offset, cycle + i / 2));
+        else void'(store(window, offset, random_be(), cycle + i / 2));
+        if (i % 500 == 250) begin
+          wait_cycles(random_range(50, 400));
+          note("mode change with traffic in flight");
+          map_window(7, 16'd6, 64'h0000_0077_0000_0000, 1 << 16, 1, random_below(2));
+          ring_settle();
+        end
+      end
+      wait_quiet("random", 30000);
+      cpl_ready_percent = 100;
+      cmd_ready_percent = 100;
+      get_err_percent = 0;
+      put_err_percent = 0;
+    endtask
+
+    // Responses that fit no command, and the protocol model's cases
+    task test_protocol();
+        key_t key;
+      longint base;
+
+      note("responses with tags of no live entry");
+      wait_drained("before bogus responses");
+      bogus_response(8'h05);
+      bogus_response(8'h1F, 1);
+      bogus_response(8'h40);
+      bogus_response(8'hC3);
+      bogus_response(8'h25);
+      bogus_response(8'h87);
+      bogus_response(8'hBF, 1);
+      wait_drained("bogus responses");
+      ring_check(REG_RSP_DROPPED);
+      ring_check(REG_PROTOCOL_ERR);
+      ring_check(REG_PUT_ERR_COUNT);
+      for (int i = 0; i < 8; i++) void'(load(0, 16'h5000 + i));
+      for (int i = 0; i < 8; i++) void'(store(0, 16'h5000 + i, random_be()));
+      wait_drained("traffic after bogus responses");
+
+      note("store waiting at a descriptor fence while its line's entry must be issued");
+      set_store_ctrl(16'hFFFF, 32);
+      void'(store(0, 16'h5100, chunk(0)));
+      void'(store(0, 16'h5101, chunk(0)));
+      wait_quiet("open entries");
+      base = cycle + 10;
+      for (int i = 0; i < 12; i++) begin
+        void'(store(0, 16'h5100 + i % 2, chunk(i), base + 6 * i));
+        void'(load(0, 16'h5100 + i % 2, base + 6 * i + 1));
+      end
+      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 0);
+      ring_settle();
+      wait_quiet("fence with waiting store", 4000);
+      set_store_ctrl(256, 32);
+      wait_drained("fence puts");
+      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
+      ring_settle();
+
+      note("two entries of one line merged in order around a fill");
+      set_store_ctrl(8, 32);
+      for (int k = 0; k < 8; k++) begin
+        longint offset = 16'h5200 + k;
         key = line_key(0, offset);
         hold_get[key] = 1;
+        stale_snapshot[key] = 1;
         void'(load(0, offset));
         wait_gets(key, 1);
-        wait_cycles(3);
+        void'(store(0, offset, 64'h0000_0000_FFFF_FFFF));
+        wait_puts(key, 1);
+        while (model.lines[key].live_puts > 0) @(posedge core_clk);
+        void'(store(0, offset, 64'h0000_FFFF_FFFF_0000));
+        wait_cycles(20);
         base = cycle + 6;
         release_held(key, 0, base);
-        if (variant == 0) void'(store(0, offset, chunk(g), base + g));
-        void'(load(0, offset, base + g + variant));
-        void'(load(0, offset, base + g + 2));
-        wait_quiet("R1");
+        stale_snapshot.delete(key);
+        void'(load(0, offset, base + k));
+        void'(store(0, offset, 64'h00FF_FF00_0000_0000, base + k + 1));
+        void'(load(0, offset, base + k + 2));
+        wait_quiet("ordered merge");
+        wait_drained("ordered merge");
+        void'(load(0, offset));
+        wait_quiet("ordered merge reread");
       end
-    wait_drained("R1 puts");
-    for (int g = 0; g <= 10; g++) begin
-      void'(load(0, 16'h2000 + 3 * g));
-      void'(load(0, 16'h2000 + 3 * g + 40));
-    end
-    wait_quiet("R1 reread");
+      set_store_ctrl(256, 32);
 
-    note("write and reread eight lines (R6)");
-    for (int window = 0; window < 4; window += 3) begin
-      base = cycle;
-      for (int round = 0; round < 12; round++)
-        for (int i = 0; i < 8; i++) begin
-          void'(store(window, 16'h300 + 5 * i, random_be()));
-          void'(load(window, 16'h300 + 5 * i));
-        end
-      wait_quiet("R6", 6000);
-      note($sformatf("192 requests to eight lines done in %0d cycles", cycle - base));
-    end
-    wait_drained("R6 puts");
-
-    note("two entries of one line with a slow get outstanding");
-    set_store_ctrl(8, 32);
-    for (int variant = 0; variant < 2; variant++) begin
-      int window = variant == 0 ? 0 : 3;
-      longint offset = 16'h380 + variant;
-      key = line_key(window, offset);
-      hold_get[key] = 1;
-      stale_snapshot[key] = 1;
-      void'(load(window, offset));
-      wait_gets(key, 1);
-      void'(store(window, offset, 64'h0000_0000_0000_FFFF));
-      wait_puts(key, 1);
-      while (model.lines[key].live_puts > 0) @(posedge core_clk);
-      wait_cycles(10);
-      void'(store(window, offset, 64'h0000_0000_00FF_FF00));
-      wait_cycles(60);
-      if (model.puts_of(key) != 1) fail("the second entry's put left while the first entry waited on a live get");
-      void'(load(window, offset));
-      release_held(key, 0, cycle + 4);
-      stale_snapshot.delete(key);
-      wait_quiet("two entries");
-      wait_drained("two entries");
-      void'(load(window, offset));
-      wait_quiet("two entries reread");
-    end
-    set_store_ctrl(256, 32);
-
-    note("loads waiting on a get while completions are held and a store arrives");
-    key = line_key(0, 16'h3A0);
-    hold_get[key] = 1;
-    cpl_ready_low = 1;
-    for (int i = 0; i < 4; i++) void'(load(0, 16'h3A0));
-    wait_gets(key, 1);
-    void'(store(0, 16'h3A0, chunk(6)));
-    for (int i = 0; i < 8; i++) void'(load(1, 16'h3B0 + i));
-    wait_cycles(10);
-    release_held(key, 0, cycle + 2);
-    wait_cycles(60);
-    cpl_ready_low = 0;
-    wait_quiet("held completions");
-    get_delay_min = 6;
-    get_delay_max = 40;
-  endtask
-
-  // Register ring
-  task automatic test_ring();
-    bit [63:0] value;
-    bit [63:0] saved;
-    bit [15:0] words[6];
-    int id;
-    int windows[] = '{8, 9, 10, 31, 64, 100, 127};
-    key_t key;
-    longint base;
-
-    note("write and read every register");
-    ring_write(REG_DESC_BASE, 64'hFEDC_BA98_7654_3210);
-    ring_check(REG_DESC_BASE);
-    ring_write(REG_REGION_BASE, '1);
-    ring_check(REG_REGION_BASE);
-    ring_write(REG_REGION_BASE, REGION);
-    ring_check(REG_REGION_BASE);
-    ring_write(REG_STREAM_CTRL, '1);
-    ring_check(REG_STREAM_CTRL);
-    ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
-    ring_check(REG_STREAM_CTRL);
-    ring_write(REG_STORE_CTRL, '1);
-    ring_check(REG_STORE_CTRL);
-    ring_write(REG_STORE_CTRL, STORE_CTRL_RESET);
-    ring_check(REG_STORE_CTRL);
-    foreach (windows[i]) begin
-      ring_write(REG_DESC_BASE, random64() & 64'h0000_FFFF_FFFF_FFC0);
-      ring_write(8'(windows[i]), random64() & 64'h7FFF_FFFF_FFFF_FFFF);
-      ring_check(8'(windows[i]));
-    end
-    ring_check(8'd0);
-    ring_check(8'd3);
-    foreach (windows[i]) if (i > 0) begin
-      ring_write(8'(windows[i]), descriptor(16'd9, 8, 0, 0, 0));
-      ring_check(8'(windows[i]));
-    end
-    for (int a = 8'h84; a <= 8'hFF; a += 11) begin
-      if (a >= 8'h90 && a <= 8'h94) continue;
-      ring_write(8'(a), random64());
-      ring_check(8'(a));
-    end
-    ring_check(REG_STATUS);
-    ring_check(REG_RSP_DROPPED);
-    ring_check(REG_PROTOCOL_ERR);
-    ring_check(REG_PUT_ERR_COUNT);
-
-    note("frames back to back, cut short, already taken and for another station");
-    begin
-      longint refused = ring_not_taken;
-      int first;
-      ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h1234_0000_0000_0040, 0, words);
-      first = ring_push(words);
-      ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h5678_0000_0000_0080, 0, words);
-      id = ring_push(words);
-      ring_wait(id);
-      if (ring_not_taken == refused) note("both back-to-back frames were taken");
-      ring_write(REG_DESC_BASE, 64'h5678_0000_0000_0080);
-      ring_check(REG_DESC_BASE);
-      ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h0000_0000_0000_1000, 0, words);
-      id = ring_push(words, 3);
-      ring_frame_words(0, 6'd1, REG_STATUS, 0, 0, words);
-      first = ring_push(words);
-      ring_wait(first);
-      if (ring_taken[id]) fail("a frame cut short by a new first word was taken");
-      ring_check(REG_DESC_BASE);
-      ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h0000_0000_0000_2000, 1, words);
-      id = ring_push(words);
-      ring_wait(id);
-      ring_frame_words(1, 6'd2, REG_DESC_BASE, 64'h0000_0000_0000_3000, 0, words);
-      id = ring_push(words);
-      ring_wait(id);
-      ring_frame_words(0, 6'd5, REG_STATUS, 64'h0000_0000_0000_3000, 0, words);
-      id = ring_push(words);
-      ring_wait(id);
-      ring_check(REG_DESC_BASE);
-    end
-
-    note("region, window and size faults");
-    map_window(9, 16'd4, 64'h0000_0009_0000_0000, 0, 0, 0);
-    map_window(10, 16'd4, 64'h0000_000A_0000_0000, 23'h7F_FFFF, 0, 1);
-    map_window(11, 16'd4, 64'h0000_000B_0000_0000, 5, 0, 1);
-    ring_settle();
-    void'(send(0, host_address(0, 5) ^ (64'h1 << 35), 0, 0));
-    void'(send(1, host_address(0, 5) ^ (64'h1 << 63), '1, random_line()));
-    void'(load(12, 0));
-    void'(store(12, 1, chunk(1)));
-    void'(load(9, 0));
-    void'(store(9, 0, chunk(0)));
-    void'(load(11, 4));
-    void'(load(11, 5));
-    void'(store(11, 5, chunk(2)));
-    void'(store(11, 4, chunk(2)));
-    void'(load(10, 4194303));
-    void'(store(10, 4194303, chunk(7)));
-    void'(load(2, 64));
-    void'(load(2, 63));
-    wait_quiet("faults");
-    ring_check(REG_FAULT_COUNT);
-
-    note("remap a window with stores and gets in flight (R7)");
-    map_window(5, 16'd5, 64'h0000_0050_0000_0000, 4096, 0, 1);
-    ring_settle();
-    set_store_ctrl(24, 32);
-    for (int i = 0; i < 6; i++) begin
-      key = line_key(5, 100 + i);
-      hold_get[key] = 1;
-      void'(load(5, 100 + i));
-    end
-    for (int i = 0; i < 6; i++) begin
-      key = line_key(5, 200 + i);
-      hold_put[key] = 1;
-      void'(store(5, 200 + i, random_be()));
-    end
-    for (int i = 0; i < 4; i++) void'(store(5, 300 + i, random_be()));
-    wait_puts(line_key(5, 205), 1);
-    saved = model.cfg.desc_base;
-    ring_write(REG_DESC_BASE, 64'h0000_0060_0000_0000);
-    ring_write(8'd5, descriptor(16'd6, 4096, 0, 1));
-    note("descriptor write taken; the fence waits for held responses");
-    begin
-      longint others[$];
-      for (int i = 0; i < 4; i++) others.push_back(load(0, 16'h4000 + i));
-      wait_done(others, "other window during the fence", 2000);
-    end
-    begin
-      bit taken;
-      bit [63:0] unused;
-      for (int i = 0; i < 3; i++) begin
-        ring_attempt(1, REG_DESC_BASE, 64'h0000_0060_0000_0000, taken, unused);
-        if (taken) fail("a ring frame was taken while a descriptor fence waited for its window's entries");
-        repeat (4) @(posedge ring_clk);
+      note("waiting loads while their get entry could be reused");
+      for (int round = 0; round < 2; round++) begin
+        key = line_key(0, 16'h5300 + round);
+        cpl_ready_low = 1;
+        for (int i = 0; i < 4; i++) void'(load(0, 16'h5300 + round));
+        wait_gets(key, 1);
+        for (int i = 0; i < 40; i++) void'(load(round == 0 ? 0 : 1, 16'h5400 + 64 * round + i));
+        wait_cycles(150);
+        cpl_ready_low = 0;
+        wait_quiet("reused entries");
       end
-    end
-    for (int i = 0; i < 6; i++) begin
-      release_held(line_key(5, 100 + i), 0, cycle + 3 * i + 1);
-      release_held(line_key(5, 200 + i), 1, cycle + 3 * i + 2);
-    end
-    ring_settle();
-    if (model.cfg.desc[5].node != 6) fail("the remap did not reach the model");
-    note("requests after the fence use the new mapping");
-    for (int i = 0; i < 6; i++) void'(load(5, 100 + i));
-    for (int i = 0; i < 4; i++) void'(store(5, 300 + i, random_be()));
-    wait_quiet("after remap");
-    wait_drained("after remap");
-    set_store_ctrl(256, 32);
+    endtask
 
-    note("descriptor write while the next request meets an open entry");
-    set_store_ctrl(16'hFFFF, 32);
-    for (int d = 0; d < 4; d++) begin
-      void'(store(0, 16'h4100 + d, chunk(d)));
-      void'(load(0, 16'h4100 + d));
-      wait_quiet("open entry");
-      base = cycle + 20 * d;
-      void'(store(0, 16'h4100 + d, chunk(d + 1), base));
-      void'(load(0, 16'h4100 + d, base));
-      void'(store(0, 16'h4100 + d, chunk(d + 2), base));
-      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, d[0]);
-      ring_settle();
-      wait_quiet("fence with open entry", 4000);
-    end
-    set_store_ctrl(256, 32);
-    wait_drained("fences");
-    map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
+  endclass
 
-    note("remap while a prefetch stream is held back");
-    cmd_ready_low = 1;
-    for (int i = 0; i < 3; i++) void'(load(1, 3000 + i));
-    wait_cycles(30);
-    fork
-      begin
-        ring_write(REG_DESC_BASE, 64'h0000_0070_0000_0000);
-        ring_write(8'd1, descriptor(16'd7, 4096, 4, 0));
-      end
-      begin
-        wait_cycles(200);
-        cmd_ready_low = 0;
-      end
-    join
-    ring_settle();
-    wait_quiet("held stream");
-    for (int i = 0; i < 10; i++) void'(load(1, 3000 + i));
-    wait_quiet("after stream remap");
-    ring_write(REG_DESC_BASE, saved);
-  endtask
-
-  // Core reset in mid-traffic
-  task automatic reset_core(string what, bit write, output longint seq);
-    @(posedge core_clk);
-    #(period_ns - 0.2) core_rst_n = 0;
-    note($sformatf("core reset asserted (%s)", what));
-    host_queue.delete();
-    if (write) seq = store(7, 3, chunk(1));
-    else seq = load(0, 90);
-    wait_cycles(40);
-    #0.25 core_rst_n = 1;
-    release_cycle = cycle + 1;
-    first_ready_cycle = -1;
-    first_taken_seq = -1;
-  endtask
-
-  task automatic check_first_request();
-    wait_cycles(4);
-    if (first_taken_seq < 0) fail("no request was taken in the first cycles after the core reset");
-    else if (accepted_at[first_taken_seq] != first_ready_cycle) fail("the request held through the core reset was not taken in the first ready cycle");
-  endtask
-
-  task automatic wait_ready();
-    while (first_ready_cycle <= release_cycle) @(posedge core_clk);
-    note($sformatf("host_req_ready rose %0d cycles after release", first_ready_cycle - release_cycle));
-  endtask
-
-  task automatic test_core_reset();
-    longint seq;
-    bit [63:0] status;
-    bit ring_done_flag = 0;
-
-    note("traffic with slow responses");
-    get_delay_min = 600;
-    get_delay_max = 2800;
-    put_delay_min = 600;
-    put_delay_max = 2800;
-    set_store_ctrl(16, 32);
-    for (int i = 0; i < 60; i++) begin
-      if (random_below(2) == 0) void'(load(random_below(4), random_below(32)));
-      else void'(store(random_below(4), random_below(32), random_be()));
-    end
-    wait_cycles(300);
-    for (int i = 0; i < 20; i++) void'(load(0, 40 + i));
-    if (responses.size() > 0) responses[0].due = cycle;
-    wait_cycles(2);
-
-    note("ring write sent into the core reset (R9), valid held on both inputs (R10)");
-    fork
-      begin
-        ring_write(REG_STREAM_CTRL, 64'h1501);
-        ring_done_flag = 1;
-      end
-    join_none
-    reset_core("first", 0, seq);
-    wait_ready();
-    check_first_request();
-    while (!ring_done_flag) @(posedge core_clk);
-    ring_check(REG_STREAM_CTRL);
-    ring_check(REG_DESC_BASE);
-    ring_check(REG_REGION_BASE);
-    ring_check(REG_STORE_CTRL);
-    ring_check(8'd0);
-    ring_check(8'd1);
-    ring_read(REG_STATUS, status);
-    if (!status[1]) fail("STATUS does not show the drain after core reset");
-    ring_check(REG_FAULT_COUNT);
-
-    note("remap and queue traffic inside the drain");
-    ring_write(REG_REGION_BASE, REGION);
-    map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
-    map_window(3, 16'd1, 64'h0000_0004_0000_0000, 1024, 0, 0);
-    ring_sync();
-    ring_check(REG_RSP_DROPPED);
-    for (int i = 0; i < 10; i++) void'(store(0, 40 + i, random_be()));
-    for (int i = 0; i < 10; i++) void'(load(0, 30 + i));
-    wait_cycles(400);
-
-    note("second core reset with late responses pending (R8)");
-    reset_core("second", 1, seq);
-    wait_ready();
-    check_first_request();
-    get_delay_min = 6;
-    get_delay_max = 40;
-    put_delay_min = 6;
-    put_delay_max = 40;
-    ring_check(REG_FAULT_COUNT);
-    ring_write(REG_REGION_BASE, REGION);
-    map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
-    map_window(1, 16'd2, 64'h0000_0002_0000_0000, 4096, 4, 0);
-    map_window(2, 16'd3, 64'h0000_0000_8000_0000, 64, 2, 1);
-    map_window(3, 16'd1, 64'h0000_0004_0000_0000, 1024, 0, 0);
-    ring_sync();
-    for (int i = 0; i < 10; i++) void'(load(0, 30 + i));
-    for (int i = 0; i < 10; i++) void'(store(3, i, random_be()));
-    while (cycle < release_cycle + 4000) @(posedge core_clk);
-    note($sformatf("%0d late responses delivered after the resets", stale_delivered));
-    ring_check(REG_RSP_DROPPED);
-    ring_settle();
-
-    note("traffic after the drain on the same lines");
-    for (int i = 0; i < 40; i++) begin
-      if (random_below(2) == 0) void'(load(random_below(4), random_below(32)));
-      else void'(store(random_below(4), random_below(32), random_be()));
-    end
-    wait_quiet("after resets");
-  endtask
-
-  // Ring reset in mid-frame
-  task automatic test_ring_reset();
-    bit [15:0] words[6];
-    int id;
-    longint completions;
-    bit [63:0] value;
-    bit taken;
-
-    note("host traffic during the ring resets");
-    for (int i = 0; i < 400; i++) begin
-      if (random_below(3) == 0) void'(store(random_below(4), random_below(64), random_be(), cycle + 2 * i));
-      else void'(load(random_below(4), random_below(64), cycle + 2 * i));
-    end
-    completions = loads_completed;
-
-    note("ring reset in the middle of a frame");
-    ring_frame_words(1, 6'd1, REG_STREAM_CTRL, 64'h0C01, 0, words);
-    @(posedge ring_clk);
-    id = ring_push(words);
-    repeat (3) @(posedge ring_clk);
-    #1.3 ring_rst_n = 0;
-    ring_wait(id);
-    if (ring_taken[id]) fail("a frame cut by a ring reset was taken");
-    ring_frame_words(1, 6'd1, REG_STREAM_CTRL, 64'h0D01, 0, words);
-    id = ring_push(words);
-    ring_wait(id);
-    if (ring_taken[id]) fail("a frame was taken during a ring reset");
-    repeat (6) @(posedge ring_clk);
-    if (loads_completed == completions) fail("no host completion while the ring was in reset");
-
-    note("frame in the first ring cycle after the reset");
-    ring_frame_words(1, 6'd1, REG_STREAM_CTRL, 64'h0E01, 0, words);
-    @(posedge ring_clk);
-    id = ring_push(words);
-    #1.0 ring_rst_n = 1;
-    ring_wait(id);
-    note($sformatf("first frame after the ring reset came back %s", ring_taken[id] ? "taken" : "not taken"));
-    ring_write(REG_STREAM_CTRL, 64'h0E01);
-    ring_check(REG_STREAM_CTRL);
-
-    note("ring reset just after a write was taken");
-    ring_write(REG_STORE_CTRL, 64'h20_0080);
-    #0.7 ring_rst_n = 0;
-    repeat (5) @(posedge ring_clk);
-    #0.9 ring_rst_n = 1;
-    ring_write(REG_STORE_CTRL, 64'h20_0080);
-    ring_check(REG_STORE_CTRL);
-    ring_check(REG_REGION_BASE);
-    ring_check(8'd0);
-    wait_quiet("traffic");
-    ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
-    ring_write(REG_STORE_CTRL, STORE_CTRL_RESET);
-  endtask
-
-  // Random mixed traffic
-  task automatic test_random();
-    int requests = 2500;
-    note("random traffic");
-    map_window(6, 16'd6, 64'h0000_0066_0000_0000, 200, 3, 0);
-    map_window(7, 16'd6, 64'h0000_0077_0000_0000, 1 << 16, 1, 1);
-    ring_settle();
-    set_store_ctrl(random_range(4, 80), random_range(2, 40));
-    get_delay_min = 2;
-    get_delay_max = 120;
-    put_delay_min = 2;
-    put_delay_max = 120;
-    get_err_percent = 2;
-    put_err_percent = 1;
-    cpl_ready_percent = 70;
-    cmd_ready_percent = 75;
-    for (int i = 0; i < requests; i++) begin
-      int kind = random_below(100);
-      int window;
-      longint offset;
-      case (random_below(8))
-        0, 1, 2: window = 0;
-        3: window = 1;
-        4: window = 3;
-        5: window = 6;
-        6: window = 7;
-        default: window = 2;
-      endcase
-      offset = random_below(10) == 0 ? random_range(0, 300) : random_range(0, 40);
-      if (random_below(50) == 0) window = 13;
-      if (kind < 55) void'(load(window, offset, cycle + i / 2));
-      else void'(store(window, offset, random_be(), cycle + i / 2));
-      if (i % 500 == 250) begin
-        wait_cycles(random_range(50, 400));
-        note("mode change with traffic in flight");
-        map_window(7, 16'd6, 64'h0000_0077_0000_0000, 1 << 16, 1, random_below(2));
-        ring_settle();
-      end
-    end
-    wait_quiet("random", 30000);
-    cpl_ready_percent = 100;
-    cmd_ready_percent = 100;
-    get_err_percent = 0;
-    put_err_percent = 0;
-  endtask
-
-  // Responses that fit no command, and the protocol model's cases
-  task automatic test_protocol();
-    key_t key;
-    longint base;
-
-    note("responses with tags of no live entry");
-    wait_drained("before bogus responses");
-    bogus_response(8'h05);
-    bogus_response(8'h1F, 1);
-    bogus_response(8'h40);
-    bogus_response(8'hC3);
-    bogus_response(8'h25);
-    bogus_response(8'h87);
-    bogus_response(8'hBF, 1);
-    wait_drained("bogus responses");
-    ring_check(REG_RSP_DROPPED);
-    ring_check(REG_PROTOCOL_ERR);
-    ring_check(REG_PUT_ERR_COUNT);
-    for (int i = 0; i < 8; i++) void'(load(0, 16'h5000 + i));
-    for (int i = 0; i < 8; i++) void'(store(0, 16'h5000 + i, random_be()));
-    wait_drained("traffic after bogus responses");
-
-    note("store waiting at a descriptor fence while its line's entry must be issued");
-    set_store_ctrl(16'hFFFF, 32);
-    void'(store(0, 16'h5100, chunk(0)));
-    void'(store(0, 16'h5101, chunk(0)));
-    wait_quiet("open entries");
-    base = cycle + 10;
-    for (int i = 0; i < 12; i++) begin
-      void'(store(0, 16'h5100 + i % 2, chunk(i), base + 6 * i));
-      void'(load(0, 16'h5100 + i % 2, base + 6 * i + 1));
-    end
-    map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 0);
-    ring_settle();
-    wait_quiet("fence with waiting store", 4000);
-    set_store_ctrl(256, 32);
-    wait_drained("fence puts");
-    map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
-    ring_settle();
-
-    note("two entries of one line merged in order around a fill");
-    set_store_ctrl(8, 32);
-    for (int k = 0; k < 8; k++) begin
-      longint offset = 16'h5200 + k;
-      key = line_key(0, offset);
-      hold_get[key] = 1;
-      stale_snapshot[key] = 1;
-      void'(load(0, offset));
-      wait_gets(key, 1);
-      void'(store(0, offset, 64'h0000_0000_FFFF_FFFF));
-      wait_puts(key, 1);
-      while (model.lines[key].live_puts > 0) @(posedge core_clk);
-      void'(store(0, offset, 64'h0000_FFFF_FFFF_0000));
-      wait_cycles(20);
-      base = cycle + 6;
-      release_held(key, 0, base);
-      stale_snapshot.delete(key);
-      void'(load(0, offset, base + k));
-      void'(store(0, offset, 64'h00FF_FF00_0000_0000, base + k + 1));
-      void'(load(0, offset, base + k + 2));
-      wait_quiet("ordered merge");
-      wait_drained("ordered merge");
-      void'(load(0, offset));
-      wait_quiet("ordered merge reread");
-    end
-    set_store_ctrl(256, 32);
-
-    note("waiting loads while their get entry could be reused");
-    for (int round = 0; round < 2; round++) begin
-      key = line_key(0, 16'h5300 + round);
-      cpl_ready_low = 1;
-      for (int i = 0; i < 4; i++) void'(load(0, 16'h5300 + round));
-      wait_gets(key, 1);
-      for (int i = 0; i < 40; i++) void'(load(round == 0 ? 0 : 1, 16'h5400 + 64 * round + i));
-      wait_cycles(150);
-      cpl_ready_low = 0;
-      wait_quiet("reused entries");
-    end
-  endtask
+  stpw_scenarios scenarios = new();
 
   // Main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("trace=%h", model.trace_key)) model.tracing = 1;
+    ring_trace = $test$plusargs("ring_trace");
     tb_random::state = mix64(64'(seed) ^ 64'h1234_5678);
     foreach (tag_users[t]) tag_users[t] = 0;
 
@@ -1734,21 +1768,21 @@ module stpw_tb;
       default: cycle_limit = 30000;
     endcase
     note($sformatf("seed %0d, %0d banks, core clock %0.3f ns", seed, BANKS, period_ns));
-    start_up();
+    scenarios.start_up();
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "stores": test_stores();
-      "misses": test_misses();
-      "merge": test_merge();
-      "ring": test_ring();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "random": test_random();
-      "protocol": test_protocol();
+      "workload": scenarios.test_workload();
+      "latency": scenarios.test_latency();
+      "stores": scenarios.test_stores();
+      "misses": scenarios.test_misses();
+      "merge": scenarios.test_merge();
+      "ring": scenarios.test_ring();
+      "core_reset": scenarios.test_core_reset();
+      "ring_reset": scenarios.test_ring_reset();
+      "random": scenarios.test_random();
+      "protocol": scenarios.test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
+    scenarios.finish_run();
     verdict();
   end
 
