@@ -42,12 +42,13 @@ package stpw_pkg;
 
   // Store entry states
   typedef enum logic [2:0] {
-    STORE_FREE   = 3'd0,
-    STORE_OPEN   = 3'd1,
-    STORE_MARKED = 3'd2,
-    STORE_ISSUED = 3'd3,
-    STORE_SENT   = 3'd4,
-    STORE_ACKED  = 3'd5
+    STORE_FREE    = 3'd0,
+    STORE_OPEN    = 3'd1,
+    STORE_MARKED  = 3'd2,
+    STORE_ISSUED  = 3'd3,
+    STORE_SENT    = 3'd4,
+    STORE_ACKED  = 3'd5,
+    STORE_CLAIMED = 3'd6
   } store_state_t;
 
   // Get entry states

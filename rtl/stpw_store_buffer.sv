@@ -106,6 +106,7 @@ module stpw_store_buffer
   logic [SB_ENTRIES-1:0] valid;
   logic [SB_ENTRIES-1:0] open_entry;
   logic [SB_ENTRIES-1:0] marked;
+  logic [SB_ENTRIES-1:0] claimed;
   logic [SB_ENTRIES-1:0] held;
   logic [SB_ENTRIES-1:0] in_window;
 
@@ -142,6 +143,8 @@ module stpw_store_buffer
   logic [SB_ENTRIES-1:0] pick_q;
   logic                  pick_valid_q;
   logic [SB_INDEX_W-1:0] pick_index;
+  logic                  claim_next;
+  logic [SB_ENTRIES-1:0] claim_vector;
 
   // Free check
   logic [SB_ENTRIES-1:0] acked_done;
@@ -163,7 +166,8 @@ module stpw_store_buffer
     assign valid[e] = state_q[e] != STORE_FREE;
     assign open_entry[e] = state_q[e] == STORE_OPEN;
     assign marked[e] = state_q[e] == STORE_MARKED;
-    assign held[e] = state_q[e] == STORE_ISSUED || state_q[e] == STORE_SENT || state_q[e] == STORE_ACKED;
+    assign claimed[e] = state_q[e] == STORE_CLAIMED;
+    assign held[e] = claimed[e] || state_q[e] == STORE_ISSUED || state_q[e] == STORE_SENT || state_q[e] == STORE_ACKED;
     assign in_window[e] = valid[e] && line_q[e][LINE_W-1:OFFSET_W] == fence_window;
     assign head_match_open[e] = (open_entry[e] || marked[e]) && line_q[e] == head_line;
     assign head_match_held[e] = held[e] && line_q[e] == head_line;
@@ -171,7 +175,7 @@ module stpw_store_buffer
     assign fill_match_held[e] = held[e] && line_q[e] == fill_line;
   end
 
-  assign entry_open = open_entry | marked;
+  assign entry_open = open_entry | marked | claimed;
   assign window_live = |in_window;
 
   // Keep a free entry ready, and the one after it
@@ -283,22 +287,25 @@ module stpw_store_buffer
     end
   end
 
-  // Pick a marked entry for put issue
-  assign eligible = marked & ~older_valid_q & ~busy & ~((put_grant ? pick_q : '0));
+  // Claim one marked entry for put issue; from then on no new store matches it, and a store
+  // that matched it earlier still writes before the put reads it, so coalescing wins
+  assign eligible = marked & ~older_valid_q & ~busy;
+  assign claim_next = !pick_valid_q || put_grant || !claimed[pick_index];
+  assign claim_vector = claim_next ? first_of_64(eligible) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_q <= '0;
       pick_valid_q <= 1'b0;
     end
-    else begin
-      pick_q <= first_of_64(eligible);
+    else if (claim_next) begin
+      pick_q <= claim_vector;
       pick_valid_q <= |eligible;
     end
   end
 
   assign pick_index = index_of_64(pick_q);
-  assign put_request = pick_valid_q && marked[pick_index] && !older_valid_q[pick_index] && !busy[pick_index];
+  assign put_request = pick_valid_q && claimed[pick_index] && !busy[pick_index];
   assign put_index = pick_index;
   assign put_node = node_q[pick_index];
   assign put_remote = remote_q[pick_index];
@@ -366,11 +373,14 @@ module stpw_store_buffer
         else if (allocated_here) begin
           state_q[e] <= STORE_OPEN;
         end
-        else if (written_here && (&(chunks_q[e] | write_chunks))) begin
+        else if (written_here && open_entry[e] && (&(chunks_q[e] | write_chunks))) begin
           state_q[e] <= STORE_MARKED;
         end
         else if (close[e]) begin
           state_q[e] <= STORE_MARKED;
+        end
+        else if (claim_vector[e]) begin
+          state_q[e] <= STORE_CLAIMED;
         end
         else if (put_grant && pick_q[e]) begin
           state_q[e] <= STORE_ISSUED;
@@ -467,7 +477,7 @@ module stpw_store_buffer
         else $error("line has two open store entries");
       assert ($countones(head_match_held) <= 1)
         else $error("line has two issued store entries");
-      assert (!(write && !(open_entry[write_index] || marked[write_index])))
+      assert (!(write && !entry_open[write_index]))
         else $error("store written into an entry that is not open");
       assert (!(read_enable && write && read_index == write_index))
         else $error("store-data read and write meet on one entry");
