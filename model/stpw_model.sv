@@ -286,11 +286,15 @@ package stpw_model_pkg;
     endfunction
 
     function line_t remote_line(key_t key);
-      return remote.exists(key) ? remote[key] : initial_line(key);
+      // Test before reading, because a read of a missing key inserts it
+      if (remote.exists(key)) return remote[key];
+      return initial_line(key);
     endfunction
 
     function line_t view_line(key_t key);
-      return view.exists(key) ? view[key] : initial_line(key);
+      // Test before reading, because a read of a missing key inserts it
+      if (view.exists(key)) return view[key];
+      return initial_line(key);
     endfunction
 
     function stpw_line line_of(key_t key);
@@ -439,8 +443,13 @@ package stpw_model_pkg;
             if (!ok) bad = b;
           end
           if (bad < 0) return "";
-          why = {why, $sformatf(" [%s byte %0d is 0x%02h, expected 0x%02h%s; %0d later stores]", key_text(load.key[c]), bad,
-                 data[8*bad +: 8], load.snapshot[c][8*bad +: 8], load.get_seen ? " or a later store's byte" : "", load.later.size())};
+          begin
+            line_t expected = load.snapshot[c];
+            bit [7:0] seen_byte = data[8*bad +: 8];
+            bit [7:0] expected_byte = expected[8*bad +: 8];
+            why = {why, $sformatf(" [%s byte %0d is 0x%02h, expected 0x%02h%s; %0d later stores]", key_text(load.key[c]), bad,
+                   seen_byte, expected_byte, load.get_seen ? " or a later store's byte" : "", load.later.size())};
+          end
         end
       end
       return why;
@@ -669,11 +678,13 @@ package stpw_model_pkg;
     endfunction
 
     function int gets_of(key_t key);
-      return lines.exists(key) ? lines[key].gets : 0;
+      if (lines.exists(key)) return lines[key].gets;
+      return 0;
     endfunction
 
     function int puts_of(key_t key);
-      return lines.exists(key) ? lines[key].puts : 0;
+      if (lines.exists(key)) return lines[key].puts;
+      return 0;
     endfunction
 
     // Final comparison of the remote memory with the host's view
@@ -684,12 +695,17 @@ package stpw_model_pkg;
         line_t seen = remote_line(key);
         if (poisoned.exists(key)) continue;
         if (seen !== view[key]) begin
-          if (bad == 0)
-            for (int b = 0; b < 64; b++)
-              if (seen[8*b +: 8] !== view[key][8*b +: 8]) begin
-                first = $sformatf("%s byte %0d is 0x%02h at the remote, the host wrote 0x%02h", key_text(key), b, seen[8*b +: 8], view[key][8*b +: 8]);
+          if (bad == 0) begin
+            line_t wrote = view[key];
+            for (int b = 0; b < 64; b++) begin
+              bit [7:0] seen_byte = seen[8*b +: 8];
+              bit [7:0] wrote_byte = wrote[8*b +: 8];
+              if (seen_byte !== wrote_byte) begin
+                first = $sformatf("%s byte %0d is 0x%02h at the remote, the host wrote 0x%02h", key_text(key), b, seen_byte, wrote_byte);
                 break;
               end
+            end
+          end
           bad++;
         end
       end

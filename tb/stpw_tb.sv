@@ -1149,7 +1149,7 @@ module stpw_tb;
       ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
       ring_settle();
 
-      note("get error response");
+      note("failed get");
       key = line_key(0, 1200);
       err_get[key] = 1;
       seq.delete();
@@ -1710,27 +1710,28 @@ module stpw_tb;
 
       note("two entries of one line merged in order around a fill");
       set_store_ctrl(8, 32);
-      for (int k = 0; k < 8; k++) begin
-        longint offset = 16'h5200 + k;
-        key = line_key(0, offset);
+      for (int k = 0; k < 12; k++) begin
+        int window = k % 2 == 0 ? 0 : 3;
+        longint offset = 16'h200 + k;
+        key = line_key(window, offset);
         hold_get[key] = 1;
         stale_snapshot[key] = 1;
-        void'(load(0, offset));
+        void'(load(window, offset));
         wait_gets(key, 1);
-        void'(store(0, offset, 64'h0000_0000_FFFF_FFFF));
+        void'(store(window, offset, 64'h0000_0000_FFFF_FFFF));
         wait_puts(key, 1);
         while (model.lines[key].live_puts > 0) @(posedge core_clk);
-        void'(store(0, offset, 64'h0000_FFFF_FFFF_0000));
+        void'(store(window, offset, 64'h0000_FFFF_FFFF_0000));
         wait_cycles(20);
         base = cycle + 6;
         release_held(key, 0, base);
         stale_snapshot.delete(key);
-        void'(load(0, offset, base + k));
-        void'(store(0, offset, 64'h00FF_FF00_0000_0000, base + k + 1));
-        void'(load(0, offset, base + k + 2));
+        void'(load(window, offset, base + k / 2 - 3));
+        if (k % 4 == 3) void'(store(window, offset, 64'h00FF_FF00_0000_0000, base + k / 2 - 2));
+        void'(load(window, offset, base + k / 2));
         wait_quiet("ordered merge");
         wait_drained("ordered merge");
-        void'(load(0, offset));
+        void'(load(window, offset));
         wait_quiet("ordered merge reread");
       end
       set_store_ctrl(256, 32);
