@@ -434,6 +434,7 @@ module stpw_tb;
   bit [15:0] ring_back[6];
   longint ring_not_taken = 0;
   bit ring_trace = 0;
+  int ring_reset_edges = 0;
 
   function automatic int ring_push(bit [15:0] words[6], int count = 6);
     ring_word_t w;
@@ -524,12 +525,14 @@ module stpw_tb;
       if (edges_in_reset == 2) core_reset_acted();
 
       // Check control outputs for unknowns
-      if (reset_acted && $isunknown({host_req_ready, host_cpl_valid, net_cmd_valid, net_rsp_ready}))
+      // Judge the power-up reset one edge later, because the reset is low from time zero and
+      // its synchronizer falls at the first clock edge instead of asynchronously
+      if (reset_acted && (edges_in_reset == 0 || edges_in_reset >= 3 || reset_count > 1) && $isunknown({host_req_ready, host_cpl_valid, net_cmd_valid, net_rsp_ready}))
         fail($sformatf("unknown control output: host_req_ready %b host_cpl_valid %b net_cmd_valid %b net_rsp_ready %b",
                        host_req_ready, host_cpl_valid, net_cmd_valid, net_rsp_ready));
 
       // Check the ports while the core is in reset
-      if (edges_in_reset >= 2 && (host_req_ready !== 1'b0 || net_rsp_ready !== 1'b0 || host_cpl_valid !== 1'b0 || net_cmd_valid !== 1'b0))
+      if ((edges_in_reset >= 3 || (edges_in_reset == 2 && reset_count > 1)) && (host_req_ready !== 1'b0 || net_rsp_ready !== 1'b0 || host_cpl_valid !== 1'b0 || net_cmd_valid !== 1'b0))
         fail($sformatf("port open during core reset: host_req_ready %b net_rsp_ready %b host_cpl_valid %b net_cmd_valid %b",
                        host_req_ready, net_rsp_ready, host_cpl_valid, net_cmd_valid));
 
@@ -648,7 +651,9 @@ module stpw_tb;
 
       // Compare the word leaving with the word that entered one cycle before it
       twin = ring_history[1];
-      if (ring_history_valid[1]) begin
+      // Judge the ring words once the power-up ring reset has acted
+      if (!ring_rst_n) ring_reset_edges++;
+      if (ring_history_valid[1] && ring_reset_edges >= 6) begin
         if ($isunknown(ring_out_frame)) fail("ring_out_frame is unknown");
         else if (ring_out_frame !== twin.frame) fail($sformatf("ring_out_frame %b differs from the frame flag sent %b", ring_out_frame, twin.frame));
         if (twin.id == 0 || twin.position == 0) begin
@@ -847,9 +852,9 @@ module stpw_tb;
     endtask
 
     task start_up();
-        core_rst_n = 0;
+      core_rst_n = 0;
       ring_rst_n = 0;
-      wait_cycles(20);
+      wait_cycles(60);
       #0.3 ring_rst_n = 1;
       wait_cycles(10);
       #0.2 core_rst_n = 1;
