@@ -107,7 +107,7 @@ Choices where the interface is silent
 -------------------------------------
 
 - A hit load may not show the bytes of a store taken after it. That freedom is used only when a get for the line was live while the load was outstanding.
-- An entry closed by timeout must put no earlier than the timeout and at most 24 cycles after it, and a full line or a threshold closing within 80 cycles.
+- An entry closed by timeout must put no earlier than the timeout and at most 24 cycles after it, a full line within 80 cycles and a threshold closing within 200.
 - The read of a descriptor after a core reset is checked only for its valid bit, and a size written above 4,194,304 must read back as written.
 - A frame in the first ring cycle after a ring reset may come back taken or not. The ring master always completes a read that it has started, because reads of other registers come back not taken until it does.
 - A transfer at the first edge after core_rst_n falls is allowed, and a load taken there gets no completion.
