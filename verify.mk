@@ -8,3 +8,6 @@ model:
 # Testbench as sign-off runs it
 bench:
 	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench
+
+# Equivalence of the flow's last netlist with the RTL
+include $(ROOT)/tools/equiv.mk
