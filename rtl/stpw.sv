@@ -239,6 +239,8 @@ module stpw
   logic [BANKS-1:0]      bank_victim_used;
   logic [BANKS-1:0]      bank_read;
   logic [BANKS-1:0]      bank_invalidate;
+  logic [BANK_SET_W-1:0] bank_invalidate_set;
+  logic [1:0]            bank_invalidate_way;
   logic [BANKS-1:0]      bank_fill;
   logic [BANK_SET_W-1:0] bank_fill_set;
   logic [1:0]            bank_fill_way;
@@ -257,7 +259,8 @@ module stpw
   logic                  load_read_first;
   logic                  load_read_grant;
   logic                  s1_write_valid;
-  logic [SB_INDEX_W-1:0] s1_write_index;
+  logic [LINE_W-1:0]     s1_write_line;
+  logic                  load_read_blocked;
   logic                  s4_cpl;
   logic [7:0]            s4_tag;
   logic [1:0]            s4_status;
@@ -600,7 +603,9 @@ module stpw
       .victim_used (bank_victim_used[b]),
       .read        (bank_read[b]),
       .read_line   (bank_lines[b]),
-      .invalidate  (bank_invalidate[b]),
+      .invalidate     (bank_invalidate[b]),
+      .invalidate_set (bank_invalidate_set),
+      .invalidate_way (bank_invalidate_way),
       .fill        (bank_fill[b]),
       .fill_set    (bank_fill_set),
       .fill_way    (bank_fill_way),
@@ -627,7 +632,8 @@ module stpw
     .put_index           (sb_put_index),
     .put_grant           (sb_put_grant),
     .s1_write_valid      (s1_write_valid),
-    .s1_write_index      (s1_write_index),
+    .s1_write_line       (s1_write_line),
+    .load_read_blocked   (load_read_blocked),
     .read_enable         (sb_read_enable),
     .read_index          (sb_read_index),
     .read_data           (sb_read_data),
@@ -787,6 +793,8 @@ module stpw
     .bank_victim_used      (bank_victim_used),
     .bank_read             (bank_read),
     .bank_invalidate       (bank_invalidate),
+    .bank_invalidate_set   (bank_invalidate_set),
+    .bank_invalidate_way   (bank_invalidate_way),
     .bank_fill             (bank_fill),
     .bank_fill_set         (bank_fill_set),
     .bank_fill_way         (bank_fill_way),
@@ -801,7 +809,8 @@ module stpw
     .load_read_first       (load_read_first),
     .load_read_grant       (load_read_grant),
     .s1_write_valid        (s1_write_valid),
-    .s1_write_index        (s1_write_index),
+    .s1_write_line         (s1_write_line),
+    .load_read_blocked     (load_read_blocked),
     .s4_cpl                (s4_cpl),
     .s4_tag                (s4_tag),
     .s4_status             (s4_status),

@@ -25,8 +25,10 @@ module stpw_cache_bank
   input  logic                  read,
   output logic [511:0]          read_line,
 
-  // Invalidate the hit way, S2 to S3
+  // Invalidate a way, one cycle after the store's S2
   input  logic                  invalidate,
+  input  logic [BANK_SET_W-1:0] invalidate_set,
+  input  logic [1:0]            invalidate_way,
 
   // Fill install
   input  logic                  fill,
@@ -125,8 +127,8 @@ module stpw_cache_bank
 
   // Tag writes: sweep, then invalidate, then fill
   assign tag_write = invalidate || fill;
-  assign tag_way = invalidate ? hit_way : fill_way;
-  assign tag_set = invalidate ? s2_set : fill_set;
+  assign tag_way = invalidate ? invalidate_way : fill_way;
+  assign tag_set = invalidate ? invalidate_set : fill_set;
   assign tag_wdata = sweep ? '0 : invalidate ? '0 : {1'b1, fill_tag, 1'b1, fill_tag};
   assign tag_wmask = sweep ? '1 : invalidate ? (tag_way[0] ? 46'h2000_0000_0000 : 46'h0000_0040_0000)
                                              : (tag_way[0] ? 46'h3FFF_FF80_0000 : 46'h0000_007F_FFFF);

@@ -111,10 +111,11 @@ module stpw_get_tracker
   logic [GET_QUEUE_DEPTH-1:0][GT_INDEX_W-1:0] queue_index_q;
   logic [GET_QUEUE_DEPTH-1:0][15:0]           queue_node_q;
   logic [GET_QUEUE_DEPTH-1:0][REMOTE_W-1:0]   queue_remote_q;
-  logic [1:0] queue_head_q;
-  logic [1:0] queue_tail_q;
-  logic [2:0] queue_count_q;
-  logic [2:0] queue_reserved_q;
+  logic [2:0] queue_head_q;
+  logic [2:0] queue_tail_q;
+  logic [2:0] queue_reserve_q;
+  logic [2:0] queue_count;
+  logic [2:0] queue_reserved;
 
   // Classify entries
   for (genvar g = 0; g < GT_ENTRIES; g++) begin : gen_class
@@ -260,12 +261,13 @@ module stpw_get_tracker
     end
   end
 
-  // Get queue; S2 reserves a place when it allocates, S3 fills it
+  // Get queue; S2 reserves a place when it allocates, S3 fills it, and the command port takes it.
+  // Pointers one bit wider than the index tell full from empty, and a take only moves the head.
   always_ff @(posedge clk) begin
     if (get_push) begin
-      queue_index_q[queue_tail_q] <= get_push_index;
-      queue_node_q[queue_tail_q] <= get_push_node;
-      queue_remote_q[queue_tail_q] <= get_push_remote;
+      queue_index_q[queue_tail_q[1:0]] <= get_push_index;
+      queue_node_q[queue_tail_q[1:0]] <= get_push_node;
+      queue_remote_q[queue_tail_q[1:0]] <= get_push_remote;
     end
   end
 
@@ -273,26 +275,28 @@ module stpw_get_tracker
     if (!rst_n) begin
       queue_head_q <= '0;
       queue_tail_q <= '0;
-      queue_count_q <= '0;
-      queue_reserved_q <= '0;
+      queue_reserve_q <= '0;
     end
     else begin
       if (get_push) begin
-        queue_tail_q <= queue_tail_q + 2'd1;
+        queue_tail_q <= queue_tail_q + 3'd1;
       end
       if (get_taken) begin
-        queue_head_q <= queue_head_q + 2'd1;
+        queue_head_q <= queue_head_q + 3'd1;
       end
-      queue_count_q <= queue_count_q + {2'b0, get_push} - {2'b0, get_taken};
-      queue_reserved_q <= queue_reserved_q + {2'b0, alloc} - {2'b0, get_taken};
+      if (alloc) begin
+        queue_reserve_q <= queue_reserve_q + 3'd1;
+      end
     end
   end
 
-  assign get_queue_ready = queue_reserved_q < 3'(GET_QUEUE_DEPTH);
-  assign get_valid = queue_count_q != '0;
-  assign get_index = queue_index_q[queue_head_q];
-  assign get_node = queue_node_q[queue_head_q];
-  assign get_remote = queue_remote_q[queue_head_q];
+  assign queue_count = queue_tail_q - queue_head_q;
+  assign queue_reserved = queue_reserve_q - queue_head_q;
+  assign get_queue_ready = queue_reserved < 3'(GET_QUEUE_DEPTH);
+  assign get_valid = queue_count != '0;
+  assign get_index = queue_index_q[queue_head_q[1:0]];
+  assign get_node = queue_node_q[queue_head_q[1:0]];
+  assign get_remote = queue_remote_q[queue_head_q[1:0]];
 
   // Entry checks
   always_ff @(posedge clk) begin
@@ -307,7 +311,7 @@ module stpw_get_tracker
         else $error("waiting load added while the table is full");
       assert (!(waiter_add && !(live[waiter_index] && !entry_merged[waiter_index]) && !(alloc && waiter_index == alloc_index)))
         else $error("load joined a get entry after its merge");
-      assert (!(get_push && queue_count_q == 3'(GET_QUEUE_DEPTH)))
+      assert (!(get_push && queue_count == 3'(GET_QUEUE_DEPTH)))
         else $error("get pushed into a full queue");
       assert (!(merge && !decode_issued))
         else $error("fill merged for an entry with no get outstanding");

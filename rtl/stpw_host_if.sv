@@ -77,16 +77,19 @@ module stpw_host_if
   logic [2:0] occupancy;
   logic [2:0] room_needed;
   logic [1:0] head_slot;
+  logic [57:0] head_slot_addr;
   logic       ready_out;
 
   // Completion queue
   logic [CPL_DEPTH-1:0][7:0]   queue_tag;
   logic [CPL_DEPTH-1:0][1:0]   queue_status;
   logic [CPL_DEPTH-1:0][511:0] queue_data;
-  logic [1:0]                  queue_head_q;
-  logic [1:0]                  queue_tail_q;
-  logic [2:0]                  queue_count_q;
-  logic [2:0]                  used_q;
+  logic [2:0]                  queue_head_q;
+  logic [2:0]                  queue_tail_q;
+  logic [2:0]                  queue_count;
+  logic [2:0]                  taken_count_q;
+  logic [2:0]                  returned_count_q;
+  logic [2:0]                  used;
   logic                        cpl_valid_q;
   logic [7:0]                  cpl_tag_q;
   logic [1:0]                  cpl_status_q;
@@ -175,18 +178,43 @@ module stpw_host_if
   // Present the oldest request not yet in S1
   assign head_slot = s1_host_q ? next_slot(read_slot_q) : read_slot_q;
   assign head_valid = occupancy > {2'b0, s1_host_q};
-  assign head_write = slot_write[head_slot];
-  assign head_line = slot_addr[head_slot][LINE_W-1:0];
-  assign head_region = slot_addr[head_slot][57:29];
-  assign head_tag = slot_tag[head_slot];
-  assign s1_be = slot_be[read_slot_q];
-  assign s1_data = slot_data[read_slot_q];
+  always_comb begin
+    case (head_slot)
+      2'd0: head_slot_addr = slot_addr[0];
+      2'd1: head_slot_addr = slot_addr[1];
+      default: head_slot_addr = slot_addr[2];
+    endcase
+    case (head_slot)
+      2'd0: head_write = slot_write[0];
+      2'd1: head_write = slot_write[1];
+      default: head_write = slot_write[2];
+    endcase
+    case (head_slot)
+      2'd0: head_tag = slot_tag[0];
+      2'd1: head_tag = slot_tag[1];
+      default: head_tag = slot_tag[2];
+    endcase
+    case (read_slot_q)
+      2'd0: s1_be = slot_be[0];
+      2'd1: s1_be = slot_be[1];
+      default: s1_be = slot_be[2];
+    endcase
+    case (read_slot_q)
+      2'd0: s1_data = slot_data[0];
+      2'd1: s1_data = slot_data[1];
+      default: s1_data = slot_data[2];
+    endcase
+  end
 
-  // Completion egress
+  assign head_line = head_slot_addr[LINE_W-1:0];
+  assign head_region = head_slot_addr[57:29];
+
+  // Completion egress; the ready pin only enables loads and moves the head
   assign host_cpl_valid = cpl_valid_q && rst_early_n;
   assign transfer = host_cpl_valid && host_cpl_ready;
   assign egress_free = !cpl_valid_q || transfer;
-  assign queue_empty = queue_count_q == '0;
+  assign queue_count = queue_tail_q - queue_head_q;
+  assign queue_empty = queue_count == '0;
   assign load_from_queue = egress_free && !queue_empty;
   assign load_from_push = egress_free && queue_empty && cpl_push;
   assign enqueue = cpl_push && !load_from_push;
@@ -199,10 +227,10 @@ module stpw_host_if
   );
 
   always_ff @(posedge egress_clk) begin
-    if (load_from_queue) begin
-      cpl_tag_q <= queue_tag[queue_head_q];
-      cpl_status_q <= queue_status[queue_head_q];
-      cpl_data_q <= queue_data[queue_head_q];
+    if (!queue_empty) begin
+      cpl_tag_q <= queue_tag[queue_head_q[1:0]];
+      cpl_status_q <= queue_status[queue_head_q[1:0]];
+      cpl_data_q <= queue_data[queue_head_q[1:0]];
     end
     else begin
       cpl_tag_q <= cpl_push_tag;
@@ -224,7 +252,7 @@ module stpw_host_if
 
     stpw_clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (enqueue && queue_tail_q == 2'(e)),
+      .enable      (enqueue && queue_tail_q[1:0] == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
@@ -240,35 +268,38 @@ module stpw_host_if
     assign queue_data[e] = data_q;
   end
 
-  // Count completions reserved, queued and in the egress register
+  // Count completions reserved, queued and in the egress register, as taken less returned
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_valid_q <= 1'b0;
       queue_head_q <= '0;
       queue_tail_q <= '0;
-      queue_count_q <= '0;
-      used_q <= '0;
+      taken_count_q <= '0;
+      returned_count_q <= '0;
     end
     else begin
       cpl_valid_q <= load_from_queue || load_from_push || (cpl_valid_q && !transfer);
       if (load_from_queue) begin
-        queue_head_q <= queue_head_q + 2'd1;
+        queue_head_q <= queue_head_q + 3'd1;
       end
       if (enqueue) begin
-        queue_tail_q <= queue_tail_q + 2'd1;
+        queue_tail_q <= queue_tail_q + 3'd1;
       end
-      queue_count_q <= queue_count_q + {2'b0, enqueue} - {2'b0, load_from_queue};
-      used_q <= used_q + {2'b0, cpl_reserve} + {2'b0, cpl_push_unreserved} - {2'b0, transfer};
+      taken_count_q <= taken_count_q + {2'b0, cpl_reserve} + {2'b0, cpl_push_unreserved};
+      if (transfer) begin
+        returned_count_q <= returned_count_q + 3'd1;
+      end
     end
   end
 
-  assign cpl_launch_ok = used_q < 3'(CPL_CAPACITY);
-  assign cpl_fill_ok = used_q < 3'(CPL_CAPACITY - 1);
+  assign used = taken_count_q - returned_count_q;
+  assign cpl_launch_ok = used < 3'(CPL_CAPACITY);
+  assign cpl_fill_ok = used < 3'(CPL_CAPACITY - 1);
 
   // Queue and pipeline checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(enqueue && queue_count_q == 3'(CPL_DEPTH)))
+      assert (!(enqueue && queue_count == 3'(CPL_DEPTH)))
         else $error("completion pushed into a full queue");
       assert (!(head_take && !head_valid))
         else $error("ingress head taken while empty");

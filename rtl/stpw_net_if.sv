@@ -71,6 +71,9 @@ module stpw_net_if
   logic [7:0]   cmd_tag_q;
   logic         prefer_put_q;
   logic         cmd_transfer;
+  logic         choose_put;
+  logic         sent_put_q;
+  logic [SB_INDEX_W-1:0] sent_index_q;
   logic         cmd_free;
   logic         command_clk;
   logic         data_clk;
@@ -109,12 +112,13 @@ module stpw_net_if
 
   assign drain_active = drain_count_q != '0;
 
-  // Choose the next command, alternating when both wait
+  // Choose the next command, alternating when both wait; the ready pin only enables the load
   assign net_cmd_valid = cmd_valid_q && rst_early_n;
   assign cmd_transfer = net_cmd_valid && net_cmd_ready;
   assign cmd_free = (!cmd_valid_q || cmd_transfer) && !drain_active;
-  assign put_taken = cmd_free && put_valid && (prefer_put_q || !get_valid);
-  assign get_taken = cmd_free && get_valid && !put_taken;
+  assign choose_put = put_valid && (prefer_put_q || !get_valid);
+  assign put_taken = cmd_free && choose_put;
+  assign get_taken = cmd_free && get_valid && !choose_put;
 
   stpw_clock_gate u_command_gate (
     .clk         (clk),
@@ -131,8 +135,10 @@ module stpw_net_if
   );
 
   always_ff @(posedge command_clk) begin
-    cmd_put_q <= put_taken;
-    if (put_taken) begin
+    cmd_put_q <= choose_put;
+    sent_put_q <= choose_put;
+    sent_index_q <= choose_put ? put_index : SB_INDEX_W'(get_index);
+    if (choose_put) begin
       cmd_node_q <= put_node;
       cmd_remote_q <= put_remote;
       cmd_be_q <= put_be;
@@ -173,9 +179,10 @@ module stpw_net_if
   assign net_cmd_data = cmd_data_q;
   assign net_cmd_tag = cmd_tag_q;
 
+  // Copies of the kind and index for the units, so that the output registers drive only their pins
   assign sent = cmd_transfer;
-  assign sent_put = cmd_put_q;
-  assign sent_index = cmd_tag_q[SB_INDEX_W-1:0];
+  assign sent_put = sent_put_q;
+  assign sent_index = sent_index_q;
 
   // Response slots, filled straight from the pins
   assign arrived = arrived_valid_q && arrived_ready_q;
@@ -241,9 +248,23 @@ module stpw_net_if
   // Decode the oldest response not yet served
   assign decode_slot = serving_q ? next_slot(read_slot_q) : read_slot_q;
   assign decode_valid = occupancy > {2'b0, serving_q};
-  assign decode_tag = slot_tag[decode_slot];
-  assign decode_err = slot_err[decode_slot];
-  assign serve_data = slot_data[read_slot_q];
+  always_comb begin
+    case (decode_slot)
+      2'd0: decode_tag = slot_tag[0];
+      2'd1: decode_tag = slot_tag[1];
+      default: decode_tag = slot_tag[2];
+    endcase
+    case (decode_slot)
+      2'd0: decode_err = slot_err[0];
+      2'd1: decode_err = slot_err[1];
+      default: decode_err = slot_err[2];
+    endcase
+    case (read_slot_q)
+      2'd0: serve_data = slot_data[0];
+      2'd1: serve_data = slot_data[1];
+      default: serve_data = slot_data[2];
+    endcase
+  end
 
   // Queue checks
   always_ff @(posedge clk) begin

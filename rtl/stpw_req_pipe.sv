@@ -103,6 +103,8 @@ module stpw_req_pipe
   output logic [BANKS-1:0]      bank_victim_used,
   output logic [BANKS-1:0]      bank_read,
   output logic [BANKS-1:0]      bank_invalidate,
+  output logic [BANK_SET_W-1:0] bank_invalidate_set,
+  output logic [1:0]            bank_invalidate_way,
   output logic [BANKS-1:0]      bank_fill,
   output logic [BANK_SET_W-1:0] bank_fill_set,
   output logic [1:0]            bank_fill_way,
@@ -119,7 +121,8 @@ module stpw_req_pipe
   output logic                  load_read_first,
   input  logic                  load_read_grant,
   output logic                  s1_write_valid,
-  output logic [SB_INDEX_W-1:0] s1_write_index,
+  output logic [LINE_W-1:0]     s1_write_line,
+  output logic                  load_read_blocked,
 
   // Conveyor to the merge (S4)
   output logic                  s4_cpl,
@@ -172,7 +175,8 @@ module stpw_req_pipe
   logic                  s0_invalid;
   logic                  s0_fenced;
   logic                  s0_advance;
-  logic                  s0_needs_alloc;
+  logic [SB_ENTRIES-1:0] s0_match_open;
+  logic [SB_ENTRIES-1:0] s1_spare_entry;
   logic                  s0_collided;
 
   // S1
@@ -186,7 +190,7 @@ module stpw_req_pipe
   logic                  s1_collided_q;
   logic [SB_ENTRIES-1:0] s1_match_open_q;
   logic [SB_ENTRIES-1:0] s1_match_held_q;
-  logic                  s1_alloc_q;
+  logic                  s1_coalesce;
   logic [SB_INDEX_W-1:0] s1_alloc_index_q;
   logic [BANK_W-1:0]     s1_bank;
   logic [BANK_SET_W-1:0] s1_set;
@@ -251,6 +255,7 @@ module stpw_req_pipe
   logic                  s2_load_alloc;
   logic                  s2_prefetch_alloc;
   logic [REMOTE_W-1:0]   s2_remote;
+  logic                  same_line_q;
 
   // S3 to S5
   logic                  s3_cpl_q;
@@ -259,6 +264,7 @@ module stpw_req_pipe
   logic [BANK_W-1:0]     s3_bank_q;
   logic                  s3_overlay_q;
   logic                  s3_update_q;
+  logic                  s3_invalidate_q;
   logic [BANK_SET_W-1:0] s3_set_q;
   logic [1:0]            s3_way_q;
   logic                  s3_capture_q;
@@ -342,15 +348,23 @@ module stpw_req_pipe
   assign s0_store = s0_source == SOURCE_HOST && s0_write;
   assign s0_region_fault = s0_source == SOURCE_HOST && head_region != region_base;
   assign s0_invalid = !window_valid[s0_line[LINE_W-1:OFFSET_W]];
-  assign s0_fenced = fence_active && s0_line[LINE_W-1:OFFSET_W] == fence_window && s0_source != SOURCE_UPDATE;
-  assign s0_needs_alloc = s0_store && !s0_region_fault && !s0_invalid && !(|sb_head_match_open);
+  // A replay was taken before the fence, and it must not hold up the update that the fence waits for
+  assign s0_fenced = fence_active && s0_line[LINE_W-1:OFFSET_W] == fence_window
+                  && (s0_source == SOURCE_HOST || s0_source == SOURCE_PREFETCH);
+
+  // Every host store takes the free candidate as it leaves S0, so that the match stays off the
+  // allocation path; S1 gives the entry back if the store coalesces or faults. Leave that entry
+  // out of the match of the request behind it.
+  assign s1_spare_entry = s1_valid_q && s1_write_q && (s1_coalesce || s1_region_fault_q || s1_invalid_q)
+                        ? SB_ENTRIES'(1) << s1_alloc_index_q : '0;
+  assign s0_match_open = sb_head_match_open & ~s1_spare_entry;
 
   // A store waits while no entry is free, whether or not it would coalesce; nothing overtakes a replay
   assign s0_advance = s0_valid && (!s1_valid_q || s1_advance) && !s2_replay && !hold && !sweep_active && !table_busy && !s0_fenced
                    && !(s0_store && !sb_alloc_ready);
 
   assign head_take = s0_advance && s0_source == SOURCE_HOST;
-  assign sb_alloc = s0_advance && s0_needs_alloc;
+  assign sb_alloc = s0_advance && s0_store;
 
   // Tag and descriptor reads of the request leaving S0
   for (genvar b = 0; b < BANKS; b++) begin : gen_lookup
@@ -363,7 +377,7 @@ module stpw_req_pipe
   assign table_window = s0_line[LINE_W-1:OFFSET_W];
 
   // A tag write at the edge of the tag read makes the lookup unusable
-  assign s0_collided = (s2_invalidate_now && s2_bank == s0_bank && s2_set == s0_set)
+  assign s0_collided = (s3_invalidate_q && s3_bank_q == s0_bank && s3_set_q == s0_set)
                     || (fill_request && fill_bank == s0_bank && fill_set == s0_set);
 
   // An entry freed at this edge leaves every match taken before it
@@ -388,10 +402,9 @@ module stpw_req_pipe
       s1_region_fault_q <= s0_region_fault;
       s1_invalid_q <= s0_invalid && s0_source != SOURCE_UPDATE;
       s1_collided_q <= s0_collided;
-      s1_alloc_q <= s0_needs_alloc;
       s1_alloc_index_q <= sb_alloc_index;
       if (s0_source == SOURCE_HOST) begin
-        s1_match_open_q <= sb_head_match_open;
+        s1_match_open_q <= s0_match_open;
         s1_match_held_q <= sb_head_match_held & ~freed_onehot;
       end
       else begin
@@ -408,11 +421,12 @@ module stpw_req_pipe
   assign s1_bank = s1_line_q[BANK_W-1:0];
   assign s1_set = s1_line_q[6:BANK_W];
   assign s1_store = s1_valid_q && s1_write_q && !s1_region_fault_q && !s1_invalid_q;
-  assign s1_target_index = s1_alloc_q ? s1_alloc_index_q : index_of_64(s1_match_open_q);
+  assign s1_coalesce = |s1_match_open_q;
+  assign s1_target_index = s1_coalesce ? index_of_64(s1_match_open_q) : s1_alloc_index_q;
   assign s1_target_valid = s1_store;
-  assign s1_target_onehot = s1_store ? (s1_alloc_q ? (SB_ENTRIES'(1) << s1_alloc_index_q) : s1_match_open_q) : '0;
+  assign s1_target_onehot = s1_store ? (s1_coalesce ? s1_match_open_q : (SB_ENTRIES'(1) << s1_alloc_index_q)) : '0;
   assign s1_write_valid = s1_target_valid;
-  assign s1_write_index = s1_target_index;
+  assign s1_write_line = s1_line_q;
   assign gt_s1_line = s1_line_q;
 
   // Forward the allocation that S2 makes at this edge
@@ -432,10 +446,10 @@ module stpw_req_pipe
   assign s1_held_live = s1_match_held_q & ~freed_onehot;
   assign sb_write = s1_advance && s1_target_valid;
   assign sb_write_index = s1_target_index;
-  assign sb_write_alloc = s1_alloc_q;
+  assign sb_write_alloc = !s1_coalesce;
   assign sb_write_older_valid = |s1_held_live;
   assign sb_write_older_index = index_of_64(s1_held_live);
-  assign sb_undo_s1 = s1_valid_q && !s1_advance && s1_store && s1_alloc_q;
+  assign sb_undo_s1 = s1_valid_q && s1_write_q && (!s1_advance || !s1_store || s1_coalesce);
   assign sb_undo_s1_index = s1_alloc_index_q;
 
   for (genvar c = 0; c < 8; c++) begin : gen_chunk
@@ -474,7 +488,7 @@ module stpw_req_pipe
       s2_base_q <= table_hi[63:6];
       s2_gt_valid_q <= s1_gt_valid;
       s2_gt_index_q <= s1_gt_index;
-      s2_alloc_q <= s1_store && s1_alloc_q;
+      s2_alloc_q <= s1_store && !s1_coalesce;
       s2_target_valid_q <= s1_target_valid;
       s2_target_index_q <= s1_target_index;
     end
@@ -532,6 +546,16 @@ module stpw_req_pipe
   assign s2_stale_gt = s2_gt_valid_q && !s2_joinable;
   assign s2_remote = s2_base_q + REMOTE_W'(s2_line_q[OFFSET_W-1:0]);
 
+  // A load in S2 and a store in S1 for one line: the load waits for the store's write, which
+  // the read port must not meet. The compare is registered to keep it off the S2 decision.
+  always_ff @(posedge clk) begin
+    if (s0_advance) begin
+      same_line_q <= s0_line == (s1_advance ? s1_line_q : s2_line_q);
+    end
+  end
+
+  assign load_read_blocked = s1_store && same_line_q;
+
   // Store-data reads of a load, the older entry first
   assign s2_need_older = s2_older_valid_q && !s2_older_done_q;
   assign s2_need_newer = s2_newer_valid_q && !s2_newer_done_q;
@@ -559,7 +583,7 @@ module stpw_req_pipe
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_s2_bank
     assign bank_read[b] = s2_read_now && s2_bank == BANK_W'(b);
-    assign bank_invalidate[b] = s2_invalidate_now && s2_bank == BANK_W'(b);
+    assign bank_invalidate[b] = s3_invalidate_q && s3_bank_q == BANK_W'(b);
     assign bank_victim_used[b] = (s2_load_alloc || s2_prefetch_alloc) && s2_bank == BANK_W'(b);
   end
 
@@ -588,6 +612,7 @@ module stpw_req_pipe
     if (!rst_n) begin
       s3_cpl_q <= 1'b0;
       s3_update_q <= 1'b0;
+      s3_invalidate_q <= 1'b0;
       s3_capture_q <= 1'b0;
       s3_get_q <= 1'b0;
       s4_cpl_q <= 1'b0;
@@ -597,6 +622,7 @@ module stpw_req_pipe
     else begin
       s3_cpl_q <= cpl_reserve;
       s3_update_q <= s2_advance && s2_source_q == SOURCE_UPDATE && s2_hit;
+      s3_invalidate_q <= s2_invalidate_now;
       s3_capture_q <= s2_advance && s2_alloc_q && !s2_fault;
       s3_get_q <= gt_alloc;
       s4_cpl_q <= s3_cpl_q;
@@ -655,7 +681,7 @@ module stpw_req_pipe
   assign gt_get_push_remote = s3_remote_q;
 
   // Write the merged line back when no lookup reads the bank; a miss in S2 ends the update at once
-  assign writeback_go = writeback_q && !((s2_read_now || s2_invalidate_now) && s2_bank == writeback_bank_q);
+  assign writeback_go = writeback_q && !(s2_read_now && s2_bank == writeback_bank_q);
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_update
     assign bank_update[b] = writeback_go && writeback_bank_q == BANK_W'(b);
@@ -696,7 +722,8 @@ module stpw_req_pipe
   end
 
   assign fill_go = fill_request && !sweep_active && !writeback_go
-                && !((s2_read_now || s2_invalidate_now) && s2_bank == fill_bank);
+                && !(s2_read_now && s2_bank == fill_bank)
+                && !(s3_invalidate_q && s3_bank_q == fill_bank);
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_fill
     assign bank_fill[b] = fill_go && fill_bank == BANK_W'(b);
@@ -705,15 +732,19 @@ module stpw_req_pipe
   assign bank_fill_set = fill_set;
   assign bank_fill_way = fill_way_final;
   assign bank_fill_tag = fill_tag;
+  assign bank_invalidate_set = s3_set_q;
+  assign bank_invalidate_way = s3_way_q;
   assign bank_sweep = sweep_active;
   assign bank_sweep_index = sweep_index;
 
-  // The sweep starts only with S1 and S2 empty
-  assign pipe_quiet = !s1_valid_q && !s2_valid_q;
+  // The sweep starts only with S1 and S2 empty and no invalidation left to write
+  assign pipe_quiet = !s1_valid_q && !s2_valid_q && !s3_invalidate_q;
 
   // Pipeline checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(s0_valid && s0_source == SOURCE_HOST && $countones(s0_match_open) > 1))
+        else $error("request matches two open store entries");
       assert (!(s2_read_now && s2_bank == fill_bank && fill_go))
         else $error("fill and lookup share a data port");
       assert (!(sb_write && !sb_entry_open[sb_write_index]))

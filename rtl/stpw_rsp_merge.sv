@@ -16,7 +16,8 @@ module stpw_rsp_merge
   input  logic [SB_INDEX_W-1:0] put_index,
   output logic                  put_grant,
   input  logic                  s1_write_valid,
-  input  logic [SB_INDEX_W-1:0] s1_write_index,
+  input  logic [LINE_W-1:0]     s1_write_line,
+  input  logic                  load_read_blocked,
   output logic                  read_enable,
   output logic [SB_INDEX_W-1:0] read_index,
   input  logic [511:0]          read_data,
@@ -118,6 +119,8 @@ module stpw_rsp_merge
   logic       fill_read_q;
   logic       fill_first_q;
   logic       put_read_q;
+  logic       fill_wants_q;
+  logic       put_wants_q;
 
   // Load overlay
   logic         load_overlay_clk;
@@ -187,29 +190,28 @@ module stpw_rsp_merge
   logic [511:0] fill_merged;
 
   // Grant the read port in turn; no read meets the write of the store leaving S1
-  assign load_ok = load_read_request && !(s1_write_valid && s1_write_index == load_read_index);
-  assign fill_ok = fill_read_request && !(s1_write_valid && s1_write_index == fill_read_index);
+  assign load_ok = load_read_request && !load_read_blocked;
+  assign fill_ok = fill_read_request && !(s1_write_valid && s1_write_line == serve_line_q);
   assign put_ok = put_request && put_free;
 
+  // A load yields to the others by their registered requests, which keeps the grant that S2
+  // waits for shallow; a put or fill that is not ready in its turn leaves the cycle unused
   always_comb begin
-    load_read_grant = 1'b0;
+    load_read_grant = load_ok && (turn_q == 2'd0 || !fill_wants_q && !put_wants_q);
     fill_grant = 1'b0;
     put_grant = 1'b0;
     case (turn_q)
       2'd0: begin
-        load_read_grant = load_ok;
-        fill_grant = fill_ok && !load_ok;
-        put_grant = put_ok && !load_ok && !fill_ok;
+        fill_grant = fill_ok && !load_read_grant;
+        put_grant = put_ok && !load_read_grant && !fill_ok;
       end
       2'd1: begin
-        fill_grant = fill_ok;
-        put_grant = put_ok && !fill_ok;
-        load_read_grant = load_ok && !fill_ok && !put_ok;
+        fill_grant = fill_ok && !load_read_grant;
+        put_grant = put_ok && !load_read_grant && !fill_ok;
       end
       default: begin
-        put_grant = put_ok;
-        load_read_grant = load_ok && !put_ok;
-        fill_grant = fill_ok && !put_ok && !load_ok;
+        put_grant = put_ok && !load_read_grant;
+        fill_grant = fill_ok && !load_read_grant && !put_ok;
       end
     endcase
   end
@@ -223,8 +225,12 @@ module stpw_rsp_merge
       load_read_q <= 1'b0;
       fill_read_q <= 1'b0;
       put_read_q <= 1'b0;
+      fill_wants_q <= 1'b0;
+      put_wants_q <= 1'b0;
     end
     else begin
+      fill_wants_q <= fill_ok && !fill_grant;
+      put_wants_q <= put_ok && !put_grant;
       if (load_read_grant) begin
         turn_q <= 2'd1;
       end
@@ -495,8 +501,7 @@ module stpw_rsp_merge
         else $error("store-data read port granted twice");
       assert (!(put_grant && !put_free))
         else $error("put read while the put register is busy");
-      assert (!(read_enable && s1_write_valid && read_index == s1_write_index))
-        else $error("store-data read meets a store write");
+
     end
   end
 

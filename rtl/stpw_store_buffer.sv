@@ -120,18 +120,20 @@ module stpw_store_buffer
   // Closing
   logic [SB_ENTRIES-1:0] close;
   logic [SB_ENTRIES-1:0][SB_INDEX_W-1:0] record_index_q;
-  logic [SB_ENTRIES-1:0][15:0]           record_stamp_q;
+  logic [SB_ENTRIES-1:0][16:0]           record_deadline_q;
+  logic                  record_push_q;
+  logic [SB_INDEX_W-1:0] record_push_index_q;
   logic [SB_INDEX_W-1:0] record_head_q;
   logic [SB_INDEX_W-1:0] record_tail_q;
   logic [SB_INDEX_W:0]   record_count_q;
-  logic                  head_loaded_q;
+  logic                  head_valid_q;
   logic [SB_INDEX_W-1:0] head_entry_q;
-  logic [15:0]           head_age_q;
-  logic [15:0]           now_q;
+  logic [16:0]           head_deadline_q;
+  logic signed [16:0]    now_minus_deadline;
+  logic [16:0]           now_q;
   logic [SB_INDEX_W:0]   open_count_q;
   logic [SB_INDEX_W:0]   open_count;
   logic [15:0]           timeout_cycles;
-  logic                  records_full;
   logic                  head_stale;
   logic                  head_expired;
   logic                  head_over;
@@ -155,6 +157,9 @@ module stpw_store_buffer
   logic [SB_INDEX_W-1:0] check_index_q;
   logic [LINE_W-1:0]     check_line_q;
   logic                  free_now;
+  logic                  result_valid_q;
+  logic [SB_INDEX_W-1:0] result_index_q;
+  logic                  result_live_q;
   logic [SB_ENTRIES-1:0] in_check;
 
   // Regfile masks
@@ -194,8 +199,8 @@ module stpw_store_buffer
     end
   end
 
-  // Hold allocation while the record queue is full and its head is reloading
-  assign alloc_ready = candidate_valid_q && !(records_full && !head_loaded_q);
+  // Keep room in the record queue for the allocation still on its way in
+  assign alloc_ready = candidate_valid_q && record_count_q < 7'd62;
   assign alloc_index = index_of_64(candidate_q);
 
   // Write the line of the free candidate in every cycle, so that a store in the next cycle finds it
@@ -240,56 +245,67 @@ module stpw_store_buffer
   // Closing rules: full line, descriptor fence, and the oldest record at the head
   assign open_count = count_of_64(open_entry);
   assign timeout_cycles = (timeout == '0) ? 16'd1 : timeout;
-  assign records_full = record_count_q == (SB_INDEX_W + 1)'(SB_ENTRIES);
   assign head_stale = !open_entry[head_entry_q];
-  assign head_expired = head_age_q >= timeout_cycles;
+  assign head_expired = now_minus_deadline >= 0;
   assign head_over = open_count_q > (SB_INDEX_W + 1)'(threshold);
-  assign record_pop = head_loaded_q && (head_stale || head_expired || head_over || (records_full && alloc));
+  assign record_pop = head_valid_q && (head_stale || head_expired || head_over || record_count_q >= 7'd60);
   assign head_close = record_pop && !head_stale;
+  assign now_minus_deadline = now_q - head_deadline_q;
 
   for (genvar e = 0; e < SB_ENTRIES; e++) begin : gen_close
     assign close[e] = open_entry[e] && ((fence_active && in_window[e]) || (head_close && head_entry_q == SB_INDEX_W'(e)));
   end
 
-  // Records of allocations in age order; a record whose entry has closed is dropped at the head
+  // Records of allocations in age order, each with the cycle at which its entry times out.
+  // A record whose entry has closed meanwhile is dropped at the head.
   always_ff @(posedge clk) begin
-    if (alloc) begin
-      record_index_q[record_tail_q] <= alloc_index;
-      record_stamp_q[record_tail_q] <= now_q;
+    if (record_push_q) begin
+      record_index_q[record_tail_q] <= record_push_index_q;
+      record_deadline_q[record_tail_q] <= now_q + {1'b0, timeout_cycles};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now_q <= '0;
+      record_push_q <= 1'b0;
       record_head_q <= '0;
       record_tail_q <= '0;
       record_count_q <= '0;
-      head_loaded_q <= 1'b0;
-      head_entry_q <= '0;
-      head_age_q <= '0;
+      head_valid_q <= 1'b0;
       open_count_q <= '0;
     end
     else begin
-      now_q <= now_q + 16'd1;
+      now_q <= now_q + 17'd1;
       open_count_q <= open_count;
+      record_push_q <= alloc;
       if (record_pop) begin
         record_head_q <= record_head_q + SB_INDEX_W'(1);
       end
-      if (alloc) begin
+      if (record_push_q) begin
         record_tail_q <= record_tail_q + SB_INDEX_W'(1);
       end
-      record_count_q <= record_count_q + (SB_INDEX_W + 1)'(alloc) - (SB_INDEX_W + 1)'(record_pop);
-      // Load the head one cycle after a pop, with its age
-      head_loaded_q <= !record_pop && record_count_q != '0;
+      record_count_q <= record_count_q + (SB_INDEX_W + 1)'(record_push_q) - (SB_INDEX_W + 1)'(record_pop);
+      head_valid_q <= record_pop ? record_count_q > 7'd1 : record_count_q != '0;
+    end
+  end
+
+  // Keep the record at the head in registers, and the next one ready for a pop
+  always_ff @(posedge clk) begin
+    record_push_index_q <= alloc_index;
+    if (record_pop) begin
+      head_entry_q <= record_index_q[record_head_q + SB_INDEX_W'(1)];
+      head_deadline_q <= record_deadline_q[record_head_q + SB_INDEX_W'(1)];
+    end
+    else begin
       head_entry_q <= record_index_q[record_head_q];
-      head_age_q <= now_q - record_stamp_q[record_head_q];
+      head_deadline_q <= record_deadline_q[record_head_q];
     end
   end
 
   // Claim one marked entry for put issue; from then on no new store matches it, and a store
   // that matched it earlier still writes before the put reads it, so coalescing wins
-  assign eligible = marked & ~older_valid_q & ~busy;
+  assign eligible = marked & written_q & ~older_valid_q & ~busy;
   assign claim_next = !pick_valid_q || put_grant || !claimed[pick_index];
   assign claim_vector = claim_next ? first_of_64(eligible) : '0;
 
@@ -312,10 +328,11 @@ module stpw_store_buffer
   assign put_update = update_q[pick_index];
   assign put_line = line_q[pick_index];
 
-  // Free check in three steps: pick an acknowledged entry, look up its line, free it
+  // Free check in four steps: pick an acknowledged entry, read its line, look it up, free it
   for (genvar e = 0; e < SB_ENTRIES; e++) begin : gen_freeable
     assign in_check[e] = (check_pick_valid_q && check_pick_index_q == SB_INDEX_W'(e))
-                      || (check_valid_q && check_index_q == SB_INDEX_W'(e));
+                      || (check_valid_q && check_index_q == SB_INDEX_W'(e))
+                      || (result_valid_q && result_index_q == SB_INDEX_W'(e));
   end
 
   for (genvar e = 0; e < SB_ENTRIES; e++) begin : gen_acked
@@ -328,10 +345,12 @@ module stpw_store_buffer
     if (!rst_n) begin
       check_pick_valid_q <= 1'b0;
       check_valid_q <= 1'b0;
+      result_valid_q <= 1'b0;
     end
     else begin
       check_pick_valid_q <= |check_first;
       check_valid_q <= check_pick_valid_q;
+      result_valid_q <= check_valid_q;
     end
   end
 
@@ -339,12 +358,15 @@ module stpw_store_buffer
     check_pick_index_q <= index_of_64(check_first);
     check_index_q <= check_pick_index_q;
     check_line_q <= line_q[check_pick_index_q];
+    result_index_q <= check_index_q;
+    result_live_q <= check_get_live;
   end
 
+  // A get allocated after the lookup was issued after the acknowledgment, so it sees the put
   assign check_line = check_line_q;
-  assign free_now = check_valid_q && acked_done[check_index_q] && !check_get_live;
+  assign free_now = result_valid_q && acked_done[result_index_q] && !result_live_q;
   assign freed = free_now;
-  assign freed_index = check_index_q;
+  assign freed_index = result_index_q;
 
   // Entry state machine
   assign ack_expected = state_q[ack_index] == STORE_SENT;
@@ -367,7 +389,7 @@ module stpw_store_buffer
         written_q[e] <= 1'b0;
       end
       else begin
-        if (undone_here || (free_now && check_index_q == SB_INDEX_W'(e))) begin
+        if (undone_here || (free_now && result_index_q == SB_INDEX_W'(e))) begin
           state_q[e] <= STORE_FREE;
         end
         else if (allocated_here) begin
@@ -424,9 +446,9 @@ module stpw_store_buffer
           older_valid_q[e] <= 1'b0;
         end
         else if (written_here && write_alloc) begin
-          older_valid_q[e] <= write_older_valid && !(free_now && check_index_q == write_older_index);
+          older_valid_q[e] <= write_older_valid && !(free_now && result_index_q == write_older_index);
         end
-        else if (free_now && check_index_q == older_index_q[e]) begin
+        else if (free_now && result_index_q == older_index_q[e]) begin
           older_valid_q[e] <= 1'b0;
         end
       end
@@ -473,7 +495,7 @@ module stpw_store_buffer
   // Entry checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($countones(head_match_open) <= 1)
+      assert ($countones(head_match_open & written_q) <= 1)
         else $error("line has two open store entries");
       assert ($countones(head_match_held) <= 1)
         else $error("line has two issued store entries");
