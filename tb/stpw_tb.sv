@@ -186,7 +186,6 @@ module stpw_tb;
   bit [7:0] next_tag = 0;
   longint requests_taken = 0;
   longint loads_completed = 0;
-  longint cpl_while_core_reset = 0;
 
   int cpl_ready_percent = 100;
   bit cpl_ready_low = 0;
@@ -702,12 +701,12 @@ module stpw_tb;
   class stpw_scenarios;
 
     task ring_wait(int id);
-        while (!ring_done.exists(id)) @(posedge ring_clk);
+      while (!ring_done.exists(id)) @(posedge ring_clk);
     endtask
 
     // Send one frame and give its taken flag
     task ring_attempt(bit write, bit [7:0] address, bit [63:0] value, output bit taken, output bit [63:0] read_value);
-        bit [15:0] words[6];
+      bit [15:0] words[6];
       int id;
       ring_frame_words(write, 6'd1, address, value, 0, words);
       id = ring_push(words);
@@ -717,7 +716,7 @@ module stpw_tb;
     endtask
 
     task ring_write(bit [7:0] address, bit [63:0] value);
-        bit taken;
+      bit taken;
       bit [63:0] unused;
       for (int attempt = 0; attempt < 3000; attempt++) begin
         ring_attempt(1, address, value, taken, unused);
@@ -728,7 +727,7 @@ module stpw_tb;
     endtask
 
     task ring_read(bit [7:0] address, output bit [63:0] value);
-        bit taken;
+      bit taken;
       for (int attempt = 0; attempt < 3000; attempt++) begin
         ring_attempt(0, address, 0, taken, value);
         if (taken) return;
@@ -739,7 +738,7 @@ module stpw_tb;
 
     // Read a register and compare it with the model; a counter may move while the read crosses
     task ring_check(bit [7:0] address);
-        bit [63:0] value;
+      bit [63:0] value;
       bit [63:0] expected;
       bit [63:0] latest;
       bit [63:0] checked;
@@ -759,7 +758,7 @@ module stpw_tb;
 
     // Wait until a register write is applied and its sweep is over
     task ring_sync();
-        bit [63:0] status;
+      bit [63:0] status;
       for (int i = 0; i < 400; i++) begin
         ring_read(REG_STATUS, status);
         if (status[0] == 0 && status[2] == 0) return;
@@ -770,7 +769,7 @@ module stpw_tb;
 
     // Wait until the fence, sweep and drain are over
     task ring_settle();
-        bit [63:0] status;
+      bit [63:0] status;
       for (int i = 0; i < 400; i++) begin
         ring_read(REG_STATUS, status);
         if (status[2:0] == 0) return;
@@ -780,17 +779,17 @@ module stpw_tb;
     endtask
 
     task map_window(int window, bit [15:0] node, bit [63:0] base, longint size, int depth, bit update);
-        ring_write(REG_DESC_BASE, base);
+      ring_write(REG_DESC_BASE, base);
       ring_write(8'(window), descriptor(node, size, depth, update));
     endtask
 
     // Waits
     task wait_cycles(int count);
-        repeat (count) @(posedge core_clk);
+      repeat (count) @(posedge core_clk);
     endtask
 
     task wait_quiet(string what, int limit = 20000);
-        longint start = cycle;
+      longint start = cycle;
       while (!host_idle()) begin
         if (cycle - start > limit) begin
           fail($sformatf("%s: %0d loads and %0d requests still waiting after %0d cycles", what, model.outstanding_loads(), host_queue.size(), limit));
@@ -801,7 +800,7 @@ module stpw_tb;
     endtask
 
     task wait_drained(string what, int limit = 20000);
-        longint start = cycle;
+      longint start = cycle;
       while (!(host_idle() && model.stores_done() && model.outstanding_commands() == 0 && responses.size() == 0 && !rsp_presenting)) begin
         if (cycle - start > limit) begin
           fail($sformatf("%s: not drained after %0d cycles (%0d loads, %0d stores without put, %0d commands, %0d responses)", what, limit,
@@ -813,7 +812,7 @@ module stpw_tb;
     endtask
 
     task wait_done(longint seqs[$], string what, int limit = 5000);
-        longint start = cycle;
+      longint start = cycle;
       foreach (seqs[i])
         while (!completed_at.exists(seqs[i])) begin
           if (cycle - start > limit) begin
@@ -825,7 +824,7 @@ module stpw_tb;
     endtask
 
     task wait_gets(key_t key, int count, int limit = 5000);
-        longint start = cycle;
+      longint start = cycle;
       while (model.gets_of(key) < count) begin
         if (cycle - start > limit) begin
           fail($sformatf("no get for %s within %0d cycles", key_text(key), limit));
@@ -836,7 +835,7 @@ module stpw_tb;
     endtask
 
     task wait_puts(key_t key, int count, int limit = 5000);
-        longint start = cycle;
+      longint start = cycle;
       while (model.puts_of(key) < count) begin
         if (cycle - start > limit) begin
           fail($sformatf("no put for %s within %0d cycles", key_text(key), limit));
@@ -847,7 +846,7 @@ module stpw_tb;
     endtask
 
     task set_store_ctrl(int timeout, int threshold);
-        ring_write(REG_STORE_CTRL, {41'b0, 7'(threshold), 16'(timeout)});
+      ring_write(REG_STORE_CTRL, {41'b0, 7'(threshold), 16'(timeout)});
       ring_settle();
     endtask
 
@@ -873,7 +872,7 @@ module stpw_tb;
 
     // Compare the counters, drain and compare the remote memory
     task finish_run();
-        string first;
+      string first;
       int bad;
       note("final drain");
       cpl_ready_percent = 100;
@@ -897,7 +896,7 @@ module stpw_tb;
 
     // Load-hit latency
     task test_latency();
-        longint seq;
+      longint seq;
       longint latency;
       longint first = -1;
       note("fill one line in each bank");
@@ -925,7 +924,7 @@ module stpw_tb;
 
     // Sustained streaming misses
     task test_workload();
-        longint start;
+      longint start;
       longint taken_start;
       longint fills_start;
       real host_rate;
@@ -964,7 +963,7 @@ module stpw_tb;
 
     // Stores, puts and the two cache modes
     task test_stores();
-        key_t key;
+      key_t key;
       longint seq;
       longint base;
       longint lag;
@@ -1115,7 +1114,7 @@ module stpw_tb;
 
     // Misses, fills, prefetch and errors
     task test_misses();
-        key_t key;
+      key_t key;
       longint seq[$];
       int prefetches;
 
@@ -1195,7 +1194,7 @@ module stpw_tb;
 
     // Stores and loads around fills
     task test_merge();
-        key_t key;
+      key_t key;
       longint base;
 
       note("store and load between a fill's merge and install (R1)");
@@ -1282,7 +1281,6 @@ module stpw_tb;
 
     // Register ring
     task test_ring();
-        bit [63:0] value;
       bit [63:0] saved;
       bit [15:0] words[6];
       int id;
@@ -1467,7 +1465,7 @@ module stpw_tb;
 
     // Core reset in mid-traffic
     task reset_core(string what, bit write, output longint seq);
-        @(posedge core_clk);
+      @(posedge core_clk);
       #(period_ns - 0.2) core_rst_n = 0;
       note($sformatf("core reset asserted (%s)", what));
       host_queue.delete();
@@ -1483,18 +1481,18 @@ module stpw_tb;
     endtask
 
     task check_first_request();
-        wait_cycles(4);
+      wait_cycles(4);
       if (first_taken_seq < 0) fail("no request was taken in the first cycles after the core reset");
       else if (accepted_at[first_taken_seq] != first_ready_cycle) fail("the request held through the core reset was not taken in the first ready cycle");
     endtask
 
     task wait_ready();
-        while (first_ready_cycle <= release_cycle) @(posedge core_clk);
+      while (first_ready_cycle <= release_cycle) @(posedge core_clk);
       note($sformatf("host_req_ready rose %0d cycles after release", first_ready_cycle - release_cycle));
     endtask
 
     task test_core_reset();
-        longint seq;
+      longint seq;
       bit [63:0] status;
       bit ring_done_flag = 0;
 
@@ -1575,11 +1573,9 @@ module stpw_tb;
 
     // Ring reset in mid-frame
     task test_ring_reset();
-        bit [15:0] words[6];
+      bit [15:0] words[6];
       int id;
       longint completions;
-      bit [63:0] value;
-      bit taken;
 
       note("host traffic during the ring resets");
       for (int i = 0; i < 400; i++) begin
@@ -1629,7 +1625,7 @@ module stpw_tb;
 
     // Random mixed traffic
     task test_random();
-        int requests = 2500;
+      int requests = 2500;
       note("random traffic");
       map_window(6, 16'd6, 64'h0000_0066_0000_0000, 200, 3, 0);
       map_window(7, 16'd6, 64'h0000_0077_0000_0000, 1 << 16, 1, 1);
@@ -1675,7 +1671,7 @@ module stpw_tb;
 
     // Responses that fit no command, and the protocol model's cases
     task test_protocol();
-        key_t key;
+      key_t key;
       longint base;
 
       note("responses with tags of no live entry");
