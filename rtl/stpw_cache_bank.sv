@@ -252,6 +252,11 @@ module stpw_cache_bank
     read_line <= read_pair_q ? group_pair1_rdata : group_pair0_rdata;
   end
 
+  // No lookup uses tags read at the edge of a write to the same word
+  assert property (@(posedge clk) disable iff (!rst_n)
+    capture |-> !$past(lookup && (sweep || tag_write && tag_set == lookup_set)))
+    else $error("lookup used tags read during a write to the same word");
+
   // Port checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
