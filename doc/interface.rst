@@ -269,7 +269,7 @@ Ordering seen at the ports
 
 - Puts to one line leave in store order, and the block issues a put for a line only after the previous put for that line has been acknowledged and its entry freed. So the remote applies puts to one line in store order.
 - Stores to one line coalesce into one put while its entry is open. A later store's byte replaces an earlier store's byte.
-- An entry closes, and its put is issued, when all 64 bytes are written, when it has been open for STORE_CTRL.timeout cycles, when the number of open entries exceeds STORE_CTRL.threshold (the oldest closes first), or when a descriptor write fences its window.
+- An entry closes, and its put is issued, when each of its eight 8-byte chunks has been written whole by a single store (bytes that scattered stores together fill do not count, and such an entry closes on the timeout), when it has been open for STORE_CTRL.timeout cycles, when the number of open entries exceeds STORE_CTRL.threshold (the oldest closes first), or when a descriptor write fences its window.
 - Puts and gets to different lines, and completions of different loads, leave in any order.
 
 Outcomes where requests meet
@@ -409,7 +409,7 @@ All registers are 64 bits and live in the core domain. A core reset sets them to
      - see text
      - [0] tag sweep in progress, [1] post-reset drain in progress, [2] descriptor fence in progress
 
-The size field allows up to 4,194,304 lines (256 MiB); a larger value is taken as 4,194,304, and 0 makes every access to the window fault. A descriptor write whose valid bit is 0 takes the window out of use after the same fence.
+The size field allows up to 4,194,304 lines (256 MiB). A larger value reads back as written and is taken as 4,194,304, and 0 makes every access to the window fault. A descriptor write whose valid bit is 0 takes the window out of use after the same fence.
 
 A descriptor write is a fence for its window. The window's open store entries close and are issued, its stream trackers are cleared, and new requests to it wait in the request pipeline. Once no store entry or get entry of the window is live, both halves of the descriptor and its valid bit are written at once and all tags are invalidated by a 32-cycle sweep. Because the request pipeline is in order, a request to the fenced window that waits also holds the requests behind it, whatever their window, so software should stop traffic to the window before it writes the descriptor. The ring handshake stays busy until the write is applied, so frames sent meanwhile come back not taken.
 
