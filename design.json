@@ -23,24 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "stpw_tb",
-    "files": ["model/stpw_model.sv", "tb/stpw_tb.sv"],
+    "files": [
+      "model/stpw_model.sv",
+      "tb/stpw_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stores",
+      "+test=misses",
+      "+test=merge",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=protocol"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/stpw_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeregfile_32x46", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/stpw_func.sdc"]},
-  "goal": {"figure": "bench_host_req_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/stpw_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_host_req_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
