@@ -26,8 +26,10 @@ export SYNTH_LEAK_PRICE ?= 0.04
 
 # Layout settings and hooks
 FLOW_CONFIG := $(ROOT)/flow/config.mk
-FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,prepare.tcl scan.tcl geometry.tcl pins.tcl floorplan.tcl rules.tcl pdn.tcl pdn_vias.tcl write_def.tcl)
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,prepare.tcl scan.tcl geometry.tcl pins.tcl floorplan.tcl rules.tcl channels.tcl pdn.tcl pdn_vias.tcl write_def.tcl)
 PLACE_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl stitch.tcl recover.tcl rules.tcl write_def.tcl)
+CTS_SCRIPTS := $(FLOW_CONFIG) $(SYNTH_SDC) $(addprefix $(ROOT)/flow/,clock_tree.tcl clock_repair.tcl rules.tcl write_def.tcl)
+GRT_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,rules.tcl write_def.tcl)
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) STPW_ROOT=$(ROOT) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
@@ -40,7 +42,8 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all ci synth floorplan place early report check-floorplan test-check-floorplan picture clean-flow FORCE
+.PHONY: all ci synth floorplan place cts route-global early report report-cts report-shift report-clock check-rules check-flow \
+	check-floorplan test-check-floorplan test-layout-checks picture clean-flow FORCE
 all: place
 
 # Synthesis
@@ -79,6 +82,28 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.key
 
 place: $(RESULTS)/3_place.odb
 
+# Clock tree and the repairs that follow it
+$(STAMPS)/cts.key: $(RESULTS)/3_place.odb FORCE
+	$(call content_key,$@,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key
+	@echo "building the clock tree of $(DESIGN_NAME)"
+	$(ORFS_MAKE) do-cts
+	DEF_DATABASE=$(RESULTS)/4_cts.odb DEF_OUTPUT=$(BUILD)/cts.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/cts_def.log 2>&1
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global routing
+$(STAMPS)/grt.key: $(RESULTS)/4_cts.odb FORCE
+	$(call content_key,$@,$(RESULTS)/4_cts.odb $(GRT_SCRIPTS),)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key
+	@echo "routing $(DESIGN_NAME) globally"
+	$(ORFS_MAKE) do-grt
+	DEF_DATABASE=$(RESULTS)/5_1_grt.odb DEF_OUTPUT=$(BUILD)/global_route.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/global_route_def.log 2>&1
+
+route-global: $(RESULTS)/5_1_grt.odb
+
 # Sign-off of constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/stpw.toml --early $(BUILD)/placed.def
@@ -93,24 +118,63 @@ check-floorplan: $(RESULTS)/3_place.odb
 test-check-floorplan:
 	$(ROOT)/tests/check_floorplan_test.sh
 
-# Timing, cells and thresholds of the placed design
+# Timing, cells and thresholds of the placed design and of the clock tree
 report: $(RESULTS)/3_place.odb
 	REPORT_DATABASE=$(RESULTS)/3_place.odb REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=40 \
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_place.rpt 2>&1
 	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_place.rpt
+
+report-cts: $(RESULTS)/4_cts.odb
+	REPORT_DATABASE=$(RESULTS)/4_cts.odb REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=40 REPORT_TREE=1 \
+	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_cts.rpt 2>&1
+	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_cts.rpt
+
+# Shift mode timing of the clock tree
+report-shift: $(RESULTS)/4_cts.odb
+	REPORT_DATABASE=$(RESULTS)/4_cts.odb REPORT_SDC=$(SHIFT_SDC) REPORT_PATHS=20 REPORT_TREE=1 \
+	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_shift.rpt 2>&1
+	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_shift.rpt
+
+# Core clock skew and insertion delay at both corners, and the macro offset
+report-clock: $(RESULTS)/4_cts.odb
+	CLOCK_DATABASE=$(RESULTS)/4_cts.odb CLOCK_SDC=$(SYNTH_SDC) \
+	$(PNR_EXE) -exit $(ROOT)/scripts/report_clock.tcl > $(BUILD)/clock.rpt 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|macro|core_clk|[0-9]+ checks)" $(BUILD)/clock.rpt; exit $$status
+
+# Rules of the routed design: clock trunks, padding and reserved M7 tracks
+$(BUILD)/routed.def:
+	@echo "no routed design in $@: the flow does not route in detail yet"; exit 1
+
+check-rules: $(BUILD)/routed.def
+	RULES_DEF=$(BUILD)/routed.def $(VIEW) $(ROOT)/scripts/check_rules.tcl > $(BUILD)/rules.rpt 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|[0-9]+ checks)" $(BUILD)/rules.rpt; exit $$status
+
+# Overflow and slack of the last stage, against signoff/pending
+check-flow: $(RESULTS)/5_1_grt.odb
+	$(MAKE) report-cts
+	FLOW_ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log FLOW_TIMING_REPORT=$(BUILD)/timing_cts.rpt \
+	$(ROOT)/scripts/check_flow.sh
+
+test-layout-checks:
+	$(ROOT)/tests/layout_checks_test.sh
 
 # Layout picture
 picture: $(RESULTS)/3_place.odb
 	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(ROOT)/doc/layout_placed.png PICTURE_RESOLUTION=0.5 \
 	$(VIEW) $(ROOT)/scripts/layout_picture.tcl
 
-# Continuous integration: sign-off of the sources, the flow as far as it goes, and its checks
+# Continuous integration: sign-off of the sources, the flow as far as it goes, and its checks.
+# A miss of the clock report passes only while signoff/pending lists it.
 ci:
 	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
 	$(MAKE) early
+	$(MAKE) route-global
+	$(MAKE) check-flow
+	$(MAKE) report-clock || grep -q "^clock_tree[[:space:]]" signoff/pending
+	$(MAKE) test-layout-checks
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)

@@ -481,6 +481,8 @@ Bank channels and middle band
 
 A bank channel carries the 512-bit write line in, the 512-bit read line out and the 36 address, enable and clock pins of the four macros, 1,060 wires in all. M3, M5 and the usable two thirds of M7 offer 1 / 0.036 + 1 / 0.048 + (2/3) / 0.064 = 59 vertical tracks per micron. Taking 70% of them as routable, because wires can also climb over the macros on M5 to M7, gives 1,060 / (59 x 0.7) = 25.7 um, so the channel starts at 26 um. A bank block is then 2 x 33.25 + 26 = 92.5 um wide and 2 x 46.80 = 93.6 um tall. The global-route congestion map confirms the channel width.
 
+The write line is one 512-bit bus that reaches the same write data pin on the data macros of all four banks, and a bit's pins stand at the same height in every channel of a row. Routed as one net, a bit runs straight across both inner macro columns at that height, where M6 is the only horizontal layer. The layout therefore gives each bank its own repeater on every bit, fixed at the bank's channel mouth, so that the write line runs through the middle band and down each channel.
+
 The middle band is what remains between the north and south bank rows. With a 2 um halo on each row it is 303 - 2 x 93.6 - 2 x 2 = 111.8 um tall. The band offers 111.8 / 0.048 = 2,329 M4 tracks and 111.8 / 0.064 = 1,746 M6 tracks, about 4,075 horizontal tracks for the 1,190 pins of the busier side. The pins use under a third of the tracks.
 
 The gap between the two banks of a row is 233 - 2 x 92.5 - 2 x 2 = 44 um, which gives 916 M5 tracks for the 36 ring pins at the north and the 132 clock, reset and scan pins at the south.

@@ -14,7 +14,7 @@ export SDC_FILE = $(STPW_ROOT)/constraints/stpw_func.sdc
 export OPENROAD_EXE = $(PNR_EXE)
 export NUM_CORES = $(PNR_THREADS)
 
-# Libraries: slow corner, LVT with SLVT beside it
+# Libraries: slow corner, LVT with SLVT beside it. Setup is repaired at the slow corner and hold at both.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 MACRO_NAMES = fakeram7_64x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
@@ -36,7 +36,7 @@ export MACRO_PLACEMENT_TCL = $(STPW_ROOT)/flow/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_TAPCELL_TCL = $(STPW_ROOT)/flow/rules.tcl
+export POST_TAPCELL_TCL = $(STPW_ROOT)/flow/channels.tcl
 export PDN_TCL = $(STPW_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(STPW_ROOT)/flow/pdn_vias.tcl
 export REMOVE_ABC_BUFFERS = 0
@@ -54,3 +54,16 @@ export PRE_DETAIL_PLACE_TCL = $(STPW_ROOT)/flow/recover.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
+
+# Clock tree: skew bounded below the 60 ps target, which leaves room for routing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40
+export PRE_CTS_TCL = $(STPW_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(STPW_ROOT)/flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export STPW_SDC = $(STPW_ROOT)/constraints/stpw_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Global routing. Setup repair there is left out while the misses are logic depth in the RTL, which no
+# repair of wires can close.
+export SKIP_INCREMENTAL_REPAIR = 1
+

@@ -8,3 +8,16 @@ r06,placement,0cdd3d0,-483.3,-778,5.8,not run,not run,17467,107789,32.7,chains s
 r07,placement,0cdd3d0,-181.5,-516,15.1,9322,not run,17774,107792,27.5,scan ports timed per chain clock; SLVT held under 28%
 r08,placement,0cdd3d0,-253.5,-556,-3.4,84305,not run,17584,108058,27.5,soft blockages over the far channels and the gaps between banks; withdrawn
 r09,placement,0cdd3d0,-219.4,-702,5.8,8450,not run,17463,107816,27.5,scan ports on core_clk with bounded ring paths; repeated with the same figures
+r10,placement,as r09,,,,8262,not run,,,,no gap between the banks of a row and write line repeaters at the mouths; probe of global routing
+r13,placement,as r09,,,,3769,not run,,,,r10 with tags at the outer corners of the mouths; store register files in one row; bank registers fenced in their channels
+r19,placement,as r09,-395.8,-2738,,4164,not run,,113579,27.5,r13 placed again; write line and macro address paths 70 to 170 ps worse; withdrawn
+r20,placement,as r09,-494.9,-3065,2.3,4936,not run,18220,114847,27.5,r19 without repeaters
+r21,placement,as r09,-409.9,-2126,-5.5,6569,not run,18044,114887,27.5,r19 with only the read line registers fenced
+r09b,placement,as r09,-329.3,-1663,-10.4,,not run,17750,111541,27.5,committed floorplan placed again on the netlist of r10 to r24
+r22,placement,as r09,-322.8,-1552,-10.5,5320,not run,18022,110651,27.5,r09b with write line repeaters fixed at the mouths; kept
+r23,placement,as r09,-301.8,-1588,13.2,8145,not run,17902,110384,27.5,r22 with the repeaters free to move and resize
+r24,placement,as r09,-497.3,-2736,-9.5,5621,not run,18086,111004,27.5,r22 with both tags at the outer corner of each mouth
+r25,clock tree,86ce78e,-1043.2,-5365,-1231.8,not run,not run,20936,142645,29.9,macro clock pins hung on the nearest last-stage buffer; up to 1.3 ns of wire to a macro; withdrawn
+r26,clock tree,working tree after 5e249d8,-370.8,-2619,-48.0,not run,not run,19522,126915,39.8,macro clock pins hung by distance to the driving buffer; macros 70 to 150 ps late; withdrawn
+r28,global route,working tree after 5e249d8,-86.3,-132,-17.9,14734,not run,18887,120212,29.8,macro clock pins moved one stage up within 20 um; register skew 70.3 ps; withdrawn
+r29,global route,working tree after 5e249d8,-87.2,-137,-15.5,12087,not run,18624,118087,24.5,macros as ordinary sinks; skew 21.2 ps and insertion 293.2 ps at SS; shift mode setup 3218 ps

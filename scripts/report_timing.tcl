@@ -1,24 +1,40 @@
-# Timing and cell report of a placed database
+# Timing and cell report of a placed or clock-tree database
 
 set platform $::env(PLATFORM_DIR)
-foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_*.lib*] {
-  read_liberty $library
-}
-foreach macro $::env(MACRO_NAMES) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${tag}_nldm_*.lib*] {
+    read_liberty -corner $corner $library
+  }
+  foreach macro $::env(MACRO_NAMES) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 read_db $::env(REPORT_DATABASE)
+
+# Behind a clock tree, count the port budgets from the mean arrival and propagate the clocks
+set tree [expr {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)}]
+set ::clock_tree_built $tree
 read_sdc $::env(REPORT_SDC)
 source $platform/setRC.tcl
+if {$tree} {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 # Summary
 puts "setup wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.0f [sta::total_negative_slack -max]] ps"
+foreach corner {slow fast} {
+  set slacks [lmap path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {sta::time_sta_ui [$path slack]}]
+  puts "hold worst $corner [format %.1f [tcl::mathfunc::min {*}$slacks]] ps"
+}
 puts "hold worst [format %.1f [sta::worst_slack -min]] ps"
 
 # Cells, area and thresholds
 set cells 0
 set slvt 0
+set hold_cells 0
 set area 0.0
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -26,9 +42,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
   incr cells
   if {[string match *_SL [$master getName]]} { incr slvt }
+  if {[string match HB* [$master getName]]} { incr hold_cells }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
-puts [format "cells %d, area %.0f um2, SLVT %.1f%%" $cells $area [expr {100.0 * $slvt / $cells}]]
+puts [format "cells %d, area %.0f um2, SLVT %.1f%%, hold delay cells %d" $cells $area [expr {100.0 * $slvt / $cells}] $hold_cells]
 
 # Worst endpoints, one path each
 report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1 -format end -digits 1

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Overflow and slack of the flow's last stages against signoff/pending
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+pending=${FLOW_PENDING:-signoff/pending}
+failed=0
+passed=0
+
+# A miss fails unless signoff/pending lists its key
+judge() {
+    local key=$1 ok=$2 detail=$3
+    if [ "$ok" = 1 ]; then
+        echo "PASS $key: $detail"
+        passed=$((passed + 1))
+    elif [ -r "$pending" ] && grep -q "^$key[[:space:]]" "$pending"; then
+        echo "OPEN $key: $detail (listed in $pending)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $key: $detail"
+        failed=$((failed + 1))
+    fi
+}
+
+# Global routing: the total of the router's final congestion table
+if [ -n "${FLOW_ROUTE_LOG:-}" ]; then
+    if [ ! -r "$FLOW_ROUTE_LOG" ]; then
+        judge global_route_overflow 0 "cannot read $FLOW_ROUTE_LOG"
+    else
+        total=$(awk '/Final congestion report/ { found = 1 } found && /^Total/ { value = $NF } END { print value }' "$FLOW_ROUTE_LOG")
+        if [ -z "$total" ]; then
+            judge global_route_overflow 0 "no final congestion table in $FLOW_ROUTE_LOG"
+        else
+            judge global_route_overflow $([ "$total" -eq 0 ] && echo 1 || echo 0) "$total tracks of overflow"
+        fi
+    fi
+fi
+
+# Slack of the last timing report
+if [ -n "${FLOW_TIMING_REPORT:-}" ]; then
+    if [ ! -r "$FLOW_TIMING_REPORT" ]; then
+        judge setup_slack 0 "cannot read $FLOW_TIMING_REPORT"
+        judge hold_slack 0 "cannot read $FLOW_TIMING_REPORT"
+    else
+        setup=$(awk '/^setup wns/ { print $3 }' "$FLOW_TIMING_REPORT")
+        hold=$(awk '/^hold worst -?[0-9]/ { print $3 }' "$FLOW_TIMING_REPORT")
+        if [ -z "$setup" ] || [ -z "$hold" ]; then
+            judge setup_slack 0 "no slack in $FLOW_TIMING_REPORT"
+        else
+            judge setup_slack $(awk -v s="$setup" 'BEGIN { print (s >= 0) }') "worst setup slack $setup ps"
+            judge hold_slack $(awk -v s="$hold" 'BEGIN { print (s >= 0) }') "worst hold slack $hold ps"
+        fi
+    fi
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
