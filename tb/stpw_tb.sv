@@ -638,7 +638,8 @@ module stpw_tb;
         end
       end
       if (cycle >= cycle_limit && !finished) begin
-        fail($sformatf("watchdog: the run did not end within %0d cycles", cycle_limit));
+        fail($sformatf("watchdog: the run did not end within %0d cycles (%0d requests queued, %0d loads, %0d stores without put, %0d commands, %0d responses)",
+                       cycle_limit, host_queue.size() + host_presenting, model.outstanding_loads(), model.waiting_stores(), model.outstanding_commands(), responses.size()));
         verdict();
       end
     endfunction
@@ -1109,6 +1110,33 @@ module stpw_tb;
       wait_drained("R5 two puts");
       void'(load(0, 800));
       wait_quiet("R5 second check");
+
+      note("close all 64 entries by timeout, each holding part of a line");
+      set_store_ctrl(400, 100);
+      base = cycle + 4;
+      begin
+        longint stores[$];
+        for (int i = 0; i < 64; i++) stores.push_back(store(0, 16'h6000 + 5 * i, chunk(i) | chunk(i + 3), base + 6 * i));
+        wait_drained("64 entries");
+        for (int i = 0; i < 64; i++) begin
+          lag = model.lines[line_key(0, 16'h6000 + 5 * i)].last_put - accepted_at[stores[i]];
+          if (lag < 400 || lag > 424) fail($sformatf("entry %0d put %0d cycles after its store, timeout is 400", i, lag));
+        end
+      end
+
+      note("fill the store buffer while commands are held back");
+      set_store_ctrl(16, 32);
+      for (int i = 0; i < 4; i++) void'(load(0, 16'h6400 + i));
+      wait_quiet("hits for the full buffer");
+      cmd_ready_low = 1;
+      for (int i = 0; i < 90; i++) begin
+        void'(store(0, 16'h6500 + 3 * i, random_be()));
+        if (i % 10 == 0) void'(load(0, 16'h6400 + i % 4));
+      end
+      wait_cycles(400);
+      if (host_queue.size() == 0) fail("90 stores to distinct lines were all taken while no put could leave");
+      cmd_ready_low = 0;
+      wait_drained("full store buffer");
       set_store_ctrl(256, 32);
     endtask
 
@@ -1190,6 +1218,33 @@ module stpw_tb;
         end
       get_delay_min = 6;
       get_delay_max = 40;
+
+      note("lines that differ from the cached ones in one tag bit must miss");
+      for (int m = 1; m < 7; m++) map_window(1 << m, 16'(40 + m), 64'h0000_0100_0000_0000 * m, 4194304, 0, m[0]);
+      ring_settle();
+      for (int t = 0; t < 88; t++) begin
+        int bit_index = t / 4;
+        longint set_index = 16 + t;
+        longint step = bit_index < 12 ? 64'd1 << 19 : 64'd1 << 7;
+        for (int j = 0; j < 4; j++) void'(load(0, set_index + j * step));
+        wait_quiet("tag set");
+        for (int j = 0; j < 4; j++) begin
+          if (bit_index < 15) void'(load(0, (set_index + j * step) ^ (64'd1 << (7 + bit_index))));
+          else void'(load(1 << (bit_index - 15), set_index + j * step));
+        end
+        wait_quiet("tag aliases");
+      end
+
+      note("a stream in each of 32 windows");
+      for (int w = 0; w < 32; w++) map_window(32 + w, 16'(100 + w), 64'h0000_0200_0000_0000 + 64'h0000_0001_0000_0000 * w, 4096, 2, w[0]);
+      ring_settle();
+      prefetches = model.prefetch_count;
+      for (int round = 0; round < 3; round++) begin
+        for (int w = 0; w < 32; w++) void'(load(32 + w, 100 * round + 7));
+        wait_quiet("streams");
+      end
+      if (model.prefetch_count == prefetches) fail("32 streams issued no prefetch");
+      note($sformatf("%0d prefetch gets from 32 streams", model.prefetch_count - prefetches));
     endtask
 
     // Stores and loads around fills
@@ -1438,9 +1493,10 @@ module stpw_tb;
         ring_settle();
         wait_quiet("fence with open entry", 4000);
       end
+      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
+      ring_settle();
       set_store_ctrl(256, 32);
       wait_drained("fences");
-      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
 
       note("remap while a prefetch stream is held back");
       cmd_ready_low = 1;
@@ -1683,6 +1739,11 @@ module stpw_tb;
       bogus_response(8'h25);
       bogus_response(8'h87);
       bogus_response(8'hBF, 1);
+      for (int i = 0; i < 140; i++) begin
+        bit [7:0] tag = 8'(random_below(256));
+        bogus_response(tag, random_below(4) == 0);
+        if (i % 8 == 7) wait_drained("bogus responses");
+      end
       wait_drained("bogus responses");
       ring_check(REG_RSP_DROPPED);
       ring_check(REG_PROTOCOL_ERR);
@@ -1693,21 +1754,26 @@ module stpw_tb;
 
       note("store waiting at a descriptor fence while its line's entry must be issued");
       set_store_ctrl(16'hFFFF, 32);
-      void'(store(0, 16'h5100, chunk(0)));
-      void'(store(0, 16'h5101, chunk(0)));
-      wait_quiet("open entries");
-      base = cycle + 10;
-      for (int i = 0; i < 12; i++) begin
-        void'(store(0, 16'h5100 + i % 2, chunk(i), base + 6 * i));
-        void'(load(0, 16'h5100 + i % 2, base + 6 * i + 1));
+      for (int trial = 0; trial < 4; trial++) begin
+        longint offset = 16'h5100 + 4 * trial;
+        void'(store(0, offset, chunk(0)));
+        void'(store(0, offset + 1, chunk(0)));
+        wait_quiet("open entries");
+        base = cycle + 10 + 13 * trial;
+        for (int i = 0; i < 40; i++) begin
+          void'(store(0, offset + i % 2, chunk(i), base + 4 * i));
+          void'(load(0, offset + i % 2, base + 4 * i + 1));
+        end
+        map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, trial[0]);
+        ring_settle();
+        wait_quiet("fence with waiting store", 4000);
       end
-      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 0);
-      ring_settle();
-      wait_quiet("fence with waiting store", 4000);
-      set_store_ctrl(256, 32);
-      wait_drained("fence puts");
+      // Close entries opened after the last fence with one more fence, because the timeout of an
+      // open entry is the one in force when it opened
       map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
       ring_settle();
+      set_store_ctrl(256, 32);
+      wait_drained("fence puts");
 
       note("two entries of one line merged in order around a fill");
       set_store_ctrl(8, 32);
