@@ -93,7 +93,7 @@ The last column names the testbench run (by its plusargs), the flow run or the p
      - A descriptor write fences window W while its entry E for line L is open. A store to L waits in S1 for the fence and matches E in every cycle, and the original rule 2 then kept E from issuing. The fence waits for E, E waits for the store, and the block deadlocks.
      - High
      - Only a store that coalesces into an entry and leaves S1 in that cycle blocks the entry's issue. A request that only waits in S1 does not (rule 2).
-     - test=ring (a descriptor write with a waiting request to an open entry's line), message model
+     - test=ring (a descriptor write with a waiting request to an open entry's line), message model, pipeline model
    * - V2
      - Entry A for line L is acknowledged but stays live because a get for L is live. The original rule 1 then issued the newer entry B for L, and a fill merged the two issued entries in no defined order, so A's older bytes could cover B's.
      - High
@@ -103,7 +103,7 @@ The last column names the testbench run (by its plusargs), the flow run or the p
      - With host_cpl_ready low, a get entry whose install has settled is freed while loads still wait for its data. The entry is reused and the waiting loads are never answered. In another case a load joins after the merge and receives data merged before a store that was taken ahead of the load.
      - High
      - The entry stays live until its install is settled and every waiting load has been handed to the completion queue, and no load joins it after the merge (rule 4).
-     - test=merge (waiting loads with host_cpl_ready low and a store), test=misses (two loads to one line), message model
+     - test=merge (waiting loads with host_cpl_ready low and a store), test=misses (two loads to one line), message model, pipeline model
    * - V4
      - A lookup reads a tag word at the same edge at which a fill writes that word. The register file's output is undefined, the lookup can match a tag that is neither the old nor the new one, and it returns another line's data. The original rule 5 compared only lookups in S2 and S3.
      - High

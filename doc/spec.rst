@@ -19,7 +19,7 @@ Puts and gets leave through one command port, and the network may answer them in
 Sizing parameter
 ----------------
 
-The cache is split into ``BANKS`` banks, interleaved by set. The data array of a bank takes one access per cycle, which is a load read, a fill write or the write of a store update. The planned value is 4. The value 2 is accepted if the first synthesis does not fit one sign-off level. The value 3 is excluded, because the 128 sets, 16 data macros and 8 tag macros do not divide evenly into three banks, and the bank number would no longer be a field of the address.
+The cache is split into ``BANKS`` banks, interleaved by set. The data array of a bank takes one access per cycle, which is a load read, a fill write or the write of a store update. The value is 4. The value 2 is accepted if the first synthesis does not fit one sign-off level. A trial synthesis of the RTL gave 91,170 cells, below the 110,000 that one sign-off level holds, and BANKS stays 4. The value 3 is excluded, because the 128 sets, 16 data macros and 8 tag macros do not divide evenly into three banks, and the bank number would no longer be a field of the address.
 
 .. list-table::
    :header-rows: 1
@@ -64,22 +64,22 @@ Units
      - 128 descriptors, region base, stream and store settings
      - 2 x fakeram7_128x64, valid bits in flops
    * - stpw_cache_bank (one per bank)
-     - Tag lookup and compare, data read, fill install, update read-merge-write, fill queue
+     - Tag read and compare, victim choice, data read, fill install, update write
      - 2 x fakeregfile_32x46, 4 x fakeram7_64x256
    * - stpw_store_buffer
      - 64-entry address match and allocation, coalescing, closing, put issue, acknowledgment
-     - Match in flops, 9 x fakeregfile_64x64
+     - Line, node and remote address in flops, 9 x fakeregfile_64x64
    * - stpw_get_tracker
-     - 32 get entries, waiting loads, fill routing
+     - 32 get entries, waiting loads, 4-entry get queue, fill routing
      - Flops
    * - stpw_prefetch
      - 32 sequential stream trackers, assigned to windows
      - Flops
    * - stpw_rsp_merge
-     - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port
+     - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port, put register
      - Flops
    * - stpw_net_if
-     - Network ingress and egress registers, command arbiter for puts and gets
+     - Network ingress registers and 3-slot response queue, egress registers, command arbiter for puts and gets, post-reset drain counter
      - Flops
    * - stpw_ring_station
      - Ring pass-through, frame decode, register handshake to the core (ring_clk domain)
@@ -87,6 +87,8 @@ Units
    * - Wrappers
      - SRAMs, register files, clock gate, synchronizer, reset synchronizer
      -
+
+Each store entry keeps its line, remote node and remote address in flops, which makes the store buffer the largest unit. In a trial synthesis of the RTL it held 9,663 of the 25,834 registers, in 91,170 cells with BANKS = 4.
 
 Memories
 --------
@@ -160,29 +162,31 @@ A request moves through seven stages. In the table, edge n is the edge at which 
      - Work
    * - S0
      - n
-     - Host ingress register
+     - Host ingress register, choice of the request for S0, region and valid checks, store-buffer match, a store's new entry, tag read address and window table read
    * - S1
      - n + 1
-     - Tag read address to the bank, window table read, region and valid checks, store-buffer and get-tracker match
+     - Tag and window table outputs, coalescing or the new entry kept, get-tracker match, a store's bytes written into its entry at the end of S1
    * - S2
      - n + 2
-     - Compare of the four ways, hit and way registered, size check against the descriptor, store-data read for a matched load, a store's bytes written into its entry
+     - Compare of the four ways from the registered tags, size check against the descriptor, data macro address and enable for the hit pair, store-data read for a matched load, get join or allocation for a miss
    * - S3
      - n + 3
-     - Data macro address and enable for the hit pair, store data and byte enables registered
+     - Data macro output, a store's invalidation written, node and remote address into a new store entry or get
    * - S4
      - n + 4
-     - Data macro output to the bank output register
+     - Bank output register, bank select and pending-store merge in stpw_rsp_merge
    * - S5
      - n + 5
-     - Bank select and pending-store merge in stpw_rsp_merge
+     - Merged completion, pushed to the completion queue
    * - S6
      - n + 6
-     - Completion queue to the host egress register
+     - Host egress register
 
-The egress register drives host_cpl_valid from edge n + 6, and with host_cpl_ready high the completion is taken at edge n + 7. This meets the 7-cycle load-hit limit with no cycle to spare, because the tag read (S1 to S2) and the data read (S3 to S4) must run in series. A stage added anywhere on the hit path breaks the limit.
+The tags are read at edge n + 1 with the address formed in S0, and the raw tags are registered at edge n + 2. S2 compares them and forms the data macro address in the same cycle, and the data is read at edge n + 3. The egress register drives host_cpl_valid from edge n + 6, and with host_cpl_ready high the completion is taken at edge n + 7. This meets the 7-cycle load-hit limit with no cycle to spare, because the tag read and the data read must run in series. A stage added anywhere on the hit path breaks the limit.
 
-The pipeline is in order. A request that waits in a stage holds the requests behind it, and host_req_ready falls when S0 cannot move.
+S0 takes a replay first. It takes an update next if the host has no request, if the host request waits, or if the update has waited 15 cycles. Then it takes the host request, and a prefetch only in a cycle with none of these.
+
+The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completion until the host takes it. S1 never holds. A request there moves on to S2 or returns to S0 and reads the tags again, and the request behind it stays in S0, so the order is kept. host_req_ready falls when the 3-slot ingress queue, which holds the host requests in S0 and S1, is full.
 
 .. list-table::
    :header-rows: 1
@@ -190,60 +194,63 @@ The pipeline is in order. A request that waits in a stage holds the requests beh
    * - Stage
      - The request waits while
      - Until
-   * - S1
-     - a descriptor write fences its window
+   * - S0
+     - it is a host or prefetch request to a window that a descriptor write fences
      - the write is applied and the tag sweep ends
-   * - S1
-     - it is a load that matches a get entry whose fill has been merged
-     - that get entry is no longer live
-   * - S1
-     - it is a store that needs a new entry and none is free
+   * - S0
+     - a fenced window has no live entry left and the fence waits for S1 and S2 to empty
+     - the write is applied and the tag sweep ends
+   * - S0
+     - it is a store and no store entry is free, even if it would coalesce
      - an entry is freed
-   * - S1
-     - its tag read met a tag write to the same word
-     - the next cycle, when the lookup is repeated
-   * - S1
-     - an update request takes its tag read
-     - the next cycle
+   * - S0
+     - a tag sweep runs, or a ring access uses the window table
+     - the sweep or the access ends
    * - S2
-     - it is a matched load that lost the store-data read port
+     - it is a matched load that lost the store-data read port, or a store to its line is in S1
      - it wins the port
    * - S2
-     - it is a load miss and no get entry is free
-     - a get entry is freed
-   * - S6
-     - the completion queue is full
-     - the host takes a completion
-   * - All
-     - a tag sweep runs
-     - the sweep ends
+     - it is a load and the completion queue, the 32-slot table of waiting loads, or (unless it joins a live get entry) the get entries or the 4-entry get queue have no room
+     - there is room for any outcome of the load
 
-A request that waits in S1 does not use its bank. Fills, update writes and put issue go on while it waits.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - The request returns to S0 when
+   * - S1
+     - S2 holds or replays
+   * - S1
+     - its tag read met a tag write to the same word, or a fill waits to install in its set
+   * - S2
+     - it is a load whose get entry has been merged or freed since S1 matched it (a replay)
+
+A load leaves S2 only when it has room for whichever outcome it gets, so a hit also waits while the get queue is full. A request that waits in S0 or returns to S0 has not used the data port of its bank. Fills, update writes and put issue go on meanwhile.
 
 Stores
 ------
 
-In S1 the store's line address is compared with the 64 store entries. The store coalesces into the open entry for its line if there is one, or allocates a free entry in the same cycle. A store to the same line in the next cycle then finds the entry. A new entry takes the window's remote node and remote line address from the descriptor, and a later descriptor write does not change them.
+In S0 the store's line address is compared with the 64 store entries, and every host store takes the free entry that the store buffer keeps ready. In S1 the store coalesces into the open entry for its line if S0 found one and gives the new entry back, or keeps the new entry. A store to the same line in the next cycle then finds the entry. The store writes its bytes into the store-data register files at the end of S1. A new entry takes the window's remote node and remote line address from the descriptor in S3, and a later descriptor write does not change them.
 
-The window valid bit and the region base are flops and are checked in S1. The size check needs the descriptor from the window table and is made in S2. A store that passes it writes its bytes into the store-data register files at the end of S2. A store that fails it frees the entry it allocated and writes no bytes. No other store coalesces into an entry that a faulting store allocated, because all stores to that line fail the same check.
+The window valid bit and the region base are flops and are checked in S0. A store that fails this check gives its new entry back in S1 and writes no bytes. The size check needs the descriptor from the window table and is made in S2. A store that fails it has already written its bytes, and it gives back the entry it allocated, whose bytes are then never read. No other store's bytes are lost with that entry, because all stores to that line fail the same check.
 
 An entry is open from allocation until its put is issued. It is marked for issue when any of these holds:
 
-- all 64 bytes have been written,
+- each of its eight 8-byte chunks has been written whole by one store (bytes that several stores fill together do not count),
 - it has been open for STORE_CTRL.timeout cycles,
 - the number of open entries not yet marked exceeds STORE_CTRL.threshold (the oldest is marked first),
 - a descriptor write fences its window.
 
-A store may still coalesce into an entry that is marked but not yet issued. Put issue takes a marked entry, reads its data and byte enables through the store-data read port, and hands the put to the command arbiter in stpw_net_if, which interleaves puts and gets. The entry keeps its bytes until it is freed (rule 3).
+A store may still coalesce into an entry that is marked but not yet claimed for issue. Put issue claims a marked entry, reads its data and byte enables through the store-data read port into the put register in stpw_rsp_merge, and hands the put to the command arbiter in stpw_net_if, which alternates puts and gets. A put holds the put register for at least three cycles, so puts leave at most once every 3 cycles. The entry keeps its bytes until it is freed (rule 3).
 
-In an invalidate-mode window, a store that hits the cache clears the valid bit of its way through the tag write mask. The next load of the line misses and fetches it again.
+In an invalidate-mode window, a store that hits the cache clears the valid bit of its way through the tag write mask, one cycle after S2. The next load of the line misses and fetches it again.
 
-In an update-mode window the cache is updated once for each put, not for each store. When the put is issued, an update request for the line takes the next tag read of its bank in place of the request in S1, which waits a cycle, and then follows the hit path. If the line is present, its bank reads it, lays the entry's bytes over it and writes it back. The update uses the store data that the put has already read and needs no second read of the store-data port. The entry is not freed until the update write is done.
+In an update-mode window the cache is updated once for each put, not for each store. Once the command arbiter has taken the put, an update request for the line enters S0 (see Pipeline) and follows the hit path. If the line is present, its bank reads it, and stpw_rsp_merge lays the put's bytes over it and loads the merged line into the put register. The bank writes it back in the first cycle in which no lookup reads that bank. The update uses the store data that the put has already read and needs no second read of the store-data port. The put register and the entry are not released until the update write is done or the update has missed.
 
 Load misses and fills
 ---------------------
 
-A load that misses in S2 joins the live get entry for its line, or allocates a free one. A new entry takes the remote node and line address from the descriptor. Its get for the whole line leaves through the command arbiter at once, except during the drain after a core reset, when it waits for the drain to end. The entry records the tags of the loads that wait on it.
+A load that misses in S2 joins the live get entry for its line that S1 found, or allocates a free one. The miss also chooses the victim way from the tags in S2, the first invalid way or else the bank's next way in round-robin order, and the get entry keeps it until the install. A new entry takes the remote node and line address from the descriptor in S3, and its get for the whole line waits in the 4-entry get queue for the command arbiter. During the drain after a core reset the arbiter takes no command, so once four gets wait, a load that misses a further line holds S2 until the drain ends. The entry records the tags of the loads that wait on it.
 
 .. list-table::
    :header-rows: 1
@@ -259,18 +266,18 @@ A load that misses in S2 joins the live get entry for its line, or allocates a f
    * - Merged
      - Response merged with the pending-store bytes, install and answers under way
 
-When the response arrives, stpw_rsp_merge lays the bytes of the pending store entries for the line over it, the issued entry first and the open one above it. The merged line goes to the fill queue of its bank and to the completion queue once for each waiting load. A response with net_rsp_err set is not installed, and its waiting loads complete with the error status.
+Responses wait in the 3-slot response queue of stpw_net_if and are served one at a time in arrival order. When the queue is full, net_rsp_ready falls. When a get response is served, stpw_rsp_merge lays the bytes of the pending store entries for the line over it, the issued entry first and the open one above it. The merged line is installed in its bank and goes to the completion queue once for each waiting load, one load in each cycle in which S5 pushes no completion. A response with net_rsp_err set is not installed, and its waiting loads complete with the error status.
 
-A fill first reads the tags of its set, in a cycle that no lookup uses, and writes over the way that holds its line if the line is there. A line is therefore not held in two ways. Otherwise the fill chooses a victim. A host read keeps its fixed slot in S3. Fill writes and update writes take the data port of the bank in cycles that no host read uses, and wait in the fill queue otherwise. When a fill queue is full, net_rsp_ready is held low.
+A fill writes the way chosen at the miss and reads no tags. It takes another way only if a lookup in S2 hit that way or a pending update will write it. A line is still never held in two ways, because its get entry stays live until the install is settled, and a lookup that could miss the line meanwhile returns to S0 or replays (rules 4 and 5). A fill takes the data port of its bank in a cycle in which S2 does not read that bank and no update is written, because all banks share one write bus. It also waits during a tag sweep and while an invalidation is written to its bank. There is no fill queue per bank. A fill that waits holds the response queue, and the responses behind it wait in their slots.
 
-The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges and put issue. Its arbiter is in stpw_rsp_merge. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. No read of an entry is granted at the edge at which a store writes that entry, because the register file's output is undefined then. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
+The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges and put issue. Its arbiter is in stpw_rsp_merge. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. A store writes its entry at the end of S1. No read for a load or fill is granted while a store to its line is in S1, and put issue skips an entry that a store in S1 or S2 targets, or whose node and address S3 has yet to write, because the register file's output is undefined when a read and a write meet. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
 
 Prefetch streams
 ----------------
 
-Each of the 32 stream trackers follows one window at a time. A load miss in a window that has no stream starts one, if STREAM_CTRL enables prefetch and the window's prefetch depth is not zero. When no tracker is free, the tracker that has been idle longest is taken over. A stream moves with the demand loads of its window and issues gets for the following lines, at most the prefetch depth ahead of them. It skips a line that already has a live get.
+Each of the 32 stream trackers follows one window at a time. A load miss that allocates a get starts its window's stream again at the next line, if STREAM_CTRL enables prefetch and the window's prefetch depth is not zero. It takes the window's tracker, or a free one, or else the next tracker in round-robin order. Hits and prefetches do not restart a stream. A stream then issues gets for the following lines, up to the prefetch depth, and skips a line that hits or already has a live get. One prefetch is in flight at a time, and it enters S0 only in a cycle that has no replay, update or host request.
 
-A stream allocates a get entry only while more entries are free than STREAM_CTRL reserves for demand misses (8 after reset). The reserve is then still free after the allocation. A stream stops at the last line of its window. It issues no get past the window's size.
+A stream allocates a get entry only while more entries are free than STREAM_CTRL reserves for demand misses (8 after reset). The reserve is then still free after the allocation. Otherwise the stream tries the same line again later. A stream stops at the last line of its window, because its request past the window's size faults in S2 and ends the stream, so it issues no get past the window's size. No prefetch is issued during the drain after a core reset.
 
 Ordering rules
 --------------
@@ -279,23 +286,23 @@ The store buffer, get tracker and banks follow these rules. Each rule is followe
 
 1. A line has at most two store entries, at most one of them issued and at most one open. A store to a line whose only entry is issued opens a second entry, and that entry's put is issued only after the older entry has been freed. Loads and fills merge the older entry first and the newer one over it. A store therefore never waits a network round trip for an earlier put, and a line has one issued entry at most, so the merge order always follows store order.
 
-2. A store that coalesces wins over put issue in the same cycle. Put issue skips an entry into which a store coalesces in that cycle (a store that leaves S1 with a match on it), and an entry whose store-data write is still pending. A request that only waits in S1 does not hold back the entry it matches. The put must carry all bytes coalesced into it, and a descriptor fence must be able to issue the put of an entry that a waiting request matches.
+2. A store that coalesces wins over put issue. Put issue claims a marked entry only while no store in S1 or S2 targets it, and from the claim on no store in S0 matches it. A store that matched the entry before the claim still writes it at the end of S1, and the put waits for that write. Because S1 never holds and a request that waits in S0 holds no entry, no waiting request holds back an entry. The put must carry all bytes coalesced into it, and a descriptor fence must be able to issue the put of every entry of its window.
 
 3. A store entry is freed when its put has been acknowledged, its cache update has been written (update mode) and no get for its line is live. A get may have read the remote line before the put reached it, so its fill and the loads it answers must still be merged with the entry's bytes.
 
-4. A get entry is live from allocation until its install is settled (installed or cancelled) and every load waiting on it has been handed to the completion queue. Once the fill has been merged, no load joins the entry. A load that matches it then waits in S1 and looks up again when the entry is no longer live. A store that matches an entry that is merged but not yet installed cancels the install. The merged line lacks the stores taken after the merge, so a later load must see such a store through a fresh lookup, and the line must not be installed without it.
+4. A get entry is live from allocation until its install is settled (installed or cancelled) and every load waiting on it has been handed to the completion queue. Once the fill has been merged, no load joins the entry. A load that matched it in S1 and finds it merged in S2 returns to S0 as a replay and looks up again, until the entry is no longer live. A store in S2 that matches an entry that is merged but not yet installed cancels the install. The merged line lacks the stores taken after the merge, so a later load must see such a store through a fresh lookup, and the line must not be installed without it.
 
-5. Each bank compares the set and way of a fill with the lookups in S2 and S3 and with its pending update writes. On a match the fill waits or takes another victim. A lookup whose tag read falls on the same edge as a tag write to the same word of the same register file is discarded and repeated. A lookup must read the data of the line whose tag it matched, and the register file's output is undefined when a read and a write meet on one word.
+5. A fill never takes the way that a lookup in S2 hit or that a pending update will write, and it waits while S2 reads its bank. A request whose tag read falls on the same edge as a tag write to the same word, or that is in S1 while a fill waits to install in its set, returns to S0 and reads the tags again. A lookup must read the data of the line whose tag it matched, and the register file's output is undefined when a read and a write meet on one word.
 
 6. A fill whose get was issued before a tag sweep is returned to its waiting loads but not installed. A stream stops at its window's size, and a descriptor write stops the window's streams before it waits for the window's gets (see Descriptor writes). A line fetched under an old mapping, or from outside its window, must never enter the cache.
 
 7. Puts and gets may be answered in any order. A response whose tag names no live entry of its kind is dropped and counted in RSP_DROPPED. A put acknowledgment for an entry that has no put outstanding is dropped and counted in PROTOCOL_ERR. The network is free to reorder, and a stray response, such as one from before a reset, must change no state.
 
-Three further rules came out of the protocol models. S1 treats a fill that is being merged in the same cycle as already merged, so a load waits and a store cancels the install, because otherwise a load can join a get whose data no longer covers it. A fill is not merged at an edge where a store-data write to its line is pending, and no store-data read of an entry is granted at the edge at which the entry is written. A lookup that is repeated holds in S1 and reads the tags again, and its store-buffer action takes effect only at the edge at which it leaves S1.
+Three further rules came out of the protocol models, and the RTL meets them as follows. A load joins a get entry in S2 only while the entry is live and not merged. A load that joins at the edge of the merge is still answered with every store taken before it, because the fill looks up the store entries and its waiting loads only after that edge, and a store in S2 that matches the entry at or after that edge cancels the install. No store-data read for a load or fill is granted while a store to its line is in S1 and about to write. A request that returns to S0 reads the tags again, and a store writes its bytes only at the edge at which it leaves S1, so a replay never applies a store twice or after a younger store.
 
 A load can return the bytes of a store that the host sent after the load, as long as that store was taken before the load's completion. "stpw interface" (section Outcomes where requests meet) allows this.
 
-The message model and the pipeline model check these rules at the smallest sizes at which requests collide. "Protocol models" gives what each model covers and what it leaves out.
+The message model and the pipeline model check these rules at the smallest sizes at which requests collide. "Protocol models" gives what each model covers and what it leaves out. The pipeline model steps the pipeline as first specified, with requests that wait in S1, and not the replays and the S0 match of the RTL.
 
 Descriptor writes
 -----------------
@@ -303,12 +310,12 @@ Descriptor writes
 A descriptor write is a fence for its window. It runs in these steps:
 
 1. The ring write reaches the core and STATUS shows the fence. Later frames come back not taken, because the ring handshake stays busy.
-2. The window's stream trackers are cleared, and no new stream starts in the window until step 5 ends.
-3. The window's open store entries are marked for issue. New requests to the window wait in S1.
-4. Once no store entry and no get entry of the window is live, and every request that left S1 before the fence started has passed S3, both halves of the descriptor and its valid bit are written in the first cycle of the sweep, when no request reads the window table.
-5. All tags of all banks are invalidated by a 32-cycle sweep, during which no request moves. Requests that waited then continue under the new mapping.
+2. The window's stream trackers are cleared, and no new stream starts in the window until the write is applied.
+3. The window's open store entries are marked for issue. New host and prefetch requests to the window wait in S0. Replays and updates still pass, because the fence may wait for an update, and a waiting replay would hold it back.
+4. Once no store entry and no get entry of the window is live, no request leaves S0. When S1 and S2 are empty, no invalidation is pending and the window still has no live entry, both halves of the descriptor and its valid bit are written at the edge at which the sweep starts, in a cycle in which no request reads the window table. A load that missed before the fence has therefore allocated its get under the old mapping, and the fence waits for that get. If an entry of the window became live meanwhile, the fence goes back to waiting for the window's entries.
+5. All tags of all banks are invalidated by a 32-cycle sweep, during which no request leaves S0 and no fill is installed. Requests that waited then continue under the new mapping.
 
-Requests to other windows keep moving until a request to the fenced window reaches S1. That request holds the requests behind it until step 5 ends. A request that waits in S1 for the fence does not block put issue (rule 2) or update requests, and the window's entries can drain.
+Requests to other windows keep moving until a request to the fenced window reaches S0. That request holds the requests behind it until step 5 ends. A request that waits in S0 for the fence holds no store entry and does not block put issue (rule 2), and updates enter S0 ahead of it, so the window's entries can drain.
 
 Resets
 ------
@@ -320,7 +327,7 @@ Core reset
 
 A core reset clears the store buffer, get tracker and stream trackers, the window valid bits, the region base, the stream and store settings and the counters. Loads in the block get no completion, and store entries are discarded whether or not their puts have left. The descriptor macros keep their contents, but every window is invalid until its descriptor is written again.
 
-After the internal reset releases, a 32-cycle sweep invalidates every tag, and host_req_ready stays low until the sweep ends. A request in the first cycle that host_req_ready is high is served normally. From the release, for 4,096 cycles (the network's longest response time, from "stpw interface", section Network commands and responses), net_cmd_valid stays low and every response is accepted, dropped and counted, because it may answer a command issued before the reset. The drain counter is loaded by reset to keep its state known. Loads that miss during the drain allocate get entries whose gets wait for the drain to end.
+After the internal reset releases, a 32-cycle sweep invalidates every tag, and host_req_ready stays low until the sweep ends. A request in the first cycle that host_req_ready is high is served normally. From the release, for 4,096 cycles (the network's longest response time, from "stpw interface", section Network commands and responses), net_cmd_valid stays low and every response is accepted, dropped and counted, because it may answer a command issued before the reset. The drain counter is loaded by reset to keep its state known. Loads that miss during the drain allocate get entries whose gets wait in the get queue for the drain to end. The get queue holds four gets, so a further miss holds S2 until the drain ends. No prefetch is issued during the drain.
 
 The ring station takes no frame while the core is in reset, because the core holds its armed signal low (see Clock domain crossing). A ring write that the core has not taken when the core reset asserts is lost.
 
