@@ -14,9 +14,12 @@ export SDC_FILE = $(STPW_ROOT)/constraints/stpw_func.sdc
 export OPENROAD_EXE = $(PNR_EXE)
 export NUM_CORES = $(PNR_THREADS)
 
-# Libraries: slow corner, LVT with SLVT beside it. Setup is repaired at the slow corner and hold at both.
+# Libraries: slow corner, LVT with SLVT beside it, and the fast corner for hold
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 MACRO_NAMES = fakeram7_64x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)

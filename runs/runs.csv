@@ -20,4 +20,5 @@ r24,placement,as r09,-497.3,-2736,-9.5,5621,not run,18086,111004,27.5,r22 with b
 r25,clock tree,86ce78e,-1043.2,-5365,-1231.8,not run,not run,20936,142645,29.9,macro clock pins hung on the nearest last-stage buffer; up to 1.3 ns of wire to a macro; withdrawn
 r26,clock tree,working tree after 5e249d8,-370.8,-2619,-48.0,not run,not run,19522,126915,39.8,macro clock pins hung by distance to the driving buffer; macros 70 to 150 ps late; withdrawn
 r28,global route,working tree after 5e249d8,-86.3,-132,-17.9,14734,not run,18887,120212,29.8,macro clock pins moved one stage up within 20 um; register skew 70.3 ps; withdrawn
-r29,global route,working tree after 5e249d8,-87.2,-137,-15.5,12087,not run,18624,118087,24.5,macros as ordinary sinks; skew 21.2 ps and insertion 293.2 ps at SS; shift mode setup 3218 ps
+r29,global route,working tree after 5e249d8,-87.2,-137,-15.5,12087,not run,18624,118087,24.5,macros as ordinary sinks; hold repaired at SS only; skew 21.2 ps and insertion 293.2 ps at SS; shift mode setup 3218 ps
+r30,global route,ffcdafb,-94.7,-184,9.6,5033,not run,19376,129525,22.3,corner list restored; hold repaired at SS and FF with 17215 delay cells; skew 21.3 ps and insertion 297.4 ps at SS; shift mode setup 3293 ps
