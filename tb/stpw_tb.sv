@@ -1124,6 +1124,21 @@ module stpw_tb;
         end
       end
 
+      note("rewrite a young entry that is alone, in every record slot");
+      set_store_ctrl(60, 32);
+      for (int i = 0; i < 80; i++) begin
+        base = cycle + 4;
+        void'(store(0, 16'h6800 + i, chunk(i), base));
+        if (i >= 64) void'(store(0, 16'h6900 + i, '1, base + 1));
+        void'(store(0, 16'h6800 + i, chunk(i + 1), base + 20));
+        void'(store(0, 16'h6800 + i, 64'h1 << (8 * ((i + 2) % 8)), base + 30));
+        wait_cycles(75);
+      end
+      wait_drained("young entries");
+      for (int i = 0; i < 80; i++)
+        if (model.puts_of(line_key(0, 16'h6800 + i)) != 1)
+          fail($sformatf("three stores within 30 cycles to line %0d left as %0d puts, timeout is 60", i, model.puts_of(line_key(0, 16'h6800 + i))));
+
       note("fill the store buffer while commands are held back");
       set_store_ctrl(16, 32);
       for (int i = 0; i < 4; i++) void'(load(0, 16'h6400 + i));
@@ -1740,7 +1755,7 @@ module stpw_tb;
       bogus_response(8'h87);
       bogus_response(8'hBF, 1);
       for (int i = 0; i < 140; i++) begin
-        bit [7:0] tag = 8'(random_below(256));
+        bit [7:0] tag = i < 80 ? {2'b10, 6'(random_below(64))} : 8'(random_below(256));
         bogus_response(tag, random_below(4) == 0);
         if (i % 8 == 7) wait_drained("bogus responses");
       end
