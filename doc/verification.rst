@@ -58,9 +58,9 @@ Each run is named by its plusargs. All of them end with the drain and the compar
    * - ``+test=latency``
      - A load hit in each bank with nothing else in the block, which must complete exactly 7 cycles after it is taken, and two pairs of loads that share a tag.
    * - ``+test=stores``
-     - Eight stores coalescing into one put, closing by timeout (100 and 0) and by threshold (oldest first), closing by a full line, update mode (no refetch and a 7-cycle hit after the put) and invalidate mode (the next load fetches again), two stores across a held put, a store at each cycle around its entry's issue (R3), 100 rewrites of one line while hits keep their 7-cycle latency (R4), and back-to-back update-mode stores checked after the acknowledgment (R5).
+     - Eight stores coalescing into one put, closing by timeout (100 and 0) and by threshold (oldest first), closing by a full line, update mode (no refetch and a 7-cycle hit after the put) and invalidate mode (the next load fetches again), two stores across a held put, a store at each cycle around its entry's issue (R3), 100 rewrites of one line while hits keep their 7-cycle latency (R4), back-to-back update-mode stores checked after the acknowledgment (R5), all 64 entries closed by timeout at once, a young entry rewritten while it is the only open one (80 times, so that every record slot is used, with whole-line stores to other lines in between), and a full store buffer while commands are held back.
    * - ``+test=misses``
-     - Scattered misses, two loads to one missing line at gaps of 0 to 6 cycles with a single get, prefetch streams within depth and size and none with prefetch disabled, a get answered with an error, and a fill released at each offset from -3 to 8 cycles of a hit to each way of its full set, with a miss to the same set one cycle after the hit (R2, and a lookup that meets a fill's tag write).
+     - Scattered misses, two loads to one missing line at gaps of 0 to 6 cycles with a single get, prefetch streams within depth and size and none with prefetch disabled, a get answered with an error, and a fill released at each offset from -3 to 8 cycles of a hit to each way of its full set, with a miss to the same set one cycle after the hit (R2, and a lookup that meets a fill's tag write). For every tag bit and every bank it then loads lines that differ from the four cached lines of a set in that bit alone, which must miss, and it starts a stream in each of 32 windows.
    * - ``+test=merge``
      - A store and a load at each gap of 0 to 10 cycles after a fill's response (R1), write-then-reread loops over eight lines in both modes (R6), two entries of one line with a slow get outstanding, and loads waiting on a get while host_cpl_ready is low and a store arrives.
    * - ``+test=ring``
@@ -72,7 +72,7 @@ Each run is named by its plusargs. All of them end with the drain and the compar
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - 2,500 random loads and stores over six windows in both modes, with faults, random response delays and order, random backpressure on host_cpl and net_cmd, errors on 2% of gets and 1% of puts, and mode changes of a window in mid-traffic.
    * - ``+test=protocol``
-     - Responses with tags of no live entry and put acknowledgments with no put outstanding (RSP_DROPPED, PROTOCOL_ERR), a store waiting at a descriptor fence while its line's open entry must be issued, two entries of one line merged around a fill in both modes, and waiting loads while their get entry could be reused.
+     - Responses with tags of no live entry and put acknowledgments with no put outstanding (RSP_DROPPED, PROTOCOL_ERR), enough of them to move counter bit 6, a store waiting at a descriptor fence while its line's open entry must be issued (four trials whose requests straddle the fence's start), two entries of one line merged around a fill in both modes, and waiting loads while their get entry could be reused.
 
 Figures
 -------
@@ -107,7 +107,8 @@ Choices where the interface is silent
 -------------------------------------
 
 - A hit load may not show the bytes of a store taken after it. That freedom is used only when a get for the line was live while the load was outstanding.
-- An entry closed by timeout must put no earlier than the timeout and at most 24 cycles after it, a full line within 80 cycles and a threshold closing within 200.
+- An entry closed by timeout must put no earlier than the timeout and at most 24 cycles after it, a full line within 80 cycles and a threshold closing within 200. When many entries expire together their puts may queue, so the bench spaces such stores 6 cycles apart.
+- The bench changes STORE_CTRL only while no entry is open, because an open entry may keep the timeout that was in force when it opened.
 - The read of a descriptor after a core reset is checked only for its valid bit, and a size written above 4,194,304 must read back as written.
 - A frame in the first ring cycle after a ring reset may come back taken or not. The ring master always completes a read that it has started, because reads of other registers come back not taken until it does.
 - A transfer at the first edge after core_rst_n falls is allowed, and a load taken there gets no completion.
