@@ -509,7 +509,7 @@ module stpw_tb;
   // Reset both domains and wait for the post-reset drain
   localparam bit [63:0] REGION = 64'hA5A5_A5A0_0000_0000;
 
-  // Per-edge monitors, kept in a class so that the simulator does not inline every helper into the clock blocks
+  // Per-edge monitors, kept in a class so that the simulator does not inline every function into the clock blocks
   class stpw_monitors;
     function void core_edge();
       bit cpl_fire;
