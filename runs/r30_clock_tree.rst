@@ -122,6 +122,8 @@ Hold repair found 14,125 endpoints below the margin at FF and added 13,044 delay
 
 Of the 5,033 tracks of overflow, 3,210 are on M6. Nearly all of it lies in one strip, x from 160 to 180 um, along the pin edge of the inner east columns and through the middle band where the store register files stand east of the centre. The west side is nearly clear.
 
+r31 moved the store register files from east of the centre to the centre of the band, to clear that strip. The overflow rose to 9,324 tracks, now at the west mouths (tightest at 61.6, 109.4 um), and setup fell to -167.1 ps, so the files stay where r30 has them.
+
 doc/layout_placed.png now shows the placement of r30.
 
 Not run
