@@ -51,9 +51,9 @@ proc source_port {net} {
     }
     if {$driver eq ""} { return "" }
     set master [[$driver getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[string match INV* $master] || [string match CKINV* $master]} {
       incr inversions
-    } elseif {![string match BUF* $master]} {
+    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
