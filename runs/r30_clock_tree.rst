@@ -122,11 +122,19 @@ Hold repair found 14,125 endpoints below the margin at FF and added 13,044 delay
 
 Of the 5,033 tracks of overflow, 3,210 are on M6. Nearly all of it lies in one strip, x from 160 to 180 um, along the pin edge of the inner east columns and through the middle band where the store register files stand east of the centre. The west side is nearly clear.
 
-r31 moved the store register files from east of the centre to the centre of the band, to clear that strip. The overflow rose to 9,324 tracks, now at the west mouths (tightest at 61.6, 109.4 um), and setup fell to -167.1 ps, so the files stay where r30 has them.
+r31 moved the store register files from east of the centre to the centre of the band, to clear that strip. The overflow rose to 9,324 tracks, now at the west mouths (tightest at 61.6, 109.4 um), and setup fell to -167.1 ps, so the files stay where r30 has them. r32 moved them only 12 um west, clear of the east channels, and the overflow came out at 5,470 tracks with -84.7 ps of setup, which is within the spread of placements and no gain.
+
+The early sign-off of the r30 placement (``signoff run signoff/stpw.toml --early build/flow/placed.def``) ended SIGNOFF PARTIAL, with lock, placement, constrained, exceptions and sdc passing:
+
+::
+
+   PASS  placement    2 of 2 items passed, 14 s
+   PASS  constrained  19 of 19 items passed, 291 s
+   SIGNOFF PARTIAL stpw (not signed off): 5 passed
 
 doc/layout_placed.png now shows the placement of r30.
 
 Not run
 -------
 
-Detailed routing, fill, the GDS and the rule report on a routed database, because the overflow and the setup slack are not yet near their targets. Sign-off's slack and electrical checks were not run on these layouts. The overflow and the setup miss stand in signoff/pending.
+Detailed routing, fill, the GDS and the rule report on a routed database, because the overflow and the setup slack are not yet near their targets. ``--only slack,electrical`` on the global-route DEF of r30 failed both checks at once, because extraction found no routed net, so sign-off's slack and electrical figures wait for a routed layout. The overflow and the setup miss stand in signoff/pending.

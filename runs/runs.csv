@@ -23,3 +23,4 @@ r28,global route,working tree after 5e249d8,-86.3,-132,-17.9,14734,not run,18887
 r29,global route,working tree after 5e249d8,-87.2,-137,-15.5,12087,not run,18624,118087,24.5,macros as ordinary sinks; hold repaired at SS only; skew 21.2 ps and insertion 293.2 ps at SS; shift mode setup 3218 ps
 r30,global route,ffcdafb,-94.7,-184,9.6,5033,not run,19376,129525,22.3,corner list restored; hold repaired at SS and FF with 17215 delay cells; skew 21.3 ps and insertion 297.4 ps at SS; shift mode setup 3293 ps
 r31,global route,ffcdafb,-167.1,-540,9.9,9324,not run,19569,131025,29.4,store register files in two rows centred on the die; overflow moved to the west mouths; withdrawn
+r32,global route,ffcdafb,-84.7,-125,9.6,5470,not run,19481,131298,23.1,store register files 12 um further west; no gain in overflow; withdrawn
