@@ -175,6 +175,7 @@ ci:
 	$(MAKE) check-flow
 	$(MAKE) report-clock || grep -q "^clock_tree[[:space:]]" signoff/pending
 	$(MAKE) test-layout-checks
+	$(MAKE) equiv
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)
