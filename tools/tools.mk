@@ -5,6 +5,8 @@ SYNTH_EXE ?= gatesyn
 export SYNTH_THREADS ?= 8
 SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
 SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+# Print the cell count and timing estimate of a synthesis log
+SYNTH_SUMMARY = grep -E "FLOW-040|PROOF-001"
 
 # Place and route, run by the ORFS makefile in place of openroad
 PNR_EXE ?= /usr/local/bin/laypnr
