@@ -53,7 +53,7 @@ $(STAMPS)/synth.key: FORCE
 $(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMPS)/synth.key
 	@echo "synthesizing $(DESIGN_NAME)"
 	cd $(BUILD) && $(SYNTH_CMD) > $(SYNTH_DIR).log 2>&1 || { tail -30 $(SYNTH_DIR).log; exit 1; }
-	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR).log || true
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR).log || true
 
 synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
 

@@ -1,7 +1,7 @@
 r02: first synthesis of the full design
 =======================================
 
-The first full synthesis (r01) gave 86,479 cells, 25,674 of them registers, and 41,444 um2 with the macros, so about 12,900 um2 of cells. That is close to the plan's 82,000 cells and well below the 110,000 that one sign-off level holds, so BANKS stays at 4. The estimate missed the clock by 133 ps, and synthesis then relaxed the whole clock (FLOW-042).
+The first full synthesis (r01) gave 86,479 cells, 25,674 of them registers, and 41,444 um2 with the macros, so about 12,900 um2 of cells. That is close to the plan's 82,000 cells and well below the 110,000 that one sign-off level holds, so BANKS stays at 4. The estimate missed the clock by 133 ps, and synthesis then relaxed the whole clock.
 
 The worst estimates included the reset-gated ready outputs, which synthesis timed with the 158 ps clock tree latency that it assumes by default:
 

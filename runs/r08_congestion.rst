@@ -6,7 +6,8 @@ Global routing was tried on the placed databases outside the flow, with signals 
 ::
 
    M6             1148345        685999           59.74%             3 /  0 / 6785
-   [INFO GRT-9011] Tightest area (174.4, 99.2) (176.7, 101.5) um: 140% of what detailed routing can fill; 4.5% of the die is above 100%.
+
+The tightest area, (174.4, 99.2) to (176.7, 101.5) um, held 140% of what detailed routing can fill.
 
 Binned by 20 um, the overflow lies in two vertical strips, x from 60 to 80 um and from 160 to 180 um, over the inner column of each bank and through the middle band between them. Over a macro, which blocks M1 to M4, M6 is the only horizontal layer, so wires between the bank channels and the logic in the centre of the die crowd it.
 

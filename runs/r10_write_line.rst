@@ -70,7 +70,7 @@ The r09 row is that floorplan placed again on this netlist. Its overflow is the 
 
 Free repeaters (r23) are pulled back to where the shortest trees want them and lose the gain. The wider channels of r13 to r21 lowered the overflow further, but they cost 70 to 170 ps of setup on the write line and macro address paths, and their overflow moved by 2,000 tracks between placements of the same floorplan. They were not kept. Moving the tags alone (r24) gained nothing and cost timing.
 
-An M6 grid with only the straps under M8 freed 9% of M6 but left 1,001 M1 rail segments unconnected (PSM-0038), and was withdrawn.
+An M6 grid with only the straps under M8 freed 9% of M6 but left 1,001 M1 rail segments unconnected, and was withdrawn.
 
 What is left
 ------------
