@@ -118,26 +118,30 @@ module stpw_store_buffer
   logic [SB_ENTRIES-1:0] second_free;
 
   // Closing
+  localparam int TICKET_W = SB_INDEX_W + 1;
+
   logic [SB_ENTRIES-1:0] close;
-  logic [SB_ENTRIES-1:0][SB_INDEX_W-1:0] record_index_q;
-  logic [SB_ENTRIES-1:0][16:0]           record_deadline_q;
-  logic                  record_push_q;
-  logic [SB_INDEX_W-1:0] record_push_index_q;
-  logic [SB_INDEX_W-1:0] record_head_q;
-  logic [SB_INDEX_W-1:0] record_tail_q;
-  logic [SB_INDEX_W:0]   record_count_q;
-  logic                  head_valid_q;
-  logic [SB_INDEX_W-1:0] head_entry_q;
-  logic [16:0]           head_deadline_q;
-  logic signed [16:0]    now_minus_deadline;
-  logic [16:0]           now_q;
+  logic [SB_ENTRIES-1:0][15:0]         deadline_q;
+  logic [SB_ENTRIES-1:0]               expired;
+  logic [SB_ENTRIES-1:0][TICKET_W-1:0] ticket_q;
+  logic [SB_ENTRIES-1:0]               ticket_valid_q;
+  logic [SB_ENTRIES-1:0]               head_mine;
+  logic                  push_q;
+  logic [SB_INDEX_W-1:0] push_index_q;
+  logic [TICKET_W-1:0]   ticket_head_q;
+  logic [TICKET_W-1:0]   ticket_tail_q;
+  logic [TICKET_W:0]     ticket_count_q;
+  logic                  ticket_full;
+  logic                  head_valid;
+  logic                  head_live;
+  logic [15:0]           now_q;
+  logic [15:0]           alloc_deadline_q;
   logic [SB_INDEX_W:0]   open_count_q;
   logic [SB_INDEX_W:0]   open_count;
   logic [15:0]           timeout_cycles;
-  logic                  head_stale;
-  logic                  head_expired;
   logic                  head_over;
-  logic                  record_pop;
+  logic                  head_close_q;
+  logic                  ticket_pop;
   logic                  head_close;
 
   // Put issue
@@ -199,8 +203,7 @@ module stpw_store_buffer
     end
   end
 
-  // Keep room in the record queue for the allocation still on its way in
-  assign alloc_ready = candidate_valid_q && record_count_q < 7'd62;
+  assign alloc_ready = candidate_valid_q;
   assign alloc_index = index_of_64(candidate_q);
 
   // Write the line of the free candidate in every cycle, so that a store in the next cycle finds it
@@ -242,65 +245,65 @@ module stpw_store_buffer
     assign update_q[e] = entry_update_q;
   end
 
-  // Closing rules: full line, descriptor fence, and the oldest record at the head
-  assign open_count = count_of_64(open_entry);
+  // Closing rules: full line, descriptor fence, own deadline, and the oldest ticket past the threshold
+  // An entry counts once its first store has written it, so a spare given back in S1 never counts
+  assign open_count = count_of_64(open_entry & written_q);
   assign timeout_cycles = (timeout == '0) ? 16'd1 : timeout;
-  assign head_stale = !open_entry[head_entry_q];
-  assign head_expired = now_minus_deadline >= 0;
-  assign head_over = open_count_q > (SB_INDEX_W + 1)'(threshold);
-  assign record_pop = head_valid_q && (head_stale || head_expired || head_over || record_count_q >= 7'd60);
-  assign head_close = record_pop && !head_stale;
-  assign now_minus_deadline = now_q - head_deadline_q;
 
-  for (genvar e = 0; e < SB_ENTRIES; e++) begin : gen_close
-    assign close[e] = open_entry[e] && ((fence_active && in_window[e]) || (head_close && head_entry_q == SB_INDEX_W'(e)));
+  // Deadline of an entry allocated in this cycle, written into the free candidate in every cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_q <= '0;
+      alloc_deadline_q <= '0;
+    end
+    else begin
+      now_q <= now_q + 16'd1;
+      alloc_deadline_q <= now_q + timeout_cycles + 16'd1;
+    end
   end
 
-  // Records of allocations in age order, each with the cycle at which its entry times out.
-  // A record whose entry has closed meanwhile is dropped at the head.
-  always_ff @(posedge clk) begin
-    if (record_push_q) begin
-      record_index_q[record_tail_q] <= record_push_index_q;
-      record_deadline_q[record_tail_q] <= now_q + {1'b0, timeout_cycles};
-    end
+  // Age order: every kept allocation takes the next ticket; the head ticket skips entries no longer open
+  for (genvar e = 0; e < SB_ENTRIES; e++) begin : gen_ticket
+    assign expired[e] = deadline_q[e] == now_q;
+    assign head_mine[e] = ticket_valid_q[e] && ticket_q[e] == ticket_head_q;
+  end
+
+  assign ticket_full = ticket_count_q[TICKET_W];
+  assign head_valid = ticket_count_q != '0;
+  assign head_live = |(head_mine & open_entry);
+  assign head_over = open_count_q > (SB_INDEX_W + 1)'(threshold) && !head_close_q;
+  assign head_close = head_valid && head_live && head_over;
+  assign ticket_pop = head_valid && (!head_live || head_over || (push_q && ticket_full));
+
+  for (genvar e = 0; e < SB_ENTRIES; e++) begin : gen_close
+    assign close[e] = open_entry[e] && ((fence_active && in_window[e]) || expired[e] || (head_close && head_mine[e]));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now_q <= '0;
-      record_push_q <= 1'b0;
-      record_head_q <= '0;
-      record_tail_q <= '0;
-      record_count_q <= '0;
-      head_valid_q <= 1'b0;
+      push_q <= 1'b0;
+      ticket_head_q <= '0;
+      ticket_tail_q <= '0;
+      ticket_count_q <= '0;
       open_count_q <= '0;
+      head_close_q <= 1'b0;
     end
     else begin
-      now_q <= now_q + 17'd1;
+      push_q <= write && write_alloc;
       open_count_q <= open_count;
-      record_push_q <= alloc;
-      if (record_pop) begin
-        record_head_q <= record_head_q + SB_INDEX_W'(1);
+      head_close_q <= head_close;
+      if (ticket_pop) begin
+        ticket_head_q <= ticket_head_q + TICKET_W'(1);
       end
-      if (record_push_q) begin
-        record_tail_q <= record_tail_q + SB_INDEX_W'(1);
+      if (push_q) begin
+        ticket_tail_q <= ticket_tail_q + TICKET_W'(1);
       end
-      record_count_q <= record_count_q + (SB_INDEX_W + 1)'(record_push_q) - (SB_INDEX_W + 1)'(record_pop);
-      head_valid_q <= record_pop ? record_count_q > 7'd1 : record_count_q != '0;
+      ticket_count_q <= ticket_count_q + (TICKET_W + 1)'(push_q) - (TICKET_W + 1)'(ticket_pop);
     end
   end
 
-  // Keep the record at the head in registers, and the next one ready for a pop
   always_ff @(posedge clk) begin
-    record_push_index_q <= alloc_index;
-    if (record_pop) begin
-      head_entry_q <= record_index_q[record_head_q + SB_INDEX_W'(1)];
-      head_deadline_q <= record_deadline_q[record_head_q + SB_INDEX_W'(1)];
-    end
-    else begin
-      head_entry_q <= record_index_q[record_head_q];
-      head_deadline_q <= record_deadline_q[record_head_q];
-    end
+    push_index_q <= write_index;
   end
 
   // Claim one marked entry for put issue; from then on no new store matches it, and a store
@@ -387,6 +390,7 @@ module stpw_store_buffer
         older_valid_q[e] <= 1'b0;
         chunks_q[e] <= '0;
         written_q[e] <= 1'b0;
+        ticket_valid_q[e] <= 1'b0;
       end
       else begin
         if (undone_here || (free_now && result_index_q == SB_INDEX_W'(e))) begin
@@ -420,6 +424,17 @@ module stpw_store_buffer
         end
         else if (written_here) begin
           written_q[e] <= 1'b1;
+        end
+
+        // Ticket of the kept allocation, dropped when it leaves the head or the entry is free
+        if (state_q[e] == STORE_FREE) begin
+          ticket_valid_q[e] <= 1'b0;
+        end
+        else if (push_q && push_index_q == SB_INDEX_W'(e)) begin
+          ticket_valid_q[e] <= 1'b1;
+        end
+        else if (ticket_pop && head_mine[e]) begin
+          ticket_valid_q[e] <= 1'b0;
         end
 
         // Chunks written whole, for the full-line rule
@@ -457,6 +472,12 @@ module stpw_store_buffer
     always_ff @(posedge clk) begin
       if (written_here && write_alloc) begin
         older_index_q[e] <= write_older_index;
+      end
+      if (candidate_q[e]) begin
+        deadline_q[e] <= alloc_deadline_q;
+      end
+      if (push_q && push_index_q == SB_INDEX_W'(e)) begin
+        ticket_q[e] <= ticket_tail_q;
       end
     end
   end
