@@ -166,7 +166,7 @@ picture: $(RESULTS)/3_place.odb
 # Continuous integration: sign-off of the sources, the flow as far as it goes, and its checks.
 # A miss of the clock report passes only while signoff/pending lists it.
 ci:
-	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
