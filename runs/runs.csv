@@ -24,3 +24,5 @@ r29,global route,working tree after 5e249d8,-87.2,-137,-15.5,12087,not run,18624
 r30,global route,ffcdafb,-94.7,-184,9.6,5033,not run,19376,129525,22.3,corner list restored; hold repaired at SS and FF with 17215 delay cells; skew 21.3 ps and insertion 297.4 ps at SS; shift mode setup 3293 ps
 r31,global route,ffcdafb,-167.1,-540,9.9,9324,not run,19569,131025,29.4,store register files in two rows centred on the die; overflow moved to the west mouths; withdrawn
 r32,global route,ffcdafb,-84.7,-125,9.6,5470,not run,19481,131298,23.1,store register files 12 um further west; no gain in overflow; withdrawn
+r33,synthesis,219ce0c,-44,,,not run,not run,14284,91658,11.2,store entries closed on their own deadlines; estimate before layout
+r33,global route,219ce0c,-160.6,-475,9.6,4748,not run,19777,134181,22.5,make ci of 219ce0c; 18316 hold delay cells; skew 21.8 ps and insertion 300.3 ps at SS; equivalent to the RTL
