@@ -8,7 +8,7 @@ export DESIGN_NAME := stpw
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export MACRO_NAMES := fakeram7_64x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
 
-BUILD := $(ROOT)/build/flow
+BUILD ?= $(ROOT)/build/flow
 STAMPS := $(BUILD)/stamps
 export SYNTH_DIR := $(BUILD)/synth
 ORFS_WORK := $(BUILD)/orfs
