@@ -181,3 +181,20 @@ clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)
 
 include $(ROOT)/verify.mk
+
+# Gate-level scan shift and reset checks of the flow's last netlist
+include $(ROOT)/tools/gatesim.mk
+GATE_DATABASE ?= $(RESULTS)/5_1_grt.odb
+GATE_CHAINS ?= $(RESULTS)/scan_chains.txt
+GATE_DIR ?= $(ROOT)/build/gatesim
+
+.PHONY: scan-shift reset-x test-gate-checks
+scan-shift: $(GATE_DATABASE)
+	@$(GATE_CHECK) scan-shift --database $(GATE_DATABASE) --chains $(GATE_CHAINS) --work $(GATE_DIR)/scan_shift
+
+reset-x: $(GATE_DATABASE)
+	@$(GATE_CHECK) reset-x --database $(GATE_DATABASE) --work $(GATE_DIR)/reset_x
+
+test-gate-checks: $(GATE_DATABASE)
+	@$(GATE_ENV) GATE_DATABASE=$(GATE_DATABASE) GATE_CHAINS=$(GATE_CHAINS) GATE_DIR=$(GATE_DIR) \
+	$(ROOT)/tests/gate_checks_test.sh
