@@ -113,6 +113,106 @@ Choices where the interface is silent
 - A frame in the first ring cycle after a ring reset may come back taken or not. The ring master always completes a read that it has started, because reads of other registers come back not taken until it does.
 - A transfer at the first edge after core_rst_n falls is allowed, and a load taken there gets no completion.
 
+Gate-level checks
+-----------------
+
+Two checks run on the netlist of the flow's last layout database. The router writes the netlist without taps and fill, as for the equivalence check. The simulator runs it in four states with the ASAP7 cell models of the platform and the macro models in ``models/``, and every register and macro word starts unknown. The kit has models of the RVT cells only, so the LVT and SLVT cells of the netlist are mapped onto their RVT twins, which have the same function and pins. The cell models run without their specify blocks, whose delays and checks are all zero, so both runs are zero-delay simulations. Before either run, the check confirms that every cell type of the netlist has a model.
+
+Scan shift
+~~~~~~~~~~
+
+The layout stitches the scan flops into 64 chains, from scan_in[i] to scan_out[i], each on a single clock. The chain file that the stitching writes beside the placed database gives each chain's clock and its flops in order. An SDFH flop has only the QN output, which the stitching connects straight to the next scan input. Every flop therefore inverts, and a chain with an odd number of flops leaves its pattern inverted while a chain with an even number does not.
+
+The testbench holds test_mode and scan_en at 1 and both resets high. In test mode each reset port reaches the logic only through rst_early_q, a scan flop that takes its scan input while scan_en is 1, so the reset ports cannot disturb a shift. The testbench then shifts 1,024 pseudo-random bits into every chain at once. The core_clk chains are clocked by core_clk at the 5.0 ns shift period. The ring_clk chain is clocked by ring_clk at 6.0 ns, so that a flop on the wrong clock would shift a different number of times. Each bit is driven while its chain's clock is low, and scan_out is sampled a quarter period after each rising edge. For each chain the testbench finds the delay at which scan_out repeats scan_in over at least 256 bits, and whether it repeats it inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Pass criterion
+   * - Chain file
+     - 64 chains, each on core_clk or ring_clk, and every scan flop of the netlist on exactly one of them
+   * - Length
+     - The delay seen, in shifts, equals the chain's flop count
+   * - Polarity
+     - Inverted for an odd flop count, direct for an even one
+   * - Unknown values
+     - No X or Z at scan_out from the edge at which the chain is full
+
+The check prints the length seen and expected, the polarity and the count of unknown samples for each chain.
+
+A swap of two flops within one chain keeps its length and polarity, so it cannot be seen at the ports. The order of the flops along a chain is therefore not checked, and neither is the shift timing, which the shift-mode constraints cover.
+
+Reset from an unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench starts with every register unknown and applies both resets as "stpw interface", section "Resets", gives them. core_rst_n and ring_rst_n are low for 16 ring_clk cycles (about 90 core_clk cycles), with test_mode and scan_en at 0, both clocks at their functional periods, host_req_valid and net_rsp_valid at 0, host_cpl_ready and net_cmd_ready at 1, and every other input at 0. Both resets are then released together between clock edges, and the run goes on for 500 core_clk cycles, well past the 32-cycle tag sweep. The outputs are checked between edges in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Checked
+     - Pass criterion
+   * - host_req_ready, host_cpl_valid, net_cmd_valid, net_rsp_ready
+     - In reset, from the third core_clk edge
+     - 0
+   * - host_req_ready, host_cpl_valid, net_cmd_valid, net_rsp_ready
+     - Every core_clk cycle after the release
+     - 0 or 1
+   * - host_cpl_tag, host_cpl_status, host_cpl_data
+     - While host_cpl_valid is 1
+     - No X or Z
+   * - net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_tag, net_cmd_data
+     - While net_cmd_valid is 1
+     - No X or Z
+   * - ring_out_frame, ring_out_data
+     - Every ring_clk cycle from the third ring_clk edge
+     - No X or Z
+
+The ring has no handshake. Outside frames it passes every word unchanged one ring_clk cycle later, so with ring_in_frame and ring_in_data at 0 both ring outputs must be known. The station's word selection is reset by the synchronized ring reset, which is low only from the second edge, so the ring outputs are checked from the third edge, like the core outputs. The specification fixes scan_out only in the RTL, where it is tied low. In the netlist each scan_out is the last flop of its chain, which need not be reset, so the check reports how many are unknown but does not judge them. It also reports the cycle at which host_req_ready rises after the release.
+
+Running the checks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make scan-shift``
+     - The scan shift check
+   * - ``make reset-x``
+     - The reset check
+   * - ``make test-gate-checks``
+     - Both checks on the netlist as written, which must pass, and on the broken inputs below, which must fail
+
+By default the checks read ``5_1_grt.odb`` and ``scan_chains.txt`` from the flow's results and work in ``build/gatesim``. You can give another database, chain file or folder with ``GATE_DATABASE``, ``GATE_CHAINS`` and ``GATE_DIR`` on the make command line. Each check prints its progress and a final PASS or FAIL line with its figures, and exits non-zero when the check fails, when a tool, file or model is missing, when the simulation crashes or runs past ``GATE_TIMEOUT`` seconds (600 by default), and when its output cannot be read. The netlist, file list and logs are left in ``GATE_DIR/scan_shift`` and ``GATE_DIR/reset_x``.
+
+The tests of ``make test-gate-checks`` break a copy of the written netlist or of the run's settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Broken input
+     - Expected result
+   * - scan_bypass
+     - Flop 200 of chain 17 is taken off the chain, since flop 201 gets its scan input
+     - FAIL, chain 17 is 406 flops long and direct
+   * - scan_open
+     - The scan input of flop 100 of chain 40 is open
+     - FAIL, chain 40 shows no length and unknown values
+   * - reset_output_x
+     - The input of the output buffer of host_cpl_valid is open
+     - FAIL, host_cpl_valid is X
+   * - other_chains
+     - The chain file names a flop that the netlist does not have
+     - FAIL before the simulation
+   * - missing_simulator, time_out, no_output
+     - The simulator is missing, runs past a 2-second limit, or prints nothing
+     - FAIL
+
 Not covered
 -----------
 
