@@ -392,9 +392,10 @@ The core is a rectangle 1.3 times as tall as it is wide, with long west and east
 - Banks 0 and 1 sit flush with the north core edge and banks 2 and 3 flush with the south edge, with the even banks to the west. A bank block may reach the west or east core edge.
 - Each bank is two columns of two data macros. A pair stands in one column, and both columns turn their pin edges to a vertical channel between them. The channel opens into the middle band.
 - The two tag register files of a bank, its output register and its fill queue sit at the channel mouth, on the middle-band side.
-- The middle band holds stpw_rsp_merge at the centre, between the four channel mouths, so that bank reads stay local and a single 512-bit completion bus runs west. stpw_req_pipe and the window table sit west of the merge, and the store buffer with its nine register files beside it. The get tracker, prefetch and the put and get issue sit east.
+- The middle band holds stpw_rsp_merge at the centre, between the four channel mouths, so that bank reads stay local and a single 512-bit completion bus runs west. stpw_req_pipe sits west of the merge and the store buffer beside it. The get tracker, prefetch and the put and get issue sit east. The band holds no macro other than the tags.
+- The two window table macros stand in the north gap, stacked just above the band, with their pins facing east. The nine store-data and byte-enable register files stand in the south gap in three columns of three, with their pins facing west.
 - The host pins and their registers lie within the height of the middle band on the west edge, and the network pins and registers on the east edge. Each port register is placed within 30 um of its pin.
-- The ring pins and the ring station are in the north gap between banks 0 and 1.
+- The ring pins and the ring station are in the north gap between banks 0 and 1, above the window table.
 
 .. list-table::
    :header-rows: 1
@@ -493,6 +494,8 @@ The write line is one 512-bit bus that reaches the same write data pin on the da
 The middle band is what remains between the north and south bank rows. With a 2 um halo on each row it is 303 - 2 x 93.6 - 2 x 2 = 111.8 um tall. The band offers 111.8 / 0.048 = 2,329 M4 tracks and 111.8 / 0.064 = 1,746 M6 tracks, about 4,075 horizontal tracks for the 1,190 pins of the busier side. The pins use under a third of the tracks.
 
 The gap between the two banks of a row is 233 - 2 x 92.5 - 2 x 2 = 44 um, which gives 916 M5 tracks for the 36 ring pins at the north and the 132 clock, reset and scan pins at the south.
+
+Every macro that stood in the band once sat in a cut that the port buses and the bank lines cross, and with only M6 over a macro the global route overflowed beside it. With the window table and the store files in the band, the route after the clock tree overflowed by 4,748 tracks (run r33), with the congestion in a strip along the east end of the store files in front of the mouths of banks 1 and 3. Moving the window table to a spot east of the west mouths moved the strip there. The gaps hold the macros with room to spare: the store files take 3 x 8.36 + 2 x 6 = 37.1 um of the 44 um of the south gap and 3 x 28 + 2 x 2 = 88 um of its 93.6 um height, and the window table takes 2 x 21.6 + 2 = 45.2 um of the north gap's height. The route after the clock tree then overflowed by 1,252 tracks (run r34).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -61,20 +61,22 @@ foreach bank {0 1 2 3} {
   put [lindex $tags 1] $channel_right $y R0
 }
 
-# Window table west of the centre, stacked on the band's centre line, pins facing the request pipeline
-set band_middle [expr {($band_bottom + $band_top) / 2}]
-set window_left [expr {$core_left + 40}]
+# Window table in the north gap, stacked just above the band, pins facing east.
+# The band keeps no macro, because every macro there stood in a cut that the banks' and ports' buses cross.
+set gap_middle [expr {($core_left + $core_right) / 2}]
 foreach name [macros_of fakeram7_128x64] row {0 1} {
-  put $name $window_left [expr {$band_middle + ($row - 1) * ($window_height + $macro_halo) + $macro_halo / 2}] R0
+  put $name [expr {$gap_middle - $window_width / 2}] [expr {$band_top + $macro_halo + $row * ($window_height + $macro_halo)}] MY
 }
 
-# Store-data and byte-enable register files east of the centre in two rows, pins facing the merge
-set store_gap [expr {2 * $macro_halo}]
-set store_left [expr {($core_left + $core_right) / 2 + 8}]
+# Store-data and byte-enable register files in the south gap, three columns of three, pins facing west
+set store_gap 6
+set store_columns 3
+set store_span [expr {$store_columns * $store_width + ($store_columns - 1) * $store_gap}]
+set store_left [expr {$gap_middle - $store_span / 2}]
 foreach name [macros_of fakeregfile_64x64] slot {0 1 2 3 4 5 6 7 8} {
-  set column [expr {$slot % 5}]
-  set row [expr {$slot / 5}]
+  set column [expr {$slot % $store_columns}]
+  set row [expr {$slot / $store_columns}]
   set x [expr {$store_left + $column * ($store_width + $store_gap)}]
-  set y [expr {$row == 0 ? $band_middle + $macro_halo : $band_middle - $macro_halo - $store_height}]
+  set y [expr {$band_bottom - $macro_halo - ($row + 1) * ($store_height + $macro_halo)}]
   put $name $x $y R0
 }

@@ -51,6 +51,7 @@ set bank_height [expr {2 * $data_height}]
 set band_bottom [expr {$core_bottom + $bank_height + $macro_halo}]
 set band_top [expr {$core_top - $bank_height - $macro_halo}]
 
-# Gap between the banks of one row, north for the ring and south for clock, reset and scan
+# Gap between the banks of one row, north for the ring and the window table, south for clock, reset, scan
+# and the store register files
 set gap_left [expr {$core_left + $bank_width + $macro_halo}]
 set gap_right [expr {$core_right - $bank_width - $macro_halo}]

@@ -199,8 +199,7 @@ check macro_orientation {
   }
   if {$banks != 4} { lappend wrong "found $banks banks" }
 
-  # Tags face the channel of their bank, the other macros face the centre of the block
-  set die_middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
+  # Tags face the channel of their bank, the window table faces east and the store files west
   foreach inst $macros {
     set master [[$inst getMaster] getName]
     set box [$inst getBBox]
@@ -212,9 +211,9 @@ check macro_orientation {
         [tcl::mathfunc::max {*}[lmap member $members {[$member getBBox] xMax}]]) / 2.0}]
       set toward [expr {$centre < $channel_middle ? "east" : "west"}]
     } elseif {$master eq "fakeregfile_64x64"} {
-      set toward [expr {$centre < $die_middle ? "east" : "west"}]
-    } elseif {$master eq "fakeram7_128x64"} {
       set toward west
+    } elseif {$master eq "fakeram7_128x64"} {
+      set toward east
     } else {
       continue
     }
