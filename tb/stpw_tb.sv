@@ -59,11 +59,16 @@ module stpw_tb;
   real period_ns = 0.709;
   longint cycle_limit = 60000;
 
+  // Inputs change this long after the rising edge that samples them
+  real drive_ns = 0.177;
+  localparam real RING_DRIVE_NS = 1.0;
+
   // Clocks
   initial begin
     real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    drive_ns = period_ns / 4.0;
     forever begin
       #(period_ns - high_ns) core_clk = 1;
       #(high_ns) core_clk = 0;
@@ -370,25 +375,29 @@ module stpw_tb;
   bit next_cpl_ready = 0;
   bit next_cmd_ready = 0;
 
-  always @(posedge core_clk) begin
-    monitors.core_edge();
-    host_req_valid <= host_presenting;
-    if (host_presenting) begin
-      host_req_write <= host_current.write;
-      host_req_addr <= host_current.address;
-      host_req_be <= host_current.be;
-      host_req_data <= host_current.data;
-      host_req_tag <= host_current.tag;
-    end
-    host_cpl_ready <= next_cpl_ready;
-    net_cmd_ready <= next_cmd_ready;
-    net_rsp_valid <= rsp_presenting;
-    if (rsp_presenting) begin
-      net_rsp_tag <= rsp_current.tag;
-      net_rsp_data <= rsp_current.data;
-      net_rsp_err <= rsp_current.err;
-    end
+  // Sample every handshake at the rising edge, before anything changes
+  always @(posedge core_clk) monitors.core_edge();
 
+  // Drive the next values a quarter period after the edge. The block captures request and response
+  // payloads on gated clocks, so a change in the time step of the edge could be taken at that edge.
+  always @(posedge core_clk) begin
+    #(drive_ns);
+    host_req_valid = host_presenting;
+    if (host_presenting) begin
+      host_req_write = host_current.write;
+      host_req_addr = host_current.address;
+      host_req_be = host_current.be;
+      host_req_data = host_current.data;
+      host_req_tag = host_current.tag;
+    end
+    host_cpl_ready = next_cpl_ready;
+    net_cmd_ready = next_cmd_ready;
+    net_rsp_valid = rsp_presenting;
+    if (rsp_presenting) begin
+      net_rsp_tag = rsp_current.tag;
+      net_rsp_data = rsp_current.data;
+      net_rsp_err = rsp_current.err;
+    end
   end
 
   // Put a bogus response on the network port
@@ -491,10 +500,12 @@ module stpw_tb;
 
   ring_word_t ring_next;
 
+  always @(posedge ring_clk) monitors.ring_edge();
+
   always @(posedge ring_clk) begin
-    monitors.ring_edge();
-    ring_in_frame <= ring_next.frame;
-    ring_in_data <= ring_next.data;
+    #(RING_DRIVE_NS);
+    ring_in_frame = ring_next.frame;
+    ring_in_data = ring_next.data;
   end
 
   // Descriptor
