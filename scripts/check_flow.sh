@@ -53,5 +53,15 @@ if [ -n "${FLOW_TIMING_REPORT:-}" ]; then
     fi
 fi
 
+# Share of SLVT cells in the last timing report
+if [ -n "${FLOW_TIMING_REPORT:-}" ] && [ -r "$FLOW_TIMING_REPORT" ]; then
+    slvt=$(awk '/^cells [0-9]+, area/ { for (i = 1; i <= NF; i++) if ($i == "SLVT") { sub(/%,?/, "", $(i + 1)); print $(i + 1) } }' "$FLOW_TIMING_REPORT")
+    if [ -z "$slvt" ]; then
+        judge slvt_share 0 "no SLVT share in $FLOW_TIMING_REPORT"
+    else
+        judge slvt_share $(awk -v s="$slvt" 'BEGIN { print (s <= 28) }') "SLVT $slvt% of the cells, limit 28%"
+    fi
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -45,13 +45,13 @@ CLOCK_DEF=$cases/missing.def CLOCK_SDC=$cases/clock_skewed.sdc \
 RULES_DEF=$cases/missing.def \
     expect_failure rules_unreadable scripts/check_rules.tcl "setup"
 
-# Overflow and negative slack that no pending row lists
-echo "test flow_misses: expecting FAIL of global_route_overflow setup_slack hold_slack"
+# Overflow, negative slack and too many SLVT cells, which no pending row lists
+echo "test flow_misses: expecting FAIL of global_route_overflow setup_slack hold_slack slvt_share"
 FLOW_PENDING=/dev/null FLOW_ROUTE_LOG=$cases/route_overflow.log FLOW_TIMING_REPORT=$cases/timing_negative.rpt \
     scripts/check_flow.sh > "$work/flow_misses.log" 2>&1
 status=$?
 missing=""
-for item in global_route_overflow setup_slack hold_slack; do
+for item in global_route_overflow setup_slack hold_slack slvt_share; do
     grep -q "^FAIL $item:" "$work/flow_misses.log" || missing="$missing $item"
 done
 if [ $status -ne 0 ] && [ -z "$missing" ]; then
