@@ -26,3 +26,4 @@ r31,global route,ffcdafb,-167.1,-540,9.9,9324,not run,19569,131025,29.4,store re
 r32,global route,ffcdafb,-84.7,-125,9.6,5470,not run,19481,131298,23.1,store register files 12 um further west; no gain in overflow; withdrawn
 r33,synthesis,219ce0c,-44,,,not run,not run,14284,91658,11.2,store entries closed on their own deadlines; estimate before layout
 r33,global route,219ce0c,-160.6,-475,9.6,4748,not run,19777,134181,22.5,make ci of 219ce0c; 18316 hold delay cells; skew 21.8 ps and insertion 300.3 ps at SS; equivalent to the RTL
+r34,global route,41c1197,-137.1,-443,9.3,1252,not run,19613,131803,23.5,window table in the north gap and store register files in the south gap; 16268 hold delay cells; skew 19.9 ps and insertion 290.2 ps at SS
