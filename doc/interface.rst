@@ -38,7 +38,7 @@ All core-side ports are sampled and driven on the rising edge of ``core_clk``. T
    * - scan_out
      - out
      - 64
-     - Scan chain outputs (0 in the RTL, which has no chains)
+     - Scan chain outputs; 0 in the RTL, which has no chains, and undefined in functional operation after layout
    * - host_req_valid
      - in
      - 1
@@ -440,4 +440,4 @@ A ring reset alone leaves the core running with its registers. Ring words keep f
 Test mode
 ---------
 
-With test_mode at 1 the reset synchronizers are bypassed so that the tester controls reset, and scan_en selects scan shift. The RTL has the scan ports but no chains; the chains are stitched in the layout. In functional operation both test_mode and scan_en must be 0.
+With test_mode at 1 the reset synchronizers are bypassed so that the tester controls reset, and scan_en selects scan shift. The RTL has the scan ports but no chains; the chains are stitched in the layout. In functional operation both test_mode and scan_en must be 0. Each scan_out of the laid-out block is then the output of the last flop of its chain, which holds functional state and may be unknown until that flop has been written, so scan_out must not be used outside test mode.
