@@ -1018,6 +1018,23 @@ module stpw_tb;
         if (model.puts_of(line_key(0, 300 + i)) != 1) fail($sformatf("full line %0d did not close its entry", i));
       wait_drained("threshold");
 
+      note("close by threshold in age order while every entry is taken");
+      for (int i = 0; i < 64; i++) hold_put[line_key(3, 600 + i)] = 1;
+      base = cycle + 4;
+      for (int i = 0; i < 64; i++) void'(store(3, 600 + i, chunk(i), base + 4 * i));
+      wait_quiet("threshold stores");
+      wait_cycles(200);
+      for (int i = 0; i < 64; i++) begin
+        int expected = i < 60 ? 1 : 0;
+        if (model.puts_of(line_key(3, 600 + i)) != expected)
+          fail($sformatf("threshold 4 over 64 stores: store %0d has %0d puts, expected %0d", i, model.puts_of(line_key(3, 600 + i)), expected));
+        else if (i > 0 && i < 60 && model.lines[line_key(3, 600 + i)].last_put < model.lines[line_key(3, 599 + i)].last_put)
+          fail($sformatf("threshold 4 over 64 stores: store %0d closed before the older store %0d", i, i - 1));
+      end
+      for (int i = 0; i < 64; i++) release_held(line_key(3, 600 + i), 1, cycle + 2 + i);
+      for (int i = 60; i < 64; i++) void'(store(3, 600 + i, '1));
+      wait_drained("threshold over every entry");
+
       note("update mode keeps the line after a store");
       set_store_ctrl(32, 32);
       void'(load(0, 400));
@@ -1059,6 +1076,40 @@ module stpw_tb;
       release_held(key, 1, cycle + 2);
       wait_drained("across a put");
       if (model.puts_of(key) != 2) fail($sformatf("two stores across a put gave %0d puts", model.puts_of(key)));
+
+      note("second entries behind held puts, in the upper and then the lower half of the buffer");
+      set_store_ctrl(8, 32);
+      for (int pass = 0; pass < 2; pass++) begin
+        longint first = 700 + 40 * pass;
+        // Take the entries that are handed out first with spacer stores, so that this pass's second
+        // entries land in the other half of the buffer
+        if (pass == 1) begin
+          for (int i = 0; i < 32; i++) begin
+            hold_put[line_key(3, 800 + i)] = 1;
+            void'(store(3, 800 + i, chunk(i)));
+          end
+          for (int i = 0; i < 32; i++) wait_puts(line_key(3, 800 + i), 1);
+        end
+        for (int i = 0; i < 32; i++) begin
+          hold_put[line_key(3, first + i)] = 1;
+          void'(store(3, first + i, chunk(i)));
+        end
+        for (int i = 0; i < 32; i++) wait_puts(line_key(3, first + i), 1);
+        if (pass == 1) begin
+          for (int i = 0; i < 32; i++) release_held(line_key(3, 800 + i), 1, cycle + 2 + i);
+          for (int i = 0; i < 32; i++) while (model.lines[line_key(3, 800 + i)].live_puts > 0) @(posedge core_clk);
+          wait_cycles(30);
+        end
+        for (int i = 0; i < 32; i++) void'(store(3, first + i, chunk(i + 1)));
+        wait_quiet("second entries");
+        wait_cycles(80);
+        for (int i = 0; i < 32; i++)
+          if (model.puts_of(line_key(3, first + i)) != 1) fail($sformatf("pass %0d: line %0d put its second entry while the first put was held", pass, i));
+        for (int i = 0; i < 32; i++) release_held(line_key(3, first + i), 1, cycle + 2 + i);
+        wait_drained("second entries");
+        for (int i = 0; i < 32; i++)
+          if (model.puts_of(line_key(3, first + i)) != 2) fail($sformatf("pass %0d: line %0d has %0d puts, expected 2", pass, i, model.puts_of(line_key(3, first + i))));
+      end
 
       note("a store in the cycle its entry is issued (R3)");
       set_store_ctrl(32, 32);
@@ -1248,22 +1299,45 @@ module stpw_tb;
       note("lines that differ from the cached ones in one tag bit must miss");
       for (int m = 1; m < 7; m++) map_window(1 << m, 16'(40 + m), 64'h0000_0100_0000_0000 * m, 4194304, 0, m[0]);
       ring_settle();
+      // Load the four lines of a set one at a time, because lines that miss together all choose
+      // the same invalid way, and each later fill would replace the one before it
+      get_delay_min = 4;
+      get_delay_max = 10;
       for (int t = 0; t < 88; t++) begin
         int bit_index = t / 4;
         longint set_index = 16 + t;
         longint step = bit_index < 12 ? 64'd1 << 19 : 64'd1 << 7;
-        for (int j = 0; j < 4; j++) void'(load(0, set_index + j * step));
-        wait_quiet("tag set");
+        for (int j = 0; j < 4; j++) begin
+          void'(load(0, set_index + j * step));
+          wait_quiet("tag set");
+          wait_cycles(4);
+        end
         for (int j = 0; j < 4; j++) begin
           if (bit_index < 15) void'(load(0, (set_index + j * step) ^ (64'd1 << (7 + bit_index))));
           else void'(load(1 << (bit_index - 15), set_index + j * step));
         end
         wait_quiet("tag aliases");
       end
+      get_delay_min = 6;
+      get_delay_max = 40;
 
       note("a stream in each of 32 windows");
       for (int w = 0; w < 32; w++) map_window(32 + w, 16'(100 + w), 64'h0000_0200_0000_0000 + 64'h0000_0001_0000_0000 * w, 4096, 2, w[0]);
       ring_settle();
+
+      note("restart eight streams back to back, in both orders, and each must fetch its depth");
+      for (int round = 0; round < 3; round++) begin
+        longint first = 1000 + 100 * round;
+        for (int i = 0; i < 8; i++) void'(load(round == 1 ? 39 - i : 32 + i, first));
+        wait_quiet("restarted streams");
+        wait_cycles(200);
+        wait_drained("restarted streams");
+        for (int w = 32; w < 40; w++)
+          for (int j = 1; j <= 2; j++)
+            if (model.gets_of(line_key(w, first + j)) == 0)
+              fail($sformatf("round %0d: the stream of window %0d fetched no line %0d after its miss", round, w, j));
+      end
+
       prefetches = model.prefetch_count;
       for (int round = 0; round < 3; round++) begin
         for (int w = 0; w < 32; w++) void'(load(32 + w, 100 * round + 7));
@@ -1340,6 +1414,33 @@ module stpw_tb;
         wait_drained("two entries");
         void'(load(window, offset));
         wait_quiet("two entries reread");
+      end
+      set_store_ctrl(256, 32);
+
+      note("loads over an issued and an open entry of one line, held in S2 by a full completion queue");
+      set_store_ctrl(24, 32);
+      for (int trial = 0; trial < 2; trial++) begin
+        longint offset = 16'h3C0 + trial;
+        longint seqs[$];
+        key = line_key(0, offset);
+        void'(load(0, offset));
+        for (int i = 0; i < 8; i++) void'(load(0, 16'h3C8 + i));
+        wait_quiet("two entries fills");
+        hold_put[key] = 1;
+        void'(store(0, offset, chunk(0) | chunk(1)));
+        wait_puts(key, 1);
+        void'(store(0, offset, chunk(1) | chunk(2)));
+        wait_cycles(4);
+        // Alternate hits to other lines with loads of the line, starting on either, so that a load
+        // of the line is the one that meets the full queue whatever its depth
+        cpl_ready_low = 1;
+        for (int i = 0; i < 12; i++) seqs.push_back(load(0, (i + trial) % 2 == 0 ? 16'h3C8 + i % 8 : offset));
+        wait_cycles(60);
+        cpl_ready_low = 0;
+        wait_done(seqs, "loads over two entries with the put held", 300);
+        if (model.puts_of(key) != 1) fail("the open entry put while the older put was held");
+        release_held(key, 1, cycle + 2);
+        wait_drained("two entries with a held put");
       end
       set_store_ctrl(256, 32);
 
