@@ -30,6 +30,8 @@ FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,prepare.tcl scan.t
 PLACE_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl stitch.tcl recover.tcl rules.tcl write_def.tcl)
 CTS_SCRIPTS := $(FLOW_CONFIG) $(SYNTH_SDC) $(addprefix $(ROOT)/flow/,clock_tree.tcl clock_repair.tcl rules.tcl write_def.tcl)
 GRT_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,rules.tcl write_def.tcl)
+ROUTE_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,route.tcl route_wiring.tcl rules.tcl write_def.tcl)
+FINAL_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,final.tcl write_def.tcl)
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) STPW_ROOT=$(ROOT) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
@@ -42,8 +44,8 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all ci synth floorplan place cts route-global early report report-cts report-shift report-clock check-rules check-flow \
-	check-floorplan test-check-floorplan test-layout-checks picture clean-flow FORCE
+.PHONY: all ci synth floorplan place cts route-global route final gds signoff early report report-cts report-shift report-clock check-rules check-route check-flow \
+	check-floorplan test-check-floorplan test-layout-checks test-check-route picture clean-flow FORCE
 all: place
 
 # Synthesis
@@ -104,6 +106,39 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key
 
 route-global: $(RESULTS)/5_1_grt.odb
 
+# Detailed routing, antenna repair and fill cells
+$(STAMPS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
+	$(call content_key,$@,$(RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS),$(ROUTE_TIME_LIMIT))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.key
+	@echo "routing $(DESIGN_NAME) in detail"
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DEF_DATABASE=$(RESULTS)/5_route.odb DEF_OUTPUT=$(BUILD)/routed.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/routed_def.log 2>&1
+
+route: $(RESULTS)/5_route.odb
+
+# Final stage: global connection, extraction, drop analysis and the final reports
+$(STAMPS)/final.key: $(RESULTS)/5_route.odb FORCE
+	$(call content_key,$@,$(RESULTS)/5_route.odb $(FINAL_SCRIPTS),)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.key
+	@echo "finishing $(DESIGN_NAME)"
+	$(ORFS_MAKE) do-finish
+	DEF_DATABASE=$(RESULTS)/6_final.odb DEF_OUTPUT=$(BUILD)/final.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/final_def.log 2>&1
+
+final: $(RESULTS)/6_final.odb
+
+# GDS merged from the final DEF and the cell layouts
+$(STAMPS)/gds.key: $(RESULTS)/6_final.odb FORCE
+	$(call content_key,$@,$(RESULTS)/6_final.def $(FLOW_CONFIG),)
+
+$(BUILD)/final.gds: $(STAMPS)/gds.key
+	@echo "writing the GDS of $(DESIGN_NAME)"
+	$(ORFS_MAKE) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+gds: $(BUILD)/final.gds
+
 # Sign-off of constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/stpw.toml --early $(BUILD)/placed.def
@@ -142,12 +177,16 @@ report-clock: $(RESULTS)/4_cts.odb
 	grep -E "^(PASS|FAIL|macro|core_clk|[0-9]+ checks)" $(BUILD)/clock.rpt; exit $$status
 
 # Rules of the routed design: clock trunks, padding and reserved M7 tracks
-$(BUILD)/routed.def:
-	@echo "no routed design in $@: the flow does not route in detail yet"; exit 1
-
-check-rules: $(BUILD)/routed.def
+check-rules: $(RESULTS)/5_route.odb
 	RULES_DEF=$(BUILD)/routed.def $(VIEW) $(ROOT)/scripts/check_rules.tcl > $(BUILD)/rules.rpt 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|[0-9]+ checks)" $(BUILD)/rules.rpt; exit $$status
+
+# Router violations, unrouted nets and antennas of detailed routing, against signoff/pending
+check-route: $(RESULTS)/5_route.odb
+	ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_2_route.log $(ROOT)/scripts/check_route.sh
+
+test-check-route:
+	$(ROOT)/tests/check_route_test.sh
 
 # Overflow and slack of the last stage, against signoff/pending
 check-flow: $(RESULTS)/5_1_grt.odb
@@ -162,6 +201,17 @@ test-layout-checks:
 picture: $(RESULTS)/3_place.odb
 	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(ROOT)/doc/layout_placed.png PICTURE_RESOLUTION=0.5 \
 	$(VIEW) $(ROOT)/scripts/layout_picture.tcl
+
+# Full sign-off of the GDS, then the project's own checks of the layout.
+# Every check runs, and the target fails if any of them failed.
+signoff: $(BUILD)/final.gds
+	@[ "$(BUILD)" = "$(ROOT)/build/flow" ] || { echo "signoff/stpw.toml reads build/flow, not $(BUILD)"; exit 1; }
+	status=0; \
+	$(SIGNOFF) run signoff/stpw.toml -j 4 || status=1; \
+	$(MAKE) check-flow || status=1; \
+	$(MAKE) check-route || status=1; \
+	$(MAKE) check-rules || status=1; \
+	exit $$status
 
 # Continuous integration: sign-off of the sources, the flow as far as it goes, and its checks.
 # A miss of the clock report passes only while signoff/pending lists it.

@@ -70,3 +70,17 @@ export HOLD_SLACK_MARGIN = 10
 # repair of wires can close.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(STPW_ROOT)/flow/route.tcl
+export POST_DETAIL_ROUTE_TCL = $(STPW_ROOT)/flow/route_wiring.tcl
+
+# Stop the router after ROUTE_TIME_LIMIT seconds, with the violations left, where make is given one
+ifneq ($(ROUTE_TIME_LIMIT),)
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5 -droute_time_limit $(ROUTE_TIME_LIMIT)
+endif
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(STPW_ROOT)/flow/final.tcl
+
+# The fakeregfile macros have no layout in the kit, like the fakerams
+export GDS_ALLOW_EMPTY = fake.*
