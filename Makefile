@@ -32,6 +32,7 @@ CTS_SCRIPTS := $(FLOW_CONFIG) $(SYNTH_SDC) $(addprefix $(ROOT)/flow/,clock_tree.
 GRT_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,rules.tcl write_def.tcl)
 ROUTE_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,route.tcl route_wiring.tcl rules.tcl write_def.tcl)
 FINAL_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,final.tcl write_def.tcl)
+ECO_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,eco.tcl rules.tcl write_def.tcl)
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) STPW_ROOT=$(ROOT) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
@@ -44,7 +45,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all ci synth floorplan place cts route-global route final gds signoff early report report-cts report-shift report-clock check-rules check-route check-flow \
+.PHONY: all ci synth floorplan place cts route-global route final gds eco signoff early report report-cts report-shift report-clock check-rules check-route check-flow \
 	check-floorplan test-check-floorplan test-layout-checks test-check-route picture clean-flow FORCE
 all: place
 
@@ -138,6 +139,17 @@ $(BUILD)/final.gds: $(STAMPS)/gds.key
 	cp $(RESULTS)/6_final.gds $@
 
 gds: $(BUILD)/final.gds
+
+# Timing ECO on the finished design, timed on the sign-off parasitics in ECO_SPEF_DIR where it is given
+$(STAMPS)/eco.key: $(RESULTS)/6_final.odb FORCE
+	$(call content_key,$@,$(RESULTS)/6_final.odb $(ECO_SCRIPTS),$(ECO_SPEF_DIR))
+
+$(RESULTS)/7_eco.odb: $(STAMPS)/eco.key
+	@echo "repairing the routed $(DESIGN_NAME)"
+	$(ORFS_MAKE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	DEF_DATABASE=$(RESULTS)/7_eco.odb DEF_OUTPUT=$(BUILD)/eco.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/eco_def.log 2>&1
+
+eco: $(RESULTS)/7_eco.odb
 
 # Sign-off of constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
