@@ -1186,6 +1186,19 @@ module stpw_tb;
         end
       end
 
+      note("write 48 open entries in part twice, with stores to the others between, and none may close early");
+      base = cycle + 4;
+      begin
+        longint stores[$];
+        for (int i = 0; i < 48; i++) stores.push_back(store(0, 16'h6200 + 3 * i, chunk(i) | chunk(i + 3), base + 6 * i));
+        for (int i = 0; i < 48; i++) void'(store(0, 16'h6200 + 3 * i, chunk(i + 1) | chunk(i + 5), base + 300 + 3 * i));
+        wait_drained("48 entries written twice");
+        for (int i = 0; i < 48; i++) begin
+          lag = model.lines[line_key(0, 16'h6200 + 3 * i)].last_put - accepted_at[stores[i]];
+          if (lag < 400 || lag > 424) fail($sformatf("entry %0d written twice put %0d cycles after its first store, timeout is 400", i, lag));
+        end
+      end
+
       note("rewrite a young entry that is alone, in every record slot");
       set_store_ctrl(60, 32);
       for (int i = 0; i < 80; i++) begin
@@ -1214,6 +1227,24 @@ module stpw_tb;
       if (host_queue.size() == 0) fail("90 stores to distinct lines were all taken while no put could leave");
       cmd_ready_low = 0;
       wait_drained("full store buffer");
+
+      note("stores past a window's size take and give back every entry in turn");
+      set_store_ctrl(8, 32);
+      for (int i = 0; i < 64; i++) begin
+        hold_put[line_key(0, 16'h6C00 + i)] = 1;
+        void'(store(0, 16'h6C00 + i, chunk(i)));
+      end
+      for (int i = 0; i < 64; i++) wait_puts(line_key(0, 16'h6C00 + i), 1);
+      // With every entry held, the entry that one acknowledgment frees is the only one a store can take
+      for (int i = 0; i < 64; i++) begin
+        hold_put[line_key(0, 16'h6D00 + i)] = 1;
+        release_held(line_key(0, 16'h6C00 + i), 1, cycle + 2);
+        void'(store(2, 64 + i, chunk(i)));
+        void'(store(0, 16'h6D00 + i, chunk(i)));
+        wait_puts(line_key(0, 16'h6D00 + i), 1);
+      end
+      for (int i = 0; i < 64; i++) release_held(line_key(0, 16'h6D00 + i), 1, cycle + 2 + i);
+      wait_drained("size faults at every entry");
       set_store_ctrl(256, 32);
     endtask
 
