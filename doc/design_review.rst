@@ -33,7 +33,7 @@ The last column names the testbench run (by its plusargs), the flow run or the p
      - A store to a line whose put is in flight waits in S1 for the acknowledgment. Every request behind it waits a whole network round trip, about 1,400 cycles for the round trip taken in the case.
      - High
      - A line may have one issued and one open entry, and the open entry's put follows the older one (rule 1).
-     - test=stores (repeated rewrites of one line while unrelated hits keep their 7-cycle latency)
+     - test=stores (repeated rewrites of one line while unrelated hits keep their 7-cycle latency), test=merge (loads over an issued and an open entry while the older put is held)
    * - R5
      - With a read-merge-write for each store, eight 8-byte stores to one line take 16 accesses of one bank, and stores pass at half rate. The second store also reads the line before the first one's write lands and writes the old bytes back.
      - Medium
@@ -98,7 +98,7 @@ The last column names the testbench run (by its plusargs), the flow run or the p
      - Entry A for line L is acknowledged but stays live because a get for L is live. The original rule 1 then issued the newer entry B for L, and a fill merged the two issued entries in no defined order, so A's older bytes could cover B's.
      - High
      - The newer entry's put is issued only after the older entry is freed, and a line has at most one issued entry (rule 1).
-     - test=merge (two issued entries with a slow get), test=stores (two stores across a put), message model
+     - test=merge (two issued entries with a slow get), test=stores (two stores across a put, second entries behind held puts at every entry index), message model
    * - V3
      - With host_cpl_ready low, a get entry whose install has settled is freed while loads still wait for its data. The entry is reused and the waiting loads are never answered. In another case a load joins after the merge and receives data merged before a store that was taken ahead of the load.
      - High

@@ -8,6 +8,8 @@ How the bench is built
 
 The bench instantiates stpw once, as ``dut``, and reads the number of banks from ``stpw_pkg::BANKS``. core_clk runs at the period given by ``+period_ns`` (0.709 ns by default) and ring_clk at 4.0 ns. Both resets are low at time zero and are released after ten ring cycles. A run then maps its windows over the ring during the post-reset drain and waits for STATUS to clear.
 
+Every port is sampled at the rising edge of its clock, and a transfer is counted where valid and ready are both 1 at that edge. The bench changes its inputs a quarter of the core period after the edge (1 ns after the ring_clk edge), never in the time step of the edge itself. The block captures request and response payloads in registers on gated clocks, and an input that changed at the edge could be taken there in one simulator and not in another.
+
 It has these parts:
 
 - A host driver, which offers loads and stores and holds each request until it is taken. Tags of loads are unique among outstanding loads unless a test asks for a repeated tag.
@@ -58,11 +60,11 @@ Each run is named by its plusargs. All of them end with the drain and the compar
    * - ``+test=latency``
      - A load hit in each bank with nothing else in the block, which must complete exactly 7 cycles after it is taken, and two pairs of loads that share a tag.
    * - ``+test=stores``
-     - Eight stores coalescing into one put, closing by timeout (100 and 0) and by threshold (oldest first), closing by a full line, update mode (no refetch and a 7-cycle hit after the put) and invalidate mode (the next load fetches again), two stores across a held put, a store at each cycle around its entry's issue (R3), 100 rewrites of one line while hits keep their 7-cycle latency (R4), back-to-back update-mode stores checked after the acknowledgment (R5), all 64 entries closed by timeout at once, a young entry rewritten while it is the only open one (80 times, so that every record slot is used, with whole-line stores to other lines in between), and a full store buffer while commands are held back.
+     - Eight stores coalescing into one put, closing by timeout (100 and 0) and by threshold (oldest first), closing by a full line, update mode (no refetch and a 7-cycle hit after the put) and invalidate mode (the next load fetches again), two stores across a held put, a store at each cycle around its entry's issue (R3), 100 rewrites of one line while hits keep their 7-cycle latency (R4), back-to-back update-mode stores checked after the acknowledgment (R5), all 64 entries closed by timeout at once, a young entry rewritten while it is the only open one (80 times, so that every record slot is used, with whole-line stores to other lines in between), and a full store buffer while commands are held back. Two further cases reach every store entry. With a threshold of 4 and the puts held unanswered, 64 stores must close in store order until 60 puts have left and 4 entries remain open. Lines whose first put is held get a second store, in two passes that place the second entries in the upper and in the lower half of the buffer, and no second put may leave before the first is acknowledged. Another 48 entries are each written in part by two stores, with stores to the other entries between them, and must still close by timeout. Last, with every entry held by a put that is not yet acknowledged, each acknowledgment in turn frees one entry, which a store past window 2's size must take and give back before the next store can use it.
    * - ``+test=misses``
-     - Scattered misses, two loads to one missing line at gaps of 0 to 6 cycles with a single get, prefetch streams within depth and size and none with prefetch disabled, a get answered with an error, and a fill released at each offset from -3 to 8 cycles of a hit to each way of its full set, with a miss to the same set one cycle after the hit (R2, and a lookup that meets a fill's tag write). For every tag bit and every bank it then loads lines that differ from the four cached lines of a set in that bit alone, which must miss, and it starts a stream in each of 32 windows.
+     - Scattered misses, two loads to one missing line at gaps of 0 to 6 cycles with a single get, prefetch streams within depth and size and none with prefetch disabled, a get answered with an error, and a fill released at each offset from -3 to 8 cycles of a hit to each way of its full set, with a miss to the same set one cycle after the hit (R2, and a lookup that meets a fill's tag write). For every tag bit and every bank it then loads lines that differ from the four cached lines of a set in that bit alone, which must miss. The four lines are loaded one at a time, so that they fill the four ways of the set, because lines that miss together choose the same invalid way. Eight streams are restarted by back-to-back misses in ascending, descending and again ascending window order, and every stream must fetch the lines of its prefetch depth. Last, it starts a stream in each of 32 windows.
    * - ``+test=merge``
-     - A store and a load at each gap of 0 to 10 cycles after a fill's response (R1), write-then-reread loops over eight lines in both modes (R6), two entries of one line with a slow get outstanding, and loads waiting on a get while host_cpl_ready is low and a store arrives.
+     - A store and a load at each gap of 0 to 10 cycles after a fill's response (R1), write-then-reread loops over eight lines in both modes (R6), two entries of one line with a slow get outstanding, loads over an issued and an open entry of one line that find the completion queue full (so that they wait in S2 after reading both entries) and must complete with the newer bytes while the older put is still held, and loads waiting on a get while host_cpl_ready is low and a store arrives.
    * - ``+test=ring``
      - Writes and reads of every register, reserved bits, unlisted addresses, back-to-back and cut-short frames, frames already taken and for other stations, region, window and size faults with FAULT_COUNT, a remap with stores and gets in flight while other windows keep flowing (R7), descriptor writes while the next request meets an open entry, and a remap while a prefetch stream is held back.
    * - ``+test=core_reset``
