@@ -114,6 +114,8 @@ Choices where the interface is silent
 - The read of a descriptor after a core reset is checked only for its valid bit, and a size written above 4,194,304 must read back as written.
 - A frame in the first ring cycle after a ring reset may come back taken or not. The ring master always completes a read that it has started, because reads of other registers come back not taken until it does.
 - A transfer at the first edge after core_rst_n falls is allowed, and a load taken there gets no completion.
+- A load over an issued and an open entry of its line must complete within 300 cycles while the older put stays unacknowledged, because no stall of the request pipeline waits for an acknowledgment.
+- With eight streams and 32 trackers no stream loses its tracker, so every restarted stream must fetch each line of its prefetch depth once the host is idle.
 
 Gate-level checks
 -----------------
