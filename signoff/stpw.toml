@@ -60,6 +60,13 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion at the port, released by the ring reset synchronizer"
 
+# Ring-domain scan chain, ahead of the payload entries, whose flops it may end on
+[[crossing]]
+scheme = "other"
+from = ["u_ring_station.*"]
+to = ["scan_out*"]
+reason = "the ring_clk scan chain ends on a scan output that the constraints time on core_clk; the tester reads it only while shifting, on ring_clk"
+
 # Ring handshake flags
 [[crossing]]
 scheme = "synchroniser"
@@ -72,12 +79,6 @@ scheme = "qualified"
 from = ["u_ring_station.hold_write_q*", "u_ring_station.hold_addr_q*", "u_ring_station.hold_data_q*", "u_ring_station.read_data_q*"]
 reason = "held while the request or acknowledgment that enables their capture passes its synchronizer"
 
-# Ring-domain scan chain
-[[crossing]]
-scheme = "other"
-from = ["u_ring_station.*"]
-to = ["scan_out*"]
-reason = "the ring_clk scan chain ends on a scan output that the constraints time on core_clk; the tester reads it only while shifting, on ring_clk"
 
 # Scan
 [[inserted]]
@@ -85,3 +86,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after synthesis and the chains are stitched in the layout"
+
+# Lines are 64-byte aligned, so the low address bits carry nothing
+[[allow]]
+what = "constant_output"
+names = ["net_cmd_addr[0]", "net_cmd_addr[1]", "net_cmd_addr[2]", "net_cmd_addr[3]", "net_cmd_addr[4]", "net_cmd_addr[5]"]
+reason = "every put and get is for one aligned 64-byte line, so the byte offset bits of the remote address are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
+reason = "every host request is for one aligned 64-byte line, so the byte offset bits of the address are ignored"
