@@ -232,7 +232,7 @@ module stpw
   logic [BANKS-1:0]      bank_lookup;
   logic [BANK_SET_W-1:0] bank_lookup_set;
   logic [BANKS-1:0]      bank_capture;
-  logic [TAG_W-1:0]      bank_s2_tag;
+  logic [TAG_W-1:0]      bank_s1_tag;
   logic [BANK_SET_W-1:0] bank_s2_set;
   logic [BANKS-1:0][3:0] bank_hit_ways;
   logic [BANKS-1:0][1:0] bank_victim_way;
@@ -251,6 +251,10 @@ module stpw
   logic                  bank_sweep;
   logic [4:0]            bank_sweep_index;
   logic [BANKS-1:0][511:0] bank_lines;
+  logic [BANKS-1:0]      bank_write_pending;
+  logic [BANKS-1:0]      bank_write_fill;
+  logic [BANKS-1:0][BANK_SET_W-1:0] bank_write_set;
+  logic [BANKS-1:0][1:0] bank_write_way;
   logic [511:0]          write_line;
 
   // Pipeline and merge
@@ -596,7 +600,7 @@ module stpw
       .lookup      (bank_lookup[b]),
       .lookup_set  (bank_lookup_set),
       .capture     (bank_capture[b]),
-      .s2_tag      (bank_s2_tag),
+      .s1_tag      (bank_s1_tag),
       .s2_set      (bank_s2_set),
       .hit_ways    (bank_hit_ways[b]),
       .victim_way  (bank_victim_way[b]),
@@ -614,6 +618,10 @@ module stpw
       .update_set  (bank_update_set),
       .update_way  (bank_update_way),
       .write_line  (write_line),
+      .write_pending (bank_write_pending[b]),
+      .write_fill    (bank_write_fill[b]),
+      .write_set     (bank_write_set[b]),
+      .write_way     (bank_write_way[b]),
       .sweep       (bank_sweep),
       .sweep_index (bank_sweep_index)
     );
@@ -786,7 +794,7 @@ module stpw
     .bank_lookup           (bank_lookup),
     .bank_lookup_set       (bank_lookup_set),
     .bank_capture          (bank_capture),
-    .bank_s2_tag           (bank_s2_tag),
+    .bank_s1_tag           (bank_s1_tag),
     .bank_s2_set           (bank_s2_set),
     .bank_hit_ways         (bank_hit_ways),
     .bank_victim_way       (bank_victim_way),
@@ -804,6 +812,10 @@ module stpw
     .bank_update_way       (bank_update_way),
     .bank_sweep            (bank_sweep),
     .bank_sweep_index      (bank_sweep_index),
+    .bank_write_pending    (bank_write_pending),
+    .bank_write_fill       (bank_write_fill),
+    .bank_write_set        (bank_write_set),
+    .bank_write_way        (bank_write_way),
     .load_read_request     (load_read_request),
     .load_read_index       (load_read_index),
     .load_read_first       (load_read_first),

@@ -11,11 +11,11 @@ module stpw_cache_bank
   input  logic                  lookup,
   input  logic [BANK_SET_W-1:0] lookup_set,
 
-  // Tags captured for S2
+  // Way compare of the request in S1, captured for S2
   input  logic                  capture,
+  input  logic [TAG_W-1:0]      s1_tag,
 
-  // Way compare in S2
-  input  logic [TAG_W-1:0]      s2_tag,
+  // Hit and victim of the request in S2
   input  logic [BANK_SET_W-1:0] s2_set,
   output logic [3:0]            hit_ways,
   output logic [1:0]            victim_way,
@@ -44,15 +44,21 @@ module stpw_cache_bank
   // Line written by a fill or an update
   input  logic [511:0]          write_line,
 
+  // Write held in the write register
+  output logic                  write_pending,
+  output logic                  write_fill,
+  output logic [BANK_SET_W-1:0] write_set,
+  output logic [1:0]            write_way,
+
   // Tag sweep
   input  logic                  sweep,
   input  logic [4:0]            sweep_index
 );
 
-  // Tags of the set in S2
-  logic [45:0]  tags_01_q;
-  logic [45:0]  tags_23_q;
-  logic [3:0]   way_valid;
+  // Way compare and victim
+  logic [3:0]   s1_hit_ways;
+  logic [3:0]   hit_ways_q;
+  logic [3:0]   way_valid_q;
   logic [1:0]   hit_way;
   logic [1:0]   round_robin_q;
   logic [GROUPS-1:0][45:0] tag_rdata_01;
@@ -67,11 +73,16 @@ module stpw_cache_bank
   logic         read_pair_q;
   logic         output_clk;
 
-  // Data macro access of this cycle
-  logic         data_enable;
-  logic         data_write;
-  logic [1:0]   data_way;
-  logic [BANK_SET_W-1:0] data_set;
+  // Write register
+  logic         write_load;
+  logic         write_valid_q;
+  logic         write_update_q;
+  logic [BANK_SET_W-1:0] write_set_q;
+  logic [1:0]   write_way_q;
+  logic [GROUPS-1:0][1:0] write_enable_q;
+  logic [5:0]   write_addr_q;
+  logic         write_clk;
+  logic [511:0] write_data_q;
 
   // Tag write of this cycle
   logic         tag_write;
@@ -84,19 +95,27 @@ module stpw_cache_bank
     return (GROUPS > 1) ? set[BANK_SET_W-1] : 1'b0;
   endfunction
 
-  // Compare the four ways
-  assign way_valid = {tags_23_q[45], tags_23_q[22], tags_01_q[45], tags_01_q[22]};
-  assign hit_ways[0] = tags_01_q[22] && tags_01_q[21:0] == s2_tag;
-  assign hit_ways[1] = tags_01_q[45] && tags_01_q[44:23] == s2_tag;
-  assign hit_ways[2] = tags_23_q[22] && tags_23_q[21:0] == s2_tag;
-  assign hit_ways[3] = tags_23_q[45] && tags_23_q[44:23] == s2_tag;
-  assign hit_way = {hit_ways[3] || hit_ways[2], hit_ways[3] || hit_ways[1]};
+  // Compare the four ways in S1, straight from the tag outputs, so that S2 starts from registers
+  assign s1_hit_ways[0] = group_rdata_01[22] && group_rdata_01[21:0] == s1_tag;
+  assign s1_hit_ways[1] = group_rdata_01[45] && group_rdata_01[44:23] == s1_tag;
+  assign s1_hit_ways[2] = group_rdata_23[22] && group_rdata_23[21:0] == s1_tag;
+  assign s1_hit_ways[3] = group_rdata_23[45] && group_rdata_23[44:23] == s1_tag;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      hit_ways_q <= s1_hit_ways;
+      way_valid_q <= {group_rdata_23[45], group_rdata_23[22], group_rdata_01[45], group_rdata_01[22]};
+    end
+  end
+
+  assign hit_ways = hit_ways_q;
+  assign hit_way = {hit_ways_q[3] || hit_ways_q[2], hit_ways_q[3] || hit_ways_q[1]};
 
   // Victim: the first invalid way, else the next in turn
   always_comb begin
     victim_way = round_robin_q;
     for (int w = 3; w >= 0; w--) begin
-      if (!way_valid[w]) begin
+      if (!way_valid_q[w]) begin
         victim_way = 2'(w);
       end
     end
@@ -111,21 +130,53 @@ module stpw_cache_bank
     end
   end
 
-  // Capture the tags read at the previous edge
+  // Load the write register from the shared write line. The macros take its write in the next
+  // cycle that no hit reads this bank, and a read always goes first to keep the hit latency.
+  assign write_load = fill || update;
+
   always_ff @(posedge clk) begin
-    if (capture) begin
-      tags_01_q <= group_rdata_01;
-      tags_23_q <= group_rdata_23;
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
+    end
+    else if (write_load) begin
+      write_valid_q <= 1'b1;
+    end
+    else if (!read) begin
+      write_valid_q <= 1'b0;
     end
   end
 
-  // One data access per cycle: a hit read, a fill write or an update write
-  assign data_enable = read || fill || update;
-  assign data_write = fill || update;
-  assign data_way = read ? hit_way : fill ? fill_way : update_way;
-  assign data_set = read ? s2_set : fill ? fill_set : update_set;
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      write_update_q <= update;
+      write_set_q <= fill ? fill_set : update_set;
+      write_way_q <= fill ? fill_way : update_way;
+      write_addr_q <= fill ? {fill_way[0], fill_set[4:0]} : {update_way[0], update_set[4:0]};
+      for (int g = 0; g < GROUPS; g++) begin
+        write_enable_q[g][0] <= group_of(fill ? fill_set : update_set) == 1'(g) && !(fill ? fill_way[1] : update_way[1]);
+        write_enable_q[g][1] <= group_of(fill ? fill_set : update_set) == 1'(g) && (fill ? fill_way[1] : update_way[1]);
+      end
+    end
+  end
 
-  // Tag writes: sweep, then invalidate, then fill
+  stpw_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data_q <= write_line;
+  end
+
+  assign write_pending = write_valid_q;
+  assign write_fill = write_valid_q && !write_update_q;
+  assign write_set = write_set_q;
+  assign write_way = write_way_q;
+
+  // Tag writes: sweep, then invalidate, then fill. A fill writes its tag when it loads the write
+  // register, and a lookup of its set is sent back from S1 until the data is in the macros.
   assign tag_write = invalidate || fill;
   assign tag_way = invalidate ? invalidate_way : fill_way;
   assign tag_set = invalidate ? invalidate_set : fill_set;
@@ -134,11 +185,18 @@ module stpw_cache_bank
                                              : (tag_way[0] ? 46'h3FFF_FF80_0000 : 46'h0000_007F_FFFF);
 
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
-    logic group_data;
-    logic group_tag;
+    logic       group_tag;
+    logic [1:0] pair_read;
+    logic [1:0] pair_enable;
+    logic [5:0] data_addr;
 
-    assign group_data = data_enable && group_of(data_set) == 1'(g);
     assign group_tag = tag_write && group_of(tag_set) == 1'(g);
+
+    // Select the hit read, else the held write
+    assign pair_read[0] = group_of(s2_set) == 1'(g) && !hit_way[1];
+    assign pair_read[1] = group_of(s2_set) == 1'(g) && hit_way[1];
+    assign pair_enable = read ? pair_read : (write_valid_q ? write_enable_q[g] : 2'b00);
+    assign data_addr = read ? {hit_way[0], s2_set[4:0]} : write_addr_q;
 
     stpw_regfile_32x46 u_tag_ways01 (
       .clk   (clk),
@@ -164,37 +222,37 @@ module stpw_cache_bank
 
     stpw_ram_64x256 u_data_pair0_lo (
       .clk   (clk),
-      .ce    (group_data && !data_way[1]),
-      .we    (data_write),
-      .addr  ({data_way[0], data_set[4:0]}),
-      .wdata (write_line[255:0]),
+      .ce    (pair_enable[0]),
+      .we    (!read),
+      .addr  (data_addr),
+      .wdata (write_data_q[255:0]),
       .rdata (pair0_rdata[g][255:0])
     );
 
     stpw_ram_64x256 u_data_pair0_hi (
       .clk   (clk),
-      .ce    (group_data && !data_way[1]),
-      .we    (data_write),
-      .addr  ({data_way[0], data_set[4:0]}),
-      .wdata (write_line[511:256]),
+      .ce    (pair_enable[0]),
+      .we    (!read),
+      .addr  (data_addr),
+      .wdata (write_data_q[511:256]),
       .rdata (pair0_rdata[g][511:256])
     );
 
     stpw_ram_64x256 u_data_pair1_lo (
       .clk   (clk),
-      .ce    (group_data && data_way[1]),
-      .we    (data_write),
-      .addr  ({data_way[0], data_set[4:0]}),
-      .wdata (write_line[255:0]),
+      .ce    (pair_enable[1]),
+      .we    (!read),
+      .addr  (data_addr),
+      .wdata (write_data_q[255:0]),
       .rdata (pair1_rdata[g][255:0])
     );
 
     stpw_ram_64x256 u_data_pair1_hi (
       .clk   (clk),
-      .ce    (group_data && data_way[1]),
-      .we    (data_write),
-      .addr  ({data_way[0], data_set[4:0]}),
-      .wdata (write_line[511:256]),
+      .ce    (pair_enable[1]),
+      .we    (!read),
+      .addr  (data_addr),
+      .wdata (write_data_q[511:256]),
       .rdata (pair1_rdata[g][511:256])
     );
   end
@@ -260,13 +318,17 @@ module stpw_cache_bank
   // Port checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(read && (fill || update)) && !(fill && update))
-        else $error("two data accesses in one bank at one edge");
+      assert (!(fill && update))
+        else $error("fill and update loaded into the write register at one edge");
+      assert (!(write_load && write_valid_q && read))
+        else $error("write register loaded while its write waits");
+      assert (!(read && write_valid_q && !write_update_q && write_way_q == hit_way && write_set_q == s2_set))
+        else $error("hit read of a line whose fill is still in the write register");
       assert (!(sweep && (invalidate || fill)) && !(invalidate && fill))
         else $error("two tag writes in one bank at one edge");
-      assert (!read || |hit_ways)
+      assert (!read || |hit_ways_q)
         else $error("data read without a hit");
-      assert (!read || $countones(hit_ways) <= 1)
+      assert (!read || $countones(hit_ways_q) <= 1)
         else $error("line held in two ways");
     end
   end

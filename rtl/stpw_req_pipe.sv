@@ -96,7 +96,7 @@ module stpw_req_pipe
   output logic [BANKS-1:0]      bank_lookup,
   output logic [BANK_SET_W-1:0] bank_lookup_set,
   output logic [BANKS-1:0]      bank_capture,
-  output logic [TAG_W-1:0]      bank_s2_tag,
+  output logic [TAG_W-1:0]      bank_s1_tag,
   output logic [BANK_SET_W-1:0] bank_s2_set,
   input  logic [BANKS-1:0][3:0] bank_hit_ways,
   input  logic [BANKS-1:0][1:0] bank_victim_way,
@@ -114,6 +114,10 @@ module stpw_req_pipe
   output logic [1:0]            bank_update_way,
   output logic                  bank_sweep,
   output logic [4:0]            bank_sweep_index,
+  input  logic [BANKS-1:0]      bank_write_pending,
+  input  logic [BANKS-1:0]      bank_write_fill,
+  input  logic [BANKS-1:0][BANK_SET_W-1:0] bank_write_set,
+  input  logic [BANKS-1:0][1:0] bank_write_way,
 
   // Store-data read port
   output logic                  load_read_request,
@@ -178,6 +182,7 @@ module stpw_req_pipe
   logic [SB_ENTRIES-1:0] s0_match_open;
   logic [SB_ENTRIES-1:0] s1_spare_entry;
   logic                  s0_collided;
+  logic                  s0_fill_held;
 
   // S1
   logic                  s1_valid_q;
@@ -287,6 +292,9 @@ module stpw_req_pipe
   logic [BANK_SET_W-1:0] writeback_set_q;
   logic [1:0]            writeback_way_q;
   logic                  writeback_go;
+  logic [BANKS-1:0]      s2_may_read;
+  logic [BANKS-1:0]      bank_write_ready;
+  logic [BANKS-1:0]      update_written;
 
   // Fill install
   logic [3:0]            fill_protected;
@@ -380,6 +388,10 @@ module stpw_req_pipe
   assign s0_collided = (s3_invalidate_q && s3_bank_q == s0_bank && s3_set_q == s0_set)
                     || (fill_request && fill_bank == s0_bank && fill_set == s0_set);
 
+  // A fill writes its tag one or more cycles before its data leaves the bank's write register.
+  // Send a lookup of that set back from S1, so that no hit reads the macros before the data is in.
+  assign s0_fill_held = bank_write_fill[s0_bank] && bank_write_set[s0_bank] == s0_set;
+
   // An entry freed at this edge leaves every match taken before it
   assign freed_onehot = sb_freed ? (SB_ENTRIES'(1) << sb_freed_index) : '0;
 
@@ -393,27 +405,24 @@ module stpw_req_pipe
     end
   end
 
+  // S1 never holds, so its fields load in every cycle and count only while s1_valid_q is set.
+  // This keeps the S0 decision off the data inputs of the S1 fields.
   always_ff @(posedge clk) begin
-    if (s0_advance) begin
-      s1_source_q <= s0_source;
-      s1_line_q <= s0_line;
-      s1_tag_q <= s0_tag;
-      s1_write_q <= s0_store;
-      s1_region_fault_q <= s0_region_fault;
-      s1_invalid_q <= s0_invalid && s0_source != SOURCE_UPDATE;
-      s1_collided_q <= s0_collided;
-      s1_alloc_index_q <= sb_alloc_index;
-      if (s0_source == SOURCE_HOST) begin
-        s1_match_open_q <= s0_match_open;
-        s1_match_held_q <= sb_head_match_held & ~freed_onehot;
-      end
-      else begin
-        s1_match_open_q <= '0;
-        s1_match_held_q <= '0;
-      end
+    s1_source_q <= s0_source;
+    s1_line_q <= s0_line;
+    s1_tag_q <= s0_tag;
+    s1_write_q <= s0_store;
+    s1_region_fault_q <= s0_region_fault;
+    s1_invalid_q <= s0_invalid && s0_source != SOURCE_UPDATE;
+    s1_collided_q <= s0_collided || s0_fill_held;
+    s1_alloc_index_q <= sb_alloc_index;
+    if (s0_source == SOURCE_HOST) begin
+      s1_match_open_q <= s0_match_open;
+      s1_match_held_q <= sb_head_match_held & ~freed_onehot;
     end
-    else if (sb_freed) begin
-      s1_match_held_q[sb_freed_index] <= 1'b0;
+    else begin
+      s1_match_open_q <= '0;
+      s1_match_held_q <= '0;
     end
   end
 
@@ -428,6 +437,7 @@ module stpw_req_pipe
   assign s1_write_valid = s1_target_valid;
   assign s1_write_line = s1_line_q;
   assign gt_s1_line = s1_line_q;
+  assign bank_s1_tag = s1_line_q[LINE_W-1:7];
 
   // Forward the allocation that S2 makes at this edge
   assign s1_gt_valid = gt_s1_match_valid || (s2_load_alloc || s2_prefetch_alloc) && s2_line_q == s1_line_q;
@@ -532,7 +542,6 @@ module stpw_req_pipe
   // Compare, check and decide in S2
   assign s2_bank = s2_line_q[BANK_W-1:0];
   assign s2_set = s2_line_q[6:BANK_W];
-  assign bank_s2_tag = s2_line_q[LINE_W-1:7];
   assign bank_s2_set = s2_set;
   assign s2_hit_ways = bank_hit_ways[s2_bank];
   assign s2_hit = |s2_hit_ways;
@@ -680,8 +689,19 @@ module stpw_req_pipe
   assign gt_get_push_node = s3_node_q;
   assign gt_get_push_remote = s3_remote_q;
 
-  // Write the merged line back when no lookup reads the bank; a miss in S2 ends the update at once
-  assign writeback_go = writeback_q && !(s2_read_now && s2_bank == writeback_bank_q);
+  // A bank's write register takes a line when it is empty or surely empties at this edge, which it
+  // does unless S2 holds a hit that may read the bank. The decision uses no part of the S2 outcome.
+  for (genvar b = 0; b < BANKS; b++) begin : gen_write_ready
+    assign s2_may_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && s2_hit
+                         && (s2_load || s2_source_q == SOURCE_UPDATE);
+    assign bank_write_ready[b] = !bank_write_pending[b] || !s2_may_read[b];
+    assign update_written[b] = bank_write_pending[b] && !bank_write_fill[b] && !bank_read[b];
+  end
+
+  // Send the merged line to the write register. The update is done when the macros take it, and a
+  // miss in S2 ends it at once. The entry stays live until then, so a load before the write lays
+  // the put's bytes over the old line.
+  assign writeback_go = writeback_q && bank_write_ready[writeback_bank_q];
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_update
     assign bank_update[b] = writeback_go && writeback_bank_q == BANK_W'(b);
@@ -689,7 +709,7 @@ module stpw_req_pipe
 
   assign bank_update_set = writeback_set_q;
   assign bank_update_way = writeback_way_q;
-  assign update_done = writeback_go || (s2_advance && s2_source_q == SOURCE_UPDATE && !s2_hit);
+  assign update_done = |update_written || (s2_advance && s2_source_q == SOURCE_UPDATE && !s2_hit);
 
   // Entries whose store has yet to write its bytes or descriptor
   assign sb_busy = s1_target_onehot
@@ -711,6 +731,9 @@ module stpw_req_pipe
     if (writeback_q && writeback_bank_q == fill_bank && writeback_set_q == fill_set) begin
       fill_protected[writeback_way_q] = 1'b1;
     end
+    if (bank_write_pending[fill_bank] && !bank_write_fill[fill_bank] && bank_write_set[fill_bank] == fill_set) begin
+      fill_protected[bank_write_way[fill_bank]] = 1'b1;
+    end
     fill_way_final = fill_way;
     if (fill_protected[fill_way]) begin
       for (int w = 3; w >= 0; w--) begin
@@ -721,8 +744,7 @@ module stpw_req_pipe
     end
   end
 
-  assign fill_go = fill_request && !sweep_active && !writeback_go
-                && !(s2_read_now && s2_bank == fill_bank)
+  assign fill_go = fill_request && !sweep_active && !writeback_go && bank_write_ready[fill_bank]
                 && !(s3_invalidate_q && s3_bank_q == fill_bank);
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_fill
@@ -745,8 +767,10 @@ module stpw_req_pipe
     if (rst_n) begin
       assert (!(s0_valid && s0_source == SOURCE_HOST && $countones(s0_match_open) > 1))
         else $error("request matches two open store entries");
-      assert (!(s2_read_now && s2_bank == fill_bank && fill_go))
-        else $error("fill and lookup share a data port");
+      assert (!(fill_go && bank_write_pending[fill_bank] && s2_read_now && s2_bank == fill_bank))
+        else $error("fill loaded into a write register that cannot empty");
+      assert ($countones(update_written) <= 1)
+        else $error("two update writes at one edge");
       assert (!(sb_write && !sb_entry_open[sb_write_index]))
         else $error("store written into a closed entry");
       assert (!(gt_waiter_add && !gt_waiter_ready))
