@@ -129,6 +129,7 @@ module stpw
   logic [SB_ENTRIES-1:0] sb_entry_open;
   logic                  sb_write;
   logic [SB_INDEX_W-1:0] sb_write_index;
+  logic [SB_ENTRIES-1:0] sb_write_target;
   logic                  sb_write_alloc;
   logic [7:0]            sb_write_chunks;
   logic                  sb_write_older_valid;
@@ -170,6 +171,7 @@ module stpw
   logic [LINE_W-1:0]     gt_s1_line;
   logic                  gt_s1_match_valid;
   logic [GT_INDEX_W-1:0] gt_s1_match_index;
+  logic                  gt_s1_match_joinable;
   logic [GT_ENTRIES-1:0] gt_entry_live;
   logic [GT_ENTRIES-1:0] gt_entry_merged;
   logic                  gt_alloc_ready;
@@ -469,6 +471,7 @@ module stpw
     .entry_open        (sb_entry_open),
     .write             (sb_write),
     .write_index       (sb_write_index),
+    .write_target      (sb_write_target),
     .write_alloc       (sb_write_alloc),
     .write_be          (s1_be),
     .write_data        (s1_data),
@@ -523,6 +526,7 @@ module stpw
     .s1_line             (gt_s1_line),
     .s1_match_valid      (gt_s1_match_valid),
     .s1_match_index      (gt_s1_match_index),
+    .s1_match_joinable   (gt_s1_match_joinable),
     .entry_live          (gt_entry_live),
     .entry_merged        (gt_entry_merged),
     .alloc_ready         (gt_alloc_ready),
@@ -752,6 +756,7 @@ module stpw
     .sb_entry_open         (sb_entry_open),
     .sb_write              (sb_write),
     .sb_write_index        (sb_write_index),
+    .sb_write_target       (sb_write_target),
     .sb_write_alloc        (sb_write_alloc),
     .sb_write_chunks       (sb_write_chunks),
     .sb_write_older_valid  (sb_write_older_valid),
@@ -771,6 +776,9 @@ module stpw
     .gt_s1_line            (gt_s1_line),
     .gt_s1_match_valid     (gt_s1_match_valid),
     .gt_s1_match_index     (gt_s1_match_index),
+    .gt_s1_match_joinable  (gt_s1_match_joinable),
+    .gt_merge              (gt_merge),
+    .gt_merge_index        (gt_decode_index),
     .gt_entry_live         (gt_entry_live),
     .gt_entry_merged       (gt_entry_merged),
     .gt_alloc_ready        (gt_alloc_ready),

@@ -10,6 +10,7 @@ module stpw_get_tracker
   input  logic [LINE_W-1:0]     s1_line,
   output logic                  s1_match_valid,
   output logic [GT_INDEX_W-1:0] s1_match_index,
+  output logic                  s1_match_joinable,
 
   // Entry state seen by S2
   output logic [GT_ENTRIES-1:0] entry_live,
@@ -129,6 +130,9 @@ module stpw_get_tracker
   assign entry_live = live;
   assign s1_match_valid = |s1_hit;
   assign s1_match_index = index_of_32(s1_hit);
+
+  // The matched entry still takes loads after this edge: not merged, and not merging now
+  assign s1_match_joinable = |(s1_hit & ~entry_merged & ~(merge ? GT_ENTRIES'(1) << decode_index : '0));
   assign check_live = |check_hit;
   assign window_live = |in_window;
 

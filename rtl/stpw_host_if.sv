@@ -76,7 +76,10 @@ module stpw_host_if
   logic [1:0] write_slot;
   logic [2:0] occupancy;
   logic [2:0] room_needed;
-  logic [1:0] head_slot;
+  logic [1:0] read_slot_next;
+  logic       s1_host_next;
+  logic [1:0] head_slot_next;
+  logic [INGRESS_DEPTH-1:0] head_select_q;
   logic [57:0] head_slot_addr;
   logic       ready_out;
 
@@ -163,37 +166,36 @@ module stpw_host_if
       last_slot_q <= write_slot;
       count_q <= 2'(occupancy - {2'b0, s1_retire});
       ready_q <= accept_enable && room_needed < 3'(INGRESS_DEPTH);
-      if (s1_retire) begin
-        read_slot_q <= next_slot(read_slot_q);
-      end
-      if (head_take) begin
-        s1_host_q <= 1'b1;
-      end
-      else if (s1_retire || s1_bounce) begin
-        s1_host_q <= 1'b0;
-      end
+      read_slot_q <= read_slot_next;
+      s1_host_q <= s1_host_next;
+    end
+  end
+
+  assign read_slot_next = s1_retire ? next_slot(read_slot_q) : read_slot_q;
+  assign s1_host_next = head_take || (s1_host_q && !s1_retire && !s1_bounce);
+  assign head_slot_next = s1_host_next ? next_slot(read_slot_next) : read_slot_next;
+
+  // Keep the head slot as a one-hot select, so that the head line leaves one gate after a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select_q <= INGRESS_DEPTH'(1);
+    end
+    else begin
+      head_select_q <= INGRESS_DEPTH'(1) << head_slot_next;
     end
   end
 
   // Present the oldest request not yet in S1
-  assign head_slot = s1_host_q ? next_slot(read_slot_q) : read_slot_q;
   assign head_valid = occupancy > {2'b0, s1_host_q};
   always_comb begin
-    case (head_slot)
-      2'd0: head_slot_addr = slot_addr[0];
-      2'd1: head_slot_addr = slot_addr[1];
-      default: head_slot_addr = slot_addr[2];
-    endcase
-    case (head_slot)
-      2'd0: head_write = slot_write[0];
-      2'd1: head_write = slot_write[1];
-      default: head_write = slot_write[2];
-    endcase
-    case (head_slot)
-      2'd0: head_tag = slot_tag[0];
-      2'd1: head_tag = slot_tag[1];
-      default: head_tag = slot_tag[2];
-    endcase
+    head_slot_addr = '0;
+    head_write = 1'b0;
+    head_tag = '0;
+    for (int s = 0; s < INGRESS_DEPTH; s++) begin
+      head_slot_addr = head_slot_addr | (head_select_q[s] ? slot_addr[s] : '0);
+      head_write = head_write | (head_select_q[s] && slot_write[s]);
+      head_tag = head_tag | (head_select_q[s] ? slot_tag[s] : '0);
+    end
     case (read_slot_q)
       2'd0: s1_be = slot_be[0];
       2'd1: s1_be = slot_be[1];
@@ -309,6 +311,8 @@ module stpw_host_if
         else $error("S1 host request retired while S1 holds none");
       assert (occupancy <= 3'(INGRESS_DEPTH))
         else $error("ingress queue overflow");
+      assert (head_select_q == INGRESS_DEPTH'(1) << (s1_host_q ? next_slot(read_slot_q) : read_slot_q))
+        else $error("ingress head select out of step");
     end
   end
 

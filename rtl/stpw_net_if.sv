@@ -93,7 +93,10 @@ module stpw_net_if
   logic [1:0] write_slot;
   logic [2:0] occupancy;
   logic [2:0] room_needed;
-  logic [1:0] decode_slot;
+  logic [1:0] read_slot_next;
+  logic       serving_next;
+  logic [1:0] decode_slot_next;
+  logic [INGRESS_DEPTH-1:0] decode_select_q;
   logic       ready_out;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
@@ -233,32 +236,34 @@ module stpw_net_if
       last_slot_q <= write_slot;
       count_q <= 2'(occupancy - {2'b0, serve_retire});
       ready_q <= room_needed < 3'(INGRESS_DEPTH);
-      if (serve_retire) begin
-        read_slot_q <= next_slot(read_slot_q);
-      end
-      if (decode_take) begin
-        serving_q <= 1'b1;
-      end
-      else if (serve_retire) begin
-        serving_q <= 1'b0;
-      end
+      read_slot_q <= read_slot_next;
+      serving_q <= serving_next;
+    end
+  end
+
+  assign read_slot_next = serve_retire ? next_slot(read_slot_q) : read_slot_q;
+  assign serving_next = decode_take || (serving_q && !serve_retire);
+  assign decode_slot_next = serving_next ? next_slot(read_slot_next) : read_slot_next;
+
+  // Keep the decoded slot as a one-hot select, so that the tag leaves one gate after a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decode_select_q <= INGRESS_DEPTH'(1);
+    end
+    else begin
+      decode_select_q <= INGRESS_DEPTH'(1) << decode_slot_next;
     end
   end
 
   // Decode the oldest response not yet served
-  assign decode_slot = serving_q ? next_slot(read_slot_q) : read_slot_q;
   assign decode_valid = occupancy > {2'b0, serving_q};
   always_comb begin
-    case (decode_slot)
-      2'd0: decode_tag = slot_tag[0];
-      2'd1: decode_tag = slot_tag[1];
-      default: decode_tag = slot_tag[2];
-    endcase
-    case (decode_slot)
-      2'd0: decode_err = slot_err[0];
-      2'd1: decode_err = slot_err[1];
-      default: decode_err = slot_err[2];
-    endcase
+    decode_tag = '0;
+    decode_err = 1'b0;
+    for (int s = 0; s < INGRESS_DEPTH; s++) begin
+      decode_tag = decode_tag | (decode_select_q[s] ? slot_tag[s] : '0);
+      decode_err = decode_err | (decode_select_q[s] && slot_err[s]);
+    end
     case (read_slot_q)
       2'd0: serve_data = slot_data[0];
       2'd1: serve_data = slot_data[1];
@@ -271,6 +276,8 @@ module stpw_net_if
     if (rst_n) begin
       assert (occupancy <= 3'(INGRESS_DEPTH))
         else $error("response queue overflow");
+      assert (decode_select_q == INGRESS_DEPTH'(1) << (serving_q ? next_slot(read_slot_q) : read_slot_q))
+        else $error("response decode select out of step");
       assert (!(decode_take && !decode_valid))
         else $error("response decoded while none waits");
       assert (!(serve_retire && !serving_q))

@@ -50,6 +50,7 @@ module stpw_req_pipe
   input  logic [SB_ENTRIES-1:0] sb_entry_open,
   output logic                  sb_write,
   output logic [SB_INDEX_W-1:0] sb_write_index,
+  output logic [SB_ENTRIES-1:0] sb_write_target,
   output logic                  sb_write_alloc,
   output logic [7:0]            sb_write_chunks,
   output logic                  sb_write_older_valid,
@@ -71,6 +72,9 @@ module stpw_req_pipe
   output logic [LINE_W-1:0]     gt_s1_line,
   input  logic                  gt_s1_match_valid,
   input  logic [GT_INDEX_W-1:0] gt_s1_match_index,
+  input  logic                  gt_s1_match_joinable,
+  input  logic                  gt_merge,
+  input  logic [GT_INDEX_W-1:0] gt_merge_index,
   input  logic [GT_ENTRIES-1:0] gt_entry_live,
   input  logic [GT_ENTRIES-1:0] gt_entry_merged,
   input  logic                  gt_alloc_ready,
@@ -203,7 +207,9 @@ module stpw_req_pipe
   logic [SB_ENTRIES-1:0] s1_target_onehot;
   logic [SB_INDEX_W-1:0] s1_target_index;
   logic                  s1_target_valid;
+  logic                  s1_target_closed;
   logic                  s1_gt_valid;
+  logic                  s1_gt_joinable;
   logic [GT_INDEX_W-1:0] s1_gt_index;
   logic [SB_ENTRIES-1:0] s1_held_live;
   logic [SB_ENTRIES-1:0] freed_onehot;
@@ -219,11 +225,12 @@ module stpw_req_pipe
   logic                  s2_region_fault_q;
   logic                  s2_invalid_q;
   logic [15:0]           s2_node_q;
-  logic [22:0]           s2_size_q;
+  logic                  s2_size_fault_q;
   logic [3:0]            s2_depth_q;
   logic                  s2_update_mode_q;
   logic [REMOTE_W-1:0]   s2_base_q;
   logic                  s2_gt_valid_q;
+  logic                  s2_joinable_q;
   logic [GT_INDEX_W-1:0] s2_gt_index_q;
   logic                  s2_older_valid_q;
   logic [SB_INDEX_W-1:0] s2_older_index_q;
@@ -256,11 +263,14 @@ module stpw_req_pipe
   logic                  s2_replay;
   logic                  s2_leave;
   logic                  s2_read_now;
+  logic                  s2_read_ready;
   logic                  s2_invalidate_now;
   logic                  s2_load_alloc;
   logic                  s2_prefetch_alloc;
   logic [REMOTE_W-1:0]   s2_remote;
   logic                  same_line_q;
+  logic                  s0_same_s1;
+  logic                  s0_same_s2;
 
   // S3 to S5
   logic                  s3_cpl_q;
@@ -435,6 +445,10 @@ module stpw_req_pipe
   assign s1_target_valid = s1_store;
   assign s1_target_onehot = s1_store ? (s1_coalesce ? s1_match_open_q : (SB_ENTRIES'(1) << s1_alloc_index_q)) : '0;
   assign s1_write_valid = s1_target_valid;
+
+  // A store whose entry closed meanwhile tries again; the one-hot form keeps the index off the path
+  assign s1_target_closed = s1_store && (|(s1_match_open_q & ~sb_entry_open)
+                                         || !s1_coalesce && !sb_entry_open[s1_alloc_index_q]);
   assign s1_write_line = s1_line_q;
   assign gt_s1_line = s1_line_q;
   assign bank_s1_tag = s1_line_q[LINE_W-1:7];
@@ -442,11 +456,12 @@ module stpw_req_pipe
   // Forward the allocation that S2 makes at this edge
   assign s1_gt_valid = gt_s1_match_valid || (s2_load_alloc || s2_prefetch_alloc) && s2_line_q == s1_line_q;
   assign s1_gt_index = ((s2_load_alloc || s2_prefetch_alloc) && s2_line_q == s1_line_q) ? gt_alloc_index : gt_s1_match_index;
+  assign s1_gt_joinable = gt_s1_match_joinable || (s2_load_alloc || s2_prefetch_alloc) && s2_line_q == s1_line_q;
 
   // S1 never holds: it moves on or returns to S0
   assign s1_bounce_any = (s2_valid_q && !s2_leave) || s2_replay || s1_collided_q
                       || (fill_request && fill_bank == s1_bank && fill_set == s1_set)
-                      || (s1_target_valid && !sb_entry_open[s1_target_index]);
+                      || s1_target_closed;
   assign s1_advance = s1_valid_q && !s1_bounce_any;
   assign s1_retire = s1_advance && s1_source_q == SOURCE_HOST;
   assign s1_bounce = s1_valid_q && !s1_advance && s1_source_q == SOURCE_HOST;
@@ -456,6 +471,7 @@ module stpw_req_pipe
   assign s1_held_live = s1_match_held_q & ~freed_onehot;
   assign sb_write = s1_advance && s1_target_valid;
   assign sb_write_index = s1_target_index;
+  assign sb_write_target = s1_target_onehot;
   assign sb_write_alloc = !s1_coalesce;
   assign sb_write_older_valid = |s1_held_live;
   assign sb_write_older_index = index_of_64(s1_held_live);
@@ -492,7 +508,7 @@ module stpw_req_pipe
       s2_region_fault_q <= s1_region_fault_q;
       s2_invalid_q <= s1_invalid_q;
       s2_node_q <= table_lo[15:0];
-      s2_size_q <= table_lo[38:16];
+      s2_size_fault_q <= {1'b0, s1_line_q[OFFSET_W-1:0]} >= table_lo[38:16];
       s2_depth_q <= table_lo[43:40];
       s2_update_mode_q <= table_lo[48];
       s2_base_q <= table_hi[63:6];
@@ -501,6 +517,17 @@ module stpw_req_pipe
       s2_alloc_q <= s1_store && !s1_coalesce;
       s2_target_valid_q <= s1_target_valid;
       s2_target_index_q <= s1_target_index;
+    end
+  end
+
+  // Keep whether the matched get entry still takes loads. It stops only at its merge, because an
+  // entry is freed only after it has merged, and a load whose entry stopped leaves S2 at once.
+  always_ff @(posedge clk) begin
+    if (s1_advance) begin
+      s2_joinable_q <= s1_gt_joinable;
+    end
+    else if (gt_merge && gt_merge_index == s2_gt_index_q) begin
+      s2_joinable_q <= 1'b0;
     end
   end
 
@@ -548,19 +575,21 @@ module stpw_req_pipe
   assign s2_hit_way = {s2_hit_ways[3] || s2_hit_ways[2], s2_hit_ways[3] || s2_hit_ways[1]};
   assign s2_load = s2_source_q == SOURCE_HOST && !s2_write_q || s2_source_q == SOURCE_REPLAY;
   assign s2_early_fault = s2_region_fault_q || s2_invalid_q;
-  assign s2_size_fault = {1'b0, s2_line_q[OFFSET_W-1:0]} >= s2_size_q;
+  assign s2_size_fault = s2_size_fault_q;
   assign s2_fault = s2_early_fault || s2_size_fault;
   assign s2_update_mode = s2_update_mode_q;
-  assign s2_joinable = s2_gt_valid_q && gt_entry_live[s2_gt_index_q] && !gt_entry_merged[s2_gt_index_q];
+  assign s2_joinable = s2_gt_valid_q && s2_joinable_q;
   assign s2_stale_gt = s2_gt_valid_q && !s2_joinable;
   assign s2_remote = s2_base_q + REMOTE_W'(s2_line_q[OFFSET_W-1:0]);
 
   // A load in S2 and a store in S1 for one line: the load waits for the store's write, which
-  // the read port must not meet. The compare is registered to keep it off the S2 decision.
+  // the read port must not meet. The compare is registered to keep it off the S2 decision, and
+  // both candidates are compared beside the S1 decision, which only picks one.
+  assign s0_same_s1 = s0_line == s1_line_q;
+  assign s0_same_s2 = s0_line == s2_line_q;
+
   always_ff @(posedge clk) begin
-    if (s0_advance) begin
-      same_line_q <= s0_line == (s1_advance ? s1_line_q : s2_line_q);
-    end
+    same_line_q <= s1_advance ? s0_same_s1 : s0_same_s2;
   end
 
   assign load_read_blocked = s1_store && same_line_q;
@@ -582,6 +611,13 @@ module stpw_req_pipe
 
   // Outcomes
   assign s2_read_now = s2_advance && s2_hit && (s2_load && !s2_fault || s2_source_q == SOURCE_UPDATE);
+
+  // Read the hit line before S2 knows whether it leaves: the macros see only the checks that a
+  // fill could wait on, not the completion credit or the store-data grant. A read that S2 then
+  // repeats only costs the write register a cycle, and nothing the load waits for needs that write.
+  assign s2_read_ready = s2_source_q == SOURCE_UPDATE
+                      || s2_load && !s2_fault && !s2_stale_gt && gt_waiter_ready
+                         && (s2_gt_valid_q || (gt_alloc_ready && gt_get_queue_ready));
   assign s2_invalidate_now = s2_advance && s2_source_q == SOURCE_HOST && s2_write_q && !s2_fault && s2_hit && !s2_update_mode;
   assign s2_load_alloc = s2_advance && s2_load && !s2_fault && !s2_hit && !s2_gt_valid_q;
   assign s2_prefetch_alloc = s2_advance && s2_source_q == SOURCE_PREFETCH && !s2_fault && !s2_hit && !s2_gt_valid_q
@@ -591,7 +627,7 @@ module stpw_req_pipe
   assign fault_event = s2_advance && (s2_load || s2_source_q == SOURCE_HOST) && s2_fault;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_s2_bank
-    assign bank_read[b] = s2_read_now && s2_bank == BANK_W'(b);
+    assign bank_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && |bank_hit_ways[b] && s2_read_ready;
     assign bank_invalidate[b] = s3_invalidate_q && s3_bank_q == BANK_W'(b);
     assign bank_victim_used[b] = (s2_load_alloc || s2_prefetch_alloc) && s2_bank == BANK_W'(b);
   end
@@ -767,8 +803,13 @@ module stpw_req_pipe
     if (rst_n) begin
       assert (!(s0_valid && s0_source == SOURCE_HOST && $countones(s0_match_open) > 1))
         else $error("request matches two open store entries");
-      assert (!(fill_go && bank_write_pending[fill_bank] && s2_read_now && s2_bank == fill_bank))
+      assert (!(fill_go && bank_write_pending[fill_bank] && bank_read[fill_bank]))
         else $error("fill loaded into a write register that cannot empty");
+      assert (!(s2_read_now && !bank_read[s2_bank]))
+        else $error("hit leaves S2 without its data read");
+      assert (!(s2_valid_q && s2_gt_valid_q
+                && s2_joinable_q != (gt_entry_live[s2_gt_index_q] && !gt_entry_merged[s2_gt_index_q])))
+        else $error("S2 get entry state out of step");
       assert ($countones(update_written) <= 1)
         else $error("two update writes at one edge");
       assert (!(sb_write && !sb_entry_open[sb_write_index]))

@@ -25,6 +25,7 @@ module stpw_store_buffer
   // Store write from S1
   input  logic                  write,
   input  logic [SB_INDEX_W-1:0] write_index,
+  input  logic [SB_ENTRIES-1:0] write_target,
   input  logic                  write_alloc,
   input  logic [63:0]           write_be,
   input  logic [511:0]          write_data,
@@ -380,7 +381,7 @@ module stpw_store_buffer
     logic undone_here;
 
     assign allocated_here = alloc && candidate_q[e];
-    assign written_here = write && write_index == SB_INDEX_W'(e);
+    assign written_here = write && write_target[e];
     assign undone_here = (undo_s1 && undo_s1_index == SB_INDEX_W'(e)) || (undo_s2 && undo_s2_index == SB_INDEX_W'(e));
 
     always_ff @(posedge clk) begin
@@ -522,6 +523,8 @@ module stpw_store_buffer
         else $error("line has two issued store entries");
       assert (!(write && !entry_open[write_index]))
         else $error("store written into an entry that is not open");
+      assert (!write || write_target == SB_ENTRIES'(1) << write_index)
+        else $error("store target and index disagree");
       assert (!(read_enable && write && read_index == write_index))
         else $error("store-data read and write meet on one entry");
       assert (!(ack && !ack_expected))
