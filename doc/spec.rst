@@ -165,10 +165,10 @@ A request moves through seven stages. In the table, edge n is the edge at which 
      - Host ingress register, choice of the request for S0, region and valid checks, store-buffer match, a store's new entry, tag read address and window table read
    * - S1
      - n + 1
-     - Tag and window table outputs, coalescing or the new entry kept, get-tracker match, a store's bytes written into its entry at the end of S1
+     - Tag and window table outputs, compare of the four ways, size check against the descriptor, coalescing or the new entry kept, get-tracker match, a store's bytes written into its entry at the end of S1
    * - S2
      - n + 2
-     - Compare of the four ways from the registered tags, size check against the descriptor, data macro address and enable for the hit pair, store-data read for a matched load, get join or allocation for a miss
+     - Registered hit and size fault, data macro address and enable for the hit pair, store-data read for a matched load, get join or allocation for a miss
    * - S3
      - n + 3
      - Data macro output, a store's invalidation written, node and remote address into a new store entry or get
@@ -182,7 +182,7 @@ A request moves through seven stages. In the table, edge n is the edge at which 
      - n + 6
      - Host egress register
 
-The tags are read at edge n + 1 with the address formed in S0, and the raw tags are registered at edge n + 2. S2 compares them and forms the data macro address in the same cycle, and the data is read at edge n + 3. The egress register drives host_cpl_valid from edge n + 6, and with host_cpl_ready high the completion is taken at edge n + 7. This meets the 7-cycle load-hit limit with no cycle to spare, because the tag read and the data read must run in series. A stage added anywhere on the hit path breaks the limit.
+The tags are read at edge n + 1 with the address formed in S0. S1 compares the four ways straight from the tag outputs, and the hit of each way is registered at edge n + 2. S2 forms the data macro address from these registers, and the data is read at edge n + 3. The read goes to the macros while S2 holds a hit that no fill can be waiting on, before the completion credit and the store-data grant are known. A load that then stays in S2 reads the line again in the next cycle. The egress register drives host_cpl_valid from edge n + 6, and with host_cpl_ready high the completion is taken at edge n + 7. This meets the 7-cycle load-hit limit with no cycle to spare, because the tag read and the data read must run in series. A stage added anywhere on the hit path breaks the limit.
 
 S0 takes a replay first. It takes an update next if the host has no request, if the host request waits, or if the update has waited 15 cycles. Then it takes the host request, and a prefetch only in a cycle with none of these.
 
@@ -221,7 +221,7 @@ The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completi
    * - S1
      - S2 holds or replays
    * - S1
-     - its tag read met a tag write to the same word, or a fill waits to install in its set
+     - its tag read met a tag write to the same word, a fill waits to install in its set, or a fill of its set waits in the bank's write register
    * - S2
      - it is a load whose get entry has been merged or freed since S1 matched it (a replay)
 
@@ -245,7 +245,7 @@ A store may still coalesce into an entry that is marked but not yet claimed for 
 
 In an invalidate-mode window, a store that hits the cache clears the valid bit of its way through the tag write mask, one cycle after S2. The next load of the line misses and fetches it again.
 
-In an update-mode window the cache is updated once for each put, not for each store. Once the command arbiter has taken the put, an update request for the line enters S0 (see Pipeline) and follows the hit path. If the line is present, its bank reads it, and stpw_rsp_merge lays the put's bytes over it and loads the merged line into the put register. The bank writes it back in the first cycle in which no lookup reads that bank. The update uses the store data that the put has already read and needs no second read of the store-data port. The put register and the entry are not released until the update write is done or the update has missed.
+In an update-mode window the cache is updated once for each put, not for each store. Once the command arbiter has taken the put, an update request for the line enters S0 (see Pipeline) and follows the hit path. If the line is present, its bank reads it, and stpw_rsp_merge lays the put's bytes over it and loads the merged line into the put register. The merged line goes to the bank's write register (see Bank writes), and the macros take it in the first cycle in which no hit reads that bank. The update uses the store data that the put has already read and needs no second read of the store-data port. The put register and the entry are not released until the macros have taken the update or the update has missed. A load that reads the line before then still lays the put's bytes over the old line, because the entry is live.
 
 Load misses and fills
 ---------------------
@@ -268,7 +268,14 @@ A load that misses in S2 joins the live get entry for its line that S1 found, or
 
 Responses wait in the 3-slot response queue of stpw_net_if and are served one at a time in arrival order. When the queue is full, net_rsp_ready falls. When a get response is served, stpw_rsp_merge lays the bytes of the pending store entries for the line over it, the issued entry first and the open one above it. The merged line is installed in its bank and goes to the completion queue once for each waiting load, one load in each cycle in which S5 pushes no completion. A response with net_rsp_err set is not installed, and its waiting loads complete with the error status.
 
-A fill writes the way chosen at the miss and reads no tags. It takes another way only if a lookup in S2 hit that way or a pending update will write it. A line is still never held in two ways, because its get entry stays live until the install is settled, and a lookup that could miss the line meanwhile returns to S0 or replays (rules 4 and 5). A fill takes the data port of its bank in a cycle in which S2 does not read that bank and no update is written, because all banks share one write bus. It also waits during a tag sweep and while an invalidation is written to its bank. There is no fill queue per bank. A fill that waits holds the response queue, and the responses behind it wait in their slots.
+A fill writes the way chosen at the miss and reads no tags. It takes another way only if a lookup in S2 hit that way or a pending update will write it. A line is still never held in two ways, because its get entry stays live until the install is settled, and a lookup that could miss the line meanwhile returns to S0 or replays (rules 4 and 5). A fill loads its bank's write register in a cycle in which no update loads one, because all banks share one write line. It also waits during a tag sweep, while an invalidation is written to its bank, and while the write register holds a line that a hit in S2 may keep there. There is no fill queue per bank. A fill that waits holds the response queue, and the responses behind it wait in their slots.
+
+Bank writes
+~~~~~~~~~~~
+
+The write line runs from stpw_rsp_merge to a write register in each bank at its channel mouth. A fill or an update loads the register of its bank with the line, the word address and the enables of the macro pair, and the macros are written from the register. Their write pins therefore see only the wire from the register, and the decision to load it depends on no compare made in the same cycle.
+
+The macros take the held write in the first cycle in which no hit reads the bank, so the write costs a hit no latency. The register takes a new line when it is empty, or when no request in S2 hits the bank and could read it, because then the held write leaves at the same edge. A fill writes its tag at the edge at which it loads the register, one or more cycles before its data reaches the macros. A lookup of that set in S1 therefore returns to S0 while the fill waits in the register, so that no hit reads the macros before the data is there. An update changes no tag. It counts as done only when the macros take it, and until then its store entry stays live and every load lays the entry's bytes over the old line.
 
 The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges and put issue. Its arbiter is in stpw_rsp_merge. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. A store writes its entry at the end of S1. No read for a load or fill is granted while a store to its line is in S1, and put issue skips an entry that a store in S1 or S2 targets, or whose node and address S3 has yet to write, because the register file's output is undefined when a read and a write meet. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
 
@@ -292,7 +299,7 @@ The store buffer, get tracker and banks follow these rules. Each rule is followe
 
 4. A get entry is live from allocation until its install is settled (installed or cancelled) and every load waiting on it has been handed to the completion queue. Once the fill has been merged, no load joins the entry. A load that matched it in S1 and finds it merged in S2 returns to S0 as a replay and looks up again, until the entry is no longer live. A store in S2 that matches an entry that is merged but not yet installed cancels the install. The merged line lacks the stores taken after the merge, so a later load must see such a store through a fresh lookup, and the line must not be installed without it.
 
-5. A fill never takes the way that a lookup in S2 hit or that a pending update will write, and it waits while S2 reads its bank. A request whose tag read falls on the same edge as a tag write to the same word, or that is in S1 while a fill waits to install in its set, returns to S0 and reads the tags again. A lookup must read the data of the line whose tag it matched, and the register file's output is undefined when a read and a write meet on one word.
+5. A fill never takes the way that a lookup in S2 hit or that a pending update will write, including an update held in the bank's write register. A request whose tag read falls on the same edge as a tag write to the same word, that is in S1 while a fill waits to install in its set, or whose set has a fill in the bank's write register, returns to S0 and reads the tags again. A lookup must read the data of the line whose tag it matched, and the register file's output is undefined when a read and a write meet on one word.
 
 6. A fill whose get was issued before a tag sweep is returned to its waiting loads but not installed. A stream stops at its window's size, and a descriptor write stops the window's streams before it waits for the window's gets (see Descriptor writes). A line fetched under an old mapping, or from outside its window, must never enter the cache.
 
@@ -391,7 +398,7 @@ The core is a rectangle 1.3 times as tall as it is wide, with long west and east
 
 - Banks 0 and 1 sit flush with the north core edge and banks 2 and 3 flush with the south edge, with the even banks to the west. A bank block may reach the west or east core edge.
 - Each bank is two columns of two data macros. A pair stands in one column, and both columns turn their pin edges to a vertical channel between them. The channel opens into the middle band.
-- The two tag register files of a bank, its output register and its fill queue sit at the channel mouth, on the middle-band side.
+- The two tag register files of a bank, its output register and its write register sit at the channel mouth, on the middle-band side.
 - The middle band holds stpw_rsp_merge at the centre, between the four channel mouths, so that bank reads stay local and a single 512-bit completion bus runs west. stpw_req_pipe and the window table sit west of the merge, and the store buffer with its nine register files beside it. The get tracker, prefetch and the put and get issue sit east.
 - The host pins and their registers lie within the height of the middle band on the west edge, and the network pins and registers on the east edge. Each port register is placed within 30 um of its pin.
 - The ring pins and the ring station are in the north gap between banks 0 and 1.
@@ -488,7 +495,7 @@ Bank channels and middle band
 
 A bank channel carries the 512-bit write line in, the 512-bit read line out and the 36 address, enable and clock pins of the four macros, 1,060 wires in all. M3, M5 and the usable two thirds of M7 offer 1 / 0.036 + 1 / 0.048 + (2/3) / 0.064 = 59 vertical tracks per micron. Taking 70% of them as routable, because wires can also climb over the macros on M5 to M7, gives 1,060 / (59 x 0.7) = 25.7 um, so the channel starts at 26 um. A bank block is then 2 x 33.25 + 26 = 92.5 um wide and 2 x 46.80 = 93.6 um tall. The global-route congestion map confirms the channel width.
 
-The write line is one 512-bit bus that reaches the same write data pin on the data macros of all four banks, and a bit's pins stand at the same height in every channel of a row. Routed as one net, a bit runs straight across both inner macro columns at that height, where M6 is the only horizontal layer. The layout therefore gives each bank its own repeater on every bit, fixed at the bank's channel mouth, so that the write line runs through the middle band and down each channel.
+The write line is one 512-bit bus from stpw_rsp_merge to the write registers of the four banks, which sit at the channel mouths. Each write register drives the write data pins of its own four macros down the channel, so no net of the write line reaches the macros of two banks.
 
 The middle band is what remains between the north and south bank rows. With a 2 um halo on each row it is 303 - 2 x 93.6 - 2 x 2 = 111.8 um tall. The band offers 111.8 / 0.048 = 2,329 M4 tracks and 111.8 / 0.064 = 1,746 M6 tracks, about 4,075 horizontal tracks for the 1,190 pins of the busier side. The pins use under a third of the tracks.
 
