@@ -283,13 +283,13 @@ Outcomes where requests meet
    * - Store and then load to one line
      - The load returns the store's bytes, whether the line hits, misses, or is being filled.
    * - Load miss and then store to the same line while the get is outstanding
-     - The load returns the line without the store's bytes or with them; both are allowed, because the load was taken first. Every later load returns the store's bytes.
+     - The load returns the line without the store's bytes or with them; both are allowed, because the load was taken first. Every later load returns the store's bytes. A get is outstanding from the edge at which net_cmd takes it up to, but not including, the edge at which net_rsp takes its response. A load taken at that response edge or later, with no other get for its line issued while it waits, never returns the bytes of a store taken after it.
    * - Store during a fill of its line
      - The line, once installed, holds the store's bytes, or the install is cancelled and the next load fetches the line again. Every later load returns the store's bytes.
    * - Two stores to one line across a put
      - The first store's put leaves; the second store opens a new entry whose put leaves only after the first put is acknowledged and its entry is freed. The remote ends with the second store's bytes.
    * - Two loads to one missing line
-     - Both loads complete with the line. The second joins the first's get, unless it arrives after that get's data was merged, in which case it looks up again.
+     - Both loads complete with the line. The second joins the first's get, unless it arrives after net_rsp has taken that get's response, in which case it looks up again.
    * - Load to a line whose fill data has been merged but not yet installed
      - The load waits and looks up again after the install, so it sees every store taken before it.
    * - Update-mode window

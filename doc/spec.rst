@@ -223,7 +223,7 @@ The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completi
    * - S1
      - its tag read met a tag write to the same word, a fill waits to install in its set, or a fill of its set waits in the bank's write register
    * - S2
-     - it is a load whose get entry has been merged or freed since S1 matched it (a replay)
+     - it is a load whose get entry has had its response taken at net_rsp, or has been merged or freed, since S1 matched it (a replay)
 
 A load leaves S2 only when it has room for whichever outcome it gets, so a hit also waits while the get queue is full. A request that waits in S0 or returns to S0 has not used the data port of its bank. Fills, update writes and put issue go on meanwhile.
 
@@ -262,9 +262,11 @@ A load that misses in S2 joins the live get entry for its line that S1 found, or
    * - Allocated
      - Get not yet sent
    * - Issued
-     - Get sent, response outstanding
+     - Get sent, response not yet merged
    * - Merged
      - Response merged with the pending-store bytes, install and answers under way
+
+Each entry also has a flag that is set at the edge at which net_rsp takes its get response and cleared at allocation. From that edge on the entry takes no more loads (rule 4), while the response may still wait in the queue.
 
 Responses wait in the 3-slot response queue of stpw_net_if and are served one at a time in arrival order. When the queue is full, net_rsp_ready falls. When a get response is served, stpw_rsp_merge lays the bytes of the pending store entries for the line over it, the issued entry first and the open one above it. The merged line is installed in its bank and goes to the completion queue once for each waiting load, one load in each cycle in which S5 pushes no completion. A response with net_rsp_err set is not installed, and its waiting loads complete with the error status.
 
@@ -297,7 +299,7 @@ The store buffer, get tracker and banks follow these rules. Each rule is followe
 
 3. A store entry is freed when its put has been acknowledged, its cache update has been written (update mode) and no get for its line is live. A get may have read the remote line before the put reached it, so its fill and the loads it answers must still be merged with the entry's bytes.
 
-4. A get entry is live from allocation until its install is settled (installed or cancelled) and every load waiting on it has been handed to the completion queue. Once the fill has been merged, no load joins the entry. A load that matched it in S1 and finds it merged in S2 returns to S0 as a replay and looks up again, until the entry is no longer live. A store in S2 that matches an entry that is merged but not yet installed cancels the install. The merged line lacks the stores taken after the merge, so a later load must see such a store through a fresh lookup, and the line must not be installed without it.
+4. A get entry is live from allocation until its install is settled (installed or cancelled) and every load waiting on it has been handed to the completion queue. Once net_rsp has taken the get's response, no load joins the entry. A load that matched it in S1 and finds its response taken in S2 returns to S0 as a replay and looks up again, until the entry is no longer live. A store in S2 that matches an entry that is merged but not yet installed cancels the install. The get is no longer outstanding once its response is taken ("stpw interface", section Outcomes where requests meet), and a load taken after that must not see a later store, which the fill would lay over the line for every load that joined. The merged line lacks the stores taken after the merge, so a later load must see such a store through a fresh lookup, and the line must not be installed without it.
 
 5. A fill never takes the way that a lookup in S2 hit or that a pending update will write, including an update held in the bank's write register. A request whose tag read falls on the same edge as a tag write to the same word, that is in S1 while a fill waits to install in its set, or whose set has a fill in the bank's write register, returns to S0 and reads the tags again. A lookup must read the data of the line whose tag it matched, and the register file's output is undefined when a read and a write meet on one word.
 
@@ -305,9 +307,9 @@ The store buffer, get tracker and banks follow these rules. Each rule is followe
 
 7. Puts and gets may be answered in any order. A response whose tag names no live entry of its kind is dropped and counted in RSP_DROPPED. A put acknowledgment for an entry that has no put outstanding is dropped and counted in PROTOCOL_ERR. The network is free to reorder, and a stray response, such as one from before a reset, must change no state.
 
-Three further rules came out of the protocol models, and the RTL meets them as follows. A load joins a get entry in S2 only while the entry is live and not merged. A load that joins at the edge of the merge is still answered with every store taken before it, because the fill looks up the store entries and its waiting loads only after that edge, and a store in S2 that matches the entry at or after that edge cancels the install. No store-data read for a load or fill is granted while a store to its line is in S1 and about to write. A request that returns to S0 reads the tags again, and a store writes its bytes only at the edge at which it leaves S1, so a replay never applies a store twice or after a younger store.
+Three further rules came out of the protocol models, and the RTL meets them as follows. A load joins a get entry in S2 only while the entry is live and net_rsp has not taken its response. A load that joins at the edge at which the response is taken was taken from the host at least three edges earlier, so the get was outstanding while it waited and it may see later stores. Every joined load is answered with every store taken before it, because the fill looks up the store entries and its waiting loads only after the merge, and a store in S2 that matches the entry at or after the merge cancels the install. No store-data read for a load or fill is granted while a store to its line is in S1 and about to write. A request that returns to S0 reads the tags again, and a store writes its bytes only at the edge at which it leaves S1, so a replay never applies a store twice or after a younger store.
 
-A load can return the bytes of a store that the host sent after the load, as long as that store was taken before the load's completion. "stpw interface" (section Outcomes where requests meet) allows this.
+A load can return the bytes of a store that the host sent after the load, as long as that store was taken before the load's completion and the load joined the get before its response was taken. "stpw interface" (section Outcomes where requests meet) allows this while the get is outstanding.
 
 The message model and the pipeline model check these rules at the smallest sizes at which requests collide. "Protocol models" gives what each model covers and what it leaves out. The pipeline model steps the pipeline as first specified, with requests that wait in S1, and not the replays and the S0 match of the RTL.
 

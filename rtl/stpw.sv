@@ -174,6 +174,10 @@ module stpw
   logic                  gt_s1_match_joinable;
   logic [GT_ENTRIES-1:0] gt_entry_live;
   logic [GT_ENTRIES-1:0] gt_entry_merged;
+  logic [GT_ENTRIES-1:0] gt_entry_responded;
+  logic                  gt_responding;
+  logic                  rsp_get_taken;
+  logic [GT_INDEX_W-1:0] rsp_get_index;
   logic                  gt_alloc_ready;
   logic [GT_INDEX_W-1:0] gt_alloc_index;
   logic                  gt_spare_ready;
@@ -408,6 +412,8 @@ module stpw
     .sent          (sent),
     .sent_put      (sent_put),
     .sent_index    (sent_index),
+    .rsp_get_taken (rsp_get_taken),
+    .rsp_get_index (rsp_get_index),
     .decode_valid  (decode_valid),
     .decode_tag    (decode_tag),
     .decode_err    (decode_err),
@@ -529,6 +535,8 @@ module stpw
     .s1_match_joinable   (gt_s1_match_joinable),
     .entry_live          (gt_entry_live),
     .entry_merged        (gt_entry_merged),
+    .entry_responded     (gt_entry_responded),
+    .responding          (gt_responding),
     .alloc_ready         (gt_alloc_ready),
     .alloc_index         (gt_alloc_index),
     .spare_ready         (gt_spare_ready),
@@ -550,6 +558,8 @@ module stpw
     .sent                (sent),
     .sent_put            (sent_put),
     .sent_index          (sent_index[GT_INDEX_W-1:0]),
+    .response_taken      (rsp_get_taken),
+    .response_index      (rsp_get_index),
     .waiter_ready        (gt_waiter_ready),
     .waiter_add          (gt_waiter_add),
     .waiter_tag          (gt_waiter_tag),
@@ -779,8 +789,11 @@ module stpw
     .gt_s1_match_joinable  (gt_s1_match_joinable),
     .gt_merge              (gt_merge),
     .gt_merge_index        (gt_decode_index),
+    .gt_responding         (gt_responding),
+    .gt_response_index     (rsp_get_index),
     .gt_entry_live         (gt_entry_live),
     .gt_entry_merged       (gt_entry_merged),
+    .gt_entry_responded    (gt_entry_responded),
     .gt_alloc_ready        (gt_alloc_ready),
     .gt_alloc_index        (gt_alloc_index),
     .gt_spare_ready        (gt_spare_ready),

@@ -15,6 +15,8 @@ module stpw_get_tracker
   // Entry state seen by S2
   output logic [GT_ENTRIES-1:0] entry_live,
   output logic [GT_ENTRIES-1:0] entry_merged,
+  output logic [GT_ENTRIES-1:0] entry_responded,
+  output logic                  responding,
 
   // Allocation from S2
   output logic                  alloc_ready,
@@ -40,6 +42,10 @@ module stpw_get_tracker
   input  logic                  sent,
   input  logic                  sent_put,
   input  logic [GT_INDEX_W-1:0] sent_index,
+
+  // Get response taken at the port
+  input  logic                  response_taken,
+  input  logic [GT_INDEX_W-1:0] response_index,
 
   // Loads waiting on entries
   output logic                  waiter_ready,
@@ -87,6 +93,9 @@ module stpw_get_tracker
   logic [GT_ENTRIES-1:0]           merge_stores_q;
   logic [GT_ENTRIES-1:0]           cancel_q;
   logic [GT_ENTRIES-1:0]           no_install_q;
+  logic [GT_ENTRIES-1:0]           responded_q;
+  logic [GT_ENTRIES-1:0]           responding_now;
+  logic [GT_ENTRIES-1:0]           merging_now;
   logic [GT_ENTRIES-1:0]           live;
   logic [GT_ENTRIES-1:0]           s1_hit;
   logic [GT_ENTRIES-1:0]           check_hit;
@@ -125,14 +134,19 @@ module stpw_get_tracker
     assign check_hit[g] = live[g] && line_q[g] == check_line;
     assign in_window[g] = live[g] && line_q[g][LINE_W-1:OFFSET_W] == fence_window;
     assign entry_merged[g] = state_q[g] == GET_MERGED;
+    assign responding_now[g] = response_taken && response_index == GT_INDEX_W'(g) && state_q[g] == GET_ISSUED;
   end
 
   assign entry_live = live;
   assign s1_match_valid = |s1_hit;
   assign s1_match_index = index_of_32(s1_hit);
 
-  // The matched entry still takes loads after this edge: not merged, and not merging now
-  assign s1_match_joinable = |(s1_hit & ~entry_merged & ~(merge ? GT_ENTRIES'(1) << decode_index : '0));
+  // The matched entry still takes loads after this edge: its response not taken and not being
+  // taken, and not merged or merging
+  assign merging_now = merge ? GT_ENTRIES'(1) << decode_index : '0;
+  assign s1_match_joinable = |(s1_hit & ~responded_q & ~responding_now & ~entry_merged & ~merging_now);
+  assign entry_responded = responded_q;
+  assign responding = |responding_now;
   assign check_live = |check_hit;
   assign window_live = |in_window;
 
@@ -184,6 +198,18 @@ module stpw_get_tracker
       end
       else if (sent && !sent_put && sent_index == GT_INDEX_W'(g) && state_q[g] == GET_ALLOCATED) begin
         state_q[g] <= GET_ISSUED;
+      end
+    end
+
+    // Mark the entry at the edge at which the port takes its get response, not later at its decode
+    // or merge. The host sees the get outstanding only until that edge, so a load taken at it or
+    // after it has not seen the get and must not join, because the fill lays later stores over it.
+    always_ff @(posedge clk) begin
+      if (!rst_n || allocated_here) begin
+        responded_q[g] <= 1'b0;
+      end
+      else if (responding_now[g]) begin
+        responded_q[g] <= 1'b1;
       end
     end
 
@@ -313,8 +339,9 @@ module stpw_get_tracker
         else $error("get entry allocated while none is free");
       assert (!(waiter_add && !waiter_candidate_valid_q))
         else $error("waiting load added while the table is full");
-      assert (!(waiter_add && !(live[waiter_index] && !entry_merged[waiter_index]) && !(alloc && waiter_index == alloc_index)))
-        else $error("load joined a get entry after its merge");
+      assert (!(waiter_add && !(live[waiter_index] && !responded_q[waiter_index] && !entry_merged[waiter_index])
+                && !(alloc && waiter_index == alloc_index)))
+        else $error("load joined a get entry after its response was taken");
       assert (!(get_push && queue_count == 3'(GET_QUEUE_DEPTH)))
         else $error("get pushed into a full queue");
       assert (!(merge && !decode_issued))

@@ -49,6 +49,10 @@ module stpw_net_if
   output logic                  sent_put,
   output logic [SB_INDEX_W-1:0] sent_index,
 
+  // Get response taken at the port
+  output logic                  rsp_get_taken,
+  output logic [GT_INDEX_W-1:0] rsp_get_index,
+
   // Response being decoded (FA) and response being served (FC)
   output logic                  decode_valid,
   output logic [7:0]            decode_tag,
@@ -219,6 +223,10 @@ module stpw_net_if
   end
 
   assign room_needed = occupancy - {2'b0, serve_retire} + {2'b0, ready_out};
+
+  // Tell the get tracker which entry's response the port takes at this edge
+  assign rsp_get_taken = ready_out && net_rsp_valid && net_rsp_tag[7:5] == 3'b000;
+  assign rsp_get_index = net_rsp_tag[GT_INDEX_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

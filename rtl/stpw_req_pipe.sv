@@ -75,8 +75,11 @@ module stpw_req_pipe
   input  logic                  gt_s1_match_joinable,
   input  logic                  gt_merge,
   input  logic [GT_INDEX_W-1:0] gt_merge_index,
+  input  logic                  gt_responding,
+  input  logic [GT_INDEX_W-1:0] gt_response_index,
   input  logic [GT_ENTRIES-1:0] gt_entry_live,
   input  logic [GT_ENTRIES-1:0] gt_entry_merged,
+  input  logic [GT_ENTRIES-1:0] gt_entry_responded,
   input  logic                  gt_alloc_ready,
   input  logic [GT_INDEX_W-1:0] gt_alloc_index,
   input  logic                  gt_spare_ready,
@@ -520,13 +523,16 @@ module stpw_req_pipe
     end
   end
 
-  // Keep whether the matched get entry still takes loads. It stops only at its merge, because an
-  // entry is freed only after it has merged, and a load whose entry stopped leaves S2 at once.
+  // Keep whether the matched get entry still takes loads. It stops when the port takes its
+  // response or at its merge, because an entry is freed only after it has merged, and a load whose
+  // entry stopped leaves S2 at once. A load that joins at the edge of the response was taken from
+  // the host at least three edges before, so the get was outstanding while it waited.
   always_ff @(posedge clk) begin
     if (s1_advance) begin
       s2_joinable_q <= s1_gt_joinable;
     end
-    else if (gt_merge && gt_merge_index == s2_gt_index_q) begin
+    else if (gt_responding && gt_response_index == s2_gt_index_q
+             || gt_merge && gt_merge_index == s2_gt_index_q) begin
       s2_joinable_q <= 1'b0;
     end
   end
@@ -808,7 +814,8 @@ module stpw_req_pipe
       assert (!(s2_read_now && !bank_read[s2_bank]))
         else $error("hit leaves S2 without its data read");
       assert (!(s2_valid_q && s2_gt_valid_q
-                && s2_joinable_q != (gt_entry_live[s2_gt_index_q] && !gt_entry_merged[s2_gt_index_q])))
+                && s2_joinable_q != (gt_entry_live[s2_gt_index_q] && !gt_entry_merged[s2_gt_index_q]
+                                     && !gt_entry_responded[s2_gt_index_q])))
         else $error("S2 get entry state out of step");
       assert ($countones(update_written) <= 1)
         else $error("two update writes at one edge");
