@@ -129,6 +129,7 @@ module stpw
   logic [SB_ENTRIES-1:0] sb_entry_open;
   logic                  sb_write;
   logic [SB_INDEX_W-1:0] sb_write_index;
+  logic [SB_ENTRIES-1:0] sb_write_target;
   logic                  sb_write_alloc;
   logic [7:0]            sb_write_chunks;
   logic                  sb_write_older_valid;
@@ -170,8 +171,13 @@ module stpw
   logic [LINE_W-1:0]     gt_s1_line;
   logic                  gt_s1_match_valid;
   logic [GT_INDEX_W-1:0] gt_s1_match_index;
+  logic                  gt_s1_match_joinable;
   logic [GT_ENTRIES-1:0] gt_entry_live;
   logic [GT_ENTRIES-1:0] gt_entry_merged;
+  logic [GT_ENTRIES-1:0] gt_entry_responded;
+  logic                  gt_responding;
+  logic                  rsp_get_taken;
+  logic [GT_INDEX_W-1:0] rsp_get_index;
   logic                  gt_alloc_ready;
   logic [GT_INDEX_W-1:0] gt_alloc_index;
   logic                  gt_spare_ready;
@@ -232,7 +238,7 @@ module stpw
   logic [BANKS-1:0]      bank_lookup;
   logic [BANK_SET_W-1:0] bank_lookup_set;
   logic [BANKS-1:0]      bank_capture;
-  logic [TAG_W-1:0]      bank_s2_tag;
+  logic [TAG_W-1:0]      bank_s1_tag;
   logic [BANK_SET_W-1:0] bank_s2_set;
   logic [BANKS-1:0][3:0] bank_hit_ways;
   logic [BANKS-1:0][1:0] bank_victim_way;
@@ -251,6 +257,10 @@ module stpw
   logic                  bank_sweep;
   logic [4:0]            bank_sweep_index;
   logic [BANKS-1:0][511:0] bank_lines;
+  logic [BANKS-1:0]      bank_write_pending;
+  logic [BANKS-1:0]      bank_write_fill;
+  logic [BANKS-1:0][BANK_SET_W-1:0] bank_write_set;
+  logic [BANKS-1:0][1:0] bank_write_way;
   logic [511:0]          write_line;
 
   // Pipeline and merge
@@ -402,6 +412,8 @@ module stpw
     .sent          (sent),
     .sent_put      (sent_put),
     .sent_index    (sent_index),
+    .rsp_get_taken (rsp_get_taken),
+    .rsp_get_index (rsp_get_index),
     .decode_valid  (decode_valid),
     .decode_tag    (decode_tag),
     .decode_err    (decode_err),
@@ -465,6 +477,7 @@ module stpw
     .entry_open        (sb_entry_open),
     .write             (sb_write),
     .write_index       (sb_write_index),
+    .write_target      (sb_write_target),
     .write_alloc       (sb_write_alloc),
     .write_be          (s1_be),
     .write_data        (s1_data),
@@ -519,8 +532,11 @@ module stpw
     .s1_line             (gt_s1_line),
     .s1_match_valid      (gt_s1_match_valid),
     .s1_match_index      (gt_s1_match_index),
+    .s1_match_joinable   (gt_s1_match_joinable),
     .entry_live          (gt_entry_live),
     .entry_merged        (gt_entry_merged),
+    .entry_responded     (gt_entry_responded),
+    .responding          (gt_responding),
     .alloc_ready         (gt_alloc_ready),
     .alloc_index         (gt_alloc_index),
     .spare_ready         (gt_spare_ready),
@@ -542,6 +558,8 @@ module stpw
     .sent                (sent),
     .sent_put            (sent_put),
     .sent_index          (sent_index[GT_INDEX_W-1:0]),
+    .response_taken      (rsp_get_taken),
+    .response_index      (rsp_get_index),
     .waiter_ready        (gt_waiter_ready),
     .waiter_add          (gt_waiter_add),
     .waiter_tag          (gt_waiter_tag),
@@ -596,7 +614,7 @@ module stpw
       .lookup      (bank_lookup[b]),
       .lookup_set  (bank_lookup_set),
       .capture     (bank_capture[b]),
-      .s2_tag      (bank_s2_tag),
+      .s1_tag      (bank_s1_tag),
       .s2_set      (bank_s2_set),
       .hit_ways    (bank_hit_ways[b]),
       .victim_way  (bank_victim_way[b]),
@@ -614,6 +632,10 @@ module stpw
       .update_set  (bank_update_set),
       .update_way  (bank_update_way),
       .write_line  (write_line),
+      .write_pending (bank_write_pending[b]),
+      .write_fill    (bank_write_fill[b]),
+      .write_set     (bank_write_set[b]),
+      .write_way     (bank_write_way[b]),
       .sweep       (bank_sweep),
       .sweep_index (bank_sweep_index)
     );
@@ -744,6 +766,7 @@ module stpw
     .sb_entry_open         (sb_entry_open),
     .sb_write              (sb_write),
     .sb_write_index        (sb_write_index),
+    .sb_write_target       (sb_write_target),
     .sb_write_alloc        (sb_write_alloc),
     .sb_write_chunks       (sb_write_chunks),
     .sb_write_older_valid  (sb_write_older_valid),
@@ -763,8 +786,14 @@ module stpw
     .gt_s1_line            (gt_s1_line),
     .gt_s1_match_valid     (gt_s1_match_valid),
     .gt_s1_match_index     (gt_s1_match_index),
+    .gt_s1_match_joinable  (gt_s1_match_joinable),
+    .gt_merge              (gt_merge),
+    .gt_merge_index        (gt_decode_index),
+    .gt_responding         (gt_responding),
+    .gt_response_index     (rsp_get_index),
     .gt_entry_live         (gt_entry_live),
     .gt_entry_merged       (gt_entry_merged),
+    .gt_entry_responded    (gt_entry_responded),
     .gt_alloc_ready        (gt_alloc_ready),
     .gt_alloc_index        (gt_alloc_index),
     .gt_spare_ready        (gt_spare_ready),
@@ -786,7 +815,7 @@ module stpw
     .bank_lookup           (bank_lookup),
     .bank_lookup_set       (bank_lookup_set),
     .bank_capture          (bank_capture),
-    .bank_s2_tag           (bank_s2_tag),
+    .bank_s1_tag           (bank_s1_tag),
     .bank_s2_set           (bank_s2_set),
     .bank_hit_ways         (bank_hit_ways),
     .bank_victim_way       (bank_victim_way),
@@ -804,6 +833,10 @@ module stpw
     .bank_update_way       (bank_update_way),
     .bank_sweep            (bank_sweep),
     .bank_sweep_index      (bank_sweep_index),
+    .bank_write_pending    (bank_write_pending),
+    .bank_write_fill       (bank_write_fill),
+    .bank_write_set        (bank_write_set),
+    .bank_write_way        (bank_write_way),
     .load_read_request     (load_read_request),
     .load_read_index       (load_read_index),
     .load_read_first       (load_read_first),
