@@ -26,7 +26,7 @@ export SYNTH_LEAK_PRICE ?= 0.04
 
 # Layout settings and hooks
 FLOW_CONFIG := $(ROOT)/flow/config.mk
-FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,prepare.tcl scan.tcl geometry.tcl pins.tcl floorplan.tcl rules.tcl channels.tcl pdn.tcl pdn_vias.tcl write_def.tcl)
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,prepare.tcl scan.tcl geometry.tcl pins.tcl floorplan.tcl rules.tcl pdn.tcl pdn_vias.tcl write_def.tcl)
 PLACE_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl stitch.tcl recover.tcl rules.tcl write_def.tcl)
 CTS_SCRIPTS := $(FLOW_CONFIG) $(SYNTH_SDC) $(addprefix $(ROOT)/flow/,clock_tree.tcl clock_repair.tcl rules.tcl write_def.tcl)
 GRT_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,rules.tcl write_def.tcl)

@@ -39,7 +39,6 @@ export MACRO_PLACEMENT_TCL = $(STPW_ROOT)/flow/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_TAPCELL_TCL = $(STPW_ROOT)/flow/channels.tcl
 export PDN_TCL = $(STPW_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(STPW_ROOT)/flow/pdn_vias.tcl
 export REMOVE_ABC_BUFFERS = 0
