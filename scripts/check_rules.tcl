@@ -42,6 +42,17 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
+# Layer boxes of a via placed at x y, as {layer xMin yMin xMax yMax}
+proc via_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} continue
+    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $boxes
+}
+
 # Wire segments and vias of a net, as {layer_names xMin yMin xMax yMax via}
 proc net_shapes {net} {
   set wire [$net getWire]
@@ -57,9 +68,10 @@ proc net_shapes {net} {
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} { set via [$shape getVia] }
-        foreach box [$shape getViaBoxes] {
-          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
-        }
+        set point [$piece cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [via_boxes $via $x $y] { lappend shapes [list {*}$box 1] }
       } else {
         lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
       }
@@ -203,13 +215,17 @@ check reserved_tracks {
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
         if {[$box isVia]} {
-          set boxes [$box getViaBoxes]
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          lassign [$box getViaXY] x y
+          set boxes [via_boxes $via $x $y]
         } else {
-          set boxes [list $box]
+          set boxes [list [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
         }
         foreach piece $boxes {
-          if {[[$piece getTechLayer] getName] ne "M7"} continue
-          if {[reserved_hits [$piece xMin] [$piece xMax] $origin $step $half]} { incr supply }
+          lassign $piece layer x1 y1 x2 y2
+          if {$layer ne "M7"} continue
+          if {[reserved_hits $x1 $x2 $origin $step $half]} { incr supply }
         }
       }
     }

@@ -39,6 +39,10 @@ CLOCK_DEF=$cases/clock_skewed.def CLOCK_SDC=$cases/clock_skewed.sdc \
 RULES_DEF=$cases/rules_broken.def \
     expect_failure rules_broken scripts/check_rules.tcl "clock_trunks unpadded_cells reserved_tracks"
 
+# A via, with no wire, on a reserved M7 track
+RULES_DEF=$cases/rules_via.def \
+    expect_failure rules_via scripts/check_rules.tcl "reserved_tracks"
+
 # A layout that cannot be read
 CLOCK_DEF=$cases/missing.def CLOCK_SDC=$cases/clock_skewed.sdc \
     expect_failure clock_unreadable scripts/report_clock.tcl "setup"
