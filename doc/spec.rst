@@ -399,7 +399,7 @@ Floorplan
 The core is a rectangle 1.3 times as tall as it is wide, with long west and east edges, sized for 62% starting utilization. Utilization is (synthesized cell area + macro area) / core area.
 
 - Banks 0 and 1 sit flush with the north core edge and banks 2 and 3 flush with the south edge, with the even banks to the west. A bank block may reach the west or east core edge.
-- Each bank is two columns of two data macros. A pair stands in one column, and both columns turn their pin edges to a vertical channel between them. The channel opens into the middle band.
+- Each bank is two columns of two data macros. A pair stands in one column, its two macros 0.96 um apart so that the M4 wires at their facing pins keep their spacing, and both columns turn their pin edges to a vertical channel between them. The channel opens into the middle band.
 - The two tag register files of a bank and its output register sit at the channel mouth, on the middle-band side. The bank's write register is left to the placer.
 - The middle band holds stpw_rsp_merge at the centre, between the four channel mouths, so that bank reads stay local and a single 512-bit completion bus runs west. stpw_req_pipe sits west of the merge and the store buffer beside it. The get tracker, prefetch and the put and get issue sit east. The band holds no macro other than the tags.
 - The two window table macros stand in the north gap, stacked just above the band, with their pins facing east. The nine store-data and byte-enable register files stand in the south gap in three columns of three, with their pins facing west.

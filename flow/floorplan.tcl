@@ -30,7 +30,7 @@ foreach master {fakeram7_64x256 fakeregfile_32x46} {
 
 # Banks: 0 and 1 on the north edge, 2 and 3 on the south edge, even banks to the west.
 # Each bank is two columns of two data macros. A pair (the low and high halves of one line) stands in one
-# column, and both columns turn their pin edges to the vertical channel between them.
+# column, 0.96 um apart, and both columns turn their pin edges to the vertical channel between them.
 foreach bank {0 1 2 3} {
   set north [expr {$bank < 2}]
   set west [expr {$bank % 2 == 0}]
@@ -46,7 +46,7 @@ foreach bank {0 1 2 3} {
   foreach name $data slot {0 1 2 3} {
     set column [expr {$slot / 2}]
     set row [expr {$slot % 2}]
-    set y [expr {$bottom + $row * $data_height}]
+    set y [expr {$bottom + $row * ($data_height + $data_gap)}]
     if {$column == 0} {
       put $name $left $y MY
     } else {

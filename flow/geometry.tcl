@@ -43,9 +43,12 @@ set channel_wires 1060
 set vertical_tracks_per_um [expr {1 / 0.036 + 1 / 0.048 + (2.0 / 3) / 0.064}]
 set channel_width [expr {ceil($channel_wires / ($vertical_tracks_per_um * 0.7))}]
 
-# Bank blocks
+# Bank blocks. The two data macros of a column stand 0.96 um (20 M4 tracks) apart: stacked flush, the
+# upper macro's lowest pin and the lower macro's highest pin meet at the seam, and their M4 wires broke
+# the spacing rule there in detailed routing.
+set data_gap 0.96
 set bank_width [expr {2 * $data_width + $channel_width}]
-set bank_height [expr {2 * $data_height}]
+set bank_height [expr {2 * $data_height + $data_gap}]
 
 # Middle band between the north and south bank rows
 set band_bottom [expr {$core_bottom + $bank_height + $macro_halo}]
