@@ -3,7 +3,7 @@
 # The checker refuses inputs behind a symbolic link or in its own folder, so it runs in the real build folder
 # with its inputs one folder below.
 EQUIV_DIR = $(realpath $(ROOT)/build)/equiv
-EQUIV_DATABASE ?= $(RESULTS)/5_1_grt.odb
+EQUIV_DATABASE ?= $(RESULTS)/5_route.odb
 EQUIV_THREADS ?= 4
 EQUIV_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)

@@ -1,0 +1,11 @@
+# Layout commands of the place-and-route tool
+
+# Hold nets to a range of routing layers in global and detailed routing
+proc hold_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# Count opens, dead ends and rings in the routed wires
+proc wiring_faults {} {
+  check_wiring
+}
