@@ -28,11 +28,10 @@ export SYNTH_LEAK_PRICE ?= 0.04
 FLOW_CONFIG := $(ROOT)/flow/config.mk
 FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,prepare.tcl scan.tcl geometry.tcl pins.tcl floorplan.tcl rules.tcl pdn.tcl pdn_vias.tcl write_def.tcl)
 PLACE_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl stitch.tcl recover.tcl rules.tcl write_def.tcl)
-CTS_SCRIPTS := $(FLOW_CONFIG) $(SYNTH_SDC) $(addprefix $(ROOT)/flow/,clock_tree.tcl clock_repair.tcl rules.tcl write_def.tcl)
+CTS_SCRIPTS := $(FLOW_CONFIG) $(ROOT)/tools/pnr.tcl $(SYNTH_SDC) $(addprefix $(ROOT)/flow/,clock_tree.tcl clock_repair.tcl rules.tcl write_def.tcl)
 GRT_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,rules.tcl write_def.tcl)
-ROUTE_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,route.tcl route_wiring.tcl rules.tcl write_def.tcl)
+ROUTE_SCRIPTS := $(FLOW_CONFIG) $(ROOT)/tools/pnr.tcl $(addprefix $(ROOT)/flow/,route.tcl route_wiring.tcl eco.tcl rules.tcl write_def.tcl)
 FINAL_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,final.tcl write_def.tcl)
-ECO_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,eco.tcl rules.tcl write_def.tcl)
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) STPW_ROOT=$(ROOT) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
@@ -45,7 +44,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all ci synth floorplan place cts route-global route final gds eco signoff early report report-cts report-shift report-clock check-rules check-route check-flow \
+.PHONY: all ci synth floorplan place cts route-global route final gds signoff early report report-cts report-shift report-clock check-rules check-route check-flow \
 	check-floorplan test-check-floorplan test-layout-checks test-check-route picture clean-flow FORCE
 all: place
 
@@ -107,13 +106,16 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key
 
 route-global: $(RESULTS)/5_1_grt.odb
 
-# Detailed routing, antenna repair and fill cells
+# Detailed routing, antenna repair and fill cells, then the timing ECO on the routed wires, which writes the
+# stage's result. The ECO times on the sign-off parasitics in ECO_SPEF_DIR where make is given them.
 $(STAMPS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
-	$(call content_key,$@,$(RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS),$(ROUTE_TIME_LIMIT))
+	$(call content_key,$@,$(RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS),$(ROUTE_TIME_LIMIT) $(ECO_SPEF_DIR))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.key
 	@echo "routing $(DESIGN_NAME) in detail"
-	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	@echo "repairing the routed $(DESIGN_NAME)"
+	$(ORFS_MAKE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	DEF_DATABASE=$(RESULTS)/5_route.odb DEF_OUTPUT=$(BUILD)/routed.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/routed_def.log 2>&1
 
 route: $(RESULTS)/5_route.odb
@@ -139,17 +141,6 @@ $(BUILD)/final.gds: $(STAMPS)/gds.key
 	cp $(RESULTS)/6_final.gds $@
 
 gds: $(BUILD)/final.gds
-
-# Timing ECO on the finished design, timed on the sign-off parasitics in ECO_SPEF_DIR where it is given
-$(STAMPS)/eco.key: $(RESULTS)/6_final.odb FORCE
-	$(call content_key,$@,$(RESULTS)/6_final.odb $(ECO_SCRIPTS),$(ECO_SPEF_DIR))
-
-$(RESULTS)/7_eco.odb: $(STAMPS)/eco.key
-	@echo "repairing the routed $(DESIGN_NAME)"
-	$(ORFS_MAKE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	DEF_DATABASE=$(RESULTS)/7_eco.odb DEF_OUTPUT=$(BUILD)/eco.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/eco_def.log 2>&1
-
-eco: $(RESULTS)/7_eco.odb
 
 # Sign-off of constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
@@ -182,9 +173,9 @@ report-shift: $(RESULTS)/4_cts.odb
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_shift.rpt 2>&1
 	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_shift.rpt
 
-# Core clock skew and insertion delay at both corners, and the macro offset
-report-clock: $(RESULTS)/4_cts.odb
-	CLOCK_DATABASE=$(RESULTS)/4_cts.odb CLOCK_SDC=$(SYNTH_SDC) \
+# Core clock skew and insertion delay at both corners, and the macro offset, on the routed wires
+report-clock: $(RESULTS)/5_route.odb
+	CLOCK_DATABASE=$(RESULTS)/5_route.odb CLOCK_EXTRACT=1 CLOCK_SDC=$(SYNTH_SDC) \
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_clock.tcl > $(BUILD)/clock.rpt 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|macro|core_clk|[0-9]+ checks)" $(BUILD)/clock.rpt; exit $$status
 
@@ -196,6 +187,7 @@ check-rules: $(RESULTS)/5_route.odb
 # Router violations, unrouted nets and antennas of detailed routing, against signoff/pending
 check-route: $(RESULTS)/5_route.odb
 	ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_2_route.log $(ROOT)/scripts/check_route.sh
+	ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_4_eco.log $(ROOT)/scripts/check_route.sh
 
 test-check-route:
 	$(ROOT)/tests/check_route_test.sh
@@ -225,8 +217,8 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) check-rules || status=1; \
 	exit $$status
 
-# Continuous integration: sign-off of the sources, the flow as far as it goes, and its checks.
-# A miss of the clock report passes only while signoff/pending lists it.
+# Continuous integration: sign-off of the sources, the flow at full size through detailed routing and its ECO,
+# and the checks of each stage. A miss of the clock report passes only while signoff/pending lists it.
 ci:
 	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
@@ -235,9 +227,16 @@ ci:
 	$(MAKE) early
 	$(MAKE) route-global
 	$(MAKE) check-flow
+	$(MAKE) route
+	$(MAKE) check-route
 	$(MAKE) report-clock || grep -q "^clock_tree[[:space:]]" signoff/pending
+	$(MAKE) test-check-route
+	$(MAKE) check-rules
 	$(MAKE) test-layout-checks
 	$(MAKE) equiv
+	$(MAKE) scan-shift
+	$(MAKE) reset-x
+	$(MAKE) test-gate-checks
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)
@@ -246,7 +245,7 @@ include $(ROOT)/verify.mk
 
 # Gate-level scan shift and reset checks of the flow's last netlist
 include $(ROOT)/tools/gatesim.mk
-GATE_DATABASE ?= $(RESULTS)/5_1_grt.odb
+GATE_DATABASE ?= $(RESULTS)/5_route.odb
 GATE_CHAINS ?= $(RESULTS)/scan_chains.txt
 GATE_DIR ?= $(ROOT)/build/gatesim
 

@@ -3,6 +3,7 @@
 # Count the port budgets from the mean clock arrival at the registers of the built tree
 set ::clock_tree_built 1
 source $::env(STPW_SDC)
+source $::env(PNR_COMMANDS)
 estimate_parasitics -placement
 
 # Free the hold delay cells, which the platform's bar on weak cells also takes away
@@ -11,6 +12,14 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # Repair the worst setup paths for a few passes, then hold at both corners with margin
 repair_timing -setup -repair_tns 0 -max_passes 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Delay each reset port at the clear pins of its synchronizer. In shift mode the tester drives the reset as data
+# of its own clock and removal is checked there, while the functional constraints that the repair reads leave
+# the asynchronous assertion untimed for hold.
+foreach sync {u_core_reset u_ring_reset} {
+  set clear_pins [get_pins -of_objects [get_cells $sync.async_stage*] -filter "lib_pin_name == RESETN"]
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $clear_pins -buffer_name ${sync}_removal_delay -net_name ${sync}_removal_delay
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

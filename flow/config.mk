@@ -57,8 +57,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 
-# Clock tree: skew bounded below the 60 ps target, which leaves room for routing
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40
+# Clock tree: the builder's options are in the tools' include
 export PRE_CTS_TCL = $(STPW_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(STPW_ROOT)/flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -77,6 +76,10 @@ export POST_DETAIL_ROUTE_TCL = $(STPW_ROOT)/flow/route_wiring.tcl
 ifneq ($(ROUTE_TIME_LIMIT),)
 export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5 -droute_time_limit $(ROUTE_TIME_LIMIT)
 endif
+
+# Timing ECO on the routed wires. Its hold margin covers the 3 ps by which the flow's extraction read the
+# worst hold better than the sign-off parasitics did, and pads far fewer endpoints than the tree's margin.
+export ECO_HOLD_MARGIN = 5
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(STPW_ROOT)/flow/final.tcl

@@ -1,8 +1,9 @@
-# Timing ECO on the finished design
+# Timing ECO on the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 source [file join [file dirname [info script]] rules.tcl]
+source $::env(PNR_COMMANDS)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -45,7 +46,7 @@ foreach net [$block getNets] {
 # Repair setup, then hold at both corners
 global_route -start_incremental
 repair_timing -setup -repair_tns 0 -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize with only new and resized cells free to move
 set locked {}
@@ -92,7 +93,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Route the touched nets. A pin without an access point (DRT-1231) can stop the route on a net that was not
 # touched, so destroy the wires of the nets that it names and route once more.
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
   if {![string match *DRT-1231* $message]} { error $message }
   set blocked {}
@@ -106,10 +107,10 @@ if {[catch {detailed_route {*}$route_args} message]} {
   destroy_wires $blocked
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+source [file join [file dirname [info script]] route_wiring.tcl]
 
-orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/7_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Time the result on a fresh extraction
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)

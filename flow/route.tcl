@@ -1,6 +1,7 @@
 # Detailed routing settings
 
 source [file join [file dirname [info script]] rules.tcl]
+source $::env(PNR_COMMANDS)
 
 # Hold the clock trunks to M5 to M7 in detailed routing as well, since the clock range of set_routing_layers
 # binds only the global router. Trunks are the clock nets that reach no register or macro; they are followed
@@ -33,7 +34,7 @@ while {[llength $queue]} {
   }
   if {$sinks == 0} { lappend trunks [$net getName] }
 }
-set_net_routing -layers M5-M7 [get_nets $trunks]
+hold_net_layers [get_nets $trunks] M5-M7
 utl::info FLW 942 "route: [llength $trunks] clock trunk nets held to M5-M7"
 
 # Fill the rows before routing. The decap cells carry M1 obstructions, which a fill after routing would lay

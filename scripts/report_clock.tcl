@@ -66,6 +66,9 @@ if {[info exists ::env(CLOCK_SPEF_SLOW)] && [info exists ::env(CLOCK_SPEF_FAST)]
   read_spef -corner slow $::env(CLOCK_SPEF_SLOW)
   read_spef -corner fast $::env(CLOCK_SPEF_FAST)
   set parasitics "extracted"
+} elseif {[info exists ::env(CLOCK_EXTRACT)]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics "extracted from the routed wires"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
