@@ -24,8 +24,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Tags: denser and wider M5 straps. Each tag draws a few milliamperes through a 6 um wide macro, and with the
+# straps of the other macros its current crowded into single M5 to M6 vias.
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {1 1 1 1}
+add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.072 -pitch 0.96 -offset 0.24
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
+
 # Macros: M5 straps over each one, joined to its M4 supply pins and to the M6 straps above
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64} -halo {1 1 1 1}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64} -halo {1 1 1 1}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.92 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
