@@ -33,6 +33,8 @@ When the port falls between two edges, rst_early_n is low after the next edge an
 
 The two synchronizer stages are the only flops with an asynchronous clear in the design. They stay off the scan chains. With test_mode high, a multiplexer after the second stage passes the port straight to rst_early_q, so that the tester controls reset through the two registered stages.
 
+In shift mode the tester drives each reset port as data of its own clock, and removal is checked at the clear pins of the two synchronizer stages. The layout puts a hold delay cell (HB4xp67) between each reset port and those pins, because the functional constraints that timing repair reads leave the asynchronous assertion without a hold check.
+
 Ring handshake
 --------------
 

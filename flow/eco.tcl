@@ -43,6 +43,28 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
+# Clock a register later where its setup misses on a path from an input port and the paths that it launches
+# have room. The port budget fixes when such a path starts, which leaves the repair too little logic to work
+# on. Clock gates are left alone, since their clock times every register behind them.
+set late_clock_buffer BUFx2_ASAP7_75t_SL
+set late_clocked 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {![llength [get_ports -quiet $start]]} continue
+  set register [get_cells -of_objects [get_property $path endpoint]]
+  if {[string match ICG* [get_property $register ref_name]]} continue
+  set clock_pin [get_pins -of_objects $register -filter "is_clock"]
+  set launch_slack [get_property [get_pins -of_objects $register -filter "direction == output"] slack_max]
+  if {[llength $clock_pin] != 1 || $launch_slack < 50} continue
+  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set name [string map {. _ $ _ [ _ ] _} [get_full_name $register]]_late_clock
+  insert_buffer -buffer_cell $late_clock_buffer -load_pins $clock_pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name $name
+  incr late_clocked
+  utl::info FLW 963 "eco: [get_full_name $register] clocked later, setup slack [format %.1f [get_property $path slack]] from $start, launch slack [format %.1f $launch_slack]"
+}
+
 # Repair setup, then hold at both corners
 global_route -start_incremental
 repair_timing -setup -repair_tns 0 -max_passes 10
