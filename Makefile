@@ -201,9 +201,11 @@ check-flow: $(RESULTS)/5_1_grt.odb
 test-layout-checks:
 	$(ROOT)/tests/layout_checks_test.sh
 
-# Layout picture
-picture: $(RESULTS)/3_place.odb
+# Layout pictures of the placed and the routed block
+picture: $(RESULTS)/6_final.odb
 	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(ROOT)/doc/layout_placed.png PICTURE_RESOLUTION=0.5 \
+	$(VIEW) $(ROOT)/scripts/layout_picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(ROOT)/doc/layout_routed.png PICTURE_RESOLUTION=0.6 PICTURE_ROUTED=1 \
 	$(VIEW) $(ROOT)/scripts/layout_picture.tcl
 
 # Full sign-off of the GDS, then the project's own checks of the layout.

@@ -27,3 +27,11 @@ r32,global route,ffcdafb,-84.7,-125,9.6,5470,not run,19481,131298,23.1,store reg
 r33,synthesis,219ce0c,-44,,,not run,not run,14284,91658,11.2,store entries closed on their own deadlines; estimate before layout
 r33,global route,219ce0c,-160.6,-475,9.6,4748,not run,19777,134181,22.5,make ci of 219ce0c; 18316 hold delay cells; skew 21.8 ps and insertion 300.3 ps at SS; equivalent to the RTL
 r34,global route,41c1197,-137.1,-443,9.3,1252,not run,19613,131803,23.5,window table in the north gap and store register files in the south gap; 16268 hold delay cells; skew 19.9 ps and insertion 290.2 ps at SS
+r35,global route,f7c94f7,-23.7,-0.835,9.9,4568,not run,19750,130443,20.2,write register per bank and data macros 0.96 um apart; estimate after the tree
+r35,sign-off slack,f7c94f7,-12.5,,-7.7,,0,,,,first detailed route on this RTL with 0 router violations; hold misses at 63 host_req_data inputs at FF; shift removal -6.0 ps at the reset synchronizers
+r36,sign-off slack,f7c94f7,-14.1,,6.6,,0,,,,ECO on the routed wires in the route stage and a delay cell on each reset port (7 threads); 2 setup endpoints miss
+r37,sign-off slack,f7c94f7,-2.1,,,,0,,,,r36 at 8 threads with the join decision's register clocked one buffer later; 2 setup endpoints miss
+r37,sign-off drop,f7c94f7,,,,,,,,,VSS static drop 3.61% (25.3 mV) at the bank 2 tags
+r38,global route,f7c94f7,-27.0,-0.413,8.9,5173,not run,19647,128917,18.7,tag register files on a denser M5 grid; estimate after the tree
+r38,sign-off drop,f7c94f7,,,,,,,,,VSS static drop 2.41% (16.8 mV); the layout of the recorded whole sign-off run
+r38,sign-off,f7c94f7,-7.8,,4.9,,0,19799,93907,,whole run with --record; power 310.5 mW; die 75369 um2; sdc constrained exceptions and clocks timed out

@@ -9,10 +9,12 @@ foreach macro $::env(MACRO_NAMES) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and pins without wiring, so that the floorplan reads at a small size
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option [list "Shape Types/Routing/*" false] \
-  -display_option [list "Nets/Power" false] \
-  -display_option [list "Nets/Ground" false] \
-  -display_option [list "Heat Maps/Placement Density" true] \
-  $::env(PICTURE_PNG)
+# Show cells, macros and pins without wiring, so that the floorplan reads at a small size. A routed layout
+# shows its signal wires too, without the supply grid that would hide them.
+set options [list [list "Nets/Power" false] [list "Nets/Ground" false]]
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  lappend options [list "Nets/Signal" true] [list "Nets/Clock" true]
+} else {
+  lappend options [list "Shape Types/Routing/*" false] [list "Heat Maps/Placement Density" true]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PICTURE_PNG)

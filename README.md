@@ -2,40 +2,48 @@
 
 stpw is the store-to-put window cache of an HPC network adapter. Host stores to a mapped window become remote puts, and host loads become gets, served from a 32 KiB four-way cache of remote lines where the line is present. A register ring on its own 250 MHz clock writes the 128 window descriptors. The block is implemented flat in ASAP7 at 1.41 GHz (709 ps) at the SS corner (0.63 V, 100 C), with 35 SRAM macros and BANKS = 4.
 
-<img src="doc/layout_placed.png" alt="Placed stpw block" width="320">
+<img src="doc/layout_routed.png" alt="Routed stpw block" width="320">
 
-The picture shows the placed block of r33 (cell density): the four bank blocks of data macros at the north and south edges with their channels, and the middle band with the tags, the store register files and the window table.
+The picture shows the routed block of r38: the four bank blocks of data macros at the north and south edges with their channels, the window table in the north gap, the store register files in the south gap, and the signal wires on M2 to M7. doc/layout_placed.png shows the placement's cell density.
 
-**The block is not signed off.** The sign-off command has not given SIGNOFF PASS, and no full sign-off run has been made yet. What stays open is listed in signoff/pending, where keys with a colon are the sign-off command's items and keys without one are the project's own checks:
+stpw is one flat level, so its flat timing is the level's own timing, and no partition or flat timing across a hierarchy applies.
 
-- Setup at SS misses by 160.6 ps after the clock tree (r33). The worst paths run through the write line that all four banks share, and a write-line register per bank is the planned RTL fix.
-- Global routing overflows by 4,748 tracks, mostly on M6 over the inner east bank columns, so detailed routing, GDS, the routed rule report, IR drop, DRC and LVS have not been run.
-- The bench catches 25 of 30 drawn mutants, one short of the bar.
-- The macro clock offset of the plan was not built. Macro hold rests on delay cells alone (18,316 of them after hold repair, r33), and the design grows from 91,658 synthesized cells to 134,181.
-- In a coverage-instrumented build the bench once saw one host request taken twice, which points at a sampling race between the bench and host_req_ready. It has not been traced.
+**The block is not signed off.** The whole sign-off run of r38 (`signoff run signoff/stpw.toml -j 4 --record`) gave SIGNOFF FAIL with 23 checks passed. What stays open is listed in signoff/pending, where keys with a colon are the sign-off command's items and keys without one are the project's own checks:
+
+- Setup at SS misses by 7.8 ps at one endpoint, the clock gate enable of the network command register from net_cmd_ready.
+- The constraint audit of the sign-off command had not finished after 60 minutes, so sdc, constrained, exceptions and clocks could not be judged. These are 'tool:' rows. The early check of the placed design (make early), which passed sdc, constrained and exceptions on the r38 placement, and the project's clock report (make report-clock) stand in for them.
+- Global routing reads 5,173 tracks over its 25% reserve, and detailed routing ends with 0 violations.
+- Four drawn mutants survive (6, 26, 94 and 101), although the bench passes both bars.
+
+**RTL freeze.** The RTL is frozen at f7c94f7. Later changes go in as ECOs on the frozen design.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Host requests per cycle, sustained | 0.99 or more | 1.00 | bench test=workload |
-| Fills per cycle, against BANKS/4 | 0.99 or more | 1.00 | bench test=workload |
-| Load-hit latency | 7 cycles or less | 7 | bench test=latency |
-| Cells after synthesis | about 82,000 | 91,658 (25,893 registers) | r33 synthesis |
-| SLVT share | 28% or less | 22.5% | r33 global route |
-| Outline | 1.3:1, west and east long | 235.44 x 305.91 um core (1.299) | r33 placement |
-| Starting utilization | 62% | 62.4% | r33 placement |
-| Setup at SS, after the clock tree and repair | 0 ps (placement: about -35 ps) | -160.6 ps, TNS -475 ns (open) | r33 global route |
-| Hold at SS and FF | 0 ps | 15.4 ps and 9.6 ps | r33 global route |
-| Core clock skew, SS and FF | 60 ps or less | 21.8 ps and 23.4 ps | r33 clock report |
-| Core clock insertion, SS and FF | 380 ps or less | 300.3 ps and 199.2 ps | r33 clock report |
-| Global-route overflow | 0 | 4,748 tracks (open) | r33 global route |
-| Equivalence with the RTL | proved | proved, global-routed netlist | r33 |
-| RTL coverage, lines and branches | 90% or more | 99.1% and 98.7% | make ci, r33 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | make ci, r33 |
-| Detailed routing, GDS, IR drop, DRC, LVS, rule report | as the specification | not run | |
+| Host requests per cycle, sustained | 0.99 or more | 1.00 | r38 sign-off, bench test=workload |
+| Fills per cycle, against BANKS/4 | 0.99 or more | 1.00 | r38 sign-off |
+| Load-hit latency | 7 cycles or less | 7 | r38 sign-off |
+| Cells after synthesis | about 82,000 | 93,907 | r38 sign-off |
+| SLVT share | 28% or less | 18.7% | r38 global route |
+| Outline | 1.3:1, west and east long | 237.17 x 308.07 um core (1.299), die 75,369 um2 | r38 floorplan check, sign-off |
+| Starting utilization | 62% | 62.1% | r38 floorplan check |
+| Setup at SS | 0 ps | -7.8 ps, one endpoint (open) | r38 sign-off |
+| Hold, every mode and corner | 0 ps | +4.9 ps | r38 sign-off |
+| Core clock skew, SS and FF | 60 ps or less | 51.0 ps and 32.7 ps | r38 clock report, routed |
+| Core clock insertion, SS and FF | 380 ps or less | 183.2 ps and 114.4 ps | r38 clock report, routed |
+| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r38 route and ECO |
+| Rule report: trunks below M5, unpadded cells, reserved M7 | 0 | 0, 0, 0 | r38 rule report |
+| Static drop | 3% or less | 2.41% (VSS) | r38 sign-off |
+| Power at the workload | | 310.5 mW | r38 sign-off |
+| DRC, LVS | clean | pass, pass | r38 sign-off |
+| Equivalence with the RTL | proved | proved, routed netlist | r38 make equiv, sign-off |
+| Scan shift through every chain | all chains | 64 of 64 | r38 make scan-shift |
+| Control outputs known after reset | none unknown | none unknown | r38 make reset-x |
+| RTL coverage, lines and branches | 90% or more | pass | r38 sign-off |
+| Mutants caught, all and control | 85% and 70% | pass, 4 survivors | r38 sign-off |
 
-Figures name the run in runs/runs.csv that made them. Timing before routing is estimated from placement or global routing, and every figure that involves the SRAMs rests on their typical-only views, so these are estimates.
+Figures name the run in runs/runs.csv that made them, and runs/r35_routed_eco.rst has the report excerpts. Every figure that involves the SRAMs rests on their typical-only views, so those are estimates.
 
 ## Building and testing
 
@@ -45,16 +53,19 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow at full size through placement, the clock tree and global routing, the floorplan and scan check with its bad-input test, the early sign-off of the placed design, the overflow and slack check against signoff/pending, and the clock and rule reports.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing and its ECO, the floorplan and scan check with its bad-input test, the early sign-off of the placed design, the overflow and slack check against signoff/pending, the route, clock and rule reports, equivalence of the routed netlist with the RTL, and the scan shift and reset simulations of the routed netlist.
 
 | Command | What it does |
 |---|---|
 | `make synth` | Synthesis of the RTL in design.json |
 | `make floorplan`, `make place` | Floorplan with macros, pins, power grid and scan flops; placement with the scan chains stitched |
 | `make cts`, `make route-global` | Clock tree with hold repair, global routing |
+| `make route`, `make final`, `make gds` | Detailed routing and the timing ECO on the routed wires, final reports, GDS |
+| `make signoff` | The GDS from a clean checkout, the whole sign-off run and the project's layout checks |
+| `make check-route`, `make scan-shift`, `make reset-x` | Router violations and antennas; scan shift and reset simulations of the routed netlist |
 | `make early` | The sign-off command's early check of constraints and taps on the placed design |
 | `make check-floorplan` | The floorplan and scan targets |
-| `make report-clock`, `make check-rules` | Core clock skew and insertion, and the rule report |
+| `make report-clock`, `make check-rules` | Core clock skew and insertion on the routed wires, and the rule report |
 | `make bench` | The testbench as the sign-off command runs it |
 | `make equiv` | Equivalence of the flow's last netlist with the RTL |
 | `make model` | The protocol models (outside CI; needs the rumur package) |
