@@ -1488,6 +1488,51 @@ module stpw_tb;
       wait_cycles(60);
       cpl_ready_low = 0;
       wait_quiet("held completions");
+
+      note("a load after its line's get response was taken, with the fill queued, must not see a later store");
+      begin
+        bit [31:0] entries = 0;
+        for (int trial = 0; trial < 48 && entries != '1; trial++) begin
+          int window = trial % 2 == 0 ? 0 : 3;
+          longint held = 16'h200 + 2 * trial;
+          longint queued = held + 1;
+          key_t queued_key = line_key(window, queued);
+          longint seqs[$];
+          int fillers = trial % 32;
+
+          // Occupy the lower get entries with held gets, so that the trials place the queued line's
+          // get on every entry in turn, until the port has shown every get tag
+          for (int i = 0; i < fillers; i++) begin
+            hold_get[line_key(0, 16'h4000 + 32 * trial + i)] = 1;
+            void'(load(0, 16'h4000 + 32 * trial + i));
+          end
+          hold_get[queued_key] = 1;
+          void'(load(window, queued));
+          wait_gets(queued_key, 1);
+          foreach (responses[i]) if (responses[i].key == queued_key && !responses[i].put) entries[responses[i].tag[4:0]] = 1;
+          for (int i = 0; i < fillers; i++) release_held(line_key(0, 16'h4000 + 32 * trial + i), 0, cycle + 2 + i);
+          while (model.outstanding_loads() > 1) @(posedge core_clk);
+
+          // Let another fill's waiting loads fill the completion queue, so that the queued line's
+          // response waits in the response queue after the port has taken it
+          hold_get[line_key(window, held)] = 1;
+          cpl_ready_low = 1;
+          for (int i = 0; i < 6; i++) void'(load(window, held));
+          wait_gets(line_key(window, held), 1);
+          release_held(line_key(window, held), 0, cycle + 2);
+          wait_cycles(20);
+          base = cycle + 4;
+          release_held(queued_key, 0, base);
+          seqs.push_back(load(window, queued, base + trial % 4));
+          void'(store(window, queued, chunk(trial) | chunk(trial + 3), base + trial % 4 + 1));
+          wait_cycles(40);
+          if (model.lines[queued_key].live_gets != 0) fail("the queued get response was not taken while the completion queue was full");
+          cpl_ready_low = 0;
+          wait_done(seqs, "load after a taken response", 2000);
+          wait_quiet("load after a taken response");
+        end
+        if (entries != '1) note($sformatf("queued gets reached only entries 0x%08h", entries));
+      end
       get_delay_min = 6;
       get_delay_max = 40;
     endtask
