@@ -1327,6 +1327,34 @@ module stpw_tb;
       get_delay_min = 6;
       get_delay_max = 40;
 
+      note("a fill and an update-mode put to one bank while hits read it every cycle");
+      for (int b = 0; b < 4; b++) begin
+        for (int j = 0; j < 4; j++) void'(load(0, 16'h7000 + 4 * j + b));
+        void'(load(0, 16'h7050 + b));
+      end
+      wait_quiet("bank hits");
+      for (int trial = 0; trial < 16; trial++) begin
+        int b = trial % 4;
+        longint base;
+        longint miss = 16'h7100 + 128 * trial + 4 * (8 + trial % 4) + b;
+        key = line_key(0, miss);
+        hold_get[key] = 1;
+        void'(load(0, miss));
+        wait_gets(key, 1);
+        // Hit the bank in every cycle, so that its write register keeps whichever of the fill and
+        // the update comes first until the hits end
+        base = cycle + 6;
+        for (int k = 0; k < 90; k++)
+          if (k == 10) void'(store(0, 16'h7050 + b, '1, base + k));
+          else void'(load(0, 16'h7000 + 4 * (k % 4) + b, base + k));
+        release_held(key, 0, base + 4 + 6 * (trial / 2));
+        wait_quiet("fill and update between hits");
+        wait_drained("fill and update between hits");
+        void'(load(0, miss));
+        void'(load(0, 16'h7050 + b));
+        wait_quiet("fill and update read back");
+      end
+
       note("lines that differ from the cached ones in one tag bit must miss");
       for (int m = 1; m < 7; m++) map_window(1 << m, 16'(40 + m), 64'h0000_0100_0000_0000 * m, 4194304, 0, m[0]);
       ring_settle();
@@ -2035,7 +2063,7 @@ module stpw_tb;
     case (test_name)
       "workload": cycle_limit = 20000;
       "core_reset": cycle_limit = 30000;
-      "ring": cycle_limit = 40000;
+      "ring", "stores", "misses": cycle_limit = 40000;
       default: cycle_limit = 30000;
     endcase
     note($sformatf("seed %0d, %0d banks, core clock %0.3f ns", seed, BANKS, period_ns));
