@@ -1081,6 +1081,7 @@ module stpw_tb;
       set_store_ctrl(8, 32);
       for (int pass = 0; pass < 2; pass++) begin
         longint first = 700 + 40 * pass;
+        int lone[2] = '{31, 0};
         // Take the entries that are handed out first with spacer stores, so that this pass's second
         // entries land in the other half of the buffer
         if (pass == 1) begin
@@ -1105,7 +1106,20 @@ module stpw_tb;
         wait_cycles(80);
         for (int i = 0; i < 32; i++)
           if (model.puts_of(line_key(3, first + i)) != 1) fail($sformatf("pass %0d: line %0d put its second entry while the first put was held", pass, i));
-        for (int i = 0; i < 32; i++) release_held(line_key(3, first + i), 1, cycle + 2 + i);
+        // Acknowledge the newest line alone, then the oldest, then the rest newest first: each
+        // acknowledgment may free only its own line's second entry
+        foreach (lone[k]) begin
+          release_held(line_key(3, first + lone[k]), 1, cycle + 2);
+          wait_cycles(80);
+          for (int i = 0; i < 32; i++) begin
+            int expected = 1;
+            for (int j = 0; j <= k; j++) if (lone[j] == i) expected = 2;
+            if (model.puts_of(line_key(3, first + i)) != expected)
+              fail($sformatf("pass %0d: line %0d has %0d puts after the acknowledgment of line %0d alone, expected %0d",
+                             pass, i, model.puts_of(line_key(3, first + i)), lone[k], expected));
+          end
+        end
+        for (int i = 30; i > 0; i--) release_held(line_key(3, first + i), 1, cycle + 33 - i);
         wait_drained("second entries");
         for (int i = 0; i < 32; i++)
           if (model.puts_of(line_key(3, first + i)) != 2) fail($sformatf("pass %0d: line %0d has %0d puts, expected 2", pass, i, model.puts_of(line_key(3, first + i))));
