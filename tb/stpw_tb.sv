@@ -1187,6 +1187,31 @@ module stpw_tb;
       void'(load(0, 800));
       wait_quiet("R5 second check");
 
+      note("stores and hits back to back keep their pace while an update-mode put waits");
+      for (int i = 0; i < 5; i++) void'(load(0, 16'h900 + i));
+      wait_quiet("paced fills");
+      for (int trial = 0; trial < 4; trial++) begin
+        longint burst[$];
+        longint hits[$];
+        // The put's cache update lets host requests go first for 15 cycles, and this burst is shorter
+        base = cycle + 6;
+        burst.push_back(store(0, 16'h900, '1, base));
+        for (int k = 0; k < 6; k++) begin
+          burst.push_back(store(0, 16'h920 + 8 * trial + k, chunk(k), base + 1 + 2 * k));
+          hits.push_back(load(0, 16'h901 + k % 4, base + 2 + 2 * k));
+          burst.push_back(hits[k]);
+        end
+        wait_quiet("paced burst");
+        wait_drained("paced burst");
+        if (model.puts_of(line_key(0, 16'h900)) != trial + 1) fail($sformatf("paced burst %0d: the whole-line store did not put", trial));
+        foreach (burst[i])
+          if (i > 0 && accepted_at[burst[i]] != accepted_at[burst[i - 1]] + 1)
+            fail($sformatf("paced burst %0d: request %0d taken %0d cycles after the one before", trial, i, accepted_at[burst[i]] - accepted_at[burst[i - 1]]));
+        foreach (hits[i])
+          if (completed_at[hits[i]] - accepted_at[hits[i]] != 7)
+            fail($sformatf("paced burst %0d: hit %0d took %0d cycles", trial, i, completed_at[hits[i]] - accepted_at[hits[i]]));
+      end
+
       note("close all 64 entries by timeout, each holding part of a line");
       set_store_ctrl(400, 100);
       base = cycle + 4;
