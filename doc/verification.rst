@@ -31,11 +31,11 @@ Every transfer is checked when it happens:
    * - Port
      - Check
    * - host_cpl
-     - The status is 1 with zero data for a window fault, and 2 with zero data only if a get for the line was answered with an error while the load waited. Status 0 data is the remote line with every earlier store laid over it. A byte may also hold a later store's value, but only if a get for the line was live while the load was outstanding (section Outcomes where requests meet).
+     - The status is 1 with zero data for a window fault, and 2 with zero data only if a get for the line was answered with an error while the load waited. Status 0 data is the remote line with every earlier store laid over it. A byte may also hold a later store's value, but only if a get for the line was outstanding while the load was. A get is outstanding from its net_cmd transfer up to, but not including, the net_rsp transfer of its response, so a load taken at that response edge or later gets no such freedom from it (section Outcomes where requests meet).
    * - net_cmd put
      - The tag is ``10eeeeee`` and no other put for the line is outstanding. The bytes and data are exactly those of the next run of the line's waiting stores, in store order, with the latest value of each byte.
    * - net_cmd get
-     - The tag is ``000ggggg``, the byte enables are all ones, and no other get for the line is live. The line lies in a valid window of that node and below its size, and a load to the same line or to one of the window's prefetch depth of lines before it has been taken.
+     - The tag is ``000ggggg``, the byte enables are all ones, and no other get for the line is outstanding. The line lies in a valid window of that node and below its size, and a load to the same line or to one of the window's prefetch depth of lines before it has been taken.
    * - host_cpl, net_cmd
      - Valid and payload stay unchanged until the transfer.
    * - All core ports
@@ -60,11 +60,11 @@ Each run is named by its plusargs. All of them end with the drain and the compar
    * - ``+test=latency``
      - A load hit in each bank with nothing else in the block, which must complete exactly 7 cycles after it is taken, and two pairs of loads that share a tag.
    * - ``+test=stores``
-     - Eight stores coalescing into one put, closing by timeout (100 and 0) and by threshold (oldest first), closing by a full line, update mode (no refetch and a 7-cycle hit after the put) and invalidate mode (the next load fetches again), two stores across a held put, a store at each cycle around its entry's issue (R3), 100 rewrites of one line while hits keep their 7-cycle latency (R4), back-to-back update-mode stores checked after the acknowledgment (R5), all 64 entries closed by timeout at once, a young entry rewritten while it is the only open one (80 times, so that every record slot is used, with whole-line stores to other lines in between), and a full store buffer while commands are held back. Two further cases reach every store entry. With a threshold of 4 and the puts held unanswered, 64 stores must close in store order until 60 puts have left and 4 entries remain open. Lines whose first put is held get a second store, in two passes that place the second entries in the upper and in the lower half of the buffer, and no second put may leave before the first is acknowledged. Another 48 entries are each written in part by two stores, with stores to the other entries between them, and must still close by timeout. Last, with every entry held by a put that is not yet acknowledged, each acknowledgment in turn frees one entry, which a store past window 2's size must take and give back before the next store can use it.
+     - Eight stores coalescing into one put, closing by timeout (100 and 0) and by threshold (oldest first), closing by a full line, update mode (no refetch and a 7-cycle hit after the put) and invalidate mode (the next load fetches again), two stores across a held put, a store at each cycle around its entry's issue (R3), 100 rewrites of one line while hits keep their 7-cycle latency (R4), back-to-back update-mode stores checked after the acknowledgment (R5), a whole-line store to a cached update-mode line followed by stores and hits offered back to back, which must be taken one per cycle while the update waits, with every hit completing after 7 cycles, all 64 entries closed by timeout at once, a young entry rewritten while it is the only open one (80 times, so that every record slot is used, with whole-line stores to other lines in between), and a full store buffer while commands are held back. Two further cases reach every store entry. With a threshold of 4 and the puts held unanswered, 64 stores must close in store order until 60 puts have left and 4 entries remain open. Lines whose first put is held get a second store, in two passes that place the second entries in the upper and in the lower half of the buffer, and no second put may leave before the first is acknowledged. The first puts are then acknowledged for the newest line alone, then for the oldest line alone, and then for the rest newest first, and each acknowledgment must release its own line's second put and no other. Another 48 entries are each written in part by two stores, with stores to the other entries between them, and must still close by timeout. Last, with every entry held by a put that is not yet acknowledged, each acknowledgment in turn frees one entry, which a store past window 2's size must take and give back before the next store can use it.
    * - ``+test=misses``
-     - Scattered misses, two loads to one missing line at gaps of 0 to 6 cycles with a single get, prefetch streams within depth and size and none with prefetch disabled, a get answered with an error, and a fill released at each offset from -3 to 8 cycles of a hit to each way of its full set, with a miss to the same set one cycle after the hit (R2, and a lookup that meets a fill's tag write). For every tag bit and every bank it then loads lines that differ from the four cached lines of a set in that bit alone, which must miss. The four lines are loaded one at a time, so that they fill the four ways of the set, because lines that miss together choose the same invalid way. Eight streams are restarted by back-to-back misses in ascending, descending and again ascending window order, and every stream must fetch the lines of its prefetch depth. Last, it starts a stream in each of 32 windows.
+     - Scattered misses, two loads to one missing line at gaps of 0 to 6 cycles with a single get, prefetch streams within depth and size and none with prefetch disabled, a get answered with an error, and a fill released at each offset from -3 to 8 cycles of a hit to each way of its full set, with a miss to the same set one cycle after the hit (R2, and a lookup that meets a fill's tag write). In each bank in turn, a fill and the update of a whole-line store in an update-mode window then arrive while hits read that bank in every cycle, so that the bank's write register holds one of them while the other waits, and both lines are read back. For every tag bit and every bank it then loads lines that differ from the four cached lines of a set in that bit alone, which must miss. The four lines are loaded one at a time, so that they fill the four ways of the set, because lines that miss together choose the same invalid way. Eight streams are restarted by back-to-back misses in ascending, descending and again ascending window order, and every stream must fetch the lines of its prefetch depth. Last, it starts a stream in each of 32 windows.
    * - ``+test=merge``
-     - A store and a load at each gap of 0 to 10 cycles after a fill's response (R1), write-then-reread loops over eight lines in both modes (R6), two entries of one line with a slow get outstanding, loads over an issued and an open entry of one line that find the completion queue full (so that they wait in S2 after reading both entries) and must complete with the newer bytes while the older put is still held, and loads waiting on a get while host_cpl_ready is low and a store arrives.
+     - A store and a load at each gap of 0 to 10 cycles after a fill's response (R1), write-then-reread loops over eight lines in both modes (R6), two entries of one line with a slow get outstanding, loads over an issued and an open entry of one line that find the completion queue full (so that they wait in S2 after reading both entries) and must complete with the newer bytes while the older put is still held, and loads waiting on a get while host_cpl_ready is low and a store arrives. Last, a line's get response is taken at the port while a fill ahead of it waits for room in a full completion queue, and a load of the line taken at that edge or up to three cycles later is followed by a store to the line, whose bytes the load must not return. Held gets of other lines occupy the lower entries, so that the trials place this get on each of the 32 get entries.
    * - ``+test=ring``
      - Writes and reads of every register, reserved bits, unlisted addresses, back-to-back and cut-short frames, frames already taken and for other stations, region, window and size faults with FAULT_COUNT, a remap with stores and gets in flight while other windows keep flowing (R7), descriptor writes while the next request meets an open entry, and a remap while a prefetch stream is held back.
    * - ``+test=core_reset``
@@ -108,12 +108,14 @@ The bench also runs in four-state simulation with the same files and plusargs. I
 Choices where the interface is silent
 -------------------------------------
 
-- A hit load may not show the bytes of a store taken after it. That freedom is used only when a get for the line was live while the load was outstanding.
+- A hit load may not show the bytes of a store taken after it. That freedom is used only when a get for the line was outstanding while the load was.
 - An entry closed by timeout must put no earlier than the timeout and at most 24 cycles after it, a full line within 80 cycles and a threshold closing within 200. When many entries expire together their puts may queue, so the bench spaces such stores 6 cycles apart.
 - The bench changes STORE_CTRL only while no entry is open, because an open entry may keep the timeout that was in force when it opened.
 - The read of a descriptor after a core reset is checked only for its valid bit, and a size written above 4,194,304 must read back as written.
 - A frame in the first ring cycle after a ring reset may come back taken or not. The ring master always completes a read that it has started, because reads of other registers come back not taken until it does.
 - A transfer at the first edge after core_rst_n falls is allowed, and a load taken there gets no completion.
+- Once the first put of a line is acknowledged, the line's second entry, whose timeout has passed, must put within 80 cycles.
+- After a whole-line store to a cached line of an update-mode window, the next 12 requests, offered one per cycle, must be taken one per cycle, and the hits among them must complete after 7 cycles. "stpw specification", section Pipeline, lets host requests go ahead of the put's cache update for up to 15 cycles, so the update takes no cycle from them.
 - A load over an issued and an open entry of its line must complete within 300 cycles while the older put stays unacknowledged, because no stall of the request pipeline waits for an acknowledgment.
 - With eight streams and 32 trackers no stream loses its tracker, so every restarted stream must fetch each line of its prefetch depth once the host is idle.
 
