@@ -1081,6 +1081,7 @@ module stpw_tb;
       set_store_ctrl(8, 32);
       for (int pass = 0; pass < 2; pass++) begin
         longint first = 700 + 40 * pass;
+        int lone[2] = '{31, 0};
         // Take the entries that are handed out first with spacer stores, so that this pass's second
         // entries land in the other half of the buffer
         if (pass == 1) begin
@@ -1105,7 +1106,20 @@ module stpw_tb;
         wait_cycles(80);
         for (int i = 0; i < 32; i++)
           if (model.puts_of(line_key(3, first + i)) != 1) fail($sformatf("pass %0d: line %0d put its second entry while the first put was held", pass, i));
-        for (int i = 0; i < 32; i++) release_held(line_key(3, first + i), 1, cycle + 2 + i);
+        // Acknowledge the newest line alone, then the oldest, then the rest newest first: each
+        // acknowledgment may free only its own line's second entry
+        foreach (lone[k]) begin
+          release_held(line_key(3, first + lone[k]), 1, cycle + 2);
+          wait_cycles(80);
+          for (int i = 0; i < 32; i++) begin
+            int expected = 1;
+            for (int j = 0; j <= k; j++) if (lone[j] == i) expected = 2;
+            if (model.puts_of(line_key(3, first + i)) != expected)
+              fail($sformatf("pass %0d: line %0d has %0d puts after the acknowledgment of line %0d alone, expected %0d",
+                             pass, i, model.puts_of(line_key(3, first + i)), lone[k], expected));
+          end
+        end
+        for (int i = 30; i > 0; i--) release_held(line_key(3, first + i), 1, cycle + 33 - i);
         wait_drained("second entries");
         for (int i = 0; i < 32; i++)
           if (model.puts_of(line_key(3, first + i)) != 2) fail($sformatf("pass %0d: line %0d has %0d puts, expected 2", pass, i, model.puts_of(line_key(3, first + i))));
@@ -1172,6 +1186,31 @@ module stpw_tb;
       wait_drained("R5 two puts");
       void'(load(0, 800));
       wait_quiet("R5 second check");
+
+      note("stores and hits back to back keep their pace while an update-mode put waits");
+      for (int i = 0; i < 5; i++) void'(load(0, 16'h900 + i));
+      wait_quiet("paced fills");
+      for (int trial = 0; trial < 4; trial++) begin
+        longint burst[$];
+        longint hits[$];
+        // The put's cache update lets host requests go first for 15 cycles, and this burst is shorter
+        base = cycle + 6;
+        burst.push_back(store(0, 16'h900, '1, base));
+        for (int k = 0; k < 6; k++) begin
+          burst.push_back(store(0, 16'h920 + 8 * trial + k, chunk(k), base + 1 + 2 * k));
+          hits.push_back(load(0, 16'h901 + k % 4, base + 2 + 2 * k));
+          burst.push_back(hits[k]);
+        end
+        wait_quiet("paced burst");
+        wait_drained("paced burst");
+        if (model.puts_of(line_key(0, 16'h900)) != trial + 1) fail($sformatf("paced burst %0d: the whole-line store did not put", trial));
+        foreach (burst[i])
+          if (i > 0 && accepted_at[burst[i]] != accepted_at[burst[i - 1]] + 1)
+            fail($sformatf("paced burst %0d: request %0d taken %0d cycles after the one before", trial, i, accepted_at[burst[i]] - accepted_at[burst[i - 1]]));
+        foreach (hits[i])
+          if (completed_at[hits[i]] - accepted_at[hits[i]] != 7)
+            fail($sformatf("paced burst %0d: hit %0d took %0d cycles", trial, i, completed_at[hits[i]] - accepted_at[hits[i]]));
+      end
 
       note("close all 64 entries by timeout, each holding part of a line");
       set_store_ctrl(400, 100);
@@ -1326,6 +1365,34 @@ module stpw_tb;
         end
       get_delay_min = 6;
       get_delay_max = 40;
+
+      note("a fill and an update-mode put to one bank while hits read it every cycle");
+      for (int b = 0; b < 4; b++) begin
+        for (int j = 0; j < 4; j++) void'(load(0, 16'h7000 + 4 * j + b));
+        void'(load(0, 16'h7050 + b));
+      end
+      wait_quiet("bank hits");
+      for (int trial = 0; trial < 16; trial++) begin
+        int b = trial % 4;
+        longint base;
+        longint miss = 16'h7100 + 128 * trial + 4 * (8 + trial % 4) + b;
+        key = line_key(0, miss);
+        hold_get[key] = 1;
+        void'(load(0, miss));
+        wait_gets(key, 1);
+        // Hit the bank in every cycle, so that its write register keeps whichever of the fill and
+        // the update comes first until the hits end
+        base = cycle + 6;
+        for (int k = 0; k < 90; k++)
+          if (k == 10) void'(store(0, 16'h7050 + b, '1, base + k));
+          else void'(load(0, 16'h7000 + 4 * (k % 4) + b, base + k));
+        release_held(key, 0, base + 4 + 6 * (trial / 2));
+        wait_quiet("fill and update between hits");
+        wait_drained("fill and update between hits");
+        void'(load(0, miss));
+        void'(load(0, 16'h7050 + b));
+        wait_quiet("fill and update read back");
+      end
 
       note("lines that differ from the cached ones in one tag bit must miss");
       for (int m = 1; m < 7; m++) map_window(1 << m, 16'(40 + m), 64'h0000_0100_0000_0000 * m, 4194304, 0, m[0]);
@@ -1488,6 +1555,51 @@ module stpw_tb;
       wait_cycles(60);
       cpl_ready_low = 0;
       wait_quiet("held completions");
+
+      note("a load after its line's get response was taken, with the fill queued, must not see a later store");
+      begin
+        bit [31:0] entries = 0;
+        for (int trial = 0; trial < 48 && entries != '1; trial++) begin
+          int window = trial % 2 == 0 ? 0 : 3;
+          longint held = 16'h200 + 2 * trial;
+          longint queued = held + 1;
+          key_t queued_key = line_key(window, queued);
+          longint seqs[$];
+          int fillers = trial % 32;
+
+          // Occupy the lower get entries with held gets, so that the trials place the queued line's
+          // get on every entry in turn, until the port has shown every get tag
+          for (int i = 0; i < fillers; i++) begin
+            hold_get[line_key(0, 16'h4000 + 32 * trial + i)] = 1;
+            void'(load(0, 16'h4000 + 32 * trial + i));
+          end
+          hold_get[queued_key] = 1;
+          void'(load(window, queued));
+          wait_gets(queued_key, 1);
+          foreach (responses[i]) if (responses[i].key == queued_key && !responses[i].put) entries[responses[i].tag[4:0]] = 1;
+          for (int i = 0; i < fillers; i++) release_held(line_key(0, 16'h4000 + 32 * trial + i), 0, cycle + 2 + i);
+          while (model.outstanding_loads() > 1) @(posedge core_clk);
+
+          // Let another fill's waiting loads fill the completion queue, so that the queued line's
+          // response waits in the response queue after the port has taken it
+          hold_get[line_key(window, held)] = 1;
+          cpl_ready_low = 1;
+          for (int i = 0; i < 6; i++) void'(load(window, held));
+          wait_gets(line_key(window, held), 1);
+          release_held(line_key(window, held), 0, cycle + 2);
+          wait_cycles(20);
+          base = cycle + 4;
+          release_held(queued_key, 0, base);
+          seqs.push_back(load(window, queued, base + trial % 4));
+          void'(store(window, queued, chunk(trial) | chunk(trial + 3), base + trial % 4 + 1));
+          wait_cycles(40);
+          if (model.lines[queued_key].live_gets != 0) fail("the queued get response was not taken while the completion queue was full");
+          cpl_ready_low = 0;
+          wait_done(seqs, "load after a taken response", 2000);
+          wait_quiet("load after a taken response");
+        end
+        if (entries != '1) note($sformatf("queued gets reached only entries 0x%08h", entries));
+      end
       get_delay_min = 6;
       get_delay_max = 40;
     endtask
@@ -1990,7 +2102,7 @@ module stpw_tb;
     case (test_name)
       "workload": cycle_limit = 20000;
       "core_reset": cycle_limit = 30000;
-      "ring": cycle_limit = 40000;
+      "ring", "stores", "misses": cycle_limit = 40000;
       default: cycle_limit = 30000;
     endcase
     note($sformatf("seed %0d, %0d banks, core clock %0.3f ns", seed, BANKS, period_ns));
