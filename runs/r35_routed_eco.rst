@@ -107,4 +107,4 @@ The project's own checks on the r38 routed database, run with make:
     PASS reset-x: no unknown control output in 88 core cycles in reset, 500 after release and 102 ring cycles
     equivalence of the routed netlist with the RTL: EQUIVALENT (exit 0)
 
-The skew and insertion figures are from the flow's own extraction of the routed wires, not from the sign-off parasitics. The mutant survivors 6, 26, 94 and 101 are listed by the run and still want directed tests, although both shares pass their bars.
+The skew and insertion figures are from the flow's own extraction of the routed wires, not from the sign-off parasitics. The run listed mutant survivors 6, 26, 94 and 101, although both shares passed their bars. The bench then gained a directed scenario for each, inside its existing runs, and `signoff run signoff/stpw.toml --only lock,design,bench,coverage,mutants -j 4` caught 30 of 30 and 20 of 20, with lines 99.1% and branches 98.7%.

@@ -13,7 +13,7 @@ stpw is one flat level, so its flat timing is the level's own timing, and no par
 - Setup at SS misses by 7.8 ps at one endpoint, the clock gate enable of the network command register from net_cmd_ready.
 - The constraint audit of the sign-off command had not finished after 60 minutes, so sdc, constrained, exceptions and clocks could not be judged. These are 'tool:' rows. The early check of the placed design (make early), which passed sdc, constrained and exceptions on the r38 placement, and the project's clock report (make report-clock) stand in for them.
 - Global routing reads 5,173 tracks over its 25% reserve, and detailed routing ends with 0 violations.
-- Four drawn mutants survive (6, 26, 94 and 101), although the bench passes both bars.
+- The r38 whole run drew four surviving mutants (6, 26, 94 and 101). The bench has since gained a directed scenario for each, and a later run of lock, design, bench, coverage and mutants caught 30 of 30 and 20 of 20.
 
 **RTL freeze.** The RTL is frozen at f7c94f7. Later changes go in as ECOs on the frozen design.
 
@@ -41,7 +41,7 @@ stpw is one flat level, so its flat timing is the level's own timing, and no par
 | Scan shift through every chain | all chains | 64 of 64 | r38 make scan-shift |
 | Control outputs known after reset | none unknown | none unknown | r38 make reset-x |
 | RTL coverage, lines and branches | 90% or more | pass | r38 sign-off |
-| Mutants caught, all and control | 85% and 70% | pass, 4 survivors | r38 sign-off |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | sign-off --only lock,design,bench,coverage,mutants after r38 |
 
 Figures name the run in runs/runs.csv that made them, and runs/r35_routed_eco.rst has the report excerpts. Every figure that involves the SRAMs rests on their typical-only views, so those are estimates.
 
