@@ -12,7 +12,7 @@ mkdir -p "$work"
 passed=0
 failed=0
 
-# Expect the check to exit non-zero with a FAIL line that contains every given pattern
+# Expect the check to exit non-zero with a FAIL line that matches every given pattern (grep's basic expressions)
 expect_failure() {
     local name=$1
     shift
@@ -51,14 +51,25 @@ else
 fi
 layout=$work/good/layout.v
 
-# Take flop 200 off chain 17, which shortens it by one and turns its polarity
+# The length of a chain in the chain file, which follows the layout
+chain_length() {
+    awk -v chain="$1" '/^chain / {current = $2; next} /^  / && current == chain {count++} END {print count + 0}' "$chains"
+}
+length17=$(chain_length 17)
+length40=$(chain_length 40)
+if [ "$length17" -lt 201 ] || [ "$length40" -lt 101 ]; then
+    echo "test chain_lengths: FAILED, chains 17 and 40 hold $length17 and $length40 flops in $chains"
+    exit 1
+fi
+
+# Take flop 200 off chain 17, which shortens it by one and turns its polarity, whichever the chain had
 python3 tests/break_netlist.py "$layout" "$work/bypass.v" --chains "$chains" --bypass 17 200 > "$work/bypass_edit.log" || exit 1
-expect_failure scan_bypass "1 of 64 chains failed" "chain 17 length 406 of 407, direct (inverted expected)" -- \
+expect_failure scan_bypass "1 of 64 chains failed" "chain 17 length $((length17 - 1)) of $length17, \\(direct (inverted\\|inverted (direct\\) expected)" -- \
     $check scan-shift --netlist "$work/bypass.v" --chains "$chains" --work "$work/bypass"
 
 # Leave the scan input of flop 100 of chain 40 open, so that X follows it out
 python3 tests/break_netlist.py "$layout" "$work/open_scan.v" --chains "$chains" --open-scan 40 100 > "$work/open_scan_edit.log" || exit 1
-expect_failure scan_open "1 of 64 chains failed" "chain 40 length none of 407" -- \
+expect_failure scan_open "1 of 64 chains failed" "chain 40 length none of $length40" -- \
     $check scan-shift --netlist "$work/open_scan.v" --chains "$chains" --work "$work/open_scan"
 
 # Leave host_cpl_valid unknown through an open input of its output buffer
