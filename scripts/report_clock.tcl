@@ -67,7 +67,9 @@ if {[info exists ::env(CLOCK_SPEF_SLOW)] && [info exists ::env(CLOCK_SPEF_FAST)]
   read_spef -corner fast $::env(CLOCK_SPEF_FAST)
   set parasitics "extracted"
 } elseif {[info exists ::env(CLOCK_EXTRACT)]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # -for_timing hands the result to the timer; without it the extraction is kept for write_spef only,
+  # and the timer sees the pins' capacitance alone
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set parasitics "extracted from the routed wires"
 } else {
   set_wire_rc -clock -layer M5
