@@ -9,3 +9,8 @@ proc hold_net_layers {nets layers} {
 proc wiring_faults {} {
   check_wiring
 }
+
+# Price the clock period in cell area for setup repair: percent of area that one percent of period is worth
+proc price_period {ratio} {
+  set_opt_config -area_per_period $ratio
+}
