@@ -106,8 +106,10 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key
 
 route-global: $(RESULTS)/5_1_grt.odb
 
-# Detailed routing, antenna repair and fill cells, then the timing ECO on the routed wires, which writes the
-# stage's result. The ECO times on the sign-off parasitics in ECO_SPEF_DIR where make is given them.
+# Detailed routing, antenna repair and fill cells, then two rounds of the timing ECO on the routed wires, the
+# second of which writes the stage's result. A round repairs on the estimated wires of the nets that it touches,
+# and their detailed routes cost up to 15 ps again, which the second round, on extracted wires, wins back.
+# The ECO times on the sign-off parasitics in ECO_SPEF_DIR where make is given them.
 $(STAMPS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
 	$(call content_key,$@,$(RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS),$(ROUTE_TIME_LIMIT) $(ECO_SPEF_DIR))
 
@@ -115,7 +117,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.key
 	@echo "routing $(DESIGN_NAME) in detail"
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	@echo "repairing the routed $(DESIGN_NAME)"
-	$(ORFS_MAKE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_MAKE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb
+	$(ORFS_MAKE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_route.odb
 	DEF_DATABASE=$(RESULTS)/5_route.odb DEF_OUTPUT=$(BUILD)/routed.def $(PNR_EXE) -exit $(ROOT)/flow/write_def.tcl > $(BUILD)/routed_def.log 2>&1
 
 route: $(RESULTS)/5_route.odb
@@ -188,6 +191,7 @@ check-rules: $(RESULTS)/5_route.odb
 check-route: $(RESULTS)/5_route.odb
 	ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_2_route.log $(ROOT)/scripts/check_route.sh
 	ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_4_eco.log $(ROOT)/scripts/check_route.sh
+	ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_5_eco.log $(ROOT)/scripts/check_route.sh
 
 test-check-route:
 	$(ROOT)/tests/check_route_test.sh

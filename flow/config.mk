@@ -80,6 +80,9 @@ endif
 # Timing ECO on the routed wires. Its hold margin covers the 3 ps by which the flow's extraction read the
 # worst hold better than the sign-off parasitics did, and pads far fewer endpoints than the tree's margin.
 export ECO_HOLD_MARGIN = 5
+# Setup margin of the ECO repair (ps), and the percent of cell area that one percent of the period is worth to it
+export ECO_SETUP_MARGIN = 8
+export ECO_AREA_PER_PERIOD = 20
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(STPW_ROOT)/flow/final.tcl
