@@ -43,7 +43,7 @@ The timing ECO on the routed design (flow/eco.tcl, two rounds) clocks a few cell
 - A register whose setup misses on a path from an input port. The port budget fixes when such a path starts, so the repair has too little logic to work on.
 - A clock gate whose enable misses, from a port or a register. A gate stands above its own branch of the tree, so its clock pin is reached about 110 ps before the mean register at SS, and its enable has the least time of all. Clocking the gate later moves every register behind it by the same step.
 
-A cell is clocked later only if the paths that it and every register behind it launch have 50 ps of setup slack or more, if it is not clocked later already, and if the latest of those registers then stays within 30 ps of the clock's mean register arrival at SS. That is the smaller reading of the sign-off bar for registers on port paths (5% of the period, 35 ps, or 30 ps). The step is taken as 20 ps, one BUFx2 at SS rounded up. The ECO log names each cell that it clocked later or left, with these figures. The hold repair that follows in the same round pads the paths into the moved registers.
+A cell is clocked later only if the paths that it and every register behind it launch have 50 ps of setup slack or more, if it is not clocked later already, and if the latest of those registers then stays within 30 ps of the clock's mean register arrival at SS, 5 ps inside the sign-off bar for registers on port paths, 5% of the period or 35.45 ps. Nearly every register of core_clk is on a port path by that check's count (27,444 of 27,690 in func). The step is taken as 20 ps, one BUFx2 at SS rounded up. The ECO log names each cell that it clocked later or left, with these figures. The hold repair that follows in the same round pads the paths into the moved registers.
 
 Ring handshake
 --------------

@@ -52,8 +52,8 @@ foreach net [$block getNets] {
 # on. A clock gate sits high in the tree, so its enable has the least time of all, from a port or a register:
 # it is clocked later only where every cell behind it, reached through the tree's buffers and inverters,
 # launches with room, since its clock times them all.
-# Every cell so clocked stays within 30 ps of its clock's mean register arrival, the smaller reading of the
-# sign-off bar for registers on port paths (5% of the period, 35 ps, or 30 ps), and is clocked later once at most.
+# Every cell so clocked stays within 30 ps of its clock's mean register arrival, 5 ps inside the sign-off bar
+# for registers on port paths (5% of the period, 35.45 ps), and is clocked later once at most.
 # The step is what one buffer adds at SS, rounded up.
 set late_clock_buffer BUFx2_ASAP7_75t_SL
 set late_clock_room 50.0

@@ -1,5 +1,7 @@
 include = "signoff/stpw.limits.toml"
 design = "design.json"
+# The constraint audit runs on one thread and took over its 60-minute time-out at 94,000 cells (r38)
+patience = 3
 
 [files]
 synth = "build/flow/synth/stpw.v"
