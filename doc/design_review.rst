@@ -67,8 +67,8 @@ The last column names the testbench run (by its plusargs), the flow run or the p
    * - R11
      - A macro clock offset of 40 ps built at SS shrinks to about 23 ps at FF, where clock buffers are about twice as fast, and flops that feed macros miss the 50 ps macro hold at FF. The budget also counted 35 macro clock pins, but the 17 register files have two each, which makes 52.
      - Medium
-     - The offset is sized at FF, one delay cell is budgeted on each of the 6,480 macro input pins, and flop-to-macro paths give up about 70 ps of setup at SS.
-     - Hold at FF after the clock tree
+     - The offset is sized at FF, one delay cell is budgeted on each of the 6,480 macro input pins, and flop-to-macro paths give up about 70 ps of setup at SS. As built, the offset is not: the macros hang on the registers' tree, -12.8 to 13.4 ps from the mean register at SS (r39 clock report), and hold repair pads the macro inputs where hold needs it.
+     - Hold at FF after the clock tree; r39 sign-off hold at FF +8.2 ps over every path, macro inputs included
    * - R12
      - Host and network strips 30 um wide beside two banks of 80.5 um leave 3 um between the banks in a core 224 um wide.
      - Medium

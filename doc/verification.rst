@@ -193,7 +193,7 @@ Running the checks
    * - ``make test-gate-checks``
      - Both checks on the netlist as written, which must pass, and on the broken inputs below, which must fail
 
-By default the checks read ``5_1_grt.odb`` and ``scan_chains.txt`` from the flow's results and work in ``build/gatesim``. You can give another database, chain file or folder with ``GATE_DATABASE``, ``GATE_CHAINS`` and ``GATE_DIR`` on the make command line. Each check prints its progress and a final PASS or FAIL line with its figures, and exits non-zero when the check fails, when a tool, file or model is missing, when the simulation crashes or runs past ``GATE_TIMEOUT`` seconds (600 by default), and when its output cannot be read. The netlist, file list and logs are left in ``GATE_DIR/scan_shift`` and ``GATE_DIR/reset_x``.
+By default the checks read the routed ``5_route.odb`` and ``scan_chains.txt`` from the flow's results and work in ``build/gatesim``. You can give another database, chain file or folder with ``GATE_DATABASE``, ``GATE_CHAINS`` and ``GATE_DIR`` on the make command line. Each check prints its progress and a final PASS or FAIL line with its figures, and exits non-zero when the check fails, when a tool, file or model is missing, when the simulation crashes or runs past ``GATE_TIMEOUT`` seconds (600 by default), and when its output cannot be read. The netlist, file list and logs are left in ``GATE_DIR/scan_shift`` and ``GATE_DIR/reset_x``.
 
 The tests of ``make test-gate-checks`` break a copy of the written netlist or of the run's settings.
 
@@ -205,7 +205,7 @@ The tests of ``make test-gate-checks`` break a copy of the written netlist or of
      - Expected result
    * - scan_bypass
      - Flop 200 of chain 17 is taken off the chain, since flop 201 gets its scan input
-     - FAIL, chain 17 is 406 flops long and direct
+     - FAIL, chain 17 is one flop shorter than the chain file says, with its polarity turned over; the test reads the length from the chain file
    * - scan_open
      - The scan input of flop 100 of chain 40 is open
      - FAIL, chain 40 shows no length and unknown values
@@ -223,3 +223,5 @@ Not covered
 -----------
 
 The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. It does not test a put acknowledgment for an entry that is live but not yet issued, because the port does not show when an entry is allocated. Counters are not run to their 32-bit wrap. Throughput with two banks and the stream setting of get entries kept free for demand misses are not measured. The drain's end is judged from the port release, so the few cycles of synchronizer delay at its end are not tested exactly.
+
+An earlier coverage-instrumented run of the bench once reported a host request twice, which points at a race in how the bench samples the port. It was not traced. The coverage runs since (r38, r39) have not shown it.

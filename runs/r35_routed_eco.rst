@@ -107,4 +107,4 @@ The project's own checks on the r38 routed database, run with make:
     PASS reset-x: no unknown control output in 88 core cycles in reset, 500 after release and 102 ring cycles
     equivalence of the routed netlist with the RTL: EQUIVALENT (exit 0)
 
-The skew and insertion figures are from the flow's own extraction of the routed wires, not from the sign-off parasitics. The run listed mutant survivors 6, 26, 94 and 101, although both shares passed their bars. The bench then gained a directed scenario for each, inside its existing runs, and `signoff run signoff/stpw.toml --only lock,design,bench,coverage,mutants -j 4` caught 30 of 30 and 20 of 20, with lines 99.1% and branches 98.7%.
+The skew and insertion figures are from the flow's own extraction of the routed wires, not from the sign-off parasitics. Correction, found in r39: the script did not hand that extraction to the timer, so these four figures were timed on pin capacitance alone and are wrong. The same database, timed on its extracted wires, reads SS skew 33.8 ps and insertion 312.1 ps, and FF 31.1 ps and 210.9 ps (runs/r39_eco_rounds.rst). The run listed mutant survivors 6, 26, 94 and 101, although both shares passed their bars. The bench then gained a directed scenario for each, inside its existing runs, and `signoff run signoff/stpw.toml --only lock,design,bench,coverage,mutants -j 4` caught 30 of 30 and 20 of 20, with lines 99.1% and branches 98.7%.

@@ -35,3 +35,7 @@ r37,sign-off drop,f7c94f7,,,,,,,,,VSS static drop 3.61% (25.3 mV) at the bank 2 
 r38,global route,f7c94f7,-27.0,-0.413,8.9,5173,not run,19647,128917,18.7,tag register files on a denser M5 grid; estimate after the tree
 r38,sign-off drop,f7c94f7,,,,,,,,,VSS static drop 2.41% (16.8 mV); the layout of the recorded whole sign-off run
 r38,sign-off,f7c94f7,-7.8,,4.9,,0,19799,93907,,whole run with --record; power 310.5 mW; die 75369 um2; sdc constrained exceptions and clocks timed out
+r39,ECO round 1,f7c94f7,-6.4,,0.6,,0,,,,flow extraction; command and put-field clock gates and the join register clocked one buffer later; 2782 cells added
+r39,ECO round 2,f7c94f7,0.1,,9.8,,0,,,,flow extraction; 3212 cells added
+r39,sign-off audit,f7c94f7,,,,,,,,,patience 3 on the r38 ECO layout: sdc constrained exceptions and clocks passed in 5718 s
+r39,sign-off,f7c94f7,2.6,,8.2,,0,20000,93907,,whole run with --record: SIGNOFF PASS in 6148 s; power 310.6 mW; IR VSS 2.41%; port skew 25.4 ps
