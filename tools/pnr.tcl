@@ -14,3 +14,8 @@ proc wiring_faults {} {
 proc price_period {ratio} {
   set_opt_config -area_per_period $ratio
 }
+
+# Extract the routed wires with the given rules and hand the result to the timer
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
