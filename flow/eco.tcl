@@ -17,7 +17,7 @@ if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
   read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
   read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 } else {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_for_timing $::env(RCX_RULES)
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -226,6 +226,6 @@ source [file join [file dirname [info script]] route_wiring.tcl]
 orfs_write_db $::env(RESULTS_DIR)/$eco_output
 
 # Time the result on a fresh extraction
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -17,9 +17,10 @@ proc give_up {message} {
   exit 1
 }
 
-foreach variable {CLOCK_SDC PLATFORM_DIR MACRO_NAMES} {
+foreach variable {CLOCK_SDC PLATFORM_DIR MACRO_NAMES PNR_COMMANDS} {
   if {![info exists ::env($variable)]} { give_up "$variable is not set" }
 }
+source $::env(PNR_COMMANDS)
 if {![info exists ::env(CLOCK_DATABASE)] && ![info exists ::env(CLOCK_DEF)]} { give_up "neither CLOCK_DATABASE nor CLOCK_DEF is set" }
 set layout [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : $::env(CLOCK_DEF)}]
 foreach file [list $layout $::env(CLOCK_SDC)] {
@@ -67,9 +68,8 @@ if {[info exists ::env(CLOCK_SPEF_SLOW)] && [info exists ::env(CLOCK_SPEF_FAST)]
   read_spef -corner fast $::env(CLOCK_SPEF_FAST)
   set parasitics "extracted"
 } elseif {[info exists ::env(CLOCK_EXTRACT)]} {
-  # -for_timing hands the result to the timer; without it the extraction is kept for write_spef only,
-  # and the timer sees the pins' capacitance alone
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  # The extraction must reach the timer, or the timer sees the pins' capacitance alone
+  extract_for_timing $platform/rcx_patterns.rules
   set parasitics "extracted from the routed wires"
 } else {
   set_wire_rc -clock -layer M5
