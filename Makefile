@@ -203,7 +203,7 @@ check-flow: $(RESULTS)/5_1_grt.odb
 	$(ROOT)/scripts/check_flow.sh
 
 test-layout-checks:
-	$(ROOT)/tests/layout_checks_test.sh
+	CLOCK_RUNNER=$(PNR_EXE) $(ROOT)/tests/layout_checks_test.sh
 
 # Layout pictures of the placed and the routed block
 picture: $(RESULTS)/6_final.odb

@@ -68,8 +68,17 @@ if {[info exists ::env(CLOCK_SPEF_SLOW)] && [info exists ::env(CLOCK_SPEF_FAST)]
   read_spef -corner fast $::env(CLOCK_SPEF_FAST)
   set parasitics "extracted"
 } elseif {[info exists ::env(CLOCK_EXTRACT)]} {
-  # The extraction must reach the timer, or the timer sees the pins' capacitance alone
-  extract_for_timing $platform/rcx_patterns.rules
+  # The extraction must reach the timer, or the timer sees the pins' capacitance alone: nearly every driver
+  # must be annotated with extracted wires
+  if {[catch {extract_for_timing $platform/rcx_patterns.rules} message]} { give_up "cannot extract the wires: $message" }
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
+    give_up "no count of unannotated drivers after extraction"
+  }
+  set drivers [llength [get_nets *]]
+  if {$unannotated > 0.01 * $drivers} {
+    give_up "$unannotated of about $drivers drivers have no extracted wires, so the timer would see pins alone"
+  }
   set parasitics "extracted from the routed wires"
 } else {
   set_wire_rc -clock -layer M5

@@ -12,10 +12,17 @@ passed=0
 failed=0
 
 # Expect the script to exit non-zero and to fail each named item
+clock_runner=${CLOCK_RUNNER:?set CLOCK_RUNNER, as make test-layout-checks does}
+
 expect_failure() {
     local name=$1 script=$2 items=$3
     echo "test $name: expecting FAIL of $items"
-    QT_QPA_PLATFORM=offscreen openroad -no_init -exit "$script" > "$work/$name.log" 2>&1
+    # The clock report runs in the place-and-route tool, as make report-clock runs it
+    if [[ $script == *report_clock.tcl ]]; then
+        $clock_runner -exit "$script" > "$work/$name.log" 2>&1
+    else
+        QT_QPA_PLATFORM=offscreen openroad -no_init -exit "$script" > "$work/$name.log" 2>&1
+    fi
     local status=$?
     local missing=""
     for item in $items; do
@@ -46,6 +53,10 @@ RULES_DEF=$cases/rules_via.def \
 # A layout that cannot be read
 CLOCK_DEF=$cases/missing.def CLOCK_SDC=$cases/clock_skewed.sdc \
     expect_failure clock_unreadable scripts/report_clock.tcl "setup"
+
+# Extraction of a layout without routed wires leaves the timer with pins alone
+CLOCK_DEF=$cases/clock_skewed.def CLOCK_SDC=$cases/clock_skewed.sdc CLOCK_EXTRACT=1 \
+    expect_failure clock_unextracted scripts/report_clock.tcl "setup"
 RULES_DEF=$cases/missing.def \
     expect_failure rules_unreadable scripts/check_rules.tcl "setup"
 
