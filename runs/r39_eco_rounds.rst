@@ -57,7 +57,7 @@ The constraint audit
 The clock report corrected
 --------------------------
 
-scripts/report_clock.tcl extracted the routed wires without handing the result to the timer, so the timer timed the tree on pin capacitance alone. Its r38 figures (SS skew 51.0 ps and insertion 183.2 ps) were therefore wrong. Timed on the extracted wires, the same database reads SS skew 33.8 ps and insertion 312.1 ps, and FF 31.1 ps and 210.9 ps. Both still meet 60 ps and 380 ps. On the r39 database:
+scripts/report_clock.tcl extracted the routed wires without handing the result to the timer, so the timer timed the tree on pin capacitance alone. Its r38 figures (SS skew 51.0 ps and insertion 183.2 ps) were therefore wrong. Timed on the extracted wires, the same database reads SS skew 33.8 ps and insertion 312.1 ps, and FF 31.1 ps and 210.9 ps. Both still meet 60 ps and 380 ps. The report now fails when over 1% of the drivers have no extracted wires after extraction (89 of 141,445 on the r39 database), and tests/layout_checks_test.sh sees it fail on a layout without routed wires. On the r39 database:
 
 ::
 
