@@ -161,3 +161,8 @@ Items from the report (report.json):
     power 310.6 mW on test=workload, func, TT
 
 The register with the largest port skew, cmd_be_q[16], sits behind the command gate that the ECO clocked later. Setup at SS is thin (2.6 ps) at the join register, which the ECO clocked later once. The -27.0 ps placement estimate after the tree (signoff/pending, setup_slack) and the 5,173 tracks of global-route overflow over the reserve (global_route_overflow) stay open as the project's own checks of earlier stages.
+
+CI
+--
+
+`.ci/run` in a clean clone of 0036a83, with an empty HOME, passed in 15 min 56 s. Its flow gave the same figures as the r39 build (clock report SS 43.2 ps skew and 321.5 ps insertion, scan shift 64 of 64 chains, EQUIVALENT), and its check tests passed: layout checks 7 of 7, gate checks 8 of 8.
