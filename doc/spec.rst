@@ -493,6 +493,22 @@ Core size
 
 With an estimated 15,000 um2 of cells after scan insertion, the core area at 62% is (15,000 + 28,544) / 0.62 = 70,232 um2. A 1.3:1 outline gives a width of sqrt(70,232 / 1.3) = 232.4 um. The core is therefore about 233 um wide and 303 um tall. This size is recomputed from the cell area of the first synthesis, which the run records give.
 
+The outline is fixed at the value that the frozen RTL's first layout gave, and the floorplan settings give the die and the core as coordinates instead of a utilization. A change of the netlist, such as a repair or an RTL fix after the freeze, then changes the utilization and leaves the outline where the chip's floorplan expects it. The fixed outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 241.244 x 312.417 um (75,369 um2, at most 75,500 um2 by the specification)
+   * - Core
+     - (2.052, 2.160) to (239.220, 310.230) um, 237.17 x 308.07 um, height over width 1.299
+   * - Starting utilization
+     - 62.1% (16,808 um2 of cells and 28,544 um2 of macros in 73,064 um2 of core, r39)
+
+Starting utilization is now a result of the outline, which the floorplan check reports and holds within 2 points of 62%.
+
 Bank channels and middle band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

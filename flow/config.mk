@@ -28,10 +28,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM
 # The platform assigns this list after this file, so the setting is an override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*
 
-# Floorplan
-export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 1.3
-export CORE_MARGIN = 2
+# Floorplan. The outline is fixed: 62% starting utilization of the frozen RTL's first layout in a 1.3:1 core,
+# 2 um inside the die and snapped to the rows, so that a later netlist no longer moves it.
+export DIE_AREA = 0 0 241.244 312.417
+export CORE_AREA = 2.052 2.160 239.220 310.230
 export PRE_FLOORPLAN_TCL = $(STPW_ROOT)/flow/prepare.tcl
 export SCAN_EXCLUDE = *_sync.stage*
 export FOOTPRINT_TCL = $(STPW_ROOT)/flow/pins.tcl

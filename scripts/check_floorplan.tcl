@@ -135,18 +135,24 @@ check utilization {
   }
   close $handle
   if {$macro_area == 0} { error "no components in the floorplan" }
-  set target [setting CORE_UTILIZATION]
+  set target 62
   set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
   report utilization [expr {abs($utilization - $target) <= 2}] \
     [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%%" \
       $utilization $cell_area $macro_area [expr {$core_width * $core_height}] $target]
 }
 
-# Outline: taller than wide at 1.3
+# Outline: the fixed die and core of the settings, taller than wide at 1.3
 check outline {
   set ratio [expr {$core_height / $core_width}]
-  report outline [expr {abs($ratio - 1.3) <= 0.02 && $core_height > $core_width}] \
-    [format "core %.2f x %.2f um, height over width %.3f" $core_width $core_height $ratio]
+  set drawn [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+    format %.3f [um $value]
+  }]
+  set wanted [lmap value [concat [setting DIE_AREA] [setting CORE_AREA]] {format %.3f $value}]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  report outline [expr {abs($ratio - 1.3) <= 0.02 && $core_height > $core_width && $drawn eq $wanted && $die_area <= 75500}] \
+    [format "die %.3f x %.3f um (%.0f um2, at most 75500), core %.2f x %.2f um, height over width %.3f, %s the settings" \
+      [um [$die dx]] [um [$die dy]] $die_area $core_width $core_height $ratio [expr {$drawn eq $wanted ? "as in" : "not as in"}]]
 }
 
 # Banks by their data macros

@@ -97,3 +97,8 @@ min = 0.99
 [[goal]]
 figure = "bench_load_hit_cycles"
 max = 7
+
+# Outline at 62% starting utilization, 1.3:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 75500

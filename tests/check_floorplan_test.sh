@@ -39,6 +39,9 @@ done
 # Settings that route signals on M8 and M9 and clock trunks below M5
 expect_failure bad_settings routing_layers $build/floorplan.def $build/placed.def $cases/check_floorplan_bad_settings.mk
 
+# Settings whose die differs from the layout's
+expect_failure bad_outline outline $build/floorplan.def $build/placed.def $cases/check_floorplan_bad_outline.mk
+
 # A mirrored data macro turned back, so that its pins face away from its channel
 echo "test turned_macro: turning the first mirrored data macro"
 awk 'BEGIN { done = 0 }

@@ -1,5 +1,6 @@
 # Flow settings with signals up to M9 and clock trunks down to M2, which the floorplan check must refuse
-export CORE_UTILIZATION = 62
+export DIE_AREA = 0 0 241.244 312.417
+export CORE_AREA = 2.052 2.160 239.220 310.230
 export MACRO_ROWS_HALO_X = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M9
