@@ -58,7 +58,7 @@ Each run is named by its plusargs. All of them end with the drain and the compar
    * - ``+test=workload``
      - Streaming loads offered every cycle to 3,000 consecutive lines of four windows, all missing, with gets answered after 14 to 20 cycles, followed by 256 stores. It measures the host request rate and the fill rate over 2,000 cycles.
    * - ``+test=latency``
-     - A load hit in each bank with nothing else in the block, which must complete exactly 7 cycles after it is taken, and two pairs of loads that share a tag.
+     - A load hit in each bank with nothing else in the block, which must complete exactly 7 cycles after it is taken, two pairs of loads that share a tag, and bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once, 7 cycles apart.
    * - ``+test=stores``
      - Eight stores coalescing into one put, closing by timeout (100 and 0) and by threshold (oldest first), closing by a full line, update mode (no refetch and a 7-cycle hit after the put) and invalidate mode (the next load fetches again), two stores across a held put, a store at each cycle around its entry's issue (R3), 100 rewrites of one line while hits keep their 7-cycle latency (R4), back-to-back update-mode stores checked after the acknowledgment (R5), a whole-line store to a cached update-mode line followed by stores and hits offered back to back, which must be taken one per cycle while the update waits, with every hit completing after 7 cycles, all 64 entries closed by timeout at once, a young entry rewritten while it is the only open one (80 times, so that every record slot is used, with whole-line stores to other lines in between), and a full store buffer while commands are held back. Two further cases reach every store entry. With a threshold of 4 and the puts held unanswered, 64 stores must close in store order until 60 puts have left and 4 entries remain open. Lines whose first put is held get a second store, in two passes that place the second entries in the upper and in the lower half of the buffer, and no second put may leave before the first is acknowledged. The first puts are then acknowledged for the newest line alone, then for the oldest line alone, and then for the rest newest first, and each acknowledgment must release its own line's second put and no other. Another 48 entries are each written in part by two stores, with stores to the other entries between them, and must still close by timeout. Last, with every entry held by a put that is not yet acknowledged, each acknowledgment in turn frees one entry, which a store past window 2's size must take and give back before the next store can use it.
    * - ``+test=misses``
@@ -127,7 +127,7 @@ Two checks run on the netlist of the flow's last layout database. The router wri
 Scan shift
 ~~~~~~~~~~
 
-The layout stitches the scan flops into 64 chains, from scan_in[i] to scan_out[i], each on a single clock. The chain file that the stitching writes beside the placed database gives each chain's clock and its flops in order. An SDFH flop has only the QN output, which the stitching connects straight to the next scan input. Every flop therefore inverts, and a chain with an odd number of flops leaves its pattern inverted while a chain with an even number does not.
+The layout stitches the scan flops into 64 chains, from scan_in[i] to scan_out[i], each on a single clock. The chains are first stitched by location after global placement, and stitched again after the clock tree so that consecutive flops share a leaf of the tree wherever placement allows (flow/restitch.tcl). The chain file that the second stitching writes beside the clock-tree database gives each chain's clock and its flops in order. An SDFH flop has only the QN output, which the stitching connects straight to the next scan input. Every flop therefore inverts, and a chain with an odd number of flops leaves its pattern inverted while a chain with an even number does not.
 
 The testbench holds test_mode and scan_en at 1 and both resets high. In test mode each reset port reaches the logic only through rst_early_q, a scan flop that takes its scan input while scan_en is 1, so the reset ports cannot disturb a shift. The testbench then shifts 1,024 pseudo-random bits into every chain at once. The core_clk chains are clocked by core_clk at the 5.0 ns shift period. The ring_clk chain is clocked by ring_clk at 6.0 ns, so that a flop on the wrong clock would shift a different number of times. Each bit is driven while its chain's clock is low, and scan_out is sampled a quarter period after each rising edge. For each chain the testbench finds the delay at which scan_out repeats scan_in over at least 256 bits, and whether it repeats it inverted.
 
@@ -224,4 +224,4 @@ Not covered
 
 The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. It does not test a put acknowledgment for an entry that is live but not yet issued, because the port does not show when an entry is allocated. Counters are not run to their 32-bit wrap. Throughput with two banks and the stream setting of get entries kept free for demand misses are not measured. The drain's end is judged from the port release, so the few cycles of synchronizer delay at its end are not tested exactly.
 
-An earlier coverage-instrumented run of the bench once reported a host request twice, which points at a race in how the bench samples the port. It was not traced. The coverage runs since (r38, r39) have not shown it.
+An earlier coverage-instrumented run of the bench reported a host request twice. Run r41 traced it to the bench's driver, and the design was not at fault. The bench then set its inputs with nonblocking assignments in the always block that called the core monitor. The monitor is a class method, so Verilator did not see that it writes the driver's state, and with line coverage it split the block and evaluated the assignment of host_req_valid before the monitor call. After the last request of a burst was taken, valid therefore stayed high for one more cycle with the same payload, and the block took the request again. The monitor counted it again too, so the runs still passed (the latency run counted 18 requests for the 12 it offered). The build without coverage and the four-state simulation kept the written order. The bench has since set its inputs a quarter period after the edge, when the monitor has run, and in r41 it passed 600 coverage-instrumented runs (the ten tests at seeds 1 to 60). The monitor now fails a run in which host_req differs from the request that the driver offers or a request is taken twice, and the latency run ends with bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once.

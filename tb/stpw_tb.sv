@@ -564,6 +564,13 @@ module stpw_tb;
       if (cmd_waiting && edges_in_reset == 0 && (net_cmd_valid !== 1'b1 || {net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_data, net_cmd_tag} !== cmd_held))
         fail("net_cmd changed or dropped before its transfer");
 
+      // Check that host_req shows the driver's request and nothing after its transfer.
+      // A driver that read its state before this monitor had run would offer a taken request again.
+      if (host_req_valid !== host_presenting || (host_presenting && {host_req_write, host_req_addr, host_req_be, host_req_data, host_req_tag} !==
+                                                   {host_current.write, host_current.address, host_current.be, host_current.data, host_current.tag}))
+        fail($sformatf("host_req shows valid %b tag 0x%02h, but the driver offers %s", host_req_valid, host_req_tag,
+                       host_presenting ? $sformatf("request %0d with tag 0x%02h", host_current.seq, host_current.tag) : "no request"));
+
       cpl_fire = host_cpl_valid === 1'b1 && host_cpl_ready === 1'b1;
       cmd_fire = net_cmd_valid === 1'b1 && net_cmd_ready === 1'b1;
       rsp_fire = net_rsp_valid === 1'b1 && net_rsp_ready === 1'b1;
@@ -607,6 +614,8 @@ module stpw_tb;
 
       // Request
       if (req_fire) begin
+        if (accepted_at.exists(host_current.seq))
+          fail($sformatf("request %0d taken twice, at cycles %0d and %0d", host_current.seq, accepted_at[host_current.seq], cycle));
         accepted_at[host_current.seq] = cycle;
         requests_taken++;
         if (first_taken_seq < 0 && core_rst_n) first_taken_seq = host_current.seq;
@@ -932,6 +941,25 @@ module stpw_tb;
       void'(load(0, 140, 0, 8'h34));
       void'(load(0, 140, 0, 8'h34));
       wait_quiet("same tag");
+
+      // Offer bursts of hits, so that valid falls right after each burst's last transfer
+      note("bursts of 1 to 4 hits, 0 to 3 cycles apart, each taken once");
+      for (int gap = 0; gap <= 3; gap++) begin
+        longint taken = requests_taken;
+        longint done = loads_completed;
+        longint burst[$];
+        longint offer_at = cycle + 2;
+        for (int length = 1; length <= 4; length++) begin
+          for (int i = 0; i < length; i++) burst.push_back(load(0, 100 + i, offer_at));
+          offer_at += length + gap;
+        end
+        wait_quiet("bursts");
+        if (requests_taken - taken != burst.size() || loads_completed - done != burst.size())
+          fail($sformatf("bursts %0d cycles apart: %0d requests offered, %0d taken and %0d completed", gap, burst.size(), requests_taken - taken, loads_completed - done));
+        foreach (burst[i])
+          if (completed_at[burst[i]] - accepted_at[burst[i]] != 7)
+            fail($sformatf("bursts %0d cycles apart: hit %0d took %0d cycles", gap, i, completed_at[burst[i]] - accepted_at[burst[i]]));
+      end
     endtask
 
     // Sustained streaming misses
@@ -982,7 +1010,11 @@ module stpw_tb;
 
       note("coalesce eight stores into one put");
       for (int i = 0; i < 8; i++) void'(store(0, 200, chunk(i)));
-      for (int i = 0; i < 6; i++) void'(store(0, 201, random_be() & ~64'h1));
+      for (int i = 0; i < 6; i++) begin
+        mask_t be = random_be() & ~64'h1;
+        // Keep one byte where the mask held byte 0 alone
+        void'(store(0, 201, be == 0 ? 64'h2 : be));
+      end
       wait_drained("coalescing");
       for (int o = 200; o <= 201; o++)
         if (model.puts_of(line_key(0, o)) != 1) fail($sformatf("stores to line %0d left as %0d puts, expected one", o, model.puts_of(line_key(0, o))));
