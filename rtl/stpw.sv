@@ -175,7 +175,7 @@ module stpw
   logic [GT_ENTRIES-1:0] gt_entry_live;
   logic [GT_ENTRIES-1:0] gt_entry_merged;
   logic [GT_ENTRIES-1:0] gt_entry_responded;
-  logic                  gt_responding;
+  logic [GT_ENTRIES-1:0] gt_entry_issued;
   logic                  rsp_get_taken;
   logic [GT_INDEX_W-1:0] rsp_get_index;
   logic                  gt_alloc_ready;
@@ -536,7 +536,7 @@ module stpw
     .entry_live          (gt_entry_live),
     .entry_merged        (gt_entry_merged),
     .entry_responded     (gt_entry_responded),
-    .responding          (gt_responding),
+    .entry_issued        (gt_entry_issued),
     .alloc_ready         (gt_alloc_ready),
     .alloc_index         (gt_alloc_index),
     .spare_ready         (gt_spare_ready),
@@ -789,11 +789,12 @@ module stpw
     .gt_s1_match_joinable  (gt_s1_match_joinable),
     .gt_merge              (gt_merge),
     .gt_merge_index        (gt_decode_index),
-    .gt_responding         (gt_responding),
+    .gt_response_taken     (rsp_get_taken),
     .gt_response_index     (rsp_get_index),
     .gt_entry_live         (gt_entry_live),
     .gt_entry_merged       (gt_entry_merged),
     .gt_entry_responded    (gt_entry_responded),
+    .gt_entry_issued       (gt_entry_issued),
     .gt_alloc_ready        (gt_alloc_ready),
     .gt_alloc_index        (gt_alloc_index),
     .gt_spare_ready        (gt_spare_ready),

@@ -16,7 +16,7 @@ module stpw_get_tracker
   output logic [GT_ENTRIES-1:0] entry_live,
   output logic [GT_ENTRIES-1:0] entry_merged,
   output logic [GT_ENTRIES-1:0] entry_responded,
-  output logic                  responding,
+  output logic [GT_ENTRIES-1:0] entry_issued,
 
   // Allocation from S2
   output logic                  alloc_ready,
@@ -135,18 +135,19 @@ module stpw_get_tracker
     assign in_window[g] = live[g] && line_q[g][LINE_W-1:OFFSET_W] == fence_window;
     assign entry_merged[g] = state_q[g] == GET_MERGED;
     assign responding_now[g] = response_taken && response_index == GT_INDEX_W'(g) && state_q[g] == GET_ISSUED;
+    assign entry_issued[g] = state_q[g] == GET_ISSUED;
   end
 
   assign entry_live = live;
   assign s1_match_valid = |s1_hit;
   assign s1_match_index = index_of_32(s1_hit);
 
-  // The matched entry still takes loads after this edge: its response not taken and not being
-  // taken, and not merged or merging
+  // The matched entry still takes loads after this edge: its response not taken, and not merged or
+  // merging. The pipeline checks a response that the port takes at this edge itself, from a register,
+  // to keep the port off this match.
   assign merging_now = merge ? GT_ENTRIES'(1) << decode_index : '0;
-  assign s1_match_joinable = |(s1_hit & ~responded_q & ~responding_now & ~entry_merged & ~merging_now);
+  assign s1_match_joinable = |(s1_hit & ~responded_q & ~entry_merged & ~merging_now);
   assign entry_responded = responded_q;
-  assign responding = |responding_now;
   assign check_live = |check_hit;
   assign window_live = |in_window;
 

@@ -75,11 +75,12 @@ module stpw_req_pipe
   input  logic                  gt_s1_match_joinable,
   input  logic                  gt_merge,
   input  logic [GT_INDEX_W-1:0] gt_merge_index,
-  input  logic                  gt_responding,
+  input  logic                  gt_response_taken,
   input  logic [GT_INDEX_W-1:0] gt_response_index,
   input  logic [GT_ENTRIES-1:0] gt_entry_live,
   input  logic [GT_ENTRIES-1:0] gt_entry_merged,
   input  logic [GT_ENTRIES-1:0] gt_entry_responded,
+  input  logic [GT_ENTRIES-1:0] gt_entry_issued,
   input  logic                  gt_alloc_ready,
   input  logic [GT_INDEX_W-1:0] gt_alloc_index,
   input  logic                  gt_spare_ready,
@@ -234,6 +235,9 @@ module stpw_req_pipe
   logic [REMOTE_W-1:0]   s2_base_q;
   logic                  s2_gt_valid_q;
   logic                  s2_joinable_q;
+  logic                  s2_responded_q;
+  logic                  s1_gt_responding;
+  logic                  s2_gt_responding;
   logic [GT_INDEX_W-1:0] s2_gt_index_q;
   logic                  s2_older_valid_q;
   logic [SB_INDEX_W-1:0] s2_older_index_q;
@@ -527,12 +531,21 @@ module stpw_req_pipe
   // response or at its merge, because an entry is freed only after it has merged, and a load whose
   // entry stopped leaves S2 at once. A load that joins at the edge of the response was taken from
   // the host at least three edges before, so the get was outstanding while it waited.
+  // The response that the port takes at an edge is kept apart in s2_responded_q for one cycle, so
+  // that the port's tag reaches a register through a compare alone, and s2_joinable_q drops it
+  // at the next edge.
+  assign s1_gt_responding = gt_response_taken && gt_response_index == s1_gt_index && gt_entry_issued[s1_gt_index];
+  assign s2_gt_responding = gt_response_taken && gt_response_index == s2_gt_index_q && gt_entry_issued[s2_gt_index_q];
+
+  always_ff @(posedge clk) begin
+    s2_responded_q <= s1_advance ? s1_gt_responding : s2_gt_responding;
+  end
+
   always_ff @(posedge clk) begin
     if (s1_advance) begin
       s2_joinable_q <= s1_gt_joinable;
     end
-    else if (gt_responding && gt_response_index == s2_gt_index_q
-             || gt_merge && gt_merge_index == s2_gt_index_q) begin
+    else if (s2_responded_q || gt_merge && gt_merge_index == s2_gt_index_q) begin
       s2_joinable_q <= 1'b0;
     end
   end
@@ -584,7 +597,7 @@ module stpw_req_pipe
   assign s2_size_fault = s2_size_fault_q;
   assign s2_fault = s2_early_fault || s2_size_fault;
   assign s2_update_mode = s2_update_mode_q;
-  assign s2_joinable = s2_gt_valid_q && s2_joinable_q;
+  assign s2_joinable = s2_gt_valid_q && s2_joinable_q && !s2_responded_q;
   assign s2_stale_gt = s2_gt_valid_q && !s2_joinable;
   assign s2_remote = s2_base_q + REMOTE_W'(s2_line_q[OFFSET_W-1:0]);
 
@@ -814,7 +827,7 @@ module stpw_req_pipe
       assert (!(s2_read_now && !bank_read[s2_bank]))
         else $error("hit leaves S2 without its data read");
       assert (!(s2_valid_q && s2_gt_valid_q
-                && s2_joinable_q != (gt_entry_live[s2_gt_index_q] && !gt_entry_merged[s2_gt_index_q]
+                && s2_joinable != (gt_entry_live[s2_gt_index_q] && !gt_entry_merged[s2_gt_index_q]
                                      && !gt_entry_responded[s2_gt_index_q])))
         else $error("S2 get entry state out of step");
       assert ($countones(update_written) <= 1)
