@@ -28,7 +28,7 @@ export SYNTH_LEAK_PRICE ?= 0.04
 FLOW_CONFIG := $(ROOT)/flow/config.mk
 FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,prepare.tcl scan.tcl geometry.tcl pins.tcl floorplan.tcl rules.tcl pdn.tcl pdn_vias.tcl write_def.tcl)
 PLACE_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,place.tcl stitch.tcl recover.tcl rules.tcl write_def.tcl)
-CTS_SCRIPTS := $(FLOW_CONFIG) $(ROOT)/tools/pnr.tcl $(SYNTH_SDC) $(addprefix $(ROOT)/flow/,clock_tree.tcl clock_repair.tcl rules.tcl write_def.tcl)
+CTS_SCRIPTS := $(FLOW_CONFIG) $(ROOT)/tools/pnr.tcl $(SYNTH_SDC) $(addprefix $(ROOT)/flow/,clock_tree.tcl clock_gates.tcl restitch.tcl clock_repair.tcl rules.tcl write_def.tcl)
 GRT_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,rules.tcl write_def.tcl)
 ROUTE_SCRIPTS := $(FLOW_CONFIG) $(ROOT)/tools/pnr.tcl $(addprefix $(ROOT)/flow/,route.tcl route_wiring.tcl eco.tcl rules.tcl write_def.tcl)
 FINAL_SCRIPTS := $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/,final.tcl write_def.tcl)
@@ -44,7 +44,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all ci synth floorplan place cts route-global route final gds signoff early report report-cts report-shift report-clock check-rules check-route check-flow \
+.PHONY: all ci synth floorplan place cts route-global route final gds signoff early report report-cts report-shift report-clock report-final check-final report-hold-cts report-hold test-hold-cells check-rules check-route check-flow \
 	check-floorplan test-check-floorplan test-layout-checks test-check-route picture clean-flow FORCE
 all: place
 
@@ -134,6 +134,8 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.key
 
 final: $(RESULTS)/6_final.odb
 
+$(BUILD)/final.def: $(RESULTS)/6_final.odb ;
+
 # GDS merged from the final DEF and the cell layouts
 $(STAMPS)/gds.key: $(RESULTS)/6_final.odb FORCE
 	$(call content_key,$@,$(RESULTS)/6_final.def $(FLOW_CONFIG),)
@@ -166,7 +168,7 @@ report: $(RESULTS)/3_place.odb
 	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_place.rpt
 
 report-cts: $(RESULTS)/4_cts.odb
-	REPORT_DATABASE=$(RESULTS)/4_cts.odb REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=40 REPORT_TREE=1 \
+	REPORT_DATABASE=$(RESULTS)/4_cts.odb REPORT_SDC=$(SYNTH_SDC) REPORT_CASE="0 scan_en" REPORT_PATHS=40 REPORT_TREE=1 \
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_cts.rpt 2>&1
 	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_cts.rpt
 
@@ -176,11 +178,41 @@ report-shift: $(RESULTS)/4_cts.odb
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_shift.rpt 2>&1
 	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_shift.rpt
 
+# Timing, cells, thresholds and utilization of the final routed design, on its extracted wires
+report-final: $(RESULTS)/6_final.odb
+
+$(BUILD)/final.def: $(RESULTS)/6_final.odb ;
+	REPORT_DATABASE=$(RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_CASE="0 scan_en" REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
+	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final.rpt 2>&1
+	@grep -E "^(setup|hold|cells|utilization)" $(BUILD)/timing_final.rpt
+	REPORT_DATABASE=$(RESULTS)/6_final.odb REPORT_SDC=$(SHIFT_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
+	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final_shift.rpt 2>&1
+	@grep -E "^(setup|hold)" $(BUILD)/timing_final_shift.rpt
+
+# The final design's slack and SLVT share, which no pending row may excuse
+check-final: report-final
+	FLOW_PENDING=/dev/null FLOW_TIMING_REPORT=$(BUILD)/timing_final.rpt $(ROOT)/scripts/check_flow.sh
+	FLOW_PENDING=/dev/null FLOW_TIMING_REPORT=$(BUILD)/timing_final_shift.rpt $(ROOT)/scripts/check_flow.sh
+
 # Core clock skew and insertion delay at both corners, and the macro offset, on the routed wires
-report-clock: $(RESULTS)/5_route.odb
-	CLOCK_DATABASE=$(RESULTS)/5_route.odb CLOCK_EXTRACT=1 CLOCK_SDC=$(SYNTH_SDC) \
+report-clock: $(RESULTS)/6_final.odb
+	CLOCK_DATABASE=$(RESULTS)/6_final.odb CLOCK_EXTRACT=1 CLOCK_SDC=$(SYNTH_SDC) \
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_clock.tcl > $(BUILD)/clock.rpt 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|macro|core_clk|[0-9]+ checks)" $(BUILD)/clock.rpt; exit $$status
+
+# Hold delay cells by the endpoint that each pads, behind the clock tree and on the routed wires
+report-hold-cts: $(RESULTS)/4_cts.odb
+	HOLD_DATABASE=$(RESULTS)/4_cts.odb HOLD_SDC=$(SYNTH_SDC) \
+	$(PNR_EXE) -exit $(ROOT)/scripts/hold_cells.tcl > $(BUILD)/hold_cts.rpt 2>&1; status=$$?; \
+	grep -E "^(FAIL|hold_|macro_)" $(BUILD)/hold_cts.rpt; exit $$status
+
+report-hold: $(RESULTS)/5_route.odb
+	HOLD_DATABASE=$(RESULTS)/5_route.odb HOLD_EXTRACT=1 HOLD_SDC=$(SYNTH_SDC) \
+	$(PNR_EXE) -exit $(ROOT)/scripts/hold_cells.tcl > $(BUILD)/hold_route.rpt 2>&1; status=$$?; \
+	grep -E "^(FAIL|hold_|macro_)" $(BUILD)/hold_route.rpt; exit $$status
+
+test-hold-cells:
+	HOLD_RUNNER=$(PNR_EXE) $(ROOT)/tests/hold_cells_test.sh
 
 # Rules of the routed design: clock trunks, padding and reserved M7 tracks
 check-rules: $(RESULTS)/5_route.odb
@@ -198,29 +230,41 @@ test-check-route:
 
 # Overflow and slack of the last stage, against signoff/pending
 check-flow: $(RESULTS)/5_1_grt.odb
-	$(MAKE) report-cts
+	$(MAKE) report-cts report-shift
 	FLOW_ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log FLOW_TIMING_REPORT=$(BUILD)/timing_cts.rpt \
 	$(ROOT)/scripts/check_flow.sh
+	FLOW_TIMING_REPORT=$(BUILD)/timing_shift.rpt $(ROOT)/scripts/check_flow.sh
 
 test-layout-checks:
 	CLOCK_RUNNER=$(PNR_EXE) $(ROOT)/tests/layout_checks_test.sh
 
-# Layout pictures of the placed and the routed block
+# Layout pictures: the floorplan by unit, and the placed and the routed block
 picture: $(RESULTS)/6_final.odb
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(ROOT)/doc/layout_floorplan.png python3 $(ROOT)/scripts/floorplan_picture.py
+	PICTURE_DEF=$(BUILD)/global_route.def PICTURE_CONGESTION=$(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/base/congestion.rpt \
+	PICTURE_PNG=$(ROOT)/doc/layout_congestion.png python3 $(ROOT)/scripts/floorplan_picture.py
 	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(ROOT)/doc/layout_placed.png PICTURE_RESOLUTION=0.5 \
 	$(VIEW) $(ROOT)/scripts/layout_picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(ROOT)/doc/layout_routed.png PICTURE_RESOLUTION=0.6 PICTURE_ROUTED=1 \
 	$(VIEW) $(ROOT)/scripts/layout_picture.tcl
 
-# Full sign-off of the GDS, then the project's own checks of the layout.
-# Every check runs, and the target fails if any of them failed.
+# The project's own checks of the layout and its netlist, the hand-off views, then the full sign-off of the GDS,
+# which holds the committed views to the rebuilt ones.
+# Every check runs, and the target fails if any of them failed. SIGNOFF_ARGS may add --record or --release.
+PROJECT_CHECKS := check-floorplan check-flow check-route check-rules check-final report-clock equiv scan-shift reset-x
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
 	@[ "$(BUILD)" = "$(ROOT)/build/flow" ] || { echo "signoff/stpw.toml reads build/flow, not $(BUILD)"; exit 1; }
-	status=0; \
-	$(SIGNOFF) run signoff/stpw.toml -j 4 || status=1; \
-	$(MAKE) check-flow || status=1; \
-	$(MAKE) check-route || status=1; \
-	$(MAKE) check-rules || status=1; \
+	@status=0; failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+		echo "make signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	echo "make signoff: views"; \
+	$(MAKE) --no-print-directory views || { status=1; failed="$$failed views"; }; \
+	echo "make signoff: signoff run signoff/stpw.toml -j 4 $(SIGNOFF_ARGS)"; \
+	$(SIGNOFF) run signoff/stpw.toml -j 4 $(SIGNOFF_ARGS) || { status=1; failed="$$failed sign-off"; }; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: failed:$$failed"; fi; \
 	exit $$status
 
 # Continuous integration: sign-off of the sources, the flow at full size through detailed routing and its ECO,
@@ -243,11 +287,16 @@ ci:
 	$(MAKE) scan-shift
 	$(MAKE) reset-x
 	$(MAKE) test-gate-checks
+	$(MAKE) test-check-abstract
+	$(MAKE) test-hold-cells
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)
 
 include $(ROOT)/verify.mk
+
+# Hand-off views of the final routed block
+include $(ROOT)/flow/views.mk
 
 # Gate-level scan shift and reset checks of the flow's last netlist
 include $(ROOT)/tools/gatesim.mk

@@ -35,15 +35,17 @@ The two synchronizer stages are the only flops with an asynchronous clear in the
 
 In shift mode the tester drives each reset port as data of its own clock, and removal is checked at the clear pins of the two synchronizer stages. The layout puts a hold delay cell (HB4xp67) between each reset port and those pins, because the functional constraints that timing repair reads leave the asynchronous assertion without a hold check.
 
-Registers clocked later by the routed ECO
------------------------------------------
+Clock gates split by their registers
+------------------------------------
 
-The timing ECO on the routed design (flow/eco.tcl, two rounds) clocks a few cells one buffer (BUFx2) later, as useful skew. No timing exception is involved: the buffer stands in the clock network and every path through the cell is timed with the later clock.
+The RTL gives a register group one clock gate, and the tree builder puts a gate that clocks hundreds of registers near the root. Where the gate's enable starts at an input port, the port budget (355 ps on the network side, 285 ps on the host side, counted from the mean register arrival) then leaves the enable about a third of the period. Before the clock tree is built, the layout therefore splits every clock gate whose enable starts at an input port other than scan_en and test_mode, and that clocks more than 16 registers, into gates of 16 registers or fewer (flow/clock_gates.tcl). The registers are cut into groups by halving their bounding box along its longer side, each new gate is placed among its group, and all gates of one RTL gate share its enable, test enable and clock. Each gate then drives its registers' clock pins directly and sits one level above them.
 
-- A register whose setup misses on a path from an input port. The port budget fixes when such a path starts, so the repair has too little logic to work on.
-- A clock gate whose enable misses, from a port or a register. A gate stands above its own branch of the tree, so its clock pin is reached about 110 ps before the mean register at SS, and its enable has the least time of all. Clocking the gate later moves every register behind it by the same step.
+The command and data registers of the network interface (154 and 512 registers, enables from net_cmd_ready, 16 and 32 gates) and the five host queue and egress registers (522 registers each, enables from host_req_valid, 42 gates each) are split in this way. The gates keep the RTL gate's name with a suffix (u_net_if.u_command_gate.u_icg_split3, for example), so equivalence and scan treat them as the same gate.
 
-A cell is clocked later only if the paths that it and every register behind it launch have 50 ps of setup slack or more, if it is not clocked later already, and if the latest of those registers then stays within 30 ps of the clock's mean register arrival at SS, 5 ps inside the sign-off bar for registers on port paths, 5% of the period or 35.45 ps. Nearly every register of core_clk is on a port path by that check's count (27,444 of 27,690 in func). The step is taken as 20 ps, one BUFx2 at SS rounded up. The ECO log names each cell that it clocked later or left, with these figures. The hold repair that follows in the same round pads the paths into the moved registers.
+Useful skew
+-----------
+
+The tree builder balances every register of a clock to the same arrival, within its skew bound, and no register or clock gate is clocked later by hand. An earlier layout clocked three cells one buffer later in its routed ECO to meet setup on paths from input ports. With the clock gates split and the join of the get response taken off the port (findings C1 and C2 in "Design review"), those paths meet setup after the clock tree, and the ECO repairs only what routing costs (r42).
 
 Ring handshake
 --------------

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows V1 to V6 from the second. Rule numbers refer to section Ordering rules of "stpw specification".
+The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows V1 to V6 from the second. Rows C1 and C2 came from the timing closure of the layout, where a timing report is the failing case. Rule numbers refer to section Ordering rules of "stpw specification".
 
 The last column names the testbench run (by its plusargs), the flow run or the protocol model that checks the fix. The results of those runs are kept with the run records, not here.
 
@@ -119,3 +119,13 @@ The last column names the testbench run (by its plusargs), the flow run or the p
      - High
      - A descriptor write clears W's stream trackers before it waits for W's gets, no stream starts in W until the sweep ends, and every stream stops at its window's size (rule 6).
      - test=ring (remap with a held-back stream), test=misses (prefetch streams)
+   * - C1
+     - The get response's tag reached s2_joinable_q through the whole S1 join decision: tag decode, the compare with all 32 get entries, the match with the S1 hit vector and the joinable reduction, twelve cells after the port. With the port budget of 355 ps counted from the mean register arrival, the placement estimate after the clock tree missed by 27.0 ps at SS (net_rsp_tag[5] to u_req_pipe.s2_joinable_q, r39).
+     - Medium
+     - The S1 join decision no longer looks at the port. The response that the port takes at an edge is compared with the get entry that S2 holds after that edge and kept for one cycle in s2_responded_q, which S2 reads beside s2_joinable_q, and s2_joinable_q drops it at the next edge. The load joins or stays away at exactly the same edges as before. The port now reaches a register through a compare of five bits, and the path is gone from the worst endpoints (r42).
+     - Pipeline assertion "S2 get entry state out of step", now on the joinable value that S2 uses; test=misses and the full testbench; equivalence of the routed netlist
+   * - C2
+     - The enable of the command register's clock gate starts at net_cmd_ready. The tree builder put the gate, which clocks 154 registers, four levels from the root at 154 ps, against about 297 ps at the registers, so its enable had a third of the period left after the port budget and missed by 26.8 ps at SS (r39). The data register's gate (512 registers) missed by 17.1 ps, and the host queue gates, whose enables start at host_req_valid, were next.
+     - Medium
+     - Before the clock tree, every clock gate whose enable starts at an input port and that clocks more than 16 registers is split into gates of 16 registers or fewer, each placed among its registers (flow/clock_gates.tcl). Each gate then drives its registers' clock pins and sits one level above them. The RTL is unchanged. Worst gate enable slack after the tree: +16.4 ps (r42).
+     - Placement estimate after the clock tree (make check-flow); equivalence of the routed netlist; sign-off clocks and slack

@@ -1,5 +1,8 @@
 # Repair after the clock tree
 
+# Restitch the scan chains so that each link stays under one leaf of the tree where it can
+source [file join [file dirname [info script]] restitch.tcl]
+
 # Count the port budgets from the mean clock arrival at the registers of the built tree
 set ::clock_tree_built 1
 source $::env(STPW_SDC)

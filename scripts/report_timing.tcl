@@ -16,12 +16,23 @@ read_db $::env(REPORT_DATABASE)
 set tree [expr {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)}]
 set ::clock_tree_built $tree
 read_sdc $::env(REPORT_SDC)
+
+# Hold the ports that sign-off holds in this mode, such as scan_en in the functional mode, which the flow's
+# constraints leave free so that repair also sees the shift paths
+if {[info exists ::env(REPORT_CASE)]} {
+  foreach {value port} $::env(REPORT_CASE) { set_case_analysis $value [get_ports $port] }
+}
 source $platform/setRC.tcl
 if {$tree} {
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
 }
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_EXTRACT)]} {
+  source $::env(PNR_COMMANDS)
+  extract_for_timing $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Summary
 puts "setup wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.0f [sta::total_negative_slack -max]] ps"
@@ -31,21 +42,30 @@ foreach corner {slow fast} {
 }
 puts "hold worst [format %.1f [sta::worst_slack -min]] ps"
 
-# Cells, area and thresholds
+# Cells, area and thresholds, without taps, fill and decaps
 set cells 0
 set slvt 0
 set hold_cells 0
 set area 0.0
+set macro_area 0.0
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set size [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   incr cells
   if {[string match *_SL [$master getName]]} { incr slvt }
   if {[string match HB* [$master getName]]} { incr hold_cells }
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  set area [expr {$area + $size}]
 }
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / 1e6}]
 puts [format "cells %d, area %.0f um2, SLVT %.1f%%, hold delay cells %d" $cells $area [expr {100.0 * $slvt / $cells}] $hold_cells]
+puts [format "utilization %.1f%% of the %.0f um2 core, with %.0f um2 of macros" [expr {100 * ($area + $macro_area) / $core_area}] $core_area $macro_area]
 
 # Worst endpoints, one path each
 report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1 -format end -digits 1
