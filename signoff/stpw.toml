@@ -99,3 +99,20 @@ reason = "every put and get is for one aligned 64-byte line, so the byte offset 
 what = "unread_input"
 names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
 reason = "every host request is for one aligned 64-byte line, so the byte offset bits of the address are ignored"
+
+# Hand-off views, refreshed by make views-commit from the final routed database
+[[rebuilt]]
+committed = "views/stpw.lef"
+built = "build/flow/views/stpw.lef"
+
+[[rebuilt]]
+committed = "views/stpw_ss.lib"
+built = "build/flow/views/stpw_ss.lib"
+
+[[rebuilt]]
+committed = "views/stpw_tt.lib"
+built = "build/flow/views/stpw_tt.lib"
+
+[[rebuilt]]
+committed = "views/stpw_ff.lib"
+built = "build/flow/views/stpw_ff.lib"
