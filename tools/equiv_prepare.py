@@ -27,8 +27,7 @@ open(job, "w").write(f"""input_paths:
 verilog_design1_top: 'stpw'
 verilog_design2_top: 'stpw'
 liberty_files: [{quoted}]
-mode: settled
-cloned_gates: allow
+mode: replace
 golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'ring_clk']
