@@ -40,7 +40,7 @@ Clock gates split by their registers
 
 The RTL gives a register group one clock gate, and the tree builder puts a gate that clocks hundreds of registers near the root. Where the gate's enable starts at an input port, the port budget (355 ps on the network side, 285 ps on the host side, counted from the mean register arrival) then leaves the enable about a third of the period. Before the clock tree is built, the layout therefore splits every clock gate whose enable starts at an input port other than scan_en and test_mode, and that clocks more than 16 registers, into gates of 16 registers or fewer (flow/clock_gates.tcl). The registers are cut into groups by halving their bounding box along its longer side, each new gate is placed among its group, and all gates of one RTL gate share its enable, test enable and clock. Each gate then drives its registers' clock pins directly and sits one level above them.
 
-The command and data registers of the network interface (154 and 512 registers, enables from net_cmd_ready, 16 and 32 gates) and the five host queue and egress registers (522 registers each, enables from host_req_valid, 42 gates each) are split in this way. The gates keep the RTL gate's name with a suffix (u_net_if.u_command_gate.u_icg_split3, for example), so equivalence and scan treat them as the same gate.
+The command and data registers of the network interface (154 and 512 registers, enables from net_cmd_ready, 16 and 32 gates) and the five host queue and egress registers (522 registers each, enables from the host ports, 42 gates each) are split in this way. The copies keep the RTL gate's name with a suffix (u_net_if.u_command_gate.u_icg_split3, for example). Sign-off's equivalence checks prove the routed netlist with its copies equal to the RTL, and the project's own equivalence check, which pairs no register behind a copy, stays open ("stpw verification", section "Equivalence").
 
 Useful skew
 -----------

@@ -225,3 +225,8 @@ Not covered
 The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. It does not test a put acknowledgment for an entry that is live but not yet issued, because the port does not show when an entry is allocated. Counters are not run to their 32-bit wrap. Throughput with two banks and the stream setting of get entries kept free for demand misses are not measured. The drain's end is judged from the port release, so the few cycles of synchronizer delay at its end are not tested exactly.
 
 An earlier coverage-instrumented run of the bench reported a host request twice. Run r41 traced it to the bench's driver, and the design was not at fault. The bench then set its inputs with nonblocking assignments in the always block that called the core monitor. The monitor is a class method, so Verilator did not see that it writes the driver's state, and with line coverage it split the block and evaluated the assignment of host_req_valid before the monitor call. After the last request of a burst was taken, valid therefore stayed high for one more cycle with the same payload, and the block took the request again. The monitor counted it again too, so the runs still passed (the latency run counted 18 requests for the 12 it offered). The build without coverage and the four-state simulation kept the written order. The bench has since set its inputs a quarter period after the edge, when the monitor has run, and in r41 it passed 600 coverage-instrumented runs (the ten tests at seeds 1 to 60). The monitor now fails a run in which host_req differs from the request that the driver offers or a request is taken twice, and the latency run ends with bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once.
+
+Equivalence
+-----------
+
+Sign-off's equiv and rtl checks compare the final routed netlist with the synthesized netlist and with the RTL, and both passed on the r42 layout with the copies of the split clock gates (6 of 6 and 7 of 7 items; 7 of 90,813 rtl compare points rest on random cycles). The project's own check, ``make equiv``, compares the flow's last netlist with the RTL in the equivalence checker. It proved the placed netlist of r42, before the clock gates are split, EQUIVALENT. On the routed netlist it ends INCONCLUSIVE (exit 2): it pairs no register behind a copy of a clock gate, in replace mode or in settled mode with cloned gates allowed (3,679 to 4,643 registers without partner). Joining the copies back to their gates for the check does not hold either, because timing repair has rebuilt the enable logic of some copies, so that their enables are equal in function but not in structure. The check is listed in signoff/pending, and CI passes it only while that row stands.

@@ -286,3 +286,5 @@ flow/views.mk is not yet included by the Makefile, so the targets ran through a 
 - ``signoff run --only rebuilt`` on a copy of signoff/stpw.toml with the four [[rebuilt]] entries, its built paths pointing at the run's folder: 4 of 4 items passed, with 0 Liberty entries differing.
 
 Left unchecked: no top has placed the abstract or routed across the reserved tracks. The pins on M4 to M6 lie under the whole-die obstructions of their layers, as in the tool's own abstract, so the top's router must reach them from the die's edge. No model was written for the shift mode, and the shift constraints were only replayed, not timed. No sign-off check reads the models beyond [[rebuilt]].
+
+The committed LEF and Liberty were refreshed afterwards by make views-commit from the r42 layout, and the closing sign-off run rebuilds them from its own database and holds the committed copies to them (the rebuilt check). The figures above are those of the r39 layout and were not measured again on r42.

@@ -39,3 +39,13 @@ r39,ECO round 1,f7c94f7,-6.4,,0.6,,0,,,,flow extraction; command and put-field c
 r39,ECO round 2,f7c94f7,0.1,,9.8,,0,,,,flow extraction; 3212 cells added
 r39,sign-off audit,f7c94f7,,,,,,,,,patience 3 on the r38 ECO layout: sdc constrained exceptions and clocks passed in 5718 s
 r39,sign-off,f7c94f7,2.6,,8.2,,0,20000,93907,,whole run with --record: SIGNOFF PASS in 6148 s; power 310.6 mW; IR VSS 2.41%; port skew 25.4 ps
+r40,ECO round 2,f7c94f7,-10.6,,9.7,5455,0,19002,118888,21.5,scan chains restitched by clock leaf after the tree; hold-repair cells after the tree 14211 to 2652; data gate enable from net_cmd_ready misses
+r41,bench,f7c94f7,,,,,,,,,duplicated host request traced to the bench's driver under line coverage; 1500 sampling-probe runs and 600 coverage runs pass
+r42a,clock tree,b18f154,4.5,0,7.3,3851,,19816,130428,21.7,join term off the port (C1) and port-fed clock gates split by 16 registers (C2); scan_en held 0 in func as sign-off does
+r42a,final,b18f154,7.5,,9.7,,0,20383,140161,20.1,flow extraction; ECO clocked 13 ring flops later on the scan_en path only; the later clocking was then removed
+r42,clock tree,b18f154,4.7,0,7.2,3805,,19243,119853,23.8,C1 and C2 with the chains restitched; 5632 HB cells
+r42,final,b18f154,8.5,,9.4,,0,19339,121513,23.5,flow extraction; no cell clocked later; signoff equiv 6/6 and rtl 7/7 pass; make equiv INCONCLUSIVE on the split gates
+r42b,clock tree,uncommitted,-4.3,-0.007,9.9,7627,,19214,121069,21.5,the clock gate split written in the RTL instead; ICGx8DC gates with 82 ps setup; not kept
+r43,views,f7c94f7,,,,,,,,,LEF and Liberty at SS TT FF from the r39 layout; models within 0.8 ps of flat timing at the ports
+r44a,global route,uncommitted,,,,219664,,,,,bank line registers held in inclusive regions over their channels; not kept
+r44b,clock tree,uncommitted,-20.3,-0.082,9.7,4873,,19423,123358,25.7,bank write registers moved to their macro pins after global placement; not kept

@@ -1,0 +1,138 @@
+stpw integration guide
+======================
+
+stpw is delivered as a hard block for the chip floorplan beside the PCIe Gen5 x16 controller. This guide gives what you need to place it, connect it, time it and test it at the chip level. The views come from the final routed database of the sign-off run named in the release note, and ``make views`` rebuilds them.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - LEF abstract
+     - views/stpw.lef (committed)
+     - Placement and routing of the top
+   * - Liberty timing models
+     - views/stpw_ss.lib, views/stpw_tt.lib, views/stpw_ff.lib (committed)
+     - Timing of the top at SS, TT and FF
+   * - Routed netlist
+     - build/flow/views/stpw.v
+     - Flat timing and gate-level simulation of the top; fill, tap and decap cells are left out
+   * - Parasitics
+     - build/flow/views/stpw.spef
+     - Flat timing; one SPEF serves SS, TT and FF, since the kit has one set of extraction rules
+   * - Constraints
+     - build/flow/views/stpw_func.sdc, build/flow/views/stpw_shift.sdc
+     - The block's own constraints per mode, with every value as a number and each exception with its reason
+   * - GDS
+     - build/flow/views/stpw.gds
+     - Stream-out of the chip
+
+Each Liberty model was written in a session of its own with one corner loaded, from constraints without a driving cell on the inputs, and carries the insertion delay of the routed clock tree. The models' setup and hold checks include the block's 5% on-chip variation, and their clock-to-output arcs do not, so apply the same derate to the block instance at the top and no more. The models leave out the exceptions that are written with -to or -through, which makes them tighter than the block on the scan inputs into the ring domain and on the ring chain's scan output. The SRAM and register file macros have typical views only, so every figure through a macro is an estimate at every corner. The record of run r43 compares the models with the flat timing of the block at each corner.
+
+Size and outline
+----------------
+
+The block is 241.244 um wide and 312.417 um tall (75,369 um2), with its origin at the lower left corner, and is placed in orientation R0, so that each side faces the unit named below. The core sits 2 um inside the die. The outline is fixed, so later releases keep it.
+
+.. image:: layout_floorplan.png
+   :width: 700
+
+Pins
+----
+
+Signal pins sit on the die edge, each side facing the unit that it connects to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Layers
+     - Span along the edge
+     - Pitch
+     - Abutting unit
+   * - West
+     - host_* (1,175)
+     - M4 and M6, alternating
+     - y 98.75 to 213.61 um
+     - 0.098 um, 0.196 um on each layer
+     - PCIe controller (host interface)
+   * - East
+     - net_* (1,190)
+     - M4 and M6, alternating
+     - y 98.75 to 213.65 um
+     - 0.097 um, 0.194 um on each layer
+     - Network fabric (command and response)
+   * - North
+     - ring_* and ring_clk, ring_rst_n (36)
+     - M5
+     - x 97.21 to 144.06 um
+     - 1.339 um
+     - Register ring, previous and next station
+   * - South
+     - core_clk, core_rst_n, test_mode, scan_en, scan_in[63:0], scan_out[63:0] (132)
+     - M5
+     - x 96.73 to 144.54 um
+     - 0.365 um
+     - Clock and reset distribution, test controller
+
+core_clk enters at x 120.64 um, the middle of the south edge. The data buses are interleaved bit by bit with the bus of the other direction, so that both span the whole middle band of their edge.
+
+Routing across the block
+------------------------
+
+The block uses M1 to M7 for its signals. Every third M7 track from the block origin carries no wire or via of the block, and the LEF leaves these 1,257 tracks open while it blocks the rest of M1 to M7. The top may route its own vertical wires on those tracks across the block. M8 and M9 hold only the block's supply mesh.
+
+Power
+-----
+
+The supply pins are VDD and VSS on M9, horizontal straps 1.6 um wide at a 10.8 um pitch with M8 straps of the same width below them. The top connects its grid to the M9 straps. The static drop that sign-off measured (2.41% on VSS and 2.12% on VDD at the workload, r39) assumes that every M9 strap is fed along its length, which is sign-off's default when no bumps are given. The top's own drop from its bumps to these straps adds to the block's share of the 3% budget, so feed the straps at short intervals.
+
+Power at the sustained workload is 310.6 mW at TT (r39 sign-off), with the macros at their estimated power.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Root
+     - Use
+   * - core_clk
+     - 709 ps (1.41 GHz)
+     - core_clk pin, south edge middle
+     - Everything but the ring side of the register ring station
+   * - ring_clk
+     - 4,000 ps (250 MHz)
+     - ring_clk pin, north edge
+     - The ring side of the station; asynchronous to core_clk
+
+The core clock tree is built inside the block. Balance the top's clock at the core_clk pin against the mean register arrival inside the block, which the Liberty models carry as insertion delay: on the routed wires of the final database, register insertion is 312.3 ps at the latest register at SS (mean 294.4 ps) with 33.8 ps of skew, and 208.4 ps at FF (mean 194.6 ps) with 25.8 ps of skew (r42 clock report). The port budgets of the block's constraints (285 ps of the period on the host side, 355 ps on the network side, 1,800 ps of the ring period) count from that mean arrival, so the top must deliver its port data relative to the same reference.
+
+The register ring is a daisy chain on ring_clk: ring_in_data[15:0] and ring_in_frame come from the previous station, and ring_out_data[15:0] and ring_out_frame go to the next, one ring_clk cycle later. Connect the chain in the order that the chip's ring address map gives the stations.
+
+Resets
+------
+
+core_rst_n and ring_rst_n are active low and asynchronous at the port, and each is released by a synchronizer on its own clock. They are independent.
+
+- core_rst_n alone resets the cache, the buffers and the trackers. The ready and valid outputs fall one core_clk cycle before the logic enters reset. After the port rises they come back no earlier than the third core_clk edge, and the first access can be made in the first cycle in which host_req_ready is high. For 4,096 core_clk cycles after the reset ends, net_cmd_valid stays 0 and every network response is dropped and counted, since it may answer a command from before the reset ("stpw interface", section on reset). Loads that miss wait for the drain to end.
+- ring_rst_n alone resets the ring side of the station. Words keep passing from ring_in to ring_out during ring reset, since the pass-through registers have no reset.
+
+Scan
+----
+
+The block has 64 scan chains, scan_in[i] to scan_out[i]: 63 on core_clk and one on ring_clk (chain 63), of 236 to 436 flops each. The tester drives test_mode and scan_en high to shift and both clocks at 200 MHz, and test_mode bypasses the reset synchronizers so that the tester controls reset. In the functional mode hold test_mode and scan_en at 0. The chains are ordered along the leaves of the clock tree, so the order can change with each layout; build/flow/orfs/results/asap7/stpw/base/scan_chains.txt gives each chain's flops in order, and every chain inverts (the scan flops have only an inverting output), so a chain with an odd number of flops turns a pattern over.
+
+What rests on estimates
+-----------------------
+
+- The SRAM and register file macros have typical views only. Their timing at SS and FF is the typical table with 10% derate, and their power is the estimate that the limits give, so every figure through a macro is an estimate.
+- The DRC deck ran on 160 of the die's 800 windows.
+- LVS traced the GDS's metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck for this flow.
