@@ -248,7 +248,8 @@ picture: $(RESULTS)/6_final.odb
 
 # The project's own checks of the layout and its netlist, the hand-off views, then the full sign-off of the GDS,
 # which holds the committed views to the rebuilt ones.
-# Every check runs, and the target fails if any of them failed. SIGNOFF_ARGS may add --record or --release.
+# Every check runs, and the target fails if any of them failed. SIGNOFF_ARGS may add --record or --release,
+# one at a time: the release bars compare the figures with the record.
 PROJECT_CHECKS := check-floorplan check-flow check-route check-rules check-final report-clock equiv scan-shift reset-x
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
