@@ -1,53 +1,60 @@
 # stpw: store-to-put window cache
 
-stpw is the store-to-put window cache of an HPC network adapter. Host stores to a mapped window become remote puts, and host loads become gets, served from a 32 KiB four-way cache of remote lines where the line is present. A register ring on its own 250 MHz clock writes the 128 window descriptors. The block is implemented flat in ASAP7 at 1.41 GHz (709 ps) at the SS corner (0.63 V, 100 C), with 35 SRAM macros and BANKS = 4.
+stpw is the store-to-put window cache of an HPC network adapter. Host stores to a mapped window become remote puts, and host loads become gets, served from a 32 KiB four-way cache of remote lines where the line is present. A register ring on its own 250 MHz clock writes the 128 window descriptors. The block is implemented flat in ASAP7 at 1.41 GHz (709 ps) at the SS corner (0.63 V, 100 C), with 35 SRAM macros and BANKS = 4, and is delivered to chip integration as a hard block with the views that doc/integration.rst describes.
 
-<img src="doc/layout_routed.png" alt="Routed stpw block" width="320">
+<img src="doc/layout_floorplan.png" alt="stpw floorplan by unit" width="560">
 
-The picture shows the routed block of r39: the four bank blocks of data macros at the north and south edges with their channels, the window table in the north gap, the store register files in the south gap, and the signal wires on M2 to M7. doc/layout_placed.png shows the placement's cell density.
+The picture shows the floorplan of the signed-off layout (r45): the four bank blocks of data macros at the north and south edges with their channels, the window table in the north gap, the store register files in the south gap, and the standard cells coloured by top-level unit. doc/layout_routed.png shows the routed block and doc/layout_congestion.png the global route's overflow.
 
-stpw is one flat level, so its flat timing is the level's own timing, and no partition or flat timing across a hierarchy applies.
+**Status.** The block is not signed off. The closing run r45 (commit 80a7c87, clean checkout, build/ empty) ran `make signoff`: every project check passed but the equivalence check, and the sign-off run on the same build failed electrical on three items, two scan outputs without a port buffer and one hold buffer's slew, while setup and hold passed in every mode and corner. The sign-off run's constraint audit (sdc, constrained, exceptions, clocks) had not finished when this landed, so its verdict and its figures are not in runs/signoff.csv; runs/r45_closing_signoff.rst gives every check that did finish.
 
-**Sign-off.** The whole sign-off run of r39 (`signoff run signoff/stpw.toml -j 4 --record`, 6,148 s) gave SIGNOFF PASS, with 28 checks passed and six not applicable (frozen, antenna, rebuilt, levels, faults, record). Its lines are in runs/r39_eco_rounds.rst and its figures in runs/signoff.csv. The run's estimates and what it left out are listed there too. The SRAMs have typical views only, so every figure that involves them is an estimate, the DRC deck ran on 160 of the die's 800 windows, and LVS traced the GDS's metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck.
+signoff/pending lists what is open, each with its best figure and cause:
 
-signoff/pending keeps two rows of the project's own checks, which judge earlier stages than sign-off does:
+- stpw:electrical:port_buffers: scan_out[38] and scan_out[63] share their last flop's net with its logic, since the restitch after the clock tree connects a port without a buffer of its own straight to the new last flop.
+- stpw:electrical:slew*: one HB1xp67 hold buffer of the routed ECO, 51 um from the register file pin that it pads, has 351 ps of slew against 320 ps.
+- equivalence: `make equiv` ends INCONCLUSIVE on the routed netlist, because the equivalence checker pairs no register behind the copies of the split clock gates. The placed netlist is EQUIVALENT, and sign-off's equiv and rtl checks pass on the routed one.
+- global_route_overflow: 3,805 tracks over the 25% reserve at the pin edges of the inner data columns, after three attempts (r44). Detailed routing ends with 0 violations.
 
-- Global routing reads 5,173 tracks over its 25% reserve (r38 and r39). No edge is short of real tracks, and detailed routing ends with 0 violations.
-- The placement estimate after the clock tree reads -27.0 ps of setup at SS. The two rounds of the routed ECO bring sign-off setup to +2.6 ps.
+Release 1.0 (doc/release.rst) goes on from this database with these items open. The SRAMs have typical views only, so every figure through them is an estimate, the DRC deck ran on 160 of the die's 800 windows, and LVS traced the GDS's metal and vias to the cells' pins without extracting devices.
 
-Also open, and not a sign-off item: the plan's earlier branch for the macro clock pins (finding R11) is not built. The macros hang on the registers' tree, within 13 ps of the mean register, and hold repair pads their inputs. Sign-off hold at FF is +8.2 ps.
-
-**RTL freeze.** The RTL is frozen at f7c94f7. Later changes go in as ECOs on the frozen design.
+**RTL.** The RTL froze at f7c94f7. One change followed, which a timing report asked for: the S1 join decision no longer reads the network port (finding C1 in "Design review", commit b18f154), and the bench and sign-off's equivalence checks were run on it.
 
 ## Targets and results
 
+Every figure comes from the closing run r45: `make signoff` on a clean checkout of 80a7c87, with build/ empty, and the sign-off run on the same build with --record. runs/r45_closing_signoff.rst has the report lines and runs/signoff.csv the sign-off figures. Figures through the SRAMs rest on their typical-only views and are estimates.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Host requests per cycle, sustained | 0.99 or more | 1.00 | r39 sign-off, bench test=workload |
-| Fills per cycle, against BANKS/4 | 0.99 or more | 1.00 | r39 sign-off |
-| Load-hit latency | 7 cycles or less | 7 | r39 sign-off |
-| Cells after synthesis | about 82,000 | 93,907 | r39 sign-off |
-| SLVT share | 28% or less | 18.7% | r38 global route |
-| Outline | 1.3:1, west and east long | 237.17 x 308.07 um core (1.299), die 75,369 um2 | r38 floorplan check, r39 sign-off |
-| Starting utilization | 62% | 62.1% | r38 floorplan check |
-| Setup at SS, TT and FF | 0 ps | +2.6, +81.6 and +124.7 ps | r39 sign-off |
-| Hold, every mode and corner | 0 ps | +8.2 ps (FF) | r39 sign-off |
-| Core clock skew, SS and FF | 60 ps or less | 43.2 ps and 28.8 ps | r39 clock report, routed |
-| Core clock insertion, SS and FF | 380 ps or less | 321.5 ps and 211.8 ps | r39 clock report, routed |
-| Port registers' clock against the mean, func SS | 35.45 ps or less | 25.4 ps | r39 sign-off |
-| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r39 route and both ECO rounds |
-| Rule report: trunks below M5, unpadded cells, reserved M7 | 0 | 0, 0, 0 | r39 rule report |
-| Static drop | 3% or less | 2.41% (VSS), 2.12% (VDD) | r39 sign-off |
-| Power at the workload | | 310.6 mW (TT) | r39 sign-off |
-| DRC, LVS | clean | pass, pass | r39 sign-off |
-| Equivalence with the RTL | proved | proved, routed netlist | r39 make equiv, sign-off |
-| Scan shift through every chain | all chains | 64 of 64 | r39 make scan-shift |
-| Control outputs known after reset | none unknown | none unknown | r39 make reset-x |
-| RTL coverage, lines and branches | 90% or more | 99.1% and 98.7% | r39 sign-off |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | r39 sign-off |
-| Constraints: sdc, constrained, exceptions | pass | 21 of 21, 19 of 19, 3 of 3 | r39 sign-off |
+| Host requests per cycle, sustained | 0.99 or more | 1.00 | bench on the RTL of r45 (signoff --only bench), test=workload |
+| Fills per cycle, against BANKS/4 | 0.99 or more | 1.00 | bench on the RTL of r45 |
+| Load-hit latency | 7 cycles or less | 7 | bench on the RTL of r45 |
+| Cells after synthesis | about 82,000 | 94,018 | r45 synthesis log |
+| Cells of the final layout, without taps, fill and decaps | | 121,513 (19,339 um2), 7,307 of them HB delay cells | r45 make report-final |
+| SLVT share, final layout | 28% or less | 23.5% | r45 make report-final |
+| Outline | 1.3:1, west and east long; die at most 75,500 um2 | 237.17 x 308.07 um core (1.299), die 75,369 um2 | r45 floorplan check, sign-off |
+| Starting utilization | 62% | 62.1% (65.5% in the final layout) | r45 floorplan check, make report-final |
+| Setup after the clock tree, SS (placement estimate) | 0 ps or better | +4.7 ps | r45 make check-flow |
+| Setup at SS, TT and FF, func | 0 ps | met at every corner (slack 45 of 45 items); flow extraction +8.5 ps at SS | r45 sign-off |
+| Setup in shift | 0 ps | met (slack 45 of 45 items) | r45 sign-off |
+| Hold, every mode and corner | 0 ps | met (slack 45 of 45 items); flow extraction +9.4 ps at FF | r45 sign-off |
+| Core clock skew, SS and FF | 60 ps or less | 33.8 ps and 25.8 ps | r45 make report-clock, routed |
+| Core clock insertion, SS and FF | 380 ps or less | 312.3 ps and 208.4 ps | r45 make report-clock, routed |
+| Port registers' clock against the mean, func SS | 35.45 ps or less | passed within slack and corners (11 of 11) | r45 sign-off |
+| Slew, capacitance, port buffers | within the limits | 10 of 13 items: port buffers on 2 scan outputs and 1 slew miss open | r45 sign-off |
+| Global-route overflow over the 25% reserve | 0 | 3,805 tracks (open) | r45 make check-flow |
+| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r45 route and both ECO rounds |
+| Rule report: trunks below M5, unpadded cells, reserved M7 | 0 | 0, 0, 0 | r45 rule report |
+| Static drop | 3% or less | passed (2 of 2) | r45 sign-off |
+| Power at the workload | | passed (4 of 4); 310.6 mW in r39, not yet read for r45 | r45 sign-off |
+| DRC, LVS | clean | pass, pass | r45 sign-off |
+| Equivalence with the RTL | proved | sign-off equiv and rtl pass; make equiv INCONCLUSIVE (open) | r45 sign-off, make equiv |
+| Scan shift through every chain | all chains | 64 of 64 | r45 make scan-shift |
+| Control outputs known after reset | none unknown | none unknown | r45 make reset-x |
+| RTL coverage, lines and branches | 90% or more | passed (3 of 3) | r45 sign-off |
+| Mutants caught, all and control | 85% and 70% | passed (2 of 2) | r45 sign-off |
+| Constraints: sdc, constrained, exceptions, clocks | pass | not finished when this landed | r45 sign-off |
+| Hand-off views rebuilt equal to the committed ones | equal | 4 of 4 | r45 sign-off rebuilt |
 
-Figures name the run in runs/runs.csv that made them, and runs/r39_eco_rounds.rst and runs/r35_routed_eco.rst have the report excerpts. The r38 figures that the placement gave stand for r39 too, since r39 changed only the routed ECO and a clean build repeats the r38 placement. Every figure that involves the SRAMs rests on their typical-only views, so those are estimates.
 
 ## Building and testing
 
@@ -57,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing and its two ECO rounds, the floorplan and scan check with its bad-input test, the early sign-off of the placed design, the overflow and slack check against signoff/pending, the route, clock and rule reports, equivalence of the routed netlist with the RTL, and the scan shift and reset simulations of the routed netlist.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing and its two ECO rounds, the floorplan and scan check with its bad-input test, the early sign-off of the placed design, the overflow and slack check against signoff/pending, the route, clock and rule reports, equivalence of the routed netlist with the RTL (open, and passed only while signoff/pending lists it), the scan shift and reset simulations of the routed netlist, and the bad-input tests of the layout, abstract and hold-cell checks.
 
 | Command | What it does |
 |---|---|
@@ -65,7 +72,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks,
 | `make floorplan`, `make place` | Floorplan with macros, pins, power grid and scan flops; placement with the scan chains stitched |
 | `make cts`, `make route-global` | Clock tree with hold repair, global routing |
 | `make route`, `make final`, `make gds` | Detailed routing and two rounds of the timing ECO on the routed wires, final reports, GDS |
-| `make signoff` | The GDS from a clean checkout, the whole sign-off run and the project's layout checks |
+| `make signoff` | The GDS from a clean checkout, every project check of the layout and netlist, the views, and the whole sign-off run (`SIGNOFF_ARGS=--record` writes the record and `SIGNOFF_ARGS=--release` applies the release bars, one at a time); fails if any part fails |
+| `make report-final`, `make check-final` | Timing, cells, SLVT share and utilization of the final routed database on its extracted wires, judged with no pending row |
+| `make report-hold-cts`, `make report-hold` | Hold delay cells by the endpoint that each pads, after the tree and routed |
+| `make views`, `make views-commit`, `make compare-views` | The hand-off views, the refresh of the committed LEF and Liberty, and the models against flat timing |
 | `make check-route`, `make scan-shift`, `make reset-x` | Router violations and antennas; scan shift and reset simulations of the routed netlist |
 | `make early` | The sign-off command's early check of constraints and taps on the placed design |
 | `make check-floorplan` | The floorplan and scan targets |
@@ -73,7 +83,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks,
 | `make bench` | The testbench as the sign-off command runs it |
 | `make equiv` | Equivalence of the flow's last netlist with the RTL |
 | `make model` | The protocol models (outside CI; needs the rumur package) |
-| `make picture` | The layout picture |
+| `make picture` | The floorplan picture by unit, the congestion picture and the placed and routed pictures |
 
 Each stage runs again only when the content of its inputs changes. build/ holds every generated file and is never committed.
 
@@ -86,7 +96,8 @@ Each stage runs again only when the content of its inputs changes. build/ holds 
 | model/ | The reference model, and the protocol models in model/murphi |
 | tb/ | The self-checking testbench |
 | constraints/ | The SDC of each mode, func and shift |
-| flow/ | Flow settings and the floorplan, pin, power grid, rule, scan, placement and clock scripts |
+| flow/ | Flow settings and the floorplan, pin, power grid, rule, scan, placement, clock gate, restitch, ECO and view scripts |
+| views/ | The committed LEF abstract and Liberty models, generated by make views-commit |
 | scripts/ | Checks and reports of the layout |
 | tools/ | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | signoff/ | The sign-off configuration, the locked limits and the pending list |
@@ -102,4 +113,6 @@ Each stage runs again only when the content of its inputs changes. build/ holds 
 - doc/protocol.rst: the protocol models and what they found
 - doc/verification.rst: the testbench and its runs
 - doc/design_review.rst: the review findings, their fixes and the runs that cover them
+- doc/integration.rst: the integration guide for the chip team
+- doc/release.rst: the release note of 1.0
 - runs/: the run table and records
