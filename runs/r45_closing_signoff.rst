@@ -53,10 +53,16 @@ The hold cells of this layout by class are those of r42 (4,393 hold-repair cells
 Sign-off
 --------
 
-The sign-off run started at 04:54 and, when this record was written, had finished every check but the constraint audit (sdc, constrained, exceptions and clocks), which runs on one thread per mode and took 5,718 s on the r38 layout:
+The sign-off run (``signoff run signoff/stpw.toml -j 4 --record``, 7,644 s) ended:
 
 ::
 
+    SIGNOFF FAIL stpw (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+    PASS  clocks       16 of 16 items passed, 7640 s
+    PASS  exceptions   3 of 3 items passed, 7640 s
+    PASS  constrained  19 of 19 items passed, 7641 s
+    PASS  sdc          21 of 21 items passed, 7644 s
+    PASS  goals        4 of 4 items passed, 0 s
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      4 of 4 items passed, 6 s
     N/A   antenna      the kit has no antenna rules
@@ -93,6 +99,28 @@ The sign-off run started at 04:54 and, when this record was written, had finishe
             note: the deck ran on 160 of the die's 800 windows; --seed draws others
     PASS  mutants      2 of 2 items passed, 4910 s
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +11.8 ps (scan_en to u_ring_station.ring_out_frame_q SE)
+     - +92.8 ps
+     - +130.0 ps
+   * - Setup, shift
+     - +3,439 ps
+     - +3,592 ps
+     - +3,675 ps
+   * - Hold, func and shift
+     - +19.6 ps
+     - +15.2 ps
+     - +6.4 ps (write_data_q[233] to a data macro's wd_in)
+
+Static drop 2.43% on VSS and 2.12% on VDD, power 312.9 mW at TT, 93,983 synthesized cells, cell area 19,339 um2, die 75,369 um2, coverage 99.143% of lines and 98.747% of branches, mutants 30 of 30 and 20 of 20. runs/signoff.csv holds the recorded figures. The worst functional setup at SS is on scan_en into a ring flop's scan enable, which the flow's own report after the tree leaves out, since it holds scan_en at 0.
+
 Electrical failed on three items:
 
 - scan_out[38] and scan_out[63] share the QN net of their chain's last flop with its logic, with no buffer between. The restitch after the clock tree connects a scan output port that has no buffer of its own straight to the new last flop (u_store_buffer.chunks_q[59] and u_ring_station.hold_data_q[54] here).
@@ -100,4 +128,4 @@ Electrical failed on three items:
 
 A fix of both was tried on a copy of this build (r46): a BUFx2 for each scan output port that the restitch leaves without one (2 added), repair_design after the ECO's hold repair, and, once the sizer gave the split command gates ICGx8DC cells with 82 ps of setup, the DC clock gates barred from sizing. Both trials missed setup after the tree at the command register's gates (-7.1 ps, then -10.6 ps with 4,999 tracks of overflow) and were not routed or kept. The items stay in signoff/pending with this cause.
 
-Not run: the release bars (--release, which the command takes only in a run of its own), and the whole run again after a fix.
+Not run: the release bars (--release, which the command takes only in a run of its own, against a record that this run wrote), and the whole run again after a fix.

@@ -50,5 +50,5 @@ r43,views,f7c94f7,,,,,,,,,LEF and Liberty at SS TT FF from the r39 layout; model
 r44a,global route,uncommitted,,,,219664,,,,,bank line registers held in inclusive regions over their channels; not kept
 r44b,clock tree,uncommitted,-20.3,-0.082,9.7,4873,,19423,123358,25.7,bank write registers moved to their macro pins after global placement; not kept
 r45,final,b18f154,8.5,,9.4,3805,0,19339,121513,23.5,make signoff on a clean checkout of 80a7c87; project checks pass but make equiv (INCONCLUSIVE); views rebuilt 4/4
-r45,sign-off,b18f154,,,,,0,,94018,,slack corners drc lvs ir power mutants coverage pass; electrical fails 3 items (2 scan_out port buffers, 1 hold buffer slew); audit unfinished at landing
+r45,sign-off,b18f154,11.8,,6.4,,0,19339,93983,,SIGNOFF FAIL in 7644 s: 28 passed, electrical fails 3 items (2 scan_out port buffers, 1 hold buffer slew); power 312.9 mW; IR VSS 2.43%
 r46,clock tree,uncommitted,-10.6,-0.106,10.0,4999,,,,23.5,scan_out port buffers, repair_design after ECO hold repair and DC clock gates barred; -7.1 ps before the bar; not kept

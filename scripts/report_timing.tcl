@@ -17,8 +17,8 @@ set tree [expr {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)}]
 set ::clock_tree_built $tree
 read_sdc $::env(REPORT_SDC)
 
-# Hold the ports that sign-off holds in this mode, such as scan_en in the functional mode, which the flow's
-# constraints leave free so that repair also sees the shift paths
+# Hold the given ports, such as scan_en in the functional mode, which the flow's constraints leave free so that
+# repair also sees the shift paths. Sign-off still times scan_en into the scan enables in func.
 if {[info exists ::env(REPORT_CASE)]} {
   foreach {value port} $::env(REPORT_CASE) { set_case_analysis $value [get_ports $port] }
 }

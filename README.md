@@ -6,13 +6,14 @@ stpw is the store-to-put window cache of an HPC network adapter. Host stores to 
 
 The picture shows the floorplan of the signed-off layout (r45): the four bank blocks of data macros at the north and south edges with their channels, the window table in the north gap, the store register files in the south gap, and the standard cells coloured by top-level unit. doc/layout_routed.png shows the routed block and doc/layout_congestion.png the global route's overflow.
 
-**Status.** The block is not signed off. The closing run r45 (commit 80a7c87, clean checkout, build/ empty) ran `make signoff`: every project check passed but the equivalence check, and the sign-off run on the same build failed electrical on three items, two scan outputs without a port buffer and one hold buffer's slew, while setup and hold passed in every mode and corner. The sign-off run's constraint audit (sdc, constrained, exceptions, clocks) had not finished when this landed, so its verdict and its figures are not in runs/signoff.csv; runs/r45_closing_signoff.rst gives every check that did finish.
+**Status.** The block is not signed off. The closing run r45 (commit 80a7c87, clean checkout, build/ empty) ran `make signoff`: every project check passed but the equivalence check, and the sign-off run on the same build (`signoff run signoff/stpw.toml -j 4 --record`, 7,644 s) ended SIGNOFF FAIL: 28 checks passed, frozen, antenna, levels, faults and record were not applicable, and electrical failed on three items, two scan outputs without a port buffer and one hold buffer's slew. runs/r45_closing_signoff.rst has its lines and runs/signoff.csv its figures.
 
 signoff/pending lists what is open, each with its best figure and cause:
 
 - stpw:electrical:port_buffers: scan_out[38] and scan_out[63] share their last flop's net with its logic, since the restitch after the clock tree connects a port without a buffer of its own straight to the new last flop.
 - stpw:electrical:slew*: one HB1xp67 hold buffer of the routed ECO, 51 um from the register file pin that it pads, has 351 ps of slew against 320 ps.
 - equivalence: `make equiv` ends INCONCLUSIVE on the routed netlist, because the equivalence checker pairs no register behind the copies of the split clock gates. The placed netlist is EQUIVALENT, and sign-off's equiv and rtl checks pass on the routed one.
+- The flow's report after the tree holds scan_en at 0 in the functional mode, but sign-off times scan_en into the ring flops' scan enables in func too. Those paths were met at sign-off (+11.8 ps at SS, the worst functional setup), but the flow's check does not see them.
 - global_route_overflow: 3,805 tracks over the 25% reserve at the pin edges of the inner data columns, after three attempts (r44). Detailed routing ends with 0 violations.
 
 Release 1.0 (doc/release.rst) goes on from this database with these items open. The SRAMs have typical views only, so every figure through them is an estimate, the DRC deck ran on 160 of the die's 800 windows, and LVS traced the GDS's metal and vias to the cells' pins without extracting devices.
@@ -28,31 +29,31 @@ Every figure comes from the closing run r45: `make signoff` on a clean checkout 
 | Host requests per cycle, sustained | 0.99 or more | 1.00 | bench on the RTL of r45 (signoff --only bench), test=workload |
 | Fills per cycle, against BANKS/4 | 0.99 or more | 1.00 | bench on the RTL of r45 |
 | Load-hit latency | 7 cycles or less | 7 | bench on the RTL of r45 |
-| Cells after synthesis | about 82,000 | 94,018 | r45 synthesis log |
+| Cells after synthesis | about 82,000 | 93,983 | r45 sign-off |
 | Cells of the final layout, without taps, fill and decaps | | 121,513 (19,339 um2), 7,307 of them HB delay cells | r45 make report-final |
 | SLVT share, final layout | 28% or less | 23.5% | r45 make report-final |
 | Outline | 1.3:1, west and east long; die at most 75,500 um2 | 237.17 x 308.07 um core (1.299), die 75,369 um2 | r45 floorplan check, sign-off |
 | Starting utilization | 62% | 62.1% (65.5% in the final layout) | r45 floorplan check, make report-final |
 | Setup after the clock tree, SS (placement estimate) | 0 ps or better | +4.7 ps | r45 make check-flow |
-| Setup at SS, TT and FF, func | 0 ps | met at every corner (slack 45 of 45 items); flow extraction +8.5 ps at SS | r45 sign-off |
-| Setup in shift | 0 ps | met (slack 45 of 45 items) | r45 sign-off |
-| Hold, every mode and corner | 0 ps | met (slack 45 of 45 items); flow extraction +9.4 ps at FF | r45 sign-off |
+| Setup at SS, TT and FF, func | 0 ps | +11.8, +92.8 and +130.0 ps | r45 sign-off |
+| Setup in shift | 0 ps | +3,439, +3,592 and +3,675 ps | r45 sign-off |
+| Hold, every mode and corner | 0 ps | +6.4 ps (FF), +15.2 ps (TT), +19.6 ps (SS), the same in func and shift | r45 sign-off |
 | Core clock skew, SS and FF | 60 ps or less | 33.8 ps and 25.8 ps | r45 make report-clock, routed |
 | Core clock insertion, SS and FF | 380 ps or less | 312.3 ps and 208.4 ps | r45 make report-clock, routed |
-| Port registers' clock against the mean, func SS | 35.45 ps or less | passed within slack and corners (11 of 11) | r45 sign-off |
+| Port registers' clock against the mean, func SS | 35.45 ps or less | within the bar (clocks 16 of 16 items) | r45 sign-off |
 | Slew, capacitance, port buffers | within the limits | 10 of 13 items: port buffers on 2 scan outputs and 1 slew miss open | r45 sign-off |
 | Global-route overflow over the 25% reserve | 0 | 3,805 tracks (open) | r45 make check-flow |
 | Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r45 route and both ECO rounds |
 | Rule report: trunks below M5, unpadded cells, reserved M7 | 0 | 0, 0, 0 | r45 rule report |
-| Static drop | 3% or less | passed (2 of 2) | r45 sign-off |
-| Power at the workload | | passed (4 of 4); 310.6 mW in r39, not yet read for r45 | r45 sign-off |
+| Static drop | 3% or less | 30 of 30 and 20 of 20 | r45 sign-off |
+| Power at the workload | | 312.9 mW (TT) | r45 sign-off |
 | DRC, LVS | clean | pass, pass | r45 sign-off |
 | Equivalence with the RTL | proved | sign-off equiv and rtl pass; make equiv INCONCLUSIVE (open) | r45 sign-off, make equiv |
 | Scan shift through every chain | all chains | 64 of 64 | r45 make scan-shift |
 | Control outputs known after reset | none unknown | none unknown | r45 make reset-x |
-| RTL coverage, lines and branches | 90% or more | passed (3 of 3) | r45 sign-off |
-| Mutants caught, all and control | 85% and 70% | passed (2 of 2) | r45 sign-off |
-| Constraints: sdc, constrained, exceptions, clocks | pass | not finished when this landed | r45 sign-off |
+| RTL coverage, lines and branches | 90% or more | 99.1% and 98.7% | r45 sign-off |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | r45 sign-off |
+| Constraints: sdc, constrained, exceptions, clocks | pass | 21 of 21, 19 of 19, 3 of 3, 16 of 16 | r45 sign-off |
 | Hand-off views rebuilt equal to the committed ones | equal | 4 of 4 | r45 sign-off rebuilt |
 
 
