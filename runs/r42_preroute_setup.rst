@@ -20,7 +20,7 @@ Fixes
 - RTL (finding C1 in "Design review"): S1's join decision no longer looks at the port. The response that the port takes at an edge is compared with the get entry that S2 holds after that edge (a compare of five bits and the entry's issued state) and kept for one cycle in s2_responded_q, which S2 reads beside s2_joinable_q. The load joins at exactly the edges at which it joined before. The pipeline assertion "S2 get entry state out of step" now checks the joinable value that S2 uses, and the full testbench passed (lock, design and bench in sign-off). The ordering rules are unchanged, so the protocol models were not run again.
 - Layout (finding C2): before the clock tree, every clock gate whose enable starts at an input port and that clocks more than 16 registers is split into gates of at most 16 registers, each placed among its group (flow/clock_gates.tcl). Seven RTL gates qualify: the command and data gates of the network interface and the five queue and egress gates of the host interface. The first trial, with groups of 64, left the command gates at 198 ps behind three leaf buffers and upsized to ICGx8DC, whose setup time is 82 ps, and still missed by 21.9 ps. With groups of 16 each gate drives its registers directly.
 - The same split written into the RTL instead, a gate for every 16 bits of the seven registers (r42b), left the gates where the placer put them, and the sizer gave several of them ICGx8DC cells with 82 ps of setup time: -4.3 ps after the tree at gen_remote_slice[1] of the command register, and 7,627 tracks of overflow. It was not kept, and the RTL keeps one gate for each register.
-- The flow's timing reports hold scan_en at 0 in the functional mode, as sign-off does, and judge the shift mode on its own constraints. The flow's constraints leave scan_en free so that repair sees the shift paths, and the only path that missed then was scan_en into the ring_clk flops' scan enables (-30.8 ps). That was a wrong reading: sign-off times those paths in func too, and met them by +11.8 ps at SS in r45, its worst functional setup. The flow's check therefore does not see them, which is listed as a weakness.
+- The flow's timing reports hold scan_en at 0 in the functional mode and judge the shift mode on its own constraints. The flow's constraints leave scan_en free so that repair sees the shift paths, and the only path that missed then was scan_en into the ring_clk flops' scan enables (-30.8 ps). That was a wrong reading: sign-off times those paths in func too, and met them by +11.8 ps at SS in r45, its worst functional setup. The flow's check therefore does not see them, which is listed as a weakness.
 - The routed ECO no longer clocks cells later. With the fixes above, the only cells that its rule still picked were 13 ring_clk flops on that scan_en path, so the rule was removed.
 
 Scan chains restitched after the tree (r40) went into the same build. The figures come from the flow's own reports: make report-cts (placement estimate after the tree, SS and FF), make report-final (the final database on its extracted wires), make report-clock and scripts/hold_cells.tcl. r42a is the build with the two fixes alone.
