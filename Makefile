@@ -45,7 +45,7 @@ define content_key
 endef
 
 .PHONY: all ci synth floorplan place cts route-global route final gds signoff early report report-cts report-shift report-clock report-final check-final report-hold-cts report-hold test-hold-cells check-rules check-route check-flow \
-	check-floorplan test-check-floorplan test-layout-checks test-check-route picture clean-flow FORCE
+	check-floorplan test-check-floorplan test-layout-checks test-check-route check-gates test-gate-enables picture clean-flow FORCE
 all: place
 
 # Synthesis
@@ -212,6 +212,18 @@ report-hold: $(RESULTS)/5_route.odb
 test-hold-cells:
 	HOLD_RUNNER=$(PNR_EXE) $(ROOT)/tests/hold_cells_test.sh
 
+# Worst setup path into every clock gate enable, after synthesis and behind the clock tree. The check fails
+# where a data input port reaches an enable, since a gate captures its enable at its own early clock.
+GATE_REPORT = $(PNR_EXE) -exit $(ROOT)/scripts/gate_enables.tcl
+check-gates: $(RESULTS)/4_cts.odb
+	GATE_DATABASE=$(RESULTS)/1_synth.odb GATE_SDC=$(SYNTH_SDC) $(GATE_REPORT) > $(BUILD)/gates_synth.rpt 2>&1; status=$$?; \
+	grep -E "^(port_fed|PASS|FAIL|gates)" $(BUILD)/gates_synth.rpt; \
+	GATE_DATABASE=$(RESULTS)/4_cts.odb GATE_TREE=1 GATE_SDC=$(SYNTH_SDC) $(GATE_REPORT) > $(BUILD)/gates_cts.rpt 2>&1 || status=1; \
+	grep -E "^(port_fed|PASS|FAIL|gates)" $(BUILD)/gates_cts.rpt; exit $$status
+
+test-gate-enables:
+	GATE_RUNNER=$(PNR_EXE) $(ROOT)/tests/gate_enables_test.sh
+
 # Rules of the routed design: clock trunks, padding and reserved M7 tracks
 check-rules: $(RESULTS)/5_route.odb
 	RULES_DEF=$(BUILD)/routed.def $(VIEW) $(ROOT)/scripts/check_rules.tcl > $(BUILD)/rules.rpt 2>&1; status=$$?; \
@@ -250,7 +262,7 @@ picture: $(RESULTS)/6_final.odb
 # which holds the committed views to the rebuilt ones.
 # Every check runs, and the target fails if any of them failed. SIGNOFF_ARGS may add --record or --release,
 # one at a time: the release bars compare the figures with the record.
-PROJECT_CHECKS := check-floorplan check-flow check-route check-rules check-final report-clock equiv scan-shift reset-x
+PROJECT_CHECKS := check-floorplan check-flow check-gates check-route check-rules check-final report-clock equiv scan-shift reset-x
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
 	@[ "$(BUILD)" = "$(ROOT)/build/flow" ] || { echo "signoff/stpw.toml reads build/flow, not $(BUILD)"; exit 1; }
@@ -276,6 +288,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) route-global
 	$(MAKE) check-flow
+	$(MAKE) check-gates
+	$(MAKE) test-gate-enables
 	$(MAKE) route
 	$(MAKE) check-route
 	$(MAKE) report-clock || grep -q "^clock_tree[[:space:]]" signoff/pending
