@@ -168,7 +168,7 @@ report: $(RESULTS)/3_place.odb
 	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_place.rpt
 
 report-cts: $(RESULTS)/4_cts.odb
-	REPORT_DATABASE=$(RESULTS)/4_cts.odb REPORT_SDC=$(SYNTH_SDC) REPORT_CASE="0 scan_en" REPORT_PATHS=40 REPORT_TREE=1 \
+	REPORT_DATABASE=$(RESULTS)/4_cts.odb REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=40 REPORT_TREE=1 \
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_cts.rpt 2>&1
 	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_cts.rpt
 
@@ -180,7 +180,7 @@ report-shift: $(RESULTS)/4_cts.odb
 
 # Timing, cells, thresholds and utilization of the final routed design, on its extracted wires
 report-final: $(RESULTS)/6_final.odb
-	REPORT_DATABASE=$(RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_CASE="0 scan_en" REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
+	REPORT_DATABASE=$(RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final.rpt 2>&1
 	@grep -E "^(setup|hold|cells|utilization)" $(BUILD)/timing_final.rpt
 	REPORT_DATABASE=$(RESULTS)/6_final.odb REPORT_SDC=$(SHIFT_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \

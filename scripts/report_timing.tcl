@@ -17,11 +17,6 @@ set tree [expr {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)}]
 set ::clock_tree_built $tree
 read_sdc $::env(REPORT_SDC)
 
-# Hold the given ports, such as scan_en in the functional mode, which the flow's constraints leave free so that
-# repair also sees the shift paths. Sign-off still times scan_en into the scan enables in func.
-if {[info exists ::env(REPORT_CASE)]} {
-  foreach {value port} $::env(REPORT_CASE) { set_case_analysis $value [get_ports $port] }
-}
 source $platform/setRC.tcl
 if {$tree} {
   set_propagated_clock [all_clocks]
