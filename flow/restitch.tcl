@@ -229,6 +229,31 @@ foreach entry $report {
   $tail($chain) connect $previous
 }
 
+# Give each scan output port that had no buffer of its own one beside its pin, so that the port never shares
+# the last flop's net with the logic that the flop drives
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach entry $report {
+  set chain [lindex $entry 0]
+  set port $tail($chain)
+  if {[$port getTypeName] ne "dbBTerm"} continue
+  set flop_net [$port getNet]
+  set port_net [odb::dbNet_create $block "scan_out${chain}_port"]
+  $port disconnect
+  $port connect $port_net
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out${chain}_buffer"]
+  [$buffer findITerm A] connect $flop_net
+  [$buffer findITerm Y] connect $port_net
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+if {$port_buffers} { global_connect }
+
 # Remove buffers and inverters that now drive nothing
 set removed_total 0
 set removed 1
@@ -266,4 +291,4 @@ set lengths [lmap entry $report {lindex $entry 2}]
 utl::info FLW 979 "restitch: [llength $report] chains, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
  leaf changes $changes_before before and $changes_after after, flop to flop distance\
  [format %.0f [expr {$wire_before / double($dbu)}]] um before and [format %.0f [expr {$wire_after / double($dbu)}]] um after,\
- $removed_total buffers removed"
+ $removed_total buffers removed, $port_buffers scan output buffers added"
