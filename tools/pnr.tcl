@@ -19,3 +19,9 @@ proc price_period {ratio} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Repair hold only where an endpoint is below the margin. By default the repair also pads endpoints that meet
+# the margin, against coupling and variation that no constraint of this block sets (RSZ-9495).
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
