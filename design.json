@@ -66,7 +66,8 @@
       "+test=ring_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/spec.rst",

@@ -197,6 +197,19 @@ module stpw_tb;
   int cmd_ready_percent = 100;
   bit cmd_ready_low = 0;
 
+  // Ready toggling at every edge; cmd_ready_phase puts net_cmd_ready in antiphase to host_cpl_ready
+  bit cpl_ready_toggle = 0;
+  bit cmd_ready_toggle = 0;
+  bit cmd_ready_phase = 0;
+
+  // Pace checks: hits whose completions are owed, and transfers owed at consecutive ready edges
+  longint pace_loads[$];
+  longint cpl_pace_edges = 0;
+  int cpl_pace_owed = 0;
+  bit cpl_pace_started = 0;
+  int cmd_pace_owed = 0;
+  bit cmd_pace_started = 0;
+
   // Network responses
   typedef struct {
     bit [7:0] tag;
@@ -580,6 +593,34 @@ module stpw_tb;
       cmd_waiting = net_cmd_valid === 1'b1 && !cmd_fire;
       cmd_held = {net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_data, net_cmd_tag};
 
+      // Require a transfer at every ready edge at which two paced hits are owed. A hit is owed from the
+      // seventh edge after it was taken, and under back-pressure it waits behind a completion already offered.
+      if (pace_loads.size() > 0 && core_rst_n && host_cpl_ready === 1'b1) begin
+        int owed = 0;
+        foreach (pace_loads[i])
+          if (accepted_at.exists(pace_loads[i]) && accepted_at[pace_loads[i]] <= cycle - 7 && !completed_at.exists(pace_loads[i])) owed++;
+        if (owed >= 2) begin
+          cpl_pace_edges++;
+          if (!cpl_fire) fail($sformatf("host_cpl_ready is 1 but host_cpl_valid is %b while %0d hit completions are owed", host_cpl_valid, owed));
+        end
+      end
+
+      // Check that waiting completions and commands leave at every ready edge from the first valid on
+      if (cpl_pace_owed > 0 && core_rst_n) begin
+        if (host_cpl_valid === 1'b1) cpl_pace_started = 1;
+        if (cpl_pace_started && host_cpl_ready === 1'b1) begin
+          if (!cpl_fire) fail($sformatf("host_cpl_ready is 1 but host_cpl_valid is %b while %0d waiting completions are owed", host_cpl_valid, cpl_pace_owed));
+          cpl_pace_owed--;
+        end
+      end
+      if (cmd_pace_owed > 0 && core_rst_n) begin
+        if (net_cmd_valid === 1'b1) cmd_pace_started = 1;
+        if (cmd_pace_started && net_cmd_ready === 1'b1) begin
+          if (!cmd_fire) fail($sformatf("net_cmd_ready is 1 but net_cmd_valid is %b while %0d waiting commands are owed", net_cmd_valid, cmd_pace_owed));
+          cmd_pace_owed--;
+        end
+      end
+
       // Completion
       if (cpl_fire) begin
         longint seq;
@@ -641,8 +682,8 @@ module stpw_tb;
         end
       end
       // Choose completion and command readiness
-      next_cpl_ready = !cpl_ready_low && random_below(100) < cpl_ready_percent;
-      next_cmd_ready = !cmd_ready_low && random_below(100) < cmd_ready_percent;
+      next_cpl_ready = !cpl_ready_low && (cpl_ready_toggle ? cycle[0] : random_below(100) < cpl_ready_percent);
+      next_cmd_ready = !cmd_ready_low && (cmd_ready_toggle ? cycle[0] ^ cmd_ready_phase : random_below(100) < cmd_ready_percent);
 
       // Drive the next response
       if (!rsp_presenting) begin
@@ -900,6 +941,11 @@ module stpw_tb;
       cmd_ready_percent = 100;
       cpl_ready_low = 0;
       cmd_ready_low = 0;
+      cpl_ready_toggle = 0;
+      cmd_ready_toggle = 0;
+      pace_loads.delete();
+      cpl_pace_owed = 0;
+      cmd_pace_owed = 0;
       hold_get.delete();
       hold_put.delete();
       foreach (responses[i]) responses[i].held = 0;
@@ -2118,6 +2164,366 @@ module stpw_tb;
       end
     endtask
 
+    // Back-pressure on the completion and command ports
+    longint fresh_miss = 16'h40;
+    longint fresh_stream = 16'h100;
+    longint fresh_store = 32'h1_0000;
+
+    // Offer mixed traffic, one request a cycle
+    task offer_mixed(int count);
+      longint base = cycle + 2;
+      for (int i = 0; i < count; i++)
+        case (random_below(7))
+          0, 1: void'(load(0, 16'h7000 + random_below(16), base + i));
+          2: begin
+            void'(load(1, fresh_stream, base + i));
+            fresh_stream += 8;
+          end
+          3: void'(load(0, 16'h7100 + random_below(64), base + i));
+          4: void'(store(0, 16'h7100 + random_below(64), random_be(), base + i));
+          5: void'(store(3, 16'h380 + random_below(32), random_be(), base + i));
+          default: void'(load(3, 16'h380 + random_below(32), base + i));
+        endcase
+    endtask
+
+    // Load the paced lines so that the next loads of them hit
+    task refill_paced(string what);
+      for (int i = 0; i < 16; i++) void'(load(0, 16'h7000 + i));
+      wait_quiet({what, " refill"});
+      wait_drained({what, " refill"});
+      wait_cycles(20);
+    endtask
+
+    // Offer hits back to back with whole-line stores between, and hold completions to their pace
+    task paced_hits(string what, int count);
+      longint base;
+      refill_paced(what);
+      base = cycle + 4;
+      pace_loads.delete();
+      cpl_pace_edges = 0;
+      for (int i = 0; i < count; i++)
+        if (i % 4 == 3) begin
+          void'(store(3, fresh_miss, '1, base + i));
+          fresh_miss++;
+        end
+        else pace_loads.push_back(load(0, 16'h7000 + i % 16, base + i));
+      wait_quiet(what);
+
+      // Check the hit latency where completions are not held, else the pace
+      if (!cpl_ready_toggle) begin
+        int late = 0;
+        foreach (pace_loads[i]) if (completed_at[pace_loads[i]] - accepted_at[pace_loads[i]] != 7) late++;
+        note($sformatf("%s: %0d hits, %0d not completed after 7 cycles", what, pace_loads.size(), late));
+        if (late > 0) fail($sformatf("%s: %0d of %0d hits did not complete after 7 cycles", what, late, pace_loads.size()));
+      end
+      else begin
+        note($sformatf("%s: %0d ready edges with two or more hit completions owed, each a transfer", what, cpl_pace_edges));
+        if (cpl_pace_edges < count / 4) fail($sformatf("%s: only %0d ready edges found hit completions owed", what, cpl_pace_edges));
+      end
+      pace_loads.delete();
+    endtask
+
+    // Back puts and gets up behind a low net_cmd_ready, then release it steady or toggling
+    task command_backlog(string what, bit toggle);
+      key_t ordered = line_key(0, fresh_store);
+      longint ordered_offset = fresh_store;
+      longint taken;
+      longint commands;
+      int offered = 26;
+      fresh_store++;
+      cmd_ready_low = 1;
+      wait_cycles(2);
+      taken = requests_taken;
+      commands = model.get_count + model.put_count;
+
+      // Queue the stores first, so that the misses behind them fill the get queue
+      for (int i = 0; i < 6; i++) begin
+        void'(store(0, fresh_store, '1));
+        fresh_store++;
+      end
+      for (int k = 0; k < 3; k++) void'(store(0, ordered_offset, k == 1 ? chunk(k) | chunk(k + 1) : '1));
+      for (int i = 0; i < 16; i++) begin
+        void'(load(3, fresh_miss));
+        fresh_miss++;
+      end
+      void'(load(0, 16'h7000));
+      wait_cycles(200);
+
+      // Check that the port backs up
+      if (model.get_count + model.put_count != commands) fail($sformatf("%s: a command was taken while net_cmd_ready was low", what));
+      if (net_cmd_valid !== 1'b1) fail($sformatf("%s: no command offered after 200 cycles with net_cmd_ready low", what));
+      if (requests_taken - taken >= offered || host_req_ready !== 1'b0)
+        fail($sformatf("%s: %0d of %0d requests taken and host_req_ready %b with the command port held", what, requests_taken - taken, offered, host_req_ready));
+      note($sformatf("%s: %0d of %0d requests taken while commands backed up", what, requests_taken - taken, offered));
+
+      // Release, and require the first five ready edges to transfer
+      cmd_pace_owed = 5;
+      cmd_pace_started = 0;
+      cmd_ready_toggle = toggle;
+      cmd_ready_low = 0;
+      wait_quiet(what);
+      wait_drained(what);
+      if (cmd_pace_owed != 0) fail($sformatf("%s: %0d owed commands never met a ready edge", what, cmd_pace_owed));
+      cmd_pace_owed = 0;
+      if (model.puts_of(ordered) < 1 || model.puts_of(ordered) > 3) fail($sformatf("%s: three stores to one line gave %0d puts", what, model.puts_of(ordered)));
+    endtask
+
+    // Hold completions until the block stops taking loads, then release them
+    task completion_hold(string what, bit mixed);
+      longint taken;
+      int offered = 40;
+      if (!mixed) refill_paced(what);
+      cpl_ready_low = 1;
+      wait_cycles(2);
+      taken = requests_taken;
+      if (mixed) offer_mixed(offered);
+      else for (int i = 0; i < offered; i++) void'(load(0, 16'h7000 + i % 16));
+      wait_cycles(200);
+
+      // Check that loads stop being taken
+      if (host_cpl_valid !== 1'b1) fail($sformatf("%s: no completion offered after 200 cycles with host_cpl_ready low", what));
+      if (requests_taken - taken >= offered || host_req_ready !== 1'b0)
+        fail($sformatf("%s: %0d of %0d requests taken and host_req_ready %b with completions held", what, requests_taken - taken, offered, host_req_ready));
+      note($sformatf("%s: %0d of %0d requests taken while completions were held", what, requests_taken - taken, offered));
+
+      // Release with host_cpl_ready steady at 1. At most four of the loads taken are still in S0 to S2,
+      // and the rest wait as completions, so that many ready edges in a row must transfer.
+      if (!mixed) begin
+        cpl_pace_owed = requests_taken - taken - 4;
+        cpl_pace_started = 0;
+        note($sformatf("%s: the first %0d ready edges after the release must transfer", what, cpl_pace_owed));
+      end
+      cpl_ready_low = 0;
+      wait_quiet(what);
+      wait_drained(what);
+      if (cpl_pace_owed != 0) fail($sformatf("%s: %0d owed completions never met a ready edge", what, cpl_pace_owed));
+      cpl_pace_owed = 0;
+    endtask
+
+    // Hold both ports low with completions and commands waiting
+    task hold_both(string what);
+      cpl_ready_low = 1;
+      cmd_ready_low = 1;
+      wait_cycles(2);
+
+      // Leave the get queue room, so that the hits behind the misses reach the completion port
+      for (int i = 0; i < 6; i++) begin
+        void'(store(0, fresh_store, '1));
+        fresh_store++;
+      end
+      for (int i = 0; i < 3; i++) begin
+        void'(load(3, fresh_miss));
+        fresh_miss++;
+      end
+      for (int i = 0; i < 12; i++) void'(load(0, 16'h7000 + i));
+      wait_cycles(150);
+      if (host_cpl_valid !== 1'b1 || net_cmd_valid !== 1'b1)
+        fail($sformatf("%s: host_cpl_valid %b and net_cmd_valid %b after 150 cycles with both readys low", what, host_cpl_valid, net_cmd_valid));
+    endtask
+
+    // Remap the windows after a core reset, while the drain runs
+    task remap_windows();
+      ring_write(REG_REGION_BASE, REGION);
+      map_window(0, 16'd1, 64'h0000_0001_0000_0000, 4194304, 0, 1);
+      map_window(1, 16'd2, 64'h0000_0002_0000_0000, 4096, 4, 0);
+      map_window(2, 16'd3, 64'h0000_0000_8000_0000, 64, 2, 1);
+      map_window(3, 16'd1, 64'h0000_0004_0000_0000, 1024, 0, 0);
+      ring_write(REG_STORE_CTRL, {41'b0, 7'd8, 16'd16});
+      ring_sync();
+    endtask
+
+    // Fill the command egress inside the drain and check that it leaves at the drain's end
+    task drain_end_backlog(string what, bit toggle);
+      longint first_valid;
+      longint taken;
+      int offered = 18;
+      taken = requests_taken;
+      for (int i = 0; i < 6; i++) begin
+        void'(store(0, fresh_store, '1));
+        fresh_store++;
+      end
+      for (int i = 0; i < 12; i++) begin
+        void'(load(3, fresh_miss));
+        fresh_miss++;
+      end
+      while (cycle < release_cycle + 4000) @(posedge core_clk);
+
+      // Four gets wait in the get queue, and the next miss holds the pipeline
+      if (requests_taken - taken >= offered || host_req_ready !== 1'b0)
+        fail($sformatf("%s: %0d of %0d requests taken and host_req_ready %b near the drain's end", what, requests_taken - taken, offered, host_req_ready));
+      note($sformatf("%s: %0d of %0d requests taken inside the drain", what, requests_taken - taken, offered));
+      cmd_pace_owed = 5;
+      cmd_pace_started = 0;
+      cpl_ready_toggle = toggle;
+      cmd_ready_toggle = toggle;
+      cmd_ready_phase = 0;
+      while (net_cmd_valid !== 1'b1 && cycle < release_cycle + 4300) @(posedge core_clk);
+      first_valid = cycle - release_cycle;
+      note($sformatf("%s: net_cmd_valid rose %0d cycles after the core reset", what, first_valid));
+      if (first_valid > 4096 + 16) fail($sformatf("%s: commands waiting at the drain's end left only %0d cycles after the core reset", what, first_valid));
+      wait_quiet(what);
+      wait_drained(what);
+      if (cmd_pace_owed != 0) fail($sformatf("%s: %0d owed commands never met a ready edge", what, cmd_pace_owed));
+      cmd_pace_owed = 0;
+      cpl_ready_toggle = 0;
+      cmd_ready_toggle = 0;
+    endtask
+
+    task test_backpressure();
+      longint seq;
+      longint completions;
+      longint commands;
+      bit [15:0] words[6];
+      int id;
+      bit both_waiting;
+      bit readys_fell;
+      string modes[4] = '{"host_cpl_ready toggling", "net_cmd_ready toggling", "both readys toggling in phase", "both readys toggling in antiphase"};
+
+      set_store_ctrl(16, 8);
+      refill_paced("first fills");
+
+      // Toggle each ready, then both
+      foreach (modes[mode]) begin
+        note(modes[mode]);
+        cpl_ready_toggle = mode != 1;
+        cmd_ready_toggle = mode != 0;
+        cmd_ready_phase = mode == 3;
+        offer_mixed(400);
+        wait_quiet(modes[mode]);
+        wait_drained(modes[mode]);
+        paced_hits({modes[mode], ", paced hits"}, 96);
+        command_backlog({modes[mode], ", command backlog"}, mode != 0);
+      end
+      cpl_ready_toggle = 0;
+      cmd_ready_toggle = 0;
+      cmd_ready_phase = 0;
+
+      note("completions held until loads stop being taken");
+      completion_hold("held completions, mixed", 1);
+      completion_hold("held completions, hits", 0);
+
+      note("core reset while both readys are low and completions and commands wait");
+      hold_both("before core reset");
+      // Raise both readys inside the reset, so that a valid leaking out would be taken
+      fork
+        begin
+          wait_cycles(20);
+          cpl_ready_low = 0;
+          cmd_ready_low = 0;
+        end
+      join_none
+      reset_core("both readys low", 0, seq);
+      wait_ready();
+      check_first_request();
+      remap_windows();
+
+      note("command egress full at the drain's end");
+      drain_end_backlog("drain end", 0);
+      offer_mixed(200);
+      wait_quiet("after the core reset");
+      wait_drained("after the core reset");
+
+      note("ring reset while both readys are low and completions and commands wait");
+      refill_paced("before ring reset");
+      hold_both("before ring reset");
+
+      // Send a frame into the ring reset
+      @(posedge ring_clk);
+      #1.3 ring_rst_n = 0;
+      ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h0000_0000_0BAD_0000, 0, words);
+      id = ring_push(words);
+      ring_wait(id);
+      if (ring_taken[id]) fail("a frame was taken during a ring reset");
+      if (host_cpl_valid !== 1'b1 || net_cmd_valid !== 1'b1)
+        fail($sformatf("a ring reset dropped a waiting transfer: host_cpl_valid %b net_cmd_valid %b", host_cpl_valid, net_cmd_valid));
+
+      // Release both readys while the ring is still in reset
+      completions = loads_completed;
+      commands = model.get_count + model.put_count;
+      cpl_ready_low = 0;
+      cmd_ready_low = 0;
+      repeat (6) @(posedge ring_clk);
+      if (loads_completed == completions) fail("no completion taken while ring_rst_n was low");
+      if (model.get_count + model.put_count == commands) fail("no command taken while ring_rst_n was low");
+
+      // Send a frame and a load in the first cycle after the release
+      ring_frame_words(1, 6'd1, REG_DESC_BASE, 64'h0000_0000_0ACE_0000, 0, words);
+      @(posedge ring_clk);
+      id = ring_push(words);
+      #1.0 ring_rst_n = 1;
+      void'(load(0, 16'h7000));
+      ring_wait(id);
+      note($sformatf("frame in the first ring cycle after the ring reset came back %s", ring_taken[id] ? "taken" : "not taken"));
+      ring_write(REG_DESC_BASE, 64'h0000_0000_0ACE_0000);
+      ring_check(REG_DESC_BASE);
+      ring_check(REG_REGION_BASE);
+      ring_check(REG_STORE_CTRL);
+      ring_check(8'd3);
+      wait_quiet("after the ring reset");
+      wait_drained("after the ring reset");
+
+      note("ring reset in the cycle that both readys fall");
+      refill_paced("before ring reset with readys falling");
+      hold_both("before ring reset with readys falling");
+      cpl_ready_low = 0;
+      cmd_ready_low = 0;
+      wait_cycles(2);
+      #(drive_ns);
+      cpl_ready_low = 1;
+      cmd_ready_low = 1;
+      // Sample the readys at the edge that opens the reset's cycle, before the drive, and just before the reset
+      @(posedge core_clk);
+      readys_fell = host_cpl_ready === 1'b1 && net_cmd_ready === 1'b1;
+      #(period_ns - 0.2);
+      readys_fell &= host_cpl_ready === 1'b0 && net_cmd_ready === 1'b0;
+      both_waiting = host_cpl_valid === 1'b1 && net_cmd_valid === 1'b1;
+      ring_rst_n = 0;
+      if (!readys_fell || !both_waiting)
+        fail($sformatf("ring reset with readys falling: readys fell %b, completion and command waiting %b", readys_fell, both_waiting));
+      wait_cycles(30);
+      if (host_cpl_valid !== 1'b1 || net_cmd_valid !== 1'b1)
+        fail($sformatf("a ring reset dropped a waiting transfer: host_cpl_valid %b net_cmd_valid %b", host_cpl_valid, net_cmd_valid));
+      #0.3 ring_rst_n = 1;
+      cpl_ready_low = 0;
+      cmd_ready_low = 0;
+      wait_quiet("after the ring reset with readys falling");
+      wait_drained("after the ring reset with readys falling");
+      ring_check(REG_STORE_CTRL);
+
+      note("core reset in the cycle that both readys fall");
+      refill_paced("before core reset with readys falling");
+      hold_both("before core reset with readys falling");
+      cpl_ready_low = 0;
+      cmd_ready_low = 0;
+      wait_cycles(2);
+      #(drive_ns);
+      cpl_ready_low = 1;
+      cmd_ready_low = 1;
+      // reset_core asserts the reset 0.2 ns before the next edge; sample the ports just before that
+      fork
+        begin
+          @(posedge core_clk);
+          readys_fell = host_cpl_ready === 1'b1 && net_cmd_ready === 1'b1;
+          #(period_ns - 0.3);
+          readys_fell &= host_cpl_ready === 1'b0 && net_cmd_ready === 1'b0;
+          both_waiting = host_cpl_valid === 1'b1 && net_cmd_valid === 1'b1;
+          wait_cycles(10);
+          cpl_ready_low = 0;
+          cmd_ready_low = 0;
+        end
+      join_none
+      reset_core("readys falling", 1, seq);
+      if (!readys_fell || !both_waiting)
+        fail($sformatf("core reset with readys falling: readys fell %b, completion and command waiting %b", readys_fell, both_waiting));
+      wait_ready();
+      check_first_request();
+      remap_windows();
+
+      note("command egress full at the drain's end, both readys toggling");
+      drain_end_backlog("drain end toggling", 1);
+      offer_mixed(200);
+      wait_quiet("after the second core reset");
+    endtask
   endclass
 
   stpw_scenarios scenarios = new();
@@ -2134,7 +2540,7 @@ module stpw_tb;
     case (test_name)
       "workload": cycle_limit = 20000;
       "core_reset": cycle_limit = 30000;
-      "ring", "stores", "misses": cycle_limit = 40000;
+      "ring", "stores", "misses", "backpressure": cycle_limit = 40000;
       default: cycle_limit = 30000;
     endcase
     note($sformatf("seed %0d, %0d banks, core clock %0.3f ns", seed, BANKS, period_ns));
@@ -2150,6 +2556,7 @@ module stpw_tb;
       "ring_reset": scenarios.test_ring_reset();
       "random": scenarios.test_random();
       "protocol": scenarios.test_protocol();
+      "backpressure": scenarios.test_backpressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     scenarios.finish_run();
