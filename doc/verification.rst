@@ -13,7 +13,7 @@ Every port is sampled at the rising edge of its clock, and a transfer is counted
 It has these parts:
 
 - A host driver, which offers loads and stores and holds each request until it is taken. Tags of loads are unique among outstanding loads unless a test asks for a repeated tag.
-- A completion checker, with host_cpl_ready always high or random.
+- A completion checker, with host_cpl_ready always high, random, toggling at every edge or held low. net_cmd_ready takes the same patterns.
 - A network model with a remote memory for every node. It checks each command, applies a put at the remote before its acknowledgment is sent, and answers a get with the remote line as it was at the get's transfer or at its response, chosen at random. Responses come back in random order after a random delay (at most 4,000 cycles), one per cycle at most. A test can hold a line's response, release it at a chosen cycle, or make it carry net_rsp_err.
 - A ring master, which sends six-word frames to station 1, retries every frame that comes back not taken, and reads a register in two steps. The ring monitor compares every word leaving the ring with the word that entered one cycle before it.
 - A watchdog, which ends a run that has not finished within its cycle limit (20,000 to 40,000 core cycles).
@@ -75,6 +75,43 @@ Each run is named by its plusargs. All of them end with the drain and the compar
      - 2,500 random loads and stores over six windows in both modes, with faults, random response delays and order, random backpressure on host_cpl and net_cmd, errors on 2% of gets and 1% of puts, and mode changes of a window in mid-traffic.
    * - ``+test=protocol``
      - Responses with tags of no live entry and put acknowledgments with no put outstanding (RSP_DROPPED, PROTOCOL_ERR), enough of them to move counter bit 6, a store waiting at a descriptor fence while its line's open entry must be issued (four trials whose requests straddle the fence's start), two entries of one line merged around a fill in both modes, and waiting loads while their get entry could be reused.
+   * - ``+test=backpressure``
+     - Back-pressure on host_cpl and net_cmd under mixed traffic, with held and toggling readys, a core reset and a ring reset while both readys are low, each reset again in the cycle that both readys fall, and a full command egress at the end of each post-reset drain (see Back-pressure run).
+
+Back-pressure run
+~~~~~~~~~~~~~~~~~
+
+The back-pressure run stresses the two egress ports, host_cpl and net_cmd, where a change of the completion queue or the command arbiter would show. The checks of every run stay on throughout, so every load still gets one completion with the right data, every put follows store order and every command is answered. Valid and payload must also stay unchanged until the transfer. The run adds these cases and checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic
+     - Checked
+   * - Toggling readys
+     - 400 mixed requests, one a cycle (hits, misses with and without prefetch, partial stores to lines that are also loaded), with host_cpl_ready toggling, then net_cmd_ready, then both in phase and in antiphase. Each pass then offers 72 hits back to back with a whole-line store after every third.
+     - With host_cpl_ready toggling, every ready edge at which two or more hits are owed is a transfer. A hit is owed from the seventh edge after it was taken. With host_cpl_ready high, every hit completes after 7 cycles.
+   * - Commands held
+     - net_cmd_ready low for 200 cycles behind 6 whole-line stores, three stores to one line and 16 misses, then released steady (first pass) or toggling (other passes).
+     - No command is taken while ready is low, and host_req_ready falls with requests still waiting. From the first valid on, the first five ready edges each transfer, because the egress register and the 4-entry get queue are full. The three stores to one line give one to three puts in store order.
+   * - Completions held
+     - host_cpl_ready low for 200 cycles behind 40 mixed requests, then behind 40 hits, then released steady.
+     - host_req_ready falls with requests still waiting and a completion is offered. After the hits, the first ready edges after the release each transfer, as many as the loads taken less four (see Choices where the interface is silent).
+   * - Core reset with readys low
+     - Stores, three misses and 12 hits held behind low readys until both ports offer a transfer. The core reset then asserts, and both readys rise inside it.
+     - The reset checks of every run, now with completions and commands waiting, so that a valid that leaks out during the reset is taken and fails the run. The request held through the reset is taken in the first cycle that host_req_ready is 1.
+   * - Full command egress at the drain's end
+     - After the remap, 6 whole-line stores and 12 misses inside the drain, with net_cmd_ready high after the first reset and both readys toggling after the second.
+     - host_req_ready is 0 near the drain's end, because four gets wait and the next miss holds the pipeline. net_cmd_valid rises at most 16 cycles after the 4,096 of the drain, and the first five ready edges from then on each transfer.
+   * - Ring reset with readys low
+     - The same held traffic, with ring_rst_n asserted alone and the readys raised while it is still low. A frame is sent during the reset and another in the first ring cycle after it.
+     - Both ports keep their offers through the reset, and at least one completion and one command are taken while ring_rst_n is low. The frame during the reset is not taken. The core registers read back unchanged, and a write after the reset is applied.
+   * - Reset in the cycle that the readys fall
+     - Held traffic released for two cycles, then both readys fall in the cycle in which ring_rst_n or core_rst_n asserts.
+     - The readys were 1 in the cycle before and 0 in the cycle of the reset, with a completion and a command offered. A ring reset leaves both offers in place. After the core reset, the drain and traffic follow as above.
+
+The interface requires scan_en at 0 in functional operation and gives no behaviour for any other value, so the run does not toggle it.
 
 Figures
 -------
@@ -118,6 +155,9 @@ Choices where the interface is silent
 - After a whole-line store to a cached line of an update-mode window, the next 12 requests, offered one per cycle, must be taken one per cycle, and the hits among them must complete after 7 cycles. "stpw specification", section Pipeline, lets host requests go ahead of the put's cache update for up to 15 cycles, so the update takes no cycle from them.
 - A load over an issued and an open entry of its line must complete within 300 cycles while the older put stays unacknowledged, because no stall of the request pipeline waits for an acknowledgment.
 - With eight streams and 32 trackers no stream loses its tracker, so every restarted stream must fetch each line of its prefetch depth once the host is idle.
+- With host_cpl_ready toggling, the pipeline can make a completion every cycle and the port takes one every other cycle, so the completion path stays full. A hit that was taken seven or more edges ago has then either left or waits behind a completion that the block already offers. The bench therefore requires a transfer at every ready edge at which two such hits are owed.
+- After a long hold of host_cpl_ready, at most four of the loads taken are still before the completion path, three in the ingress queue and one in S2. The rest wait as completions, so that many ready edges after the release must each transfer. A gap after them, while the next hit travels from S2 to the port, is allowed.
+- Commands waiting at the end of the post-reset drain must leave within 16 cycles after its 4,096, the margin that the model gives the drain's end.
 
 Gate-level checks
 -----------------
