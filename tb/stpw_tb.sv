@@ -221,6 +221,7 @@ module stpw_tb;
     bit stale;
     bit applied;
     bit snapshot;
+    bit chained;
     key_t key;
     mask_t be;
     line_t data;
@@ -241,6 +242,17 @@ module stpw_tb;
   bit err_get[key_t];
   bit stale_snapshot[key_t];
   longint stale_delivered = 0;
+
+  // Early answers: responses taken at the edge after their transfer, and puts whose line's previous put was answered so
+  longint early_responses = 0;
+  longint early_put_chains = 0;
+  longint ack_to_put_min = -1;
+  longint early_ack_at[key_t];
+
+  // Stray answer at whose transfer net_cmd_ready is released, so that a command can transfer at the next edge
+  int release_tag = -1;
+  longint released_at = -1;
+  longint last_response_at = -1;
 
   // Reset tracking
   int edges_in_reset = 0;
@@ -316,6 +328,13 @@ module stpw_tb;
     r.applied = 0;
     r.be = net_cmd_be;
     r.data = net_cmd_data;
+    r.chained = 0;
+    if (net_cmd_put && early_ack_at.exists(key)) begin
+      longint gap = cycle - early_ack_at[key];
+      if (ack_to_put_min < 0 || gap < ack_to_put_min) ack_to_put_min = gap;
+      r.chained = 1;
+      early_ack_at.delete(key);
+    end
     if (net_cmd_put) begin
       r.due = cycle + random_range(put_delay_min, put_delay_max);
       r.err = random_below(100) < put_err_percent;
@@ -425,6 +444,7 @@ module stpw_tb;
     r.stale = 0;
     r.applied = 1;
     r.snapshot = 1;
+    r.chained = 0;
     r.key = '1;
     r.be = '0;
     r.data = random_line();
@@ -649,6 +669,23 @@ module stpw_tb;
         if (rsp_current.stale) begin
           stale_delivered++;
           if (core_rst_n && kind != RSP_DROP) fail($sformatf("response tag 0x%02h to a command from before the core reset was not dropped", net_rsp_tag));
+        end
+
+        last_response_at = cycle;
+        if (release_tag == int'(net_rsp_tag)) begin
+          cmd_ready_low = 0;
+          released_at = cycle;
+          release_tag = -1;
+        end
+
+        // Count early answers
+        if ((kind == RSP_PUT || kind == RSP_GET) && cycle == rsp_current.issued + 1) early_responses++;
+        if (kind == RSP_PUT) begin
+          if (cycle != rsp_current.issued + 1) early_ack_at.delete(rsp_current.key);
+          else begin
+            if (rsp_current.chained) early_put_chains++;
+            early_ack_at[rsp_current.key] = cycle;
+          end
         end
         rsp_presenting = 0;
       end
@@ -2369,6 +2406,164 @@ module stpw_tb;
       cmd_ready_toggle = 0;
     endtask
 
+    // Answer commands as early as the network allows, with both readys random
+    longint fresh_early = 32'h2_0000;
+
+    task early_answers(string what, int delay_max, int min_chains);
+      longint responses_before;
+      longint chains_before;
+      longint commands_before;
+      longint commands;
+      longint base;
+      refill_paced(what);
+      commands_before = model.get_count + model.put_count;
+      responses_before = early_responses;
+      chains_before = early_put_chains;
+      ack_to_put_min = -1;
+      early_ack_at.delete();
+      get_delay_min = 0;
+      get_delay_max = delay_max;
+      put_delay_min = 0;
+      put_delay_max = delay_max;
+      cpl_ready_percent = 70;
+      cmd_ready_percent = 80;
+
+      // Offer hits, misses, loads of four lines in each mode and bursts of stores to one of them
+      base = cycle + 2;
+      for (int i = 0; i < 600; i++) begin
+        int window = random_below(2) == 0 ? 0 : 3;
+        longint ordered = window == 0 ? 16'h7200 + random_below(4) : 16'h3A0 + random_below(4);
+        case (random_below(8))
+          0, 1: void'(load(0, 16'h7000 + random_below(16), base + i));
+          2: begin
+            void'(load(0, fresh_early, base + i));
+            fresh_early++;
+          end
+          3: void'(load(window, ordered, base + i));
+          4, 5: begin
+            int burst = random_range(2, 5);
+            for (int k = 0; k < burst; k++) void'(store(window, ordered, random_below(3) == 0 ? random_be() : '1, base + i + k));
+            i += burst - 1;
+          end
+          6: void'(store(window, ordered, random_be(), base + i));
+          default: void'(store(0, 16'h7000 + random_below(16), random_be(), base + i));
+        endcase
+      end
+      wait_quiet(what);
+      wait_drained(what);
+
+      // Check that enough answers came at the edge after their transfer, also for puts of one line in a row.
+      // Delays spread evenly over 0 to delay_max make two in delay_max + 1 early, and the bench asks for a quarter of that.
+      commands = model.get_count + model.put_count - commands_before;
+      note($sformatf("%s: %0d commands, %0d answered at the edge after their transfer, %0d of them puts whose line's put before was also answered so, shortest acknowledgment to next put %0d cycles",
+                     what, commands, early_responses - responses_before, early_put_chains - chains_before, ack_to_put_min));
+      if ((early_responses - responses_before) * 2 * (delay_max + 1) < commands)
+        fail($sformatf("%s: only %0d of %0d commands were answered at the edge after their transfer", what, early_responses - responses_before, commands));
+      if (early_put_chains - chains_before < min_chains)
+        fail($sformatf("%s: only %0d puts of one line followed one another with early answers", what, early_put_chains - chains_before));
+      get_delay_min = 6;
+      get_delay_max = 40;
+      put_delay_min = 6;
+      put_delay_max = 40;
+      cpl_ready_percent = 100;
+      cmd_ready_percent = 100;
+    endtask
+
+    // Answer the tags of a put and a get that wait inside the block, before they transfer. A lag of 0 releases
+    // net_cmd_ready at the edge that takes the offered command's stray answer, and below 0 also sends that answer right behind the others.
+    task stray_responses(string what, int trial, int lag, bit check_held);
+      longint put_offset = fresh_store;
+      longint get_offset = 32'h3_0000 + trial;
+      key_t put_key = line_key(0, put_offset);
+      key_t get_key = line_key(0, get_offset);
+      longint loads[$];
+      bit [7:0] head;
+      bit head_put;
+      int put_strays = 0;
+      int get_strays = 0;
+      longint taken_at;
+      fresh_store++;
+      wait_drained({what, " start"});
+      cmd_ready_low = 1;
+      hold_put[put_key] = 1;
+      hold_get[get_key] = 1;
+      wait_cycles(2);
+
+      // Queue a whole-line store and a miss, each first in turn, and a second store behind the put
+      if (trial % 2 == 0) begin
+        void'(store(0, put_offset, '1));
+        wait_cycles(30);
+        loads.push_back(load(0, get_offset));
+      end
+      else begin
+        loads.push_back(load(0, get_offset));
+        wait_cycles(30);
+        void'(store(0, put_offset, '1));
+      end
+      void'(store(0, put_offset, chunk(trial), cycle + 8));
+      loads.push_back(load(0, get_offset, cycle + 10));
+      wait_cycles(60);
+
+      // Check that both commands wait inside the block
+      if (net_cmd_valid !== 1'b1) fail($sformatf("%s: no command offered after 90 cycles with net_cmd_ready low", what));
+      if (model.puts_of(put_key) != 0 || model.gets_of(get_key) != 0) fail($sformatf("%s: a command was taken while net_cmd_ready was low", what));
+      head = net_cmd_tag;
+      head_put = net_cmd_put;
+
+      // Answer every tag with no command outstanding, the offered command's tag last
+      for (int t = 0; t < 256; t++) begin
+        bit [7:0] tag = 8'(t);
+        if ((tag[7:6] != 2'b10 && tag[7:5] != 3'b000) || model.cmd_live[tag] || tag == head) continue;
+        bogus_response(tag, random_below(4) == 0);
+        if (tag[7]) put_strays++;
+        else get_strays++;
+      end
+      if (lag < 0) while (responses.size() > 0) @(posedge core_clk);
+      else while (responses.size() > 0 || rsp_presenting) @(posedge core_clk);
+      released_at = -1;
+      if (lag <= 0 && !check_held) release_tag = head;
+      bogus_response(head);
+      while (responses.size() > 0 || rsp_presenting) @(posedge core_clk);
+      taken_at = last_response_at;
+      note($sformatf("%s: %0d put and %0d get tags answered, offered %s tag 0x%02h last", what, put_strays + head_put, get_strays + !head_put,
+                     head_put ? "put" : "get", head));
+
+      // Check the counters while the commands still wait
+      if (check_held) begin
+        ring_check(REG_RSP_DROPPED);
+        ring_check(REG_PROTOCOL_ERR);
+        if (net_cmd_valid !== 1'b1 || net_cmd_tag !== head) fail($sformatf("%s: the offered command changed while its stray answers were taken", what));
+      end
+      if (released_at < 0) begin
+        if (lag > 0) wait_cycles(lag);
+        cmd_ready_low = 0;
+        released_at = cycle;
+      end
+
+      // Check that both commands transfer and that only the first put of the line leaves
+      wait_puts(put_key, 1);
+      wait_gets(get_key, 1);
+      note($sformatf("%s: stray answer of the offered command taken at cycle %0d, net_cmd_ready released at %0d, put at %0d, both sent by %0d", what, taken_at,
+                     released_at, model.lines[put_key].last_put, cycle));
+      wait_cycles(40);
+      if (model.puts_of(put_key) != 1) fail($sformatf("%s: %0d puts left for the line while its first put was unacknowledged", what, model.puts_of(put_key)));
+      ring_check(REG_RSP_DROPPED);
+      ring_check(REG_PROTOCOL_ERR);
+
+      // Answer both commands and read both lines again
+      release_held(put_key, 1, cycle + 2);
+      release_held(get_key, 0, cycle + 2);
+      wait_done(loads, what);
+      wait_drained(what);
+      if (model.puts_of(put_key) != 2 || model.gets_of(get_key) != 1)
+        fail($sformatf("%s: %0d puts and %0d gets after the answers, expected 2 and 1", what, model.puts_of(put_key), model.gets_of(get_key)));
+      void'(load(0, put_offset));
+      void'(load(0, get_offset));
+      wait_quiet(what);
+      ring_check(REG_RSP_DROPPED);
+      ring_check(REG_PROTOCOL_ERR);
+    endtask
+
     task test_backpressure();
       longint seq;
       longint completions;
@@ -2523,6 +2718,16 @@ module stpw_tb;
       drain_end_backlog("drain end toggling", 1);
       offer_mixed(200);
       wait_quiet("after the second core reset");
+
+      note("responses at the edge after each transfer, with both readys random");
+      early_answers("early answers", 1, 20);
+      early_answers("early answers within 8 cycles", 8, 0);
+
+      note("stray answers to a put and a get that wait behind a low net_cmd_ready");
+      begin
+        int lags[8] = '{0, 0, -1, 0, 1, 2, -1, 3};
+        foreach (lags[trial]) stray_responses($sformatf("stray answers %0d", trial), trial, lags[trial], trial < 2);
+      end
     endtask
   endclass
 
@@ -2540,7 +2745,8 @@ module stpw_tb;
     case (test_name)
       "workload": cycle_limit = 20000;
       "core_reset": cycle_limit = 30000;
-      "ring", "stores", "misses", "backpressure": cycle_limit = 40000;
+      "ring", "stores", "misses": cycle_limit = 40000;
+      "backpressure": cycle_limit = 90000;
       default: cycle_limit = 30000;
     endcase
     note($sformatf("seed %0d, %0d banks, core clock %0.3f ns", seed, BANKS, period_ns));
