@@ -76,7 +76,7 @@ Each run is named by its plusargs. All of them end with the drain and the compar
    * - ``+test=protocol``
      - Responses with tags of no live entry and put acknowledgments with no put outstanding (RSP_DROPPED, PROTOCOL_ERR), enough of them to move counter bit 6, a store waiting at a descriptor fence while its line's open entry must be issued (four trials whose requests straddle the fence's start), two entries of one line merged around a fill in both modes, and waiting loads while their get entry could be reused.
    * - ``+test=backpressure``
-     - Back-pressure on host_cpl and net_cmd under mixed traffic, with held and toggling readys, a core reset and a ring reset while both readys are low, each reset again in the cycle that both readys fall, and a full command egress at the end of each post-reset drain (see Back-pressure run).
+     - Back-pressure on host_cpl and net_cmd under mixed traffic, with held and toggling readys, a core reset and a ring reset while both readys are low, each reset again in the cycle that both readys fall, a full command egress at the end of each post-reset drain, responses in the cycle after each transfer, and stray responses to commands that wait in the block (see Back-pressure run).
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~
@@ -110,8 +110,16 @@ The back-pressure run stresses the two egress ports, host_cpl and net_cmd, where
    * - Reset in the cycle that the readys fall
      - Held traffic released for two cycles, then both readys fall in the cycle in which ring_rst_n or core_rst_n asserts.
      - The readys were 1 in the cycle before and 0 in the cycle of the reset, with a completion and a command offered. A ring reset leaves both offers in place. After the core reset, the drain and traffic follow as above.
+   * - Early answers
+     - At the end of the run, after the second core reset, two passes of 600 requests, one a cycle, with host_cpl_ready 1 in 70% of cycles and net_cmd_ready in 80%. The requests are hits, misses, loads of four lines in each window mode, and bursts of two to five stores to one of those lines, mostly whole-line stores that each close their own entry. Every response delay is drawn from 0 to 1 cycles in the first pass and from 0 to 8 in the second. A delay of 0 or 1 offers the response right after the transfer edge, the earliest that the network model can.
+     - The checks of every run, so each put of a line still matches its stores in order and leaves only after the put before it was acknowledged. Delays spread evenly over 0 to d answer two commands in d + 1 at the edge after their transfer, and each pass must reach at least a quarter of that share. In the first pass at least 20 puts are answered at the next edge where the line's put before them was answered at the next edge too. The run prints the shortest time from such an acknowledgment to the line's next put.
+   * - Stray answers
+     - Eight trials after the early answers, each with net_cmd_ready low. A whole-line store and a miss queue a put and a get inside the block, the store first in even trials and the miss first in odd ones, and a second store to the put's line waits behind the put. The bench then answers every put tag and get tag that has no command outstanding, with the tag that net_cmd offers last. The real answers to both commands are held until the checks below.
+     - In the first two trials RSP_DROPPED and PROTOCOL_ERR are read while both commands still wait. In the other six, net_cmd_ready rises at the edge that takes the offered command's stray answer or one to three cycles later, so that the command can transfer at the very next edge. In every trial both commands then transfer, only the first put of the line leaves, and both counters read as the model gives them, with every stray get answer dropped and every stray put acknowledgment counted as a protocol error. Once the held answers are sent, the loads complete with the remote line, the second put follows, and loads of both lines return what the model expects.
 
 The interface requires scan_en at 0 in functional operation and gives no behaviour for any other value, so the run does not toggle it.
+
+The port does not show which tag a waiting command has until it reaches net_cmd, so the stray answers cover every entry without a command outstanding. That includes the waiting put and get, whichever entries they took, and the second store's entry, which is live but not yet issued.
 
 Figures
 -------
@@ -158,6 +166,7 @@ Choices where the interface is silent
 - With host_cpl_ready toggling, the pipeline can make a completion every cycle and the port takes one every other cycle, so the completion path stays full. A hit that was taken seven or more edges ago has then either left or waits behind a completion that the block already offers. The bench therefore requires a transfer at every ready edge at which two such hits are owed.
 - After a long hold of host_cpl_ready, at most four of the loads taken are still before the completion path, three in the ingress queue and one in S2. The rest wait as completions, so that many ready edges after the release must each transfer. A gap after them, while the next hit travels from S2 to the port, is allowed.
 - Commands waiting at the end of the post-reset drain must leave within 16 cycles after its 4,096, the margin that the model gives the drain's end.
+- A stray answer is never taken at the edge at which its command transfers, because the interface does not say whether the command counts as outstanding at that edge. The earliest transfer the bench allows is the next edge.
 
 Gate-level checks
 -----------------
@@ -262,7 +271,7 @@ The tests of ``make test-gate-checks`` break a copy of the written netlist or of
 Not covered
 -----------
 
-The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. It does not test a put acknowledgment for an entry that is live but not yet issued, because the port does not show when an entry is allocated. Counters are not run to their 32-bit wrap. Throughput with two banks and the stream setting of get entries kept free for demand misses are not measured. The drain's end is judged from the port release, so the few cycles of synchronizer delay at its end are not tested exactly.
+The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. A put acknowledgment for an entry that is live but not yet issued is tested only in the back-pressure run's stray answers, where the entry waits behind its line's earlier put. Counters are not run to their 32-bit wrap. Throughput with two banks and the stream setting of get entries kept free for demand misses are not measured. The drain's end is judged from the port release, so the few cycles of synchronizer delay at its end are not tested exactly.
 
 An earlier coverage-instrumented run of the bench reported a host request twice. Run r41 traced it to the bench's driver, and the design was not at fault. The bench then set its inputs with nonblocking assignments in the always block that called the core monitor. The monitor is a class method, so Verilator did not see that it writes the driver's state, and with line coverage it split the block and evaluated the assignment of host_req_valid before the monitor call. After the last request of a burst was taken, valid therefore stayed high for one more cycle with the same payload, and the block took the request again. The monitor counted it again too, so the runs still passed (the latency run counted 18 requests for the 12 it offered). The build without coverage and the four-state simulation kept the written order. The bench has since set its inputs a quarter period after the edge, when the monitor has run, and in r41 it passed 600 coverage-instrumented runs (the ten tests at seeds 1 to 60). The monitor now fails a run in which host_req differs from the request that the driver offers or a request is taken twice, and the latency run ends with bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once.
 
