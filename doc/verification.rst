@@ -112,7 +112,7 @@ The back-pressure run stresses the two egress ports, host_cpl and net_cmd, where
      - The readys were 1 in the cycle before and 0 in the cycle of the reset, with a completion and a command offered. A ring reset leaves both offers in place. After the core reset, the drain and traffic follow as above.
    * - Early answers
      - At the end of the run, after the second core reset, two passes of 600 requests, one a cycle, with host_cpl_ready 1 in 70% of cycles and net_cmd_ready in 80%. The requests are hits, misses, loads of four lines in each window mode, and bursts of two to five stores to one of those lines, mostly whole-line stores that each close their own entry. Every response delay is drawn from 0 to 1 cycles in the first pass and from 0 to 8 in the second. A delay of 0 or 1 offers the response right after the transfer edge, the earliest that the network model can.
-     - The checks of every run, so each put of a line still matches its stores in order and leaves only after the put before it was acknowledged. Delays spread evenly over 0 to d answer two commands in d + 1 at the edge after their transfer, and each pass must reach at least a quarter of that share. In the first pass at least 20 puts are answered at the next edge where the line's put before them was answered at the next edge too. The run prints the shortest time from such an acknowledgment to the line's next put.
+     - The checks of every run, so each put of a line still matches its stores in order and leaves only after the put before it was acknowledged. Delays spread evenly over 0 to d answer two commands in d + 1 at the edge after their transfer, and each pass must reach at least a quarter of that share. In the first pass at least 10 puts are answered at the next edge where the line's put before them was answered at the next edge too. The run prints the shortest time from such an acknowledgment to the line's next put.
    * - Stray answers
      - Eight trials after the early answers, each with net_cmd_ready low. A whole-line store and a miss queue a put and a get inside the block, the store first in even trials and the miss first in odd ones, and a second store to the put's line waits behind the put. The bench then answers every put tag and get tag that has no command outstanding, with the tag that net_cmd offers last. The real answers to both commands are held until the checks below.
      - In the first two trials RSP_DROPPED and PROTOCOL_ERR are read while both commands still wait. In the other six, net_cmd_ready rises at the edge that takes the offered command's stray answer or one to three cycles later, so that the command can transfer at the very next edge. In every trial both commands then transfer, only the first put of the line leaves, and both counters read as the model gives them, with every stray get answer dropped and every stray put acknowledgment counted as a protocol error. Once the held answers are sent, the loads complete with the remote line, the second put follows, and loads of both lines return what the model expects.

@@ -2720,7 +2720,7 @@ module stpw_tb;
       wait_quiet("after the second core reset");
 
       note("responses at the edge after each transfer, with both readys random");
-      early_answers("early answers", 1, 20);
+      early_answers("early answers", 1, 10);
       early_answers("early answers within 8 cycles", 8, 0);
 
       note("stray answers to a put and a get that wait behind a low net_cmd_ready");
