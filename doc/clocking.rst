@@ -35,17 +35,20 @@ The two synchronizer stages are the only flops with an asynchronous clear in the
 
 In shift mode the tester drives each reset port as data of its own clock, and removal is checked at the clear pins of the two synchronizer stages. The layout puts a hold delay cell (HB4xp67) between each reset port and those pins, because the functional constraints that timing repair reads leave the asynchronous assertion without a hold check.
 
-Clock gates split by their registers
-------------------------------------
+Clock gates and their enables
+-----------------------------
 
-The RTL gives a register group one clock gate, and the tree builder puts a gate that clocks hundreds of registers near the root. Where the gate's enable starts at an input port, the port budget (355 ps on the network side, 285 ps on the host side, counted from the mean register arrival) then leaves the enable about a third of the period. Before the clock tree is built, the layout therefore splits every clock gate whose enable starts at an input port other than scan_en and test_mode, and that clocks more than 16 registers, into gates of 16 registers or fewer (flow/clock_gates.tcl). The registers are cut into groups by halving their bounding box along its longer side, each new gate is placed among its group, and all gates of one RTL gate share its enable, test enable and clock. Each gate then drives its registers' clock pins directly and sits one level above them.
+Every clock gate is an instance of the RTL, and the layout adds none. A gate captures its enable at its own clock, and the tree builder puts a gate that clocks hundreds of registers near the root, where its clock arrives up to about 140 ps before its registers'. Two rules keep the enables inside the period:
 
-The command and data registers of the network interface (154 and 512 registers, enables from net_cmd_ready, 16 and 32 gates) and the five host queue and egress registers (522 registers each, enables from the host ports, 42 gates each) are split in this way. The copies keep the RTL gate's name with a suffix (u_net_if.u_command_gate.u_icg_split3, for example). Sign-off's equivalence checks prove the routed netlist with its copies equal to the RTL, and the project's own equivalence check, which pairs no register behind a copy, stays open ("stpw verification", section "Equivalence").
+- No enable starts at an input port other than scan_en and test_mode. The egress ports keep their ready inputs off the gates ("stpw specification", section Egress queues), and ``make check-gates`` fails if any data input port reaches an enable, after synthesis and after the clock tree.
+- A gate whose enable comes from far across the die clocks few registers. Each entry of the completion queue, whose push comes from the fill service in the middle of the die, is clocked by 18 gates of 29 bits, so that each gate sits one level above its registers.
+
+``make check-gates`` also lists each gate's worst enable slack. After the clock tree of r47 the tightest enable, at a bank's write gate, had +33 ps at SS.
 
 Useful skew
 -----------
 
-The tree builder balances every register of a clock to the same arrival, within its skew bound, and no register or clock gate is clocked later by hand. An earlier layout clocked three cells one buffer later in its routed ECO to meet setup on paths from input ports. With the clock gates split and the join of the get response taken off the port (findings C1 and C2 in "Design review"), those paths meet setup after the clock tree, and the ECO repairs only what routing costs (r42).
+The tree builder balances every register of a clock to the same arrival, within its skew bound, and no register or clock gate is clocked later by hand. An earlier layout clocked three cells one buffer later in its routed ECO to meet setup on paths from input ports. With the ready inputs kept off the clock gate enables and the join of the get response taken off the port (findings C1, C2 and E1 to E7 in "Design review"), those paths meet setup after the clock tree, and the ECO repairs only what routing costs (r47).
 
 Ring handshake
 --------------

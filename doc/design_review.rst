@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows V1 to V6 from the second. Rows C1 and C2 came from the timing closure of the layout, where a timing report is the failing case. Rule numbers refer to section Ordering rules of "stpw specification".
+The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows V1 to V6 from the second. Rows C1 and C2 came from the timing closure of the layout, where a timing report is the failing case. Rows E1 to E7 came from a review of the egress queues (section Egress queues of "stpw specification") against the requirements and the specification, before their RTL was written. Its timing figures are the synthesis estimate of the layout for a draft of the change. Rule numbers refer to section Ordering rules of "stpw specification".
 
 The last column names the testbench run (by its plusargs), the flow run or the protocol model that checks the fix. The results of those runs are kept with the run records, not here.
 
@@ -127,5 +127,40 @@ The last column names the testbench run (by its plusargs), the flow run or the p
    * - C2
      - The enable of the command register's clock gate starts at net_cmd_ready. The tree builder put the gate, which clocks 154 registers, four levels from the root at 154 ps, against about 297 ps at the registers, so its enable had a third of the period left after the port budget and missed by 26.8 ps at SS (r39). The data register's gate (512 registers) missed by 17.1 ps, and the host queue gates, whose enables start at host_req_valid, were next.
      - Medium
-     - Before the clock tree, every clock gate whose enable starts at an input port and that clocks more than 16 registers is split into gates of 16 registers or fewer, each placed among its registers (flow/clock_gates.tcl). Each gate then drives its registers' clock pins and sits one level above them. The RTL is unchanged. Worst gate enable slack after the tree: +16.4 ps (r42).
-     - Placement estimate after the clock tree (make check-flow); equivalence of the routed netlist; sign-off clocks and slack
+     - At first, every clock gate whose enable started at an input port and that clocked more than 16 registers was split by the layout into gates of 16 registers or fewer (r42). Setup after the tree then moved by 12 ps with small changes elsewhere (r46), and the layout's copies of the gates left the netlist unprovable by the project's equivalence check. The egress queues (rows E1 to E7) now keep both ready inputs off every clock gate enable, and the layout no longer splits gates.
+     - make check-gates (no enable reached from a data input port, after synthesis and after the tree); make check-flow; make equiv; sign-off clocks and slack
+   * - E1
+     - A command is taken, and net_cmd_data is driven in the next cycle from the head entry of a two-entry queue through its select tree (about 665 loads) and a 2:1 multiplexer. The synthesis estimate missed the clock on u_net_if.head_q to net_cmd_data[421] by 8.2 ps, where the frozen egress register had +140.0 ps.
+     - Medium
+     - Every network output pin is still driven by the egress register, which has no clock gate. A command taken while the register is occupied waits in one held entry, and net_cmd_ready steers only the register's data multiplexer (hold, held entry or new command).
+     - Synthesis estimate; make check-flow and the final report on the paths to net_cmd_*; sign-off slack
+   * - E2
+     - The same case at the completion port, driven from five entries through an AND-OR tree: +17.8 ps in the estimate, and 4,539 flops, not 2,451, would have to stand within 30 um of the west pins.
+     - Medium
+     - The egress register stays at every host completion pin, with no clock gate and host_cpl_ready on its data multiplexer alone. Every push is written into the 4-entry queue, and a push into an empty queue also goes straight to a free egress register, so the queue's clock gates never see the port.
+     - Synthesis estimate; make check-flow; sign-off slack and port skew
+   * - E3
+     - A fill answers a waiting load, and cpl_push opens a completion queue entry's gate. With the port gone from the enable the layout would no longer split these gates, and a gate for 522 registers was clocked about 143 ps before its registers (r42). The enable from the fill service, which crosses the die, had 196.5 ps in the estimate with no wires.
+     - Medium
+     - Each queue entry is clocked by 18 gates of 29 bits in the RTL, so that each gate sits one level above its registers.
+     - make check-gates, which prints each enable's slack after the tree; sign-off slack
+   * - E4
+     - net_cmd_ready reaches the 64 store entry and 32 get entry state machines through the transfer strobe sent in the same cycle, so the ready input reaches more than the egress's own registers.
+     - Medium
+     - The store buffer registers the transfer strobe with the entry's index, and an entry becomes SENT one edge after its transfer. An acknowledgment is decoded no earlier than the cycle after its response is taken, which is one edge after the transfer at the soonest, so the entry is SENT in time. The get tracker keeps the direct strobe, because it stands beside the east pins. The path had been the worst after the clock tree once scan_en was moved (+1.2 ps at SS, r47).
+     - test=backpressure (responses taken at the edge after their command's transfer); make check-flow; sign-off slack
+   * - E5
+     - A response is taken one edge after its command's transfer. The testbench's network never answered sooner than five cycles, so the state step at the transfer edge was never tested against an immediate response. The interface sets no minimum response time.
+     - Medium
+     - A bench phase with no minimum response delay and random net_cmd_ready.
+     - test=backpressure
+   * - E6
+     - The specification still described the egress as one register (Units, Pipeline stage S6, the clock gates split by the layout, the equivalence row of the pending list).
+     - Low
+     - The documents were brought to the change, with its measured cell count.
+     - Documents
+   * - E7
+     - A put and a get are held in the command egress while net_cmd_ready is low, and responses with their tags arrive. The block must drop the get response and count the acknowledgment in PROTOCOL_ERR, since neither command is outstanding. The pipeline model issues a command and sets its entry's state in one step, so it leaves this window out.
+     - Low
+     - The RTL already drops both, as the interface requires. The pipeline model leaves the egress out, since the held command is a delay between the take and the network, like the network's own latency, and a bench case covers the window.
+     - test=backpressure (stray responses while commands are held)

@@ -167,7 +167,7 @@ All core-side ports are sampled and driven on the rising edge of ``core_clk``. T
 Transfers
 ---------
 
-The four core-side interfaces use a valid and ready handshake. A transfer happens at a rising edge of ``core_clk`` where valid and ready are both 1. A sender that raises valid must hold it, and hold every payload signal stable, until the transfer. The block follows this rule on host_cpl and net_cmd and expects it on host_req and net_rsp. The block's ready outputs come from registers. Ready may fall while valid is low and may rise before valid.
+The four core-side interfaces use a valid and ready handshake. A transfer happens at a rising edge of ``core_clk`` where valid and ready are both 1. A sender that raises valid must hold it, and hold every payload signal stable, until the transfer. The block follows this rule on host_cpl and net_cmd and expects it on host_req and net_rsp. The block's ready outputs come from registers, and its valid and payload outputs come straight from registers. Ready may fall while valid is low and may rise before valid. host_cpl_ready and net_cmd_ready may change in any cycle, and the block then moves a completion or a command at every edge at which ready is 1 and one is waiting.
 
 Host requests
 -------------
@@ -270,7 +270,7 @@ Ordering seen at the ports
 - Puts to one line leave in store order, and the block issues a put for a line only after the previous put for that line has been acknowledged and its entry freed. So the remote applies puts to one line in store order.
 - Stores to one line coalesce into one put while its entry is open. A later store's byte replaces an earlier store's byte.
 - An entry closes, and its put is issued, when each of its eight 8-byte chunks has been written whole by a single store (bytes that scattered stores together fill do not count, and such an entry closes on the timeout), when it has been open for STORE_CTRL.timeout cycles (the value in force when the entry opened), when the number of open entries exceeds STORE_CTRL.threshold (the oldest closes first), or when a descriptor write fences its window.
-- Puts and gets to different lines, and completions of different loads, leave in any order.
+- Puts and gets to different lines, and completions of different loads, leave in any order. While net_cmd_ready is 0, the block may choose between a waiting put and a waiting get one command before the port is free.
 
 Outcomes where requests meet
 ----------------------------

@@ -79,7 +79,7 @@ Units
      - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port, put register
      - Flops
    * - stpw_net_if
-     - Network ingress registers and 3-slot response queue, egress registers, command arbiter for puts and gets, post-reset drain counter
+     - Network ingress registers and 3-slot response queue, egress registers and one held command, command arbiter for puts and gets, post-reset drain counter
      - Flops
    * - stpw_ring_station
      - Ring pass-through, frame decode, register handshake to the core (ring_clk domain)
@@ -544,6 +544,38 @@ The time left inside the block is the period less the external delay and the set
      - 4000 - 1800 - 25 = 2,175 ps
 
 The host and network budgets leave room for a wire and a register but not for logic. The host and network ports are therefore registered within 30 um of their pins.
+
+Egress queues
+~~~~~~~~~~~~~
+
+The ready inputs of the two egress ports must never reach a clock gate enable. A gate captures its enable at its own clock, which the tree brings to a gate for hundreds of registers well before its registers, and an enable that started at net_cmd_ready or host_cpl_ready had about a third of the period left after the port budget (findings C2 and E1 to E7 in "Design review"). Each egress port therefore keeps its egress register at the pins, and the queue behind it takes a completion or a command on registered state alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Egress register
+     - Behind it
+     - Taken when
+     - What the ready input reaches
+   * - host_cpl
+     - tag, status, 512-bit data, no clock gate
+     - 4-entry completion queue, each entry clocked by 18 gates of 29 bits
+     - every cpl_push is written at the queue's tail, and also loaded into a free egress register when the queue is empty
+     - the egress register's data multiplexer (522 bits), its valid flag, the queue's head pointer and the returned-credit count
+   * - net_cmd
+     - put flag, node, remote address, byte enables, tag, 512-bit data, unit copies of the kind and index, no clock gate
+     - one held command, with a command gate and a data gate
+     - a put or a get is taken while the egress register and the held entry are not both occupied and the drain has ended
+     - the egress register's data multiplexer (665 bits), its valid flag, the held entry's valid flag, the get tracker's entry states through the transfer strobe sent, and the store buffer's register of that strobe
+
+The egress register loads whenever it is free (empty, or transferring at this edge), from the queue's head or the held command first and otherwise from the new completion or command, and holds its value otherwise. A completion or command that reaches a free egress register is shown at the port in the next cycle, as before, so the load-hit latency stays 7 cycles and no transfer cycle is lost. The completion queue and the egress register hold 5 completions, the credit count of the request pipeline.
+
+While net_cmd_ready is low, one more command is taken into the held entry than the egress register alone allowed, so the put and get arbitration decides one command earlier. When ready rises, the held command moves to the egress register at once and taking resumes a cycle later, and the port shows no gap. Puts and gets to different lines may leave in any order, and a put for a line is issued only after the previous put for that line has been acknowledged, so no order that "stpw interface" states changes. A command counts as outstanding only from its transfer, so a response to a held command is dropped as before. The store buffer takes the transfer strobe through a register of its own, and its entry becomes SENT one edge after the transfer, in time for the soonest acknowledgment, which is decoded in the cycle after the edge that takes it.
+
+The ready input reaches the data multiplexer of every egress register through a buffer tree, which the network budget of 329 ps allows: about 100 ps for a tree of 665 loads, 20 ps for the multiplexer and 20 ps of setup at SS. The output paths are unchanged, from the egress register to its pin.
+
+The change costs 3,688 cells in synthesis (97,706 against 94,018, both the synthesis estimate's count), of which 666 are registers (the held command and its valid flag) and 67 are clock gates. The rest are the egress registers' data multiplexers and the buffers of the ready inputs and the gate enables.
 
 Macro timing
 ~~~~~~~~~~~~

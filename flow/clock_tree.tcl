@@ -4,6 +4,3 @@ source [file join [file dirname [info script]] rules.tcl]
 
 # Estimate clock wires as M5, on which the trunks are routed
 set_wire_rc -clock -layer M5
-
-# Split the large clock gates whose enables start at input ports
-source [file join [file dirname [info script]] clock_gates.tcl]

@@ -56,6 +56,9 @@ module stpw_host_if
 );
 
   localparam int CPL_CAPACITY = CPL_DEPTH + 1;
+  localparam int CPL_ENTRY_W = 522;
+  localparam int CPL_SLICE_W = 29;
+  localparam int CPL_SLICES = CPL_ENTRY_W / CPL_SLICE_W;
 
   // Ingress slots
   logic [INGRESS_DEPTH-1:0]        slot_write;
@@ -97,13 +100,10 @@ module stpw_host_if
   logic [7:0]                  cpl_tag_q;
   logic [1:0]                  cpl_status_q;
   logic [511:0]                cpl_data_q;
-  logic                        egress_clk;
   logic                        transfer;
   logic                        egress_free;
   logic                        queue_empty;
-  logic                        load_from_queue;
-  logic                        load_from_push;
-  logic                        enqueue;
+  logic                        egress_load;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     return (slot == 2'(INGRESS_DEPTH - 1)) ? 2'd0 : slot + 2'd1;
@@ -211,33 +211,30 @@ module stpw_host_if
   assign head_line = head_slot_addr[LINE_W-1:0];
   assign head_region = head_slot_addr[57:29];
 
-  // Completion egress; the ready pin only enables loads and moves the head
+  // Completion egress. Every push is written into the queue at its tail, so that host_cpl_ready reaches no
+  // clock gate enable. A push into an empty queue also goes straight to a free egress register, and the head
+  // then moves past its queued copy in the same cycle.
   assign host_cpl_valid = cpl_valid_q && rst_early_n;
   assign transfer = host_cpl_valid && host_cpl_ready;
   assign egress_free = !cpl_valid_q || transfer;
   assign queue_count = queue_tail_q - queue_head_q;
   assign queue_empty = queue_count == '0;
-  assign load_from_queue = egress_free && !queue_empty;
-  assign load_from_push = egress_free && queue_empty && cpl_push;
-  assign enqueue = cpl_push && !load_from_push;
+  assign egress_load = egress_free && (!queue_empty || cpl_push);
 
-  stpw_clock_gate u_egress_gate (
-    .clk         (clk),
-    .enable      (load_from_queue || load_from_push),
-    .test_enable (scan_en),
-    .gated_clk   (egress_clk)
-  );
-
-  always_ff @(posedge egress_clk) begin
-    if (!queue_empty) begin
-      cpl_tag_q <= queue_tag[queue_head_q[1:0]];
-      cpl_status_q <= queue_status[queue_head_q[1:0]];
-      cpl_data_q <= queue_data[queue_head_q[1:0]];
-    end
-    else begin
-      cpl_tag_q <= cpl_push_tag;
-      cpl_status_q <= cpl_push_status;
-      cpl_data_q <= cpl_push_data;
+  // Load the egress register when it is free. The port's ready steers only these registers' data inputs, and
+  // they have no clock gate.
+  always_ff @(posedge clk) begin
+    if (egress_load) begin
+      if (!queue_empty) begin
+        cpl_tag_q <= queue_tag[queue_head_q[1:0]];
+        cpl_status_q <= queue_status[queue_head_q[1:0]];
+        cpl_data_q <= queue_data[queue_head_q[1:0]];
+      end
+      else begin
+        cpl_tag_q <= cpl_push_tag;
+        cpl_status_q <= cpl_push_status;
+        cpl_data_q <= cpl_push_data;
+      end
     end
   end
 
@@ -245,29 +242,36 @@ module stpw_host_if
   assign host_cpl_status = cpl_status_q;
   assign host_cpl_data = cpl_data_q;
 
-  // Queue entries
+  // Queue entries, each clocked in 18 slices of 29 bits. A gate for all 522 bits would stand near the root of
+  // the clock tree, where its enable from the fill service, which crosses the die, has too little of the
+  // period left. A gate for each slice sits one level above its registers.
   for (genvar e = 0; e < CPL_DEPTH; e++) begin : gen_queue
-    logic         queue_clk;
-    logic [7:0]   tag_q;
-    logic [1:0]   status_q;
-    logic [511:0] data_q;
+    logic [CPL_SLICES-1:0] slice_clk;
+    logic [CPL_ENTRY_W-1:0] entry_q;
+    logic [CPL_ENTRY_W-1:0] entry_next;
 
-    stpw_clock_gate u_queue_gate (
-      .clk         (clk),
-      .enable      (enqueue && queue_tail_q[1:0] == 2'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (queue_clk)
-    );
+    assign entry_next = {cpl_push_status, cpl_push_tag, cpl_push_data};
 
-    always_ff @(posedge queue_clk) begin
-      tag_q <= cpl_push_tag;
-      status_q <= cpl_push_status;
-      data_q <= cpl_push_data;
+    for (genvar k = 0; k < CPL_SLICES; k++) begin : gen_slice
+      stpw_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (cpl_push && queue_tail_q[1:0] == 2'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (slice_clk[k])
+      );
+
+      logic [CPL_SLICE_W-1:0] bits_q;
+
+      always_ff @(posedge slice_clk[k]) begin
+        bits_q <= entry_next[k*CPL_SLICE_W +: CPL_SLICE_W];
+      end
+
+      assign entry_q[k*CPL_SLICE_W +: CPL_SLICE_W] = bits_q;
     end
 
-    assign queue_tag[e] = tag_q;
-    assign queue_status[e] = status_q;
-    assign queue_data[e] = data_q;
+    assign queue_data[e] = entry_q[511:0];
+    assign queue_tag[e] = entry_q[519:512];
+    assign queue_status[e] = entry_q[521:520];
   end
 
   // Count completions reserved, queued and in the egress register, as taken less returned
@@ -280,11 +284,11 @@ module stpw_host_if
       returned_count_q <= '0;
     end
     else begin
-      cpl_valid_q <= load_from_queue || load_from_push || (cpl_valid_q && !transfer);
-      if (load_from_queue) begin
+      cpl_valid_q <= egress_load || (cpl_valid_q && !transfer);
+      if (egress_load) begin
         queue_head_q <= queue_head_q + 3'd1;
       end
-      if (enqueue) begin
+      if (cpl_push) begin
         queue_tail_q <= queue_tail_q + 3'd1;
       end
       taken_count_q <= taken_count_q + {2'b0, cpl_reserve} + {2'b0, cpl_push_unreserved};
@@ -301,7 +305,7 @@ module stpw_host_if
   // Queue and pipeline checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(enqueue && queue_count == 3'(CPL_DEPTH)))
+      assert (!(cpl_push && queue_count == 3'(CPL_DEPTH)))
         else $error("completion pushed into a full queue");
       assert (!(head_take && !head_valid))
         else $error("ingress head taken while empty");

@@ -65,7 +65,7 @@ module stpw_net_if
   // Drain counter
   logic [12:0] drain_count_q;
 
-  // Command egress
+  // Command egress register
   logic         cmd_valid_q;
   logic         cmd_put_q;
   logic [15:0]  cmd_node_q;
@@ -73,14 +73,36 @@ module stpw_net_if
   logic [63:0]  cmd_be_q;
   logic [511:0] cmd_data_q;
   logic [7:0]   cmd_tag_q;
+  logic         sent_put_q;
+  logic [SB_INDEX_W-1:0] sent_index_q;
+
+  // Command waiting behind the egress register
+  logic         held_valid_q;
+  logic         held_put_q;
+  logic [15:0]  held_node_q;
+  logic [REMOTE_W-1:0] held_remote_q;
+  logic [63:0]  held_be_q;
+  logic [511:0] held_data_q;
+  logic [7:0]   held_tag_q;
+  logic [SB_INDEX_W-1:0] held_index_q;
+
+  // New command from the put register or the get queue
+  logic         new_put;
+  logic [15:0]  new_node;
+  logic [REMOTE_W-1:0] new_remote;
+  logic [63:0]  new_be;
+  logic [7:0]   new_tag;
+  logic [SB_INDEX_W-1:0] new_index;
+
   logic         prefer_put_q;
   logic         cmd_transfer;
   logic         choose_put;
-  logic         sent_put_q;
-  logic [SB_INDEX_W-1:0] sent_index_q;
-  logic         cmd_free;
-  logic         command_clk;
-  logic         data_clk;
+  logic         accept_ok;
+  logic         taken;
+  logic         egress_free;
+  logic         egress_load;
+  logic         held_clk;
+  logic         held_data_clk;
 
   // Response slots
   logic [INGRESS_DEPTH-1:0][7:0]   slot_tag;
@@ -119,57 +141,81 @@ module stpw_net_if
 
   assign drain_active = drain_count_q != '0;
 
-  // Choose the next command, alternating when both wait; the ready pin only enables the load
-  assign net_cmd_valid = cmd_valid_q && rst_early_n;
-  assign cmd_transfer = net_cmd_valid && net_cmd_ready;
-  assign cmd_free = (!cmd_valid_q || cmd_transfer) && !drain_active;
+  // Take a command on the registered occupancy alone, so that net_cmd_ready reaches no clock gate enable and
+  // no unit's take. The egress register and the held command make room for one more command while the port
+  // waits, and a command taken into a free egress register is shown in the next cycle.
+  assign accept_ok = !(cmd_valid_q && held_valid_q) && !drain_active;
   assign choose_put = put_valid && (prefer_put_q || !get_valid);
-  assign put_taken = cmd_free && choose_put;
-  assign get_taken = cmd_free && get_valid && !choose_put;
+  assign put_taken = accept_ok && choose_put;
+  assign get_taken = accept_ok && get_valid && !choose_put;
+  assign taken = put_taken || get_taken;
 
-  stpw_clock_gate u_command_gate (
+  // Form the new command's fields
+  assign new_put = choose_put;
+  assign new_node = choose_put ? put_node : get_node;
+  assign new_remote = choose_put ? put_remote : get_remote;
+  assign new_be = choose_put ? put_be : '1;
+  assign new_tag = choose_put ? {2'b10, put_index} : {3'b000, get_index};
+  assign new_index = choose_put ? put_index : SB_INDEX_W'(get_index);
+
+  // Hold a command taken while the egress register is occupied. A command taken while the register is also
+  // being freed goes straight to the register, and its held copy is never used.
+  stpw_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (put_taken || get_taken),
+    .enable      (taken && cmd_valid_q),
     .test_enable (scan_en),
-    .gated_clk   (command_clk)
+    .gated_clk   (held_clk)
   );
 
-  stpw_clock_gate u_data_gate (
+  stpw_clock_gate u_held_data_gate (
     .clk         (clk),
-    .enable      (put_taken),
+    .enable      (put_taken && cmd_valid_q),
     .test_enable (scan_en),
-    .gated_clk   (data_clk)
+    .gated_clk   (held_data_clk)
   );
 
-  always_ff @(posedge command_clk) begin
-    cmd_put_q <= choose_put;
-    sent_put_q <= choose_put;
-    sent_index_q <= choose_put ? put_index : SB_INDEX_W'(get_index);
-    if (choose_put) begin
-      cmd_node_q <= put_node;
-      cmd_remote_q <= put_remote;
-      cmd_be_q <= put_be;
-      cmd_tag_q <= {2'b10, put_index};
-    end
-    else begin
-      cmd_node_q <= get_node;
-      cmd_remote_q <= get_remote;
-      cmd_be_q <= '1;
-      cmd_tag_q <= {3'b000, get_index};
-    end
+  always_ff @(posedge held_clk) begin
+    held_put_q <= new_put;
+    held_node_q <= new_node;
+    held_remote_q <= new_remote;
+    held_be_q <= new_be;
+    held_tag_q <= new_tag;
+    held_index_q <= new_index;
   end
 
-  always_ff @(posedge data_clk) begin
-    cmd_data_q <= put_data;
+  always_ff @(posedge held_data_clk) begin
+    held_data_q <= put_data;
+  end
+
+  // Load the egress register when it is free, from the held command first. The port's ready steers only
+  // these registers' data inputs, and they have no clock gate.
+  assign net_cmd_valid = cmd_valid_q && rst_early_n;
+  assign cmd_transfer = net_cmd_valid && net_cmd_ready;
+  assign egress_free = !cmd_valid_q || cmd_transfer;
+  assign egress_load = egress_free && (held_valid_q || taken);
+
+  always_ff @(posedge clk) begin
+    if (egress_load) begin
+      cmd_put_q <= held_valid_q ? held_put_q : new_put;
+      cmd_node_q <= held_valid_q ? held_node_q : new_node;
+      cmd_remote_q <= held_valid_q ? held_remote_q : new_remote;
+      cmd_be_q <= held_valid_q ? held_be_q : new_be;
+      cmd_tag_q <= held_valid_q ? held_tag_q : new_tag;
+      cmd_data_q <= held_valid_q ? held_data_q : put_data;
+      sent_put_q <= held_valid_q ? held_put_q : new_put;
+      sent_index_q <= held_valid_q ? held_index_q : new_index;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid_q <= 1'b0;
+      held_valid_q <= 1'b0;
       prefer_put_q <= 1'b0;
     end
     else begin
-      cmd_valid_q <= put_taken || get_taken || (cmd_valid_q && !cmd_transfer);
+      cmd_valid_q <= egress_load || (cmd_valid_q && !cmd_transfer);
+      held_valid_q <= (held_valid_q || taken) && !egress_free;
       if (put_taken) begin
         prefer_put_q <= 1'b0;
       end
@@ -292,6 +338,10 @@ module stpw_net_if
         else $error("response retired while none is served");
       assert (!(net_cmd_valid && drain_active))
         else $error("command sent during the post-reset drain");
+      assert (!(held_valid_q && !cmd_valid_q))
+        else $error("command held behind an empty egress register");
+      assert (!(taken && held_valid_q))
+        else $error("command taken while one is held");
     end
   end
 

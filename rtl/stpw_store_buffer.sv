@@ -102,6 +102,8 @@ module stpw_store_buffer
   logic [SB_ENTRIES-1:0]                      older_valid_q;
   logic [SB_ENTRIES-1:0][SB_INDEX_W-1:0]      older_index_q;
   logic [SB_ENTRIES-1:0][7:0]                 chunks_q;
+  logic                                       sent_q;
+  logic [SB_INDEX_W-1:0]                      sent_index_q;
 
   // Entry classes
   logic [SB_ENTRIES-1:0] valid;
@@ -372,6 +374,23 @@ module stpw_store_buffer
   assign freed = free_now;
   assign freed_index = result_index_q;
 
+  // Register the command port's transfer before the entry states, so that net_cmd_ready reaches a register
+  // at the port's side and not 64 state machines across the die. An acknowledgment is decoded no earlier than
+  // the cycle after its response is taken, which is a cycle after the transfer at the soonest, so the entry is
+  // SENT by then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= 1'b0;
+    end
+    else begin
+      sent_q <= sent && sent_put;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_index_q <= sent_index;
+  end
+
   // Entry state machine
   assign ack_expected = state_q[ack_index] == STORE_SENT;
 
@@ -412,7 +431,7 @@ module stpw_store_buffer
         else if (put_grant && pick_q[e]) begin
           state_q[e] <= STORE_ISSUED;
         end
-        else if (sent && sent_put && sent_index == SB_INDEX_W'(e) && state_q[e] == STORE_ISSUED) begin
+        else if (sent_q && sent_index_q == SB_INDEX_W'(e) && state_q[e] == STORE_ISSUED) begin
           state_q[e] <= STORE_SENT;
         end
         else if (ack && ack_index == SB_INDEX_W'(e)) begin
