@@ -422,13 +422,13 @@ The core is a rectangle 1.3 times as tall as it is wide, with long west and east
      - M4, M6
      - 1,190
    * - North
-     - ring_clk, ring_rst_n, ring_in_*, ring_out_*
+     - ring_clk, ring_rst_n, ring_in_*, ring_out_*, scan_en
      - M5
-     - 36
+     - 37
    * - South
-     - core_clk, core_rst_n, test_mode, scan_en, scan_in, scan_out
+     - core_clk, core_rst_n, test_mode, scan_in, scan_out
      - M5
-     - 132
+     - 131
 
 Power grid
 ~~~~~~~~~~

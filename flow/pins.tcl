@@ -58,13 +58,16 @@ set net_pins [concat \
   [interleave [lrange [bus net_cmd_data 512] 256 end] [lrange [bus net_rsp_data 512] 256 end]]]
 spread_pins $net_pins east $band_bottom $band_top {M4 M6}
 
-# Register ring on the north edge, between banks 0 and 1
-set ring_pins [concat [bus ring_in_data 16] ring_in_frame ring_clk ring_rst_n ring_out_frame [bus ring_out_data 16]]
+# Register ring on the north edge, between banks 0 and 1. scan_en enters here beside the ring station,
+# because its paths into the ring clock's flops are bounded to one core period counted from the core flops'
+# mean clock arrival, which leaves no time to cross the die, while the core flops' own latency counts for
+# theirs (r47).
+set ring_pins [concat [bus ring_in_data 16] ring_in_frame ring_clk ring_rst_n scan_en ring_out_frame [bus ring_out_data 16]]
 spread_pins $ring_pins north $gap_left $gap_right {M5}
 
-# Clock, reset and test on the south edge, between banks 2 and 3, with core_clk at the middle
+# Clock, reset and the other test ports on the south edge, between banks 2 and 3, with core_clk at the middle
 set middle [expr {$die_width / 2}]
 place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -force_to_die_boundary
 set scan_pins [interleave [bus scan_in 64] [bus scan_out 64]]
 spread_pins [concat [lrange $scan_pins 0 63] core_rst_n test_mode] south $gap_left [expr {$middle - 1}] {M5}
-spread_pins [concat scan_en [lrange $scan_pins 64 end]] south [expr {$middle + 1}] $gap_right {M5}
+spread_pins [lrange $scan_pins 64 end] south [expr {$middle + 1}] $gap_right {M5}

@@ -271,7 +271,7 @@ check pins {
     switch -glob $name {
       host_* { set want west; set layers {M4 M6} }
       net_* { set want east; set layers {M4 M6} }
-      ring_* { set want north; set layers {M5} }
+      ring_* - scan_en { set want north; set layers {M5} }
       default { set want south; set layers {M5} }
     }
     if {$edge ne $want} { lappend wrong "$name on $edge edge"; continue }
