@@ -12,9 +12,11 @@ estimate_parasitics -placement
 # Free the hold delay cells, which the platform's bar on weak cells also takes away
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
-# Repair the worst setup paths for a few passes, then hold at both corners with margin
+# Repair the worst setup paths for a few passes, then hold at both corners with margin, only where it is missed
 repair_timing -setup -repair_tns 0 -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
+# Hold buffers on the input ports lengthen their setup paths: repair setup once more on what they left
+repair_timing -setup -repair_tns 0 -max_passes 10
 
 # Delay each reset port at the clear pins of its synchronizer. In shift mode the tester drives the reset as data
 # of its own clock and removal is checked there, while the functional constraints that the repair reads leave
