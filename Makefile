@@ -296,7 +296,7 @@ ci:
 	$(MAKE) test-check-route
 	$(MAKE) check-rules
 	$(MAKE) test-layout-checks
-	$(MAKE) equiv || grep -q "^equivalence[[:space:]]" signoff/pending
+	$(MAKE) equiv
 	$(MAKE) scan-shift
 	$(MAKE) reset-x
 	$(MAKE) test-gate-checks

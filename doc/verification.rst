@@ -275,7 +275,12 @@ The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. 
 
 An earlier coverage-instrumented run of the bench reported a host request twice. Run r41 traced it to the bench's driver, and the design was not at fault. The bench then set its inputs with nonblocking assignments in the always block that called the core monitor. The monitor is a class method, so Verilator did not see that it writes the driver's state, and with line coverage it split the block and evaluated the assignment of host_req_valid before the monitor call. After the last request of a burst was taken, valid therefore stayed high for one more cycle with the same payload, and the block took the request again. The monitor counted it again too, so the runs still passed (the latency run counted 18 requests for the 12 it offered). The build without coverage and the four-state simulation kept the written order. The bench has since set its inputs a quarter period after the edge, when the monitor has run, and in r41 it passed 600 coverage-instrumented runs (the ten tests at seeds 1 to 60). The monitor now fails a run in which host_req differs from the request that the driver offers or a request is taken twice, and the latency run ends with bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once.
 
+Mutants
+-------
+
+Sign-off draws mutants of the RTL and runs the bench on each. On the RTL with the egress queues (r47, ``--only mutants``) the bench caught 29 of the 30 mutants of the whole design and 20 of the 20 of the control logic. The survivor (number 9) holds cmd_valid_q at 1 in the enable of the held command's data gate, so that the held data register is also written when the command goes straight to a free egress register. That changes nothing that any test can see, because a command is held only while the egress register is occupied, and the held copy is never read otherwise. The term only saves the power of the write, so the mutant is equivalent and no test is written for it.
+
 Equivalence
 -----------
 
-Sign-off's equiv and rtl checks compare the final routed netlist with the synthesized netlist and with the RTL, and both passed on the r42 layout with the copies of the split clock gates (6 of 6 and 7 of 7 items; 7 of 90,813 rtl compare points rest on random cycles). The project's own check, ``make equiv``, compares the flow's last netlist with the RTL in the equivalence checker. It proved the placed netlist of r42, before the clock gates are split, EQUIVALENT. On the routed netlist it ends INCONCLUSIVE (exit 2): it pairs no register behind a copy of a clock gate, in replace mode or in settled mode with cloned gates allowed (3,679 to 4,643 registers without partner). Joining the copies back to their gates for the check does not hold either, because timing repair has rebuilt the enable logic of some copies, so that their enables are equal in function but not in structure. The check is listed in signoff/pending, and CI passes it only while that row stands.
+Sign-off's equiv and rtl checks compare the final routed netlist with the synthesized netlist and with the RTL. The project's own check, ``make equiv``, compares the flow's last netlist, the routed one, with the RTL in the equivalence checker, with scan_en and test_mode held at 0 and the scan outputs taken off both sides. On the routed netlist of r47 it ended EQUIVALENT (exit 0) in 27 s. The layouts of r42 to r45 split the port-fed clock gates into copies, behind which the checker paired no register, and the check then ended INCONCLUSIVE. Since the egress queues keep the ports off the gate enables, the layout adds no gate, and the routed netlist holds exactly the RTL's 221 clock gates.
