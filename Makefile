@@ -45,7 +45,7 @@ define content_key
 endef
 
 .PHONY: all ci synth floorplan place cts route-global route final gds signoff early report report-cts report-shift report-clock report-final check-final report-hold-cts report-hold test-hold-cells check-rules check-route check-flow \
-	check-floorplan test-check-floorplan test-layout-checks test-check-route check-gates test-gate-enables picture clean-flow FORCE
+	check-floorplan test-check-floorplan test-layout-checks test-check-route check-gates test-gate-enables report-growth picture clean-flow FORCE
 all: place
 
 # Synthesis
@@ -223,6 +223,16 @@ check-gates: $(RESULTS)/4_cts.odb
 
 test-gate-enables:
 	GATE_RUNNER=$(PNR_EXE) $(ROOT)/tests/gate_enables_test.sh
+
+# Cells by kind at each stage, and the units where the added ones sit
+GROWTH_STAGES := 1_synth 3_place 4_cts 5_3_fillcell 5_route 6_final
+report-growth: $(RESULTS)/6_final.odb
+	@for stage in $(GROWTH_STAGES); do \
+		echo "stage $$stage"; \
+		GROWTH_DATABASE=$(RESULTS)/$$stage.odb $(PNR_EXE) -exit $(ROOT)/scripts/cell_growth.tcl 2>&1 | grep -E "^(cells|kind|unit)" \
+			|| { echo "FAIL no cell count for $$stage"; exit 1; }; \
+	done > $(BUILD)/growth.rpt
+	@grep -E "^(stage|cells|kind)" $(BUILD)/growth.rpt
 
 # Rules of the routed design: clock trunks, padding and reserved M7 tracks
 check-rules: $(RESULTS)/5_route.odb
