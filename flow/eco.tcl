@@ -47,14 +47,17 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners where it is missed, then the design rules
 global_route -start_incremental
 # The outline is fixed and has room, so cell area counts for little here:
 # the repair may spend more of it on the last picoseconds, and aims a little past zero for the difference
 # between the flow's extraction and sign-off's
 price_period $::env(ECO_AREA_PER_PERIOD)
 repair_timing -setup -repair_tns 0 -max_passes 10 -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
+# A hold buffer can stand far from the pin that it pads, and the hold repair leaves its slew unchecked: repair
+# the slew, capacitance and fanout limits on what the round left, with a margin for sign-off's extraction
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 # Hold buffers load the paths that they lengthen: repair setup once more on what they left
 repair_timing -setup -repair_tns 0 -max_passes 10 -setup_margin $::env(ECO_SETUP_MARGIN)
 
