@@ -52,3 +52,10 @@ r44b,clock tree,uncommitted,-20.3,-0.082,9.7,4873,,19423,123358,25.7,bank write 
 r45,final,b18f154,8.5,,9.4,3805,0,19339,121513,23.5,make signoff on a clean checkout of 80a7c87; project checks pass but make equiv (INCONCLUSIVE); views rebuilt 4/4
 r45,sign-off,b18f154,11.8,,6.4,,0,19339,93983,,SIGNOFF FAIL in 7644 s: 28 passed, electrical fails 3 items (2 scan_out port buffers, 1 hold buffer slew); power 312.9 mW; IR VSS 2.43%
 r46,clock tree,uncommitted,-10.6,-0.106,10.0,4999,,,,23.5,scan_out port buffers, repair_design after ECO hold repair and DC clock gates barred; -7.1 ps before the bar; not kept
+r47a,clock tree,uncommitted,-47.3,,6.2,4570,,19632,123542,22.5,egress queues and no gate split; scan_en from the south edge misses into the ring flops once timed as sign-off; 0 port-fed gate enables
+r47a,clock tree,uncommitted,1.2,,10.0,4534,,19459,121455,22.7,scan_en on the north edge; worst net_cmd_ready into the store buffer states
+r47b,clock tree,uncommitted,12.8,,9.9,4223,,19491,123023,17.8,transfer strobe registered in the store buffer; setup pass after the tree's hold repair of missed endpoints
+r47b,sign-off,uncommitted,32.2,,1.3,,0,,,,--only slack,electrical with the ECO of r45: slack passes; electrical fails on 12 slew and 3 capacitance misses of ECO hold buffers
+r47c,final,017d918,5.1,,5.0,4223,0,19521,123507,17.7,ECO repairs missed hold at 8 ps then design rules; 484 ECO cells; make equiv EQUIVALENT
+r47c,sign-off,017d918,31.1,,3.0,,0,,,,--only slack,electrical: slack 45/45; electrical 13/15 with only the two pending rows to remove; --only equiv 6/6
+r47d,route,uncommitted,7.9,,-6.8,5298,,,122832,18.9,crosstalk cures off at the floorplan; slack of the last ECO round on the flow extraction; not kept
