@@ -347,7 +347,7 @@ for name, boxes in groups:
 
 # Mark the signal pins outside the die, with one caption for each interface and side
 def interface(name):
-    for prefix, title in (("host_", "host"), ("net_", "network"), ("ring_", "ring")):
+    for prefix, title in (("host_", "host"), ("net_", "network"), ("ring_", "ring"), ("scan_en", "scan enable")):
         if name.startswith(prefix):
             return title
     return "clock, reset, test, scan"
@@ -362,6 +362,21 @@ for name, at in pins:
     sides[(interface(name), side)].append(y if side in ("west", "east") else x)
 
 bar = 3
+captions = defaultdict(list)
+for (title, side), places in sorted(sides.items(), key=lambda item: -len(item[1])):
+    captions[side].append(f"{title} pins ({len(places)})")
+for side in captions:
+    places = [place for (title, where), group in sides.items() if where == side for place in group]
+    middle = (min(places) + max(places)) / 2
+    caption = ", ".join(captions[side])
+    if side == "west":
+        text("text", caption, die[0] - bar - 3, middle, 4, "centre", rotate=True)
+    elif side == "east":
+        text("text", caption, die[2] + bar + 3, middle, 4, "centre", rotate=True)
+    elif side == "south":
+        text("text", caption, middle, die[1] - bar - 4, 4, "centre")
+    else:
+        text("text", caption, middle, die[3] + bar + 4, 4, "centre")
 for (title, side), places in sides.items():
     for place in places:
         if side == "west":
@@ -372,16 +387,6 @@ for (title, side), places in sides.items():
             shapes("pin").insert(db.DBox(place - 0.05, die[1] - bar, place + 0.05, die[1]))
         else:
             shapes("pin").insert(db.DBox(place - 0.05, die[3], place + 0.05, die[3] + bar))
-    middle = (min(places) + max(places)) / 2
-    caption = f"{title} pins ({len(places)})"
-    if side == "west":
-        text("text", caption, die[0] - bar - 3, middle, 4, "centre", rotate=True)
-    elif side == "east":
-        text("text", caption, die[2] + bar + 3, middle, 4, "centre", rotate=True)
-    elif side == "south":
-        text("text", caption, middle, die[1] - bar - 4, 4, "centre")
-    else:
-        text("text", caption, middle, die[3] + bar + 4, 4, "centre")
 print(", ".join(f"{len(places)} {title} pins {side}" for (title, side), places in sorted(sides.items())))
 
 # Add the legend, notes and a scale bar beside the die
