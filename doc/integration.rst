@@ -31,7 +31,7 @@ Views
      - build/flow/views/stpw.gds
      - Stream-out of the chip
 
-Each Liberty model was written in a session of its own with one corner loaded, from constraints without a driving cell on the inputs, and carries the insertion delay of the routed clock tree. The models' setup and hold checks include the block's 5% on-chip variation, and their clock-to-output arcs do not, so apply the same derate to the block instance at the top and no more. The models leave out the exceptions that are written with -to or -through, which makes them tighter than the block on the scan inputs into the ring domain and on the ring chain's scan output. The SRAM and register file macros have typical views only, so every figure through a macro is an estimate at every corner. The record of run r43 compares the models with the flat timing of the block at each corner.
+Each Liberty model was written in a session of its own with one corner loaded, from constraints without a driving cell on the inputs, and carries the insertion delay of the routed clock tree. The models' setup and hold checks include the block's 5% on-chip variation, and their clock-to-output arcs do not, so apply the same derate to the block instance at the top and no more. The models leave out the exceptions that are written with -to or -through, which makes them tighter than the block on the scan inputs into the ring domain and on the ring chain's scan output. The SRAM and register file macros have typical views only, so every figure through a macro is an estimate at every corner. ``make compare-views`` compares the models with the flat timing of the block at each corner, and the closing run's record gives the result. The models agree with flat timing within 0.6 ps at every port but net_cmd_ready, where they read up to 3.7 ps more setup slack (FF) and 5.2 ps more hold slack (SS) than flat timing, because that input reaches the data multiplexers of 665 egress registers with a spread of clock arrivals that one arc cannot carry. Leave that margin at the top on net_cmd_ready.
 
 Size and outline
 ----------------
@@ -68,19 +68,19 @@ Signal pins sit on the die edge, each side facing the unit that it connects to.
      - 0.097 um, 0.194 um on each layer
      - Network fabric (command and response)
    * - North
-     - ring_* and ring_clk, ring_rst_n (36)
+     - ring_* and ring_clk, ring_rst_n, with scan_en among them (37)
      - M5
      - x 97.21 to 144.06 um
-     - 1.339 um
-     - Register ring, previous and next station
+     - 1.301 um
+     - Register ring, previous and next station; scan_en from the test controller
    * - South
-     - core_clk, core_rst_n, test_mode, scan_en, scan_in[63:0], scan_out[63:0] (132)
+     - core_clk, core_rst_n, test_mode, scan_in[63:0], scan_out[63:0] (131)
      - M5
      - x 96.73 to 144.54 um
-     - 0.365 um
+     - 0.368 um
      - Clock and reset distribution, test controller
 
-core_clk enters at x 120.64 um, the middle of the south edge. The data buses are interleaved bit by bit with the bus of the other direction, so that both span the whole middle band of their edge.
+core_clk enters at x 120.64 um, the middle of the south edge, and scan_en at x 121.93 um on the north edge, beside the ring station, whose flops have the shortest scan enable budget. The data buses are interleaved bit by bit with the bus of the other direction, so that both span the whole middle band of their edge.
 
 Routing across the block
 ------------------------
@@ -90,9 +90,9 @@ The block uses M1 to M7 for its signals. Every third M7 track from the block ori
 Power
 -----
 
-The supply pins are VDD and VSS on M9, horizontal straps 1.6 um wide at a 10.8 um pitch with M8 straps of the same width below them. The top connects its grid to the M9 straps. The static drop that sign-off measured (2.41% on VSS and 2.12% on VDD at the workload, r39) assumes that every M9 strap is fed along its length, which is sign-off's default when no bumps are given. The top's own drop from its bumps to these straps adds to the block's share of the 3% budget, so feed the straps at short intervals.
+The supply pins are VDD and VSS on M9, horizontal straps 1.6 um wide at a 10.8 um pitch with M8 straps of the same width below them. The top connects its grid to the M9 straps. The static drop that sign-off measured at the workload (r48) is 2.12% on VDD and 2.43% on VSS, against the 3% that each rail may lose in all. It assumes that every M9 strap is fed along its length, which is sign-off's default when no bumps are given, and rests on the estimated power of the macros. The top's own drop from its bumps to these straps adds to the block's share, so the top may lose at most 0.88% on VDD and 0.57% on VSS down to the block's straps. Feed the straps at short intervals.
 
-Power at the sustained workload is 310.6 mW at TT (r39 sign-off), with the macros at their estimated power.
+Power at the sustained workload is 314.9 mW at TT (r48 sign-off), with the macros at their estimated power.
 
 Clocks
 ------
@@ -113,7 +113,7 @@ Clocks
      - ring_clk pin, north edge
      - The ring side of the station; asynchronous to core_clk
 
-The core clock tree is built inside the block. Balance the top's clock at the core_clk pin against the mean register arrival inside the block, which the Liberty models carry as insertion delay: on the routed wires of the final database, register insertion is 312.3 ps at the latest register at SS (mean 294.4 ps) with 33.8 ps of skew, and 208.4 ps at FF (mean 194.6 ps) with 25.8 ps of skew (r42 clock report). The port budgets of the block's constraints (285 ps of the period on the host side, 355 ps on the network side, 1,800 ps of the ring period) count from that mean arrival, so the top must deliver its port data relative to the same reference.
+The core clock tree is built inside the block. Balance the top's clock at the core_clk pin against the mean register arrival inside the block, which the Liberty models carry as insertion delay: on the routed wires of the final database, register insertion is 317.0 ps at the latest register at SS (mean 297.6 ps) with 33.0 ps of skew, and 215.5 ps at FF (mean 196.4 ps) with 31.0 ps of skew (r48 clock report). The port budgets of the block's constraints (285 ps of the period on the host side, 355 ps on the network side, 1,800 ps of the ring period) count from that mean arrival, so the top must deliver its port data relative to the same reference.
 
 The register ring is a daisy chain on ring_clk: ring_in_data[15:0] and ring_in_frame come from the previous station, and ring_out_data[15:0] and ring_out_frame go to the next, one ring_clk cycle later. Connect the chain in the order that the chip's ring address map gives the stations.
 
@@ -128,7 +128,7 @@ core_rst_n and ring_rst_n are active low and asynchronous at the port, and each 
 Scan
 ----
 
-The block has 64 scan chains, scan_in[i] to scan_out[i]: 63 on core_clk and one on ring_clk (chain 63), of 236 to 436 flops each. The tester drives test_mode and scan_en high to shift and both clocks at 200 MHz, and test_mode bypasses the reset synchronizers so that the tester controls reset. In the functional mode hold test_mode and scan_en at 0. The chains are ordered along the leaves of the clock tree, so the order can change with each layout; build/flow/orfs/results/asap7/stpw/base/scan_chains.txt gives each chain's flops in order, and every chain inverts (the scan flops have only an inverting output), so a chain with an odd number of flops turns a pattern over.
+The block has 64 scan chains, scan_in[i] to scan_out[i]: 63 on core_clk and one on ring_clk (chain 63), of 236 to 447 flops each. Every scan output has a buffer of its own beside its pin. The tester drives test_mode and scan_en high to shift and both clocks at 200 MHz, and test_mode bypasses the reset synchronizers so that the tester controls reset. In the functional mode hold test_mode and scan_en at 0. The chains are ordered along the leaves of the clock tree, so the order can change with each layout; build/flow/orfs/results/asap7/stpw/base/scan_chains.txt gives each chain's flops in order, and every chain inverts (the scan flops have only an inverting output), so a chain with an odd number of flops turns a pattern over.
 
 What rests on estimates
 -----------------------

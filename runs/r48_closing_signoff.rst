@@ -21,4 +21,130 @@ Sign-off
     SIGNOFF PASS stpw: 29 passed; not applicable: frozen, antenna, levels, faults, record
     make signoff: every check passed
 
-runs/signoff.csv holds the recorded figures.
+runs/signoff.csv holds the recorded figures. The timing by mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF
+     - Hold SS, TT, FF
+   * - func
+     - +31.1, +160.3, +224.6 ps
+     - +8.3, +9.5, +3.0 ps
+   * - shift
+     - +3,645.8, +3,741.9, +3,790.1 ps
+     - +46.1, +28.1, +19.6 ps
+
+Project checks
+--------------
+
+::
+
+    make signoff: check-floorplan
+    PASS utilization: 62.8% (cells 17320 um2, macros 28544 um2, core 73064 um2), target 62%
+    PASS outline: die 241.244 x 312.417 um (75369 um2, at most 75500), core 237.17 x 308.07 um, height over width 1.299, as in the settings
+    PASS pins: 2533 pins on their edges and layers
+    make signoff: check-flow
+    OPEN global_route_overflow: 4223 tracks of overflow (listed in signoff/pending)
+    PASS setup_slack: worst setup slack 12.8 ps
+    PASS hold_slack: worst hold slack 9.9 ps
+    make signoff: check-gates
+    PASS no data input port reaches a clock gate enable        (after synthesis, and after the tree)
+    make signoff: check-final
+    setup wns 5.1 ps, tns 0 ps
+    cells 123507, area 19521 um2, SLVT 17.7%, hold delay cells 6539
+    utilization 65.8% of the 73064 um2 core, with 28544 um2 of macros
+    make signoff: report-clock
+    PASS skew_slow: 33.0 ps between the registers (284.0 to 317.0 ps), limit 60 ps, 0 registers without arrival
+    PASS insertion_slow: 317.0 ps at the latest register, mean 297.6 ps, limit 380 ps
+    PASS skew_fast: 31.0 ps between the registers (184.5 to 215.5 ps), limit 60 ps, 0 registers without arrival
+    PASS insertion_fast: 215.5 ps at the latest register, mean 196.4 ps, limit 380 ps
+    make signoff: equiv
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+    make signoff: scan-shift
+    PASS scan-shift: 64 of 64 chains shift (63 on core_clk, 1 on ring_clk), lengths 236 to 447
+    make signoff: reset-x
+    PASS reset-x: no unknown control output in 88 core cycles in reset, 500 after release and 102 ring cycles checked
+
+Before and after
+----------------
+
+The causes and fixes are in the record of r47, which built this layout first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r45
+     - r48
+   * - Clock gate enables reached from a data input port, after synthesis
+     - 7 of 154
+     - 0 of 221
+   * - Gates that the layout adds
+     - 251 copies of 7 gates
+     - none
+   * - make equiv on the routed netlist
+     - INCONCLUSIVE
+     - EQUIVALENT
+   * - Setup after the tree, SS (as sign-off times scan_en)
+     - -14.7 ps
+     - +12.8 ps
+   * - Scan outputs without a buffer of their own
+     - 2
+     - 0
+   * - Slew and capacitance misses
+     - 1 and 0
+     - 0 and 0
+   * - Sign-off setup and hold, func, worst corner
+     - +11.8 ps (SS), +6.4 ps (FF)
+     - +31.1 ps (SS), +3.0 ps (FF)
+   * - Cells in synthesis and in the final layout
+     - 94,018 and 121,513
+     - 97,692 and 123,507
+   * - Cells that the two ECO rounds add
+     - 1,660
+     - 484
+   * - Hold cells (hold*), HB cells
+     - 4,393, 7,307
+     - 3,456, 6,539
+   * - Overflow after the tree
+     - 3,805 tracks
+     - 4,223 tracks
+   * - Static drop, VDD and VSS
+     - 2.12%, 2.43%
+     - 2.12%, 2.43%
+   * - Power at the workload, TT
+     - 312.9 mW
+     - 314.9 mW
+   * - Sign-off verdict
+     - SIGNOFF FAIL (electrical)
+     - SIGNOFF PASS
+
+The cells by kind (``make report-growth``) are those of r47c: 17,414 setup buffers, 2,928 rebuilt logic cells in place of 3,645 synthesized ones, 3,456 hold cells, 2,580 clock buffers, 2,387 port buffers, 659 design rule buffers and 36 ties.
+
+Models against flat timing
+--------------------------
+
+``make compare-views`` ran on the r47c build, whose views r48 rebuilt exactly (rebuilt 4 of 4). The models agree with flat timing within 0.6 ps at every port figure but net_cmd_ready, whose input reaches 665 egress registers with a spread of clock arrivals:
+
+::
+
+    corner figure                                      flat     model model-flat
+    SS    net_cmd_ready setup                          1.7       4.5       2.8
+    SS    net_cmd_ready hold                         201.9     207.1       5.2
+    TT    net_cmd_ready hold                         161.2     164.6       3.4
+    FF    net_cmd_ready setup                        -16.8     -13.1       3.7
+    SS    host_cpl_data[*] clock_to_output_max       625.8     626.4       0.6
+
+The figures are port slacks and arrivals in ps against the block's own constraints, so the negative setup figures are those of the flat block as well.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 5374cea with an empty HOME passed in 16 minutes 31 seconds.
+
+What failed or went unchecked
+-----------------------------
+
+Nothing failed. The overflow row stands in signoff/pending, and no sign-off check reads it. The SRAM views are typical only, the DRC deck ran on 160 of 800 windows, and LVS traced metal to the cells' pins. The floorplan attempt on congestion with mirrored inner columns was not made.
