@@ -6,7 +6,9 @@ Release 1.0 is the first hand-off of stpw to chip integration. It contains the R
 Sign-off
 --------
 
-The closing run r45 built commit 80a7c87 from a clean checkout and ran every project check and the views (make signoff), then the whole sign-off on the same build with --record. The verdict is SIGNOFF FAIL, with 28 checks passed: electrical failed on two scan outputs without a port buffer and on one hold buffer's slew (10 of 13 items), while lock, rebuilt, size, design, structure, grid, placement, crossings, equiv, lvs, bench, coverage, parasitics, slack, corners, rtl, macros, power, routing, ir, gatesim, drc, mutants, clocks, sdc, constrained, exceptions and goals passed, and frozen, antenna, levels, faults and record were not applicable. No run with --release was made. The views of this release come from the r42 layout, which r45 rebuilt exactly: sign-off's rebuilt check passed 4 of 4 on the committed LEF and Liberty. The record of run r45 gives the report lines.
+The release is commit 5374cea. The closing run r48 built it from a clean checkout with build/ empty, at 8 threads, and ran every project check, the views and the whole sign-off on that build with ``make signoff SIGNOFF_ARGS=--record``. It ended SIGNOFF PASS, with 29 checks passed and frozen, antenna, levels, faults and record not applicable, in 112 minutes 48 seconds for the whole target. The release run then ran ``signoff run signoff/stpw.toml -j 4 --release`` on the same build, after the record of r48 had been committed. It ended SIGNOFF PASS in 100 minutes 45 seconds, with 30 checks passed, the record check 20 of 20 against the figures of r48, and frozen, antenna, levels and faults not applicable. The record of run r48 gives the report lines of both.
+
+The layout is that of r47c exactly: the same flow figures, clock report and sign-off timing. Sign-off's rebuilt check held the committed LEF and Liberty, which were refreshed from r47c, to the views that r48 rebuilt.
 
 Views and their targets
 -----------------------
@@ -37,13 +39,12 @@ Views and their targets
      - no
    * - Model against flat timing at the ports
      - make compare-views
-     - run record r43
+     - run record r48
 
-Open items
-----------
+What was run and what was not
+-----------------------------
 
-- The three electrical items above, listed in signoff/pending with their causes.
-- The project's equivalence check ends INCONCLUSIVE on the routed netlist, because its checker pairs no register behind the copies of the split clock gates; sign-off's equiv and rtl checks pass.
-- Global routing overflows its 25% reserve by 3,805 tracks at the pin edges of the inner data columns, after three attempts; detailed routing is clean.
-- The release run (signoff run --release) is still to be made, after the electrical items are mended.
-- The SRAM views are typical only, the DRC deck covered 160 of 800 windows, and LVS is a trace of metal to the cells' pins.
+- Every check of the sign-off command ran. Its DRC deck covered 160 of the die's 800 windows, and its LVS traced the GDS's metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck for this flow.
+- The SRAM and register file macros have typical views only. Every figure through a macro, timing at SS and FF, power and the drop that their power causes, is an estimate.
+- The models agree with flat timing within 0.6 ps at every port but net_cmd_ready, where they are up to 5.2 ps optimistic ("stpw integration guide", section Views).
+- Global routing overflows its 25% reserve by 4,223 tracks at the pin edges of the inner data columns, after three attempts (r44). signoff/pending lists it, no sign-off check reads it, and detailed routing is clean.

@@ -139,6 +139,16 @@ Models against flat timing
 
 The figures are port slacks and arrivals in ps against the block's own constraints, so the negative setup figures are those of the flat block as well.
 
+Release run
+-----------
+
+After this record and runs/signoff.csv were committed (2b23162), ``signoff run signoff/stpw.toml -j 4 --release`` ran on the same build in 100 minutes 45 seconds:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stpw: 30 passed; not applicable: frozen, antenna, levels, faults
+
 CI
 --
 
