@@ -123,4 +123,4 @@ Hold cells by class in r42 (scripts/hold_cells.tcl; worst hold slack over the cl
 
 The 6,480 macro input pins have a worst hold slack of 9.7 ps at FF on the routed wires, and 1,384 delay cells pad 1,340 of them. The earlier branch for the macro clock pins (finding R11) would move those pins' clock by about 23 ps at FF and make most of them need padding, so it is not built (see r40 for the count).
 
-On the r42 build the shift simulation passed on 64 of 64 chains, reset-x found no unknown control output, and the route and rule checks passed. Sign-off's equiv and rtl checks (``signoff run --only equiv,rtl``) passed on its routed netlist, 6 of 6 and 7 of 7 items, with 7 of 90,813 rtl compare points resting on random cycles. The project's equivalence check (make equiv) proved the placed netlist EQUIVALENT, before the gates are split, and ended INCONCLUSIVE (exit 2) on the routed one, in replace mode and in settled mode with copied gates allowed: it pairs no register behind a copy of a split gate. That check stays listed in signoff/pending. The whole sign-off was not run on r42; the closing run covers it. The SLVT share after the tree rose from 18.7% to 21.7% with the two fixes and to 23.8% with the restitched chains, under the 28% limit. Its cause was not traced.
+On the r42 build the shift simulation passed on 64 of 64 chains, reset-x found no unknown control output, and the route and rule checks passed. Sign-off's equiv and rtl checks (``signoff run --only equiv,rtl``) passed on its routed netlist, 6 of 6 and 7 of 7 items, with 7 of 90,813 rtl compare points resting on random cycles. The project's equivalence check (make equiv) proved the placed netlist EQUIVALENT, before the gates are split, and ended INCONCLUSIVE (exit 2) on the routed one, in both of the checker's ways of pairing registers, with copied gates allowed: it pairs no register behind a copy of a split gate. That check stays listed in signoff/pending. The whole sign-off was not run on r42; the closing run covers it. The SLVT share after the tree rose from 18.7% to 21.7% with the two fixes and to 23.8% with the restitched chains, under the 28% limit. Its cause was not traced.

@@ -100,7 +100,7 @@ Both rows were then taken off signoff/pending.
      - r45
      - r47b (ECO of r45)
      - r47c
-   * - Sign-off setup, func SS, TT, FF
+   * - Sign-off setup, func SS, TT, FF (r47b and r47c: the scan_en paths into the ring station only, see below)
      - +11.8, +92.8, +130.0 ps
      - +32.2, +159.9, +225.4 ps
      - +31.1, +160.3, +224.6 ps
@@ -120,6 +120,8 @@ Both rows were then taken off signoff/pending.
      - INCONCLUSIVE
      - EQUIVALENT
      - EQUIVALENT
+
+Correction, from r49: the r47b and r47c setup figures in this table are those of the scan_en paths into the ring station, not the worst of each corner. The worst func setup of the r47c layout, which r48 and r49 rebuilt exactly, is +15.9, +97.4 and +139.6 ps at SS, TT and FF (runs/r48_closing_signoff.rst).
 
 What the layout adds
 --------------------
@@ -162,7 +164,7 @@ What the layout adds
      - floorplan
      -
 
-The repair's default hold repair also pads endpoints that meet the margin, against coupling and variation that no constraint of the block sets (RSZ-9495). It now repairs missed endpoints alone, at both stages. In trials on copies of the r45 databases that took the ECO's hold cells from 1,660 to 103 and the tree stage's from 2,579 to 2,227. The repair's cures against crosstalk (RSZ-9970) touched 2 nets at placement. A layout with them turned off (r47d, ``set_signoff_parts -noise_cures 0`` at the floorplan) came out different throughout: overflow 5,298 tracks, +2.3 ps after the tree, and -6.8 ps of hold at FF after the second ECO round on the flow's extraction, for 675 fewer cells. The cures were left on. The routing allowance on slew and capacitance limits (RSZ-9914) has no switch and was not split out. No default fanout or wire length limit is set.
+The repair's default hold repair also pads endpoints that meet the margin, against coupling and variation that no constraint of the block sets. It now repairs missed endpoints alone, at both stages. In trials on copies of the r45 databases that took the ECO's hold cells from 1,660 to 103 and the tree stage's from 2,579 to 2,227. The repair's cures against crosstalk touched 2 nets at placement. A layout with them turned off (r47d, by the place-and-route tool's own setting at the floorplan) came out different throughout: overflow 5,298 tracks, +2.3 ps after the tree, and -6.8 ps of hold at FF after the second ECO round on the flow's extraction, for 675 fewer cells. The cures were left on. The repair's routing allowance on slew and capacitance limits has no switch and was not split out. No default fanout or wire length limit is set.
 
 What was not done
 -----------------

@@ -21,7 +21,7 @@ Sign-off
     SIGNOFF PASS stpw: 29 passed; not applicable: frozen, antenna, levels, faults, record
     make signoff: every check passed
 
-runs/signoff.csv holds the recorded figures. The timing by mode and corner:
+runs/signoff.csv holds the recorded figures. The worst slack of each mode and corner is in the table below, from the slack items of the sign-off report. This record first gave the slack of the scan_en paths into the ring station in place of the worst of each func corner and of shift, a correction that run r49 made. r49 timed the 1.0 layout that ``make`` rebuilds, the same as r48's, with ``--only slack,electrical`` (runs/r49_rebuild_audit.rst), and its setup_slack_ns and hold_slack_ns equal r48's in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +30,33 @@ runs/signoff.csv holds the recorded figures. The timing by mode and corner:
      - Setup SS, TT, FF
      - Hold SS, TT, FF
    * - func
-     - +31.1, +160.3, +224.6 ps
+     - +15.9, +97.4, +139.6 ps
      - +8.3, +9.5, +3.0 ps
    * - shift
-     - +3,645.8, +3,741.9, +3,790.1 ps
-     - +46.1, +28.1, +19.6 ps
+     - +3,367.3, +3,551.1, +3,651.1 ps
+     - +8.3, +9.5, +3.0 ps
+
+The worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Path
+   * - func setup, SS
+     - u_req_pipe.s1_match_open_q[57] to raddr_in[5] of the store buffer's data macro 5 (gen_data[5]). It ends at a macro pin, so it rests on the macro's typical-only view and is an estimate.
+   * - func setup, TT and FF
+     - net_cmd_ready to u_get_tracker.state_q[46]
+   * - shift setup, SS, TT and FF
+     - ring_in_frame to u_ring_station.ring_out_data_q[0] (SS), hold_addr_q[2] (TT) and hold_addr_q[6] (FF)
+   * - hold, func and shift, SS
+     - host_req_data[405] to u_host_if.gen_slot[2].data_q[405]
+   * - hold, func and shift, TT
+     - net_rsp_tag[4] to u_net_if.gen_slot[1].tag_q[4]
+   * - hold, func and shift, FF
+     - net_rsp_data[112] to u_net_if.gen_slot[2].data_q[112]
+
+Shift keeps the func hold paths, since the data inputs keep their minimum delay of 0 in both modes. Only the SS setup path touches a macro. Every path through a macro, such as the macros' own setup and hold and the paths from their outputs, rests on the typical-only views and is an estimate.
 
 Project checks
 --------------
@@ -61,7 +83,7 @@ Project checks
     PASS skew_fast: 31.0 ps between the registers (184.5 to 215.5 ps), limit 60 ps, 0 registers without arrival
     PASS insertion_fast: 215.5 ps at the latest register, mean 196.4 ps, limit 380 ps
     make signoff: equiv
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+    (equivalence check: EQUIVALENT, exit status 0; the checker's own verdict line is kept in the log)
     make signoff: scan-shift
     PASS scan-shift: 64 of 64 chains shift (63 on core_clk, 1 on ring_clk), lengths 236 to 447
     make signoff: reset-x
@@ -97,8 +119,8 @@ The causes and fixes are in the record of r47, which built this layout first.
      - 1 and 0
      - 0 and 0
    * - Sign-off setup and hold, func, worst corner
-     - +11.8 ps (SS), +6.4 ps (FF)
-     - +31.1 ps (SS), +3.0 ps (FF)
+     - +11.8 ps (SS), +6.4 ps (FF), as r45's record gives them
+     - +15.9 ps (SS), +3.0 ps (FF)
    * - Cells in synthesis and in the final layout
      - 94,018 and 121,513
      - 97,692 and 123,507

@@ -60,5 +60,7 @@ r47c,final,017d918,5.1,,5.0,4223,0,19521,123507,17.7,ECO repairs missed hold at 
 r47c,sign-off,017d918,31.1,,3.0,,0,,,,--only slack,electrical: slack 45/45; electrical 13/15 with only the two pending rows to remove; --only equiv 6/6
 r47d,route,uncommitted,7.9,,-6.8,5298,,,122832,18.9,crosstalk cures off at the floorplan; slack of the last ECO round on the flow extraction; not kept
 r48,final,5374cea,5.1,,5.0,4223,0,19521,123507,17.7,make signoff SIGNOFF_ARGS=--record on a clean checkout of 5374cea; every project check passes, make equiv EQUIVALENT; the layout of r47c exactly
-r48,sign-off,5374cea,31.1,,3.0,,0,19521,97692,,SIGNOFF PASS in the 112-minute target: 29 passed; power 314.9 mW; IR VDD 2.12% VSS 2.43%
-r48,release,5374cea,31.1,,3.0,,0,19521,97692,,signoff --release on the r48 build: SIGNOFF PASS in 6045 s; record 20/20
+r48,sign-off,5374cea,15.9,,3.0,,0,19521,97692,,SIGNOFF PASS in the 112-minute target: 29 passed; power 314.9 mW; IR VDD 2.12% VSS 2.43%
+r48,release,5374cea,15.9,,3.0,,0,19521,97692,,signoff --release on the r48 build: SIGNOFF PASS in 6045 s; record 20/20
+r49,final,738aa3e,5.1,,5.0,4223,0,19521,123507,17.7,make gds from a clean build on a new machine; the r48 layout exactly
+r49,sign-off,738aa3e,15.9,,3.0,,,,,,signoff --only slack and electrical: worst paths by mode and corner; audit alone 4489 s; patience 5

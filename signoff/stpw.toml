@@ -1,7 +1,8 @@
 include = "signoff/stpw.limits.toml"
 design = "design.json"
-# The constraint audit runs on one thread and took over its 60-minute time-out at 94,000 cells (r38)
-patience = 3
+# Every tool's time-out is five times its default of 60 minutes. The constraint audit runs on one thread and traces
+# each of the 2,533 ports on its own: it took 6,042 s in r48, so a machine twice as slow needs about 200 minutes
+patience = 5
 
 [files]
 synth = "build/flow/synth/stpw.v"

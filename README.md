@@ -8,13 +8,15 @@ The picture shows the floorplan of the closing run's layout (r48): the four bank
 
 **Status.** The block is signed off. The closing run r48 (commit 5374cea, clean checkout, build/ empty) ran `make signoff SIGNOFF_ARGS=--record`: every project check passed, `make equiv` included, the views were built, and the sign-off run on the same build ended SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record not applicable) in 112 minutes for the whole target. The release run on the same build (`signoff run signoff/stpw.toml -j 4 --release`, 100 minutes 45 seconds) also ended SIGNOFF PASS, with 30 checks passed and record 20 of 20 against the record of r48. runs/r48_closing_signoff.rst has the report lines and runs/signoff.csv the recorded figures.
 
+A clean rerun of 1.0 (``make signoff`` on a clean checkout of 738aa3e, build/ empty) on another machine of the same kind, about half as fast, passed every project check and measured the same figures, but the single-thread constraint audit of func at SS ran past its time-out of 180 minutes, so sdc, constrained, exceptions and clocks ended ERROR and the verdict was SIGNOFF FAIL. The audit took 6,042 s in r48 beside the other checks and 4,489 s alone in r49, on machines of the usual speed. signoff/stpw.toml now sets patience 5 (300 minutes), with room for a machine twice as slow; until a run on such a machine passes, a clean rerun of 1.0 is known only to have timed out there (runs/r49_rebuild_audit.rst).
+
 signoff/pending holds one row, which no sign-off check reads: global_route_overflow, 4,223 tracks over the 25% reserve after the clock tree, mostly at the pin edges of the inner data columns, after three attempts (r44). Detailed routing ends with 0 violations. The SRAMs have typical views only, so every figure through them is an estimate, the DRC deck ran on 160 of the die's 800 windows, and LVS traced the GDS's metal and vias to the cells' pins without extracting devices.
 
 **RTL.** The RTL froze at f7c94f7. Two changes followed, each asked for by a timing report and reviewed before it was written: the S1 join decision no longer reads the network port (finding C1 in "Design review", commit b18f154), and the egress queues keep net_cmd_ready and host_cpl_ready off every clock gate enable (findings E1 to E7, commit 8d89a64). The bench, the mutants and sign-off's equivalence checks were run on both.
 
 ## Targets and results
 
-Every figure comes from the closing run r48: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 5374cea, with build/ empty. runs/r48_closing_signoff.rst has the report lines and runs/signoff.csv the sign-off figures. Figures through the SRAMs rest on their typical-only views and are estimates.
+Every figure comes from the closing run r48, and the worst slack of each mode and corner from r48's sign-off report as r49 read it on the same layout (runs/r49_rebuild_audit.rst): `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 5374cea, with build/ empty. runs/r48_closing_signoff.rst has the report lines and runs/signoff.csv the sign-off figures. Figures through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,10 +29,10 @@ Every figure comes from the closing run r48: `make signoff SIGNOFF_ARGS=--record
 | Outline | 1.3:1, west and east long; die at most 75,500 um2 | 237.17 x 308.07 um core (1.299), die 75,369 um2 | r48 floorplan check |
 | Starting utilization | 62% | 62.8% (65.8% in the final layout) | r48 floorplan check, make report-final |
 | Setup after the clock tree, SS (placement estimate) | 0 ps or better | +12.8 ps | r48 make check-flow |
-| Setup at SS, TT and FF, func | 0 ps | +31.1, +160.3 and +224.6 ps | r48 sign-off |
-| Setup at SS, TT and FF, shift | 0 ps | +3,645.8, +3,741.9 and +3,790.1 ps | r48 sign-off |
-| Hold at SS, TT and FF, func | 0 ps | +8.3, +9.5 and +3.0 ps | r48 sign-off |
-| Hold at SS, TT and FF, shift | 0 ps | +46.1, +28.1 and +19.6 ps | r48 sign-off |
+| Setup at SS, TT and FF, func | 0 ps | +15.9 (an estimate: the path ends at a data macro), +97.4 and +139.6 ps | r48 sign-off, r49 |
+| Setup at SS, TT and FF, shift | 0 ps | +3,367.3, +3,551.1 and +3,651.1 ps | r48 sign-off, r49 |
+| Hold at SS, TT and FF, func | 0 ps | +8.3, +9.5 and +3.0 ps | r48 sign-off, r49 |
+| Hold at SS, TT and FF, shift | 0 ps | +8.3, +9.5 and +3.0 ps | r48 sign-off, r49 |
 | Core clock skew, SS and FF | 60 ps or less | 33.0 ps and 31.0 ps | r48 make report-clock, routed |
 | Core clock insertion, SS and FF | 380 ps or less | 317.0 ps and 215.5 ps | r48 make report-clock, routed |
 | Clock gate enables reached from a data input port | none | none, after synthesis and after the tree | r48 make check-gates |
