@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows V1 to V6 from the second. Rows C1 and C2 came from the timing closure of the layout, where a timing report is the failing case. Rows E1 to E7 came from a review of the egress queues (section Egress queues of "stpw specification") against the requirements and the specification, before their RTL was written. Its timing figures are the synthesis estimate of the layout for a draft of the change. Rule numbers refer to section Ordering rules of "stpw specification".
+The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows V1 to V6 from the second. Rows C1 and C2 came from the timing closure of the layout, where a timing report is the failing case. Rows E1 to E7 came from a review of the egress queues (section Egress queues of "stpw specification") against the requirements and the specification, before their RTL was written. Its timing figures are the synthesis estimate of the layout for a draft of the change. Rows K1 to K7 came from a review of ECO 1 ("ECO 1: event counters cleared by a ring write") against the requirements, the specification and the 1.0 layout, before the ECO layout that the release rests on was built. Rule numbers refer to section Ordering rules of "stpw specification".
 
 The last column names the testbench run (by its plusargs), the flow run or the protocol model that checks the fix. The results of those runs are kept with the run records, not here.
 
@@ -164,3 +164,38 @@ The last column names the testbench run (by its plusargs), the flow run or the p
      - Low
      - The RTL already drops both, as the interface requires. The pipeline model leaves the egress out, since the held command is a delay between the take and the network, like the network's own latency, and a bench case covers the window.
      - test=backpressure (stray responses while commands are held)
+   * - K1
+     - The proposal said that a clear sent after a read frame is taken only once that read is answered. A read frame that the station turns away (during a descriptor fence, say) comes back not taken exactly like one that started the read. Descriptor write, read of 0x90 and write of 0x90 sent back to back: the read is turned away, the clear is taken at a count of 272, and the retried read answers 145, so 272 events are never reported.
+     - Medium
+     - Section Registers of "stpw interface" tells firmware to send the clear only once the read's answer has come back, and that events between the read and the clear are discarded with the clear.
+     - test=counter_clear (a read answered before its clear)
+   * - K2
+     - The target of 288 rerouted nets counted only the nets whose pins change, and the plan said the clock tree is untouched. The router also moves wires of neighbouring nets to clear its own violations, one of them a clock leaf net in a trial of the script: 289 to 298 nets in the trials.
+     - Medium
+     - The script takes an attempt back where the router moves a wire of 1.0, keeps the new cells out of the rows that the moved wire crosses, and tries again, up to four times. It fails if a clock net moves. The target allows 5% of the planned nets for moved neighbours (302).
+     - ECO run, frozen check (nets_rerouted, clock_tree)
+   * - K3
+     - The interface defined the outcome by the cycle in which the core takes the write, which no port shows. The core takes it a few core cycles after the frame, through a synchronizer, so an event near the clear cannot be placed before or after it from the ports.
+     - Low
+     - The interface says that, seen from the ring, an event about the time of the clear may be counted on either side. The bench places its same-cycle case on the internal take cycle.
+     - test=counter_clear
+   * - K4
+     - The 1.0 text says that a ring write the core has not taken when the core reset asserts is lost. A reset pulse of 1 ns lets a clear frame be taken and applied after the reset ends, where it erases the first drops of the post-reset drain. With a 40 ns pulse the write is lost as stated.
+     - Low
+     - The interface says that such a write is lost if core_rst_n stays low for ten ring_clk cycles (40 ns), and may be applied once the reset ends after a shorter pulse.
+     - Documents
+   * - K5
+     - The plan said every new cell is LVT, while the script places the 128 gates on the D pins in SLVT.
+     - Low
+     - The plan gives the gates' SLVT flavour and its reason (the counters' increment paths, -0.4 ps with LVT gates in the first trial).
+     - make eco1-check-final (SLVT share)
+   * - K6
+     - The decode table said that the NAND2's output is 0 only at addresses 0x90 to 0x93. It sees address bits 6, 5, 3 and 2 alone, so it is also 0 at 0x00, 0x10 or 0x80 in CFG_IDLE.
+     - Low
+     - The row was reworded. The gates were right, since the NOR2 with the OR4 restricts the clear to 0x90 to 0x93.
+     - make eco1-equiv
+   * - K7
+     - The testbench patch was listed but did not exist yet, so the new runs, coverage and mutants on the patched RTL could not run.
+     - Low
+     - eco/bench.patch was added, with run test=counter_clear.
+     - Sign-off bench, coverage and mutants on signoff/stpw_eco1.toml

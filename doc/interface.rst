@@ -385,22 +385,22 @@ All registers are 64 bits and live in the core domain. A core reset sets them to
      - [15:0] open-entry timeout in cycles (0 means 1), [22:16] open-entry threshold
    * - 0x90
      - RSP_DROPPED
-     - read
+     - read, write clears (1.1)
      - 0
      - [31:0] responses dropped, wrapping
    * - 0x91
      - PROTOCOL_ERR
-     - read
+     - read, write clears (1.1)
      - 0
      - [31:0] put acknowledgments for entries with no put outstanding, wrapping
    * - 0x92
      - FAULT_COUNT
-     - read
+     - read, write clears (1.1)
      - 0
      - [31:0] faulting requests, loads and stores, wrapping
    * - 0x93
      - PUT_ERR_COUNT
-     - read
+     - read, write clears (1.1)
      - 0
      - [31:0] put acknowledgments with net_rsp_err, wrapping
    * - 0x94
@@ -408,6 +408,8 @@ All registers are 64 bits and live in the core domain. A core reset sets them to
      - read
      - see text
      - [0] tag sweep in progress, [1] post-reset drain in progress, [2] descriptor fence in progress
+
+From release 1.1 a ring write to RSP_DROPPED, PROTOCOL_ERR, FAULT_COUNT or PUT_ERR_COUNT sets that counter to 0 in the cycle in which the core takes the write, and the written data is ignored; in release 1.0 such a write is taken and ignored. An event in the cycle of the clear is not counted: the counter reads 0 after the clear and counts the events of the following cycles. Seen from the ring, the clear happens a few core cycles after the write's last word, so an event that arrives about then may be counted either before or after the clear. A read returns the value that the counter held when the core took the read. A read that has started is answered before the station takes any other frame, so it returns the value from before a later clear. A read frame that the station turned away comes back not taken exactly like one that started the read, so to read a counter and then clear it, firmware sends the clear only once the read's answer has come back. Events between the core's read and the clear are then discarded with the clear. The ring handshake of a write to a counter is that of any other register write.
 
 The size field allows up to 4,194,304 lines (256 MiB). A larger value reads back as written and is taken as 4,194,304, and 0 makes every access to the window fault. A descriptor write whose valid bit is 0 takes the window out of use after the same fence.
 
@@ -430,7 +432,7 @@ While core_rst_n is low, and from one cycle after it falls at the block's synchr
 - Every tag is invalidated by a 32-cycle sweep after the reset ends. host_req_ready stays 0 until the sweep ends. A request in the first cycle that host_req_ready is 1 is served normally.
 - For 4096 cycles after the reset ends, net_cmd_valid stays 0 and net_rsp_ready stays 1, and every response is dropped and counted in RSP_DROPPED, because it may answer a command from before the reset. Loads that miss in this time wait for the drain to end.
 
-A ring write that the core has not taken by the time the core reset asserts is lost. The ring side does not take new frames while the core is in reset.
+A ring write that the core has not taken by the time the core reset asserts is lost, provided core_rst_n stays low for at least ten ring_clk cycles (40 ns). After a shorter pulse such a write may instead be applied once the reset ends. The ring side does not take new frames while the core is in reset.
 
 Ring reset
 ~~~~~~~~~~
