@@ -64,3 +64,5 @@ r48,sign-off,5374cea,15.9,,3.0,,0,19521,97692,,SIGNOFF PASS in the 112-minute ta
 r48,release,5374cea,15.9,,3.0,,0,19521,97692,,signoff --release on the r48 build: SIGNOFF PASS in 6045 s; record 20/20
 r49,final,738aa3e,5.1,,5.0,4223,0,19521,123507,17.7,make gds from a clean build on a new machine; the r48 layout exactly
 r49,sign-off,738aa3e,15.9,,3.0,,,,,,signoff --only slack and electrical: worst paths by mode and corner; audit alone 4489 s; patience 5
+r50,eco,92a61fa,2.5,,5.0,,0,19535,123654,17.8,ECO 1 on the r49 layout: 147 logic cells; 4 attempts; nets rerouted 290; make eco1-equiv EQUIVALENT
+r50,sign-off,92a61fa,10.2,,3.0,,,,,,stpw_eco1 --only slack electrical frozen equiv rtl: all passed; frozen 147 added 0 removed 0 resized 0 moved 290 nets
