@@ -168,7 +168,7 @@ The last column names the testbench run (by its plusargs), the flow run or the p
      - The proposal said that a clear sent after a read frame is taken only once that read is answered. A read frame that the station turns away (during a descriptor fence, say) comes back not taken exactly like one that started the read. Descriptor write, read of 0x90 and write of 0x90 sent back to back: the read is turned away, the clear is taken at a count of 272, and the retried read answers 145, so 272 events are never reported.
      - Medium
      - Section Registers of "stpw interface" tells firmware to send the clear only once the read's answer has come back, and that events between the read and the clear are discarded with the clear.
-     - test=counter_clear (a read answered before its clear)
+     - test=ring (its counter cases: a read answered before its clear)
    * - K2
      - The target of 288 rerouted nets counted only the nets whose pins change, and the plan said the clock tree is untouched. The router also moves wires of neighbouring nets to clear its own violations, one of them a clock leaf net in a trial of the script: 289 to 298 nets in the trials.
      - Medium
@@ -177,8 +177,8 @@ The last column names the testbench run (by its plusargs), the flow run or the p
    * - K3
      - The interface defined the outcome by the cycle in which the core takes the write, which no port shows. The core takes it a few core cycles after the frame, through a synchronizer, so an event near the clear cannot be placed before or after it from the ports.
      - Low
-     - The interface says that, seen from the ring, an event about the time of the clear may be counted on either side. The bench places its same-cycle case on the internal take cycle.
-     - test=counter_clear
+     - The interface says that, seen from the ring, an event about the time of the clear may be counted on either side. The bench sweeps an event's offset from the clear's frame over six cycles and checks that exactly one offset is counted neither by a read before the clear nor after it, which is the clear's own cycle.
+     - test=ring (its counter cases)
    * - K4
      - The 1.0 text says that a ring write the core has not taken when the core reset asserts is lost. A reset pulse of 1 ns lets a clear frame be taken and applied after the reset ends, where it erases the first drops of the post-reset drain. With a 40 ns pulse the write is lost as stated.
      - Low
@@ -197,5 +197,5 @@ The last column names the testbench run (by its plusargs), the flow run or the p
    * - K7
      - The testbench patch was listed but did not exist yet, so the new runs, coverage and mutants on the patched RTL could not run.
      - Low
-     - eco/bench.patch was added, with run test=counter_clear.
+     - eco/bench.patch was added. Its counter cases run at the end of run test=ring, since sign-off takes twelve runs at most.
      - Sign-off bench, coverage and mutants on signoff/stpw_eco1.toml

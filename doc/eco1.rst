@@ -25,7 +25,7 @@ Parts of the change
    * - eco/rtl.patch
      - The RTL change in the window table: a decoded clear for each counter, taken with the register write
    * - eco/bench.patch
-     - The testbench and reference model change, with the directed cases of run test=counter_clear
+     - The testbench and reference model change, with the directed counter cases, which run at the end of run test=ring (and alone as +test=counter_clear)
    * - eco/eco1.tcl
      - The gate-level edits on the final routed 1.0 database, their placement, routing and checks
    * - eco/eco1.mk
@@ -121,7 +121,7 @@ signoff/stpw_eco1.toml compares the ECO layout with the final routed 1.0 layout 
 Verification
 ------------
 
-- The patched bench runs the whole 1.0 regression and run test=counter_clear, with directed cases for each counter's clear, a clear with an event in the same cycle, back-to-back clears, a clear during the post-reset drain and the tag sweep, and a read after a clear.
+- The patched bench runs the whole 1.0 regression, and its run test=ring ends with directed cases for each counter's clear, a clear with an event in the same cycle, back-to-back clears, a clear during the post-reset drain and the tag sweep, and a read after a clear.
 - Mutants are drawn on the patched RTL and run with the patched bench, at the bars of 1.0.
 - make equiv on the ECO's routed netlist against the patched RTL.
 - The gate-level scan shift and reset checks on the ECO's routed netlist.

@@ -268,6 +268,22 @@ The tests of ``make test-gate-checks`` break a copy of the written netlist or of
      - The simulator is missing, runs past a 2-second limit, or prints nothing
      - FAIL
 
+Release 1.1
+-----------
+
+ECO 1 patches the bench and the reference model (eco/bench.patch, applied with the RTL patch to the copy under build/eco1/src). The model keeps each counter's lowest and highest possible value, since an event near a clear can fall on either side of it seen from the ports, and a clear takes effect between the moment its frame is sent and the next frame that the station takes. Run test=ring then ends with the counter cases, which check against the model and against exact counts of their own:
+
+- each counter cleared alone with data of all ones, zero or random, the other three unchanged, and a read after the clear giving 0 plus the later events
+- an event's offset from the clear's frame swept over six cycles, for each counter, where exactly one offset must be counted neither by a read before the clear nor after it
+- two clears of one counter back to back, and clears of the four counters in a row
+- a read followed by a clear, whose frame comes back not taken until the read is answered, with the value from before the clear
+- writes to 0x94 to 0x9B, 0xB0 to 0xB3, 0xD0 to 0xD3, 0x80 to 0x83 and two descriptors, which change no counter
+- after a core reset, a clear of RSP_DROPPED inside the tag sweep with dropped responses across it, a clear of FAULT_COUNT inside the drain with faulting loads across it, and put and get answers in the drain all counted as dropped
+
+The counter cases run in test=ring because sign-off takes twelve runs at most, and +test=counter_clear runs them alone. On the patched RTL (``signoff run signoff/stpw_eco1.toml --only lock,design,bench,coverage,mutants -j 4``) the 12 runs passed, line and branch coverage were 99.2% and 99.0%, and the mutants 29 of 30 and 20 of 20; the one drawn in the clear's decode was caught by test=ring, and the survivor is the held data gate's enable of 1.0 (number 10 in this draw). Nine mutants of the clear logic made by hand were caught too (the same-cycle event counted, a clear of two cycles, a read that clears, an address decoded wrongly or in part, no clear, a hold in place of the clear, and FAULT_COUNT counting its same-cycle event). They are not committed.
+
+The tag sweep after a reset is reached only by releasing the reset about 0.6 ns before the station samples the clear's first word, which leaves the clear about three cycles inside the sweep. A STATUS read at the same timing shows the sweep in progress. A clear cannot land in the sweep of a descriptor write, since the ring handshake stays busy until that sweep ends. The model assumes that an event seen at the ports before a clear's frame is sent reaches its counter before the core takes the frame. A request held in the pipeline for longer than a frame, a FAULT_COUNT clear during a fence with traffic say, would break it, and no case does that.
+
 Not covered
 -----------
 
