@@ -31,7 +31,7 @@ Views
      - build/flow/views/stpw.gds
      - Stream-out of the chip
 
-Each Liberty model was written in a session of its own with one corner loaded, from constraints without a driving cell on the inputs, and carries the insertion delay of the routed clock tree. The models' setup and hold checks include the block's 5% on-chip variation, and their clock-to-output arcs do not, so apply the same derate to the block instance at the top and no more. The models leave out the exceptions that are written with -to or -through, which makes them tighter than the block on the scan inputs into the ring domain and on the ring chain's scan output. The SRAM and register file macros have typical views only, so every figure through a macro is an estimate at every corner. ``make compare-views`` compares the models with the flat timing of the block at each corner, and the closing run's record gives the result. The models agree with flat timing within 0.6 ps at every port but net_cmd_ready, where they read up to 3.7 ps more setup slack (FF) and 5.2 ps more hold slack (SS) than flat timing, because that input reaches the data multiplexers of 665 egress registers with a spread of clock arrivals that one arc cannot carry. Leave that margin at the top on net_cmd_ready.
+Each Liberty model was written in a session of its own with one corner loaded, from constraints without a driving cell on the inputs, and carries the insertion delay of the routed clock tree. The models' setup and hold checks include the block's 5% on-chip variation, and their clock-to-output arcs do not, so apply the same derate to the block instance at the top and no more. The models leave out the exceptions that are written with -to or -through, which makes them tighter than the block on the scan inputs into the ring domain and on the ring chain's scan output. The SRAM and register file macros have typical views only, so every figure through a macro is an estimate at every corner. ``make compare-views`` compares the models with the flat timing of the block at each corner, and the closing run's record gives the result. The models agree with flat timing within 0.6 ps at every port but the two ready inputs, where they read less slack than flat timing: up to 4.4 ps of setup (host_cpl_ready, SS) and 5.2 ps of hold (net_cmd_ready, SS) at each port's worst edge, and 5.4 ps edge by edge. The timer that writes the models times the inputs of a gate that share one net as switching together, and the egress multiplexers behind both ready inputs have such gates, while OpenSTA and sign-off time each input on its own. This errs on the safe side and needs no margin. Edge by edge, no model reads more than 0.23 ps more slack than flat timing at a compared port (net_rsp_data's earliest rise at SS), the two timers' own difference in delay calculation: allow 0.3 ps at the top on every port.
 
 Size and outline
 ----------------

@@ -46,5 +46,5 @@ What was run and what was not
 
 - Every check of the sign-off command ran. Its DRC deck covered 160 of the die's 800 windows, and its LVS traced the GDS's metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck for this flow.
 - The SRAM and register file macros have typical views only. Every figure through a macro, timing at SS and FF, power and the drop that their power causes, is an estimate.
-- The models agree with flat timing within 0.6 ps at every port but net_cmd_ready, where they are up to 5.2 ps optimistic ("stpw integration guide", section Views).
+- The models agree with flat timing within 0.6 ps at every port but the two ready inputs, where they are up to 5.4 ps pessimistic, and no model is more than 0.23 ps optimistic at any port ("stpw integration guide", section Views).
 - Global routing overflows its 25% reserve by 4,223 tracks at the pin edges of the inner data columns, after three attempts (r44). signoff/pending lists it, no sign-off check reads it, and detailed routing is clean.

@@ -108,7 +108,7 @@ eco1-checks:
 
 # Views of release 1.1, from the ECO layout, kept apart from those of 1.0
 ECO1_VIEWS = BUILD=$(ECO1_BUILD) VIEWS_DATABASE=$(ECO1_RESULTS)/6_final.odb VIEWS_DEF=$(ECO1_BUILD)/final.def \
-	VIEWS_GDS=$(ECO1_BUILD)/final.gds VIEWS_COMMITTED=$(ROOT)/views/eco1
+	VIEWS_GDS=$(ECO1_BUILD)/final.gds VIEWS_COMMITTED=$(ROOT)/views/eco1 VIEWS_TIED_INPUTS=apart
 eco1-views: $(ECO1_BUILD)/final.gds
 	$(ECO1_AS_BUILD) views $(ECO1_VIEWS)
 

@@ -7,6 +7,10 @@ VIEWS_DEF ?= $(BUILD)/final.def
 VIEWS_GDS ?= $(BUILD)/final.gds
 VIEWS_THREADS ?= 4
 VIEWS_STA ?= sta
+# Gate inputs on one net in the timing models: together, the tool's default and that of the 1.0 views, or apart,
+# as sign-off times them
+VIEWS_TIED_INPUTS ?= together
+VIEWS_COMMANDS = $(ROOT)/tools/views.tcl
 VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func shift
 VIEWS_LIBS = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/stpw_%.lib)
@@ -55,9 +59,10 @@ $(VIEWS_DIR)/stpw_%.sdc: $(ROOT)/constraints/stpw_%.sdc $(VIEWS_DATABASE) $(VIEW
 		> $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
 # Timing model of each corner, in a session of its own, from the functional constraints
-$(VIEWS_DIR)/stpw_%.lib: $(VIEWS_DATABASE) $(VIEWS_DIR)/stpw.spef $(VIEWS_DIR)/stpw_func.sdc $(ROOT)/flow/views_liberty.tcl
+$(VIEWS_DIR)/stpw_%.lib: $(VIEWS_DATABASE) $(VIEWS_DIR)/stpw.spef $(VIEWS_DIR)/stpw_func.sdc $(ROOT)/flow/views_liberty.tcl $(VIEWS_COMMANDS)
 	@echo "views: timing model at $*"
 	VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_DIR)/stpw.spef VIEWS_SDC=$(VIEWS_DIR)/stpw_func.sdc VIEWS_LIB_OUT=$@ \
+	VIEWS_TIED_INPUTS=$(VIEWS_TIED_INPUTS) VIEWS_COMMANDS=$(VIEWS_COMMANDS) \
 	$(VIEWS_RUN) $(ROOT)/flow/views_liberty.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
 
 # Refresh the committed abstract and timing models from the built ones

@@ -20,6 +20,13 @@ read_db $::env(VIEWS_DATABASE)
 read_spef $::env(VIEWS_SPEF)
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
+
+# Gate inputs on one net, timed apart as sign-off times them, or together as the tool does by default, which
+# the 1.0 models keep
+if {[info exists ::env(VIEWS_TIED_INPUTS)] && $::env(VIEWS_TIED_INPUTS) eq "apart"} {
+  source $::env(VIEWS_COMMANDS)
+  time_tied_inputs_apart
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

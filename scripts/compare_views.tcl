@@ -10,7 +10,7 @@ set platform $::env(PLATFORM_DIR)
 file mkdir $work
 
 # Ports compared, each with its clock; a bus counts by its worst bit
-set inputs {host_req_valid core_clk net_rsp_tag[*] core_clk net_rsp_data[*] core_clk net_cmd_ready core_clk ring_in_frame ring_clk}
+set inputs {host_req_valid core_clk host_cpl_ready core_clk net_rsp_tag[*] core_clk net_rsp_data[*] core_clk net_cmd_ready core_clk ring_in_frame ring_clk}
 set outputs {net_cmd_valid core_clk host_cpl_valid core_clk host_cpl_tag[*] core_clk host_cpl_data[*] core_clk ring_out_frame ring_clk}
 set periods {core_clk 709 ring_clk 4000}
 set setup_uncertainty 25
