@@ -17,7 +17,7 @@ ECO1_AS_BUILD = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_RESUL
 ifneq ($(abspath $(BUILD)),$(ECO1_BUILD))
 
 .PHONY: signoff eco1-sources eco1-synth eco1 eco1-layout eco1-check-route eco1-check-final eco1-report-clock eco1-check-rules eco1-equiv \
-	eco1-scan-shift eco1-reset-x eco1-views eco1-views-commit eco1-compare-views eco1-checks test-eco1-check
+	eco1-scan-shift eco1-reset-x eco1-views eco1-views-commit eco1-compare-views eco1-checks test-eco1-check eco1-picture
 
 # Patched copy of the sources
 $(STAMPS)/eco1_sources.key: FORCE
@@ -105,6 +105,12 @@ test-eco1-check: $(RESULTS)/6_final.odb
 ECO1_CHECKS := eco1-check-route eco1-check-final eco1-report-clock eco1-check-rules eco1-equiv eco1-scan-shift eco1-reset-x
 eco1-checks:
 	@status=0; for check in $(ECO1_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# The ECO's cells and wires, highlighted over the placement density around the window table
+eco1-picture: $(ECO1_BUILD)/final.def
+	PICTURE_DEF=$(ECO1_BUILD)/final.def PICTURE_PNG=$(ROOT)/doc/layout_eco1.png PICTURE_RESOLUTION=0.08 \
+	PICTURE_HIGHLIGHT='eco1_*' PICTURE_AREA="68 165 142 262" PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit $(ROOT)/scripts/layout_picture.tcl > $(ECO1_BUILD)/picture.log 2>&1
 
 # Views of release 1.1, from the ECO layout, kept apart from those of 1.0
 ECO1_VIEWS = BUILD=$(ECO1_BUILD) VIEWS_DATABASE=$(ECO1_RESULTS)/6_final.odb VIEWS_DEF=$(ECO1_BUILD)/final.def \

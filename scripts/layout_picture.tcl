@@ -17,4 +17,11 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
 } else {
   lappend options [list "Shape Types/Routing/*" false] [list "Heat Maps/Placement Density" true]
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PICTURE_PNG)
+# Highlight the cells and nets of a name pattern, within an area if one is given
+set area {}
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  select -type Net -name $::env(PICTURE_HIGHLIGHT) -highlight 1
+}
+if {[info exists ::env(PICTURE_AREA)]} { set area [list -area $::env(PICTURE_AREA)] }
+save_image {*}$area -resolution $::env(PICTURE_RESOLUTION) {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PICTURE_PNG)
