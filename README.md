@@ -6,7 +6,9 @@ stpw is the store-to-put window cache of an HPC network adapter. Host stores to 
 
 The picture shows the floorplan of the closing run's layout (r48): the four bank blocks of data macros at the north and south edges with their channels, the window table in the north gap, the store register files in the south gap, and the standard cells coloured by top-level unit. doc/layout_routed.png shows the routed block and doc/layout_congestion.png the global route's overflow.
 
-**Status.** The block is signed off. The closing run r48 (commit 5374cea, clean checkout, build/ empty) ran `make signoff SIGNOFF_ARGS=--record`: every project check passed, `make equiv` included, the views were built, and the sign-off run on the same build ended SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record not applicable) in 112 minutes for the whole target. The release run on the same build (`signoff run signoff/stpw.toml -j 4 --release`, 100 minutes 45 seconds) also ended SIGNOFF PASS, with 30 checks passed and record 20 of 20 against the record of r48. runs/r48_closing_signoff.rst has the report lines and runs/signoff.csv the recorded figures.
+**Release 1.1.** Release 1.1 is ECO 1 on the signed-off 1.0 layout ("ECO 1: event counters cleared by a ring write", doc/eco1.rst): a ring write to RSP_DROPPED, PROTOCOL_ERR, FAULT_COUNT or PUT_ERR_COUNT clears that counter. The 1.0 RTL, bench and flow scripts are unchanged, so make still rebuilds the 1.0 layout. eco/ holds the RTL and bench patches, which make applies to a copy under build/eco1, and eco/eco1.tcl, which edits the final routed 1.0 database at gate level: 147 new cells in the fill beside their loads, no cell of 1.0 moved, resized or removed, 290 nets rerouted (r50). The ECO layout has its own sign-off configuration, signoff/stpw_eco1.toml, with the same limits, a [frozen] table and the ECO's targets, and its own views in views/eco1. In r50 it passed sign-off's slack, electrical, frozen, equiv and rtl checks, and the patched bench, coverage and mutants passed on the patched RTL. Release 1.1 is not signed off until its closing run is recorded.
+
+**Status of 1.0.** The block is signed off. The closing run r48 (commit 5374cea, clean checkout, build/ empty) ran `make signoff SIGNOFF_ARGS=--record`: every project check passed, `make equiv` included, the views were built, and the sign-off run on the same build ended SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record not applicable) in 112 minutes for the whole target. The release run on the same build (`signoff run signoff/stpw.toml -j 4 --release`, 100 minutes 45 seconds) also ended SIGNOFF PASS, with 30 checks passed and record 20 of 20 against the record of r48. runs/r48_closing_signoff.rst has the report lines and runs/signoff.csv the recorded figures.
 
 A clean rerun of 1.0 (``make signoff`` on a clean checkout of 738aa3e, build/ empty) on another machine of the same kind, about half as fast, passed every project check and measured the same figures, but the single-thread constraint audit of func at SS ran past its time-out of 180 minutes, so sdc, constrained, exceptions and clocks ended ERROR and the verdict was SIGNOFF FAIL. The audit took 6,042 s in r48 beside the other checks and 4,489 s alone in r49, on machines of the usual speed. signoff/stpw.toml now sets patience 5 (300 minutes), with room for a machine twice as slow; until a run on such a machine passes, a clean rerun of 1.0 is known only to have timed out there (runs/r49_rebuild_audit.rst).
 
@@ -60,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing and its two ECO rounds, the floorplan and scan check with its bad-input test, the early sign-off of the placed design, the overflow and slack check against signoff/pending, the route, clock and rule reports, the clock gate enable report and its bad-input test, equivalence of the routed netlist with the RTL, the scan shift and reset simulations of the routed netlist, and the bad-input tests of the layout, abstract and hold-cell checks.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing and its two ECO rounds, the floorplan and scan check with its bad-input test, the early sign-off of the placed design, the overflow and slack check against signoff/pending, the route, clock and rule reports, the clock gate enable report and its bad-input test, equivalence of the routed netlist with the RTL, the scan shift and reset simulations of the routed netlist, and the bad-input tests of the layout, abstract and hold-cell checks. It then applies ECO 1 to the layout that it built, runs the patched bench (sign-off's lock, design and bench checks of signoff/stpw_eco1.toml), the ECO's route check and equivalence with the patched RTL, and the ECO script's bad-input test.
 
 | Command | What it does |
 |---|---|
@@ -68,7 +70,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks,
 | `make floorplan`, `make place` | Floorplan with macros, pins, power grid and scan flops; placement with the scan chains stitched |
 | `make cts`, `make route-global` | Clock tree with hold repair, global routing |
 | `make route`, `make final`, `make gds` | Detailed routing and two rounds of the timing ECO on the routed wires, final reports, GDS |
-| `make signoff` | The GDS from a clean checkout, every project check of the layout and netlist, the views, and the whole sign-off run (`SIGNOFF_ARGS=--record` writes the record and `SIGNOFF_ARGS=--release` applies the release bars, one at a time); fails if any part fails |
+| `make signoff` | From a clean checkout: the 1.0 GDS and its project checks, the ECO and the checks of its layout, the 1.1 views, and the whole sign-off of signoff/stpw_eco1.toml (`SIGNOFF_ARGS=--record` writes the record and `SIGNOFF_ARGS=--release` applies the release bars, one at a time); fails if any part fails |
 | `make report-final`, `make check-final` | Timing, cells, SLVT share and utilization of the final routed database on its extracted wires, judged with no pending row |
 | `make report-hold-cts`, `make report-hold` | Hold delay cells by the endpoint that each pads, after the tree and routed |
 | `make views`, `make views-commit`, `make compare-views` | The hand-off views, the refresh of the committed LEF and Liberty, and the models against flat timing |
@@ -81,6 +83,12 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks,
 | `make equiv` | Equivalence of the flow's last netlist with the RTL |
 | `make model` | The protocol models (outside CI; needs the rumur package) |
 | `make picture` | The floorplan picture by unit, the congestion picture and the placed and routed pictures |
+| `make eco1` | ECO 1 on the final 1.0 layout: the script, its route check, the final reports, DEF and GDS in build/eco1 |
+| `make eco1-sources`, `make eco1-synth` | The patched copy of the sources and design description, and its synthesis |
+| `make eco1-checks` | The route, final, clock and rule reports of the ECO layout, equivalence with the patched RTL, and the scan shift and reset simulations |
+| `make eco1-views`, `make eco1-views-commit`, `make eco1-compare-views` | The views of 1.1, the refresh of views/eco1, and the models against flat timing |
+| `make test-eco1-check`, `make eco1-picture` | The ECO script on two damaged start databases; the picture of the ECO's cells and wires |
+| `make signoff-1.0` | The sign-off of release 1.0 on the rebuilt 1.0 layout, as `make signoff` was for 1.0 |
 
 Each stage runs again only when the content of its inputs changes. build/ holds every generated file and is never committed.
 
@@ -94,12 +102,13 @@ Each stage runs again only when the content of its inputs changes. build/ holds 
 | tb/ | The self-checking testbench |
 | constraints/ | The SDC of each mode, func and shift |
 | flow/ | Flow settings and the floorplan, pin, power grid, rule, scan, placement, clock tree, restitch, ECO and view scripts |
-| views/ | The committed LEF abstract and Liberty models, generated by make views-commit |
+| views/ | The committed LEF abstract and Liberty models of 1.0, generated by make views-commit, and those of 1.1 in views/eco1, generated by make eco1-views-commit |
 | scripts/ | Checks and reports of the layout |
 | tools/ | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | signoff/ | The sign-off configuration, the locked limits and the pending list |
 | runs/ | The table of runs and a record of each run that decided something |
 | tests/ | Bad inputs of the project's own checks (tests/cases) |
+| eco/ | ECO 1: the RTL and bench patches, the gate-level edit script and its make rules |
 | doc/ | The specification, interface, clocking, protocol models, verification, design review |
 
 ## Documents
@@ -111,5 +120,6 @@ Each stage runs again only when the content of its inputs changes. build/ holds 
 - doc/verification.rst: the testbench and its runs
 - doc/design_review.rst: the review findings, their fixes and the runs that cover them
 - doc/integration.rst: the integration guide for the chip team
-- doc/release.rst: the release note of 1.0
+- doc/release.rst: the release notes of 1.0 and 1.1
+- doc/eco1.rst: ECO 1, its gate-level plan, targets and frozen set
 - runs/: the run table and records
