@@ -11,7 +11,7 @@ Release 1.1 is ECO 1 on the 1.0 layout ("ECO 1: event counters cleared by a ring
 - RSP_DROPPED, PROTOCOL_ERR, FAULT_COUNT and PUT_ERR_COUNT (0x90 to 0x93) are read, write clears ("stpw interface", section Registers). To read a counter and clear it, firmware sends the clear only once the read's answer has come back.
 - The outline, pins, pin order, LEF abstract, supply grid and clock tree are those of 1.0, and views/eco1/stpw.lef equals views/stpw.lef. A top built on the 1.0 abstract needs no change of floorplan or routing.
 - Use the timing models in views/eco1 and the netlist, parasitics, constraints and GDS that ``make eco1-views`` writes to build/eco1/views. The models are written with each gate input on a shared net timed on its own, as sign-off times it, and agree with flat timing within 0.6 ps at every compared port. Allow 0.3 ps at the top on every port for the two timers' own difference in delay calculation.
-- The block's worst setup at SS is now a counter's increment through the new gate, and every port path and the clock insertion and skew are unchanged (r50).
+- The block's worst setup at SS is now a counter's increment through the new gate (+10.2 ps), and the port paths, clock insertion and skew, static drop (2.12% on VDD, 2.43% on VSS) and power (314.9 mW at TT) are those of 1.0 (r51 release run).
 
 Views
 -----

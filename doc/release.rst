@@ -1,17 +1,47 @@
-stpw release 1.0
-================
+stpw release notes
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 is the first change to stpw after release 1.0, made as an engineering change order on the signed-off 1.0 layout ("ECO 1: event counters cleared by a ring write"). A ring write to RSP_DROPPED, PROTOCOL_ERR, FAULT_COUNT or PUT_ERR_COUNT clears that counter, and nothing else changes: ports, other registers, latency, throughput, resets and scan stay as in 1.0, and so do the outline, pins, abstract and clock tree. "stpw integration guide", section Release 1.1, says what the chip team needs to change.
+
+The release is commit aaf4fc0. The closing run r51 built it from a clean checkout with build/ empty: ``make signoff SIGNOFF_ARGS=--record`` rebuilt 1.0, applied the ECO, ran every project check of both layouts, built the 1.1 views and ran the whole sign-off of signoff/stpw_eco1.toml. It ended SIGNOFF PASS with 30 checks passed and antenna, levels, faults and record not applicable, in 1 hour 54 minutes. The release run ``signoff run signoff/stpw_eco1.toml -j 4 --release`` on the same build, after the record was committed, ended SIGNOFF PASS in 81 minutes 47 seconds, with 31 checks passed and the record check 20 of 20. The worst slack is +10.2 ps of setup at SS (func) and +3.0 ps of hold at FF. runs/r51_closing_eco1.rst gives the report lines and the slack of each mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the ECO
+     - Planned
+     - r51
+   * - Cells added, removed, resized, moved (frozen check)
+     - 294, 588, 0 and 0 at most
+     - 147, 0, 0 and 0; the script also took out 140 fill cells and added 87 of its own, which the frozen check leaves out
+   * - Nets rerouted
+     - 302 at most (288 planned, and 5% for neighbours)
+     - 290
+   * - Frozen ports, pins, pin order, outline, clock tree, placement
+     - no change
+     - no change
+
+The views of 1.1 are in views/eco1 (LEF abstract, equal to 1.0's, and Liberty models at SS, TT and FF), and ``make eco1-views`` writes the netlist, SPEF, constraints and GDS to build/eco1/views. Sign-off's rebuilt check held views/eco1 to the views that r51 built. The models time each gate input on a shared net on its own, as sign-off does, and are within 0.6 ps of flat timing at every compared port. The 1.0 views stay in views/ as they were.
+
+Not run for 1.1: DRC on the other 640 windows, LVS with device extraction (as for 1.0), and 1.0's own sign-off (``make signoff-1.0``) on the rebuilt 1.0 layout, whose figures r51's project checks and r49's slack and electrical checks showed equal to r48's. The SRAM views are typical only, so every figure through a macro is an estimate.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of stpw to chip integration. It contains the RTL, the constraints, the flow that builds the routed block from them, the sign-off configuration and the hand-off views. The views are built from the final routed database of the closing sign-off run, and "stpw integration guide" says how to use them.
 
-Sign-off
---------
+Sign-off of 1.0
+~~~~~~~~~~~~~~~
 
 The release is commit 5374cea. The closing run r48 built it from a clean checkout with build/ empty, at 8 threads, and ran every project check, the views and the whole sign-off on that build with ``make signoff SIGNOFF_ARGS=--record``. It ended SIGNOFF PASS, with 29 checks passed and frozen, antenna, levels, faults and record not applicable, in 112 minutes 48 seconds for the whole target. The release run then ran ``signoff run signoff/stpw.toml -j 4 --release`` on the same build, after the record of r48 had been committed. It ended SIGNOFF PASS in 100 minutes 45 seconds, with 30 checks passed, the record check 20 of 20 against the figures of r48, and frozen, antenna, levels and faults not applicable. The record of run r48 gives the report lines of both.
 
 The layout is that of r47c exactly: the same flow figures, clock report and sign-off timing. Sign-off's rebuilt check held the committed LEF and Liberty, which were refreshed from r47c, to the views that r48 rebuilt.
 
-Views and their targets
------------------------
+Views of 1.0
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +71,8 @@ Views and their targets
      - make compare-views
      - run record r48
 
-What was run and what was not
------------------------------
+What was run for 1.0 and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Every check of the sign-off command ran. Its DRC deck covered 160 of the die's 800 windows, and its LVS traced the GDS's metal and vias to the cells' pins without extracting devices, since the kit has no LVS deck for this flow.
 - The SRAM and register file macros have typical views only. Every figure through a macro, timing at SS and FF, power and the drop that their power causes, is an estimate.

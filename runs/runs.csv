@@ -66,3 +66,5 @@ r49,final,738aa3e,5.1,,5.0,4223,0,19521,123507,17.7,make gds from a clean build 
 r49,sign-off,738aa3e,15.9,,3.0,,,,,,signoff --only slack and electrical: worst paths by mode and corner; audit alone 4489 s; patience 5
 r50,eco,92a61fa,2.5,,5.0,,0,19535,123654,17.8,ECO 1 on the r49 layout: 147 logic cells; 4 attempts; nets rerouted 290; make eco1-equiv EQUIVALENT
 r50,sign-off,92a61fa,10.2,,3.0,,,,,,stpw_eco1 --only slack electrical frozen equiv rtl: all passed; frozen 147 added 0 removed 0 resized 0 moved 290 nets
+r51,sign-off,aaf4fc0,10.2,,3.0,4223,0,19535,97617,17.8,make signoff SIGNOFF_ARGS=--record on a clean checkout: 1.0 rebuilt as r48; ECO 1; stpw_eco1 SIGNOFF PASS 30 passed in 1:54:12
+r51,release,aaf4fc0,10.2,,3.0,,0,19535,97617,,signoff stpw_eco1 --release on the r51 build: SIGNOFF PASS 31 passed; record 20/20; 81 min 47 s

@@ -6,7 +6,7 @@ stpw is the store-to-put window cache of an HPC network adapter. Host stores to 
 
 The picture shows the floorplan of the closing run's layout (r48): the four bank blocks of data macros at the north and south edges with their channels, the window table in the north gap, the store register files in the south gap, and the standard cells coloured by top-level unit. doc/layout_routed.png shows the routed block and doc/layout_congestion.png the global route's overflow.
 
-**Release 1.1.** Release 1.1 is ECO 1 on the signed-off 1.0 layout ("ECO 1: event counters cleared by a ring write", doc/eco1.rst): a ring write to RSP_DROPPED, PROTOCOL_ERR, FAULT_COUNT or PUT_ERR_COUNT clears that counter. The 1.0 RTL, bench and flow scripts are unchanged, so make still rebuilds the 1.0 layout. eco/ holds the RTL and bench patches, which make applies to a copy under build/eco1, and eco/eco1.tcl, which edits the final routed 1.0 database at gate level: 147 new cells in the fill beside their loads, no cell of 1.0 moved, resized or removed, 290 nets rerouted (r50). The ECO layout has its own sign-off configuration, signoff/stpw_eco1.toml, with the same limits, a [frozen] table and the ECO's targets, and its own views in views/eco1. In r50 it passed sign-off's slack, electrical, frozen, equiv and rtl checks, and the patched bench, coverage and mutants passed on the patched RTL. Release 1.1 is not signed off until its closing run is recorded.
+**Release 1.1.** Release 1.1 is ECO 1 on the signed-off 1.0 layout ("ECO 1: event counters cleared by a ring write", doc/eco1.rst): a ring write to RSP_DROPPED, PROTOCOL_ERR, FAULT_COUNT or PUT_ERR_COUNT clears that counter. The 1.0 RTL, bench and flow scripts are unchanged, so make still rebuilds the 1.0 layout. eco/ holds the RTL and bench patches, which make applies to a copy under build/eco1, and eco/eco1.tcl, which edits the final routed 1.0 database at gate level: 147 new cells in the fill beside their loads, no cell of 1.0 moved, resized or removed, 290 nets rerouted (r50). The ECO layout has its own sign-off configuration, signoff/stpw_eco1.toml, with the same limits, a [frozen] table and the ECO's targets, and its own views in views/eco1. The closing run r51 (commit aaf4fc0, clean checkout, build/ empty) ran `make signoff SIGNOFF_ARGS=--record`: the rebuilt 1.0 layout gave r48's figures (97,727 cells in synthesis, +12.8 ps after the tree, 4,223 tracks of overflow, +5.1 ps final, 123,507 cells), every project check of both layouts passed, `make eco1-equiv` proved the ECO netlist EQUIVALENT to the patched RTL, and sign-off of stpw_eco1 ended SIGNOFF PASS with 30 checks passed in 1 hour 54 minutes. The release run (`signoff run signoff/stpw_eco1.toml -j 4 --release`) then ended SIGNOFF PASS with 31 checks passed and record 20 of 20 in 82 minutes. Release 1.1 is signed off. Its worst slack is +10.2 ps of setup at SS and +3.0 ps of hold at FF (runs/r51_closing_eco1.rst). The overflow row stays the only pending row.
 
 **Status of 1.0.** The block is signed off. The closing run r48 (commit 5374cea, clean checkout, build/ empty) ran `make signoff SIGNOFF_ARGS=--record`: every project check passed, `make equiv` included, the views were built, and the sign-off run on the same build ended SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record not applicable) in 112 minutes for the whole target. The release run on the same build (`signoff run signoff/stpw.toml -j 4 --release`, 100 minutes 45 seconds) also ended SIGNOFF PASS, with 30 checks passed and record 20 of 20 against the record of r48. runs/r48_closing_signoff.rst has the report lines and runs/signoff.csv the recorded figures.
 
