@@ -96,11 +96,11 @@ Targets, from this plan, before the first ECO run:
      - Target
      - From the plan
    * - cells_added
-     - 294 at most
-     - 147 logic cells, and at most one filler cell of the script's own for each of them
+     - 147 at most
+     - 147 logic cells. The frozen check counts no fill cell, so the fill that the script adds is not in this figure
    * - cells_removed
-     - 588 at most
-     - fill cells only, at most four under each new cell
+     - 0
+     - no cell of 1.0 is removed. The fill cells that the script takes out are not counted either
    * - cells_resized
      - 0
      - no cell of 1.0 is resized
@@ -112,6 +112,8 @@ Targets, from this plan, before the first ECO run:
      - the 288 nets whose pins change, and up to 5% more for wires of neighbouring nets that the router moves
 
 The first draft of this table gave nets_rerouted 288 at most. The review (row K2 of "Design review") showed that the router moves a few neighbouring wires, which the first trials of the script also did (289 to 298 nets), so the allowance was added before the run that the release rests on.
+
+The release itself was signed off with looser bars on the first two rows, 294 cells added and 588 removed, which were meant to cover the fill cells under and beside the new cells. The frozen check counts no fill cell, so those bars would have passed an ECO that removed cells of 1.0 or added logic beyond the plan. They were set to 147 and 0 after the release. The release's figures (147 added and 0 removed, run r51) meet them unchanged.
 
 Frozen set
 ----------

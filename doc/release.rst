@@ -15,7 +15,7 @@ The release is commit aaf4fc0. The closing run r51 built it from a clean checkou
      - Planned
      - r51
    * - Cells added, removed, resized, moved (frozen check)
-     - 294, 588, 0 and 0 at most
+     - 147, 0, 0 and 0 at most
      - 147, 0, 0 and 0; the script also took out 140 fill cells and added 87 of its own, which the frozen check leaves out
    * - Nets rerouted
      - 302 at most (288 planned, and 5% for neighbours)
@@ -23,6 +23,12 @@ The release is commit aaf4fc0. The closing run r51 built it from a clean checkou
    * - Frozen ports, pins, pin order, outline, clock tree, placement
      - no change
      - no change
+
+The release was signed off with looser bars of 294 cells added and 588 removed, meant for fill cells, which the frozen check does not count. The bars in signoff/stpw_eco1.toml were tightened to 147 and 0 after the release, as the table gives them, and the release's figures meet them unchanged.
+
+A clean ``make signoff`` of c90ae5b (the release with its records) was made on another machine of the same kind, from a new clone with build/ empty. It passed every project check of the rebuilt 1.0 layout and of the ECO layout, and sign-off ended SIGNOFF PASS with 31 checks passed and record 20 of 20, exit 0, in 2 hours 19 minutes for the whole target. Its figures equal r51's: setup +10.157 ps, hold +3.025 ps, 314.9 mW, 97,617 cells in the patched synthesis and a die of 75,369 um2. The constraint audit took 7,226 s within patience 5, and DRC 5,103 s against 3,856 s in r51, so that machine ran about 1.3 times slower. A machine twice as slow is still untried.
+
+Its rtl check, like r51's, noted that 7 of 92,832 compare points rest on 20,000 random cycles: the next states of u_get_tracker.spare_q and u_store_buffer.open_count_q[5:0]. Sign-off's equiv check proved those registers equal to the synthesis of the patched RTL one by one, and eco1-equiv proved every output and macro input equal to the patched RTL's, with registers not paired. No run proved those seven next states equal to the RTL's one by one (runs/r51_closing_eco1.rst).
 
 The views of 1.1 are in views/eco1 (LEF abstract, equal to 1.0's, and Liberty models at SS, TT and FF), and ``make eco1-views`` writes the netlist, SPEF, constraints and GDS to build/eco1/views. Sign-off's rebuilt check held views/eco1 to the views that r51 built. The models time each gate input on a shared net on its own, as sign-off does, and are within 0.6 ps of flat timing at every compared port. The 1.0 views stay in views/ as they were.
 

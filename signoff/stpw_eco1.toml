@@ -14,15 +14,15 @@ gds = "build/eco1/final.gds"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Targets of the ECO, from its gate-level plan: 147 logic cells and at most one fill cell of its own for each,
-# at most four fill cells taken out under each, and no cell of 1.0 resized or moved
+# Targets of the ECO, from its gate-level plan: its 147 logic cells, and no cell of 1.0 removed, resized or moved.
+# The frozen check counts no fill cell, so the fill that the script takes out and adds is in no figure.
 [[goal]]
 figure = "cells_added"
-max = 294
+max = 147
 
 [[goal]]
 figure = "cells_removed"
-max = 588
+max = 0
 
 [[goal]]
 figure = "cells_resized"
