@@ -49,7 +49,7 @@ Constraint audit
 
 On another machine of the same kind, about half as fast (DRC 8,359 s against 3,787 s in r48), a clean ``make signoff`` of 738aa3e measured every figure of r48, but the audit of func at SS ran past its 180 minutes (patience 3 on the 60-minute default), and sdc, constrained, exceptions and clocks ended ERROR. In r48 the sdc check took 6,042 s.
 
-The audit runs on one thread for each mode and traces the paths from every port twice, before and after the exceptions, one port at a time: 2,533 ports. The effective constraints hold 8,464 lines, mostly the delay of each port with its reference pin, and every trace warns once that core_clk and ring_clk have no common period. A script of the project's own (not committed) timed the same path search on the r49 layout at SS, from 22 ports, with three versions of the functional constraints:
+The audit runs on one thread for each mode and traces the paths from every port twice, before and after the exceptions, one port at a time: 2,533 ports. The effective constraints hold 8,464 lines, mostly the delay of each port with its reference pin, and every trace warns once that core_clk and ring_clk have no common period. A first form of scripts/profile_port_paths.tcl, not committed, timed the same path search on the r49 layout at SS, from 22 ports, with three versions of the functional constraints. It read sign-off's own copy of the layout and its SS extraction:
 
 .. list-table::
    :header-rows: 1
@@ -64,5 +64,19 @@ The audit runs on one thread for each mode and traces the paths from every port 
      - the same
 
 So the time goes into the search itself, about a second a port on this layout, and neither the reference pins nor the clocks' missing common period adds to it. Neither change times the same paths (the first moves every port budget off the mean clock arrival, the second times the ring at 235 MHz), and neither was kept. The constraints stay as they are. Run alone, with func and shift side by side, the audit took 4,489 s on this machine (sdc, constrained, exceptions and clocks, 21, 19, 3 and 16 items passed).
+
+The committed script reruns the finding from the repository on the 1.0 layout of the build (build/flow/final.def, byte for byte the layout that sign-off read in r49). It extracts the wires as flow/views_parasitics.tcl does, which is sign-off's way, loads the LVT and SLVT libraries at SS, reads the constraints given by PROFILE_SDC and times the search from the six named ports and every 400th input port in sorted order. The two variants are made from the committed constraints by sed:
+
+::
+
+    export PLATFORM_DIR=$FLOW_HOME/platforms/asap7 MACRO_NAMES="fakeram7_64x256 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64"
+    mkdir -p build/profile_ports
+    sed 's/\[at_mean_arrival \(core\|ring\)_clk\]/[list -clock \1_clk]/' constraints/stpw_func.sdc > build/profile_ports/clock_only.sdc
+    sed 's/-name ring_clk -period 4000 /-name ring_clk -period 4254 /' constraints/stpw_func.sdc > build/profile_ports/ring_period.sdc
+    PROFILE_SDC=constraints/stpw_func.sdc openroad -no_init -threads 1 -exit scripts/profile_port_paths.tcl
+    PROFILE_SDC=build/profile_ports/clock_only.sdc openroad -no_init -threads 1 -exit scripts/profile_port_paths.tcl
+    PROFILE_SDC=build/profile_ports/ring_period.sdc openroad -no_init -threads 1 -exit scripts/profile_port_paths.tcl
+
+Run side by side on the r51 build of 1.0, the three took 281, 226 and 271 s, of which 118, 68 and 113 s went into reading the constraints and the first update. The search from an ordinary port took 1.1 to 2.5 s in every version (net_cmd_ready 1.3, 1.9 and 2.0 s; host_cpl_ready 2.5, 2.3 and 2.1 s), with no pattern across the versions, a little more than the first form's since the runs shared the machine. The search from core_clk, and from the port searched right after it, took about 25 s in every version; the first form showed the same pair (22 and 21 s), which the table above leaves out. The warning about the missing common period comes once a search with the committed constraints only. The finding stands: neither the reference pins nor the common period changes the time of the search.
 
 signoff/stpw.toml and signoff/stpw_eco1.toml set patience 5, which gives each tool 300 minutes: a machine twice as slow needs 150 to 200 minutes for the audit, from its 4,489 s alone in r49 and its 6,042 s beside the other checks in r48. No run on such a machine has shown it yet.
