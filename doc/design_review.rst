@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows V1 to V6 from the second. Rows C1 and C2 came from the timing closure of the layout, where a timing report is the failing case. Rows E1 to E7 came from a review of the egress queues (section Egress queues of "stpw specification") against the requirements and the specification, before their RTL was written. Its timing figures are the synthesis estimate of the layout for a draft of the change. Rows K1 to K7 came from a review of ECO 1 ("ECO 1: event counters cleared by a ring write") against the requirements, the specification and the 1.0 layout, before the ECO layout that the release rests on was built. Rule numbers refer to section Ordering rules of "stpw specification".
+The architecture in "stpw specification" was reviewed against the block's requirements alone before any design work began, and a second pass reviewed it again later. Each finding below comes with a concrete failing case. Rows R1 to R15 are from the first pass and rows V1 to V6 from the second. Rows C1 and C2 came from the timing closure of the layout, where a timing report is the failing case. Rows E1 to E7 came from a review of the egress queues (section Egress queues of "stpw specification") against the requirements and the specification, before their RTL was written. Its timing figures are the synthesis estimate of the layout for a draft of the change. Rows K1 to K7 came from a review of ECO 1 ("ECO 1: event counters cleared by a ring write") against the requirements, the specification and the 1.0 layout, before the ECO layout that the release rests on was built. Rows P1 to P5 came from a review of ECO 2 ("ECO 2: spare cells") against the requirements, the specification and the 1.1 layout, its placement, congestion and worst paths, before the layout that release 1.2 rests on was built. Its slack figures are estimates from the 1.1 extraction with the added cell and wire delay. Rule numbers refer to section Ordering rules of "stpw specification".
 
 The last column names the testbench run (by its plusargs), the flow run or the protocol model that checks the fix. The results of those runs are kept with the run records, not here.
 
@@ -199,3 +199,28 @@ The last column names the testbench run (by its plusargs), the flow run or the p
      - Low
      - eco/bench.patch was added. Its counter cases run at the end of run test=ring, since sign-off takes twelve runs at most.
      - Sign-off bench, coverage and mutants on signoff/stpw_eco1.toml
+   * - P1
+     - The plan gave no price for a spare, and a fix on a thin path cannot be made on one at 709 ps. A change to the D input of u_window_table.put_err_q[13], made as ECO 1 made it, has +10.2 ps in 1.1. With the nearest AND2 of a group (8 um from the ECO 1 gate and 12 um from the flop) in series, the path ends near -29 ps at SS. A qualifier on u_get_tracker.candidate_valid_q (+17.4 ps) through the nearest AND2, 24 um from its driver, ends near -42 ps. 975 endpoints have less than 40 ps at SS.
+     - High
+     - The plan gives each spare's delay at SS and the price of a detour, and says that a fix on an endpoint below that slack is made on an input with slack or in the base layers. For the counters that is the clear side of the ECO 1 gates, with 229 to 260 ps. The spare list gives the worst setup slack of the registers within 20 um of each group.
+     - The slack column of views/eco2/stpw_spares.tsv, written by make eco2
+   * - P2
+     - One more register stage can fail hold at FF, and a group held nothing to pad it. A spare flop clocked from its nearest leaf behind u_get_tracker.state_q[51] has -2.6 ps of hold at FF, and one behind u_net_if.held_valid_q -14.4 ps, since the spare's leaf arrives 35 to 38 ps after the source register's.
+     - Medium
+     - Each group holds an HB2xp67 (about 30 ps at FF) for the D side of a new stage, and the plan says that every stage built on a spare flop is timed for hold at FF.
+     - Sign-off hold (func, FF) of the first metal-only ECO
+   * - P3
+     - 102 of the 155 spare flops took a gated leaf. The flop of the group at row 8, column 10 took a leaf behind the capture gate of store entry 56, so a stage built on it loads only when that entry captures, while an ungated leaf was 2.9 um away. A leaf must also not slow paths that its registers launch, not only those they capture.
+     - Medium
+     - The script takes the nearest ungated leaf within 15 um and a gated one only where none is near (44 flops of 155, in the bank channels and the gaps), and the spare list names the gate. The leaf rule reads the slack at each register's output as well as at its D pin.
+     - The clock_gate column of views/eco2/stpw_spares.tsv; sign-off setup and clocks on signoff/stpw_eco2.toml
+   * - P4
+     - The spare flop was a DFFHQNx1, which no scan chain can take, so a used one would break full scan for good and its logic would go untested.
+     - Medium
+     - The spare flop is an SDFHx1, the layout's scan flop, with D, SE and SI held at 0. A fix that uses it can join it to a chain by metal, and the plan states the coverage of a used flop until it does.
+     - make eco2-scan-shift (the 1.1 chains unchanged)
+   * - P5
+     - The plan said that the script fails if a wire of 1.1 moves, while its target kept 5% for neighbours that the router moves. With 147 cells ECO 1 still moved two nets of 1.0 after four attempts, and ECO 2 places over 2,000 cells.
+     - Medium
+     - The script holds every wire of 1.1 but the clock leaves that gain a flop as special nets during its route, so none can move, and places a spare elsewhere where its pin has no way in or its route leaves a violation. The allowance was dropped from the target.
+     - The ECO run (FLW-0973 and FLW-0976), frozen check (nets_rerouted, clock_tree)
