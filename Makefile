@@ -270,7 +270,7 @@ picture: $(RESULTS)/6_final.odb
 
 # Release 1.0: the project's own checks of the layout and its netlist, the hand-off views, then the full sign-off
 # of the GDS, which holds the committed views to the rebuilt ones. make signoff, for the current release, is in
-# eco/eco1.mk.
+# eco/eco2.mk, and make signoff-1.1 in eco/eco1.mk.
 # Every check runs, and the target fails if any of them failed. SIGNOFF_ARGS may add --record or --release,
 # one at a time: the release bars compare the figures with the record.
 PROJECT_CHECKS := check-floorplan check-flow check-gates check-route check-rules check-final report-clock equiv scan-shift reset-x
@@ -319,6 +319,10 @@ ci:
 	$(MAKE) eco1-check-route
 	$(MAKE) eco1-equiv
 	$(MAKE) test-eco1-check
+	$(MAKE) eco2-layout
+	$(MAKE) eco2-check-route
+	$(MAKE) eco2-equiv
+	$(MAKE) test-eco2-check
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)
@@ -347,3 +351,6 @@ test-gate-checks: $(GATE_DATABASE)
 
 # ECO 1 and release 1.1
 include $(ROOT)/eco/eco1.mk
+
+# ECO 2 and release 1.2
+include $(ROOT)/eco/eco2.mk

@@ -160,4 +160,4 @@ The first draft of the plan had ten spares in a group (a DFFHQNx1 flop and no de
 Frozen set
 ----------
 
-signoff/stpw_eco2.toml compares the 1.2 layout with the final routed 1.1 layout (its DEF) and keeps ports, pins, pin_order, outline, clock_tree, placement and logic. Its except names spare_*, the spare and tie cells, because they are new cells that no 1.1 cell or net feeds, and the spare flops are new sinks of the clock tree. Sign-off's equiv check compares the 1.2 netlist with the synthesis of the 1.1 patched RTL, and its rtl check with the patched RTL. make eco2-equiv runs eqcheck on the 1.2 routed netlist against the patched RTL.
+signoff/stpw_eco2.toml compares the 1.2 layout with the final routed 1.1 layout (its DEF) and keeps ports, pins, pin_order, outline, clock_tree, placement and logic. Its except names spare_*, the spare and tie cells, because they are new cells that no 1.1 cell or net feeds, and the spare flops are new sinks of the clock tree. Sign-off's equiv check compares the 1.2 netlist with the synthesis of the 1.1 patched RTL, and its rtl check with the patched RTL. make eco2-equiv runs the equivalence checker of make equiv on the 1.2 routed netlist against the patched RTL.

@@ -16,7 +16,7 @@ ECO1_AS_BUILD = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_RESUL
 # Rules of the ECO, left out where its own layout stands in as the build for the 1.0 report targets
 ifneq ($(abspath $(BUILD)),$(ECO1_BUILD))
 
-.PHONY: signoff eco1-sources eco1-synth eco1 eco1-layout eco1-check-route eco1-check-final eco1-report-clock eco1-check-rules eco1-equiv \
+.PHONY: signoff-1.1 eco1-sources eco1-synth eco1 eco1-layout eco1-check-route eco1-check-final eco1-report-clock eco1-check-rules eco1-equiv \
 	eco1-scan-shift eco1-reset-x eco1-views eco1-views-commit eco1-compare-views eco1-checks test-eco1-check eco1-picture
 
 # Patched copy of the sources
@@ -126,7 +126,7 @@ eco1-compare-views: $(ECO1_BUILD)/final.gds
 
 # Release 1.1: the 1.0 layout and its checks, the ECO and the checks of its layout, the views of 1.1, then the full
 # sign-off of the ECO layout. Every check runs, and the target fails if any of them failed.
-signoff: $(BUILD)/final.gds $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/synth/$(DESIGN_NAME).v
+signoff-1.1: $(BUILD)/final.gds $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/synth/$(DESIGN_NAME).v
 	@[ "$(BUILD)" = "$(ROOT)/build/flow" ] || { echo "signoff/stpw_eco1.toml reads build/flow and build/eco1, not $(BUILD)"; exit 1; }
 	@status=0; failed=""; \
 	for check in $(PROJECT_CHECKS) $(ECO1_CHECKS); do \

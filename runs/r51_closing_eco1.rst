@@ -87,7 +87,7 @@ The rtl check's report (build/signoff/stpw_eco1/report.json of the release run, 
     not a full proof: 7 of 92832 compare points rest on 20000 random cycles (u_get_tracker.spare_q,
     u_store_buffer.open_count_q[0], u_store_buffer.open_count_q[1] and 4 more)
 
-The seven points are u_get_tracker.spare_q and u_store_buffer.open_count_q[5:0], the next states that the rtl check could not decide against the patched RTL. Its 64 random runs of 20,000 cycles found no difference. Two proofs cover them in part. Sign-off's equiv check proved the next state of all 28,364 registers of the ECO netlist, these seven among them, equal to the synthesis of the patched RTL, register by register. eco1-equiv (eqcheck, EQUIVALENT, exit 0) proved every output and macro input of the ECO netlist equal to the patched RTL's in every cycle, with the registers not paired one to one. No run proved the next state of these seven registers equal to the RTL's one by one.
+The seven points are u_get_tracker.spare_q and u_store_buffer.open_count_q[5:0], the next states that the rtl check could not decide against the patched RTL. Its 64 random runs of 20,000 cycles found no difference. Two proofs cover them in part. Sign-off's equiv check proved the next state of all 28,364 registers of the ECO netlist, these seven among them, equal to the synthesis of the patched RTL, register by register. eco1-equiv (EQUIVALENT, exit 0) proved every output and macro input of the ECO netlist equal to the patched RTL's in every cycle, with the registers not paired one to one. No run proved the next state of these seven registers equal to the RTL's one by one.
 
 The constraint audit took 5,932 s beside the other checks, within the 300 minutes that patience 5 gives it. runs/signoff.csv holds the 18 figures that the run recorded for stpw_eco1.
 
