@@ -135,6 +135,15 @@ def read_chains(path):
 
 def match_chains(chains, text):
     scan_flops = set(name.lstrip("\\") for name in re.findall(r"^ SDFHx\d_ASAP7_75t_R (\S+) +\(", text, re.M))
+
+    # Spare flops stand off the chains with scan enable held at 0 by their group's tie cell
+    spares = {name for name in scan_flops if re.fullmatch(r"spare_r\d+_c\d+_flop", name)}
+    for name in spares:
+        enable = re.search(rf"^ SDFHx\d_ASAP7_75t_R {name} \([^;]*?\.SE\((\S+?)\)", text, re.M)
+        tie = f"{name[:-len('_flop')]}_zero"
+        if not enable or enable.group(1) != tie or not re.search(rf"^ TIELOx\d_ASAP7_75t_R \S+ \(\.L\({tie}\)\)", text, re.M):
+            raise CheckError(f"spare flop {name} has scan enable on {enable.group(1) if enable else 'no net'}, not on a net of a TIELO cell")
+    scan_flops -= spares
     listed = [name for chain in chains for name in chain["flops"]]
     absent = [name for name in listed if name not in scan_flops]
     if absent:
@@ -145,7 +154,8 @@ def match_chains(chains, text):
     unlisted = len(scan_flops) - len(listed)
     if unlisted:
         raise CheckError(f"{unlisted} scan flops of the netlist are on no chain")
-    print(f"  {len(listed)} scan flops, every one on exactly one chain", flush=True)
+    print(f"  {len(listed)} scan flops, every one on exactly one chain; {len(spares)} spare flops off the chains, scan enable on their tie nets",
+          flush=True)
 
 
 def write_chain_table(chains, path):

@@ -68,16 +68,27 @@ if {[info exists ::env(CLOCK_SPEF_SLOW)] && [info exists ::env(CLOCK_SPEF_FAST)]
   read_spef -corner fast $::env(CLOCK_SPEF_FAST)
   set parasitics "extracted"
 } elseif {[info exists ::env(CLOCK_EXTRACT)]} {
-  # The extraction must reach the timer, or the timer sees the pins' capacitance alone: nearly every driver
-  # must be annotated with extracted wires
+  # The extraction must reach the timer, or the timer sees the pins' capacitance alone: nearly every routed net
+  # of a sample must carry extracted wire capacitance. Outputs on no net, such as those of spare cells, have no
+  # wire to extract and are not sampled.
   if {[catch {extract_for_timing $platform/rcx_patterns.rules} message]} { give_up "cannot extract the wires: $message" }
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
-    give_up "no count of unannotated drivers after extraction"
+  set routed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [regexp {[][\\*?]} [$net getName]]} continue
+    lappend routed [$net getName]
   }
-  set drivers [llength [get_nets *]]
-  if {$unannotated > 0.01 * $drivers} {
-    give_up "$unannotated of about $drivers drivers have no extracted wires, so the timer would see pins alone"
+  if {![llength $routed]} { give_up "no routed nets to extract, so the timer would see pins alone" }
+  set step [expr {max(1, [llength $routed] / 200)}]
+  set sampled 0
+  set bare 0
+  for {set at 0} {$at < [llength $routed]} {incr at $step} {
+    with_output_to_variable text { report_net [get_nets [lindex $routed $at]] }
+    if {![regexp {Wire capacitance: ([\d.]+)} $text match wire]} { give_up "no wire capacitance for net [lindex $routed $at]" }
+    incr sampled
+    if {$wire == 0} { incr bare }
+  }
+  if {$bare > 0.01 * $sampled} {
+    give_up "$bare of $sampled routed nets sampled have no extracted wire capacitance, so the timer would see pins alone"
   }
   set parasitics "extracted from the routed wires"
 } else {

@@ -78,6 +78,13 @@ expect_failure reset_output_x "unknown or wrong control outputs" -- \
     $check reset-x --netlist "$work/open_output.v" --work "$work/open_output"
 grep -q "host_cpl_valid is x" "$work/reset_output_x.log" || { echo "test reset_output_x: FAILED, no miss on host_cpl_valid"; failed=$((failed + 1)); }
 
+# Add a spare flop whose scan enable is the port, not a tie net
+sed '$ d' "$layout" > "$work/loose_spare.v"
+printf ' SDFHx1_ASAP7_75t_L spare_r99_c99_flop (.CLK(core_clk),\n    .D(scan_en),\n    .SE(scan_en),\n    .SI(scan_en));\nendmodule\n' >> "$work/loose_spare.v"
+tail -1 "$layout" | grep -q "^endmodule" || { echo "test loose_spare: FAILED, the netlist does not end with endmodule"; failed=$((failed + 1)); }
+expect_failure loose_spare "spare flop spare_r99_c99_flop has scan enable on scan_en" -- \
+    $check scan-shift --netlist "$work/loose_spare.v" --chains "$chains" --work "$work/loose_spare"
+
 # A chain file of another layout, a missing simulator, a time-out and a run that prints nothing
 awk '/^chain 3 / {print; getline; print "  u_other_layout.flop_q"; next} {print}' "$chains" > "$work/other_chains.txt"
 expect_failure other_chains "chain flops are not in the netlist" -- \
