@@ -97,11 +97,9 @@ ECO2_CHECKS := eco2-check-route eco2-check-spares eco2-check-final eco2-report-c
 eco2-checks:
 	@status=0; for check in $(ECO2_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-# The spare groups highlighted over the placement density of the whole block
+# The spare groups over the layout
 eco2-picture: $(ECO2_BUILD)/final.def
-	PICTURE_DEF=$(ECO2_BUILD)/final.def PICTURE_PNG=$(ROOT)/doc/layout_eco2.png PICTURE_RESOLUTION=0.35 \
-	PICTURE_HIGHLIGHT='spare_*' PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" \
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit $(ROOT)/scripts/layout_picture.tcl > $(ECO2_BUILD)/picture.log 2>&1
+	python3 $(ROOT)/eco/spares_picture.py $(ECO2_BUILD)/final.def $(SPARE_PLAN) $(ROOT)/doc/layout_eco2.png $(SPARE_LEFS)
 
 # Views of release 1.2, from the ECO layout, with the spare list
 ECO2_VIEWS = BUILD=$(ECO2_BUILD) VIEWS_DATABASE=$(ECO2_RESULTS)/6_final.odb VIEWS_DEF=$(ECO2_BUILD)/final.def \

@@ -539,6 +539,7 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Write the spare list
 set list_file [open $::env(SPARE_LIST) w]
+puts $list_file "# Spare cells of stpw release 1.2, written by eco/eco2.tcl (make eco2); views/eco2/stpw_spares.tsv is this file,\n# copied by make eco2-views-commit. Places are the lower left corners in um, inputs are held by the tie nets.\n# Slack is the worst setup slack at SS of the 1.1 registers within 20 um of the group's grid point, on the flow's extraction."
 puts $list_file "# name\tkind\tcell\tx_um\ty_um\torient\tinputs\toutput\tclock_leaf\tclock_gate\tsetup_slack_within_20um_ps"
 set room {}
 dict for {group point} $plan_points { dict set room $group [nearby_setup {*}$point] }
