@@ -68,3 +68,5 @@ r50,eco,92a61fa,2.5,,5.0,,0,19535,123654,17.8,ECO 1 on the r49 layout: 147 logic
 r50,sign-off,92a61fa,10.2,,3.0,,,,,,stpw_eco1 --only slack electrical frozen equiv rtl: all passed; frozen 147 added 0 removed 0 resized 0 moved 290 nets
 r51,sign-off,aaf4fc0,10.2,,3.0,4223,0,19535,97617,17.8,make signoff SIGNOFF_ARGS=--record on a clean checkout: 1.0 rebuilt as r48; ECO 1; stpw_eco1 SIGNOFF PASS 30 passed in 1:54:12
 r51,release,aaf4fc0,10.2,,3.0,,0,19535,97617,,signoff stpw_eco1 --release on the r51 build: SIGNOFF PASS 31 passed; record 20/20; 81 min 47 s
+r52,eco,uncommitted,2.4,,6.2,,0,19740,125669,17.5,ECO 2 trials on the r51 build: 2015 spare and tie cells; every 1.1 wire held; 5 attempts; 0 violations; flow extraction
+r52,sign-off,uncommitted,10.0,,3.1,,,,,,stpw_eco2 --only slack electrical equiv frozen goals: frozen 2015 added 0 removed 0 resized 0 moved 450 nets; goals failed on the draft target of 1860 cells
