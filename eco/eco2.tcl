@@ -13,18 +13,15 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Read the grid of the plan
-set groups {}
-set group_points {}
+set plan_points {}
 set plan [open $::env(SPARE_PLAN)]
 while {[gets $plan line] >= 0} {
   if {$line eq "" || [string match #* $line]} continue
   lassign [split $line \t] name x y
-  lappend groups [list $name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-  dict set group_points $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  dict set plan_points $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
 }
 close $plan
-if {![llength $groups]} { error "eco: the plan holds no group" }
-set plan_points $group_points
+if {![dict size $plan_points]} { error "eco: the plan holds no group" }
 
 # Cells of one group, in the order of placement: kind, cell, held inputs and the tie net that holds them.
 # Each input is held at its cell's non-controlling value, so that a fix can rewire one input alone.
@@ -79,13 +76,6 @@ proc net_shapes {net} {
     lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
   }
   return $shapes
-}
-
-proc mean_of {points} {
-  set sx 0.0
-  set sy 0.0
-  foreach point $points { set sx [expr {$sx + [lindex $point 0]}]; set sy [expr {$sy + [lindex $point 1]}] }
-  list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]
 }
 
 proc is_fill {inst} {
@@ -262,7 +252,7 @@ proc refill_plan {width} {
 # found a pin blocked
 set refill_price 300
 set abut_price 1000
-set crowded_price 5000
+set crowded_price 20000
 proc find_site {width tx ty {clear_m2 0}} {
   set best {}
   set best_cost Inf
@@ -450,7 +440,6 @@ utl::info FLW 985 "eco: cells with M2 shapes of their own: [join [dict keys $m2_
 # and place that cell elsewhere; the other cells keep their sites.
 set crowded {}
 set kept_places {}
-set blocked_cells {}
 
 for {set attempt 1} {1} {incr attempt} {
   open_attempt
@@ -462,8 +451,8 @@ for {set attempt 1} {1} {incr attempt} {
   set tie_nets {}
   set flop_leaf {}
   set places {}
-  foreach group $groups {
-    lassign $group group_name gx gy
+  dict for {group_name point} $plan_points {
+    lassign $point gx gy
     set one [odb::dbNet_create $block ${group_name}_one]
     set zero [odb::dbNet_create $block ${group_name}_zero]
     foreach net [list $one $zero] { $net setSigType SIGNAL; lappend tie_nets $net }
@@ -492,7 +481,7 @@ for {set attempt 1} {1} {incr attempt} {
   check_placement -verbose
   hold_net_layers [get_nets [lmap net $tie_nets { $net getName }]] M2-M4
   set touched [lsort -unique [dict values $flop_leaf]]
-  utl::info FLW 981 "eco: attempt $attempt, [llength $spare_cells] spare and tie cells in [llength $groups] groups, [llength $tie_nets] tie nets, [llength $touched] clock leaves"
+  utl::info FLW 981 "eco: attempt $attempt, [llength $spare_cells] spare and tie cells in [dict size $plan_points] groups, [llength $tie_nets] tie nets, [llength $touched] clock leaves"
 
   # Hold the wires of 1.1 as special nets while the new nets and the leaves' branches are routed
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
@@ -517,10 +506,9 @@ for {set attempt 1} {1} {incr attempt} {
     lassign [dict get $places $cell_name] x y
     lappend boxes [list $x $y [expr {$x + [[[$block findInst $cell_name] getMaster] getWidth]}] [expr {$y + $row_height - 1}]]
     dict unset kept_places $cell_name
-    lappend blocked_cells $cell_name
   }
   undo_attempt
-  foreach box $boxes { add_crowded {*}$box [expr {4 * $crowded_price}] }
+  foreach box $boxes { add_crowded {*}$box $crowded_price }
 }
 keep_attempt
 check_antennas -report_file $::env(REPORTS_DIR)/eco2_antennas.log
@@ -615,7 +603,7 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Fail on a result that the plan does not allow
 set failures {}
-set planned [expr {[llength $groups] * [llength $group_cells] / 4}]
+set planned [expr {[dict size $plan_points] * [llength $group_cells] / 4}]
 if {$added != $planned} { lappend failures "$added cells added, $planned planned" }
 if {$removed_logic || $resized || $moved} { lappend failures "cells of 1.1 removed, resized or moved" }
 set far 0
