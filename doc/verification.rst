@@ -284,6 +284,18 @@ The counter cases run in test=ring because sign-off takes twelve runs at most, a
 
 The tag sweep after a reset is reached only by releasing the reset about 0.6 ns before the station samples the clear's first word, which leaves the clear about three cycles inside the sweep. A STATUS read at the same timing shows the sweep in progress. A clear cannot land in the sweep of a descriptor write, since the ring handshake stays busy until that sweep ends. The model assumes that an event seen at the ports before a clear's frame is sent reaches its counter before the core takes the frame. A request held in the pipeline for longer than a frame, a FAULT_COUNT clear during a fence with traffic say, would break it, and no case does that.
 
+Release 1.2
+-----------
+
+ECO 2 adds spare cells and changes no RTL, bench or model, so the bench, coverage and mutants of 1.2 are those of the patched 1.1 sources, and sign-off's bench check on signoff/stpw_eco2.toml runs them again. No spare is connected to the function: each input is held by its group's tie cell and each output is open, and the spare flops are clocked with D, SE and SI held at 0. The layout checks show that:
+
+- eco2-equiv proves the 1.2 routed netlist equivalent to the patched RTL, and sign-off's equiv and rtl checks compare it with the patched synthesis and RTL
+- eco2-scan-shift shifts through the 64 chains of 1.1 unchanged, and finds the 155 spare flops off them with scan enable on a TIELO net
+- eco2-reset-x finds no control output unknown after reset
+- the spare check (eco2-check-spares) finds every planned spare at its place and within the plan's distance of every 1.1 cell
+
+No simulation drives a spare. A later ECO that connects spares is a functional change like ECO 1, with its own patch, bench run and equivalence check.
+
 Not covered
 -----------
 
