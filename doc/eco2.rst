@@ -155,6 +155,8 @@ Targets of the frozen check:
      - 465 at most
      - the 310 new tie nets and at most 155 clock leaf nets that gain a spare flop. The wires of every other net are held, so no allowance is kept for neighbours
 
+The closing run r53 measured 2,015 cells added, 0 removed, resized and moved, and 450 nets rerouted (310 tie nets and 140 clock leaves, since some leaves feed the flops of two or more groups), and every 1.1 standard cell within 24.1 to 25.9 um of a spare of each kind.
+
 The first draft of the plan had ten spares in a group (a DFFHQNx1 flop and no delay cell), 1,860 cells and 489 rerouted nets with a 5% allowance for neighbours that the router moves. The review (rows P2 to P5 of "Design review") and the first trials on the 1.1 layout changed the flop, added the delay cell and the preference for ungated leaves, and replaced the allowance by held wires, before the run that the release rests on.
 
 Frozen set

@@ -6,7 +6,7 @@ stpw is delivered as a hard block for the chip floorplan beside the PCIe Gen5 x1
 Release 1.2
 -----------
 
-Release 1.2 is ECO 2 on the 1.1 layout ("ECO 2: spare cells"). It adds 155 groups of spare cells in the base layers, so that a fix found after the base masks are made can be a change of the metal and via masks alone. The function is that of 1.1. For the chip, it changes this:
+Release 1.2 is ECO 2 on the 1.1 layout ("ECO 2: spare cells"). It adds 155 groups of spare cells in the base layers, so that a fix found after the base masks are made can be a change of the metal and via masks alone. The function is that of 1.1. It is commit 31f4b32, signed off by the closing run r53 and its release run ("stpw release notes", section Release 1.2). For the chip, it changes this:
 
 - The outline, pins, pin order, LEF abstract and supply grid are those of 1.0 and 1.1, and views/eco2/stpw.lef equals views/stpw.lef. No cell of 1.1 moved and no wire of 1.1 moved but the 140 clock leaves that gained a spare flop's branch.
 - Use the timing models in views/eco2 and the netlist, parasitics, constraints and GDS that ``make eco2-views`` writes to build/eco2/views. They agree with flat timing of the 1.2 layout within 0.6 ps at every compared port (``make eco2-compare-views`` on the r52 build), as the 1.1 models do with 1.1, and the same 0.3 ps margin at the top applies. The block's worst slack moved from 1.1's by 1.2 ps at most (run r52).

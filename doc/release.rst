@@ -1,6 +1,55 @@
 stpw release notes
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the signed-off 1.1 layout, as ECO 2 ("ECO 2: spare cells"), so that a fix found once the base-layer masks exist can be made in the metal and via masks alone. The function, the ports, pins, pin order, outline, LEF abstract and supply grid are those of 1.1, and no cell or wire of 1.1 moved but the 140 clock leaves that gained a spare flop's branch. "stpw integration guide", section Release 1.2, says what the chip team does with the spares.
+
+155 groups stand on an 18.9 um grid over the standard-cell area, the middle band, the bank channels and the gaps included. Each holds an SDFHx1 flop on its nearest clock leaf, an HB2xp67 delay cell, two INVx2, two NAND2x1, two NOR2x1, an AND2x2, an AO22x1 and a BUFx4f, all LVT, with their inputs held by a TIEHIx1 and a TIELOx1 at each gate's non-controlling value and their outputs open. The 1,705 spares are 1.4% of the 1.1 standard cells (1.6% with the 310 ties) and 1.0% of the cell area. views/eco2/stpw_spares.tsv lists them.
+
+The release is commit 31f4b32. The closing run r53 built it from a clean checkout with build/ empty: ``make signoff SIGNOFF_ARGS=--record`` rebuilt 1.0, applied ECO 1 and ECO 2, ran every project check of the 1.0 and 1.2 layouts, built the 1.2 views and ran the whole sign-off of signoff/stpw_eco2.toml. The rebuilt 1.0 layout gave r48's figures and ECO 1 r51's (147 logic cells, 0 removed, resized or moved, 290 nets). Sign-off ended SIGNOFF PASS with 30 checks passed and antenna, levels, faults and record not applicable, in 1 hour 37 minutes for the whole target. The release run ``signoff run signoff/stpw_eco2.toml -j 4 --release`` on the same build, after the record was committed (3e2948e), ended SIGNOFF PASS in 86 minutes 43 seconds, with 31 checks passed and the record check 20 of 20. runs/r53_closing_eco2.rst gives the report lines, and runs/r52_eco2.rst the trials that decided how the spares are routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the ECO
+     - Planned
+     - r53
+   * - Cells added, removed, resized, moved (frozen check)
+     - 2,015, 0, 0 and 0 at most
+     - 2,015, 0, 0 and 0; the script also took out 1,806 fill cells and added 1,630, which the frozen check leaves out
+   * - Nets rerouted
+     - 465 at most (310 tie nets and 155 clock leaves)
+     - 450 (310 tie nets and 140 clock leaves); every other wire of 1.1 was held
+   * - Frozen ports, pins, pin order, outline, clock tree, placement, logic
+     - no change but the spares
+     - no change but the spares (155 clock-tree and 155 logic changes, all of spare_* cells)
+   * - Largest distance from a 1.1 cell to a spare of each kind
+     - 33 um or less
+     - 24.1 (NAND2) to 25.9 um (AO22)
+
+Slack in the release run, against 1.1's (r51 release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF
+     - Hold SS, TT, FF
+   * - func
+     - +10.0, +97.0, +139.6 ps (1.1: +10.2, +97.3, +139.6)
+     - +9.6, +9.0, +3.1 ps (1.1: +10.8, +9.5, +3.0)
+   * - shift
+     - +3,367.6, +3,551.0, +3,651.2 ps (as 1.1)
+     - +9.6, +9.0, +3.1 ps (1.1: +10.8, +9.5, +3.0)
+
+The worst paths are 1.1's but for hold at TT, which moved to a scan input path into u_rsp_merge.fill_first_q. The static drop is 2.12% on VDD and 2.43% on VSS, as in 1.1, and the power 315.2 mW at TT against 314.9 mW. Clock skew and insertion are those of 1.1.
+
+The views of 1.2 are in views/eco2: the LEF abstract, equal to that of 1.0 and 1.1, the Liberty models at SS, TT and FF, and the spare list. ``make eco2-views`` writes the netlist, SPEF, constraints and GDS to build/eco2/views, and ``make eco2-compare-views`` found the models within 0.6 ps of flat timing at every compared port (on the r52 build). Sign-off's rebuilt check held views/eco2 to the views that r53 built.
+
+Not run for 1.2: DRC on the other 640 windows, LVS with device extraction (as for 1.0 and 1.1), and the own sign-offs of 1.0 and 1.1 (``make signoff-1.0``, ``make signoff-1.1``) on the rebuilt layouts, whose figures r53's project checks showed equal to r48's and r51's. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare, since none is connected to the function.
+
 Release 1.1
 -----------
 

@@ -70,3 +70,5 @@ r51,sign-off,aaf4fc0,10.2,,3.0,4223,0,19535,97617,17.8,make signoff SIGNOFF_ARGS
 r51,release,aaf4fc0,10.2,,3.0,,0,19535,97617,,signoff stpw_eco1 --release on the r51 build: SIGNOFF PASS 31 passed; record 20/20; 81 min 47 s
 r52,eco,uncommitted,2.4,,6.2,,0,19740,125669,17.5,ECO 2 trials on the r51 build: 2015 spare and tie cells; every 1.1 wire held; 5 attempts; 0 violations; flow extraction
 r52,sign-off,uncommitted,10.0,,3.1,,,,,,stpw_eco2 --only slack electrical equiv frozen goals: frozen 2015 added 0 removed 0 resized 0 moved 450 nets; goals failed on the draft target of 1860 cells
+r53,sign-off,31f4b32,10.0,,3.1,4223,0,19740,97617,17.5,make signoff SIGNOFF_ARGS=--record on a clean checkout: 1.0 rebuilt as r48; ECO 1 as r51; ECO 2 2015 cells 450 nets; stpw_eco2 SIGNOFF PASS 30 passed in 1:36:37
+r53,release,31f4b32,10.0,,3.1,,0,19740,97617,,signoff stpw_eco2 --release on the r53 build: SIGNOFF PASS 31 passed; record 20/20; 86 min 43 s
