@@ -20,6 +20,16 @@ package stpw_model_pkg;
   localparam bit [7:0] REG_PUT_ERR_COUNT = 8'h93;
   localparam bit [7:0] REG_STATUS = 8'h94;
 
+  // Event counters, in register order
+  localparam int COUNTERS = 4;
+  localparam int COUNT_RSP_DROPPED = 0;
+  localparam int COUNT_PROTOCOL_ERR = 1;
+  localparam int COUNT_FAULT = 2;
+  localparam int COUNT_PUT_ERR = 3;
+
+  // Event totals of the counters when a ring frame is sent
+  typedef bit [COUNTERS-1:0][63:0] marks_t;
+
   localparam bit [63:0] STREAM_CTRL_RESET = 64'h801;
   localparam bit [63:0] STORE_CTRL_RESET = 64'h20_0100;
 
@@ -89,6 +99,12 @@ package stpw_model_pkg;
     for (int i = 0; i < 64; i++)
       if (be[i] && a[8*i +: 8] !== b[8*i +: 8]) return 0;
     return 1;
+  endfunction
+
+  // Counter behind a register address, or -1
+  function automatic int counter_of(bit [7:0] address);
+    if (address >= REG_RSP_DROPPED && address <= REG_PUT_ERR_COUNT) return int'(address - REG_RSP_DROPPED);
+    return -1;
   endfunction
 
   function automatic bit [63:0] descriptor_word(descriptor_t d);
@@ -248,11 +264,15 @@ package stpw_model_pkg;
     key_t cmd_key[256];
     bit draining;
 
-    longint fault_low;
-    longint fault_high;
-    longint rsp_dropped;
-    longint protocol_err;
-    longint put_err;
+    // Counters as bounds: events_low counts the events that surely happened and events_high those that may have.
+    // A counter reads its events since the totals in zero_low and zero_high. A clear acts in the core somewhere
+    // between the sending of its frame and the taking of the next frame, so until then an event may fall on
+    // either side of it.
+    longint events_low[COUNTERS];
+    longint events_high[COUNTERS];
+    longint zero_low[COUNTERS];
+    longint zero_high[COUNTERS];
+    bit clear_pending[COUNTERS];
 
     bit tracing;
     key_t trace_key;
@@ -274,15 +294,40 @@ package stpw_model_pkg;
       write_pending = 0;
       draining = 0;
       foreach (cmd_live[t]) cmd_live[t] = 0;
+      foreach (events_low[i]) begin
+        events_low[i] = 0;
+        events_high[i] = 0;
+      end
       clear_counters();
     endfunction
 
     function void clear_counters();
-      fault_low = 0;
-      fault_high = 0;
-      rsp_dropped = 0;
-      protocol_err = 0;
-      put_err = 0;
+      foreach (events_low[i]) begin
+        zero_low[i] = events_low[i];
+        zero_high[i] = events_high[i];
+        clear_pending[i] = 0;
+      end
+    endfunction
+
+    // Count an event that surely happened, or one that may have
+    function void count(int index, bit surely, bit maybe);
+      if (surely) events_low[index]++;
+      if (maybe) events_high[index]++;
+      if (surely && clear_pending[index]) zero_low[index]++;
+    endfunction
+
+    function marks_t counter_marks();
+      marks_t marks;
+      foreach (events_high[i]) marks[i] = events_high[i];
+      return marks;
+    endfunction
+
+    function longint counter_low(int index);
+      return events_low[index] - zero_low[index];
+    endfunction
+
+    function longint counter_high(int index);
+      return events_high[index] - zero_high[index];
     endfunction
 
     function line_t remote_line(key_t key);
@@ -316,36 +361,40 @@ package stpw_model_pkg;
       return 2;
     endfunction
 
-    // Ring frame taken: an earlier write is applied by then
-    function void ring_taken(bit write, bit [7:0] address, bit [63:0] value);
+    // Ring frame taken: an earlier write is applied by then. Marks are the totals when the frame was sent.
+    // Events seen at the ports before that have reached the counters before the core takes the frame.
+    function void ring_taken(bit write, bit [7:0] address, bit [63:0] value, marks_t marks);
+      int index = counter_of(address);
       if (write_pending) begin
         cfg = next.copy();
         write_pending = 0;
       end
+      foreach (clear_pending[i]) clear_pending[i] = 0;
       if (write) begin
         next = cfg.copy();
         next.write(address, value);
         write_pending = 1;
       end
+      // Clear a counter, whatever the data
+      if (write && index >= 0) begin
+        zero_low[index] = events_low[index];
+        if (longint'(marks[index]) > zero_high[index]) zero_high[index] = marks[index];
+        clear_pending[index] = 1;
+      end
     endfunction
 
+    // Expected register value; a counter gives its lowest value, and its highest in high
     function bit [63:0] expected_read(bit [7:0] address, output bit [63:0] checked, output bit [63:0] high);
-      bit [63:0] value;
+      int index = counter_of(address);
+      longint low;
+      longint most;
       high = '0;
-      case (address)
-        REG_RSP_DROPPED: begin checked = '1; return 64'(rsp_dropped[31:0]); end
-        REG_PROTOCOL_ERR: begin checked = '1; return 64'(protocol_err[31:0]); end
-        REG_PUT_ERR_COUNT: begin checked = '1; return 64'(put_err[31:0]); end
-        REG_FAULT_COUNT: begin
-          checked = '1;
-          high = 64'(fault_high[31:0]);
-          return 64'(fault_low[31:0]);
-        end
-        default: begin
-          value = cfg.read(address, checked);
-          return value;
-        end
-      endcase
+      if (index < 0) return cfg.read(address, checked);
+      checked = '1;
+      low = counter_low(index);
+      most = counter_high(index);
+      high = 64'(most[31:0]);
+      return 64'(low[31:0]);
     endfunction
 
     // Host store taken
@@ -361,8 +410,7 @@ package stpw_model_pkg;
         return $sformatf("bench sent a store to 0x%0h while a register write that changes its outcome is pending", host_address);
       stores++;
       if (r[0].fault) begin
-        fault_low++;
-        fault_high++;
+        count(COUNT_FAULT, 1, 1);
         return "";
       end
       if (r[0].address[63:54] != 0) return "bench mapped a remote address above bit 53";
@@ -406,8 +454,7 @@ package stpw_model_pkg;
           trace(load.key[c], cycle, $sformatf("load %0d tag 0x%02h", seq, tag));
         end
       end
-      if (all_fault) fault_low++;
-      if (any_fault) fault_high++;
+      count(COUNT_FAULT, all_fault, any_fault);
       loads.push_back(load);
       load_count++;
       return load;
@@ -601,15 +648,15 @@ package stpw_model_pkg;
     function int response(longint cycle, bit [7:0] tag, bit err);
       stpw_line line;
       if (draining) begin
-        rsp_dropped++;
+        count(COUNT_RSP_DROPPED, 1, 1);
         return RSP_DROP;
       end
       if (!cmd_live[tag]) begin
         if (tag[7:6] == 2'b10) begin
-          protocol_err++;
+          count(COUNT_PROTOCOL_ERR, 1, 1);
           return RSP_PROTOCOL;
         end
-        rsp_dropped++;
+        count(COUNT_RSP_DROPPED, 1, 1);
         return RSP_DROP;
       end
       cmd_live[tag] = 0;
@@ -619,7 +666,7 @@ package stpw_model_pkg;
         line.live_puts--;
         line.last_ack = cycle;
         if (err) begin
-          put_err++;
+          count(COUNT_PUT_ERR, 1, 1);
           poisoned[cmd_key[tag]] = 1;
         end
         return RSP_PUT;

@@ -87,6 +87,11 @@ load_ff = 4.0
 figure = "bench_host_req_per_cycle"
 min = 0.99
 
+# Sustained host stores per cycle, each a whole line to a line of its own
+[[goal]]
+figure = "bench_store_req_per_cycle"
+min = 0.99
+
 # Sustained fills per cycle, against BANKS/4
 [[goal]]
 figure = "fill_rate_of_bank_share"
