@@ -1,4 +1,4 @@
-# Routing commands of the place-and-route tool for ECO 2
+# Routing commands of the place-and-route tool for the spare stage
 
 # Detailed route that reports the cells whose pins it found no way into (DRT-0073) instead of stopping; an empty
 # list means the route ran to its end
