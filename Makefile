@@ -44,7 +44,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all ci synth floorplan place cts route-global route final gds signoff signoff-1.0 early report report-cts report-shift report-clock report-final check-final report-hold-cts report-hold test-hold-cells check-rules check-route check-flow \
+.PHONY: all ci synth floorplan place cts route-global route final gds early report report-cts report-shift report-clock report-final check-final report-hold-cts report-hold test-hold-cells check-rules check-route check-flow \
 	check-floorplan test-check-floorplan test-layout-checks test-check-route check-gates test-gate-enables report-growth picture clean-flow FORCE
 all: place
 
@@ -268,28 +268,12 @@ picture: $(RESULTS)/6_final.odb
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(ROOT)/doc/layout_routed.png PICTURE_RESOLUTION=0.6 PICTURE_ROUTED=1 \
 	$(VIEW) $(ROOT)/scripts/layout_picture.tcl
 
-# Release 1.0: the project's own checks of the layout and its netlist, the hand-off views, then the full sign-off
-# of the GDS, which holds the committed views to the rebuilt ones. make signoff, for the current release, is in
-# eco/eco2.mk, and make signoff-1.1 in eco/eco1.mk.
-# Every check runs, and the target fails if any of them failed. SIGNOFF_ARGS may add --record or --release,
-# one at a time: the release bars compare the figures with the record.
+# The project's own checks of the flow's layout and its netlist, which make signoff in flow/spares.mk runs with
+# those of the layout with its spares
 PROJECT_CHECKS := check-floorplan check-flow check-gates check-route check-rules check-final report-clock equiv scan-shift reset-x
 SIGNOFF_ARGS ?=
-signoff-1.0: $(BUILD)/final.gds
-	@[ "$(BUILD)" = "$(ROOT)/build/flow" ] || { echo "signoff/stpw.toml reads build/flow, not $(BUILD)"; exit 1; }
-	@status=0; failed=""; \
-	for check in $(PROJECT_CHECKS); do \
-		echo "make signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
-	done; \
-	echo "make signoff: views"; \
-	$(MAKE) --no-print-directory views || { status=1; failed="$$failed views"; }; \
-	echo "make signoff: signoff run signoff/stpw.toml -j 4 $(SIGNOFF_ARGS)"; \
-	$(SIGNOFF) run signoff/stpw.toml -j 4 $(SIGNOFF_ARGS) || { status=1; failed="$$failed sign-off"; }; \
-	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: failed:$$failed"; fi; \
-	exit $$status
 
-# Continuous integration: sign-off of the sources, the flow at full size through detailed routing and its ECO,
+# Continuous integration: sign-off of the sources, the flow at full size through detailed routing and its spares,
 # and the checks of each stage. A miss of the clock report passes only while signoff/pending lists it.
 ci:
 	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench,coverage,mutants
@@ -313,16 +297,10 @@ ci:
 	$(MAKE) test-gate-checks
 	$(MAKE) test-check-abstract
 	$(MAKE) test-hold-cells
-	$(MAKE) eco1-layout
-	$(MAKE) eco1-sources
-	$(SIGNOFF) run signoff/stpw_eco1.toml --only lock,design,bench
-	$(MAKE) eco1-check-route
-	$(MAKE) eco1-equiv
-	$(MAKE) test-eco1-check
-	$(MAKE) eco2-layout
-	$(MAKE) eco2-check-route
-	$(MAKE) eco2-equiv
-	$(MAKE) test-eco2-check
+	$(MAKE) spares-layout
+	$(MAKE) spares-check-route
+	$(MAKE) spares-equiv
+	$(MAKE) test-spares-check
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(SYNTH_DIR)
@@ -349,8 +327,5 @@ test-gate-checks: $(GATE_DATABASE)
 	@$(GATE_ENV) GATE_DATABASE=$(GATE_DATABASE) GATE_CHAINS=$(GATE_CHAINS) GATE_DIR=$(GATE_DIR) \
 	$(ROOT)/tests/gate_checks_test.sh
 
-# ECO 1 and release 1.1
-include $(ROOT)/eco/eco1.mk
-
-# ECO 2 and release 1.2
-include $(ROOT)/eco/eco2.mk
+# Spare cells on the final layout, and the release's sign-off
+include $(ROOT)/flow/spares.mk

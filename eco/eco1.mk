@@ -1,4 +1,5 @@
 # ECO 1 on the final routed 1.0 layout
+# Release 1.1. It runs at commit dddf45a, whose Makefile includes it: the sources now hold its patches.
 
 ECO1_BUILD ?= $(abspath $(BUILD)/../eco1)
 ECO1_SRC := $(ECO1_BUILD)/src

@@ -1,4 +1,6 @@
 # ECO 2 on the final routed 1.1 layout
+# Release 1.2. It runs at commit dddf45a, whose Makefile includes it with eco/eco1.mk and where eco/eco2.tcl, eco/spares.py
+# and eco/spares_picture.py stand; they are now flow/spares.tcl, flow/spares.py and scripts/spares_picture.py.
 
 ECO2_BUILD ?= $(abspath $(BUILD)/../eco2)
 ECO2_WORK := $(ECO2_BUILD)/orfs

@@ -6,8 +6,38 @@ patience = 5
 
 [files]
 synth = "build/flow/synth/stpw.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/spares/final.def"
+gds = "build/spares/final.gds"
+
+# The spare stage starts from the flow's final layout and changes no cell, connection or place of it
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+except = ["spare_*"]
+reason = "the spare and tie cells are new cells that no other cell reads, and each spare flop is a new sink of a clock leaf"
+
+# Targets of the spare stage, from its plan: 155 groups of eleven spare cells and two tie cells, and no cell of the
+# flow's layout removed, resized or moved. The frozen check counts no fill cell.
+[[goal]]
+figure = "cells_added"
+max = 2015
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The 310 tie nets and at most 155 clock leaves that gain a spare flop. The stage holds every other wire.
+[[goal]]
+figure = "nets_rerouted"
+max = 465
 
 # Modes
 [[mode]]
@@ -101,19 +131,23 @@ what = "unread_input"
 names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
 reason = "every host request is for one aligned 64-byte line, so the byte offset bits of the address are ignored"
 
-# Hand-off views, refreshed by make views-commit from the final routed database
+# Hand-off views and the spare list, refreshed by make spares-views-commit from the layout with its spares
 [[rebuilt]]
 committed = "views/stpw.lef"
-built = "build/flow/views/stpw.lef"
+built = "build/spares/views/stpw.lef"
 
 [[rebuilt]]
 committed = "views/stpw_ss.lib"
-built = "build/flow/views/stpw_ss.lib"
+built = "build/spares/views/stpw_ss.lib"
 
 [[rebuilt]]
 committed = "views/stpw_tt.lib"
-built = "build/flow/views/stpw_tt.lib"
+built = "build/spares/views/stpw_tt.lib"
 
 [[rebuilt]]
 committed = "views/stpw_ff.lib"
-built = "build/flow/views/stpw_ff.lib"
+built = "build/spares/views/stpw_ff.lib"
+
+[[rebuilt]]
+committed = "views/stpw_spares.tsv"
+built = "build/spares/views/stpw_spares.tsv"

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# ECO 2 script and spare check against bad inputs
+# Spare script and spare check against bad inputs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=${ECO2_TEST_WORK:?}
+work=${SPARES_TEST_WORK:?}
 passed=0
 failed=0
 rm -rf "$work" && mkdir -p "$work"
@@ -25,29 +25,29 @@ expect_check_failure() {
     local name=$1 def=$2 list=$3 message=$4
     echo "test $name: expecting the spare check to fail with '$message'"
     # shellcheck disable=SC2086
-    python3 eco/spares.py check "$def" "$ECO2_TEST_PLAN" "$list" $ECO2_TEST_LEFS > "$work/$name.log" 2>&1
+    python3 flow/spares.py check "$def" "$SPARES_TEST_PLAN" "$list" $SPARES_TEST_LEFS > "$work/$name.log" 2>&1
     report "$name" $? "$work/$name.log" "$message"
 }
 
 # Drop one spare from the list
-grep -v "^spare_r[0-9]*_c[0-9]*_nand1" "$ECO2_TEST_LIST" > "$work/short_list.tsv"
-expect_check_failure short_list "$ECO2_TEST_DEF" "$work/short_list.tsv" "the spare list names"
+grep -v "^spare_r[0-9]*_c[0-9]*_nand1" "$SPARES_TEST_LIST" > "$work/short_list.tsv"
+expect_check_failure short_list "$SPARES_TEST_DEF" "$work/short_list.tsv" "the spare list names"
 
 # Rename the cells of one group in the layout
-group=$(grep -v "^#" "$ECO2_TEST_PLAN" | head -1 | cut -f1)
-sed "s/^\( *- \)${group}_/\1lost_${group}_/" "$ECO2_TEST_DEF" > "$work/renamed.def"
-expect_check_failure renamed_group "$work/renamed.def" "$ECO2_TEST_LIST" "planned spares missing"
+group=$(grep -v "^#" "$SPARES_TEST_PLAN" | head -1 | cut -f1)
+sed "s/^\( *- \)${group}_/\1lost_${group}_/" "$SPARES_TEST_DEF" > "$work/renamed.def"
+expect_check_failure renamed_group "$work/renamed.def" "$SPARES_TEST_LIST" "planned spares missing"
 
-# Expect the ECO script to stop when a group's grid point lies inside a macro, so that its cells land far away
+# Expect the spare script to stop when a group's grid point lies inside a macro, so that its cells land far away
 name=point_in_macro
-echo "test $name: expecting the ECO to stop with 'farther from their grid point'"
+echo "test $name: expecting the spare script to stop with 'farther from their grid point'"
 results=$work/$name/orfs/results/asap7/stpw/base
 mkdir -p "$results"
-cp "$ECO2_TEST_START" "$results/6_start.odb"
-cp "$ECO2_TEST_SDC" "$results/6_start.sdc"
+cp "$SPARES_TEST_START" "$results/6_start.odb"
+cp "$SPARES_TEST_SDC" "$results/6_start.sdc"
 printf '# group\tx_um\ty_um\tmoved_um\nspare_r99_c99\t18.7\t25.6\t0.0\n' > "$work/$name.tsv"
 SPARE_PLAN=$work/$name.tsv SPARE_LIST=$work/$name.spares.tsv \
-    $ECO2_TEST_MAKE -C "$work/$name" WORK_HOME="$work/$name/orfs" run RUN_SCRIPT="$PWD/eco/eco2.tcl" RUN_LOG_NAME_STEM=6_eco2 \
+    $SPARES_TEST_MAKE -C "$work/$name" WORK_HOME="$work/$name/orfs" run RUN_SCRIPT="$PWD/flow/spares.tcl" RUN_LOG_NAME_STEM=6_spares \
     > "$work/$name.log" 2>&1
 status=$?
 report "$name" $status "$work/$name.log" "spare cells farther from their grid point than the plan allows"

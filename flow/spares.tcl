@@ -1,4 +1,4 @@
-# ECO 2: spare cells
+# Spare cells
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_start.odb 6_start.sdc
@@ -21,7 +21,7 @@ while {[gets $plan line] >= 0} {
   dict set plan_points $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
 }
 close $plan
-if {![dict size $plan_points]} { error "eco: the plan holds no group" }
+if {![dict size $plan_points]} { error "spares: the plan holds no group" }
 
 # Cells of one group, in the order of placement: kind, cell, held inputs and the tie net that holds them.
 # Each input is held at its cell's non-controlling value, so that a fix can rewire one input alone.
@@ -42,7 +42,7 @@ set group_cells {
 }
 set tie_pins {tiehi H tielo L}
 
-# Note each cell, the pins of each net and the wires of each net of 1.1
+# Note each cell, the pins of each net and the wires of each net of the routed layout
 proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
@@ -94,7 +94,7 @@ foreach net [$block getNets] {
   dict set wires_before [$net getName] [wire_state $net]
 }
 
-# Time 1.1 on a fresh extraction, for the choice of clock leaves
+# Time the routed layout on a fresh extraction, for the choice of clock leaves
 extract_for_timing $::env(RCX_RULES)
 set register_slack {}
 foreach pin [get_pins -hierarchical -quiet {*/D */QN */Q}] {
@@ -170,8 +170,8 @@ foreach net [$block getNets] {
   dict set leaf_sinks [$net getName] [lmap inst $sinks { $inst getLocation }]
   dict set leaf_gate [$net getName] [lindex $source 1]
 }
-utl::info FLW 980 "eco: [dict size $leaf_sinks] of $leaves_seen clock leaf nets on core_clk with 20 ps of setup and 10 ps of hold slack at every register"
-if {![dict size $leaf_sinks]} { error "eco: no clock leaf for the spare flops" }
+utl::info FLW 980 "spares: [dict size $leaf_sinks] of $leaves_seen clock leaf nets on core_clk with 20 ps of setup and 10 ps of hold slack at every register"
+if {![dict size $leaf_sinks]} { error "spares: no clock leaf for the spare flops" }
 
 # Leaf of each group's flop: the nearest register clock pin of an ungated leaf within 15 um of the grid point,
 # else of any leaf. A flop on a gated leaf is clocked only while its gate is open, and the spare list names the
@@ -190,7 +190,7 @@ proc nearest_leaf {x y} {
   expr {$gated_distance < $ungated_distance ? $gated : $ungated}
 }
 
-# Worst setup slack of the 1.1 registers within 20 um of a point, the room that a fix near it has
+# Worst setup slack of the registers within 20 um of a point, the room that a fix near it has
 proc nearby_setup {x y} {
   set worst Inf
   dict for {name place} $::register_place {
@@ -243,12 +243,12 @@ proc refill_plan {width} {
     lassign $entry size master
     while {$width >= $size} { lappend plan $master; set width [expr {$width - $size}] }
   }
-  if {$width != 0} { error "eco: a gap of $width cannot be filled" }
+  if {$width != 0} { error "spares: a gap of $width cannot be filled" }
   return $plan
 }
 
 # Nearest run of whole fill cells for a cell of width W to (tx, ty): distance, and a price for each fill cell that
-# must be added again, for abutting a 1.1 cell, whose pins it would crowd, and for a site where an earlier attempt
+# must be added again, for abutting a cell of the routed layout, whose pins it would crowd, and for a site where an earlier attempt
 # found a pin blocked
 set refill_price 300
 set abut_price 1000
@@ -296,7 +296,7 @@ proc find_site {width tx ty {clear_m2 0}} {
       }
     }
   }
-  if {![llength $best]} { error "eco: no free sites for a cell of width $width near $tx $ty" }
+  if {![llength $best]} { error "spares: no free sites for a cell of width $width near $tx $ty" }
   return $best
 }
 
@@ -366,7 +366,7 @@ proc take_sites {inst x y} {
   foreach {from to} [list $start $x [expr {$x + $width}] $end] {
     set at $from
     foreach master [refill_plan [expr {$to - $from}]] {
-      set fill [odb::dbInst_create $::block $master "eco2_fill_$::fills_added"]
+      set fill [odb::dbInst_create $::block $master "fill_spares_$::fills_added"]
       incr ::fills_added
       $fill setOrient $orient
       $fill setLocation $at $y
@@ -379,7 +379,7 @@ proc take_sites {inst x y} {
   return 1
 }
 
-# Whether an M2 wire or via of 1.1 crosses the M2 band of the spare flop, 0.036 to 0.162 um above the foot of a
+# Whether an M2 wire or via of the routed layout crosses the M2 band of the spare flop, 0.036 to 0.162 um above the foot of a
 # cell in its orientation, with one spacing of margin, on the sites from x of the given width
 proc m2_crossed {x y width orient} {
   if {![dict exists $::m2_rows $y]} { return 0 }
@@ -400,13 +400,13 @@ proc place_cell {inst tx ty} {
   set master [$inst getMaster]
   lassign [find_site [$master getWidth] $tx $ty [dict exists $::m2_masters [$master getName]]] y first
   set x [lindex [dict get $::fill_rows $y] $first 0]
-  if {![take_sites $inst $x $y]} { error "eco: the sites found for [$inst getName] hold no fill" }
+  if {![take_sites $inst $x $y]} { error "spares: the sites found for [$inst getName] hold no fill" }
 }
 
 set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
 foreach row [$block getRows] { set row_origin [expr {min($row_origin, [lindex [$row getOrigin] 1])}] }
 
-# Note the M2 wires and vias of 1.1 in each row. A cell with M2 shapes of its own, the spare flop, takes only
+# Note the M2 wires and vias of the routed layout in each row. A cell with M2 shapes of its own, the spare flop, takes only
 # sites that no such wire crosses, since the held wires cannot make way for it.
 set m2_rows {}
 foreach net [$block getNets] {
@@ -433,9 +433,9 @@ foreach {kind master_name inputs held} $group_cells {
     if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} { dict set m2_masters $master_name 1 }
   }
 }
-utl::info FLW 985 "eco: cells with M2 shapes of their own: [join [dict keys $m2_masters] { }]"
+utl::info FLW 985 "spares: cells with M2 shapes of their own: [join [dict keys $m2_masters] { }]"
 
-# Add the groups, place them and route their nets with every wire of 1.1 held in place, except the clock leaves
+# Add the groups, place them and route their nets with every wire of the routed layout held in place, except the clock leaves
 # that gain a spare flop. Where a spare's pin has no way in past the held wires, take the attempt back
 # and place that cell elsewhere; the other cells keep their sites.
 set crowded {}
@@ -458,7 +458,7 @@ for {set attempt 1} {1} {incr attempt} {
     foreach net [list $one $zero] { $net setSigType SIGNAL; lappend tie_nets $net }
     foreach {kind master_name inputs held} $group_cells {
       set master [$db findMaster $master_name]
-      if {$master eq "NULL"} { error "eco: no master $master_name" }
+      if {$master eq "NULL"} { error "spares: no master $master_name" }
       set inst [odb::dbInst_create $block $master ${group_name}_$kind]
       lappend spare_cells $inst
       set tie [expr {$held eq "one" ? $one : $zero}]
@@ -481,25 +481,25 @@ for {set attempt 1} {1} {incr attempt} {
   check_placement -verbose
   hold_net_layers [get_nets [lmap net $tie_nets { $net getName }]] M2-M4
   set touched [lsort -unique [dict values $flop_leaf]]
-  utl::info FLW 981 "eco: attempt $attempt, [llength $spare_cells] spare and tie cells in [dict size $plan_points] groups, [llength $tie_nets] tie nets, [llength $touched] clock leaves"
+  utl::info FLW 981 "spares: attempt $attempt, [llength $spare_cells] spare and tie cells in [dict size $plan_points] groups, [llength $tie_nets] tie nets, [llength $touched] clock leaves"
 
-  # Hold the wires of 1.1 as special nets while the new nets and the leaves' branches are routed
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
+  # Hold the wires of the routed layout as special nets while the new nets and the leaves' branches are routed
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_spares.rpt
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $touched} continue
     $net setSpecial
     lappend held $net
   }
-  file delete $::env(REPORTS_DIR)/eco2_drc.rpt
-  set blocked [route_or_blocked_cells -output_drc $::env(REPORTS_DIR)/eco2_drc.rpt -drc_report_iter_step 1 -verbose 1]
+  file delete $::env(REPORTS_DIR)/spares_drc.rpt
+  set blocked [route_or_blocked_cells -output_drc $::env(REPORTS_DIR)/spares_drc.rpt -drc_report_iter_step 1 -verbose 1]
   foreach net $held { $net clearSpecial }
-  if {![llength $blocked]} { set blocked [violation_cells $::env(REPORTS_DIR)/eco2_drc.rpt $places] }
+  if {![llength $blocked]} { set blocked [violation_cells $::env(REPORTS_DIR)/spares_drc.rpt $places] }
   if {![llength $blocked]} break
-  if {$attempt == 12} { error "eco: attempt $attempt still left [llength $blocked] spares blocked" }
+  if {$attempt == 12} { error "spares: attempt $attempt still left [llength $blocked] spares blocked" }
 
   # Move the blocked cells off their sites in the next attempt
-  utl::info FLW 978 "eco: attempt $attempt, [llength $blocked] spares blocked by the wires of 1.1: [join $blocked { }]"
+  utl::info FLW 978 "spares: attempt $attempt, [llength $blocked] spares blocked by the wires of the routed layout: [join $blocked { }]"
   set kept_places $places
   set boxes {}
   foreach cell_name $blocked {
@@ -511,10 +511,10 @@ for {set attempt 1} {1} {incr attempt} {
   foreach box $boxes { add_crowded {*}$box $crowded_price }
 }
 keep_attempt
-check_antennas -report_file $::env(REPORTS_DIR)/eco2_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/spares_antennas.log
 source [file join [file dirname [info script]] .. flow route_wiring.tcl]
 
-# Nets of 1.1 whose wires changed, other than the clock leaves
+# Nets of the routed layout whose wires changed, other than the clock leaves
 set moved_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -527,7 +527,7 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Write the spare list
 set list_file [open $::env(SPARE_LIST) w]
-puts $list_file "# Spare cells of stpw release 1.2, written by eco/eco2.tcl (make eco2); views/eco2/stpw_spares.tsv is this file,\n# copied by make eco2-views-commit. Places are the lower left corners in um, inputs are held by the tie nets.\n# Slack is the worst setup slack at SS of the 1.1 registers within 20 um of the group's grid point, on the flow's extraction."
+puts $list_file "# Spare cells of stpw, written by flow/spares.tcl (make spares); views/stpw_spares.tsv is this file,\n# copied by make views-commit. Places are the lower left corners in um, inputs are held by the tie nets.\n# Slack is the worst setup slack at SS of the registers within 20 um of the group's grid point, on the flow's extraction."
 puts $list_file "# name\tkind\tcell\tx_um\ty_um\torient\tinputs\toutput\tclock_leaf\tclock_gate\tsetup_slack_within_20um_ps"
 set room {}
 dict for {group point} $plan_points { dict set room $group [nearby_setup {*}$point] }
@@ -555,7 +555,7 @@ foreach inst $spare_cells {
 }
 close $list_file
 
-# Report the change against 1.1
+# Report the change against the routed layout
 set added 0
 set added_fill 0
 set resized 0
@@ -590,8 +590,8 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { incr unrouted }
 }
 set faults [wiring_faults]
-if {[llength $moved_nets]} { utl::info FLW 977 "eco: nets of 1.1 that the router moved to make way: [join [lmap net $moved_nets { $net getName }] { }]" }
-utl::info FLW 973 "eco: cells added $added ([expr {$added_fill}] fill besides), removed $removed ($removed_logic logic), resized $resized, moved $moved; nets rerouted $rerouted ([llength $tie_nets] tie nets, [llength $touched] clock leaves)"
+if {[llength $moved_nets]} { utl::info FLW 977 "spares: nets that the router moved to make way: [join [lmap net $moved_nets { $net getName }] { }]" }
+utl::info FLW 973 "spares: cells added $added ([expr {$added_fill}] fill besides), removed $removed ($removed_logic logic), resized $resized, moved $moved; nets rerouted $rerouted ([llength $tie_nets] tie nets, [llength $touched] clock leaves)"
 
 # Time the result on a fresh extraction
 extract_for_timing $::env(RCX_RULES)
@@ -605,7 +605,7 @@ report_check_types -max_slew -max_capacitance -violators
 set failures {}
 set planned [expr {[dict size $plan_points] * [llength $group_cells] / 4}]
 if {$added != $planned} { lappend failures "$added cells added, $planned planned" }
-if {$removed_logic || $resized || $moved} { lappend failures "cells of 1.1 removed, resized or moved" }
+if {$removed_logic || $resized || $moved} { lappend failures "cells of the routed layout removed, resized or moved" }
 set far 0
 set spread {}
 foreach inst $spare_cells {
@@ -616,12 +616,12 @@ foreach inst $spare_cells {
   dict set spread $kind [expr {max([expr {[dict exists $spread $kind] ? [dict get $spread $kind] : 0}], $distance)}]
   if {$distance > ($kind eq "flop" ? 20.0 : 8.0) * $dbu} { incr far }
 }
-utl::info FLW 979 "eco: largest distance of a spare from its grid point by kind (um): [join [lmap {kind distance} $spread { format %s=%.2f $kind [expr {$distance / $dbu}] }] {, }]"
+utl::info FLW 979 "spares: largest distance of a spare from its grid point by kind (um): [join [lmap {kind distance} $spread { format %s=%.2f $kind [expr {$distance / $dbu}] }] {, }]"
 if {$far} { lappend failures "$far spare cells farther from their grid point than the plan allows (20 um for a flop, 8 um for the rest)" }
-if {$changed_pins} { lappend failures "$changed_pins nets of 1.1 other than the clock leaves changed their pins" }
-if {[llength $moved_nets]} { lappend failures "wires of [llength $moved_nets] nets of 1.1 moved: [join [lmap net $moved_nets { $net getName }] { }]" }
+if {$changed_pins} { lappend failures "$changed_pins nets other than the clock leaves changed their pins" }
+if {[llength $moved_nets]} { lappend failures "wires of [llength $moved_nets] nets moved: [join [lmap net $moved_nets { $net getName }] { }]" }
 if {$unrouted || $faults} { lappend failures "$unrouted nets without wires and $faults wiring faults" }
 if {$setup < 0 || $hold < 0} { lappend failures "slack below 0 on the flow's extraction" }
-foreach failure $failures { utl::warn FLW 975 "eco: $failure" }
-if {[llength $failures]} { error "eco: the check of the result failed" }
-utl::info FLW 976 "eco: the check of the result passed"
+foreach failure $failures { utl::warn FLW 975 "spares: $failure" }
+if {[llength $failures]} { error "spares: the check of the result failed" }
+utl::info FLW 976 "spares: the check of the result passed"

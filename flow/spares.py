@@ -1,4 +1,4 @@
-"""Spare groups of ECO 2: their grid on the 1.1 layout, and the check of the placed spares."""
+"""Spare groups: their grid on the routed layout, and the check of the placed spares."""
 import argparse
 import math
 import re
@@ -161,7 +161,7 @@ def check(args):
            GROUP_SPREAD.get(re.sub(r"^spare_r\d+_c\d+_([a-z]+)\d*$", r"\1", name), CELL_SPREAD)]
     if far:
         failures.append(f"{len(far)} spares farther from their grid point than the plan allows ({' '.join(far[:4])})")
-    print(f"spare check: {len(placed)} spare and tie cells in {len(groups)} groups, {len(cells)} standard cells of 1.1")
+    print(f"spare check: {len(placed)} spare and tie cells in {len(groups)} groups, {len(cells)} standard cells of the routed layout")
     for kind in KINDS:
         points = [placed[name] for name in placed if re.fullmatch(rf"spare_r\d+_c\d+_{kind}\d?", name)]
         if not points:

@@ -1,4 +1,4 @@
-"""Picture of the spare groups of ECO 2 over the layout."""
+"""Picture of the spare groups over the layout."""
 import os
 import re
 import sys
@@ -57,10 +57,10 @@ for _, x, y in groups:
 # Add the legend beside the die
 left = die[2] + 12
 y = die[3] - 4
-text(f"ECO 2: {len(groups)} spare groups", left, y, 5.5)
+text(f"{len(groups)} spare groups", left, y, 5.5)
 y -= 14
 for name, caption in [("grid", "grid point of a group"), ("flop", kinds["flop"]), ("logic", kinds["logic"]), ("tie", kinds["tie"]),
-                      ("cell", "standard cells of 1.1"), ("macro", "SRAM macro")]:
+                      ("cell", "standard cells"), ("macro", "SRAM macro")]:
     shapes(name).insert(db.DBox(left, y - 2.5, left + 5, y + 2.5))
     text(caption, left + 8, y, 4)
     y -= 8
@@ -70,7 +70,7 @@ for line in ["Spares are drawn larger than", "they are. Wires and fill are", "no
     y -= 5.5
 shapes("text").insert(db.DBox(left, die[1] + 12, left + 50, die[1] + 13))
 text("50 um", left + 54, die[1] + 12.5, 3.5)
-text(f"made by make eco2-picture from {os.path.basename(def_path)}", left, die[1] + 3, 3, "note")
+text(f"made by make spares-picture from {os.path.basename(def_path)}", left, die[1] + 3, 3, "note")
 
 # Render without a display
 styles = {"die": ("#ffffff", "#000000"), "macro": ("#f2ead3", "#5a4a2a"), "cell": ("#c8c8c8", None), "grid": ("#000000", None),
