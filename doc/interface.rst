@@ -341,7 +341,14 @@ A frame is six words. ring_in_frame is 1 on the first word and 0 on the other fi
      - [15:1]
      - Reserved, 0
 
-The station sets the taken flag of a frame addressed to it when it accepts the frame, and leaves it at 0 when it cannot. It cannot accept a frame while ring_rst_n is low or its synchronized copy is still settling, from 2 to 3 ring_clk cycles after the core enters reset until it leaves reset, while it is still handling an earlier frame, or when a frame is cut short by a new first word. The ring master retries a frame that comes back with the flag at 0, and must keep retrying a read until it is answered, because the station holds the answer and takes no other frame until then. A frame that already has its taken flag set is not taken again. Its words 1 to 4 may still be overwritten by a waiting read answer, since they pass the station before word 5 shows the flag.
+The station sets the taken flag of a frame addressed to it when it accepts the frame, and leaves it at 0 when it cannot. It cannot accept a frame in these cases:
+
+- from two ring_clk edges after ring_rst_n falls until its synchronized copy has settled after it rises,
+- from 2 to 3 ring_clk cycles after the core enters reset until it leaves reset,
+- while it is still handling an earlier frame,
+- when a frame is cut short by a new first word.
+
+The ring master retries a frame that comes back with the flag at 0, and must keep retrying a read until it is answered, because the station holds the answer and takes no other frame until then. A frame that already has its taken flag set is not taken again. Its words 1 to 4 may still be overwritten by a waiting read answer, since they pass the station before word 5 shows the flag.
 
 A write is taken when its six words have been received and handed to the core. A read starts only at the last word of a clean frame, so a frame that is cut short starts nothing. A read is answered in two steps. The first frame for a register starts the read and comes back not taken. A later frame for the same register, once the value has crossed to the ring side, gets the value in words 1 to 4 and comes back taken. A read frame for another register meanwhile comes back not taken.
 
@@ -437,7 +444,7 @@ A ring write that the core has not taken by the time the core reset asserts is l
 Ring reset
 ~~~~~~~~~~
 
-A ring reset alone leaves the core running with its registers. Ring words keep flowing through the station. A frame that is being received when ring_rst_n falls is dropped and comes back not taken. A write that was handed to the core before the ring reset is applied. A write whose frame came back taken in the last few ring cycles before the ring reset may be lost, so ring software rewrites its last write after a ring reset. The first frame after ring_rst_n rises is served once the synchronized reset has settled, and a frame that arrives earlier comes back not taken.
+A ring reset alone leaves the core running with its registers. Ring words keep flowing through the station. A frame whose last two words arrive after ring_rst_n falls may still be taken. A frame that the reset meets earlier is dropped and comes back not taken. A write whose frame came back taken is applied, also when ring_rst_n falls right after it. The first frame after ring_rst_n rises is served once the synchronized reset has settled, and a frame that arrives earlier comes back not taken.
 
 Test mode
 ---------

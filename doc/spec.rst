@@ -343,7 +343,7 @@ The ring station takes no frame while the core is in reset, because the core hol
 Ring reset
 ~~~~~~~~~~
 
-A ring reset leaves the core running with its registers and descriptors. Ring words keep flowing, because the pass-through registers have no reset. A frame that is half received when ring_rst_n falls is dropped and comes back not taken. The register handshake restarts cleanly from a reset of either side, as described under Clock domain crossing. The first frame after ring_rst_n rises is served once the synchronized reset has settled.
+A ring reset leaves the core running with its registers and descriptors. Ring words keep flowing, because the pass-through registers have no reset. A frame whose last two words arrive after ring_rst_n falls may still be taken, and its write is then applied. A frame that the reset meets earlier is dropped and comes back not taken. The register handshake restarts cleanly from a reset of either side, as described under Clock domain crossing. The first frame after ring_rst_n rises is served once the synchronized reset has settled.
 
 Test mode
 ~~~~~~~~~
