@@ -6,7 +6,7 @@ The store-to-put window cache (stpw) turns host stores to a mapped window into r
 Ports
 -----
 
-All core-side ports are sampled and driven on the rising edge of ``core_clk``. The ring ports use ``ring_clk``.
+All core-side ports are sampled and driven on the rising edge of ``core_clk``. The ring ports use ``ring_clk``. Both clocks run without stopping in functional operation.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +193,8 @@ The block serves one 32 GiB region of host addresses, split into 128 windows of 
 
 A request faults when bits [63:35] differ from the region base, when the window's descriptor is not valid, or when the line offset is not below the window's size in lines. A faulting load completes with status 1 and zero data. A faulting store is dropped and counted in FAULT_COUNT. A fault has no other effect.
 
+When REGION_BASE changes, a request through the new region reaches the same window lines, with their store entries and cached data.
+
 Every request is for one aligned 64-byte line. A store writes the bytes whose enable is 1 and must enable at least one byte. A load always returns the whole line.
 
 Completions
@@ -229,7 +231,7 @@ A load that hits the cache, with no other request in the block and host_cpl_read
 Throughput
 ~~~~~~~~~~
 
-With four banks the block takes one host request every cycle and installs one returning fill every cycle, as long as the network answers and takes commands at that rate and host_cpl_ready stays 1. With two banks the fill rate is half of that.
+With four banks the block takes one host request every cycle and installs one returning fill every cycle, as long as the network answers and takes commands at that rate and host_cpl_ready stays 1. With two banks the fill rate is at least half of that.
 
 Network commands and responses
 ------------------------------
@@ -258,6 +260,7 @@ The network answers every command exactly once, in any order, by echoing its tag
 
 - A put is applied at the remote before its acknowledgment is sent.
 - A get returns the remote line as it was at some time between the get's transfer and its response.
+- A response is taken at net_rsp no earlier than the edge after its command's transfer.
 - Every command is answered within 4096 core_clk cycles of its transfer. This is the longest response time that the post-reset drain uses.
 
 A get response with net_rsp_err at 1 is not installed, and every load waiting on it completes with status 2. A put acknowledgment with net_rsp_err at 1 frees its entry like any acknowledgment and is counted in PUT_ERR_COUNT. Its bytes may then be missing at the remote while the cache and the store entry's merges showed them, so software must treat a put error as fatal for that window.
@@ -270,6 +273,7 @@ Ordering seen at the ports
 - Puts to one line leave in store order, and the block issues a put for a line only after the previous put for that line has been acknowledged and its entry freed. So the remote applies puts to one line in store order.
 - Stores to one line coalesce into one put while its entry is open. A later store's byte replaces an earlier store's byte.
 - An entry closes, and its put is issued, when each of its eight 8-byte chunks has been written whole by a single store (bytes that scattered stores together fill do not count, and such an entry closes on the timeout), when it has been open for STORE_CTRL.timeout cycles (the value in force when the entry opened), when the number of open entries exceeds STORE_CTRL.threshold (the oldest closes first), or when a descriptor write fences its window.
+- No bound is given on the time from a store to its put, because a line's next put also waits until no get for the line is live.
 - Puts and gets to different lines, and completions of different loads, leave in any order. While net_cmd_ready is 0, the block may choose between a waiting put and a waiting get one command before the port is free.
 
 Outcomes where requests meet
@@ -348,7 +352,7 @@ The station sets the taken flag of a frame addressed to it when it accepts the f
 - while it is still handling an earlier frame,
 - when a frame is cut short by a new first word.
 
-The ring master retries a frame that comes back with the flag at 0, and must keep retrying a read until it is answered, because the station holds the answer and takes no other frame until then. A frame that already has its taken flag set is not taken again. Its words 1 to 4 may still be overwritten by a waiting read answer, since they pass the station before word 5 shows the flag.
+A read answer that the station already holds is still handed out during a core reset, with the value read before it. The ring master retries a frame that comes back with the flag at 0, and must keep retrying a read until it is answered, because the station holds the answer and takes no other frame until then. A frame that already has its taken flag set is not taken again. Its words 1 to 4 may still be overwritten by a waiting read answer, since they pass the station before word 5 shows the flag.
 
 A write is taken when its six words have been received and handed to the core. A read starts only at the last word of a clean frame, so a frame that is cut short starts nothing. A read is answered in two steps. The first frame for a register starts the read and comes back not taken. A later frame for the same register, once the value has crossed to the ring side, gets the value in words 1 to 4 and comes back taken. A read frame for another register meanwhile comes back not taken.
 
@@ -384,7 +388,7 @@ All registers are 64 bits and live in the core domain. A core reset sets them to
      - STREAM_CTRL
      - write, read
      - 0x801
-     - [0] prefetch enable, [13:8] get entries kept free for demand misses
+     - [0] prefetch enable, [13:8] get entries kept free for demand misses. With [0] at 0 no stream starts and running streams pause until it returns to 1. A prefetch already in the request pipeline may still issue its get.
    * - 0x83
      - STORE_CTRL
      - write, read
@@ -420,7 +424,7 @@ From release 1.1 a ring write to RSP_DROPPED, PROTOCOL_ERR, FAULT_COUNT or PUT_E
 
 The size field allows up to 4,194,304 lines (256 MiB). A larger value reads back as written and is taken as 4,194,304, and 0 makes every access to the window fault. A descriptor write whose valid bit is 0 takes the window out of use after the same fence.
 
-A descriptor write is a fence for its window. The window's open store entries close and are issued, its stream trackers are cleared, and new requests to it wait in the request pipeline. Once no store entry or get entry of the window is live, both halves of the descriptor and its valid bit are written at once and all tags are invalidated by a 32-cycle sweep. Because the request pipeline is in order, a request to the fenced window that waits also holds the requests behind it, whatever their window, so software should stop traffic to the window before it writes the descriptor. The ring handshake stays busy until the write is applied, so frames sent meanwhile come back not taken.
+A descriptor write is a fence for its window. The window's open store entries close and are issued, its stream trackers are cleared, and new requests to it wait in the request pipeline. A prefetch already chosen for issue may still be issued after the write, under the new mapping. Once no store entry or get entry of the window is live, both halves of the descriptor and its valid bit are written at once and all tags are invalidated by a 32-cycle sweep. Because the request pipeline is in order, a request to the fenced window that waits also holds the requests behind it, whatever their window, so software should stop traffic to the window before it writes the descriptor. The ring handshake stays busy until the write is applied, so frames sent meanwhile come back not taken.
 
 Resets
 ------

@@ -41,7 +41,7 @@ The cache is split into ``BANKS`` banks, interleaved by set. The data array of a
      - 64
      - 8
      - 4
-     - 0.5
+     - at least 0.5
 
 The rest of this document describes the design with four banks.
 
@@ -319,7 +319,7 @@ Descriptor writes
 A descriptor write is a fence for its window. It runs in these steps:
 
 1. The ring write reaches the core and STATUS shows the fence. Later frames come back not taken, because the ring handshake stays busy.
-2. The window's stream trackers are cleared, and no new stream starts in the window until the write is applied.
+2. The window's stream trackers are cleared, and no new stream starts in the window until the write is applied. A prefetch already chosen for issue may still be issued after the write, under the new mapping.
 3. The window's open store entries are marked for issue. New host and prefetch requests to the window wait in S0. Replays and updates still pass, because the fence may wait for an update, and a waiting replay would hold it back.
 4. Once no store entry and no get entry of the window is live, no request leaves S0. When S1 and S2 are empty, no invalidation is pending and the window still has no live entry, both halves of the descriptor and its valid bit are written at the edge at which the sweep starts, in a cycle in which no request reads the window table. A load that missed before the fence has therefore allocated its get under the old mapping, and the fence waits for that get. If an entry of the window became live meanwhile, the fence goes back to waiting for the window's entries.
 5. All tags of all banks are invalidated by a 32-cycle sweep, during which no request leaves S0 and no fill is installed. Requests that waited then continue under the new mapping.
