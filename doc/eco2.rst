@@ -97,7 +97,7 @@ A new register stage on a spare flop must be timed for hold at FF. Its leaf can 
 Spare flops
 -----------
 
-A register whose clock pin is held at a constant is an unclocked register, and the timing check of sign-off fails it, so each spare flop is clocked. Its CLK pin is joined to a leaf net of the core_clk tree (the net from a clock buffer to register clock pins): the nearest ungated leaf within 15 um of the grid point, or else the nearest leaf behind a clock gate. A flop on a gated leaf is clocked only while its gate is open, and the spare list names the gate. A leaf is taken only where every register on it has at least 20 ps of setup slack and 10 ps of hold slack on the flow's extraction, at its D pin and at its output, so that the small added delay of that leaf reaches no thin path it captures or launches. D, SE and SI are held at 0 and the output is open, so the flop times only its own D pin and clock. The leaf nets are the final branches to sinks, which the clock-trunk rule lets route below M5.
+A register whose clock pin is held at a constant is an unclocked register, and the timing check of sign-off fails it, so each spare flop is clocked. Its CLK pin is joined to a leaf net of the core_clk tree (the net from a clock buffer to register clock pins): the nearest ungated leaf within 15 um of the grid point, or else the nearest leaf behind a clock gate, and a leaf takes one spare flop at most. A flop on a gated leaf is clocked only while its gate is open, and the spare list names the gate. A leaf is taken only where every register on it has at least 20 ps of setup slack and 10 ps of hold slack on the flow's extraction, at its D, SI and SE pins and at its output, so that the small added delay of that leaf reaches no thin path it captures or launches. D, SE and SI are held at 0 and the output is open, so the flop times only its own D pin and clock. The leaf nets are the final branches to sinks, which the clock-trunk rule lets route below M5.
 
 The spare flop is SDFHx1, the scan flop that the layout uses, so that a fix can join it to a chain. It is off the chains as placed. Scan enable, scan input and the chain order of every 1.1 flop stay as they are.
 

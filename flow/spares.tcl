@@ -97,7 +97,7 @@ foreach net [$block getNets] {
 # Time the routed layout on a fresh extraction, for the choice of clock leaves
 extract_for_timing $::env(RCX_RULES)
 set register_slack {}
-foreach pin [get_pins -hierarchical -quiet {*/D */QN */Q}] {
+foreach pin [get_pins -hierarchical -quiet {*/D */SI */SE */QN */Q}] {
   set name [string map {\\ {}} [get_full_name [get_property $pin instance]]]
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
@@ -175,10 +175,11 @@ if {![dict size $leaf_sinks]} { error "spares: no clock leaf for the spare flops
 
 # Leaf of each group's flop: the nearest register clock pin of an ungated leaf within 15 um of the grid point,
 # else of any leaf. A flop on a gated leaf is clocked only while its gate is open, and the spare list names the
-# gate.
+# gate. A leaf takes one spare flop at most, since three on one weak leaf buffer delayed its registers by 10 ps.
 proc nearest_leaf {x y} {
   set best {"" Inf "" Inf}
   dict for {name points} $::leaf_sinks {
+    if {[dict exists $::flop_leaf_taken $name]} continue
     set gated [expr {[dict get $::leaf_gate $name] ne ""}]
     foreach point $points {
       set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
@@ -450,6 +451,7 @@ for {set attempt 1} {1} {incr attempt} {
   set spare_cells {}
   set tie_nets {}
   set flop_leaf {}
+  set ::flop_leaf_taken {}
   set places {}
   dict for {group_name point} $plan_points {
     lassign $point gx gy
@@ -466,8 +468,10 @@ for {set attempt 1} {1} {incr attempt} {
       if {[dict exists $tie_pins $kind]} { [$inst findITerm [dict get $tie_pins $kind]] connect $tie }
       if {$kind eq "flop"} {
         set leaf [nearest_leaf $gx $gy]
+        if {$leaf eq ""} { error "spares: no clock leaf left for [$inst getName]" }
         [$inst findITerm CLK] connect [$block findNet $leaf]
         dict set flop_leaf [$inst getName] $leaf
+        dict set ::flop_leaf_taken $leaf 1
       }
       set name [$inst getName]
       if {!([dict exists $kept_places $name] && [take_sites $inst {*}[dict get $kept_places $name]])} {
