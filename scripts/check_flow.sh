@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 pending=${FLOW_PENDING:-signoff/pending}
 failed=0
 passed=0
+number='^-?[0-9]+(\.[0-9]+)?$'
 
 # A miss fails unless signoff/pending lists its key
 judge() {
@@ -43,13 +44,19 @@ if [ -n "${FLOW_TIMING_REPORT:-}" ]; then
         judge hold_slack 0 "cannot read $FLOW_TIMING_REPORT"
     else
         setup=$(awk '/^setup wns/ { print $3 }' "$FLOW_TIMING_REPORT")
-        hold=$(awk '/^hold worst -?[0-9]/ { print $3 }' "$FLOW_TIMING_REPORT")
-        if [ -z "$setup" ] || [ -z "$hold" ]; then
-            judge setup_slack 0 "no slack in $FLOW_TIMING_REPORT"
-        else
-            judge setup_slack $(awk -v s="$setup" 'BEGIN { print (s >= 0) }') "worst setup slack $setup ps"
-            judge hold_slack $(awk -v s="$hold" 'BEGIN { print (s >= 0) }') "worst hold slack $hold ps"
-        fi
+        hold=$(awk '/^hold worst [^sf]/ { print $3 }' "$FLOW_TIMING_REPORT")
+
+        # Judge one number per kind, so that a repeated or unreadable value fails
+        for kind in setup hold; do
+            value=${!kind}
+            if [ -z "$value" ]; then
+                judge ${kind}_slack 0 "no $kind slack in $FLOW_TIMING_REPORT"
+            elif ! [[ $value =~ $number ]]; then
+                judge ${kind}_slack 0 "unreadable $kind slack '${value//$'\n'/ }' in $FLOW_TIMING_REPORT"
+            else
+                judge ${kind}_slack $(awk -v s="$value" 'BEGIN { print (s >= 0) }') "worst $kind slack $value ps"
+            fi
+        done
     fi
 fi
 
@@ -58,6 +65,8 @@ if [ -n "${FLOW_TIMING_REPORT:-}" ] && [ -r "$FLOW_TIMING_REPORT" ]; then
     slvt=$(awk '/^cells [0-9]+, area/ { for (i = 1; i <= NF; i++) if ($i == "SLVT") { sub(/%,?/, "", $(i + 1)); print $(i + 1) } }' "$FLOW_TIMING_REPORT")
     if [ -z "$slvt" ]; then
         judge slvt_share 0 "no SLVT share in $FLOW_TIMING_REPORT"
+    elif ! [[ $slvt =~ $number ]]; then
+        judge slvt_share 0 "unreadable SLVT share '${slvt//$'\n'/ }' in $FLOW_TIMING_REPORT"
     else
         judge slvt_share $(awk -v s="$slvt" 'BEGIN { print (s <= 28) }') "SLVT $slvt% of the cells, limit 28%"
     fi
