@@ -25,6 +25,27 @@ if {$tree} {
 if {[info exists ::env(REPORT_EXTRACT)]} {
   source $::env(PNR_COMMANDS)
   extract_for_timing $platform/rcx_patterns.rules
+
+  # Stop unless nearly every routed net of a sample carries extracted wire capacitance. A database without
+  # routed wires extracts without error, and its slack, on the pins alone, would read as a routed one.
+  set routed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [regexp {[][\\*?]} [$net getName]]} continue
+    lappend routed [$net getName]
+  }
+  set step [expr {max(1, [llength $routed] / 200)}]
+  set sampled 0
+  set bare 0
+  for {set at 0} {$at < [llength $routed]} {incr at $step} {
+    with_output_to_variable text { report_net [get_nets [lindex $routed $at]] }
+    incr sampled
+    if {![regexp {Wire capacitance: ([\d.]+)} $text match wire] || $wire == 0} { incr bare }
+  }
+  puts "extraction: $bare of $sampled routed nets sampled without wire capacitance"
+  if {$sampled == 0 || $bare > 0.01 * $sampled} {
+    puts "extraction: too few routed wires reach the timer, so no slack is reported"
+    exit 1
+  }
 } else {
   estimate_parasitics -placement
 }
