@@ -44,7 +44,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all ci synth floorplan place cts route-global route final gds signoff signoff-1.0 early report report-cts report-shift report-clock report-final check-final report-hold-cts report-hold test-hold-cells check-rules check-route check-flow \
+.PHONY: all ci synth floorplan place cts route-global route final gds signoff signoff-1.0 early report report-cts report-shift report-clock report-final check-final check-slack test-check-slack report-hold-cts report-hold test-hold-cells check-rules check-route check-flow \
 	check-floorplan test-check-floorplan test-layout-checks test-check-route check-gates test-gate-enables report-growth picture clean-flow FORCE
 all: place
 
@@ -178,19 +178,33 @@ report-shift: $(RESULTS)/4_cts.odb
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_shift.rpt 2>&1
 	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_shift.rpt
 
-# Timing, cells, thresholds and utilization of the final routed design, on its extracted wires
-report-final: $(RESULTS)/6_final.odb
-	REPORT_DATABASE=$(RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
-	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final.rpt 2>&1
+# Timing, cells, thresholds and utilization of a routed design on its extracted wires, in both modes. The final
+# database of BUILD is timed unless ROUTED_DATABASE names another, and the reports are written to BUILD.
+ROUTED_DATABASE ?= $(RESULTS)/6_final.odb
+report-final: $(ROUTED_DATABASE)
+	REPORT_DATABASE=$(ROUTED_DATABASE) REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
+	$(PNR_EXE) -threads $(PNR_THREADS) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final.rpt 2>&1 \
+		|| { tail -3 $(BUILD)/timing_final.rpt; exit 1; }
 	@grep -E "^(setup|hold|cells|utilization)" $(BUILD)/timing_final.rpt
-	REPORT_DATABASE=$(RESULTS)/6_final.odb REPORT_SDC=$(SHIFT_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
-	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final_shift.rpt 2>&1
+	REPORT_DATABASE=$(ROUTED_DATABASE) REPORT_SDC=$(SHIFT_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
+	$(PNR_EXE) -threads $(PNR_THREADS) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final_shift.rpt 2>&1 \
+		|| { tail -3 $(BUILD)/timing_final_shift.rpt; exit 1; }
 	@grep -E "^(setup|hold)" $(BUILD)/timing_final_shift.rpt
 
 # The final design's slack and SLVT share, which no pending row may excuse
 check-final: report-final
 	FLOW_PENDING=/dev/null FLOW_TIMING_REPORT=$(BUILD)/timing_final.rpt $(ROOT)/scripts/check_flow.sh
 	FLOW_PENDING=/dev/null FLOW_TIMING_REPORT=$(BUILD)/timing_final_shift.rpt $(ROOT)/scripts/check_flow.sh
+
+# The same slack and SLVT share against signoff/pending, for CI
+check-slack: report-final
+	@status=0; \
+	FLOW_TIMING_REPORT=$(BUILD)/timing_final.rpt $(ROOT)/scripts/check_flow.sh || status=1; \
+	FLOW_TIMING_REPORT=$(BUILD)/timing_final_shift.rpt $(ROOT)/scripts/check_flow.sh || status=1; \
+	exit $$status
+
+test-check-slack: $(RESULTS)/4_cts.odb
+	SLACK_TEST_MAKE='$(MAKE) --no-print-directory' SLACK_TEST_UNROUTED=$(RESULTS)/4_cts.odb $(ROOT)/tests/check_slack_test.sh
 
 # Core clock skew and insertion delay at both corners, and the macro offset, on the routed wires
 report-clock: $(RESULTS)/6_final.odb
@@ -289,8 +303,9 @@ signoff-1.0: $(BUILD)/final.gds
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: failed:$$failed"; fi; \
 	exit $$status
 
-# Continuous integration: sign-off of the sources, the flow at full size through detailed routing and its ECO,
-# and the checks of each stage. A miss of the clock report passes only while signoff/pending lists it.
+# Continuous integration: sign-off of the sources, the flow at full size through detailed routing and the final
+# stage, the ECOs, and the checks of each stage and layout. A miss of the clock report passes only while
+# signoff/pending lists it.
 ci:
 	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
@@ -303,6 +318,9 @@ ci:
 	$(MAKE) test-gate-enables
 	$(MAKE) route
 	$(MAKE) check-route
+	$(MAKE) final
+	$(MAKE) check-slack
+	$(MAKE) test-check-slack
 	$(MAKE) report-clock || grep -q "^clock_tree[[:space:]]" signoff/pending
 	$(MAKE) test-check-route
 	$(MAKE) check-rules
@@ -317,10 +335,12 @@ ci:
 	$(MAKE) eco1-sources
 	$(SIGNOFF) run signoff/stpw_eco1.toml --only lock,design,bench
 	$(MAKE) eco1-check-route
+	$(MAKE) eco1-check-slack
 	$(MAKE) eco1-equiv
 	$(MAKE) test-eco1-check
 	$(MAKE) eco2-layout
 	$(MAKE) eco2-check-route
+	$(MAKE) eco2-check-slack
 	$(MAKE) eco2-equiv
 	$(MAKE) test-eco2-check
 

@@ -16,7 +16,7 @@ ECO1_AS_BUILD = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_RESUL
 # Rules of the ECO, left out where its own layout stands in as the build for the 1.0 report targets
 ifneq ($(abspath $(BUILD)),$(ECO1_BUILD))
 
-.PHONY: signoff-1.1 eco1-sources eco1-synth eco1 eco1-layout eco1-check-route eco1-check-final eco1-report-clock eco1-check-rules eco1-equiv \
+.PHONY: signoff-1.1 eco1-sources eco1-synth eco1 eco1-layout eco1-check-route eco1-check-final eco1-check-slack eco1-report-clock eco1-check-rules eco1-equiv \
 	eco1-scan-shift eco1-reset-x eco1-views eco1-views-commit eco1-compare-views eco1-checks test-eco1-check eco1-picture
 
 # Patched copy of the sources
@@ -78,6 +78,9 @@ eco1-check-route: $(ECO1_RESULTS)/6_final.odb
 
 eco1-check-final: $(ECO1_RESULTS)/6_final.odb
 	$(ECO1_AS_BUILD) check-final
+
+eco1-check-slack: $(ECO1_RESULTS)/6_final.odb
+	$(ECO1_AS_BUILD) check-slack
 
 eco1-report-clock: $(ECO1_RESULTS)/6_final.odb
 	$(ECO1_AS_BUILD) report-clock

@@ -18,7 +18,7 @@ SPARE_LIST := $(ECO2_BUILD)/spares.tsv
 ifneq ($(abspath $(BUILD)),$(ECO2_BUILD))
 ifneq ($(abspath $(BUILD)),$(ECO1_BUILD))
 
-.PHONY: signoff eco2-plan eco2 eco2-layout eco2-check-route eco2-check-spares eco2-check-final eco2-report-clock eco2-check-rules \
+.PHONY: signoff eco2-plan eco2 eco2-layout eco2-check-route eco2-check-spares eco2-check-final eco2-check-slack eco2-report-clock eco2-check-rules \
 	eco2-equiv eco2-scan-shift eco2-reset-x eco2-views eco2-views-commit eco2-compare-views eco2-checks test-eco2-check eco2-picture
 
 # Grid of the spare groups on the 1.1 layout
@@ -68,6 +68,9 @@ eco2-check-spares: $(ECO2_RESULTS)/6_final.odb
 
 eco2-check-final: $(ECO2_RESULTS)/6_final.odb
 	$(ECO2_AS_BUILD) check-final
+
+eco2-check-slack: $(ECO2_RESULTS)/6_final.odb
+	$(ECO2_AS_BUILD) check-slack
 
 eco2-report-clock: $(ECO2_RESULTS)/6_final.odb
 	$(ECO2_AS_BUILD) report-clock

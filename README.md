@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing with the checks of each stage, equivalence and the gate-level scan and reset simulations, then applies each ECO to the layout that it built and runs its bench, route check, equivalence and bad-input test.
+It runs sign-off's lock, design, bench, coverage and mutants checks, the flow at full size through detailed routing and the final stage with the checks of each stage, equivalence and the gate-level scan and reset simulations, then applies each ECO to the layout that it built and runs its bench, route check, slack check, equivalence and bad-input test. Every routed layout is timed on its extracted wires in both modes, and negative setup or hold slack that signoff/pending does not list fails CI.
 
 | Command | What it does |
 |---|---|
