@@ -44,7 +44,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-.PHONY: all ci synth floorplan place cts route-global route final gds early report report-cts report-shift report-clock report-final check-final report-hold-cts report-hold test-hold-cells check-rules check-route check-flow \
+.PHONY: all ci synth floorplan place cts route-global route final gds early report report-cts report-shift report-clock report-final check-final check-slack test-check-slack report-hold-cts report-hold test-hold-cells check-rules check-route check-flow \
 	check-floorplan test-check-floorplan test-layout-checks test-check-route check-gates test-gate-enables report-growth picture clean-flow FORCE
 all: place
 
@@ -178,19 +178,33 @@ report-shift: $(RESULTS)/4_cts.odb
 	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_shift.rpt 2>&1
 	@grep -E "^(setup|hold|cells)" $(BUILD)/timing_shift.rpt
 
-# Timing, cells, thresholds and utilization of the final routed design, on its extracted wires
-report-final: $(RESULTS)/6_final.odb
-	REPORT_DATABASE=$(RESULTS)/6_final.odb REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
-	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final.rpt 2>&1
+# Timing, cells, thresholds and utilization of a routed design on its extracted wires, in both modes. The final
+# database of BUILD is timed unless ROUTED_DATABASE names another, and the reports are written to BUILD.
+ROUTED_DATABASE ?= $(RESULTS)/6_final.odb
+report-final: $(ROUTED_DATABASE)
+	REPORT_DATABASE=$(ROUTED_DATABASE) REPORT_SDC=$(SYNTH_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
+	$(PNR_EXE) -threads $(PNR_THREADS) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final.rpt 2>&1 \
+		|| { tail -3 $(BUILD)/timing_final.rpt; exit 1; }
 	@grep -E "^(setup|hold|cells|utilization)" $(BUILD)/timing_final.rpt
-	REPORT_DATABASE=$(RESULTS)/6_final.odb REPORT_SDC=$(SHIFT_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
-	$(PNR_EXE) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final_shift.rpt 2>&1
+	REPORT_DATABASE=$(ROUTED_DATABASE) REPORT_SDC=$(SHIFT_SDC) REPORT_PATHS=20 REPORT_TREE=1 REPORT_EXTRACT=1 \
+	$(PNR_EXE) -threads $(PNR_THREADS) -exit $(ROOT)/scripts/report_timing.tcl > $(BUILD)/timing_final_shift.rpt 2>&1 \
+		|| { tail -3 $(BUILD)/timing_final_shift.rpt; exit 1; }
 	@grep -E "^(setup|hold)" $(BUILD)/timing_final_shift.rpt
 
 # The final design's slack and SLVT share, which no pending row may excuse
 check-final: report-final
 	FLOW_PENDING=/dev/null FLOW_TIMING_REPORT=$(BUILD)/timing_final.rpt $(ROOT)/scripts/check_flow.sh
 	FLOW_PENDING=/dev/null FLOW_TIMING_REPORT=$(BUILD)/timing_final_shift.rpt $(ROOT)/scripts/check_flow.sh
+
+# The same slack and SLVT share against signoff/pending, for CI
+check-slack: report-final
+	@status=0; \
+	FLOW_TIMING_REPORT=$(BUILD)/timing_final.rpt $(ROOT)/scripts/check_flow.sh || status=1; \
+	FLOW_TIMING_REPORT=$(BUILD)/timing_final_shift.rpt $(ROOT)/scripts/check_flow.sh || status=1; \
+	exit $$status
+
+test-check-slack: $(RESULTS)/4_cts.odb
+	SLACK_TEST_MAKE='$(MAKE) --no-print-directory' SLACK_TEST_UNROUTED=$(RESULTS)/4_cts.odb $(ROOT)/tests/check_slack_test.sh
 
 # Core clock skew and insertion delay at both corners, and the macro offset, on the routed wires
 report-clock: $(RESULTS)/6_final.odb
@@ -273,8 +287,9 @@ picture: $(RESULTS)/6_final.odb
 PROJECT_CHECKS := check-floorplan check-flow check-gates check-route check-rules check-final report-clock equiv scan-shift reset-x
 SIGNOFF_ARGS ?=
 
-# Continuous integration: sign-off of the sources, the flow at full size through detailed routing and its spares,
-# and the checks of each stage. A miss of the clock report passes only while signoff/pending lists it.
+# Continuous integration: sign-off of the sources, the flow at full size through detailed routing and the final
+# stage, the spares, and the checks of each stage and layout. A miss of the clock report passes only while
+# signoff/pending lists it.
 ci:
 	$(SIGNOFF) run signoff/stpw.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
@@ -287,6 +302,9 @@ ci:
 	$(MAKE) test-gate-enables
 	$(MAKE) route
 	$(MAKE) check-route
+	$(MAKE) final
+	$(MAKE) check-slack
+	$(MAKE) test-check-slack
 	$(MAKE) report-clock || grep -q "^clock_tree[[:space:]]" signoff/pending
 	$(MAKE) test-check-route
 	$(MAKE) check-rules
@@ -299,6 +317,7 @@ ci:
 	$(MAKE) test-hold-cells
 	$(MAKE) spares-layout
 	$(MAKE) spares-check-route
+	$(MAKE) spares-check-slack
 	$(MAKE) spares-equiv
 	$(MAKE) test-spares-check
 

@@ -16,7 +16,7 @@ SPARE_LIST := $(SPARES_BUILD)/spares.tsv
 # Rules of the stage, left out where its own layout stands in as the build for the flow's report targets
 ifneq ($(abspath $(BUILD)),$(SPARES_BUILD))
 
-.PHONY: signoff spares-plan spares spares-layout spares-check-route spares-check-spares spares-check-final spares-report-clock \
+.PHONY: signoff spares-plan spares spares-layout spares-check-route spares-check-spares spares-check-final spares-check-slack spares-report-clock \
 	spares-check-rules spares-equiv spares-scan-shift spares-reset-x spares-views spares-views-commit spares-compare-views \
 	spares-checks test-spares-check spares-picture
 
@@ -67,6 +67,9 @@ spares-check-spares: $(SPARES_RESULTS)/6_final.odb
 
 spares-check-final: $(SPARES_RESULTS)/6_final.odb
 	$(SPARES_AS_BUILD) check-final
+
+spares-check-slack: $(SPARES_RESULTS)/6_final.odb
+	$(SPARES_AS_BUILD) check-slack
 
 spares-report-clock: $(SPARES_RESULTS)/6_final.odb
 	$(SPARES_AS_BUILD) report-clock
