@@ -166,7 +166,7 @@ module stpw_get_tracker
         candidate_q <= alloc ? second_free : first_free;
         candidate_valid_q <= alloc ? |second_free : |first_free;
       end
-      spare_q <= count_of_32(~live) > spare + 6'(alloc);
+      spare_q <= 7'(count_of_32(~live)) > 7'(spare) + 7'(alloc);
     end
   end
 
@@ -349,5 +349,10 @@ module stpw_get_tracker
         else $error("fill merged for an entry with no get outstanding");
     end
   end
+
+  // A stream may allocate only while more entries are free than the reserve
+  assert property (@(posedge clk) disable iff (!rst_n)
+    spare_q && $stable(spare) |-> count_of_32(~live) > spare)
+    else $error("stream allowed to allocate into the demand reserve");
 
 endmodule
