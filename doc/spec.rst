@@ -225,7 +225,7 @@ The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completi
    * - S2
      - it is a load whose get entry has had its response taken at net_rsp, or has been merged or freed, since S1 matched it (a replay)
 
-A load leaves S2 only when it has room for whichever outcome it gets, so a hit also waits while the get queue is full. A request that waits in S0 or returns to S0 has not used the data port of its bank. Fills, update writes and put issue go on meanwhile.
+A load leaves S2 only when it has room for whichever outcome it gets, so a hit also waits while the get queue is full. A request that faults takes no store-entry or get-entry match into S2, so a faulting load reads no store data and never joins or replays on a get. A request that waits in S0 or returns to S0 has not used the data port of its bank. Fills, update writes and put issue go on meanwhile.
 
 Stores
 ------

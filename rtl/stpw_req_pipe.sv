@@ -200,6 +200,8 @@ module stpw_req_pipe
   logic                  s1_write_q;
   logic                  s1_region_fault_q;
   logic                  s1_invalid_q;
+  logic                  s1_size_fault;
+  logic                  s1_fault;
   logic                  s1_collided_q;
   logic [SB_ENTRIES-1:0] s1_match_open_q;
   logic [SB_ENTRIES-1:0] s1_match_held_q;
@@ -446,6 +448,8 @@ module stpw_req_pipe
   // Store target and get match of S1
   assign s1_bank = s1_line_q[BANK_W-1:0];
   assign s1_set = s1_line_q[6:BANK_W];
+  assign s1_size_fault = {1'b0, s1_line_q[OFFSET_W-1:0]} >= table_lo[38:16];
+  assign s1_fault = s1_region_fault_q || s1_invalid_q || s1_size_fault;
   assign s1_store = s1_valid_q && s1_write_q && !s1_region_fault_q && !s1_invalid_q;
   assign s1_coalesce = |s1_match_open_q;
   assign s1_target_index = s1_coalesce ? index_of_64(s1_match_open_q) : s1_alloc_index_q;
@@ -515,11 +519,11 @@ module stpw_req_pipe
       s2_region_fault_q <= s1_region_fault_q;
       s2_invalid_q <= s1_invalid_q;
       s2_node_q <= table_lo[15:0];
-      s2_size_fault_q <= {1'b0, s1_line_q[OFFSET_W-1:0]} >= table_lo[38:16];
+      s2_size_fault_q <= s1_size_fault;
       s2_depth_q <= table_lo[43:40];
       s2_update_mode_q <= table_lo[48];
       s2_base_q <= table_hi[63:6];
-      s2_gt_valid_q <= s1_gt_valid;
+      s2_gt_valid_q <= s1_gt_valid && !s1_fault;
       s2_gt_index_q <= s1_gt_index;
       s2_alloc_q <= s1_store && !s1_coalesce;
       s2_target_valid_q <= s1_target_valid;
@@ -550,12 +554,14 @@ module stpw_req_pipe
     end
   end
 
-  // Pending store entries a load lays over its line; a replay keeps its own
+  // Pending store entries a load lays over its line; a replay keeps its own. A request that
+  // faults takes no store or get match into S2, so it neither waits for a store-data read nor
+  // joins or replays on a get of a line that shares its window and offset.
   always_ff @(posedge clk) begin
     if (s1_advance && s1_source_q != SOURCE_REPLAY) begin
-      s2_older_valid_q <= |s1_held_live && !s1_write_q;
+      s2_older_valid_q <= |s1_held_live && !s1_write_q && !s1_fault;
       s2_older_index_q <= index_of_64(s1_held_live);
-      s2_newer_valid_q <= |s1_match_open_q && !s1_write_q;
+      s2_newer_valid_q <= |s1_match_open_q && !s1_write_q && !s1_fault;
       s2_newer_index_q <= index_of_64(s1_match_open_q);
     end
     else if (sb_freed) begin
@@ -616,7 +622,7 @@ module stpw_req_pipe
   // Store-data reads of a load, the older entry first
   assign s2_need_older = s2_older_valid_q && !s2_older_done_q;
   assign s2_need_newer = s2_newer_valid_q && !s2_newer_done_q;
-  assign load_read_request = s2_valid_q && s2_load && !s2_early_fault && (s2_need_older || s2_need_newer);
+  assign load_read_request = s2_valid_q && s2_load && (s2_need_older || s2_need_newer);
   assign load_read_index = s2_need_older ? s2_older_index_q : s2_newer_index_q;
   assign load_read_first = !s2_read_any_q;
   assign s2_reads_complete = !(s2_need_older || s2_need_newer) || (load_read_grant && !(s2_need_older && s2_need_newer));
@@ -842,6 +848,8 @@ module stpw_req_pipe
         else $error("completion launched with no room in the completion queue");
       assert (!(sweep_active && (s1_valid_q || s2_valid_q)))
         else $error("tag sweep with a lookup in flight");
+      assert (!(s2_valid_q && s2_fault && (s2_gt_valid_q || s2_older_valid_q || s2_newer_valid_q)))
+        else $error("faulting request holds a store or get match in S2");
     end
   end
 
