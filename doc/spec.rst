@@ -221,7 +221,7 @@ The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completi
    * - S1
      - S2 holds or replays
    * - S1
-     - its tag read met a tag write to the same word, a fill waits to install in its set, or a fill of its set waits in the bank's write register
+     - its tag read met a tag write to the same word, a fill waits to install in its set, a fill of its set waits in the bank's write register, or an invalidation of its set is written at the end of this cycle or the next
    * - S2
      - it is a load whose get entry has had its response taken at net_rsp, or has been merged or freed, since S1 matched it (a replay)
 

@@ -315,6 +315,11 @@ module stpw_cache_bank
     capture |-> !$past(lookup && (sweep || tag_write && tag_set == lookup_set)))
     else $error("lookup used tags read during a write to the same word");
 
+  // Nor does it keep a way compare made before a tag write to its set
+  assert property (@(posedge clk) disable iff (!rst_n)
+    capture |-> !(tag_write && tag_set == $past(lookup_set)))
+    else $error("lookup kept a way compare across a tag write to its set");
+
   // Port checks
   always_ff @(posedge clk) begin
     if (rst_n) begin

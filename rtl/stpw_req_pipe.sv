@@ -219,6 +219,7 @@ module stpw_req_pipe
   logic [GT_INDEX_W-1:0] s1_gt_index;
   logic [SB_ENTRIES-1:0] s1_held_live;
   logic [SB_ENTRIES-1:0] freed_onehot;
+  logic                  s1_invalidated;
   logic                  s1_bounce_any;
   logic                  s1_advance;
 
@@ -273,6 +274,7 @@ module stpw_req_pipe
   logic                  s2_leave;
   logic                  s2_read_now;
   logic                  s2_read_ready;
+  logic                  s2_invalidating;
   logic                  s2_invalidate_now;
   logic                  s2_load_alloc;
   logic                  s2_prefetch_alloc;
@@ -469,10 +471,15 @@ module stpw_req_pipe
   assign s1_gt_index = ((s2_load_alloc || s2_prefetch_alloc) && s2_line_q == s1_line_q) ? gt_alloc_index : gt_s1_match_index;
   assign s1_gt_joinable = gt_s1_match_joinable || (s2_load_alloc || s2_prefetch_alloc) && s2_line_q == s1_line_q;
 
+  // An invalidation of the set written at this edge, from S3, or at the next, by the store in S2,
+  // leaves the way compare of S1 stale, so the lookup reads the tags again
+  assign s1_invalidated = (s3_invalidate_q && s3_bank_q == s1_bank && s3_set_q == s1_set)
+                       || (s2_invalidating && s2_bank == s1_bank && s2_set == s1_set);
+
   // S1 never holds: it moves on or returns to S0
   assign s1_bounce_any = (s2_valid_q && !s2_leave) || s2_replay || s1_collided_q
                       || (fill_request && fill_bank == s1_bank && fill_set == s1_set)
-                      || s1_target_closed;
+                      || s1_invalidated || s1_target_closed;
   assign s1_advance = s1_valid_q && !s1_bounce_any;
   assign s1_retire = s1_advance && s1_source_q == SOURCE_HOST;
   assign s1_bounce = s1_valid_q && !s1_advance && s1_source_q == SOURCE_HOST;
@@ -643,7 +650,8 @@ module stpw_req_pipe
   assign s2_read_ready = s2_source_q == SOURCE_UPDATE
                       || s2_load && !s2_fault && !s2_stale_gt && gt_waiter_ready
                          && (s2_gt_valid_q || (gt_alloc_ready && gt_get_queue_ready));
-  assign s2_invalidate_now = s2_advance && s2_source_q == SOURCE_HOST && s2_write_q && !s2_fault && s2_hit && !s2_update_mode;
+  assign s2_invalidating = s2_valid_q && s2_source_q == SOURCE_HOST && s2_write_q && !s2_fault && s2_hit && !s2_update_mode;
+  assign s2_invalidate_now = s2_advance && s2_invalidating;
   assign s2_load_alloc = s2_advance && s2_load && !s2_fault && !s2_hit && !s2_gt_valid_q;
   assign s2_prefetch_alloc = s2_advance && s2_source_q == SOURCE_PREFETCH && !s2_fault && !s2_hit && !s2_gt_valid_q
                           && gt_alloc_ready && gt_get_queue_ready && gt_spare_ready && !drain_active;
@@ -850,6 +858,8 @@ module stpw_req_pipe
         else $error("tag sweep with a lookup in flight");
       assert (!(s2_valid_q && s2_fault && (s2_gt_valid_q || s2_older_valid_q || s2_newer_valid_q)))
         else $error("faulting request holds a store or get match in S2");
+      assert (!(s2_valid_q && s2_hit && s3_invalidate_q && s3_bank_q == s2_bank && s3_set_q == s2_set && s3_way_q == s2_hit_way))
+        else $error("hit in S2 on a way that is being invalidated");
     end
   end
 
