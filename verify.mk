@@ -11,3 +11,6 @@ bench:
 
 # Equivalence of the flow's last netlist with the RTL
 include $(ROOT)/tools/equiv.mk
+
+# One testbench run in the simulator, chosen by BENCH_ARGS
+include $(ROOT)/tools/bench.mk
