@@ -3139,8 +3139,21 @@ module stpw_tb;
 
   stpw_scenarios scenarios = new();
 
+  // Cycle limit of each test
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload": return 20000;
+      "stores", "misses", "counter_clear": return 40000;
+      "ring": return 80000;
+      "backpressure": return 90000;
+      default: return 30000;
+    endcase
+  endfunction
+
   // Main sequence
   initial begin
+    string tests[$];
+    int first = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("trace=%h", model.trace_key)) model.tracing = 1;
@@ -3148,35 +3161,37 @@ module stpw_tb;
     tb_random::state = mix64(64'(seed) ^ 64'h1234_5678);
     foreach (tag_users[t]) tag_users[t] = 0;
 
-    case (test_name)
-      "workload": cycle_limit = 20000;
-      "core_reset": cycle_limit = 30000;
-      "stores", "misses": cycle_limit = 40000;
-      "ring": cycle_limit = 80000;
-      "backpressure": cycle_limit = 90000;
-      "counter_clear": cycle_limit = 40000;
-      default: cycle_limit = 30000;
-    endcase
+    // Split a list of tests, which run in turn after one start-up
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    cycle_limit = 0;
+    foreach (tests[i]) cycle_limit += test_cycles(tests[i]);
     note($sformatf("seed %0d, %0d banks, core clock %0.3f ns", seed, BANKS, period_ns));
     scenarios.start_up();
-    case (test_name)
-      "workload": scenarios.test_workload();
-      "latency": scenarios.test_latency();
-      "stores": scenarios.test_stores();
-      "misses": scenarios.test_misses();
-      "merge": scenarios.test_merge();
-      "ring": begin
-        scenarios.test_ring();
-        scenarios.test_counter_clear();
-      end
-      "core_reset": scenarios.test_core_reset();
-      "ring_reset": scenarios.test_ring_reset();
-      "random": scenarios.test_random();
-      "protocol": scenarios.test_protocol();
-      "backpressure": scenarios.test_backpressure();
-      "counter_clear": scenarios.test_counter_clear();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      case (test_name)
+        "workload": scenarios.test_workload();
+        "latency": scenarios.test_latency();
+        "stores": scenarios.test_stores();
+        "misses": scenarios.test_misses();
+        "merge": scenarios.test_merge();
+        "ring": begin
+          scenarios.test_ring();
+          scenarios.test_counter_clear();
+        end
+        "core_reset": scenarios.test_core_reset();
+        "ring_reset": scenarios.test_ring_reset();
+        "random": scenarios.test_random();
+        "protocol": scenarios.test_protocol();
+        "backpressure": scenarios.test_backpressure();
+        "counter_clear": scenarios.test_counter_clear();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     scenarios.finish_run();
     verdict();
   end
