@@ -77,6 +77,8 @@ Each run is named by its plusargs. All of them end with the drain and the compar
      - Responses with tags of no live entry and put acknowledgments with no put outstanding (RSP_DROPPED, PROTOCOL_ERR), enough of them to move counter bit 6, a store waiting at a descriptor fence while its line's open entry must be issued (four trials whose requests straddle the fence's start), two entries of one line merged around a fill in both modes, and waiting loads while their get entry could be reused.
    * - ``+test=backpressure``
      - Back-pressure on host_cpl and net_cmd under mixed traffic, with held and toggling readys, a core reset and a ring reset while both readys are low, each reset again in the cycle that both readys fall, a full command egress at the end of each post-reset drain, responses in the cycle after each transfer, and stray responses to commands that wait in the block (see Back-pressure run).
+   * - ``+test=fault_behind_entry``
+     - Requests outside the region, each with one bit of [63:35] flipped, in an invalidate-mode and an update-mode window with answers after 18 to 22 cycles. A load to the line of a live get and stores 1 to 4 cycles behind an open entry of their line come first. Then, in each mode and with bit 35, 48 or 63 flipped, a store opens an entry (STORE_CTRL timeout 300, threshold 127), and 21 and 22 cycles later come a load to the store's line outside the region (tag 2) and a load of another line of the window (tag 3). A faulting load must complete within 10 cycles of being taken, the load behind it within 100, and the store's put must leave 300 to 324 cycles after the store with the store's bytes alone.
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~

@@ -3135,6 +3135,101 @@ module stpw_tb;
       raise_counters(1);
       expect_counters();
     endtask
+
+    // Map a window of its own for one of the cases below, on a node of its own
+    task map_case_window(int window, bit update, int depth = 0);
+      map_window(window, 16'(200 + window), 64'h0000_0300_0000_0000 + (64'(window) << 32), 4096, depth, update);
+      ring_settle();
+    endtask
+
+    task network_delays(int low, int high);
+      get_delay_min = low;
+      get_delay_max = high;
+      put_delay_min = low;
+      put_delay_max = high;
+    endtask
+
+    // Requests outside the region to the line of an open entry or a live get
+    task test_fault_behind_entry();
+      int bits[3] = '{35, 48, 63};
+      int windows[2] = '{20, 21};
+      longint offset = 16;
+      longint lag;
+      note("an invalidate-mode and an update-mode window, answers after 18 to 22 cycles");
+      map_case_window(20, 0);
+      map_case_window(21, 1);
+      set_store_ctrl(40, 127);
+      network_delays(18, 22);
+      wait_drained("before the faulting requests");
+
+      note("loads outside the region to the line of a live get");
+      foreach (windows[m]) begin
+        bit [63:0] address = host_address(windows[m], offset);
+        key_t key = host_key(address);
+        longint seqs[$];
+        hold_get[key] = 1;
+        void'(send(0, address, random64(), random_line()));
+        wait_gets(key, 1);
+        seqs.push_back(send(0, address ^ (64'h1 << 40), random64(), random_line()));
+        wait_done(seqs, "faulting load behind a live get", 100);
+        if (completed_at.exists(seqs[0]) && completed_at[seqs[0]] - accepted_at[seqs[0]] > 10)
+          fail($sformatf("%s mode: a faulting load behind a live get of its line completed %0d cycles after it was taken, limit 10",
+                         m ? "update" : "invalidate", completed_at[seqs[0]] - accepted_at[seqs[0]]));
+        release_held(key, 0, cycle + 2);
+        wait_quiet("live get");
+        offset += 4;
+      end
+
+      // A faulting store that coalesced would put bytes that no store in the region wrote
+      note("stores outside the region to the line of an open entry, 1 to 4 cycles behind it");
+      foreach (windows[m])
+        for (int gap = 1; gap <= 4; gap++) begin
+          bit [63:0] address = host_address(windows[m], offset);
+          longint base = cycle + 4;
+          void'(send(1, address, chunk(0), random_line(), base));
+          void'(send(1, address ^ (64'h1 << (35 + 7 * gap)), chunk(1) | chunk(2), random_line(), base + gap));
+          void'(load(windows[m], offset, base + gap + 2));
+          wait_drained("faulting store behind an open entry");
+          offset += 4;
+        end
+
+      // A fault needs no read, so it completes about as soon as a hit
+      note("loads outside the region to the line of an open entry, STORE_CTRL timeout 300 and threshold 127");
+      set_store_ctrl(300, 127);
+      foreach (windows[m])
+        foreach (bits[b]) begin
+          string what = $sformatf("%s mode, address bit %0d flipped", m ? "update" : "invalidate", bits[b]);
+          bit [63:0] address = host_address(windows[m], offset);
+          key_t key = host_key(address);
+          longint base = cycle + 4;
+          longint stored;
+          longint seqs[$];
+          note($sformatf("%s: store, 20 idle cycles, a load outside the region to its line and a load of another line", what));
+          stored = send(1, address, 64'hFF, random_line(), base);
+          seqs.push_back(send(0, address ^ (64'h1 << bits[b]), random64(), random_line(), base + 21, 2));
+          seqs.push_back(load(windows[m], offset + 1, base + 22, 3));
+          wait_done(seqs, what, 600);
+          if (!completed_at.exists(seqs[0]) || !completed_at.exists(seqs[1])) return;
+          lag = completed_at[seqs[0]] - accepted_at[seqs[0]];
+          note($sformatf("%s: the faulting load completed %0d cycles after it was taken, the next load %0d cycles after it", what, lag,
+                         completed_at[seqs[1]] - accepted_at[seqs[1]]));
+          if (lag > 10) fail($sformatf("%s: the faulting load completed %0d cycles after it was taken, limit 10", what, lag));
+          if (completed_at[seqs[1]] - accepted_at[seqs[1]] > 100)
+            fail($sformatf("%s: the load behind the faulting one completed %0d cycles after it was taken, limit 100", what,
+                           completed_at[seqs[1]] - accepted_at[seqs[1]]));
+
+          // The entry keeps its timeout and its bytes, which the put check compares
+          wait_puts(key, 1, 600);
+          lag = model.lines[key].last_put - accepted_at[stored];
+          if (lag < 300 || lag > 324) fail($sformatf("%s: the store's put left %0d cycles after it, timeout is 300", what, lag));
+          wait_drained(what);
+          offset += 4;
+        end
+      wait_drained("faulting requests");
+      ring_check(REG_FAULT_COUNT);
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
   endclass
 
   stpw_scenarios scenarios = new();
@@ -3189,6 +3284,7 @@ module stpw_tb;
         "protocol": scenarios.test_protocol();
         "backpressure": scenarios.test_backpressure();
         "counter_clear": scenarios.test_counter_clear();
+        "fault_behind_entry": scenarios.test_fault_behind_entry();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
