@@ -79,6 +79,8 @@ Each run is named by its plusargs. All of them end with the drain and the compar
      - Back-pressure on host_cpl and net_cmd under mixed traffic, with held and toggling readys, a core reset and a ring reset while both readys are low, each reset again in the cycle that both readys fall, a full command egress at the end of each post-reset drain, responses in the cycle after each transfer, and stray responses to commands that wait in the block (see Back-pressure run).
    * - ``+test=fault_behind_entry``
      - Requests outside the region, each with one bit of [63:35] flipped, in an invalidate-mode and an update-mode window with answers after 18 to 22 cycles. A load to the line of a live get and stores 1 to 4 cycles behind an open entry of their line come first. Then, in each mode and with bit 35, 48 or 63 flipped, a store opens an entry (STORE_CTRL timeout 300, threshold 127), and 21 and 22 cycles later come a load to the store's line outside the region (tag 2) and a load of another line of the window (tag 3). A faulting load must complete within 10 cycles of being taken, the load behind it within 100, and the store's put must leave 300 to 324 cycles after the store with the store's bytes alone.
+   * - ``+test=misses_among_hits``
+     - Streams of 400 loads, one a cycle, with host_cpl_ready at 1 and every get answered after 20 cycles. In the first kind the loads hit 16 cached lines over all banks and the 100th misses, once in each bank. In the second they hit eight cached lines of one bank, and the 100th to 102nd miss two lines of that bank and one of the next, once for each bank. The missing lines take sets that no cached line uses. Every load must complete within 200 cycles of being taken, several times the 30 or so that a miss takes without contention.
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~

@@ -3230,6 +3230,76 @@ module stpw_tb;
       set_store_ctrl(256, 32);
       network_delays(6, 40);
     endtask
+
+    // Judge the latency of every load of a stream against a bound
+    function void judge_latency(string what, longint seqs[$], int bound);
+      int late = 0;
+      longint worst = 0;
+      longint worst_seq = -1;
+      foreach (seqs[i]) begin
+        longint lag = completed_at.exists(seqs[i]) ? completed_at[seqs[i]] - accepted_at[seqs[i]] : cycle - accepted_at[seqs[i]];
+        if (lag > bound) late++;
+        if (lag > worst) begin
+          worst = lag;
+          worst_seq = i;
+        end
+      end
+      note($sformatf("%s: %0d loads taken in %0d cycles, the slowest (number %0d) completed after %0d cycles", what, seqs.size(),
+                     accepted_at[seqs[seqs.size() - 1]] - accepted_at[seqs[0]] + 1, worst_seq + 1, worst));
+      if (late > 0) fail($sformatf("%s: %0d of %0d loads completed more than %0d cycles after they were taken, the slowest after %0d",
+                                   what, late, seqs.size(), bound, worst));
+    endfunction
+
+    // Misses among loads that hit, one request a cycle. A miss completes about 30 cycles after it is taken
+    // with these answers, so 200 cycles is several times the latency without contention.
+    task test_misses_among_hits();
+      localparam int BOUND = 200;
+      longint cached[$];
+      longint fresh = 1024;
+      note("16 cached lines over the banks, loads of them one a cycle with misses among them, answers after 20 cycles");
+      map_case_window(22, 0);
+      network_delays(20, 20);
+      for (int i = 0; i < 16; i++) void'(load(22, i));
+      wait_quiet("16 lines");
+      wait_cycles(20);
+
+      // Input A: the hundredth load misses, in each bank in turn
+      for (int bank = 0; bank < BANKS; bank++) begin
+        string what = $sformatf("a miss in bank %0d among hits to every bank", bank);
+        longint seqs[$];
+        longint base = cycle + 4;
+        longint miss = fresh + 96 + bank;
+        for (int k = 0; k < 400; k++) seqs.push_back(load(22, k == 99 ? miss : k % 16, base + k));
+        fresh += 128;
+        wait_quiet(what, 10000);
+        judge_latency(what, seqs, BOUND);
+      end
+
+      // Input B: three misses among hits to one bank, two of them in that bank. The misses take sets that no
+      // cached line uses, because a fill that waits in its set makes the hits to that set look up again.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        string what = $sformatf("misses among hits to bank %0d", bank);
+        longint seqs[$];
+        longint base;
+        for (int j = 0; j < 8; j++) cached.push_back(256 + 64 * bank + BANKS * j + bank);
+        for (int j = 0; j < 8; j++) void'(load(22, cached[j]));
+        wait_quiet("eight lines of one bank");
+        wait_cycles(20);
+        base = cycle + 4;
+        for (int k = 0; k < 400; k++) begin
+          longint offset = cached[k % 8];
+          if (k == 99) offset = fresh + 96 + bank;
+          if (k == 100) offset = fresh + 96 + 2 * BANKS + bank;
+          if (k == 101) offset = fresh + 96 + 4 * BANKS + (bank + 1) % BANKS;
+          seqs.push_back(load(22, offset, base + k));
+        end
+        fresh += 128;
+        wait_quiet(what, 10000);
+        judge_latency(what, seqs, BOUND);
+        cached.delete();
+      end
+      network_delays(6, 40);
+    endtask
   endclass
 
   stpw_scenarios scenarios = new();
@@ -3285,6 +3355,7 @@ module stpw_tb;
         "backpressure": scenarios.test_backpressure();
         "counter_clear": scenarios.test_counter_clear();
         "fault_behind_entry": scenarios.test_fault_behind_entry();
+        "misses_among_hits": scenarios.test_misses_among_hits();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
