@@ -81,6 +81,8 @@ Each run is named by its plusargs. All of them end with the drain and the compar
      - Requests outside the region, each with one bit of [63:35] flipped, in an invalidate-mode and an update-mode window with answers after 18 to 22 cycles. A load to the line of a live get and stores 1 to 4 cycles behind an open entry of their line come first. Then, in each mode and with bit 35, 48 or 63 flipped, a store opens an entry (STORE_CTRL timeout 300, threshold 127), and 21 and 22 cycles later come a load to the store's line outside the region (tag 2) and a load of another line of the window (tag 3). A faulting load must complete within 10 cycles of being taken, the load behind it within 100, and the store's put must leave 300 to 324 cycles after the store with the store's bytes alone.
    * - ``+test=misses_among_hits``
      - Streams of 400 loads, one a cycle, with host_cpl_ready at 1 and every get answered after 20 cycles. In the first kind the loads hit 16 cached lines over all banks and the 100th misses, once in each bank. In the second they hit eight cached lines of one bank, and the 100th to 102nd miss two lines of that bank and one of the next, once for each bank. The missing lines take sets that no cached line uses. Every load must complete within 200 cycles of being taken, several times the 30 or so that a miss takes without contention.
+   * - ``+test=puts_among_hits``
+     - An update-mode window with STORE_CTRL timeout 30 and answers after 20 cycles, once for each bank. Eight lines of the bank are cached, a store with byte enables 0xFF goes to one of them and a store with 0xFF00 to a line of the next bank, and then 400 loads of the eight lines follow one a cycle. Each store must leave as one put within 94 cycles of being taken (the timeout and a margin of 64, which covers the first put's update waiting up to 15 cycles to enter S0), and the updated line must then hit after 7 cycles.
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~

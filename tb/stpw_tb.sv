@@ -3300,6 +3300,62 @@ module stpw_tb;
       end
       network_delays(6, 40);
     endtask
+
+    // Update-mode puts while hits read the first put's bank every cycle. The second put must leave within
+    // the timeout and a margin that covers the first put's update, whose entry to S0 may wait 15 cycles.
+    task test_puts_among_hits();
+      localparam int TIMEOUT = 30;
+      localparam int MARGIN = 64;
+      longint fresh = 0;
+      note("update-mode window, STORE_CTRL timeout 30, answers after 20 cycles");
+      map_case_window(23, 1);
+      set_store_ctrl(TIMEOUT, 32);
+      network_delays(20, 20);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        string what = $sformatf("puts among hits to bank %0d", bank);
+        longint cached[$];
+        longint other = fresh + 96 + (bank + 1) % BANKS;
+        longint stores[2];
+        key_t keys[2];
+        longint base;
+        for (int j = 0; j < 8; j++) cached.push_back(fresh + BANKS * j + bank);
+        foreach (cached[j]) void'(load(23, cached[j]));
+        wait_quiet("eight lines of one bank");
+        wait_drained("eight lines of one bank");
+        wait_cycles(20);
+
+        // Store to a cached line and to a line of the next bank, then hit the first bank every cycle
+        note($sformatf("%s: stores with byte enables 0xFF and 0xFF00, then 400 loads of eight cached lines", what));
+        base = cycle + 4;
+        stores[0] = store(23, cached[0], 64'hFF, base);
+        stores[1] = store(23, other, 64'hFF00, base + 1);
+        keys[0] = line_key(23, cached[0]);
+        keys[1] = line_key(23, other);
+        for (int k = 0; k < 400; k++) void'(load(23, cached[k % 8], base + 2 + k));
+        wait_quiet(what, 10000);
+        wait_drained(what);
+        foreach (stores[i]) begin
+          longint lag = model.lines[keys[i]].last_put - accepted_at[stores[i]];
+          note($sformatf("%s: put %0d left %0d cycles after its store", what, i + 1, lag));
+          if (model.puts_of(keys[i]) != 1) fail($sformatf("%s: store %0d left as %0d puts", what, i + 1, model.puts_of(keys[i])));
+          else if (lag > TIMEOUT + MARGIN)
+            fail($sformatf("%s: put %0d left %0d cycles after its store, timeout %0d and margin %0d", what, i + 1, lag, TIMEOUT, MARGIN));
+        end
+
+        // Read the updated line back; it must hit
+        begin
+          int gets = model.gets_of(keys[0]);
+          longint seq = load(23, cached[0]);
+          wait_quiet(what);
+          if (model.gets_of(keys[0]) != gets) fail($sformatf("%s: the updated line was fetched again", what));
+          else if (completed_at[seq] - accepted_at[seq] != 7)
+            fail($sformatf("%s: the updated line's hit took %0d cycles", what, completed_at[seq] - accepted_at[seq]));
+        end
+        fresh += 128;
+      end
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
   endclass
 
   stpw_scenarios scenarios = new();
@@ -3356,6 +3412,7 @@ module stpw_tb;
         "counter_clear": scenarios.test_counter_clear();
         "fault_behind_entry": scenarios.test_fault_behind_entry();
         "misses_among_hits": scenarios.test_misses_among_hits();
+        "puts_among_hits": scenarios.test_puts_among_hits();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
