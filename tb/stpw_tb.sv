@@ -1098,6 +1098,7 @@ module stpw_tb;
       $display("FIGURE fill_per_cycle %0.4f", fill_rate);
       $display("FIGURE banks %0d", BANKS);
       wait_quiet("stream");
+
       note("a store phase for activity");
       for (int i = 0; i < 256; i++) void'(store(4 + i % 4, 1000 + i, random_be()));
       wait_quiet("stores");
@@ -3137,8 +3138,8 @@ module stpw_tb;
     endtask
 
     // Map a window of its own for one of the cases below, on a node of its own
-    task map_case_window(int window, bit update, int depth = 0);
-      map_window(window, 16'(200 + window), 64'h0000_0300_0000_0000 + (64'(window) << 32), 4096, depth, update);
+    task map_case_window(int window, bit update, int depth = 0, longint size = 4096);
+      map_window(window, 16'(200 + window), 64'h0000_0300_0000_0000 + (64'(window) << 32), size, depth, update);
       ring_settle();
     endtask
 
@@ -3356,6 +3357,55 @@ module stpw_tb;
       set_store_ctrl(256, 32);
       network_delays(6, 40);
     endtask
+
+    // Whole-line stores to fresh lines offered one a cycle, with a load of one of 16 cached lines between every two
+    // stores if mixed. Gives the requests taken per cycle over 800 cycles from the 500th request on, by when the
+    // store entries have filled at any put rate of a third or less; the requests not yet offered are then dropped.
+    longint fresh_whole = 32'h1_0000;
+
+    task store_stream(int window, bit mixed, output real rate);
+      longint base;
+      longint taken;
+      longint start;
+      if (mixed) begin
+        for (int i = 0; i < 16; i++) void'(load(window, 16 + i));
+        wait_quiet("lines for the hits");
+      end
+      wait_drained("before the store stream");
+      base = cycle + 4;
+      taken = requests_taken;
+      for (int i = 0; i < 1400; i++)
+        if (mixed && i % 2 == 1) void'(load(window, 16 + (i / 2) % 16, base + i));
+        else begin
+          void'(store(window, fresh_whole, '1, base + i));
+          fresh_whole++;
+        end
+      while (requests_taken - taken < 500 && cycle < cycle_limit) @(posedge core_clk);
+      start = requests_taken;
+      wait_cycles(800);
+      rate = real'(requests_taken - start) / 800.0;
+      host_queue.delete();
+      wait_quiet("store stream");
+      wait_drained("store stream");
+    endtask
+
+    // Store throughput: one put for every request, and the network takes one command a cycle
+    task test_store_rate();
+      real rates[4];
+      string names[4] = '{"stores, invalidate mode", "stores and hits, invalidate mode", "stores, update mode", "stores and hits, update mode"};
+      note("whole-line stores to fresh lines one a cycle, STORE_CTRL timeout 200, every command answered after 16 cycles");
+      map_case_window(24, 0, 0, 1 << 20);
+      map_case_window(25, 1, 0, 1 << 20);
+      set_store_ctrl(200, 32);
+      network_delays(16, 16);
+      foreach (rates[i]) begin
+        store_stream(i < 2 ? 24 : 25, i % 2, rates[i]);
+        note($sformatf("%s: %0.3f requests per cycle", names[i], rates[i]));
+      end
+      if (rates[0] < 0.99) fail($sformatf("whole-line stores in an invalidate-mode window taken at %0.3f per cycle, below 0.99", rates[0]));
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
   endclass
 
   stpw_scenarios scenarios = new();
@@ -3413,6 +3463,7 @@ module stpw_tb;
         "fault_behind_entry": scenarios.test_fault_behind_entry();
         "misses_among_hits": scenarios.test_misses_among_hits();
         "puts_among_hits": scenarios.test_puts_among_hits();
+        "store_rate": scenarios.test_store_rate();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
