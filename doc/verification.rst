@@ -56,7 +56,7 @@ Each run is named by its plusargs. All of them end with the drain and the compar
    * - Run
      - Coverage
    * - ``+test=workload``
-     - Streaming loads offered every cycle to 3,000 consecutive lines of four windows, all missing, with gets answered after 14 to 20 cycles, followed by 256 stores. It measures the host request rate and the fill rate over 2,000 cycles.
+     - Streaming loads offered every cycle to 3,000 consecutive lines of four windows, all missing, with gets answered after 14 to 20 cycles, then a stream of whole-line stores to fresh lines of an invalidate-mode window as in ``+test=store_rate``, followed by 256 stores. It measures the host request rate and the fill rate over 2,000 cycles and the store request rate over 800 cycles, and prints them as the figures host_req_per_cycle, fill_per_cycle and store_req_per_cycle.
    * - ``+test=latency``
      - A load hit in each bank with nothing else in the block, which must complete exactly 7 cycles after it is taken, two pairs of loads that share a tag, and bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once, 7 cycles apart.
    * - ``+test=stores``

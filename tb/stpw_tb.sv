@@ -1074,6 +1074,7 @@ module stpw_tb;
       longint fills_start;
       real host_rate;
       real fill_rate;
+      real store_rate;
       int total = 3000;
       int window = 2000;
       note("map four streaming windows without prefetch");
@@ -1098,6 +1099,22 @@ module stpw_tb;
       $display("FIGURE fill_per_cycle %0.4f", fill_rate);
       $display("FIGURE banks %0d", BANKS);
       wait_quiet("stream");
+
+      // Measure whole-line stores to fresh lines of window 4, an invalidate-mode window
+      note("whole-line stores to fresh lines one a cycle, STORE_CTRL timeout 200, every command answered after 16 cycles");
+      set_store_ctrl(200, 32);
+      get_delay_min = 16;
+      get_delay_max = 16;
+      put_delay_min = 16;
+      put_delay_max = 16;
+      store_stream(4, 0, store_rate);
+      note($sformatf("%0.3f whole-line stores taken per cycle", store_rate));
+      $display("FIGURE store_req_per_cycle %0.4f", store_rate);
+      set_store_ctrl(256, 32);
+      get_delay_min = 14;
+      get_delay_max = 20;
+      put_delay_min = 14;
+      put_delay_max = 20;
 
       note("a store phase for activity");
       for (int i = 0; i < 256; i++) void'(store(4 + i % 4, 1000 + i, random_be()));
