@@ -85,6 +85,8 @@ Each run is named by its plusargs. All of them end with the drain and the compar
      - An update-mode window with STORE_CTRL timeout 30 and answers after 20 cycles, once for each bank. Eight lines of the bank are cached, a store with byte enables 0xFF goes to one of them and a store with 0xFF00 to a line of the next bank, and then 400 loads of the eight lines follow one a cycle. Each store must leave as one put within 94 cycles of being taken (the timeout and a margin of 64, which covers the first put's update waiting up to 15 cycles to enter S0), and the updated line must then hit after 7 cycles.
    * - ``+test=store_rate``
      - Whole-line stores to fresh lines offered one a cycle, with STORE_CTRL timeout 200, net_cmd_ready at 1 and every command answered after 16 cycles, in an invalidate-mode window, then with a load that hits between every two stores, and then both again in an update-mode window. Each stream offers 1,400 requests and counts those taken in 800 cycles from the 500th on, once the store entries have filled at any put rate of a third or less. The invalidate-mode stores must be taken at 0.99 a cycle or more. The three other rates are printed and not judged.
+   * - ``+test=refetch_after_store``
+     - An invalidate-mode window with STORE_CTRL timeout 16. For each bank, a cached line is stored to, and a load of it follows the store 1, 2 or 3 cycles later, with loads of cached lines of the next bank in the cycles between. The store hits and invalidates the line, so the load must fetch it again with exactly one get, and the store's bytes must be laid over the fetched line.
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~

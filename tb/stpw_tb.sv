@@ -3423,6 +3423,45 @@ module stpw_tb;
       set_store_ctrl(256, 32);
       network_delays(6, 40);
     endtask
+
+    // Invalidate mode: a load of a line 1 to 3 cycles behind a store that hits it, with loads of another
+    // bank's cached lines between them, must fetch the line again
+    task test_refetch_after_store();
+      longint fresh = 0;
+      note("invalidate-mode window, a store that hits and a load of its line 1 to 3 cycles later");
+      map_case_window(26, 0);
+      set_store_ctrl(16, 32);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int distance = 1; distance <= 3; distance++) begin
+          string what = $sformatf("bank %0d, load %0d cycles behind the store", bank, distance);
+          longint line = fresh + bank;
+          longint others[2] = '{fresh + 32 + (bank + 1) % BANKS, fresh + 32 + BANKS + (bank + 1) % BANKS};
+          key_t key = line_key(26, line);
+          longint stored;
+          longint seq;
+          longint base;
+          int gets;
+          void'(load(26, line));
+          foreach (others[i]) void'(load(26, others[i]));
+          wait_quiet(what);
+          wait_drained(what);
+          wait_cycles(10);
+          gets = model.gets_of(key);
+          base = cycle + 4;
+          stored = store(26, line, chunk(distance) | chunk(bank), base);
+          for (int k = 1; k < distance; k++) void'(load(26, others[k - 1], base + k));
+          seq = load(26, line, base + distance);
+          wait_quiet(what);
+          wait_drained(what);
+          if (accepted_at[seq] - accepted_at[stored] != distance)
+            fail($sformatf("%s: the load was taken %0d cycles after the store, so the case was not reached", what, accepted_at[seq] - accepted_at[stored]));
+          else if (model.gets_of(key) != gets + 1)
+            fail($sformatf("%s: %0d gets for the line after the store, expected 1; the load completed %0d cycles after it was taken",
+                           what, model.gets_of(key) - gets, completed_at[seq] - accepted_at[seq]));
+          fresh += 128;
+        end
+      set_store_ctrl(256, 32);
+    endtask
   endclass
 
   stpw_scenarios scenarios = new();
@@ -3481,6 +3520,7 @@ module stpw_tb;
         "misses_among_hits": scenarios.test_misses_among_hits();
         "puts_among_hits": scenarios.test_puts_among_hits();
         "store_rate": scenarios.test_store_rate();
+        "refetch_after_store": scenarios.test_refetch_after_store();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
