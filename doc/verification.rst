@@ -87,6 +87,8 @@ Each run is named by its plusargs. All of them end with the drain and the compar
      - Whole-line stores to fresh lines offered one a cycle, with STORE_CTRL timeout 200, net_cmd_ready at 1 and every command answered after 16 cycles, in an invalidate-mode window, then with a load that hits between every two stores, and then both again in an update-mode window. Each stream offers 1,400 requests and counts those taken in 800 cycles from the 500th on, once the store entries have filled at any put rate of a third or less. The invalidate-mode stores must be taken at 0.99 a cycle or more. The three other rates are printed and not judged.
    * - ``+test=refetch_after_store``
      - An invalidate-mode window with STORE_CTRL timeout 16. For each bank, a cached line is stored to, and a load of it follows the store 1, 2 or 3 cycles later, with loads of cached lines of the next bank in the cycles between. The store hits and invalidates the line, so the load must fetch it again with exactly one get, and the store's bytes must be laid over the fetched line.
+   * - ``+test=stream_reserve``
+     - A window with prefetch depth 15 and STREAM_CTRL with prefetch on and a reserve of 32, which leaves no get entry to a stream. A miss starts a stream that is held back, the reserve is then set to 32, 48, 62 or 63, and eight more misses of the window follow 1 to 8 cycles apart, so that one of them meets the held stream's next try. No prefetch get may leave in any of the four rounds.
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~
@@ -309,7 +311,7 @@ No simulation drives a spare. A later ECO that connects spares is a functional c
 Not covered
 -----------
 
-The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. A put acknowledgment for an entry that is live but not yet issued is tested only in the back-pressure run's stray answers, where the entry waits behind its line's earlier put. Counters are not run to their 32-bit wrap. Throughput with two banks and the stream setting of get entries kept free for demand misses are not measured. The drain's end is judged from the port release, so the few cycles of synchronizer delay at its end are not tested exactly.
+The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. A put acknowledgment for an entry that is live but not yet issued is tested only in the back-pressure run's stray answers, where the entry waits behind its line's earlier put. Counters are not run to their 32-bit wrap. Throughput with two banks is not measured, and the stream reserve of get entries kept free for demand misses is tested only at 32 and above, where it must hold every stream back. The drain's end is judged from the port release, so the few cycles of synchronizer delay at its end are not tested exactly.
 
 An earlier coverage-instrumented run of the bench reported a host request twice. Run r41 traced it to the bench's driver, and the design was not at fault. The bench then set its inputs with nonblocking assignments in the always block that called the core monitor. The monitor is a class method, so Verilator did not see that it writes the driver's state, and with line coverage it split the block and evaluated the assignment of host_req_valid before the monitor call. After the last request of a burst was taken, valid therefore stayed high for one more cycle with the same payload, and the block took the request again. The monitor counted it again too, so the runs still passed (the latency run counted 18 requests for the 12 it offered). The build without coverage and the four-state simulation kept the written order. The bench has since set its inputs a quarter period after the edge, when the monitor has run, and in r41 it passed 600 coverage-instrumented runs (the ten tests at seeds 1 to 60). The monitor now fails a run in which host_req differs from the request that the driver offers or a request is taken twice, and the latency run ends with bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once.
 

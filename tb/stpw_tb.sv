@@ -3462,6 +3462,42 @@ module stpw_tb;
         end
       set_store_ctrl(256, 32);
     endtask
+
+    // A stream held back by a reserve of 32 or more get entries, the whole of them, must stay held whatever
+    // reserve of that size follows. The held stream tries its line again at times that the ports do not show,
+    // so the later misses come 1 to 8 cycles apart to meet each of its tries.
+    task test_stream_reserve();
+      int reserves[4] = '{32, 48, 62, 63};
+      longint fresh = 0;
+      note("window with prefetch depth 15, STREAM_CTRL reserve 32, a miss, then another reserve and eight more misses");
+      map_case_window(27, 0, 15);
+      foreach (reserves[i]) begin
+        string what = $sformatf("reserve 32 and then %0d", reserves[i]);
+        longint prefetches;
+        longint base;
+        ring_write(REG_STREAM_CTRL, 64'h2001);
+        ring_settle();
+        wait_drained(what);
+        prefetches = model.prefetch_count;
+        void'(load(27, fresh));
+        wait_quiet(what);
+        wait_cycles(50);
+        ring_write(REG_STREAM_CTRL, (64'(reserves[i]) << 8) | 64'h1);
+        ring_settle();
+        base = cycle + 4;
+        for (int k = 0; k < 8; k++) void'(load(27, fresh + 100 * (k + 1), base + k * (k + 1) / 2));
+        wait_quiet(what);
+        wait_cycles(100);
+        wait_drained(what);
+        note($sformatf("%s: %0d prefetch gets", what, model.prefetch_count - prefetches));
+        if (model.prefetch_count != prefetches)
+          fail($sformatf("%s: %0d prefetch gets left with no get entry to spare, %0d of them for the line after the held miss", what,
+                         model.prefetch_count - prefetches, model.gets_of(line_key(27, fresh + 1))));
+        fresh += 1000;
+      end
+      ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
+      ring_settle();
+    endtask
   endclass
 
   stpw_scenarios scenarios = new();
@@ -3521,6 +3557,7 @@ module stpw_tb;
         "puts_among_hits": scenarios.test_puts_among_hits();
         "store_rate": scenarios.test_store_rate();
         "refetch_after_store": scenarios.test_refetch_after_store();
+        "stream_reserve": scenarios.test_stream_reserve();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
