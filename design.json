@@ -57,16 +57,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=stores",
-      "+test=misses",
-      "+test=merge",
+      "+test=latency,refetch_after_store",
+      "+test=stores,store_rate",
+      "+test=misses,misses_among_hits",
+      "+test=merge,puts_among_hits",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,stream_reserve",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=protocol",
+      "+test=protocol,fault_behind_entry",
       "+test=backpressure"
     ]
   },

@@ -16,7 +16,7 @@ It has these parts:
 - A completion checker, with host_cpl_ready always high, random, toggling at every edge or held low. net_cmd_ready takes the same patterns.
 - A network model with a remote memory for every node. It checks each command, applies a put at the remote before its acknowledgment is sent, and answers a get with the remote line as it was at the get's transfer or at its response, chosen at random. Responses come back in random order after a random delay (at most 4,000 cycles), one per cycle at most. A test can hold a line's response, release it at a chosen cycle, or make it carry net_rsp_err.
 - A ring master, which sends six-word frames to station 1, retries every frame that comes back not taken, and reads a register in two steps. The ring monitor compares every word leaving the ring with the word that entered one cycle before it.
-- A watchdog, which ends a run that has not finished within its cycle limit (20,000 to 40,000 core cycles).
+- A watchdog, which ends a run that has not finished within its cycle limit (20,000 to 90,000 core cycles for each test of the run).
 
 The reference model (package ``stpw_model_pkg``) keeps the registers as the ring has set them, the host's view of every remote line, and the stores of each line that still wait for a put. A ring write is taken as applied once the next frame has been taken. While a write is pending, a request may follow either register set, and the bench avoids stores whose outcome would depend on it.
 
@@ -48,7 +48,7 @@ A control output that is unknown after reset fails the run. At the end of every 
 Runs
 ----
 
-Each run is named by its plusargs. All of them end with the drain and the comparisons above.
+Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs each of the last six tests of the table behind another test: ``+test=latency,refetch_after_store``, ``+test=stores,store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits``, ``+test=protocol,fault_behind_entry`` and ``+test=ring_reset,stream_reserve``. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
 
 .. list-table::
    :header-rows: 1

@@ -3171,6 +3171,7 @@ module stpw_tb;
     task test_fault_behind_entry();
       int bits[3] = '{35, 48, 63};
       int windows[2] = '{20, 21};
+      string modes[2] = '{"invalidate", "update"};
       longint offset = 16;
       longint lag;
       note("an invalidate-mode and an update-mode window, answers after 18 to 22 cycles");
@@ -3192,7 +3193,7 @@ module stpw_tb;
         wait_done(seqs, "faulting load behind a live get", 100);
         if (completed_at.exists(seqs[0]) && completed_at[seqs[0]] - accepted_at[seqs[0]] > 10)
           fail($sformatf("%s mode: a faulting load behind a live get of its line completed %0d cycles after it was taken, limit 10",
-                         m ? "update" : "invalidate", completed_at[seqs[0]] - accepted_at[seqs[0]]));
+                         modes[m], completed_at[seqs[0]] - accepted_at[seqs[0]]));
         release_held(key, 0, cycle + 2);
         wait_quiet("live get");
         offset += 4;
@@ -3216,7 +3217,7 @@ module stpw_tb;
       set_store_ctrl(300, 127);
       foreach (windows[m])
         foreach (bits[b]) begin
-          string what = $sformatf("%s mode, address bit %0d flipped", m ? "update" : "invalidate", bits[b]);
+          string what = $sformatf("%s mode, address bit %0d flipped", modes[m], bits[b]);
           bit [63:0] address = host_address(windows[m], offset);
           key_t key = host_key(address);
           longint base = cycle + 4;
