@@ -1103,18 +1103,12 @@ module stpw_tb;
       // Measure whole-line stores to fresh lines of window 4, an invalidate-mode window
       note("whole-line stores to fresh lines one a cycle, STORE_CTRL timeout 200, every command answered after 16 cycles");
       set_store_ctrl(200, 32);
-      get_delay_min = 16;
-      get_delay_max = 16;
-      put_delay_min = 16;
-      put_delay_max = 16;
+      network_delays(16, 16);
       store_stream(4, 0, store_rate);
       note($sformatf("%0.3f whole-line stores taken per cycle", store_rate));
       $display("FIGURE store_req_per_cycle %0.4f", store_rate);
       set_store_ctrl(256, 32);
-      get_delay_min = 14;
-      get_delay_max = 20;
-      put_delay_min = 14;
-      put_delay_max = 20;
+      network_delays(14, 20);
 
       note("a store phase for activity");
       for (int i = 0; i < 256; i++) void'(store(4 + i % 4, 1000 + i, random_be()));
