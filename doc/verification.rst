@@ -16,7 +16,7 @@ It has these parts:
 - A completion checker, with host_cpl_ready always high, random, toggling at every edge or held low. net_cmd_ready takes the same patterns.
 - A network model with a remote memory for every node. It checks each command, applies a put at the remote before its acknowledgment is sent, and answers a get with the remote line as it was at the get's transfer or at its response, chosen at random. Responses come back in random order after a random delay (at most 4,000 cycles), one per cycle at most. A test can hold a line's response, release it at a chosen cycle, or make it carry net_rsp_err.
 - A ring master, which sends six-word frames to station 1, retries every frame that comes back not taken, and reads a register in two steps. The ring monitor compares every word leaving the ring with the word that entered one cycle before it.
-- A watchdog, which ends a run that has not finished within its cycle limit (20,000 to 40,000 core cycles).
+- A watchdog, which ends a run that has not finished within its cycle limit (20,000 to 90,000 core cycles for each test of the run).
 
 The reference model (package ``stpw_model_pkg``) keeps the registers as the ring has set them, the host's view of every remote line, and the stores of each line that still wait for a put. A ring write is taken as applied once the next frame has been taken. While a write is pending, a request may follow either register set, and the bench avoids stores whose outcome would depend on it.
 
@@ -48,7 +48,7 @@ A control output that is unknown after reset fails the run. At the end of every 
 Runs
 ----
 
-Each run is named by its plusargs. All of them end with the drain and the comparisons above.
+Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs each of the last six tests of the table behind another test: ``+test=latency,refetch_after_store``, ``+test=stores,store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits``, ``+test=protocol,fault_behind_entry`` and ``+test=ring_reset,stream_reserve``. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Each run is named by its plusargs. All of them end with the drain and the compar
    * - Run
      - Coverage
    * - ``+test=workload``
-     - Streaming loads offered every cycle to 3,000 consecutive lines of four windows, all missing, with gets answered after 14 to 20 cycles, followed by 256 stores. It measures the host request rate and the fill rate over 2,000 cycles.
+     - Streaming loads offered every cycle to 3,000 consecutive lines of four windows, all missing, with gets answered after 14 to 20 cycles, then a stream of whole-line stores to fresh lines of an invalidate-mode window as in ``+test=store_rate``, followed by 256 stores. It measures the host request rate and the fill rate over 2,000 cycles and the store request rate over 800 cycles, and prints them as the figures host_req_per_cycle, fill_per_cycle and store_req_per_cycle.
    * - ``+test=latency``
      - A load hit in each bank with nothing else in the block, which must complete exactly 7 cycles after it is taken, two pairs of loads that share a tag, and bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once, 7 cycles apart.
    * - ``+test=stores``
@@ -77,6 +77,18 @@ Each run is named by its plusargs. All of them end with the drain and the compar
      - Responses with tags of no live entry and put acknowledgments with no put outstanding (RSP_DROPPED, PROTOCOL_ERR), enough of them to move counter bit 6, a store waiting at a descriptor fence while its line's open entry must be issued (four trials whose requests straddle the fence's start), two entries of one line merged around a fill in both modes, and waiting loads while their get entry could be reused.
    * - ``+test=backpressure``
      - Back-pressure on host_cpl and net_cmd under mixed traffic, with held and toggling readys, a core reset and a ring reset while both readys are low, each reset again in the cycle that both readys fall, a full command egress at the end of each post-reset drain, responses in the cycle after each transfer, and stray responses to commands that wait in the block (see Back-pressure run).
+   * - ``+test=fault_behind_entry``
+     - Requests outside the region, each with one bit of [63:35] flipped, in an invalidate-mode and an update-mode window with answers after 18 to 22 cycles. A load to the line of a live get and stores 1 to 4 cycles behind an open entry of their line come first. Then, in each mode and with bit 35, 48 or 63 flipped, a store opens an entry (STORE_CTRL timeout 300, threshold 127), and 21 and 22 cycles later come a load to the store's line outside the region (tag 2) and a load of another line of the window (tag 3). A faulting load must complete within 10 cycles of being taken, the load behind it within 100, and the store's put must leave 300 to 324 cycles after the store with the store's bytes alone.
+   * - ``+test=misses_among_hits``
+     - Streams of 400 loads, one a cycle, with host_cpl_ready at 1 and every get answered after 20 cycles. In the first kind the loads hit 16 cached lines over all banks and the 100th misses, once in each bank. In the second they hit eight cached lines of one bank, and the 100th to 102nd miss two lines of that bank and one of the next, once for each bank. The missing lines take sets that no cached line uses. Every load must complete within 200 cycles of being taken, several times the 30 or so that a miss takes without contention.
+   * - ``+test=puts_among_hits``
+     - An update-mode window with STORE_CTRL timeout 30 and answers after 20 cycles, once for each bank. Eight lines of the bank are cached, a store with byte enables 0xFF goes to one of them and a store with 0xFF00 to a line of the next bank, and then 400 loads of the eight lines follow one a cycle. Each store must leave as one put within 94 cycles of being taken (the timeout and a margin of 64, which covers the first put's update waiting up to 15 cycles to enter S0), and the updated line must then hit after 7 cycles.
+   * - ``+test=store_rate``
+     - Whole-line stores to fresh lines offered one a cycle, with STORE_CTRL timeout 200, net_cmd_ready at 1 and every command answered after 16 cycles, in an invalidate-mode window, then with a load that hits between every two stores, and then both again in an update-mode window. Each stream offers 1,400 requests and counts those taken in 800 cycles from the 500th on, once the store entries have filled at any put rate of a third or less. The invalidate-mode stores must be taken at 0.99 a cycle or more. The three other rates are printed and not judged.
+   * - ``+test=refetch_after_store``
+     - An invalidate-mode window with STORE_CTRL timeout 16. For each bank, a cached line is stored to, and a load of it follows the store 1, 2 or 3 cycles later, with loads of cached lines of the next bank in the cycles between. The store hits and invalidates the line, so the load must fetch it again with exactly one get, and the store's bytes must be laid over the fetched line.
+   * - ``+test=stream_reserve``
+     - A window with prefetch depth 15 and STREAM_CTRL with prefetch on and a reserve of 32, which leaves no get entry to a stream. A miss starts a stream that is held back, the reserve is then set to 32, 48, 62 or 63, and eight more misses of the window follow 1 to 8 cycles apart, so that one of them meets the held stream's next try. No prefetch get may leave in any of the four rounds.
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~
@@ -299,7 +311,7 @@ No simulation drives a spare. A later ECO that connects spares is a functional c
 Not covered
 -----------
 
-The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. A put acknowledgment for an entry that is live but not yet issued is tested only in the back-pressure run's stray answers, where the entry waits behind its line's earlier put. Counters are not run to their 32-bit wrap. Throughput with two banks and the stream setting of get entries kept free for demand misses are not measured. The drain's end is judged from the port release, so the few cycles of synchronizer delay at its end are not tested exactly.
+The bench does not check scan, test_mode or the 64 scan ports, which stay at 0. A put acknowledgment for an entry that is live but not yet issued is tested only in the back-pressure run's stray answers, where the entry waits behind its line's earlier put. Counters are not run to their 32-bit wrap. Throughput with two banks is not measured, and the stream reserve of get entries kept free for demand misses is tested only at 32 and above, where it must hold every stream back. The drain's end is judged from the port release, so the few cycles of synchronizer delay at its end are not tested exactly.
 
 An earlier coverage-instrumented run of the bench reported a host request twice. Run r41 traced it to the bench's driver, and the design was not at fault. The bench then set its inputs with nonblocking assignments in the always block that called the core monitor. The monitor is a class method, so Verilator did not see that it writes the driver's state, and with line coverage it split the block and evaluated the assignment of host_req_valid before the monitor call. After the last request of a burst was taken, valid therefore stayed high for one more cycle with the same payload, and the block took the request again. The monitor counted it again too, so the runs still passed (the latency run counted 18 requests for the 12 it offered). The build without coverage and the four-state simulation kept the written order. The bench has since set its inputs a quarter period after the edge, when the monitor has run, and in r41 it passed 600 coverage-instrumented runs (the ten tests at seeds 1 to 60). The monitor now fails a run in which host_req differs from the request that the driver offers or a request is taken twice, and the latency run ends with bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once.
 

@@ -1074,6 +1074,7 @@ module stpw_tb;
       longint fills_start;
       real host_rate;
       real fill_rate;
+      real store_rate;
       int total = 3000;
       int window = 2000;
       note("map four streaming windows without prefetch");
@@ -1098,6 +1099,17 @@ module stpw_tb;
       $display("FIGURE fill_per_cycle %0.4f", fill_rate);
       $display("FIGURE banks %0d", BANKS);
       wait_quiet("stream");
+
+      // Measure whole-line stores to fresh lines of window 4, an invalidate-mode window
+      note("whole-line stores to fresh lines one a cycle, STORE_CTRL timeout 200, every command answered after 16 cycles");
+      set_store_ctrl(200, 32);
+      network_delays(16, 16);
+      store_stream(4, 0, store_rate);
+      note($sformatf("%0.3f whole-line stores taken per cycle", store_rate));
+      $display("FIGURE store_req_per_cycle %0.4f", store_rate);
+      set_store_ctrl(256, 32);
+      network_delays(14, 20);
+
       note("a store phase for activity");
       for (int i = 0; i < 256; i++) void'(store(4 + i % 4, 1000 + i, random_be()));
       wait_quiet("stores");
@@ -3135,12 +3147,371 @@ module stpw_tb;
       raise_counters(1);
       expect_counters();
     endtask
+
+    // Map a window of its own for one of the cases below, on a node of its own
+    task map_case_window(int window, bit update, int depth = 0, longint size = 4096);
+      map_window(window, 16'(200 + window), 64'h0000_0300_0000_0000 + (64'(window) << 32), size, depth, update);
+      ring_settle();
+    endtask
+
+    task network_delays(int low, int high);
+      get_delay_min = low;
+      get_delay_max = high;
+      put_delay_min = low;
+      put_delay_max = high;
+    endtask
+
+    // Requests outside the region to the line of an open entry or a live get
+    task test_fault_behind_entry();
+      int bits[3] = '{35, 48, 63};
+      int windows[2] = '{20, 21};
+      string modes[2] = '{"invalidate", "update"};
+      longint offset = 16;
+      longint lag;
+      note("an invalidate-mode and an update-mode window, answers after 18 to 22 cycles");
+      map_case_window(20, 0);
+      map_case_window(21, 1);
+      set_store_ctrl(40, 127);
+      network_delays(18, 22);
+      wait_drained("before the faulting requests");
+
+      note("loads outside the region to the line of a live get");
+      foreach (windows[m]) begin
+        bit [63:0] address = host_address(windows[m], offset);
+        key_t key = host_key(address);
+        longint seqs[$];
+        hold_get[key] = 1;
+        void'(send(0, address, random64(), random_line()));
+        wait_gets(key, 1);
+        seqs.push_back(send(0, address ^ (64'h1 << 40), random64(), random_line()));
+        wait_done(seqs, "faulting load behind a live get", 100);
+        if (completed_at.exists(seqs[0]) && completed_at[seqs[0]] - accepted_at[seqs[0]] > 10)
+          fail($sformatf("%s mode: a faulting load behind a live get of its line completed %0d cycles after it was taken, limit 10",
+                         modes[m], completed_at[seqs[0]] - accepted_at[seqs[0]]));
+        release_held(key, 0, cycle + 2);
+        wait_quiet("live get");
+        offset += 4;
+      end
+
+      // A faulting store that coalesced would put bytes that no store in the region wrote
+      note("stores outside the region to the line of an open entry, 1 to 4 cycles behind it");
+      foreach (windows[m])
+        for (int gap = 1; gap <= 4; gap++) begin
+          bit [63:0] address = host_address(windows[m], offset);
+          longint base = cycle + 4;
+          void'(send(1, address, chunk(0), random_line(), base));
+          void'(send(1, address ^ (64'h1 << (35 + 7 * gap)), chunk(1) | chunk(2), random_line(), base + gap));
+          void'(load(windows[m], offset, base + gap + 2));
+          wait_drained("faulting store behind an open entry");
+          offset += 4;
+        end
+
+      // A fault needs no read, so it completes about as soon as a hit
+      note("loads outside the region to the line of an open entry, STORE_CTRL timeout 300 and threshold 127");
+      set_store_ctrl(300, 127);
+      foreach (windows[m])
+        foreach (bits[b]) begin
+          string what = $sformatf("%s mode, address bit %0d flipped", modes[m], bits[b]);
+          bit [63:0] address = host_address(windows[m], offset);
+          key_t key = host_key(address);
+          longint base = cycle + 4;
+          longint stored;
+          longint seqs[$];
+          note($sformatf("%s: store, 20 idle cycles, a load outside the region to its line and a load of another line", what));
+          stored = send(1, address, 64'hFF, random_line(), base);
+          seqs.push_back(send(0, address ^ (64'h1 << bits[b]), random64(), random_line(), base + 21, 2));
+          seqs.push_back(load(windows[m], offset + 1, base + 22, 3));
+          wait_done(seqs, what, 600);
+          if (!completed_at.exists(seqs[0]) || !completed_at.exists(seqs[1])) return;
+          lag = completed_at[seqs[0]] - accepted_at[seqs[0]];
+          note($sformatf("%s: the faulting load completed %0d cycles after it was taken, the next load %0d cycles after it", what, lag,
+                         completed_at[seqs[1]] - accepted_at[seqs[1]]));
+          if (lag > 10) fail($sformatf("%s: the faulting load completed %0d cycles after it was taken, limit 10", what, lag));
+          if (completed_at[seqs[1]] - accepted_at[seqs[1]] > 100)
+            fail($sformatf("%s: the load behind the faulting one completed %0d cycles after it was taken, limit 100", what,
+                           completed_at[seqs[1]] - accepted_at[seqs[1]]));
+
+          // The entry keeps its timeout and its bytes, which the put check compares
+          wait_puts(key, 1, 600);
+          lag = model.lines[key].last_put - accepted_at[stored];
+          if (lag < 300 || lag > 324) fail($sformatf("%s: the store's put left %0d cycles after it, timeout is 300", what, lag));
+          wait_drained(what);
+          offset += 4;
+        end
+      wait_drained("faulting requests");
+      ring_check(REG_FAULT_COUNT);
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
+
+    // Judge the latency of every load of a stream against a bound
+    function void judge_latency(string what, longint seqs[$], int bound);
+      int late = 0;
+      longint worst = 0;
+      longint worst_seq = -1;
+      foreach (seqs[i]) begin
+        longint lag = completed_at.exists(seqs[i]) ? completed_at[seqs[i]] - accepted_at[seqs[i]] : cycle - accepted_at[seqs[i]];
+        if (lag > bound) late++;
+        if (lag > worst) begin
+          worst = lag;
+          worst_seq = i;
+        end
+      end
+      note($sformatf("%s: %0d loads taken in %0d cycles, the slowest (number %0d) completed after %0d cycles", what, seqs.size(),
+                     accepted_at[seqs[seqs.size() - 1]] - accepted_at[seqs[0]] + 1, worst_seq + 1, worst));
+      if (late > 0) fail($sformatf("%s: %0d of %0d loads completed more than %0d cycles after they were taken, the slowest after %0d",
+                                   what, late, seqs.size(), bound, worst));
+    endfunction
+
+    // Misses among loads that hit, one request a cycle. A miss completes about 30 cycles after it is taken
+    // with these answers, so 200 cycles is several times the latency without contention.
+    task test_misses_among_hits();
+      localparam int BOUND = 200;
+      longint cached[$];
+      longint fresh = 1024;
+      note("16 cached lines over the banks, loads of them one a cycle with misses among them, answers after 20 cycles");
+      map_case_window(22, 0);
+      network_delays(20, 20);
+      for (int i = 0; i < 16; i++) void'(load(22, i));
+      wait_quiet("16 lines");
+      wait_cycles(20);
+
+      // Input A: the hundredth load misses, in each bank in turn
+      for (int bank = 0; bank < BANKS; bank++) begin
+        string what = $sformatf("a miss in bank %0d among hits to every bank", bank);
+        longint seqs[$];
+        longint base = cycle + 4;
+        longint miss = fresh + 96 + bank;
+        for (int k = 0; k < 400; k++) seqs.push_back(load(22, k == 99 ? miss : k % 16, base + k));
+        fresh += 128;
+        wait_quiet(what, 10000);
+        judge_latency(what, seqs, BOUND);
+      end
+
+      // Input B: three misses among hits to one bank, two of them in that bank. The misses take sets that no
+      // cached line uses, because a fill that waits in its set makes the hits to that set look up again.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        string what = $sformatf("misses among hits to bank %0d", bank);
+        longint seqs[$];
+        longint base;
+        for (int j = 0; j < 8; j++) cached.push_back(256 + 64 * bank + BANKS * j + bank);
+        for (int j = 0; j < 8; j++) void'(load(22, cached[j]));
+        wait_quiet("eight lines of one bank");
+        wait_cycles(20);
+        base = cycle + 4;
+        for (int k = 0; k < 400; k++) begin
+          longint offset = cached[k % 8];
+          if (k == 99) offset = fresh + 96 + bank;
+          if (k == 100) offset = fresh + 96 + 2 * BANKS + bank;
+          if (k == 101) offset = fresh + 96 + 4 * BANKS + (bank + 1) % BANKS;
+          seqs.push_back(load(22, offset, base + k));
+        end
+        fresh += 128;
+        wait_quiet(what, 10000);
+        judge_latency(what, seqs, BOUND);
+        cached.delete();
+      end
+      network_delays(6, 40);
+    endtask
+
+    // Update-mode puts while hits read the first put's bank every cycle. The second put must leave within
+    // the timeout and a margin that covers the first put's update, whose entry to S0 may wait 15 cycles.
+    task test_puts_among_hits();
+      localparam int TIMEOUT = 30;
+      localparam int MARGIN = 64;
+      longint fresh = 0;
+      note("update-mode window, STORE_CTRL timeout 30, answers after 20 cycles");
+      map_case_window(23, 1);
+      set_store_ctrl(TIMEOUT, 32);
+      network_delays(20, 20);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        string what = $sformatf("puts among hits to bank %0d", bank);
+        longint cached[$];
+        longint other = fresh + 96 + (bank + 1) % BANKS;
+        longint stores[2];
+        key_t keys[2];
+        longint base;
+        for (int j = 0; j < 8; j++) cached.push_back(fresh + BANKS * j + bank);
+        foreach (cached[j]) void'(load(23, cached[j]));
+        wait_quiet("eight lines of one bank");
+        wait_drained("eight lines of one bank");
+        wait_cycles(20);
+
+        // Store to a cached line and to a line of the next bank, then hit the first bank every cycle
+        note($sformatf("%s: stores with byte enables 0xFF and 0xFF00, then 400 loads of eight cached lines", what));
+        base = cycle + 4;
+        stores[0] = store(23, cached[0], 64'hFF, base);
+        stores[1] = store(23, other, 64'hFF00, base + 1);
+        keys[0] = line_key(23, cached[0]);
+        keys[1] = line_key(23, other);
+        for (int k = 0; k < 400; k++) void'(load(23, cached[k % 8], base + 2 + k));
+        wait_quiet(what, 10000);
+        wait_drained(what);
+        foreach (stores[i]) begin
+          longint lag = model.lines[keys[i]].last_put - accepted_at[stores[i]];
+          note($sformatf("%s: put %0d left %0d cycles after its store", what, i + 1, lag));
+          if (model.puts_of(keys[i]) != 1) fail($sformatf("%s: store %0d left as %0d puts", what, i + 1, model.puts_of(keys[i])));
+          else if (lag > TIMEOUT + MARGIN)
+            fail($sformatf("%s: put %0d left %0d cycles after its store, timeout %0d and margin %0d", what, i + 1, lag, TIMEOUT, MARGIN));
+        end
+
+        // Read the updated line back; it must hit
+        begin
+          int gets = model.gets_of(keys[0]);
+          longint seq = load(23, cached[0]);
+          wait_quiet(what);
+          if (model.gets_of(keys[0]) != gets) fail($sformatf("%s: the updated line was fetched again", what));
+          else if (completed_at[seq] - accepted_at[seq] != 7)
+            fail($sformatf("%s: the updated line's hit took %0d cycles", what, completed_at[seq] - accepted_at[seq]));
+        end
+        fresh += 128;
+      end
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
+
+    // Whole-line stores to fresh lines offered one a cycle, with a load of one of 16 cached lines between every two
+    // stores if mixed. Gives the requests taken per cycle over 800 cycles from the 500th request on, by when the
+    // store entries have filled at any put rate of a third or less; the requests not yet offered are then dropped.
+    longint fresh_whole = 32'h1_0000;
+
+    task store_stream(int window, bit mixed, output real rate);
+      longint base;
+      longint taken;
+      longint start;
+      if (mixed) begin
+        for (int i = 0; i < 16; i++) void'(load(window, 16 + i));
+        wait_quiet("lines for the hits");
+      end
+      wait_drained("before the store stream");
+      base = cycle + 4;
+      taken = requests_taken;
+      for (int i = 0; i < 1400; i++)
+        if (mixed && i % 2 == 1) void'(load(window, 16 + (i / 2) % 16, base + i));
+        else begin
+          void'(store(window, fresh_whole, '1, base + i));
+          fresh_whole++;
+        end
+      while (requests_taken - taken < 500 && cycle < cycle_limit) @(posedge core_clk);
+      start = requests_taken;
+      wait_cycles(800);
+      rate = real'(requests_taken - start) / 800.0;
+      host_queue.delete();
+      wait_quiet("store stream");
+      wait_drained("store stream");
+    endtask
+
+    // Store throughput: one put for every request, and the network takes one command a cycle
+    task test_store_rate();
+      real rates[4];
+      string names[4] = '{"stores, invalidate mode", "stores and hits, invalidate mode", "stores, update mode", "stores and hits, update mode"};
+      note("whole-line stores to fresh lines one a cycle, STORE_CTRL timeout 200, every command answered after 16 cycles");
+      map_case_window(24, 0, 0, 1 << 20);
+      map_case_window(25, 1, 0, 1 << 20);
+      set_store_ctrl(200, 32);
+      network_delays(16, 16);
+      foreach (rates[i]) begin
+        store_stream(i < 2 ? 24 : 25, i % 2, rates[i]);
+        note($sformatf("%s: %0.3f requests per cycle", names[i], rates[i]));
+      end
+      if (rates[0] < 0.99) fail($sformatf("whole-line stores in an invalidate-mode window taken at %0.3f per cycle, below 0.99", rates[0]));
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
+
+    // Invalidate mode: a load of a line 1 to 3 cycles behind a store that hits it, with loads of another
+    // bank's cached lines between them, must fetch the line again
+    task test_refetch_after_store();
+      longint fresh = 0;
+      note("invalidate-mode window, a store that hits and a load of its line 1 to 3 cycles later");
+      map_case_window(26, 0);
+      set_store_ctrl(16, 32);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int distance = 1; distance <= 3; distance++) begin
+          string what = $sformatf("bank %0d, load %0d cycles behind the store", bank, distance);
+          longint line = fresh + bank;
+          longint others[2] = '{fresh + 32 + (bank + 1) % BANKS, fresh + 32 + BANKS + (bank + 1) % BANKS};
+          key_t key = line_key(26, line);
+          longint stored;
+          longint seq;
+          longint base;
+          int gets;
+          void'(load(26, line));
+          foreach (others[i]) void'(load(26, others[i]));
+          wait_quiet(what);
+          wait_drained(what);
+          wait_cycles(10);
+          gets = model.gets_of(key);
+          base = cycle + 4;
+          stored = store(26, line, chunk(distance) | chunk(bank), base);
+          for (int k = 1; k < distance; k++) void'(load(26, others[k - 1], base + k));
+          seq = load(26, line, base + distance);
+          wait_quiet(what);
+          wait_drained(what);
+          if (accepted_at[seq] - accepted_at[stored] != distance)
+            fail($sformatf("%s: the load was taken %0d cycles after the store, so the case was not reached", what, accepted_at[seq] - accepted_at[stored]));
+          else if (model.gets_of(key) != gets + 1)
+            fail($sformatf("%s: %0d gets for the line after the store, expected 1; the load completed %0d cycles after it was taken",
+                           what, model.gets_of(key) - gets, completed_at[seq] - accepted_at[seq]));
+          fresh += 128;
+        end
+      set_store_ctrl(256, 32);
+    endtask
+
+    // A stream held back by a reserve of 32 or more get entries, the whole of them, must stay held whatever
+    // reserve of that size follows. The held stream tries its line again at times that the ports do not show,
+    // so the later misses come 1 to 8 cycles apart to meet each of its tries.
+    task test_stream_reserve();
+      int reserves[4] = '{32, 48, 62, 63};
+      longint fresh = 0;
+      note("window with prefetch depth 15, STREAM_CTRL reserve 32, a miss, then another reserve and eight more misses");
+      map_case_window(27, 0, 15);
+      foreach (reserves[i]) begin
+        string what = $sformatf("reserve 32 and then %0d", reserves[i]);
+        longint prefetches;
+        longint base;
+        ring_write(REG_STREAM_CTRL, 64'h2001);
+        ring_settle();
+        wait_drained(what);
+        prefetches = model.prefetch_count;
+        void'(load(27, fresh));
+        wait_quiet(what);
+        wait_cycles(50);
+        ring_write(REG_STREAM_CTRL, (64'(reserves[i]) << 8) | 64'h1);
+        ring_settle();
+        base = cycle + 4;
+        for (int k = 0; k < 8; k++) void'(load(27, fresh + 100 * (k + 1), base + k * (k + 1) / 2));
+        wait_quiet(what);
+        wait_cycles(100);
+        wait_drained(what);
+        note($sformatf("%s: %0d prefetch gets", what, model.prefetch_count - prefetches));
+        if (model.prefetch_count != prefetches)
+          fail($sformatf("%s: %0d prefetch gets left with no get entry to spare, %0d of them for the line after the held miss", what,
+                         model.prefetch_count - prefetches, model.gets_of(line_key(27, fresh + 1))));
+        fresh += 1000;
+      end
+      ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
+      ring_settle();
+    endtask
   endclass
 
   stpw_scenarios scenarios = new();
 
+  // Cycle limit of each test
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload": return 20000;
+      "stores", "misses", "counter_clear": return 40000;
+      "ring": return 80000;
+      "backpressure": return 90000;
+      default: return 30000;
+    endcase
+  endfunction
+
   // Main sequence
   initial begin
+    string tests[$];
+    int first = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("trace=%h", model.trace_key)) model.tracing = 1;
@@ -3148,35 +3519,43 @@ module stpw_tb;
     tb_random::state = mix64(64'(seed) ^ 64'h1234_5678);
     foreach (tag_users[t]) tag_users[t] = 0;
 
-    case (test_name)
-      "workload": cycle_limit = 20000;
-      "core_reset": cycle_limit = 30000;
-      "stores", "misses": cycle_limit = 40000;
-      "ring": cycle_limit = 80000;
-      "backpressure": cycle_limit = 90000;
-      "counter_clear": cycle_limit = 40000;
-      default: cycle_limit = 30000;
-    endcase
+    // Split a list of tests, which run in turn after one start-up
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    cycle_limit = 0;
+    foreach (tests[i]) cycle_limit += test_cycles(tests[i]);
     note($sformatf("seed %0d, %0d banks, core clock %0.3f ns", seed, BANKS, period_ns));
     scenarios.start_up();
-    case (test_name)
-      "workload": scenarios.test_workload();
-      "latency": scenarios.test_latency();
-      "stores": scenarios.test_stores();
-      "misses": scenarios.test_misses();
-      "merge": scenarios.test_merge();
-      "ring": begin
-        scenarios.test_ring();
-        scenarios.test_counter_clear();
-      end
-      "core_reset": scenarios.test_core_reset();
-      "ring_reset": scenarios.test_ring_reset();
-      "random": scenarios.test_random();
-      "protocol": scenarios.test_protocol();
-      "backpressure": scenarios.test_backpressure();
-      "counter_clear": scenarios.test_counter_clear();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      case (test_name)
+        "workload": scenarios.test_workload();
+        "latency": scenarios.test_latency();
+        "stores": scenarios.test_stores();
+        "misses": scenarios.test_misses();
+        "merge": scenarios.test_merge();
+        "ring": begin
+          scenarios.test_ring();
+          scenarios.test_counter_clear();
+        end
+        "core_reset": scenarios.test_core_reset();
+        "ring_reset": scenarios.test_ring_reset();
+        "random": scenarios.test_random();
+        "protocol": scenarios.test_protocol();
+        "backpressure": scenarios.test_backpressure();
+        "counter_clear": scenarios.test_counter_clear();
+        "fault_behind_entry": scenarios.test_fault_behind_entry();
+        "misses_among_hits": scenarios.test_misses_among_hits();
+        "puts_among_hits": scenarios.test_puts_among_hits();
+        "store_rate": scenarios.test_store_rate();
+        "refetch_after_store": scenarios.test_refetch_after_store();
+        "stream_reserve": scenarios.test_stream_reserve();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     scenarios.finish_run();
     verdict();
   end
