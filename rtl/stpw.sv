@@ -119,6 +119,7 @@ module stpw
   logic              cpl_reserve;
   logic              cpl_launch_ok;
   logic              cpl_fill_ok;
+  logic              fill_starved;
 
   // Store buffer
   logic [SB_ENTRIES-1:0] sb_head_match_open;
@@ -261,6 +262,7 @@ module stpw
   logic [BANKS-1:0]      bank_write_fill;
   logic [BANKS-1:0][BANK_SET_W-1:0] bank_write_set;
   logic [BANKS-1:0][1:0] bank_write_way;
+  logic [BANKS-1:0]      bank_write_first;
   logic [511:0]          write_line;
 
   // Pipeline and merge
@@ -374,7 +376,8 @@ module stpw
     .cpl_push_data       (cpl_push_data),
     .cpl_reserve         (cpl_reserve),
     .cpl_launch_ok       (cpl_launch_ok),
-    .cpl_fill_ok         (cpl_fill_ok)
+    .cpl_fill_ok         (cpl_fill_ok),
+    .fill_starved        (fill_starved)
   );
 
   // Network interface
@@ -636,6 +639,7 @@ module stpw
       .write_fill    (bank_write_fill[b]),
       .write_set     (bank_write_set[b]),
       .write_way     (bank_write_way[b]),
+      .write_first   (bank_write_first[b]),
       .sweep       (bank_sweep),
       .sweep_index (bank_sweep_index)
     );
@@ -674,6 +678,7 @@ module stpw
     .cpl_push_status     (cpl_push_status),
     .cpl_push_data       (cpl_push_data),
     .cpl_fill_ok         (cpl_fill_ok),
+    .fill_starved        (fill_starved),
     .put_node            (sb_put_node),
     .put_remote          (sb_put_remote),
     .put_update          (sb_put_update),
@@ -838,6 +843,7 @@ module stpw
     .bank_write_fill       (bank_write_fill),
     .bank_write_set        (bank_write_set),
     .bank_write_way        (bank_write_way),
+    .bank_write_first      (bank_write_first),
     .load_read_request     (load_read_request),
     .load_read_index       (load_read_index),
     .load_read_first       (load_read_first),

@@ -49,6 +49,7 @@ module stpw_cache_bank
   output logic                  write_fill,
   output logic [BANK_SET_W-1:0] write_set,
   output logic [1:0]            write_way,
+  output logic                  write_first,
 
   // Tag sweep
   input  logic                  sweep,
@@ -76,6 +77,7 @@ module stpw_cache_bank
   // Write register
   logic         write_load;
   logic         write_valid_q;
+  logic         write_first_q;
   logic         write_update_q;
   logic [BANK_SET_W-1:0] write_set_q;
   logic [1:0]   write_way_q;
@@ -130,9 +132,19 @@ module stpw_cache_bank
     end
   end
 
-  // Load the write register from the shared write line. The macros take its write in the next
-  // cycle that no hit reads this bank, and a read always goes first to keep the hit latency.
+  // Load the write register from the shared write line. A hit read goes first to keep the hit
+  // latency, but a write that a read has kept back goes first in the next cycle, and the hit that
+  // wants the bank then waits in S2. No write waits behind more than one read.
   assign write_load = fill || update;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_first_q <= 1'b0;
+    end
+    else begin
+      write_first_q <= write_valid_q && read;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,6 +183,7 @@ module stpw_cache_bank
   end
 
   assign write_pending = write_valid_q;
+  assign write_first = write_first_q;
   assign write_fill = write_valid_q && !write_update_q;
   assign write_set = write_set_q;
   assign write_way = write_way_q;
@@ -322,6 +335,8 @@ module stpw_cache_bank
         else $error("fill and update loaded into the write register at one edge");
       assert (!(write_load && write_valid_q && read))
         else $error("write register loaded while its write waits");
+      assert (!(write_first_q && (read || !write_valid_q)))
+        else $error("write kept from the macros a second time");
       assert (!(read && write_valid_q && !write_update_q && write_way_q == hit_way && write_set_q == s2_set))
         else $error("hit read of a line whose fill is still in the write register");
       assert (!(sweep && (invalidate || fill)) && !(invalidate && fill))

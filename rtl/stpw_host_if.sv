@@ -52,7 +52,8 @@ module stpw_host_if
   input  logic [511:0]      cpl_push_data,
   input  logic              cpl_reserve,
   output logic              cpl_launch_ok,
-  output logic              cpl_fill_ok
+  output logic              cpl_fill_ok,
+  input  logic              fill_starved
 );
 
   localparam int CPL_CAPACITY = CPL_DEPTH + 1;
@@ -298,8 +299,9 @@ module stpw_host_if
     end
   end
 
+  // Start no completion in S2 while a load waiting on a fill is starved of the queue
   assign used = taken_count_q - returned_count_q;
-  assign cpl_launch_ok = used < 3'(CPL_CAPACITY);
+  assign cpl_launch_ok = used < 3'(CPL_CAPACITY) && !fill_starved;
   assign cpl_fill_ok = used < 3'(CPL_CAPACITY - 1);
 
   // Queue and pipeline checks

@@ -126,6 +126,7 @@ module stpw_req_pipe
   input  logic [BANKS-1:0]      bank_write_fill,
   input  logic [BANKS-1:0][BANK_SET_W-1:0] bank_write_set,
   input  logic [BANKS-1:0][1:0] bank_write_way,
+  input  logic [BANKS-1:0]      bank_write_first,
 
   // Store-data read port
   output logic                  load_read_request,
@@ -312,6 +313,10 @@ module stpw_req_pipe
   logic [BANKS-1:0]      s2_may_read;
   logic [BANKS-1:0]      bank_write_ready;
   logic [BANKS-1:0]      update_written;
+  logic                  s1_reads_bank;
+  logic                  s2_reads_bank;
+  logic [BANKS-1:0]      write_first_next;
+  logic                  s2_write_wait_q;
 
   // Fill install
   logic [3:0]            fill_protected;
@@ -625,7 +630,7 @@ module stpw_req_pipe
   assign s2_load_ok = cpl_launch_ok && s2_reads_complete && gt_waiter_ready
                    && (s2_gt_valid_q || (gt_alloc_ready && gt_get_queue_ready));
   assign s2_replay = s2_valid_q && s2_load && s2_stale_gt;
-  assign s2_advance = s2_valid_q && (!s2_load || s2_load_ok && !s2_stale_gt);
+  assign s2_advance = s2_valid_q && !s2_write_wait_q && (!s2_load || s2_load_ok && !s2_stale_gt);
   assign s2_leave = s2_advance || s2_replay;
 
   // Outcomes
@@ -646,7 +651,8 @@ module stpw_req_pipe
   assign fault_event = s2_advance && (s2_load || s2_source_q == SOURCE_HOST) && s2_fault;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_s2_bank
-    assign bank_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && |bank_hit_ways[b] && s2_read_ready;
+    assign bank_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && |bank_hit_ways[b] && s2_read_ready
+                       && !bank_write_first[b];
     assign bank_invalidate[b] = s3_invalidate_q && s3_bank_q == BANK_W'(b);
     assign bank_victim_used[b] = (s2_load_alloc || s2_prefetch_alloc) && s2_bank == BANK_W'(b);
   end
@@ -745,12 +751,26 @@ module stpw_req_pipe
   assign gt_get_push_remote = s3_remote_q;
 
   // A bank's write register takes a line when it is empty or surely empties at this edge, which it
-  // does unless S2 holds a hit that may read the bank. The decision uses no part of the S2 outcome.
+  // does unless S2 holds a hit that may read the bank and the held write has not yet waited for one.
+  // The decision uses no part of the S2 outcome.
   for (genvar b = 0; b < BANKS; b++) begin : gen_write_ready
     assign s2_may_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && s2_hit
                          && (s2_load || s2_source_q == SOURCE_UPDATE);
-    assign bank_write_ready[b] = !bank_write_pending[b] || !s2_may_read[b];
+    assign bank_write_ready[b] = !bank_write_pending[b] || !s2_may_read[b] || bank_write_first[b];
     assign update_written[b] = bank_write_pending[b] && !bank_write_fill[b] && !bank_read[b];
+  end
+
+  // Hold a request that may read a bank whose held write goes first in this cycle. The bank's flag
+  // is set at the edge after a read kept the write back, and S2's copy of it is registered beside
+  // the S1 decision, which only picks the request that S2 holds next, to keep it off the S2 decision.
+  assign s1_reads_bank = s1_source_q == SOURCE_HOST && !s1_write_q || s1_source_q == SOURCE_REPLAY
+                      || s1_source_q == SOURCE_UPDATE;
+  assign s2_reads_bank = s2_load || s2_source_q == SOURCE_UPDATE;
+  assign write_first_next = bank_write_pending & bank_read;
+
+  always_ff @(posedge clk) begin
+    s2_write_wait_q <= s1_advance ? s1_reads_bank && write_first_next[s1_bank]
+                                  : s2_reads_bank && write_first_next[s2_bank];
   end
 
   // Send the merged line to the write register. The update is done when the macros take it, and a
@@ -814,6 +834,16 @@ module stpw_req_pipe
   assign bank_sweep = sweep_active;
   assign bank_sweep_index = sweep_index;
 
+  // A write register is closed to a new line for one cycle at most, and an update's line waits for
+  // its bank no longer than that
+  for (genvar b = 0; b < BANKS; b++) begin : gen_write_bound
+    assert property (@(posedge clk) disable iff (!rst_n) !bank_write_ready[b] |=> bank_write_ready[b])
+      else $error("write register closed to new lines for two cycles");
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) writeback_q && !writeback_go |=> writeback_go)
+    else $error("update waited two cycles for its bank");
+
   // The sweep starts only with S1 and S2 empty and no invalidation left to write
   assign pipe_quiet = !s1_valid_q && !s2_valid_q && !s3_invalidate_q;
 
@@ -832,6 +862,8 @@ module stpw_req_pipe
         else $error("S2 get entry state out of step");
       assert ($countones(update_written) <= 1)
         else $error("two update writes at one edge");
+      assert (!(s2_valid_q && s2_reads_bank && s2_write_wait_q != bank_write_first[s2_bank]))
+        else $error("S2 copy of the bank's write-first flag out of step");
       assert (!(sb_write && !sb_entry_open[sb_write_index]))
         else $error("store written into a closed entry");
       assert (!(gt_waiter_add && !gt_waiter_ready))

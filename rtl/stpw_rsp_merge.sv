@@ -40,6 +40,7 @@ module stpw_rsp_merge
   output logic [1:0]            cpl_push_status,
   output logic [511:0]          cpl_push_data,
   input  logic                  cpl_fill_ok,
+  output logic                  fill_starved,
 
   // Put register
   input  logic [15:0]           put_node,
@@ -108,6 +109,8 @@ module stpw_rsp_merge
   output logic                  put_err
 );
 
+  localparam int FILL_PATIENCE = 4;
+
   // Arbiter
   logic [1:0] turn_q;
   logic       load_ok;
@@ -155,6 +158,11 @@ module stpw_rsp_merge
   logic [511:0] put_data_q;
   logic         put_free;
   logic         put_done;
+
+  // Loads waiting on a fill that the conveyor keeps out of the completion queue
+  logic         fill_blocked;
+  logic [1:0]   fill_wait_q;
+  logic         fill_starved_q;
 
   // Response decode (FA)
   logic         decode_put;
@@ -297,7 +305,8 @@ module stpw_rsp_merge
     end
   end
 
-  // Completions: the conveyor first, then the loads waiting on a fill
+  // Completions: the conveyor first, then the loads waiting on a fill. A waiting load that has been
+  // kept out for FILL_PATIENCE cycles stops S2 from starting completions until it is pushed.
   assign cpl_push = s5_cpl_q || fill_push;
   assign cpl_push_unreserved = fill_push;
   assign cpl_push_tag = s5_cpl_q ? s5_tag_q : serve_waiter_tag;
@@ -485,6 +494,22 @@ module stpw_rsp_merge
   assign install_settled = !install_needed || fill_go;
   assign fill_push = fill_ready && serve_waiter_valid && cpl_fill_ok && !s5_cpl_q;
   assign serve_waiter_pop = fill_push;
+  assign fill_blocked = fill_ready && serve_waiter_valid && !fill_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fill_blocked) begin
+      fill_wait_q <= '0;
+      fill_starved_q <= 1'b0;
+    end
+    else begin
+      if (!fill_starved_q) begin
+        fill_wait_q <= fill_wait_q + 2'd1;
+      end
+      fill_starved_q <= fill_starved_q || fill_wait_q == 2'(FILL_PATIENCE - 1);
+    end
+  end
+
+  assign fill_starved = fill_starved_q;
   assign serve_done = serving_q && (!serve_fill_q || (fill_ready && install_settled
                                                       && (!serve_waiter_valid || (fill_push && serve_waiter_last))));
   assign serve_free = serve_done && serve_fill_q;
@@ -504,5 +529,10 @@ module stpw_rsp_merge
 
     end
   end
+
+  // Once S2 has stopped for a starved load, the completions started before it have left S5
+  assert property (@(posedge clk) disable iff (!rst_n)
+    fill_starved_q && $past(fill_starved_q) && $past(fill_starved_q, 2) && $past(fill_starved_q, 3) |-> !s5_cpl_q)
+    else $error("conveyor pushed ahead of a starved waiting load");
 
 endmodule
