@@ -281,10 +281,14 @@ module stpw
   logic                  s4_update;
   logic                  update_write;
   logic                  update_pending;
+  logic                  update_backlog;
   logic [LINE_W-1:0]     update_line;
   logic [SB_INDEX_W-1:0] update_entry;
   logic                  update_injected;
+  logic [SB_INDEX_W-1:0] update_write_entry;
+  logic                  update_merged;
   logic                  update_done;
+  logic [SB_INDEX_W-1:0] update_done_index;
   logic                  fill_request;
   logic [BANK_W-1:0]     fill_bank;
   logic [BANK_SET_W-1:0] fill_set;
@@ -515,7 +519,7 @@ module stpw
     .ack_expected      (sb_ack_expected),
     .ack               (sb_ack),
     .update_done       (update_done),
-    .update_done_index (update_entry),
+    .update_done_index (update_done_index),
     .check_line        (sb_check_line),
     .check_get_live    (sb_check_get_live),
     .freed             (sb_freed),
@@ -671,7 +675,9 @@ module stpw
     .s4_overlay          (s4_overlay),
     .s4_update           (s4_update),
     .bank_lines          (bank_lines),
-    .update_write     (update_write),
+    .update_write        (update_write),
+    .update_write_entry  (update_write_entry),
+    .update_merged       (update_merged),
     .cpl_push            (cpl_push),
     .cpl_push_unreserved (cpl_push_unreserved),
     .cpl_push_tag        (cpl_push_tag),
@@ -691,10 +697,10 @@ module stpw
     .put_data            (put_data),
     .put_taken           (put_taken),
     .update_pending      (update_pending),
+    .update_backlog      (update_backlog),
     .update_line         (update_line),
     .update_entry        (update_entry),
     .update_injected     (update_injected),
-    .update_done         (update_done),
     .drain_active        (drain_active),
     .decode_valid        (decode_valid),
     .decode_tag          (decode_tag),
@@ -857,11 +863,16 @@ module stpw
     .s4_bank               (s4_bank),
     .s4_overlay            (s4_overlay),
     .s4_update             (s4_update),
-    .update_write       (update_write),
+    .update_write          (update_write),
     .update_pending        (update_pending),
+    .update_backlog        (update_backlog),
     .update_line           (update_line),
+    .update_entry          (update_entry),
     .update_injected       (update_injected),
+    .update_write_entry    (update_write_entry),
+    .update_merged         (update_merged),
     .update_done           (update_done),
+    .update_done_index     (update_done_index),
     .fill_request          (fill_request),
     .fill_bank             (fill_bank),
     .fill_set              (fill_set),

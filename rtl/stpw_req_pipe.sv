@@ -148,9 +148,14 @@ module stpw_req_pipe
 
   // Update of a put
   input  logic                  update_pending,
+  input  logic                  update_backlog,
   input  logic [LINE_W-1:0]     update_line,
+  input  logic [SB_INDEX_W-1:0] update_entry,
   output logic                  update_injected,
+  output logic [SB_INDEX_W-1:0] update_write_entry,
+  input  logic                  update_merged,
   output logic                  update_done,
+  output logic [SB_INDEX_W-1:0] update_done_index,
 
   // Fill install
   input  logic                  fill_request,
@@ -317,16 +322,23 @@ module stpw_req_pipe
   logic                  s2_reads_bank;
   logic [BANKS-1:0]      write_first_next;
   logic                  s2_write_wait_q;
+  logic                  update_busy;
+  logic                  s2_update_miss;
+  logic [SB_INDEX_W-1:0] s2_update_entry_q;
+  logic [SB_INDEX_W-1:0] writeback_entry_q;
 
   // Fill install
   logic [3:0]            fill_protected;
   logic [1:0]            fill_way_final;
 
-  // Let an update go first when the host head is stuck or the update has waited long
-  assign update_ready = update_pending && !(s1_valid_q && s1_source_q == SOURCE_UPDATE);
+  // Let an update go first when the host head is stuck, two updates wait or the update has waited
+  // long. An update enters only once the update before it has missed in S2 or has been written, so
+  // that one write-back register serves them all and no update waits for another in S2.
+  assign update_ready = update_pending && !(s1_valid_q && s1_source_q == SOURCE_UPDATE) && !update_busy
+                     && !(s2_valid_q && s2_source_q == SOURCE_UPDATE && s2_hit);
   assign host_stuck = head_write && !sb_alloc_ready
                    || fence_active && head_line[LINE_W-1:OFFSET_W] == fence_window;
-  assign update_first = update_ready && (!head_valid || host_stuck || update_wait_q == '1);
+  assign update_first = update_ready && (!head_valid || host_stuck || update_backlog || update_wait_q == '1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -773,10 +785,21 @@ module stpw_req_pipe
                                   : s2_reads_bank && write_first_next[s2_bank];
   end
 
-  // Send the merged line to the write register. The update is done when the macros take it, and a
-  // miss in S2 ends it at once. The entry stays live until then, so a load before the write lays
-  // the put's bytes over the old line.
-  assign writeback_go = writeback_q && bank_write_ready[writeback_bank_q];
+  // Entry of the update in S2, and of the update being written
+  always_ff @(posedge clk) begin
+    if (s1_advance && s1_source_q == SOURCE_UPDATE) begin
+      s2_update_entry_q <= update_entry;
+    end
+    if (s2_advance && s2_source_q == SOURCE_UPDATE) begin
+      writeback_entry_q <= s2_update_entry_q;
+    end
+  end
+
+  // Send the line to the write register once the put's bytes are laid over it. The update is done
+  // when the macros take it, and a miss in S2 ends it at once. The entry stays live until then, so a
+  // load before the write lays the put's bytes over the old line.
+  assign writeback_go = writeback_q && update_merged && bank_write_ready[writeback_bank_q];
+  assign update_write_entry = writeback_entry_q;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_update
     assign bank_update[b] = writeback_go && writeback_bank_q == BANK_W'(b);
@@ -784,7 +807,10 @@ module stpw_req_pipe
 
   assign bank_update_set = writeback_set_q;
   assign bank_update_way = writeback_way_q;
-  assign update_done = |update_written || (s2_advance && s2_source_q == SOURCE_UPDATE && !s2_hit);
+  assign update_busy = s3_update_q || s4_update_q || writeback_q || |(bank_write_pending & ~bank_write_fill);
+  assign s2_update_miss = s2_advance && s2_source_q == SOURCE_UPDATE && !s2_hit;
+  assign update_done = |update_written || s2_update_miss;
+  assign update_done_index = s2_update_miss ? s2_update_entry_q : writeback_entry_q;
 
   // Entries whose store has yet to write its bytes or descriptor
   assign sb_busy = s1_target_onehot
@@ -841,7 +867,7 @@ module stpw_req_pipe
       else $error("write register closed to new lines for two cycles");
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) writeback_q && !writeback_go |=> writeback_go)
+  assert property (@(posedge clk) disable iff (!rst_n) writeback_q && update_merged && !writeback_go |=> writeback_go)
     else $error("update waited two cycles for its bank");
 
   // The sweep starts only with S1 and S2 empty and no invalidation left to write
@@ -862,6 +888,10 @@ module stpw_req_pipe
         else $error("S2 get entry state out of step");
       assert ($countones(update_written) <= 1)
         else $error("two update writes at one edge");
+      assert (!(s2_update_miss && |update_written))
+        else $error("two updates done at one edge");
+      assert (!(s2_valid_q && s2_source_q == SOURCE_UPDATE && update_busy))
+        else $error("update in S2 while the one before it writes a bank");
       assert (!(s2_valid_q && s2_reads_bank && s2_write_wait_q != bank_write_first[s2_bank]))
         else $error("S2 copy of the bank's write-first flag out of step");
       assert (!(sb_write && !sb_entry_open[sb_write_index]))

@@ -32,6 +32,8 @@ module stpw_rsp_merge
   input  logic                  s4_update,
   input  logic [BANKS-1:0][511:0] bank_lines,
   input  logic                  update_write,
+  input  logic [SB_INDEX_W-1:0] update_write_entry,
+  output logic                  update_merged,
 
   // Completion queue
   output logic                  cpl_push,
@@ -42,7 +44,7 @@ module stpw_rsp_merge
   input  logic                  cpl_fill_ok,
   output logic                  fill_starved,
 
-  // Put register
+  // Put slots and the queue of updates
   input  logic [15:0]           put_node,
   input  logic [REMOTE_W-1:0]   put_remote,
   input  logic                  put_update,
@@ -55,10 +57,10 @@ module stpw_rsp_merge
   output logic [511:0]          put_data,
   input  logic                  put_taken,
   output logic                  update_pending,
+  output logic                  update_backlog,
   output logic [LINE_W-1:0]     update_line,
   output logic [SB_INDEX_W-1:0] update_entry,
   input  logic                  update_injected,
-  input  logic                  update_done,
 
   // Responses
   input  logic                  drain_active,
@@ -109,6 +111,8 @@ module stpw_rsp_merge
   output logic                  put_err
 );
 
+  localparam int PUT_SLOTS = 2;
+  localparam int UPDATE_DEPTH = 4;
   localparam int FILL_PATIENCE = 4;
 
   // Arbiter
@@ -124,6 +128,8 @@ module stpw_rsp_merge
   logic       put_read_q;
   logic       fill_wants_q;
   logic       put_wants_q;
+  logic       update_read_grant;
+  logic       update_read_q;
 
   // Load overlay
   logic         load_overlay_clk;
@@ -138,26 +144,36 @@ module stpw_rsp_merge
   logic [511:0] s5_data_q;
   logic [511:0] s4_line;
   logic [63:0]  s4_over_be;
-  logic [511:0] s4_over_data;
   logic [511:0] s4_merged;
 
-  // Put register
-  logic         put_field_clk;
-  logic         put_data_clk;
-  logic         put_loading_q;
-  logic         put_valid_q;
-  logic         put_sent_q;
-  logic         put_update_q;
-  logic         put_injected_q;
-  logic         put_updated_q;
-  logic [SB_INDEX_W-1:0] put_entry_q;
-  logic [15:0]  put_node_q;
-  logic [REMOTE_W-1:0] put_remote_q;
-  logic [LINE_W-1:0] put_line_q;
-  logic [63:0]  put_be_q;
-  logic [511:0] put_data_q;
-  logic         put_free;
-  logic         put_done;
+  // Put slots
+  logic [PUT_SLOTS-1:0]                 slot_valid_q;
+  logic [PUT_SLOTS-1:0][SB_INDEX_W-1:0] slot_entry;
+  logic [PUT_SLOTS-1:0][15:0]           slot_node;
+  logic [PUT_SLOTS-1:0][REMOTE_W-1:0]   slot_remote;
+  logic [PUT_SLOTS-1:0][LINE_W-1:0]     slot_line;
+  logic [PUT_SLOTS-1:0]                 slot_update;
+  logic [PUT_SLOTS-1:0][63:0]           slot_be;
+  logic [PUT_SLOTS-1:0][511:0]          slot_data;
+  logic         grant_slot_q;
+  logic         head_slot_q;
+  logic [1:0]   slots_used;
+  logic         put_room;
+
+  // Updates waiting for the pipeline, from the put's transfer to its injection
+  logic [UPDATE_DEPTH-1:0][SB_INDEX_W-1:0] queue_entry_q;
+  logic [UPDATE_DEPTH-1:0][LINE_W-1:0]     queue_line_q;
+  logic [2:0]   queue_head_q;
+  logic [2:0]   queue_tail_q;
+  logic [2:0]   updates_owed_q;
+  logic         update_room;
+  logic         update_push;
+  logic         update_backlog_q;
+
+  // Line of the update being written
+  logic         update_clk;
+  logic         update_merged_q;
+  logic [511:0] update_data_q;
 
   // Loads waiting on a fill that the conveyor keeps out of the completion queue
   logic         fill_blocked;
@@ -197,13 +213,16 @@ module stpw_rsp_merge
   logic         serve_done;
   logic [511:0] fill_merged;
 
-  // Grant the read port in turn; no read meets the write of the store leaving S1
-  assign load_ok = load_read_request && !load_read_blocked;
-  assign fill_ok = fill_read_request && !(s1_write_valid && s1_write_line == serve_line_q);
-  assign put_ok = put_request && put_free;
+  // Grant the read port in turn; no read meets the write of the store leaving S1. A put needs a
+  // slot, which the put leaving at this edge frees, and an update-mode put a place in the queue.
+  assign load_ok = load_read_request && !load_read_blocked && !update_read_grant;
+  assign fill_ok = fill_read_request && !(s1_write_valid && s1_write_line == serve_line_q) && !update_read_grant;
+  assign put_room = slots_used < 2'(PUT_SLOTS) || put_taken;
+  assign put_ok = put_request && put_room && (!put_update || update_room) && !update_read_grant;
 
-  // A load yields to the others by their registered requests, which keeps the grant that S2
-  // waits for shallow; a put or fill that is not ready in its turn leaves the cycle unused
+  // An update reads its put's bytes in the cycle after S4 and goes first, since one update at a
+  // time is in flight. A load yields to the others by their registered requests, which keeps the
+  // grant that S2 waits for shallow; a put or fill that is not ready in its turn leaves the cycle unused.
   always_comb begin
     load_read_grant = load_ok && (turn_q == 2'd0 || !fill_wants_q && !put_wants_q);
     fill_grant = 1'b0;
@@ -224,8 +243,9 @@ module stpw_rsp_merge
     endcase
   end
 
-  assign read_enable = load_read_grant || fill_grant || put_grant;
-  assign read_index = load_read_grant ? load_read_index : fill_grant ? fill_read_index : put_index;
+  assign read_enable = update_read_grant || load_read_grant || fill_grant || put_grant;
+  assign read_index = update_read_grant ? update_write_entry : load_read_grant ? load_read_index
+                    : fill_grant ? fill_read_index : put_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,6 +253,8 @@ module stpw_rsp_merge
       load_read_q <= 1'b0;
       fill_read_q <= 1'b0;
       put_read_q <= 1'b0;
+      update_read_grant <= 1'b0;
+      update_read_q <= 1'b0;
       fill_wants_q <= 1'b0;
       put_wants_q <= 1'b0;
     end
@@ -251,6 +273,8 @@ module stpw_rsp_merge
       load_read_q <= load_read_grant;
       fill_read_q <= fill_grant;
       put_read_q <= put_grant;
+      update_read_grant <= s4_update;
+      update_read_q <= update_read_grant;
     end
   end
 
@@ -274,13 +298,12 @@ module stpw_rsp_merge
     end
   end
 
-  // Merge pending-store bytes, or an update's bytes, over the bank's line (S5)
+  // Merge pending-store bytes over the bank's line (S5)
   assign s4_line = bank_lines[s4_bank];
-  assign s4_over_be = s4_update ? put_be_q : s4_overlay ? load_be_q : '0;
-  assign s4_over_data = s4_update ? put_data_q : load_data_q;
+  assign s4_over_be = s4_overlay ? load_be_q : '0;
 
   for (genvar b = 0; b < 64; b++) begin : gen_s4_merge
-    assign s4_merged[8*b +: 8] = s4_over_be[b] ? s4_over_data[8*b +: 8] : s4_line[8*b +: 8];
+    assign s4_merged[8*b +: 8] = s4_over_be[b] ? load_data_q[8*b +: 8] : s4_line[8*b +: 8];
   end
 
   stpw_clock_gate u_s5_gate (
@@ -313,84 +336,149 @@ module stpw_rsp_merge
   assign cpl_push_status = s5_cpl_q ? s5_status_q : serve_err_q ? 2'd2 : 2'd0;
   assign cpl_push_data = s5_cpl_q ? s5_data_q : serve_err_q ? '0 : fill_merged;
 
-  // Put register: fields at the grant, data one cycle later; an update merges the cached line into it after the put has left
-  assign put_free = !put_loading_q && !put_valid_q;
-  assign put_done = put_valid_q && (put_sent_q || put_taken) && (!put_update_q || put_updated_q || update_done);
+  // Put slots: fields at the grant, data one cycle later, shown to the command arbiter in grant
+  // order. The two slots are filled and emptied in turn.
+  assign slots_used = 2'(slot_valid_q[0]) + 2'(slot_valid_q[1]) + 2'(put_read_q);
 
-  stpw_clock_gate u_put_field_gate (
-    .clk         (clk),
-    .enable      (put_grant),
-    .test_enable (scan_en),
-    .gated_clk   (put_field_clk)
-  );
+  for (genvar k = 0; k < PUT_SLOTS; k++) begin : gen_slot
+    logic                  field_clk;
+    logic                  data_clk;
+    logic [SB_INDEX_W-1:0] entry_q;
+    logic [15:0]           node_q;
+    logic [REMOTE_W-1:0]   remote_q;
+    logic [LINE_W-1:0]     line_q;
+    logic                  update_q;
+    logic [63:0]           be_q;
+    logic [511:0]          data_q;
 
-  always_ff @(posedge put_field_clk) begin
-    put_entry_q <= put_index;
-    put_node_q <= put_node;
-    put_remote_q <= put_remote;
-    put_line_q <= put_line;
-    put_update_q <= put_update;
+    stpw_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (put_grant && grant_slot_q == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      entry_q <= put_index;
+      node_q <= put_node;
+      remote_q <= put_remote;
+      line_q <= put_line;
+      update_q <= put_update;
+    end
+
+    stpw_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (put_read_q && grant_slot_q != 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      be_q <= read_be;
+      data_q <= read_data;
+    end
+
+    assign slot_entry[k] = entry_q;
+    assign slot_node[k] = node_q;
+    assign slot_remote[k] = remote_q;
+    assign slot_line[k] = line_q;
+    assign slot_update[k] = update_q;
+    assign slot_be[k] = be_q;
+    assign slot_data[k] = data_q;
   end
 
-  stpw_clock_gate u_put_data_gate (
-    .clk         (clk),
-    .enable      (put_read_q || s4_update),
-    .test_enable (scan_en),
-    .gated_clk   (put_data_clk)
-  );
-
-  always_ff @(posedge put_data_clk) begin
-    if (put_read_q) begin
-      put_be_q <= read_be;
-      put_data_q <= read_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid_q <= '0;
+      grant_slot_q <= 1'b0;
+      head_slot_q <= 1'b0;
     end
     else begin
-      put_data_q <= s4_merged;
+      for (int k = 0; k < PUT_SLOTS; k++) begin
+        if (put_read_q && grant_slot_q != 1'(k)) begin
+          slot_valid_q[k] <= 1'b1;
+        end
+        else if (put_taken && head_slot_q == 1'(k)) begin
+          slot_valid_q[k] <= 1'b0;
+        end
+      end
+      if (put_grant) begin
+        grant_slot_q <= !grant_slot_q;
+      end
+      if (put_taken) begin
+        head_slot_q <= !head_slot_q;
+      end
+    end
+  end
+
+  assign put_valid = slot_valid_q[head_slot_q];
+  assign put_entry = slot_entry[head_slot_q];
+  assign put_out_node = slot_node[head_slot_q];
+  assign put_out_remote = slot_remote[head_slot_q];
+  assign put_be = slot_be[head_slot_q];
+  assign put_data = slot_data[head_slot_q];
+
+  // Queue an update-mode put's update when the command arbiter takes the put. Its place is kept
+  // from the grant, so a taken put always finds one.
+  assign update_push = put_taken && slot_update[head_slot_q];
+  assign update_room = updates_owed_q < 3'(UPDATE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (update_push) begin
+      queue_entry_q[queue_tail_q[1:0]] <= slot_entry[head_slot_q];
+      queue_line_q[queue_tail_q[1:0]] <= slot_line[head_slot_q];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      put_loading_q <= 1'b0;
-      put_valid_q <= 1'b0;
-      put_sent_q <= 1'b0;
-      put_injected_q <= 1'b0;
-      put_updated_q <= 1'b0;
+      queue_head_q <= '0;
+      queue_tail_q <= '0;
+      updates_owed_q <= '0;
+      update_backlog_q <= 1'b0;
     end
     else begin
-      put_loading_q <= put_grant;
-      if (put_read_q) begin
-        put_valid_q <= 1'b1;
-        put_sent_q <= 1'b0;
-        put_injected_q <= 1'b0;
-        put_updated_q <= 1'b0;
+      update_backlog_q <= 3'(queue_tail_q - queue_head_q) >= 3'd2;
+      if (update_push) begin
+        queue_tail_q <= queue_tail_q + 3'd1;
       end
-      else if (put_done) begin
-        put_valid_q <= 1'b0;
+      if (update_injected) begin
+        queue_head_q <= queue_head_q + 3'd1;
       end
-      else begin
-        if (put_taken) begin
-          put_sent_q <= 1'b1;
-        end
-        if (update_injected) begin
-          put_injected_q <= 1'b1;
-        end
-        if (update_done) begin
-          put_updated_q <= 1'b1;
-        end
-      end
+      updates_owed_q <= updates_owed_q + 3'(put_grant && put_update) - 3'(update_injected);
     end
   end
 
-  assign put_valid = put_valid_q && !put_sent_q;
-  assign put_entry = put_entry_q;
-  assign put_out_node = put_node_q;
-  assign put_out_remote = put_remote_q;
-  assign put_be = put_be_q;
-  assign put_data = put_data_q;
-  assign update_pending = put_valid_q && put_update_q && put_sent_q && !put_injected_q;
-  assign update_line = put_line_q;
-  assign update_entry = put_entry_q;
+  assign update_pending = queue_head_q != queue_tail_q;
+  assign update_backlog = update_backlog_q;
+  assign update_line = queue_line_q[queue_head_q[1:0]];
+  assign update_entry = queue_entry_q[queue_head_q[1:0]];
+
+  // Update write-back: the cached line from S4, then the put's bytes read again from its entry,
+  // which stays live until the macros take the line
+  stpw_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (s4_update || update_read_q),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    for (int b = 0; b < 64; b++) begin
+      update_data_q[8*b +: 8] <= !update_read_q ? s4_line[8*b +: 8] : read_be[b] ? read_data[8*b +: 8] : update_data_q[8*b +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_merged_q <= 1'b0;
+    end
+    else begin
+      update_merged_q <= update_read_q || update_merged_q && !s4_update;
+    end
+  end
+
+  assign update_merged = update_merged_q;
 
   // Decode the next response (FA)
   assign decode_put = decode_tag[7:6] == 2'b10;
@@ -517,16 +605,23 @@ module stpw_rsp_merge
   assign serve_index = serve_index_q;
 
   // One write bus for all banks
-  assign write_line = update_write ? put_data_q : fill_merged;
+  assign write_line = update_write ? update_data_q : fill_merged;
 
   // Merge checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($countones({load_read_grant, fill_grant, put_grant}) <= 1)
+      assert ($countones({update_read_grant, load_read_grant, fill_grant, put_grant}) <= 1)
         else $error("store-data read port granted twice");
-      assert (!(put_grant && !put_free))
-        else $error("put read while the put register is busy");
-
+      assert (!(put_grant && !put_room))
+        else $error("put read with no slot free");
+      assert (slots_used <= 2'(PUT_SLOTS))
+        else $error("more puts than put slots");
+      assert (!(put_grant && put_update && !update_room))
+        else $error("update-mode put granted with the update queue full");
+      assert (!(update_write && !update_merged_q))
+        else $error("update written before the put's bytes are laid over it");
+      assert (!(s4_update && (update_read_grant || update_read_q)))
+        else $error("second update reached S4 while one is merged");
     end
   end
 
