@@ -341,7 +341,6 @@ module stpw_rsp_merge
   assign slots_used = 2'(slot_valid_q[0]) + 2'(slot_valid_q[1]) + 2'(put_read_q);
 
   for (genvar k = 0; k < PUT_SLOTS; k++) begin : gen_slot
-    logic                  field_clk;
     logic                  data_clk;
     logic [SB_INDEX_W-1:0] entry_q;
     logic [15:0]           node_q;
@@ -351,19 +350,16 @@ module stpw_rsp_merge
     logic [63:0]           be_q;
     logic [511:0]          data_q;
 
-    stpw_clock_gate u_field_gate (
-      .clk         (clk),
-      .enable      (put_grant && grant_slot_q == 1'(k)),
-      .test_enable (scan_en),
-      .gated_clk   (field_clk)
-    );
-
-    always_ff @(posedge field_clk) begin
-      entry_q <= put_index;
-      node_q <= put_node;
-      remote_q <= put_remote;
-      line_q <= put_line;
-      update_q <= put_update;
+    // The grant takes the command arbiter's take of this cycle, which crosses the die, so it steers
+    // the fields' data inputs and no clock gate enable
+    always_ff @(posedge clk) begin
+      if (put_grant && grant_slot_q == 1'(k)) begin
+        entry_q <= put_index;
+        node_q <= put_node;
+        remote_q <= put_remote;
+        line_q <= put_line;
+        update_q <= put_update;
+      end
     end
 
     stpw_clock_gate u_data_gate (
