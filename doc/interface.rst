@@ -231,6 +231,10 @@ Throughput
 
 With four banks the block takes one host request every cycle and installs one returning fill every cycle, as long as the network answers and takes commands at that rate and host_cpl_ready stays 1. With two banks the fill rate is half of that.
 
+Stores are taken at the same rate, since the block can send one put every cycle. In an update-mode window each put also updates the cache through the block's request pipeline, which takes one request or update per cycle. Whole-line stores to distinct lines of an update-mode window are therefore taken at 0.5 per cycle at most, and at two requests in three at most when every second request is a load.
+
+Hits and misses that meet share the cycles. A hit can complete a few cycles later than the 7 cycles of Load-hit latency while a returning line is written into its cache bank or while loads that waited on a get are answered. While the host sends a request every cycle and host_cpl_ready stays 1, every load still completes within a bounded time after its get's response is taken.
+
 Network commands and responses
 ------------------------------
 
@@ -270,7 +274,7 @@ Ordering seen at the ports
 - Puts to one line leave in store order, and the block issues a put for a line only after the previous put for that line has been acknowledged and its entry freed. So the remote applies puts to one line in store order.
 - Stores to one line coalesce into one put while its entry is open. A later store's byte replaces an earlier store's byte.
 - An entry closes, and its put is issued, when each of its eight 8-byte chunks has been written whole by a single store (bytes that scattered stores together fill do not count, and such an entry closes on the timeout), when it has been open for STORE_CTRL.timeout cycles (the value in force when the entry opened), when the number of open entries exceeds STORE_CTRL.threshold (the oldest closes first), or when a descriptor write fences its window.
-- Puts and gets to different lines, and completions of different loads, leave in any order. While net_cmd_ready is 0, the block may choose between a waiting put and a waiting get one command before the port is free.
+- Puts and gets to different lines, and completions of different loads, leave in any order. A load answered from a get may complete ahead of hits taken after it. While net_cmd_ready is 0, the block may choose between a waiting put and a waiting get one command before the port is free.
 
 Outcomes where requests meet
 ----------------------------

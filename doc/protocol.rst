@@ -278,7 +278,7 @@ The rules leave these points open. The models follow them, and the specification
 6. A tag word takes one write per cycle. The sweep comes first, then a store's invalidation, then a fill install, which waits.
 7. A fill install waits while S3 reads the data array, and never takes the way that a load in S2 hit. Without the S2 compare a load returns another line's data (pipeline_no_way_compare).
 8. A descriptor write is applied only after the requests that left S1 before the fence have passed S3. A load that missed in S2 would otherwise allocate its get under the new mapping.
-9. When the completion queue is full, the output register holds and the pipeline behind it stalls. Waiting loads are answered one per cycle when the pipeline does not write the completion queue.
+9. When the completion queue is full, the output register holds and the pipeline behind it stalls. Waiting loads are answered one per cycle when the pipeline does not write the completion queue. A waiting load that has been kept out for four cycles stops the pipeline from starting completions until it is answered, so waiting loads are answered while the host sends hits every cycle.
 10. After a core reset the host must treat a line with a store in flight as unknown until it stores to it again. The drain must outlast every command from before the reset, including the moment a put is written at the remote, so the network's longest response time covers the put's effect and its answer.
 
 What the models leave out

@@ -76,7 +76,7 @@ Units
      - 32 sequential stream trackers, assigned to windows
      - Flops
    * - stpw_rsp_merge
-     - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port, put register
+     - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port, two put slots, queue of updates, write-back register of an update
      - Flops
    * - stpw_net_if
      - Network ingress registers and 3-slot response queue, egress registers and one held command, command arbiter for puts and gets, post-reset drain counter
@@ -182,9 +182,9 @@ A request moves through seven stages. In the table, edge n is the edge at which 
      - n + 6
      - Host egress register
 
-The tags are read at edge n + 1 with the address formed in S0. S1 compares the four ways straight from the tag outputs, and the hit of each way is registered at edge n + 2. S2 forms the data macro address from these registers, and the data is read at edge n + 3. The read goes to the macros while S2 holds a hit that no fill can be waiting on, before the completion credit and the store-data grant are known. A load that then stays in S2 reads the line again in the next cycle. The egress register drives host_cpl_valid from edge n + 6, and with host_cpl_ready high the completion is taken at edge n + 7. This meets the 7-cycle load-hit limit with no cycle to spare, because the tag read and the data read must run in series. A stage added anywhere on the hit path breaks the limit.
+The tags are read at edge n + 1 with the address formed in S0. S1 compares the four ways straight from the tag outputs, and the hit of each way is registered at edge n + 2. S2 forms the data macro address from these registers, and the data is read at edge n + 3. The read goes to the macros while S2 holds a hit that no fill can be waiting on and whose bank's held write does not go first, before the completion credit and the store-data grant are known. A load that then stays in S2 reads the line again in the next cycle. The egress register drives host_cpl_valid from edge n + 6, and with host_cpl_ready high the completion is taken at edge n + 7. This meets the 7-cycle load-hit limit with no cycle to spare, because the tag read and the data read must run in series. A stage added anywhere on the hit path breaks the limit.
 
-S0 takes a replay first. It takes an update next if the host has no request, if the host request waits, or if the update has waited 15 cycles. Then it takes the host request, and a prefetch only in a cycle with none of these.
+S0 takes a replay first. It takes an update next if the host has no request, if the host request waits, if two or more updates are queued, or if the update has waited 15 cycles. Then it takes the host request, and a prefetch only in a cycle with none of these. An update enters S0 only once the update before it has left S1 and has either missed in S2 or been written to its bank, so one update at a time writes the banks.
 
 The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completion until the host takes it. S1 never holds. A request there moves on to S2 or returns to S0 and reads the tags again, and the request behind it stays in S0, so the order is kept. host_req_ready falls when the 3-slot ingress queue, which holds the host requests in S0 and S1, is full.
 
@@ -212,6 +212,12 @@ The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completi
    * - S2
      - it is a load and the completion queue, the 32-slot table of waiting loads, or (unless it joins a live get entry) the get entries or the 4-entry get queue have no room
      - there is room for any outcome of the load
+   * - S2
+     - it is a load and a load waiting on a fill is starved of the completion queue (see Load misses and fills)
+     - the waiting load is pushed
+   * - S2
+     - it is a load or an update, and its bank's held write goes first in this cycle (see Bank writes)
+     - the next cycle
 
 .. list-table::
    :header-rows: 1
@@ -241,11 +247,11 @@ An entry is open from allocation until its put is issued. It is marked for issue
 - the number of open entries not yet marked exceeds STORE_CTRL.threshold (the oldest is marked first),
 - a descriptor write fences its window.
 
-A store may still coalesce into an entry that is marked but not yet claimed for issue. Put issue claims a marked entry, reads its data and byte enables through the store-data read port into the put register in stpw_rsp_merge, and hands the put to the command arbiter in stpw_net_if, which alternates puts and gets. A put holds the put register for at least three cycles, so puts leave at most once every 3 cycles. The entry keeps its bytes until it is freed (rule 3).
+A store may still coalesce into an entry that is marked but not yet claimed for issue. Put issue claims a marked entry, reads its data and byte enables through the store-data read port into one of two put slots in stpw_rsp_merge, and hands the put to the command arbiter in stpw_net_if, which alternates puts and gets. The slots are filled and emptied in turn. The grant takes the entry's node, address and line into a free slot, and the data follow one cycle later. A grant needs a free slot, and the put that the command arbiter takes in the same cycle frees one, so a put can leave every cycle. While net_cmd_ready stays low, both slots fill and put issue stops. The entry keeps its bytes until it is freed (rule 3).
 
 In an invalidate-mode window, a store that hits the cache clears the valid bit of its way through the tag write mask, one cycle after S2. The next load of the line misses and fetches it again.
 
-In an update-mode window the cache is updated once for each put, not for each store. Once the command arbiter has taken the put, an update request for the line enters S0 (see Pipeline) and follows the hit path. If the line is present, its bank reads it, and stpw_rsp_merge lays the put's bytes over it and loads the merged line into the put register. The merged line goes to the bank's write register (see Bank writes), and the macros take it in the first cycle in which no hit reads that bank. The update uses the store data that the put has already read and needs no second read of the store-data port. The put register and the entry are not released until the macros have taken the update or the update has missed. A load that reads the line before then still lays the put's bytes over the old line, because the entry is live.
+In an update-mode window the cache is updated once for each put, not for each store. When the command arbiter takes the put, its entry and line join the 4-place queue of updates in stpw_rsp_merge, and the put slot is free. An update-mode put is granted only while the queue has a place for it, which the put keeps from its grant. The update at the head of the queue enters S0 (see Pipeline) and follows the hit path. If the line is present, its bank reads it, and the line goes into the write-back register of stpw_rsp_merge at S4. In the next cycle the put's bytes are read again from the entry through the store-data read port and laid over the line, and the merged line goes to the bank's write register (see Bank writes). The entry is not freed until the macros have taken the update or the update has missed. A load that reads the line before then still lays the put's bytes over the old line, because the entry is live.
 
 Load misses and fills
 ---------------------
@@ -268,18 +274,18 @@ A load that misses in S2 joins the live get entry for its line that S1 found, or
 
 Each entry also has a flag that is set at the edge at which net_rsp takes its get response and cleared at allocation. From that edge on the entry takes no more loads (rule 4), while the response may still wait in the queue.
 
-Responses wait in the 3-slot response queue of stpw_net_if and are served one at a time in arrival order. When the queue is full, net_rsp_ready falls. When a get response is served, stpw_rsp_merge lays the bytes of the pending store entries for the line over it, the issued entry first and the open one above it. The merged line is installed in its bank and goes to the completion queue once for each waiting load, one load in each cycle in which S5 pushes no completion. A response with net_rsp_err set is not installed, and its waiting loads complete with the error status.
+Responses wait in the 3-slot response queue of stpw_net_if and are served one at a time in arrival order. When the queue is full, net_rsp_ready falls. When a get response is served, stpw_rsp_merge lays the bytes of the pending store entries for the line over it, the issued entry first and the open one above it. The merged line is installed in its bank and goes to the completion queue once for each waiting load, one load in each cycle in which S5 pushes no completion and the queue has room. A waiting load that has been kept out for four cycles is starved. S2 then starts no completion until the load is pushed, and the completions already in S3 to S5 leave within three cycles. While host_cpl_ready stays high, each waiting load is therefore pushed within eight cycles of the one before it, whatever the host sends. A response with net_rsp_err set is not installed, and its waiting loads complete with the error status.
 
-A fill writes the way chosen at the miss and reads no tags. It takes another way only if a lookup in S2 hit that way or a pending update will write it. A line is still never held in two ways, because its get entry stays live until the install is settled, and a lookup that could miss the line meanwhile returns to S0 or replays (rules 4 and 5). A fill loads its bank's write register in a cycle in which no update loads one, because all banks share one write line. It also waits during a tag sweep, while an invalidation is written to its bank, and while the write register holds a line that a hit in S2 may keep there. There is no fill queue per bank. A fill that waits holds the response queue, and the responses behind it wait in their slots.
+A fill writes the way chosen at the miss and reads no tags. It takes another way only if a lookup in S2 hit that way or a pending update will write it. A line is still never held in two ways, because its get entry stays live until the install is settled, and a lookup that could miss the line meanwhile returns to S0 or replays (rules 4 and 5). A fill loads its bank's write register in a cycle in which no update loads one, because all banks share one write line. It also waits during a tag sweep, while an invalidation is written to its bank, and for one cycle at most while its bank's write register holds a line that a hit in S2 keeps there. There is no fill queue per bank. A fill that waits holds the response queue, and the responses behind it wait in their slots.
 
 Bank writes
 ~~~~~~~~~~~
 
 The write line runs from stpw_rsp_merge to a write register in each bank at its channel mouth. A fill or an update loads the register of its bank with the line, the word address and the enables of the macro pair, and the macros are written from the register. Their write pins therefore see only the wire from the register, and the decision to load it depends on no compare made in the same cycle.
 
-The macros take the held write in the first cycle in which no hit reads the bank, so the write costs a hit no latency. The register takes a new line when it is empty, or when no request in S2 hits the bank and could read it, because then the held write leaves at the same edge. A fill writes its tag at the edge at which it loads the register, one or more cycles before its data reaches the macros. A lookup of that set in S1 therefore returns to S0 while the fill waits in the register, so that no hit reads the macros before the data is there. An update changes no tag. It counts as done only when the macros take it, and until then its store entry stays live and every load lays the entry's bytes over the old line.
+A hit read goes to the macros ahead of the held write, so a write in a cycle without a hit costs a hit no latency. A write that a hit has kept back goes first in the next cycle. The bank sets its write-first flag at that edge, the macros take no read in that cycle, and a load or update in S2 that may read the bank waits one cycle. No write therefore waits behind more than one hit. The register takes a new line when it is empty, when no request in S2 hits the bank and could read it, or when its write goes first, because then the held write leaves at the same edge. It is closed to a new line for one cycle at most, so a waiting fill or update loads it within two cycles. A fill writes its tag at the edge at which it loads the register, one or more cycles before its data reaches the macros. A lookup of that set in S1 therefore returns to S0 while the fill waits in the register, so that no hit reads the macros before the data is there. An update changes no tag. It counts as done only when the macros take it, and until then its store entry stays live and every load lays the entry's bytes over the old line.
 
-The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges and put issue. Its arbiter is in stpw_rsp_merge. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. A store writes its entry at the end of S1. No read for a load or fill is granted while a store to its line is in S1, and put issue skips an entry that a store in S1 or S2 targets, or whose node and address S3 has yet to write, because the register file's output is undefined when a read and a write meet. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
+The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges, put issue and the write-back of an update that hit. Its arbiter is in stpw_rsp_merge. The update's read goes first, because one update at a time is in flight. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. A store writes its entry at the end of S1. No read for a load or fill is granted while a store to its line is in S1, and put issue skips an entry that a store in S1 or S2 targets, or whose node and address S3 has yet to write, because the register file's output is undefined when a read and a write meet. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
 
 Prefetch streams
 ----------------
@@ -673,5 +679,7 @@ Throughput
 ~~~~~~~~~~
 
 With four banks the block takes one host request and installs one returning fill every cycle. A streaming load reads its line once and the line is filled once. Each line costs two data accesses against four available per cycle, and each bank is busy half the time. With two banks the fill rate is halved, and (1 + 0.5) / 2 = 75% of each bank's cycles are busy. The remaining cycles absorb uneven spread over the banks and update writes.
+
+Stores take one host request per cycle as well, because a put can leave every cycle and a whole-line store to a new line needs one put. In an update-mode window each put's update also takes an S0 slot, which bounds the rate of such stores as "stpw interface" (section Throughput) states.
 
 A get entry is held for about the network round trip plus a few cycles to issue the get and merge the fill. At one fill per cycle the 32 entries therefore cover a round trip below about 30 cycles. The 8 entries reserved for demand misses count toward the 32, because the loads of a stream miss and allocate them when the reserve holds the stream's gets back. The sustained workload run assumes a round trip within that bound. A longer round trip lowers the fill rate in proportion, down to 32 fills per 4,096 cycles at the network's longest response time.
