@@ -119,6 +119,7 @@ module stpw
   logic              cpl_reserve;
   logic              cpl_launch_ok;
   logic              cpl_fill_ok;
+  logic              fill_starved;
 
   // Store buffer
   logic [SB_ENTRIES-1:0] sb_head_match_open;
@@ -261,6 +262,7 @@ module stpw
   logic [BANKS-1:0]      bank_write_fill;
   logic [BANKS-1:0][BANK_SET_W-1:0] bank_write_set;
   logic [BANKS-1:0][1:0] bank_write_way;
+  logic [BANKS-1:0]      bank_write_first;
   logic [511:0]          write_line;
 
   // Pipeline and merge
@@ -279,10 +281,14 @@ module stpw
   logic                  s4_update;
   logic                  update_write;
   logic                  update_pending;
+  logic                  update_backlog;
   logic [LINE_W-1:0]     update_line;
   logic [SB_INDEX_W-1:0] update_entry;
   logic                  update_injected;
+  logic [SB_INDEX_W-1:0] update_write_entry;
+  logic                  update_merged;
   logic                  update_done;
+  logic [SB_INDEX_W-1:0] update_done_index;
   logic                  fill_request;
   logic [BANK_W-1:0]     fill_bank;
   logic [BANK_SET_W-1:0] fill_set;
@@ -374,7 +380,8 @@ module stpw
     .cpl_push_data       (cpl_push_data),
     .cpl_reserve         (cpl_reserve),
     .cpl_launch_ok       (cpl_launch_ok),
-    .cpl_fill_ok         (cpl_fill_ok)
+    .cpl_fill_ok         (cpl_fill_ok),
+    .fill_starved        (fill_starved)
   );
 
   // Network interface
@@ -512,7 +519,7 @@ module stpw
     .ack_expected      (sb_ack_expected),
     .ack               (sb_ack),
     .update_done       (update_done),
-    .update_done_index (update_entry),
+    .update_done_index (update_done_index),
     .check_line        (sb_check_line),
     .check_get_live    (sb_check_get_live),
     .freed             (sb_freed),
@@ -636,6 +643,7 @@ module stpw
       .write_fill    (bank_write_fill[b]),
       .write_set     (bank_write_set[b]),
       .write_way     (bank_write_way[b]),
+      .write_first   (bank_write_first[b]),
       .sweep       (bank_sweep),
       .sweep_index (bank_sweep_index)
     );
@@ -667,13 +675,16 @@ module stpw
     .s4_overlay          (s4_overlay),
     .s4_update           (s4_update),
     .bank_lines          (bank_lines),
-    .update_write     (update_write),
+    .update_write        (update_write),
+    .update_write_entry  (update_write_entry),
+    .update_merged       (update_merged),
     .cpl_push            (cpl_push),
     .cpl_push_unreserved (cpl_push_unreserved),
     .cpl_push_tag        (cpl_push_tag),
     .cpl_push_status     (cpl_push_status),
     .cpl_push_data       (cpl_push_data),
     .cpl_fill_ok         (cpl_fill_ok),
+    .fill_starved        (fill_starved),
     .put_node            (sb_put_node),
     .put_remote          (sb_put_remote),
     .put_update          (sb_put_update),
@@ -686,10 +697,10 @@ module stpw
     .put_data            (put_data),
     .put_taken           (put_taken),
     .update_pending      (update_pending),
+    .update_backlog      (update_backlog),
     .update_line         (update_line),
     .update_entry        (update_entry),
     .update_injected     (update_injected),
-    .update_done         (update_done),
     .drain_active        (drain_active),
     .decode_valid        (decode_valid),
     .decode_tag          (decode_tag),
@@ -838,6 +849,7 @@ module stpw
     .bank_write_fill       (bank_write_fill),
     .bank_write_set        (bank_write_set),
     .bank_write_way        (bank_write_way),
+    .bank_write_first      (bank_write_first),
     .load_read_request     (load_read_request),
     .load_read_index       (load_read_index),
     .load_read_first       (load_read_first),
@@ -851,11 +863,16 @@ module stpw
     .s4_bank               (s4_bank),
     .s4_overlay            (s4_overlay),
     .s4_update             (s4_update),
-    .update_write       (update_write),
+    .update_write          (update_write),
     .update_pending        (update_pending),
+    .update_backlog        (update_backlog),
     .update_line           (update_line),
+    .update_entry          (update_entry),
     .update_injected       (update_injected),
+    .update_write_entry    (update_write_entry),
+    .update_merged         (update_merged),
     .update_done           (update_done),
+    .update_done_index     (update_done_index),
     .fill_request          (fill_request),
     .fill_bank             (fill_bank),
     .fill_set              (fill_set),
