@@ -781,7 +781,7 @@ module stpw_req_pipe
   // The decision uses no part of the S2 outcome.
   for (genvar b = 0; b < BANKS; b++) begin : gen_write_ready
     assign s2_may_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && s2_hit
-                         && (s2_load || s2_source_q == SOURCE_UPDATE);
+                         && (s2_load && !s2_fault || s2_source_q == SOURCE_UPDATE);
     assign bank_write_ready[b] = !bank_write_pending[b] || !s2_may_read[b] || bank_write_first[b];
     assign update_written[b] = bank_write_pending[b] && !bank_write_fill[b] && !bank_read[b];
   end
@@ -834,7 +834,7 @@ module stpw_req_pipe
   // Fill install: wait for the data port, and never take a way that a lookup or update still uses
   always_comb begin
     fill_protected = '0;
-    if (s2_valid_q && s2_bank == fill_bank && s2_set == fill_set && s2_hit) begin
+    if (s2_valid_q && s2_bank == fill_bank && s2_set == fill_set && s2_hit && !s2_fault) begin
       fill_protected[s2_hit_way] = 1'b1;
     end
     if (s3_update_q && s3_bank_q == fill_bank && s3_set_q == fill_set) begin
