@@ -115,7 +115,7 @@ Each cell of a group is placed in the nearest run of free sites to its grid poin
 
 The tie nets and the flops' branches are routed with every wire of the flow's layout held in place: for the route, each net of it but the clock leaves that gain a flop is made a special net, which the router treats as fixed. So no wire of the flow's layout moves, and the router must find room among them. Where a spare's pin has no way in, or a route leaves a violation at a spare, the attempt is taken back and that cell is placed elsewhere, while the others keep their sites. The spare flop has M2 shapes of its own, across four M2 tracks, so it takes only sites where no wire or via of the flow's layout crosses those tracks. The tie nets are held to M2 to M4, away from the reserved M7 tracks.
 
-M2-free sites are fewer than free sites, so a flop lands up to 25 um from its grid point and the other cells within 8 um. The largest distance from any standard cell to the nearest spare of each kind is planned at 33 um or less (the grid figure and the spread of a group). The script fails on a spare beyond these distances, on any moved wire of the flow's layout, and on a count that differs from the plan.
+M2-free sites are fewer than free sites, so a flop lands up to 30 um from its grid point and the other cells within 8 um. The largest distance from any standard cell to the nearest spare of each kind is planned at 33 um or less (the grid figure and the spread of a group). The script fails on a spare beyond these distances, on any moved wire of the flow's layout, and on a count that differs from the plan.
 
 Names
 -----

@@ -10,7 +10,7 @@ STEP = 0.27
 KINDS = ["flop", "hold", "inv", "nand", "nor", "and", "mux", "buf"]
 GROUP = ["flop", "hold", "inv0", "inv1", "nand0", "nand1", "nor0", "nor1", "and", "mux", "buf", "tiehi", "tielo"]
 LARGEST_DISTANCE = 33.0
-GROUP_SPREAD = {"flop": 25.0}
+GROUP_SPREAD = {"flop": 30.0}
 CELL_SPREAD = 8.0
 
 

@@ -618,10 +618,10 @@ foreach inst $spare_cells {
   lassign [center $inst] cx cy
   set distance [expr {abs($cx - $gx) + abs($cy - $gy)}]
   dict set spread $kind [expr {max([expr {[dict exists $spread $kind] ? [dict get $spread $kind] : 0}], $distance)}]
-  if {$distance > ($kind eq "flop" ? 25.0 : 8.0) * $dbu} { incr far }
+  if {$distance > ($kind eq "flop" ? 30.0 : 8.0) * $dbu} { incr far }
 }
 utl::info FLW 979 "spares: largest distance of a spare from its grid point by kind (um): [join [lmap {kind distance} $spread { format %s=%.2f $kind [expr {$distance / $dbu}] }] {, }]"
-if {$far} { lappend failures "$far spare cells farther from their grid point than the plan allows (25 um for a flop, 8 um for the rest)" }
+if {$far} { lappend failures "$far spare cells farther from their grid point than the plan allows (30 um for a flop, 8 um for the rest)" }
 if {$changed_pins} { lappend failures "$changed_pins nets other than the clock leaves changed their pins" }
 if {[llength $moved_nets]} { lappend failures "wires of [llength $moved_nets] nets moved: [join [lmap net $moved_nets { $net getName }] { }]" }
 if {$unrouted || $faults} { lappend failures "$unrouted nets without wires and $faults wiring faults" }

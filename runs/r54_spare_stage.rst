@@ -68,7 +68,7 @@ The leaf rule took the hold slack at D, Q and QN only, and 10.7 ps at the SI pin
 A flop with no clear site near its grid point
 ---------------------------------------------
 
-On the second layout the stage failed with one flop 24.2 um from its grid point (spare_r05_c04_flop), past the plan's 20 um, since no site free of M2 wires lay nearer. The plan's spread for a flop is now 25 um in the script and in the spare check. The rerun passed, with +9.0 ps of setup and +8.0 ps of hold. The largest distance from a standard cell to a spare flop then read 32.99 um, against the plan's 33 um, so that bar is now nearly spent on this floorplan; every other kind stayed within 26.5 um.
+On the second layout the stage failed with one flop 24.2 um from its grid point (spare_r05_c04_flop), past the plan's 20 um, since no site free of M2 wires lay nearer. The plan's spread for a flop became 25 um in the script and in the spare check. The rerun passed, with +9.0 ps of setup and +8.0 ps of hold. The largest distance from a standard cell to a spare flop then read 32.99 um, against the plan's 33 um, so that bar is now nearly spent on this floorplan; every other kind stayed within 26.5 um.
 
 Not run
 -------
