@@ -262,12 +262,13 @@ check-route: $(RESULTS)/5_route.odb
 test-check-route:
 	$(ROOT)/tests/check_route_test.sh
 
-# Overflow and slack of the last stage, against signoff/pending
+# Overflow after global routing and the slack estimated behind the clock tree, against signoff/pending. The slack
+# keys carry the stage (tree_setup_slack, tree_hold_slack), apart from those of the routed layout.
 check-flow: $(RESULTS)/5_1_grt.odb
 	$(MAKE) report-cts report-shift
-	FLOW_ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log FLOW_TIMING_REPORT=$(BUILD)/timing_cts.rpt \
+	FLOW_ROUTE_LOG=$(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log FLOW_TIMING_REPORT=$(BUILD)/timing_cts.rpt FLOW_STAGE=tree \
 	$(ROOT)/scripts/check_flow.sh
-	FLOW_TIMING_REPORT=$(BUILD)/timing_shift.rpt $(ROOT)/scripts/check_flow.sh
+	FLOW_TIMING_REPORT=$(BUILD)/timing_shift.rpt FLOW_STAGE=tree $(ROOT)/scripts/check_flow.sh
 
 test-layout-checks:
 	CLOCK_RUNNER=$(PNR_EXE) $(ROOT)/tests/layout_checks_test.sh

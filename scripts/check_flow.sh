@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 pending=${FLOW_PENDING:-signoff/pending}
+# Slack keys of an estimate before routing carry its stage, so that no pending row of one stage excuses the other
+stage=${FLOW_STAGE:+${FLOW_STAGE}_}
 failed=0
 passed=0
 number='^-?[0-9]+(\.[0-9]+)?$'
@@ -40,8 +42,8 @@ fi
 # Slack of the last timing report
 if [ -n "${FLOW_TIMING_REPORT:-}" ]; then
     if [ ! -r "$FLOW_TIMING_REPORT" ]; then
-        judge setup_slack 0 "cannot read $FLOW_TIMING_REPORT"
-        judge hold_slack 0 "cannot read $FLOW_TIMING_REPORT"
+        judge ${stage}setup_slack 0 "cannot read $FLOW_TIMING_REPORT"
+        judge ${stage}hold_slack 0 "cannot read $FLOW_TIMING_REPORT"
     else
         setup=$(awk '/^setup wns/ { print $3 }' "$FLOW_TIMING_REPORT")
         hold=$(awk '/^hold worst [^sf]/ { print $3 }' "$FLOW_TIMING_REPORT")
@@ -50,11 +52,11 @@ if [ -n "${FLOW_TIMING_REPORT:-}" ]; then
         for kind in setup hold; do
             value=${!kind}
             if [ -z "$value" ]; then
-                judge ${kind}_slack 0 "no $kind slack in $FLOW_TIMING_REPORT"
+                judge ${stage}${kind}_slack 0 "no $kind slack in $FLOW_TIMING_REPORT"
             elif ! [[ $value =~ $number ]]; then
-                judge ${kind}_slack 0 "unreadable $kind slack '${value//$'\n'/ }' in $FLOW_TIMING_REPORT"
+                judge ${stage}${kind}_slack 0 "unreadable $kind slack '${value//$'\n'/ }' in $FLOW_TIMING_REPORT"
             else
-                judge ${kind}_slack $(awk -v s="$value" 'BEGIN { print (s >= 0) }') "worst $kind slack $value ps"
+                judge ${stage}${kind}_slack $(awk -v s="$value" 'BEGIN { print (s >= 0) }') "worst $kind slack $value ps"
             fi
         done
     fi

@@ -57,6 +57,11 @@ place_reports routed_hold_listed $cases/timing_routed_hold.rpt $cases/timing_rou
 printf 'hold_slack  -6.8 ps at FF on the routed wires\n' > "$work/pending"
 FLOW_PENDING=$work/pending run_case routed_hold_listed pass "OPEN hold_slack" -- -o report-final
 
+# The same miss, where pending lists only the estimate behind the clock tree
+place_reports routed_hold_tree_listed $cases/timing_routed_hold.rpt $cases/timing_routed_good.rpt
+printf 'tree_hold_slack  -6.8 ps at FF behind the clock tree\n' > "$work/pending_tree"
+FLOW_PENDING=$work/pending_tree run_case routed_hold_tree_listed fail "FAIL hold_slack" -- -o report-final
+
 # Negative setup in the shift mode alone
 place_reports shift_setup $cases/timing_routed_good.rpt $cases/timing_negative.rpt
 run_case shift_setup fail "FAIL setup_slack: worst setup slack -12.5" -- -o report-final
