@@ -49,14 +49,13 @@ It runs sign-off's lock, design, bench, coverage and mutants checks, the flow at
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make place`, `make route`, `make gds` | The 1.0 flow, stage by stage, to the GDS |
-| `make eco1`, `make eco2` | ECO 1 on the final 1.0 layout, in build/eco1, and ECO 2 on the final 1.1 layout, in build/eco2 |
-| `make signoff` | From a clean checkout: every layout, the project checks of each, the views of the current release and its whole sign-off (`SIGNOFF_ARGS=--record` or `--release`, one at a time) |
-| `make signoff-1.0`, `make signoff-1.1` | The sign-off of 1.0 and of 1.1 on their rebuilt layouts |
-| `make bench`, `make equiv` | The testbench as sign-off runs it; equivalence of the flow's last netlist with the RTL |
-| `make views`, `make eco1-views`, `make eco2-views` | The hand-off views of 1.0, 1.1 and 1.2 |
+| `make synth`, `make place`, `make route`, `make gds` | The flow, stage by stage, to the GDS of the final layout |
+| `make spares` | The spare cells on the final layout, in build/spares, and its GDS |
+| `make signoff` | From a clean checkout: the layouts, the project checks of each, the views and the whole sign-off (`SIGNOFF_ARGS=--record` or `--release`, one at a time) |
+| `make bench`, `make bench-run`, `make equiv` | The testbench as sign-off runs it; one test alone (`BENCH_ARGS='+test=NAME'`); equivalence of the flow's last netlist with the RTL |
+| `make spares-views`, `make spares-views-commit` | The hand-off views and the spare list, built and committed to views/ |
 
-Each stage runs again only when the content of its inputs changes. build/ holds every generated file and is never committed. The Makefile, eco/eco1.mk and eco/eco2.mk hold the other targets, the checks and reports of each stage among them.
+Each stage runs again only when the content of its inputs changes. build/ holds every generated file and is never committed. The Makefile and flow/spares.mk hold the other targets, the checks and reports of each stage among them. Releases 1.1 and 1.2 were ECOs on the 1.0 layout. Their scripts, patches and sign-off configurations stay in eco/ and signoff/, outside the build, and run at commit dddf45a.
 
 ## Contents
 
@@ -66,7 +65,7 @@ Each stage runs again only when the content of its inputs changes. build/ holds 
 | constraints/ | The SDC of each mode, func and shift |
 | flow/, scripts/ | The flow's settings and scripts, and the checks and reports of the layout |
 | tools/ | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
-| eco/ | The ECOs: patches, edit scripts and their make rules |
-| views/ | The committed LEF and Liberty of 1.0, and those of each later release in views/eco1 and on |
+| eco/ | The ECOs of releases 1.1 and 1.2, which run at commit dddf45a |
+| views/ | The committed LEF, Liberty and spare list of the current release, and those of 1.1 and 1.2 in views/eco1 and views/eco2 |
 | signoff/ | The sign-off configurations, the locked limits and the pending list |
 | runs/, tests/, doc/ | Run records, bad inputs of the project's own checks, and the documents (doc/spec.rst first) |
