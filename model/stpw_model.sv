@@ -238,12 +238,14 @@ package stpw_model_pkg;
     int puts;
     longint last_put;
     longint last_ack;
+    longint last_get_response;
     stpw_load loads[$];
 
     function new();
       heads.push_back(0);
       last_put = -1;
       last_ack = -1;
+      last_get_response = -1;
     endfunction
   endclass
 
@@ -672,6 +674,7 @@ package stpw_model_pkg;
         return RSP_PUT;
       end
       line.live_gets--;
+      line.last_get_response = cycle;
       if (err) foreach (line.loads[i]) line.loads[i].err_seen = 1;
       else fill_count++;
       return RSP_GET;

@@ -3493,6 +3493,62 @@ module stpw_tb;
       ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
       ring_settle();
     endtask
+
+    // A load taken at or after the edge at which the port takes its line's get response must not join that
+    // get. A fill with many waiting loads keeps the response undecoded while the load and a store behind it
+    // pass the pipeline, so a load that joined would return the store's bytes, laid over the fill.
+    task test_load_after_response();
+      localparam int AHEAD_LOADS = 24;
+      longint fresh = 0;
+      note("a load 0 to 3 cycles after its line's get response is taken, behind a fill with 24 waiting loads, then a store");
+      map_case_window(28, 0);
+      map_case_window(29, 1);
+      network_delays(20, 20);
+      for (int trial = 0; trial < 8; trial++) begin
+        int window = trial % 2 == 0 ? 28 : 29;
+        int lag = trial / 2;
+        string what = $sformatf("%s-mode window, load %0d cycles after the response", window == 28 ? "invalidate" : "update", lag);
+        key_t ahead_key = line_key(window, fresh);
+        key_t key = line_key(window, fresh + 1);
+        longint ahead[$];
+        longint due;
+        longint seq;
+        longint stored;
+        longint last_ahead = 0;
+
+        // Hold the gets of both lines, with the loads waiting on them
+        hold_get[ahead_key] = 1;
+        hold_get[key] = 1;
+        for (int i = 0; i < AHEAD_LOADS; i++) ahead.push_back(load(window, fresh));
+        void'(load(window, fresh + 1));
+        wait_gets(ahead_key, 1);
+        wait_gets(key, 1);
+        wait_cycles(20);
+
+        // Answer the fill ahead, then the line's get, with the load and the store timed from that answer
+        due = cycle + 8;
+        release_held(ahead_key, 0, due - 6);
+        release_held(key, 0, due);
+        seq = load(window, fresh + 1, due + lag);
+        stored = store(window, fresh + 1, chunk(trial) | chunk(trial + 4), due + lag + 1);
+        wait_quiet(what);
+        wait_drained(what);
+
+        // Check that the case was reached: the answer taken when due, the load at the chosen lag, and the
+        // store before the fill ahead had answered its loads
+        foreach (ahead[i]) if (completed_at[ahead[i]] > last_ahead) last_ahead = completed_at[ahead[i]];
+        note($sformatf("%s: response at %0d, load at %0d, store at %0d, last load ahead answered at %0d, load answered at %0d",
+                       what, model.lines[key].last_get_response, accepted_at[seq], accepted_at[stored], last_ahead, completed_at[seq]));
+        if (accepted_at[seq] - model.lines[key].last_get_response != lag)
+          fail($sformatf("%s: the load was taken %0d cycles after the response, so the case was not reached", what,
+                         accepted_at[seq] - model.lines[key].last_get_response));
+        else if (accepted_at[stored] >= last_ahead)
+          fail($sformatf("%s: the store was taken at %0d, after the fill ahead had answered its loads, so the case was not reached",
+                         what, accepted_at[stored]));
+        fresh += 64;
+      end
+      network_delays(6, 40);
+    endtask
   endclass
 
   stpw_scenarios scenarios = new();
@@ -3536,7 +3592,10 @@ module stpw_tb;
         "latency": scenarios.test_latency();
         "stores": scenarios.test_stores();
         "misses": scenarios.test_misses();
-        "merge": scenarios.test_merge();
+        "merge": begin
+          scenarios.test_merge();
+          scenarios.test_load_after_response();
+        end
         "ring": begin
           scenarios.test_ring();
           scenarios.test_counter_clear();
@@ -3553,6 +3612,7 @@ module stpw_tb;
         "store_rate": scenarios.test_store_rate();
         "refetch_after_store": scenarios.test_refetch_after_store();
         "stream_reserve": scenarios.test_stream_reserve();
+        "load_after_response": scenarios.test_load_after_response();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
