@@ -3499,54 +3499,72 @@ module stpw_tb;
     // pass the pipeline, so a load that joined would return the store's bytes, laid over the fill.
     task test_load_after_response();
       localparam int AHEAD_LOADS = 24;
+      bit [31:0] entries = 0;
       longint fresh = 0;
       note("a load 0 to 3 cycles after its line's get response is taken, behind a fill with 24 waiting loads, then a store");
       map_case_window(28, 0);
       map_case_window(29, 1);
+      set_store_ctrl(16, 32);
       network_delays(20, 20);
-      for (int trial = 0; trial < 8; trial++) begin
-        int window = trial % 2 == 0 ? 28 : 29;
-        int lag = trial / 2;
-        string what = $sformatf("%s-mode window, load %0d cycles after the response", window == 28 ? "invalidate" : "update", lag);
-        key_t ahead_key = line_key(window, fresh);
-        key_t key = line_key(window, fresh + 1);
+      for (int trial = 0; trial < 48 && entries != '1; trial++) begin
+        int window = 28 + trial % 2;
+        int lag = trial / 2 % 4;
+        int fillers = 31 - trial % 32;
+        int entry = 0;
+        key_t key = line_key(window, fresh);
+        key_t ahead_key = line_key(window, fresh + 1);
         longint ahead[$];
         longint due;
         longint seq;
         longint stored;
         longint last_ahead = 0;
+        string what;
 
-        // Hold the gets of both lines, with the loads waiting on them
-        hold_get[ahead_key] = 1;
+        // Hold the gets of 31 down to 0 other lines first, so that the trials place the line's get on every entry
+        for (int i = 0; i < fillers; i++) begin
+          hold_get[line_key(window, fresh + 2 + i)] = 1;
+          void'(load(window, fresh + 2 + i));
+        end
         hold_get[key] = 1;
-        for (int i = 0; i < AHEAD_LOADS; i++) ahead.push_back(load(window, fresh));
-        void'(load(window, fresh + 1));
-        wait_gets(ahead_key, 1);
+        void'(load(window, fresh));
         wait_gets(key, 1);
-        wait_cycles(20);
+        foreach (responses[i]) if (responses[i].key == key && !responses[i].put) entry = responses[i].tag[4:0];
+        entries[entry] = 1;
+        what = $sformatf("%s-mode window, get entry %0d, load %0d cycles after the response", window == 28 ? "invalidate" : "update", entry, lag);
+        for (int i = 0; i < fillers; i++) release_held(line_key(window, fresh + 2 + i), 0, cycle + 2 + i);
+        while (model.outstanding_loads() > 1) @(posedge core_clk);
 
-        // Answer the fill ahead, then the line's get, with the load and the store timed from that answer
+        // Hold the get of the line ahead, with its loads waiting
+        hold_get[ahead_key] = 1;
+        for (int i = 0; i < AHEAD_LOADS; i++) ahead.push_back(load(window, fresh + 1));
+        wait_gets(ahead_key, 1);
+        while (!accepted_at.exists(ahead[AHEAD_LOADS - 1])) @(posedge core_clk);
+        wait_cycles(10);
+
+        // Answer the line ahead, then the line, with the load and the store timed from that answer
         due = cycle + 8;
         release_held(ahead_key, 0, due - 6);
         release_held(key, 0, due);
-        seq = load(window, fresh + 1, due + lag);
-        stored = store(window, fresh + 1, chunk(trial) | chunk(trial + 4), due + lag + 1);
+        seq = load(window, fresh, due + lag);
+        stored = store(window, fresh, chunk(trial) | chunk(trial + 4), due + lag + 1);
         wait_quiet(what);
         wait_drained(what);
 
         // Check that the case was reached: the answer taken when due, the load at the chosen lag, and the
-        // store before the fill ahead had answered its loads
+        // store before the line ahead had answered its loads
         foreach (ahead[i]) if (completed_at[ahead[i]] > last_ahead) last_ahead = completed_at[ahead[i]];
-        note($sformatf("%s: response at %0d, load at %0d, store at %0d, last load ahead answered at %0d, load answered at %0d",
+        note($sformatf("%s: response at %0d, load at %0d, store at %0d, loads ahead answered by %0d, load answered at %0d",
                        what, model.lines[key].last_get_response, accepted_at[seq], accepted_at[stored], last_ahead, completed_at[seq]));
         if (accepted_at[seq] - model.lines[key].last_get_response != lag)
           fail($sformatf("%s: the load was taken %0d cycles after the response, so the case was not reached", what,
                          accepted_at[seq] - model.lines[key].last_get_response));
         else if (accepted_at[stored] >= last_ahead)
-          fail($sformatf("%s: the store was taken at %0d, after the fill ahead had answered its loads, so the case was not reached",
+          fail($sformatf("%s: the store was taken at %0d, after the line ahead had answered its loads, so the case was not reached",
                          what, accepted_at[stored]));
         fresh += 64;
       end
+      if (entries != '1) fail($sformatf("the line's get reached only entries 0x%08h", entries));
+      set_store_ctrl(256, 32);
       network_delays(6, 40);
     endtask
   endclass
