@@ -48,7 +48,7 @@ A control output that is unknown after reset fails the run. At the end of every 
 Runs
 ----
 
-Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs each of the last six tests of the table behind another test: ``+test=latency,refetch_after_store``, ``+test=stores,store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits``, ``+test=protocol,fault_behind_entry`` and ``+test=ring_reset,stream_reserve``. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
+Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs six of the tests at the end of the table behind another test: ``+test=latency,refetch_after_store``, ``+test=stores,store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits``, ``+test=protocol,fault_behind_entry`` and ``+test=ring_reset,stream_reserve``. ``+test=merge`` also runs the cases of ``+test=load_after_response`` after its own. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ Each run is named by its plusargs. ``+test`` can name several tests separated by
    * - ``+test=misses``
      - Scattered misses, two loads to one missing line at gaps of 0 to 6 cycles with a single get, prefetch streams within depth and size and none with prefetch disabled, a get answered with an error, and a fill released at each offset from -3 to 8 cycles of a hit to each way of its full set, with a miss to the same set one cycle after the hit (R2, and a lookup that meets a fill's tag write). In each bank in turn, a fill and the update of a whole-line store in an update-mode window then arrive while hits read that bank in every cycle, so that the bank's write register holds one of them while the other waits, and both lines are read back. For every tag bit and every bank it then loads lines that differ from the four cached lines of a set in that bit alone, which must miss. The four lines are loaded one at a time, so that they fill the four ways of the set, because lines that miss together choose the same invalid way. Eight streams are restarted by back-to-back misses in ascending, descending and again ascending window order, and every stream must fetch the lines of its prefetch depth. Last, it starts a stream in each of 32 windows.
    * - ``+test=merge``
-     - A store and a load at each gap of 0 to 10 cycles after a fill's response (R1), write-then-reread loops over eight lines in both modes (R6), two entries of one line with a slow get outstanding, loads over an issued and an open entry of one line that find the completion queue full (so that they wait in S2 after reading both entries) and must complete with the newer bytes while the older put is still held, and loads waiting on a get while host_cpl_ready is low and a store arrives. Last, a line's get response is taken at the port while a fill ahead of it waits for room in a full completion queue, and a load of the line taken at that edge or up to three cycles later is followed by a store to the line, whose bytes the load must not return. Held gets of other lines occupy the lower entries, so that the trials place this get on each of the 32 get entries.
+     - A store and a load at each gap of 0 to 10 cycles after a fill's response (R1), write-then-reread loops over eight lines in both modes (R6), two entries of one line with a slow get outstanding, loads over an issued and an open entry of one line that find the completion queue full (so that they wait in S2 after reading both entries) and must complete with the newer bytes while the older put is still held, and loads waiting on a get while host_cpl_ready is low and a store arrives. Last, a line's get response is taken at the port while a fill ahead of it waits for room in a full completion queue, and a load of the line taken at that edge or up to three cycles later is followed by a store to the line, whose bytes the load must not return. Held gets of other lines occupy the lower entries, so that the trials place this get on each of the 32 get entries. The run then goes on with the cases of ``+test=load_after_response``.
    * - ``+test=ring``
      - Writes and reads of every register, reserved bits, unlisted addresses, back-to-back and cut-short frames, frames already taken and for other stations, region, window and size faults with FAULT_COUNT, a remap with stores and gets in flight while other windows keep flowing (R7), descriptor writes while the next request meets an open entry, and a remap while a prefetch stream is held back.
    * - ``+test=core_reset``
@@ -89,6 +89,8 @@ Each run is named by its plusargs. ``+test`` can name several tests separated by
      - An invalidate-mode window with STORE_CTRL timeout 16. For each bank, a cached line is stored to, and a load of it follows the store 1, 2 or 3 cycles later, with loads of cached lines of the next bank in the cycles between. The store hits and invalidates the line, so the load must fetch it again with exactly one get, and the store's bytes must be laid over the fetched line.
    * - ``+test=stream_reserve``
      - A window with prefetch depth 15 and STREAM_CTRL with prefetch on and a reserve of 32, which leaves no get entry to a stream. A miss starts a stream that is held back, the reserve is then set to 32, 48, 62 or 63, and eight more misses of the window follow 1 to 8 cycles apart, so that one of them meets the held stream's next try. No prefetch get may leave in any of the four rounds.
+   * - ``+test=load_after_response``
+     - An invalidate-mode and an update-mode window in turn, with STORE_CTRL timeout 16 and answers after 20 cycles. A line's get is held, and then the get of a second line with 24 loads waiting on it. The second line is answered first and the line 6 cycles later, so that the line's response waits undecoded in the block while the 24 loads are answered. A load of the line taken 0 to 3 cycles after the port takes that response is followed by a store to the line in the next cycle, and the load must not return the store's bytes. The load must be taken at exactly that cycle and the store before the last of the 24 loads completes, or the case was not reached. Held gets of 31 down to 0 other lines come before the line's get, so that the 32 trials place it on each of the 32 get entries, and every entry must be reached.
 
 Back-pressure run
 ~~~~~~~~~~~~~~~~~
@@ -318,7 +320,9 @@ An earlier coverage-instrumented run of the bench reported a host request twice.
 Mutants
 -------
 
-Sign-off draws mutants of the RTL and runs the bench on each. On the RTL with the egress queues (r47, ``--only mutants``) the bench caught 29 of the 30 mutants of the whole design and 20 of the 20 of the control logic. The survivor (number 9) holds cmd_valid_q at 1 in the enable of the held command's data gate, so that the held data register is also written when the command goes straight to a free egress register. That changes nothing that any test can see, because a command is held only while the egress register is occupied, and the held copy is never read otherwise. The term only saves the power of the write, so the mutant is equivalent and no test is written for it.
+Sign-off draws mutants of the RTL and runs the bench on each. On the current RTL, ``signoff run signoff/stpw.toml --only mutants`` with its default draw found that the bench caught 29 of the 30 mutants of the whole design and 20 of the 20 of the control logic. The two that lose the mark of a taken get response (number 6 for get entry 9 alone, number 100 for every entry) fail ``+test=merge,puts_among_hits`` in the cases of ``+test=load_after_response``.
+
+The survivor (number 10) holds cmd_valid_q at 1 in the enable of the held command's data gate, so that the held data register is also written when a put goes straight to a free egress register. A put is held only while the egress register is occupied, and the gate is then enabled with or without the mutant, so every held put leaves with its own data. The register is otherwise read only for a held get, whose net_cmd_data can then show a later put's data in place of an earlier one's. "stpw interface", Ports, gives the data of a get no meaning, so that difference is not a behaviour of the block. The term only saves the power of the write, so the mutant is equivalent and no test is written for it.
 
 Equivalence
 -----------
