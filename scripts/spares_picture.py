@@ -6,7 +6,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import spares  # noqa: E402
 
 def_path, plan_path, png_path = sys.argv[1:4]
