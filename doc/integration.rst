@@ -1,12 +1,22 @@
 stpw integration guide
 ======================
 
-stpw is delivered as a hard block for the chip floorplan beside the PCIe Gen5 x16 controller. This guide gives what you need to place it, connect it, time it and test it at the chip level. The views come from the final routed database of the sign-off run named in the release note, and ``make views`` rebuilds them.
+stpw is delivered as a hard block for the chip floorplan beside the PCIe Gen5 x16 controller. This guide gives what you need to place it, connect it, time it and test it at the chip level. The views come from the final routed database of the sign-off run named in the release note, and ``make spares-views`` rebuilds them.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout from the RTL, with the mends that "stpw release notes", section Release 2.0, lists. It is commit {{COMMIT}}, signed off by the closing run r55. For the chip, it changes this:
+
+- The outline, pins, pin order, LEF abstract and supply grid are those of 1.0 to 1.2, and views/stpw.lef is unchanged. A top built on the 1.2 abstract needs no change of floorplan or routing.
+- The function at the ports changes only as the release note says: faulting loads complete at once, every load completes within a bound while the host streams hits, and whole-line stores are taken at one per cycle in an invalidate-mode window. Firmware and the host driver need no change. A hit may wait a cycle behind a starved bank write or completion.
+- Use the timing models in views/ (stpw_ss.lib, stpw_tt.lib, stpw_ff.lib) and the netlist, parasitics, constraints and GDS that ``make spares-views`` writes to build/spares/views. {{VIEWS_COMPARE}}
+- The block carries the spare cells of 1.2 with the same plan ("Spare cells"), on the new layout. views/stpw_spares.tsv lists them, and the steps below apply with flow/spares.tcl as the model of a route with every other wire held. views/eco1 and views/eco2 keep the views of 1.1 and 1.2.
 
 Release 1.2
 -----------
 
-Release 1.2 is ECO 2 on the 1.1 layout ("ECO 2: spare cells"). It adds 155 groups of spare cells in the base layers, so that a fix found after the base masks are made can be a change of the metal and via masks alone. The function is that of 1.1. It is commit 31f4b32, signed off by the closing run r53 and its release run ("stpw release notes", section Release 1.2). For the chip, it changes this:
+Release 1.2 is ECO 2 on the 1.1 layout ("Spare cells"). It adds 155 groups of spare cells in the base layers, so that a fix found after the base masks are made can be a change of the metal and via masks alone. The function is that of 1.1. It is commit 31f4b32, signed off by the closing run r53 and its release run ("stpw release notes", section Release 1.2). For the chip, it changes this:
 
 - The outline, pins, pin order, LEF abstract and supply grid are those of 1.0 and 1.1, and views/eco2/stpw.lef equals views/stpw.lef. No cell of 1.1 moved and no wire of 1.1 moved but the 140 clock leaves that gained a spare flop's branch.
 - Use the timing models in views/eco2 and the netlist, parasitics, constraints and GDS that ``make eco2-views`` writes to build/eco2/views. They agree with flat timing of the 1.2 layout within 0.6 ps at every compared port (``make eco2-compare-views`` on the r52 build), as the 1.1 models do with 1.1, and the same 0.3 ps margin at the top applies. The block's worst slack moved from 1.1's by 1.2 ps at most (run r52).
@@ -15,10 +25,10 @@ Release 1.2 is ECO 2 on the 1.1 layout ("ECO 2: spare cells"). It adds 155 group
 A metal-only fix on the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. Pick the nearest spare of the kind that the fix needs, with the slack column to find a group whose neighbourhood has room. "ECO 2: spare cells", section Using a spare, gives each kind's delay at SS and the price of a detour.
+1. Pick the nearest spare of the kind that the fix needs, with the slack column to find a group whose neighbourhood has room. "Spare cells", section Using a spare, gives each kind's delay at SS and the price of a detour.
 2. Disconnect the inputs that the fix uses from the tie net, connect them and the output to the fix's nets, and leave the other inputs on their ties. Leave a gate input that the fix does not need where it is, since it is held at its non-controlling value.
 3. For a new register stage, use the group's SDFHx1 on its clock leaf (or rewire CLK to another leaf of the clock the stage needs, on the layers of a final branch), and time hold at FF, with the group's HB2xp67 on D where hold is short. Join the flop to a scan chain by metal or state that it is off the chains.
-4. Route only the changed nets, with every other wire held, as eco/eco2.tcl does, and run the block's sign-off with a [frozen] table whose keep holds base_layers, so that no cell and no fill moves.
+4. Route only the changed nets, with every other wire held, as flow/spares.tcl does, and run the block's sign-off with a [frozen] table whose keep holds base_layers, so that no cell and no fill moves.
 
 Release 1.1
 -----------

@@ -1,10 +1,42 @@
 stpw release notes
 ==================
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of stpw from its RTL, which mends the RTL defects found in release 1.2 and holds the counter clears of 1.1 in the sources themselves. The outline, pins, pin order, LEF abstract, supply grid and floorplan are those of 1.0 to 1.2. The function changes as follows ("stpw specification" and "stpw interface" give the behaviour):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Defect of 1.2
+     - Behaviour of 2.0
+   * - A load outside the region waited for a store entry of its window line, and in an update-mode window the block hung
+     - A request that fails the region, window or size check carries no store-entry or get-entry match, so a faulting load completes in 7 cycles, and a fault has no other effect
+   * - A load waiting on a fill was never completed while hits completed every cycle, and a fill into a bank hit every cycle never reached the macros
+     - A bank write that a hit kept back goes first in the next cycle, and a load kept out of the completion queue for 4 cycles stops new completions until it is pushed. A miss among hits one per cycle completes in about 36 cycles
+   * - An update-mode put's cache update waited behind hits and held every later put
+     - Updates wait in a queue of their own and no longer hold the put register, so puts leave one timeout after their stores
+   * - Whole-line stores to distinct lines were taken at one per 3 cycles (one per 6 in update mode)
+     - Two put slots let a put leave every cycle: 1.00 request per cycle in an invalidate-mode window, and 0.50 in an update-mode window, where each update takes an S0 slot
+   * - A load two cycles behind a store that invalidated its line hit the old line
+     - S1 returns to S0 when an invalidation of its set is written at this edge or the next, so the next load fetches the line again at any distance
+   * - STREAM_CTRL reserve 63 let a held-back stream take a get entry
+     - The reserve is compared in 7 bits, so a reserve of 32 or more holds every stream back
+
+The 7-cycle hit latency is a limit without contention, and a hit may now wait a cycle while a starved write or completion goes first. Dense update-mode rewrites of a few cached lines run about 7 to 8% slower than in 1.2 (simulator runs of random traffic), since puts no longer coalesce behind the single put register. The spare cells of 1.2 are now the flow's last stage ("Spare cells"), with the same plan: 155 groups of 11 spares and 2 ties. views/stpw_spares.tsv lists them.
+
+The release is commit {{COMMIT}}. The closing run r55 built it from a clean checkout with build/ empty: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts, the views and the whole sign-off of signoff/stpw.toml. {{SIGNOFF_RESULT}} runs/r55_closing_2_0.rst gives the report lines, and runs/r54_spare_stage.rst the trial layouts that changed the spare stage.
+
+{{TABLES}}
+
+Releases 1.1 and 1.2 were ECOs on the 1.0 layout. Their scripts, patches and sign-off configurations stay in eco/ and signoff/ outside the build, and ``make signoff-1.1`` and ``make signoff`` of 1.2 run at commit dddf45a.
+
 Release 1.2
 -----------
 
-Release 1.2 adds spare cells to the signed-off 1.1 layout, as ECO 2 ("ECO 2: spare cells"), so that a fix found once the base-layer masks exist can be made in the metal and via masks alone. The function, the ports, pins, pin order, outline, LEF abstract and supply grid are those of 1.1, and no cell or wire of 1.1 moved but the 140 clock leaves that gained a spare flop's branch. "stpw integration guide", section Release 1.2, says what the chip team does with the spares.
+Release 1.2 adds spare cells to the signed-off 1.1 layout, as ECO 2 ("Spare cells"), so that a fix found once the base-layer masks exist can be made in the metal and via masks alone. The function, the ports, pins, pin order, outline, LEF abstract and supply grid are those of 1.1, and no cell or wire of 1.1 moved but the 140 clock leaves that gained a spare flop's branch. "stpw integration guide", section Release 1.2, says what the chip team does with the spares.
 
 155 groups stand on an 18.9 um grid over the standard-cell area, the middle band, the bank channels and the gaps included. Each holds an SDFHx1 flop on its nearest clock leaf, an HB2xp67 delay cell, two INVx2, two NAND2x1, two NOR2x1, an AND2x2, an AO22x1 and a BUFx4f, all LVT, with their inputs held by a TIEHIx1 and a TIELOx1 at each gate's non-controlling value and their outputs open. The 1,705 spares are 1.4% of the 1.1 standard cells (1.6% with the 310 ties) and 1.0% of the cell area. views/eco2/stpw_spares.tsv lists them.
 

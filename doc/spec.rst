@@ -678,7 +678,7 @@ All power figures are estimates. The macro figures are per-macro assumptions, an
 Throughput
 ~~~~~~~~~~
 
-With four banks the block takes one host request and installs one returning fill every cycle. A streaming load reads its line once and the line is filled once. Each line costs two data accesses against four available per cycle, and each bank is busy half the time. With two banks the fill rate is halved, and (1 + 0.5) / 2 = 75% of each bank's cycles are busy. The remaining cycles absorb uneven spread over the banks and update writes.
+With four banks the block takes one host request and installs one returning fill every cycle. A streaming load reads its line once and the line is filled once. Each line costs two data accesses against four available per cycle, and each bank is busy half the time. With two banks the fill rate is at least half of that. At half the rate, (1 + 0.5) / 2 = 75% of each bank's cycles are busy. The remaining cycles absorb uneven spread over the banks and update writes.
 
 Stores take one host request per cycle as well, because a put can leave every cycle and a whole-line store to a new line needs one put. In an update-mode window each put's update also takes an S0 slot, which bounds the rate of such stores as "stpw interface" (section Throughput) states.
 

@@ -285,7 +285,7 @@ The tests of ``make test-gate-checks`` break a copy of the written netlist or of
 Release 1.1
 -----------
 
-ECO 1 patches the bench and the reference model (eco/bench.patch, applied with the RTL patch to the copy under build/eco1/src). The model keeps each counter's lowest and highest possible value, since an event near a clear can fall on either side of it seen from the ports, and a clear takes effect between the moment its frame is sent and the next frame that the station takes. Run test=ring then ends with the counter cases, which check against the model and against exact counts of their own:
+ECO 1 patched the bench and the reference model (eco/bench.patch), and since release 2.0 tb/ and model/ hold the patched files. The model keeps each counter's lowest and highest possible value, since an event near a clear can fall on either side of it seen from the ports, and a clear takes effect between the moment its frame is sent and the next frame that the station takes. Run test=ring then ends with the counter cases, which check against the model and against exact counts of their own:
 
 - each counter cleared alone with data of all ones, zero or random, the other three unchanged, and a read after the clear giving 0 plus the later events
 - an event's offset from the clear's frame swept over six cycles, for each counter, where exactly one offset must be counted neither by a read before the clear nor after it
@@ -309,6 +309,13 @@ ECO 2 adds spare cells and changes no RTL, bench or model, so the bench, coverag
 - the spare check (eco2-check-spares) finds every planned spare at its place and within the plan's distance of every 1.1 cell
 
 No simulation drives a spare. A later ECO that connects spares is a functional change like ECO 1, with its own patch, bench run and equivalence check.
+
+Release 2.0
+-----------
+
+Each mend of the RTL defects of 1.2 has a test of its own, written from the defect's report and the documents: fault_behind_entry, misses_among_hits, puts_among_hits, store_rate, refetch_after_store and stream_reserve (see the table of runs). Each was seen to fail on the 1.2 RTL with the sources of 1.1 (commit e371ac2), in exactly those six runs of sign-off's bench check: the faulting load completed after 317 cycles or never, a miss among hits after 308, the second put 409 cycles after its store, whole-line stores were taken at 0.333 per cycle, loads one and two cycles behind an invalidating store hit the old line, and reserve 63 let 3 prefetch gets out. On the mended RTL every run passes, and the workload prints FIGURE store_req_per_cycle 1 against the goal of 0.99. The update-mode store rate (0.50) and the rates with hits between the stores are printed by store_rate and not judged.
+
+The layout checks of 1.2 apply to the layout with its spares under their new names (spares-equiv, spares-scan-shift, spares-reset-x, spares-check-spares). CI also times the flow's final layout and the layout with its spares on extracted wires in both modes (check-slack, spares-check-slack) and fails on negative slack that signoff/pending does not list. tests/check_slack_test.sh gives it eight bad inputs, among them a routed hold miss that only a pending row of the estimate behind the clock tree names, which must still fail.
 
 Not covered
 -----------

@@ -8,32 +8,11 @@ The picture shows the floorplan by unit: the four bank blocks of data macros at 
 
 ## Current release
 
-The current release is 1.2, commit 31f4b32. It is ECO 2 on the signed-off 1.1 layout: 155 groups of spare cells in the base layers, so that later fixes can be made in metal only (doc/eco2.rst). The function, pins, abstract and every 1.1 cell and wire stay as they were, but for the clock leaves that feed the spare flops. views/eco2/stpw_spares.tsv lists the spares for the chip team's later ECOs, and doc/layout_eco2.png shows them. The closing run r53 (`make signoff SIGNOFF_ARGS=--record` on a clean checkout with build/ empty) rebuilt 1.0 with r48's figures, applied ECO 1 with r51's and ECO 2, passed every project check and ended SIGNOFF PASS on signoff/stpw_eco2.toml. The release run on the same build (`signoff run signoff/stpw_eco2.toml -j 4 --release`) ended SIGNOFF PASS with record 20 of 20. Release 1.2 is signed off.
+The current release is 2.0, commit {{COMMIT}}. It is a new layout from the RTL, which mends the RTL defects found in 1.2: a faulting load that could hang the block, misses and update-mode puts starved by streams of hits, whole-line stores taken at one per 3 cycles, a load that missed an invalidation two cycles ahead of it, and a stream reserve of 63 that wrapped. The outline, pins and LEF abstract are those of 1.0 to 1.2, and the layout carries the spare cells of 1.2 as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour. {{SIGNOFF}}
 
-Still open: global-route overflow of 4,223 tracks (the only row in signoff/pending), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin (+3.1 ps). No run has been made on a machine twice as slow.
+Still open: the estimate behind the clock tree misses setup by 1.3 ps on two port paths and global routing overflows by 8,174 tracks (the two rows of signoff/pending; the routed layout meets timing and routes with 0 violations), DRC on {{DRC}} windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin ({{HOLDFF}}). In an update-mode window whole-line stores are taken at 0.50 per cycle, since each update takes a pipeline slot. No run has been made on a machine twice as slow.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Host requests and fills per cycle, sustained | 0.99 or more | 1.00 and 1.00 | r53 sign-off bench |
-| Load-hit latency | 7 cycles or less | 7 | r53 sign-off bench |
-| Cells after synthesis (patched RTL) | about 82,000 | 97,617 | r53 sign-off |
-| Final layout cells, SLVT share | 28% SLVT or less | 125,669 with 2,015 spares and ties, 17.5% | r53 eco2-check-final |
-| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r53 sign-off |
-| Setup at SS, TT and FF, func | 0 ps | +10.0, +97.0 and +139.6 ps | r53 release run |
-| Setup at SS, TT and FF, shift | 0 ps | +3,367.6, +3,551.0 and +3,651.2 ps | r53 release run |
-| Hold at SS, TT and FF, both modes | 0 ps | +9.6, +9.0 and +3.1 ps | r53 release run |
-| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 33.0 and 317.0 ps, 31.0 and 215.5 ps | r53 eco2-report-clock |
-| Slew, capacitance, port buffers | within the limits | 13 of 13 | r53 sign-off electrical |
-| Global-route overflow over the 25% reserve | 0 | 4,223 tracks (open) | r53 check-flow of 1.0 |
-| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r53 eco2-check-route |
-| Static drop per rail, power | 3% or less | VDD 2.12%, VSS 2.43%, 315.2 mW | r53 sign-off |
-| DRC, LVS | clean | pass (160 of 800 windows), pass | r53 sign-off |
-| Equivalence | proved | eco2-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r53 |
-| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64 (spare flops off them), none unknown | r53 eco2-scan-shift, eco2-reset-x |
-| Coverage, lines and branches | 90% or more | 99.2% and 99.0% | r53 sign-off |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r53 sign-off |
-| ECO 2: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | 2,015, 0, 0, 0, 450 | r53 sign-off frozen |
-| Largest distance from a 1.1 cell to a spare of each kind | 33 um or less | 24.1 to 25.9 um | r53 eco2-check-spares |
+{{TABLE}}
 
 doc/release.rst holds the notes of every release, with the closing and release runs that each rests on, and runs/ the record of each run.
 
