@@ -72,3 +72,5 @@ r52,eco,uncommitted,2.4,,6.2,,0,19740,125669,17.5,ECO 2 trials on the r51 build:
 r52,sign-off,uncommitted,10.0,,3.1,,,,,,stpw_eco2 --only slack electrical equiv frozen goals: frozen 2015 added 0 removed 0 resized 0 moved 450 nets; goals failed on the draft target of 1860 cells
 r53,sign-off,31f4b32,10.0,,3.1,4223,0,19740,97617,17.5,make signoff SIGNOFF_ARGS=--record on a clean checkout: 1.0 rebuilt as r48; ECO 1 as r51; ECO 2 2015 cells 450 nets; stpw_eco2 SIGNOFF PASS 30 passed in 1:36:37
 r53,release,31f4b32,10.0,,3.1,,0,19740,97617,,signoff stpw_eco2 --release on the r53 build: SIGNOFF PASS 31 passed; record 20/20; 86 min 43 s
+r54,layout,ca05617,8.0,,8.2,5208,0,,,,trial layout of the merged 1.1 sources; spare stage failed hold -0.4 ps at FF (three spare flops on one BUFx3 leaf); leaf rule mended; rerun +7.8 and +7.7 ps
+r54,layout,559e44e,9.3,,8.0,,0,,,,trial layout with items 1 5 6 mended; spare stage failed on a flop 24.2 um from its grid point; spread 25 um; rerun passed
