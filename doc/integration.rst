@@ -6,11 +6,11 @@ stpw is delivered as a hard block for the chip floorplan beside the PCIe Gen5 x1
 Release 2.0
 -----------
 
-Release 2.0 is a new layout from the RTL, with the mends that "stpw release notes", section Release 2.0, lists. It is commit {{COMMIT}}, signed off by the closing run r55. For the chip, it changes this:
+Release 2.0 is a new layout from the RTL, with the mends that "stpw release notes", section Release 2.0, lists. It is commit 1f2cde8, signed off by the closing run r55. For the chip, it changes this:
 
 - The outline, pins, pin order, LEF abstract and supply grid are those of 1.0 to 1.2, and views/stpw.lef is unchanged. A top built on the 1.2 abstract needs no change of floorplan or routing.
 - The function at the ports changes only as the release note says: faulting loads complete at once, every load completes within a bound while the host streams hits, and whole-line stores are taken at one per cycle in an invalidate-mode window. Firmware and the host driver need no change. A hit may wait a cycle behind a starved bank write or completion.
-- Use the timing models in views/ (stpw_ss.lib, stpw_tt.lib, stpw_ff.lib) and the netlist, parasitics, constraints and GDS that ``make spares-views`` writes to build/spares/views. {{VIEWS_COMPARE}}
+- Use the timing models in views/ (stpw_ss.lib, stpw_tt.lib, stpw_ff.lib) and the netlist, parasitics, constraints and GDS that ``make spares-views`` writes to build/spares/views. They agree with flat timing of the layout within 0.7 ps at each of the 66 compared port figures (``make spares-compare-views`` on a build of 1f2cde8, whose layout the closing run rebuilt), and the 0.3 ps margin at the top applies as before.
 - The block carries the spare cells of 1.2 with the same plan ("Spare cells"), on the new layout. views/stpw_spares.tsv lists them, and the steps below apply with flow/spares.tcl as the model of a route with every other wire held. views/eco1 and views/eco2 keep the views of 1.1 and 1.2.
 
 Release 1.2

@@ -27,9 +27,28 @@ Release 2.0 is a new layout of stpw from its RTL, which mends the RTL defects fo
 
 The 7-cycle hit latency is a limit without contention, and a hit may now wait a cycle while a starved write or completion goes first. Dense update-mode rewrites of a few cached lines run about 7 to 8% slower than in 1.2 (simulator runs of random traffic), since puts no longer coalesce behind the single put register. The spare cells of 1.2 are now the flow's last stage ("Spare cells"), with the same plan: 155 groups of 11 spares and 2 ties. views/stpw_spares.tsv lists them.
 
-The release is commit {{COMMIT}}. The closing run r55 built it from a clean checkout with build/ empty: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts, the views and the whole sign-off of signoff/stpw.toml. {{SIGNOFF_RESULT}} runs/r55_closing_2_0.rst gives the report lines, and runs/r54_spare_stage.rst the trial layouts that changed the spare stage.
+The release is commit 1f2cde8. The closing run r55 built it from a clean checkout with build/ empty: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts, the views and the whole sign-off of signoff/stpw.toml. Sign-off ended SIGNOFF PASS with 30 checks passed and antenna, levels, faults and record not applicable, in 2 hours 31 minutes for the whole target. No release run (``--release``) was made for 2.0. runs/r55_closing_2_0.rst gives the report lines, and runs/r54_spare_stage.rst the trial layouts that changed the spare stage.
 
-{{TABLES}}
+Slack in the closing run, against 1.2's (r53 release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF
+     - Hold SS, TT, FF
+   * - func
+     - +6.2, +79.9, +120.4 ps (1.2: +10.0, +97.0, +139.6)
+     - +8.5, +11.1, +1.5 ps (1.2: +9.6, +9.0, +3.1)
+   * - shift
+     - +3,453.6, +3,604.2, +3,666.5 ps (1.2: +3,367.6, +3,551.0, +3,651.2)
+     - +8.5, +11.1, +1.5 ps (1.2: +9.6, +9.0, +3.1)
+
+The worst setup path at SS runs in the store buffer's entry state, and the worst hold at FF is bank 3's write_data_q[183] into a data macro's wd_in[183], whose view is typical only. Synthesis gives 100,569 cells (97,617 for the patched 1.1 sources), and the layout 130,025 with the 2,015 spare and tie cells, 22.2% of them SLVT. Behind the clock tree the estimate misses setup by 1.3 ps on two port paths, and global routing overflows by 8,174 tracks; both stand in signoff/pending, and detailed routing ends with 0 violations. Clock skew and insertion are 38.1 and 320.2 ps at SS and 29.3 and 212.2 ps at FF. The static drop is 2.13% on VDD and 2.44% on VSS, and the power 320.1 mW at TT (1.2: 315.2 mW). The goals check measured 1 host request, 1 fill and 1 whole-line store per cycle, and the frozen check 2,015 cells added, 0 removed, resized and moved, and 465 nets rerouted, at its targets. The worst clock slew is 57.2 ps at TT, at a spare flop (spare_r00_c06_flop), against the limit of 60 ps.
+
+The views of 2.0 are in views/: the LEF abstract, equal to that of 1.0 to 1.2, the Liberty models at SS, TT and FF, and the spare list. views/eco1 and views/eco2 keep those of 1.1 and 1.2. ``make spares-views`` writes the netlist, SPEF, constraints and GDS to build/spares/views, and ``make spares-compare-views`` found the models within 0.7 ps of flat timing at each of the 66 compared port figures. Sign-off's rebuilt check held views/ to the views that r55 built.
+
+Not run for 2.0: DRC on the windows that sign-off leaves out, LVS with device extraction (as for 1.0 to 1.2), a release run with ``--release``, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
 
 Releases 1.1 and 1.2 were ECOs on the 1.0 layout. Their scripts, patches and sign-off configurations stay in eco/ and signoff/ outside the build, and ``make signoff-1.1`` and ``make signoff`` of 1.2 run at commit dddf45a.
 

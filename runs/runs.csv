@@ -74,3 +74,5 @@ r53,sign-off,31f4b32,10.0,,3.1,4223,0,19740,97617,17.5,make signoff SIGNOFF_ARGS
 r53,release,31f4b32,10.0,,3.1,,0,19740,97617,,signoff stpw_eco2 --release on the r53 build: SIGNOFF PASS 31 passed; record 20/20; 86 min 43 s
 r54,layout,ca05617,8.0,,8.2,5208,0,,,,trial layout of the merged 1.1 sources; spare stage failed hold -0.4 ps at FF (three spare flops on one BUFx3 leaf); leaf rule mended; rerun +7.8 and +7.7 ps
 r54,layout,559e44e,9.3,,8.0,,0,,,,trial layout with items 1 5 6 mended; spare stage failed on a flop 24.2 um from its grid point; spread 25 um; rerun passed
+r55,layout,1740161,1.9,,5.0,8174,0,20330,100569,22.7,first layout of the mended RTL; tree estimate -1.3 ps; with spares hold -1.2 ps on the flow's extraction (port budget reference moved 5.1 ps); sign-off subset +5.1 and +2.3 ps
+r55,sign-off,1f2cde8,6.2,,1.5,8174,0,20575,100569,22.2,make signoff SIGNOFF_ARGS=--record on a clean checkout: ECO hold margin 12 ps; spares 2015 cells 465 nets; stpw SIGNOFF PASS 30 passed in 2:31:24

@@ -8,11 +8,33 @@ The picture shows the floorplan by unit: the four bank blocks of data macros at 
 
 ## Current release
 
-The current release is 2.0, commit {{COMMIT}}. It is a new layout from the RTL, which mends the RTL defects found in 1.2: a faulting load that could hang the block, misses and update-mode puts starved by streams of hits, whole-line stores taken at one per 3 cycles, a load that missed an invalidation two cycles ahead of it, and a stream reserve of 63 that wrapped. The outline, pins and LEF abstract are those of 1.0 to 1.2, and the layout carries the spare cells of 1.2 as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour. {{SIGNOFF}}
+The current release is 2.0, commit 1f2cde8. It is a new layout from the RTL, which mends the RTL defects found in 1.2: a faulting load that could hang the block, misses and update-mode puts starved by streams of hits, whole-line stores taken at one per 3 cycles, a load that missed an invalidation two cycles ahead of it, and a stream reserve of 63 that wrapped. The outline, pins and LEF abstract are those of 1.0 to 1.2, and the layout carries the spare cells of 1.2 as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour. The closing run r55 (`make signoff SIGNOFF_ARGS=--record` on a clean checkout of 1f2cde8 with build/ empty) ran the flow and the spare stage, passed every project check and ended SIGNOFF PASS on signoff/stpw.toml with 30 checks passed. Release 2.0 is signed off. No release run (`--release`) has been made for it.
 
-Still open: the estimate behind the clock tree misses setup by 1.3 ps on two port paths and global routing overflows by 8,174 tracks (the two rows of signoff/pending; the routed layout meets timing and routes with 0 violations), DRC on {{DRC}} windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin ({{HOLDFF}}). In an update-mode window whole-line stores are taken at 0.50 per cycle, since each update takes a pipeline slot. No run has been made on a machine twice as slow.
+Still open: the estimate behind the clock tree misses setup by 1.3 ps on two port paths and global routing overflows by 8,174 tracks (the two rows of signoff/pending; the routed layout meets timing and routes with 0 violations), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin (+1.5 ps, into a data macro whose view is typical only). In an update-mode window whole-line stores are taken at 0.50 per cycle, since each update takes a pipeline slot. No run has been made on a machine twice as slow.
 
-{{TABLE}}
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Host requests, fills and whole-line stores per cycle, sustained | 0.99 or more | 1.00, 1.00 and 1.00 | r55 sign-off bench |
+| Load-hit latency | 7 cycles or less | 7 | r55 sign-off bench |
+| Cells after synthesis | about 82,000 | 100,569 | r55 sign-off |
+| Final layout cells, SLVT share | 28% SLVT or less | 130,025 with 2,015 spares and ties, 22.2% | r55 spares-check-final |
+| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r55 sign-off |
+| Setup at SS, TT and FF, func | 0 ps | +6.2, +79.9 and +120.4 ps | r55 sign-off |
+| Setup at SS, TT and FF, shift | 0 ps | +3,453.6, +3,604.2 and +3,666.5 ps | r55 sign-off |
+| Hold at SS, TT and FF, both modes | 0 ps | +8.5, +11.1 and +1.5 ps | r55 sign-off |
+| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 38.1 and 320.2 ps, 29.3 and 212.2 ps | r55 spares-report-clock |
+| Slew, capacitance, port buffers | within the limits | 13 of 13 | r55 sign-off electrical |
+| Global-route overflow over the 25% reserve | 0 | 8,174 tracks (open) | r55 check-flow |
+| Setup behind the clock tree (estimate) | 0 ps | -1.3 ps (open) | r55 check-flow |
+| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r55 spares-check-route |
+| Static drop per rail, power | 3% or less | VDD 2.13%, VSS 2.44%, 320.1 mW | r55 sign-off |
+| DRC, LVS | clean | pass (160 of 800 windows), pass | r55 sign-off |
+| Equivalence | proved | spares-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r55 |
+| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64 (spare flops off them), none unknown | r55 spares-scan-shift, spares-reset-x |
+| Coverage, lines and branches | 90% or more | 99.6% and 99.4% | r55 sign-off |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r55 sign-off |
+| Spare stage: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | 2,015, 0, 0, 0, 465 | r55 sign-off frozen |
+| Largest distance from a cell to a spare of each kind | 33 um or less | 23.9 to 26.1 um | r55 spares-check-spares |
 
 doc/release.rst holds the notes of every release, with the closing and release runs that each rests on, and runs/ the record of each run.
 
