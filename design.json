@@ -57,8 +57,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,refetch_after_store",
-      "+test=stores,store_rate",
+      "+test=latency,refetch_after_store,update_evictions",
+      "+test=stores,store_rate,update_store_rate",
       "+test=misses,misses_among_hits",
       "+test=merge,puts_among_hits",
       "+test=ring",
@@ -66,7 +66,7 @@
       "+test=ring_reset,stream_reserve",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=protocol,fault_behind_entry",
+      "+test=protocol,fault_behind_entry,fault_fence",
       "+test=backpressure"
     ]
   },

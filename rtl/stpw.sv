@@ -287,8 +287,36 @@ module stpw
   logic                  update_injected;
   logic [SB_INDEX_W-1:0] update_write_entry;
   logic                  update_merged;
-  logic                  update_done;
-  logic [SB_INDEX_W-1:0] update_done_index;
+  logic [SB_ENTRIES-1:0] update_done;
+  logic                  sb_mark;
+  logic [SB_INDEX_W-1:0] sb_mark_index;
+  logic                  sb_mark_cached;
+  logic                  sb_mark_hit;
+  logic [1:0]            sb_mark_way;
+  logic [1:0]            sb_put_way;
+  logic                  direct_request;
+  logic [6:0]            direct_place;
+  logic [1:0]            direct_way;
+  logic [SB_INDEX_W-1:0] direct_entry;
+  logic                  direct_go;
+  logic [3:0]            guard_valid;
+  logic [3:0][6:0]       guard_place;
+  logic [3:0][1:0]       guard_way;
+  logic                  sb_put_known;
+  logic                  sb_put_full;
+  logic [BANKS-1:0]      bank_read_free;
+  logic                  side_read;
+  logic [6:0]            side_place;
+  logic [1:0]            side_way;
+  logic                  merge_request;
+  logic [6:0]            merge_place;
+  logic [1:0]            merge_way;
+  logic [SB_INDEX_W-1:0] merge_entry;
+  logic                  merge_go;
+  logic [BANK_W-1:0]     s4_update_bank;
+  logic [BANKS-1:0]      bank_update_read;
+  logic [BANK_SET_W-1:0] bank_update_read_set;
+  logic [1:0]            bank_update_read_way;
   logic                  fill_request;
   logic [BANK_W-1:0]     fill_bank;
   logic [BANK_SET_W-1:0] fill_set;
@@ -500,6 +528,14 @@ module stpw
     .capture_node      (sb_capture_node),
     .capture_remote    (sb_capture_remote),
     .capture_update    (sb_capture_update),
+    .mark              (sb_mark),
+    .mark_index        (sb_mark_index),
+    .mark_cached       (sb_mark_cached),
+    .mark_hit          (sb_mark_hit),
+    .mark_way          (sb_mark_way),
+    .install           (fill_go),
+    .install_place     ({bank_fill_set, fill_bank}),
+    .install_way       (bank_fill_way),
     .busy              (sb_busy),
     .put_request       (sb_put_request),
     .put_index         (sb_put_index),
@@ -507,6 +543,9 @@ module stpw
     .put_node          (sb_put_node),
     .put_remote        (sb_put_remote),
     .put_update        (sb_put_update),
+    .put_known         (sb_put_known),
+    .put_full          (sb_put_full),
+    .put_way           (sb_put_way),
     .put_line          (sb_put_line),
     .read_enable       (sb_read_enable),
     .read_index        (sb_read_index),
@@ -519,7 +558,6 @@ module stpw
     .ack_expected      (sb_ack_expected),
     .ack               (sb_ack),
     .update_done       (update_done),
-    .update_done_index (update_done_index),
     .check_line        (sb_check_line),
     .check_get_live    (sb_check_get_live),
     .freed             (sb_freed),
@@ -627,6 +665,9 @@ module stpw
       .victim_way  (bank_victim_way[b]),
       .victim_used (bank_victim_used[b]),
       .read        (bank_read[b]),
+      .update_read (bank_update_read[b]),
+      .update_read_set (bank_update_read_set),
+      .update_read_way (bank_update_read_way),
       .read_line   (bank_lines[b]),
       .invalidate     (bank_invalidate[b]),
       .invalidate_set (bank_invalidate_set),
@@ -674,6 +715,7 @@ module stpw
     .s4_bank             (s4_bank),
     .s4_overlay          (s4_overlay),
     .s4_update           (s4_update),
+    .s4_update_bank      (s4_update_bank),
     .bank_lines          (bank_lines),
     .update_write        (update_write),
     .update_write_entry  (update_write_entry),
@@ -688,6 +730,9 @@ module stpw
     .put_node            (sb_put_node),
     .put_remote          (sb_put_remote),
     .put_update          (sb_put_update),
+    .put_known           (sb_put_known),
+    .put_full            (sb_put_full),
+    .put_way             (sb_put_way),
     .put_line            (sb_put_line),
     .put_valid           (put_valid),
     .put_entry           (put_entry),
@@ -701,6 +746,23 @@ module stpw
     .update_line         (update_line),
     .update_entry        (update_entry),
     .update_injected     (update_injected),
+    .bank_read_free      (bank_read_free),
+    .side_read           (side_read),
+    .side_place          (side_place),
+    .side_way            (side_way),
+    .merge_request       (merge_request),
+    .merge_place         (merge_place),
+    .merge_way           (merge_way),
+    .merge_entry         (merge_entry),
+    .merge_go            (merge_go),
+    .direct_request      (direct_request),
+    .direct_place        (direct_place),
+    .direct_way          (direct_way),
+    .direct_entry        (direct_entry),
+    .direct_go           (direct_go),
+    .guard_valid         (guard_valid),
+    .guard_place         (guard_place),
+    .guard_way           (guard_way),
     .drain_active        (drain_active),
     .decode_valid        (decode_valid),
     .decode_tag          (decode_tag),
@@ -733,6 +795,7 @@ module stpw
     .fill_way            (fill_way),
     .fill_tag            (fill_tag),
     .fill_go             (fill_go),
+    .install_way         (bank_fill_way),
     .write_line          (write_line),
     .rsp_dropped         (rsp_dropped),
     .protocol_err        (protocol_err),
@@ -790,6 +853,11 @@ module stpw
     .sb_capture_index      (sb_capture_index),
     .sb_capture_node       (sb_capture_node),
     .sb_capture_remote     (sb_capture_remote),
+    .sb_mark               (sb_mark),
+    .sb_mark_index         (sb_mark_index),
+    .sb_mark_cached        (sb_mark_cached),
+    .sb_mark_hit           (sb_mark_hit),
+    .sb_mark_way           (sb_mark_way),
     .sb_capture_update     (sb_capture_update),
     .sb_busy               (sb_busy),
     .sb_freed              (sb_freed),
@@ -833,6 +901,9 @@ module stpw
     .bank_victim_way       (bank_victim_way),
     .bank_victim_used      (bank_victim_used),
     .bank_read             (bank_read),
+    .bank_update_read      (bank_update_read),
+    .bank_update_read_set  (bank_update_read_set),
+    .bank_update_read_way  (bank_update_read_way),
     .bank_invalidate       (bank_invalidate),
     .bank_invalidate_set   (bank_invalidate_set),
     .bank_invalidate_way   (bank_invalidate_way),
@@ -863,6 +934,7 @@ module stpw
     .s4_bank               (s4_bank),
     .s4_overlay            (s4_overlay),
     .s4_update             (s4_update),
+    .s4_update_bank        (s4_update_bank),
     .update_write          (update_write),
     .update_pending        (update_pending),
     .update_backlog        (update_backlog),
@@ -872,7 +944,23 @@ module stpw
     .update_write_entry    (update_write_entry),
     .update_merged         (update_merged),
     .update_done           (update_done),
-    .update_done_index     (update_done_index),
+    .bank_read_free        (bank_read_free),
+    .side_read             (side_read),
+    .side_place            (side_place),
+    .side_way              (side_way),
+    .merge_request         (merge_request),
+    .merge_place           (merge_place),
+    .merge_way             (merge_way),
+    .merge_entry           (merge_entry),
+    .merge_go              (merge_go),
+    .direct_request        (direct_request),
+    .direct_place          (direct_place),
+    .direct_way            (direct_way),
+    .direct_entry          (direct_entry),
+    .direct_go             (direct_go),
+    .guard_valid           (guard_valid),
+    .guard_place           (guard_place),
+    .guard_way             (guard_way),
     .fill_request          (fill_request),
     .fill_bank             (fill_bank),
     .fill_set              (fill_set),

@@ -21,8 +21,11 @@ module stpw_cache_bank
   output logic [1:0]            victim_way,
   input  logic                  victim_used,
 
-  // Data read of the hit way, S2 to S3
+  // Data read of the hit way, S2 to S3, or of an update's known way
   input  logic                  read,
+  input  logic                  update_read,
+  input  logic [BANK_SET_W-1:0] update_read_set,
+  input  logic [1:0]            update_read_way,
   output logic [511:0]          read_line,
 
   // Invalidate a way, one cycle after the store's S2
@@ -70,6 +73,7 @@ module stpw_cache_bank
   logic [45:0]  group_rdata_23;
   logic [511:0] group_pair0_rdata;
   logic [511:0] group_pair1_rdata;
+  logic         read_any;
   logic         read_q;
   logic         read_pair_q;
   logic         output_clk;
@@ -136,13 +140,14 @@ module stpw_cache_bank
   // latency, but a write that a read has kept back goes first in the next cycle, and the hit that
   // wants the bank then waits in S2. No write waits behind more than one read.
   assign write_load = fill || update;
+  assign read_any = read || update_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_first_q <= 1'b0;
     end
     else begin
-      write_first_q <= write_valid_q && read;
+      write_first_q <= write_valid_q && read_any;
     end
   end
 
@@ -153,7 +158,7 @@ module stpw_cache_bank
     else if (write_load) begin
       write_valid_q <= 1'b1;
     end
-    else if (!read) begin
+    else if (!read_any) begin
       write_valid_q <= 1'b0;
     end
   end
@@ -200,6 +205,7 @@ module stpw_cache_bank
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
     logic       group_tag;
     logic [1:0] pair_read;
+    logic [1:0] pair_update;
     logic [1:0] pair_enable;
     logic [5:0] data_addr;
 
@@ -208,8 +214,11 @@ module stpw_cache_bank
     // Select the hit read, else the held write
     assign pair_read[0] = group_of(s2_set) == 1'(g) && !hit_way[1];
     assign pair_read[1] = group_of(s2_set) == 1'(g) && hit_way[1];
-    assign pair_enable = read ? pair_read : (write_valid_q ? write_enable_q[g] : 2'b00);
-    assign data_addr = read ? {hit_way[0], s2_set[4:0]} : write_addr_q;
+    assign pair_update[0] = group_of(update_read_set) == 1'(g) && !update_read_way[1];
+    assign pair_update[1] = group_of(update_read_set) == 1'(g) && update_read_way[1];
+    assign pair_enable = read ? pair_read : update_read ? pair_update : (write_valid_q ? write_enable_q[g] : 2'b00);
+    assign data_addr = read ? {hit_way[0], s2_set[4:0]}
+                     : update_read ? {update_read_way[0], update_read_set[4:0]} : write_addr_q;
 
     stpw_regfile_32x46 u_tag_ways01 (
       .clk   (clk),
@@ -236,7 +245,7 @@ module stpw_cache_bank
     stpw_ram_64x256 u_data_pair0_lo (
       .clk   (clk),
       .ce    (pair_enable[0]),
-      .we    (!read),
+      .we    (!read_any),
       .addr  (data_addr),
       .wdata (write_data_q[255:0]),
       .rdata (pair0_rdata[g][255:0])
@@ -245,7 +254,7 @@ module stpw_cache_bank
     stpw_ram_64x256 u_data_pair0_hi (
       .clk   (clk),
       .ce    (pair_enable[0]),
-      .we    (!read),
+      .we    (!read_any),
       .addr  (data_addr),
       .wdata (write_data_q[511:256]),
       .rdata (pair0_rdata[g][511:256])
@@ -254,7 +263,7 @@ module stpw_cache_bank
     stpw_ram_64x256 u_data_pair1_lo (
       .clk   (clk),
       .ce    (pair_enable[1]),
-      .we    (!read),
+      .we    (!read_any),
       .addr  (data_addr),
       .wdata (write_data_q[255:0]),
       .rdata (pair1_rdata[g][255:0])
@@ -263,7 +272,7 @@ module stpw_cache_bank
     stpw_ram_64x256 u_data_pair1_hi (
       .clk   (clk),
       .ce    (pair_enable[1]),
-      .we    (!read),
+      .we    (!read_any),
       .addr  (data_addr),
       .wdata (write_data_q[511:256]),
       .rdata (pair1_rdata[g][511:256])
@@ -279,8 +288,8 @@ module stpw_cache_bank
       if (lookup) begin
         lookup_group_q <= group_of(lookup_set);
       end
-      if (read) begin
-        read_group_q <= group_of(s2_set);
+      if (read_any) begin
+        read_group_q <= group_of(read ? s2_set : update_read_set);
       end
     end
 
@@ -302,13 +311,13 @@ module stpw_cache_bank
       read_q <= 1'b0;
     end
     else begin
-      read_q <= read;
+      read_q <= read_any;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read) begin
-      read_pair_q <= hit_way[1];
+    if (read_any) begin
+      read_pair_q <= read ? hit_way[1] : update_read_way[1];
     end
   end
 
@@ -338,10 +347,12 @@ module stpw_cache_bank
     if (rst_n) begin
       assert (!(fill && update))
         else $error("fill and update loaded into the write register at one edge");
-      assert (!(write_load && write_valid_q && read))
+      assert (!(write_load && write_valid_q && read_any))
         else $error("write register loaded while its write waits");
-      assert (!(write_first_q && (read || !write_valid_q)))
+      assert (!(write_first_q && (read_any || !write_valid_q)))
         else $error("write kept from the macros a second time");
+      assert (!(read && update_read))
+        else $error("hit read and update read at one edge");
       assert (!(read && write_valid_q && !write_update_q && write_way_q == hit_way && write_set_q == s2_set))
         else $error("hit read of a line whose fill is still in the write register");
       assert (!(sweep && (invalidate || fill)) && !(invalidate && fill))

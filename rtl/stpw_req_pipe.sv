@@ -64,6 +64,11 @@ module stpw_req_pipe
   output logic [15:0]           sb_capture_node,
   output logic [REMOTE_W-1:0]   sb_capture_remote,
   output logic                  sb_capture_update,
+  output logic                  sb_mark,
+  output logic [SB_INDEX_W-1:0] sb_mark_index,
+  output logic                  sb_mark_cached,
+  output logic                  sb_mark_hit,
+  output logic [1:0]            sb_mark_way,
   output logic [SB_ENTRIES-1:0] sb_busy,
   input  logic                  sb_freed,
   input  logic [SB_INDEX_W-1:0] sb_freed_index,
@@ -110,6 +115,9 @@ module stpw_req_pipe
   input  logic [BANKS-1:0][1:0] bank_victim_way,
   output logic [BANKS-1:0]      bank_victim_used,
   output logic [BANKS-1:0]      bank_read,
+  output logic [BANKS-1:0]      bank_update_read,
+  output logic [BANK_SET_W-1:0] bank_update_read_set,
+  output logic [1:0]            bank_update_read_way,
   output logic [BANKS-1:0]      bank_invalidate,
   output logic [BANK_SET_W-1:0] bank_invalidate_set,
   output logic [1:0]            bank_invalidate_way,
@@ -144,6 +152,7 @@ module stpw_req_pipe
   output logic [BANK_W-1:0]     s4_bank,
   output logic                  s4_overlay,
   output logic                  s4_update,
+  output logic [BANK_W-1:0]     s4_update_bank,
   output logic                  update_write,
 
   // Update of a put
@@ -154,8 +163,26 @@ module stpw_req_pipe
   output logic                  update_injected,
   output logic [SB_INDEX_W-1:0] update_write_entry,
   input  logic                  update_merged,
-  output logic                  update_done,
-  output logic [SB_INDEX_W-1:0] update_done_index,
+  output logic [SB_ENTRIES-1:0] update_done,
+
+  // Updates of a known way from the put slots
+  output logic [BANKS-1:0]      bank_read_free,
+  input  logic                  side_read,
+  input  logic [6:0]            side_place,
+  input  logic [1:0]            side_way,
+  input  logic                  merge_request,
+  input  logic [6:0]            merge_place,
+  input  logic [1:0]            merge_way,
+  input  logic [SB_INDEX_W-1:0] merge_entry,
+  output logic                  merge_go,
+  input  logic                  direct_request,
+  input  logic [6:0]            direct_place,
+  input  logic [1:0]            direct_way,
+  input  logic [SB_INDEX_W-1:0] direct_entry,
+  output logic                  direct_go,
+  input  logic [3:0]            guard_valid,
+  input  logic [3:0][6:0]       guard_place,
+  input  logic [3:0][1:0]       guard_way,
 
   // Fill install
   input  logic                  fill_request,
@@ -306,14 +333,23 @@ module stpw_req_pipe
   logic [15:0]           s3_node_q;
   logic [REMOTE_W-1:0]   s3_remote_q;
   logic                  s3_update_mode_q;
+  logic                  s3_mark_q;
+  logic                  s3_cached_q;
+  logic                  s3_hit_q;
   logic                  s4_cpl_q;
   logic [7:0]            s4_tag_q;
   logic [1:0]            s4_status_q;
   logic [BANK_W-1:0]     s4_bank_q;
   logic                  s4_overlay_q;
   logic                  s4_update_q;
-  logic [BANK_SET_W-1:0] s4_set_q;
-  logic [1:0]            s4_way_q;
+  logic [BANK_W-1:0]     u3_bank_q;
+  logic [BANK_SET_W-1:0] u3_set_q;
+  logic [1:0]            u3_way_q;
+  logic [BANK_W-1:0]     u4_bank_q;
+  logic [BANK_SET_W-1:0] u4_set_q;
+  logic [1:0]            u4_way_q;
+  logic [BANK_W-1:0]     side_bank;
+  logic [BANK_W-1:0]     merge_bank;
   logic                  writeback_q;
   logic [BANK_W-1:0]     writeback_bank_q;
   logic [BANK_SET_W-1:0] writeback_set_q;
@@ -330,6 +366,9 @@ module stpw_req_pipe
   logic                  s2_update_miss;
   logic [SB_INDEX_W-1:0] s2_update_entry_q;
   logic [SB_INDEX_W-1:0] writeback_entry_q;
+  logic [BANK_W-1:0]     direct_bank;
+  logic [BANK_SET_W-1:0] direct_set;
+  logic [BANKS-1:0][SB_INDEX_W-1:0] write_entry_q;
 
   // Fill install
   logic [3:0]            fill_protected;
@@ -341,7 +380,7 @@ module stpw_req_pipe
   assign update_ready = update_pending && !(s1_valid_q && s1_source_q == SOURCE_UPDATE) && !update_busy
                      && !(s2_valid_q && s2_source_q == SOURCE_UPDATE && s2_hit);
   assign host_stuck = head_write && !sb_alloc_ready
-                   || fence_active && head_line[LINE_W-1:OFFSET_W] == fence_window;
+                   || fence_active && head_line[LINE_W-1:OFFSET_W] == fence_window && head_region == region_base;
   assign update_first = update_ready && (!head_valid || host_stuck || update_backlog || update_wait_q == '1);
 
   always_ff @(posedge clk) begin
@@ -394,8 +433,9 @@ module stpw_req_pipe
   assign s0_store = s0_source == SOURCE_HOST && s0_write;
   assign s0_region_fault = s0_source == SOURCE_HOST && head_region != region_base;
   assign s0_invalid = !window_valid[s0_line[LINE_W-1:OFFSET_W]];
-  // A replay was taken before the fence, and it must not hold up the update that the fence waits for
-  assign s0_fenced = fence_active && s0_line[LINE_W-1:OFFSET_W] == fence_window
+  // A replay was taken before the fence, and it must not hold up the update that the fence waits for.
+  // A host request outside the region is in no window and only faults.
+  assign s0_fenced = fence_active && s0_line[LINE_W-1:OFFSET_W] == fence_window && !s0_region_fault
                   && (s0_source == SOURCE_HOST || s0_source == SOURCE_PREFETCH);
 
   // Every host store takes the free candidate as it leaves S0, so that the match stays off the
@@ -710,6 +750,7 @@ module stpw_req_pipe
       s3_update_q <= 1'b0;
       s3_invalidate_q <= 1'b0;
       s3_capture_q <= 1'b0;
+      s3_mark_q <= 1'b0;
       s3_get_q <= 1'b0;
       s4_cpl_q <= 1'b0;
       s4_update_q <= 1'b0;
@@ -720,6 +761,7 @@ module stpw_req_pipe
       s3_update_q <= s2_advance && s2_source_q == SOURCE_UPDATE && s2_hit;
       s3_invalidate_q <= s2_invalidate_now;
       s3_capture_q <= s2_advance && s2_alloc_q && !s2_fault;
+      s3_mark_q <= s2_advance && s2_source_q == SOURCE_HOST && s2_write_q && !s2_fault;
       s3_get_q <= gt_alloc;
       s4_cpl_q <= s3_cpl_q;
       s4_update_q <= s3_update_q;
@@ -744,16 +786,22 @@ module stpw_req_pipe
     s3_node_q <= s2_node_q;
     s3_remote_q <= s2_remote;
     s3_update_mode_q <= s2_update_mode;
+    s3_cached_q <= s2_hit || s2_gt_valid_q;
+    s3_hit_q <= s2_hit;
     s4_tag_q <= s3_tag_q;
     s4_status_q <= s3_status_q;
     s4_bank_q <= s3_bank_q;
     s4_overlay_q <= s3_overlay_q;
-    s4_set_q <= s3_set_q;
-    s4_way_q <= s3_way_q;
+    u3_bank_q <= s2_bank;
+    u3_set_q <= s2_set;
+    u3_way_q <= s2_hit_way;
+    u4_bank_q <= u3_bank_q;
+    u4_set_q <= u3_set_q;
+    u4_way_q <= u3_way_q;
     if (s4_update_q) begin
-      writeback_bank_q <= s4_bank_q;
-      writeback_set_q <= s4_set_q;
-      writeback_way_q <= s4_way_q;
+      writeback_bank_q <= u4_bank_q;
+      writeback_set_q <= u4_set_q;
+      writeback_way_q <= u4_way_q;
     end
   end
 
@@ -763,6 +811,7 @@ module stpw_req_pipe
   assign s4_bank = s4_bank_q;
   assign s4_overlay = s4_overlay_q;
   assign s4_update = s4_update_q;
+  assign s4_update_bank = u4_bank_q;
   assign update_write = writeback_go;
 
   // New store entries and gets take the descriptor's node and remote line address
@@ -771,6 +820,14 @@ module stpw_req_pipe
   assign sb_capture_node = s3_node_q;
   assign sb_capture_remote = s3_remote_q;
   assign sb_capture_update = s3_update_mode_q;
+
+  // Tell the store's entry whether its line was cached or fetched, and in which way it hit. A fill
+  // that takes that way at this edge leaves the way unknown.
+  assign sb_mark = s3_mark_q;
+  assign sb_mark_index = s3_sb_index_q;
+  assign sb_mark_cached = s3_cached_q;
+  assign sb_mark_hit = s3_hit_q && !(fill_go && fill_bank == s3_bank_q && fill_set == s3_set_q && fill_way_final == s3_way_q);
+  assign sb_mark_way = s3_way_q;
   assign gt_get_push = s3_get_q;
   assign gt_get_push_index = s3_gt_index_q;
   assign gt_get_push_node = s3_node_q;
@@ -782,8 +839,8 @@ module stpw_req_pipe
   for (genvar b = 0; b < BANKS; b++) begin : gen_write_ready
     assign s2_may_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && s2_hit
                          && (s2_load && !s2_fault || s2_source_q == SOURCE_UPDATE);
-    assign bank_write_ready[b] = !bank_write_pending[b] || !s2_may_read[b] || bank_write_first[b];
-    assign update_written[b] = bank_write_pending[b] && !bank_write_fill[b] && !bank_read[b];
+    assign bank_write_ready[b] = !bank_write_pending[b] || !s2_may_read[b] && !bank_update_read[b] || bank_write_first[b];
+    assign update_written[b] = bank_write_pending[b] && !bank_write_fill[b] && !bank_read[b] && !bank_update_read[b];
   end
 
   // Hold a request that may read a bank whose held write goes first in this cycle. The bank's flag
@@ -792,7 +849,7 @@ module stpw_req_pipe
   assign s1_reads_bank = s1_source_q == SOURCE_HOST && !s1_write_q || s1_source_q == SOURCE_REPLAY
                       || s1_source_q == SOURCE_UPDATE;
   assign s2_reads_bank = s2_load || s2_source_q == SOURCE_UPDATE;
-  assign write_first_next = bank_write_pending & bank_read;
+  assign write_first_next = bank_write_pending & (bank_read | bank_update_read);
 
   always_ff @(posedge clk) begin
     s2_write_wait_q <= s1_advance ? s1_reads_bank && write_first_next[s1_bank]
@@ -809,27 +866,67 @@ module stpw_req_pipe
     end
   end
 
-  // Send the line to the write register once the put's bytes are laid over it. The update is done
-  // when the macros take it, and a miss in S2 ends it at once. The entry stays live until then, so a
-  // load before the write lays the put's bytes over the old line.
+  // Send the line to the write register once the put's bytes are laid over it. The updates from the
+  // put slots take the write line in a cycle that no update through the pipeline or fill uses, a
+  // part line first, since its read of the line is good for this cycle only.
   assign writeback_go = writeback_q && update_merged && bank_write_ready[writeback_bank_q];
   assign update_write_entry = writeback_entry_q;
+  assign merge_bank = merge_place[BANK_W-1:0];
+  assign merge_go = merge_request && !writeback_go && !fill_go && bank_write_ready[merge_bank];
+  assign direct_bank = direct_place[BANK_W-1:0];
+  assign direct_set = direct_place[6:BANK_W];
+  assign direct_go = direct_request && !writeback_go && !fill_go && !merge_go && bank_write_ready[direct_bank];
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_update
-    assign bank_update[b] = writeback_go && writeback_bank_q == BANK_W'(b);
+    assign bank_update[b] = writeback_go && writeback_bank_q == BANK_W'(b) || merge_go && merge_bank == BANK_W'(b)
+                         || direct_go && direct_bank == BANK_W'(b);
   end
 
-  assign bank_update_set = writeback_set_q;
-  assign bank_update_way = writeback_way_q;
-  assign update_busy = s3_update_q || s4_update_q || writeback_q || |(bank_write_pending & ~bank_write_fill);
+  assign bank_update_set = writeback_go ? writeback_set_q : merge_go ? merge_place[6:BANK_W] : direct_set;
+  assign bank_update_way = writeback_go ? writeback_way_q : merge_go ? merge_way : direct_way;
+
+  // Entry of the update in each write register. An update is done when the macros take it, and a
+  // miss in S2 ends it at once. The entry stays live until then, so a load before the write lays
+  // the put's bytes over the old line.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_update[b]) begin
+        write_entry_q[b] <= writeback_go ? writeback_entry_q : merge_go ? merge_entry : direct_entry;
+      end
+    end
+  end
+
+  always_comb begin
+    update_done = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (update_written[b]) begin
+        update_done[write_entry_q[b]] = 1'b1;
+      end
+    end
+    if (s2_update_miss) begin
+      update_done[s2_update_entry_q] = 1'b1;
+    end
+  end
+
+  assign update_busy = s3_update_q || s4_update_q || writeback_q;
+
+  // A put slot reads the line of a part-line update in a bank that S2 may not read in this cycle and
+  // whose held write does not go first
+  assign bank_read_free = ~s2_may_read & ~bank_write_first;
+  assign side_bank = side_place[BANK_W-1:0];
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_side
+    assign bank_update_read[b] = side_read && side_bank == BANK_W'(b);
+  end
+
+  assign bank_update_read_set = side_place[6:BANK_W];
+  assign bank_update_read_way = side_way;
   assign s2_update_miss = s2_advance && s2_source_q == SOURCE_UPDATE && !s2_hit;
-  assign update_done = |update_written || s2_update_miss;
-  assign update_done_index = s2_update_miss ? s2_update_entry_q : writeback_entry_q;
 
   // Entries whose store has yet to write its bytes or descriptor
   assign sb_busy = s1_target_onehot
                 | (s2_valid_q && s2_target_valid_q ? (SB_ENTRIES'(1) << s2_target_index_q) : '0)
-                | (s3_capture_q ? (SB_ENTRIES'(1) << s3_sb_index_q) : '0);
+                | (s3_mark_q ? (SB_ENTRIES'(1) << s3_sb_index_q) : '0);
 
   // Fill install: wait for the data port, and never take a way that a lookup or update still uses
   always_comb begin
@@ -837,17 +934,22 @@ module stpw_req_pipe
     if (s2_valid_q && s2_bank == fill_bank && s2_set == fill_set && s2_hit && !s2_fault) begin
       fill_protected[s2_hit_way] = 1'b1;
     end
-    if (s3_update_q && s3_bank_q == fill_bank && s3_set_q == fill_set) begin
-      fill_protected[s3_way_q] = 1'b1;
+    if (s3_update_q && u3_bank_q == fill_bank && u3_set_q == fill_set) begin
+      fill_protected[u3_way_q] = 1'b1;
     end
-    if (s4_update_q && s4_bank_q == fill_bank && s4_set_q == fill_set) begin
-      fill_protected[s4_way_q] = 1'b1;
+    if (s4_update_q && u4_bank_q == fill_bank && u4_set_q == fill_set) begin
+      fill_protected[u4_way_q] = 1'b1;
     end
     if (writeback_q && writeback_bank_q == fill_bank && writeback_set_q == fill_set) begin
       fill_protected[writeback_way_q] = 1'b1;
     end
     if (bank_write_pending[fill_bank] && !bank_write_fill[fill_bank] && bank_write_set[fill_bank] == fill_set) begin
       fill_protected[bank_write_way[fill_bank]] = 1'b1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (guard_valid[k] && guard_place[k] == {fill_set, fill_bank}) begin
+        fill_protected[guard_way[k]] = 1'b1;
+      end
     end
     fill_way_final = fill_way;
     if (fill_protected[fill_way]) begin
@@ -859,7 +961,8 @@ module stpw_req_pipe
     end
   end
 
-  assign fill_go = fill_request && !sweep_active && !writeback_go && bank_write_ready[fill_bank]
+  // A fill waits while every way of its set is kept for a lookup or an update
+  assign fill_go = fill_request && !sweep_active && !writeback_go && bank_write_ready[fill_bank] && !(&fill_protected)
                 && !(s3_invalidate_q && s3_bank_q == fill_bank);
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_fill
@@ -900,12 +1003,16 @@ module stpw_req_pipe
                 && s2_joinable != (gt_entry_live[s2_gt_index_q] && !gt_entry_merged[s2_gt_index_q]
                                      && !gt_entry_responded[s2_gt_index_q])))
         else $error("S2 get entry state out of step");
-      assert ($countones(update_written) <= 1)
-        else $error("two update writes at one edge");
-      assert (!(s2_update_miss && |update_written))
-        else $error("two updates done at one edge");
       assert (!(s2_valid_q && s2_source_q == SOURCE_UPDATE && update_busy))
-        else $error("update in S2 while the one before it writes a bank");
+        else $error("update in S2 while the one before it is merged");
+      assert (!(direct_go && (writeback_go || fill_go)))
+        else $error("whole-line update meets another write on the write line");
+      assert (!(|(bank_read & bank_update_read)))
+        else $error("update read and hit read in one bank at one edge");
+      assert (!(fill_go && fill_protected[fill_way_final]))
+        else $error("fill took a way kept for a lookup or an update");
+      assert (!(merge_go && (writeback_go || fill_go)))
+        else $error("part-line update meets another write on the write line");
       assert (!(s2_valid_q && s2_reads_bank && s2_write_wait_q != bank_write_first[s2_bank]))
         else $error("S2 copy of the bank's write-first flag out of step");
       assert (!(sb_write && !sb_entry_open[sb_write_index]))

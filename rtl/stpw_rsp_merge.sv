@@ -30,6 +30,7 @@ module stpw_rsp_merge
   input  logic [BANK_W-1:0]     s4_bank,
   input  logic                  s4_overlay,
   input  logic                  s4_update,
+  input  logic [BANK_W-1:0]     s4_update_bank,
   input  logic [BANKS-1:0][511:0] bank_lines,
   input  logic                  update_write,
   input  logic [SB_INDEX_W-1:0] update_write_entry,
@@ -48,6 +49,9 @@ module stpw_rsp_merge
   input  logic [15:0]           put_node,
   input  logic [REMOTE_W-1:0]   put_remote,
   input  logic                  put_update,
+  input  logic                  put_known,
+  input  logic                  put_full,
+  input  logic [1:0]            put_way,
   input  logic [LINE_W-1:0]     put_line,
   output logic                  put_valid,
   output logic [SB_INDEX_W-1:0] put_entry,
@@ -61,6 +65,27 @@ module stpw_rsp_merge
   output logic [LINE_W-1:0]     update_line,
   output logic [SB_INDEX_W-1:0] update_entry,
   input  logic                  update_injected,
+
+  // Updates of a known way, written from the put slots
+  input  logic [BANKS-1:0]      bank_read_free,
+  output logic                  side_read,
+  output logic [6:0]            side_place,
+  output logic [1:0]            side_way,
+  output logic                  merge_request,
+  output logic [6:0]            merge_place,
+  output logic [1:0]            merge_way,
+  output logic [SB_INDEX_W-1:0] merge_entry,
+  input  logic                  merge_go,
+  output logic                  direct_request,
+  output logic [6:0]            direct_place,
+  output logic [1:0]            direct_way,
+  output logic [SB_INDEX_W-1:0] direct_entry,
+  input  logic                  direct_go,
+
+  // Ways that a slot will write, which no fill may take
+  output logic [3:0]            guard_valid,
+  output logic [3:0][6:0]       guard_place,
+  output logic [3:0][1:0]       guard_way,
 
   // Responses
   input  logic                  drain_active,
@@ -103,6 +128,7 @@ module stpw_rsp_merge
   output logic [1:0]            fill_way,
   output logic [TAG_W-1:0]      fill_tag,
   input  logic                  fill_go,
+  input  logic [1:0]            install_way,
   output logic [511:0]          write_line,
 
   // Counted events
@@ -111,7 +137,7 @@ module stpw_rsp_merge
   output logic                  put_err
 );
 
-  localparam int PUT_SLOTS = 2;
+  localparam int PUT_SLOTS = 4;
   localparam int UPDATE_DEPTH = 4;
   localparam int FILL_PATIENCE = 4;
 
@@ -143,6 +169,7 @@ module stpw_rsp_merge
   logic [1:0]   s5_status_q;
   logic [511:0] s5_data_q;
   logic [511:0] s4_line;
+  logic [511:0] s4_update_line;
   logic [63:0]  s4_over_be;
   logic [511:0] s4_merged;
 
@@ -153,11 +180,26 @@ module stpw_rsp_merge
   logic [PUT_SLOTS-1:0][REMOTE_W-1:0]   slot_remote;
   logic [PUT_SLOTS-1:0][LINE_W-1:0]     slot_line;
   logic [PUT_SLOTS-1:0]                 slot_update;
+  logic [PUT_SLOTS-1:0][1:0]            slot_way;
   logic [PUT_SLOTS-1:0][63:0]           slot_be;
   logic [PUT_SLOTS-1:0][511:0]          slot_data;
-  logic         grant_slot_q;
-  logic         head_slot_q;
-  logic [1:0]   slots_used;
+  logic [PUT_SLOTS-1:0]                 owed_q;
+  logic [PUT_SLOTS-1:0]                 reading_q;
+  logic [PUT_SLOTS-1:0]                 direct_ready;
+  logic [PUT_SLOTS-1:0]                 side_ready;
+  logic [PUT_SLOTS-1:0]                 slot_busy;
+  logic [1:0]   side_slot;
+  logic         put_evicted;
+  logic         m3_valid_q;
+  logic [1:0]   m3_slot_q;
+  logic         m4_valid_q;
+  logic [1:0]   m4_slot_q;
+  logic [BANK_W-1:0] m4_bank;
+  logic [511:0] merged_line;
+  logic [1:0]   grant_slot_q;
+  logic [1:0]   head_slot_q;
+  logic [1:0]   read_slot_q;
+  logic [1:0]   direct_slot;
   logic         put_room;
 
   // Updates waiting for the pipeline, from the put's transfer to its injection
@@ -217,7 +259,8 @@ module stpw_rsp_merge
   // slot, which the put leaving at this edge frees, and an update-mode put a place in the queue.
   assign load_ok = load_read_request && !load_read_blocked && !update_read_grant;
   assign fill_ok = fill_read_request && !(s1_write_valid && s1_write_line == serve_line_q) && !update_read_grant;
-  assign put_room = slots_used < 2'(PUT_SLOTS) || put_taken;
+  assign put_room = !slot_busy[grant_slot_q]
+                 || put_taken && head_slot_q == grant_slot_q && !owed_q[grant_slot_q];
   assign put_ok = put_request && put_room && (!put_update || update_room) && !update_read_grant;
 
   // An update reads its put's bytes in the cycle after S4 and goes first, since one update at a
@@ -300,6 +343,7 @@ module stpw_rsp_merge
 
   // Merge pending-store bytes over the bank's line (S5)
   assign s4_line = bank_lines[s4_bank];
+  assign s4_update_line = bank_lines[s4_update_bank];
   assign s4_over_be = s4_overlay ? load_be_q : '0;
 
   for (genvar b = 0; b < 64; b++) begin : gen_s4_merge
@@ -337,9 +381,10 @@ module stpw_rsp_merge
   assign cpl_push_data = s5_cpl_q ? s5_data_q : serve_err_q ? '0 : fill_merged;
 
   // Put slots: fields at the grant, data one cycle later, shown to the command arbiter in grant
-  // order. The two slots are filled and emptied in turn.
-  assign slots_used = 2'(slot_valid_q[0]) + 2'(slot_valid_q[1]) + 2'(put_read_q);
-
+  // order. The slots are filled and emptied in turn. A slot whose put updates a cached line of known
+  // way stays in use until the line has gone to the bank: a whole line is written as it is, and a
+  // part line is laid over the line that the bank reads beside the pipeline. Four slots keep a put
+  // leaving every cycle with such updates.
   for (genvar k = 0; k < PUT_SLOTS; k++) begin : gen_slot
     logic                  data_clk;
     logic [SB_INDEX_W-1:0] entry_q;
@@ -347,24 +392,29 @@ module stpw_rsp_merge
     logic [REMOTE_W-1:0]   remote_q;
     logic [LINE_W-1:0]     line_q;
     logic                  update_q;
+    logic                  full_q;
+    logic [1:0]            way_q;
     logic [63:0]           be_q;
     logic [511:0]          data_q;
+    logic                  bank_free;
 
     // The grant takes the command arbiter's take of this cycle, which crosses the die, so it steers
     // the fields' data inputs and no clock gate enable
     always_ff @(posedge clk) begin
-      if (put_grant && grant_slot_q == 1'(k)) begin
+      if (put_grant && grant_slot_q == 2'(k)) begin
         entry_q <= put_index;
         node_q <= put_node;
         remote_q <= put_remote;
         line_q <= put_line;
         update_q <= put_update;
+        full_q <= put_full;
+        way_q <= put_way;
       end
     end
 
     stpw_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (put_read_q && grant_slot_q != 1'(k)),
+      .enable      (put_read_q && read_slot_q == 2'(k)),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
@@ -379,33 +429,93 @@ module stpw_rsp_merge
     assign slot_remote[k] = remote_q;
     assign slot_line[k] = line_q;
     assign slot_update[k] = update_q;
+    assign slot_way[k] = way_q;
     assign slot_be[k] = be_q;
     assign slot_data[k] = data_q;
+    assign slot_busy[k] = slot_valid_q[k] || owed_q[k] || put_read_q && read_slot_q == 2'(k);
+    assign bank_free = bank_read_free[line_q[BANK_W-1:0]];
+    assign direct_ready[k] = owed_q[k] && full_q && !(put_read_q && read_slot_q == 2'(k));
+    assign side_ready[k] = owed_q[k] && !full_q && !reading_q[k] && bank_free;
+    assign guard_valid[k] = owed_q[k];
+    assign guard_place[k] = line_q[6:0];
+    assign guard_way[k] = way_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid_q <= '0;
-      grant_slot_q <= 1'b0;
-      head_slot_q <= 1'b0;
+      owed_q <= '0;
+      reading_q <= '0;
+      grant_slot_q <= '0;
+      head_slot_q <= '0;
+      read_slot_q <= '0;
+      m3_valid_q <= 1'b0;
+      m4_valid_q <= 1'b0;
     end
     else begin
       for (int k = 0; k < PUT_SLOTS; k++) begin
-        if (put_read_q && grant_slot_q != 1'(k)) begin
+        if (put_read_q && read_slot_q == 2'(k)) begin
           slot_valid_q[k] <= 1'b1;
         end
-        else if (put_taken && head_slot_q == 1'(k)) begin
+        else if (put_taken && head_slot_q == 2'(k)) begin
           slot_valid_q[k] <= 1'b0;
+        end
+        if (put_grant && grant_slot_q == 2'(k)) begin
+          owed_q[k] <= put_known && !put_evicted;
+        end
+        else if (direct_go && direct_slot == 2'(k) || merge_go && m4_slot_q == 2'(k)) begin
+          owed_q[k] <= 1'b0;
+        end
+        if (side_read && side_slot == 2'(k)) begin
+          reading_q[k] <= 1'b1;
+        end
+        else if (m4_valid_q && m4_slot_q == 2'(k)) begin
+          reading_q[k] <= 1'b0;
         end
       end
       if (put_grant) begin
-        grant_slot_q <= !grant_slot_q;
+        read_slot_q <= grant_slot_q;
+        grant_slot_q <= grant_slot_q + 2'd1;
       end
       if (put_taken) begin
-        head_slot_q <= !head_slot_q;
+        head_slot_q <= head_slot_q + 2'd1;
       end
+      m3_valid_q <= side_read;
+      m4_valid_q <= m3_valid_q;
     end
   end
+
+  always_ff @(posedge clk) begin
+    m3_slot_q <= side_slot;
+    m4_slot_q <= m3_slot_q;
+  end
+
+  // A fill that takes the granted put's way at this edge evicts its line
+  assign put_evicted = fill_go && put_line[6:0] == {fill_set, fill_bank} && put_way == install_way;
+
+  // Whole-line update of a ready slot; no two slots hold updates of one line
+  assign direct_slot = direct_ready[0] ? 2'd0 : direct_ready[1] ? 2'd1 : direct_ready[2] ? 2'd2 : 2'd3;
+  assign direct_request = |direct_ready;
+  assign direct_place = slot_line[direct_slot][6:0];
+  assign direct_way = slot_way[direct_slot];
+  assign direct_entry = slot_entry[direct_slot];
+
+  // Part-line update: read the way in a cycle in which S2 leaves its bank free, and two cycles
+  // later lay the put's bytes over the line. If the line cannot go to the bank then, it is read again.
+  assign side_slot = side_ready[0] ? 2'd0 : side_ready[1] ? 2'd1 : side_ready[2] ? 2'd2 : 2'd3;
+  assign side_read = |side_ready;
+  assign side_place = slot_line[side_slot][6:0];
+  assign side_way = slot_way[side_slot];
+  assign m4_bank = slot_line[m4_slot_q][BANK_W-1:0];
+
+  for (genvar b = 0; b < 64; b++) begin : gen_update_merge
+    assign merged_line[8*b +: 8] = slot_be[m4_slot_q][b] ? slot_data[m4_slot_q][8*b +: 8] : bank_lines[m4_bank][8*b +: 8];
+  end
+
+  assign merge_request = m4_valid_q;
+  assign merge_place = slot_line[m4_slot_q][6:0];
+  assign merge_way = slot_way[m4_slot_q];
+  assign merge_entry = slot_entry[m4_slot_q];
 
   assign put_valid = slot_valid_q[head_slot_q];
   assign put_entry = slot_entry[head_slot_q];
@@ -461,7 +571,7 @@ module stpw_rsp_merge
 
   always_ff @(posedge update_clk) begin
     for (int b = 0; b < 64; b++) begin
-      update_data_q[8*b +: 8] <= !update_read_q ? s4_line[8*b +: 8] : read_be[b] ? read_data[8*b +: 8] : update_data_q[8*b +: 8];
+      update_data_q[8*b +: 8] <= !update_read_q ? s4_update_line[8*b +: 8] : read_be[b] ? read_data[8*b +: 8] : update_data_q[8*b +: 8];
     end
   end
 
@@ -601,7 +711,7 @@ module stpw_rsp_merge
   assign serve_index = serve_index_q;
 
   // One write bus for all banks
-  assign write_line = update_write ? update_data_q : fill_merged;
+  assign write_line = update_write ? update_data_q : merge_go ? merged_line : direct_go ? slot_data[direct_slot] : fill_merged;
 
   // Merge checks
   always_ff @(posedge clk) begin
@@ -610,8 +720,18 @@ module stpw_rsp_merge
         else $error("store-data read port granted twice");
       assert (!(put_grant && !put_room))
         else $error("put read with no slot free");
-      assert (slots_used <= 2'(PUT_SLOTS))
-        else $error("more puts than put slots");
+      assert (!(put_grant && slot_busy[grant_slot_q] && !(put_taken && head_slot_q == grant_slot_q)))
+        else $error("put granted into a slot in use");
+      assert (!(direct_go && !direct_request))
+        else $error("whole-line update written from no slot");
+      assert (!(put_grant && put_known && put_update))
+        else $error("put owes an update from its slot and one through the pipeline");
+      assert ($countones({update_write, merge_go, direct_go}) <= 1)
+        else $error("two updates on the write line");
+      assert (!(merge_go && !m4_valid_q))
+        else $error("part-line update written without its line");
+      assert (!(m4_valid_q && (!owed_q[m4_slot_q] || m4_slot_q == read_slot_q && put_read_q)))
+        else $error("part-line update laid over a slot without its bytes");
       assert (!(put_grant && put_update && !update_room))
         else $error("update-mode put granted with the update queue full");
       assert (!(update_write && !update_merged_q))

@@ -46,6 +46,18 @@ module stpw_store_buffer
   input  logic [REMOTE_W-1:0]   capture_remote,
   input  logic                  capture_update,
 
+  // Cache state that each store found for its line, from S3
+  input  logic                  mark,
+  input  logic [SB_INDEX_W-1:0] mark_index,
+  input  logic                  mark_cached,
+  input  logic                  mark_hit,
+  input  logic [1:0]            mark_way,
+
+  // Fill whose tag is written at this edge
+  input  logic                  install,
+  input  logic [6:0]            install_place,
+  input  logic [1:0]            install_way,
+
   // Entries whose store is still in S1 to S3
   input  logic [SB_ENTRIES-1:0] busy,
 
@@ -56,6 +68,9 @@ module stpw_store_buffer
   output logic [15:0]           put_node,
   output logic [REMOTE_W-1:0]   put_remote,
   output logic                  put_update,
+  output logic                  put_known,
+  output logic                  put_full,
+  output logic [1:0]            put_way,
   output logic [LINE_W-1:0]     put_line,
 
   // Shared read port
@@ -71,8 +86,7 @@ module stpw_store_buffer
   input  logic [SB_INDEX_W-1:0] ack_index,
   output logic                  ack_expected,
   input  logic                  ack,
-  input  logic                  update_done,
-  input  logic [SB_INDEX_W-1:0] update_done_index,
+  input  logic [SB_ENTRIES-1:0] update_done,
 
   // Free check against live gets
   output logic [LINE_W-1:0]     check_line,
@@ -98,6 +112,11 @@ module stpw_store_buffer
   logic [SB_ENTRIES-1:0][REMOTE_W-1:0]        remote_q;
   logic [SB_ENTRIES-1:0]                      update_q;
   logic [SB_ENTRIES-1:0]                      update_done_q;
+  logic [SB_ENTRIES-1:0]                      cached_q;
+  logic [SB_ENTRIES-1:0]                      way_known_q;
+  logic [SB_ENTRIES-1:0][1:0]                 way_q;
+  logic [SB_ENTRIES-1:0]                      way_lost;
+  logic [SB_ENTRIES-1:0]                      full;
   logic [SB_ENTRIES-1:0]                      written_q;
   logic [SB_ENTRIES-1:0]                      older_valid_q;
   logic [SB_ENTRIES-1:0][SB_INDEX_W-1:0]      older_index_q;
@@ -331,7 +350,14 @@ module stpw_store_buffer
   assign put_index = pick_index;
   assign put_node = node_q[pick_index];
   assign put_remote = remote_q[pick_index];
-  assign put_update = update_q[pick_index];
+  // An update-mode put updates the cache only if a store of its entry found the line cached or
+  // fetched; any later fill merges the entry. A put whose way is known updates the line from its
+  // put slot, and the others look the line up through the pipeline. A fill that takes the known way
+  // at the grant has evicted the line, and the put owes no update.
+  assign put_known = update_q[pick_index] && way_known_q[pick_index];
+  assign put_full = full[pick_index];
+  assign put_update = update_q[pick_index] && cached_q[pick_index] && !put_known;
+  assign put_way = way_q[pick_index];
   assign put_line = line_q[pick_index];
 
   // Free check in four steps: pick an acknowledged entry, read its line, look it up, free it
@@ -407,6 +433,8 @@ module stpw_store_buffer
       if (!rst_n) begin
         state_q[e] <= STORE_FREE;
         update_done_q[e] <= 1'b0;
+        cached_q[e] <= 1'b0;
+        way_known_q[e] <= 1'b0;
         older_valid_q[e] <= 1'b0;
         chunks_q[e] <= '0;
         written_q[e] <= 1'b0;
@@ -472,8 +500,21 @@ module stpw_store_buffer
         else if (capture && capture_index == SB_INDEX_W'(e)) begin
           update_done_q[e] <= !capture_update;
         end
-        else if (update_done && update_done_index == SB_INDEX_W'(e)) begin
+        else if (update_done[e] || put_grant && pick_q[e] && (!cached_q[e] || way_known_q[e] && way_lost[e])) begin
           update_done_q[e] <= 1'b1;
+        end
+
+        // Cache state of the line as the entry's stores found it; a fill into the known way ends it
+        if (allocated_here) begin
+          cached_q[e] <= 1'b0;
+          way_known_q[e] <= 1'b0;
+        end
+        else if (mark && mark_index == SB_INDEX_W'(e)) begin
+          cached_q[e] <= cached_q[e] || mark_cached;
+          way_known_q[e] <= mark_hit;
+        end
+        else if (way_lost[e]) begin
+          way_known_q[e] <= 1'b0;
         end
 
         // Older entry of the same line, which must be freed before this one issues
@@ -489,9 +530,15 @@ module stpw_store_buffer
       end
     end
 
+    assign way_lost[e] = install && line_q[e][6:0] == install_place && way_q[e] == install_way;
+    assign full[e] = &chunks_q[e];
+
     always_ff @(posedge clk) begin
       if (written_here && write_alloc) begin
         older_index_q[e] <= write_older_index;
+      end
+      if (mark && mark_index == SB_INDEX_W'(e)) begin
+        way_q[e] <= mark_way;
       end
       if (candidate_q[e]) begin
         deadline_q[e] <= alloc_deadline_q;

@@ -92,6 +92,11 @@ min = 0.99
 figure = "bench_store_req_per_cycle"
 min = 0.99
 
+# Sustained host stores per cycle in an update-mode window, each a whole line to a line of its own
+[[goal]]
+figure = "bench_update_store_req_per_cycle"
+min = 0.99
+
 # Sustained fills per cycle, against BANKS/4
 [[goal]]
 figure = "fill_rate_of_bank_share"

@@ -180,6 +180,16 @@ module stpw_tb;
     longint seq;
   } request_t;
 
+  // Byte enables of a stream of stores
+  typedef enum int {WHOLE_LINE, OPEN_CHUNK, PART_LINE} enables_t;
+
+  // Request planned for a cycle of a test's schedule
+  typedef struct {
+    bit write;
+    longint offset;
+    mask_t be;
+  } planned_t;
+
   request_t host_queue[$];
   request_t host_current;
   bit host_presenting = 0;
@@ -1075,6 +1085,7 @@ module stpw_tb;
       real host_rate;
       real fill_rate;
       real store_rate;
+      real update_rate;
       int total = 3000;
       int window = 2000;
       note("map four streaming windows without prefetch");
@@ -1107,6 +1118,13 @@ module stpw_tb;
       store_stream(4, 0, store_rate);
       note($sformatf("%0.3f whole-line stores taken per cycle", store_rate));
       $display("FIGURE store_req_per_cycle %0.4f", store_rate);
+
+      // Measure the same stores in window 5, an update-mode window
+      note("whole-line stores to fresh lines of an update-mode window, STORE_CTRL threshold 127");
+      set_store_ctrl(200, 127);
+      store_stream(5, 0, update_rate);
+      note($sformatf("%0.3f whole-line stores taken per cycle in update mode%s", update_rate, update_rate < 0.99 ? ", below the goal of 0.99" : ""));
+      $display("FIGURE update_store_req_per_cycle %0.4f", update_rate);
       set_store_ctrl(256, 32);
       network_delays(14, 20);
 
@@ -3244,6 +3262,72 @@ module stpw_tb;
       network_delays(6, 40);
     endtask
 
+    // A load outside the region whose window bits name a window that a descriptor write fences. The fence
+    // waits for a get answered after 1,500 cycles, and the faulting load must not wait with it.
+    task test_fault_fence();
+      string modes[2] = '{"invalidate", "update"};
+      int bits[2] = '{40, 63};
+      note("prefetch off, a miss answered after 1,500 cycles, then a descriptor write of its window");
+      ring_write(REG_STREAM_CTRL, 64'h800);
+      ring_settle();
+      network_delays(16, 16);
+      foreach (modes[m]) begin
+        string what = $sformatf("%s mode, address bit %0d flipped", modes[m], bits[m]);
+        int window = 72 + m;
+        bit [63:0] flip = 64'h1 << bits[m];
+        bit [63:0] address;
+        key_t key;
+        longint issued = -1;
+        longint base;
+        longint control;
+        longint fault;
+        longint seqs[$];
+        map_case_window(window, m);
+        wait_drained(what);
+
+        // Miss line 5 with tag 1 and answer its get 1,500 cycles after the transfer
+        address = host_address(window, 5);
+        key = host_key(address);
+        hold_get[key] = 1;
+        void'(send(0, address, random64(), random_line(), 0, 1));
+        wait_gets(key, 1);
+        foreach (responses[i]) if (responses[i].key == key && !responses[i].put) issued = responses[i].issued;
+        release_held(key, 0, issued + 1500);
+
+        // Map the window to a new node, which fences it until the get is answered
+        ring_write(REG_DESC_BASE, 64'h0000_0380_0000_0000 + (64'(window) << 32));
+        ring_write(8'(window), descriptor(16'(300 + window), 4096, 0, m));
+        note($sformatf("%s: get sent at %0d, descriptor write taken at %0d", what, issued, cycle));
+
+        // Send a faulting load with other window bits, then tag 2 with the fenced window's bits
+        wait_cycles(88);
+        base = cycle + 2;
+        control = send(0, host_address(window ^ 8, 9) ^ flip, random64(), random_line(), base, 3);
+        fault = send(0, host_address(window, 9) ^ flip, random64(), random_line(), base + 10, 2);
+        seqs.push_back(control);
+        seqs.push_back(fault);
+        wait_done(seqs, what, 2000);
+        if (!completed_at.exists(control) || !completed_at.exists(fault)) return;
+        note($sformatf("%s: the load with other window bits completed %0d cycles after it was offered, tag 2 %0d cycles after it was offered (taken at %0d)",
+                       what, completed_at[control] - base, completed_at[fault] - base - 10, accepted_at[fault]));
+        if (model.lines[key].live_gets == 0 && model.lines[key].last_get_response <= accepted_at[fault])
+          fail($sformatf("%s: the get was answered at %0d, before tag 2 was taken, so the case was not reached", what, model.lines[key].last_get_response));
+        if (completed_at[control] - base > 7)
+          fail($sformatf("%s: the faulting load with other window bits completed %0d cycles after it was offered, limit 7", what, completed_at[control] - base));
+        if (completed_status[fault] != 1) fail($sformatf("%s: tag 2 completed with status %0d", what, completed_status[fault]));
+        if (completed_at[fault] - base - 10 > 7)
+          fail($sformatf("%s: tag 2, outside the region, completed %0d cycles after it was offered, limit 7", what, completed_at[fault] - base - 10));
+
+        // Wait for the get and the fence
+        wait_quiet(what, 3000);
+        ring_settle();
+        wait_drained(what);
+      end
+      ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
+      ring_settle();
+      network_delays(6, 40);
+    endtask
+
     // Judge the latency of every load of a stream against a bound
     function void judge_latency(string what, longint seqs[$], int bound);
       int late = 0;
@@ -3417,6 +3501,281 @@ module stpw_tb;
       if (rates[0] < 0.99) fail($sformatf("whole-line stores in an invalidate-mode window taken at %0.3f per cycle, below 0.99", rates[0]));
       set_store_ctrl(256, 32);
       network_delays(6, 40);
+    endtask
+
+    // Stores offered one a cycle to the given lines in turn, with all byte enables, with chunk 7 never written
+    // whole, or with any byte enables short of the whole line. With hit lines given, every second request is a
+    // load of one of them instead, and these loads must hit. Gives the requests taken per cycle over 800 cycles
+    // from the 300th request on; the requests not yet offered are then dropped.
+    task line_stream(int window, longint lines[$], enables_t enables, output real rate, input longint hits[$] = {});
+      longint base;
+      longint taken;
+      longint start;
+      longint gets;
+      longint stores;
+      longint puts;
+      int stored = 0;
+      wait_drained("before the line stream");
+      base = cycle + 4;
+      taken = requests_taken;
+      gets = model.get_count;
+      stores = model.stores;
+      puts = model.put_count;
+      for (int i = 0; i < 1400; i++) begin
+        mask_t be;
+        if (hits.size() > 0 && i % 2 == 1) begin
+          void'(load(window, hits[(i / 2) % hits.size()], base + i));
+          continue;
+        end
+        case (enables)
+          WHOLE_LINE: be = '1;
+          OPEN_CHUNK: be = random_be() & ~(64'h1 << 63);
+          default: be = part_enables();
+        endcase
+        void'(store(window, lines[stored % lines.size()], be == 0 ? 64'h1 : be, base + i));
+        stored++;
+      end
+      while (requests_taken - taken < 300 && cycle < cycle_limit) @(posedge core_clk);
+      start = requests_taken;
+      wait_cycles(800);
+      rate = real'(requests_taken - start) / 800.0;
+      host_queue.delete();
+      wait_quiet("line stream");
+      wait_drained("line stream");
+      if (hits.size() > 0 && model.get_count != gets) fail($sformatf("line stream: %0d gets, so the loads did not all hit", model.get_count - gets));
+
+      // Each part-line store closes its entry alone on the timeout
+      if (enables == PART_LINE && model.put_count - puts != model.stores - stores)
+        fail($sformatf("line stream: %0d stores left as %0d puts, so not every store closed an entry of its own", model.stores - stores, model.put_count - puts));
+    endtask
+
+    // Load lines back once their puts are answered, so that the model judges the cached data. Lines that
+    // should be cached must hit, or the loads would check the remote instead of the cache.
+    task read_back(string what, int window, longint lines[$], bit cached);
+      longint gets;
+      wait_drained(what);
+      wait_cycles(64);
+      gets = model.get_count;
+      foreach (lines[i]) void'(load(window, lines[i]));
+      wait_quiet(what);
+      note($sformatf("%s: %0d lines loaded back, %0d gets", what, lines.size(), model.get_count - gets));
+      if (cached && model.get_count != gets) fail($sformatf("%s: %0d of %0d cached lines were fetched again", what, model.get_count - gets, lines.size()));
+    endtask
+
+    // The block takes one request a cycle with four banks; with two banks the rate is only reported
+    function void judge_rate(string what, real rate);
+      note($sformatf("%s: %0.3f requests per cycle", what, rate));
+      if (BANKS == 4 && rate < 0.99) fail($sformatf("%s: %0.3f requests per cycle, below 0.99", what, rate));
+    endfunction
+
+    // Stores in an update-mode window at one request a cycle: to cached lines, to fresh lines, and to a few
+    // lines whose entries close on the timeout. An invalidate-mode window takes the streams to cached lines and
+    // the last stream first, for reference.
+    task test_update_store_rate();
+      string modes[2] = '{"invalidate", "update"};
+      longint cached[$];
+      longint hits[$];
+      longint turns[$];
+      real rate;
+      note("STORE_CTRL timeout 200 and threshold 127, every command answered after 16 cycles");
+      set_store_ctrl(200, 127);
+      network_delays(16, 16);
+      for (int i = 0; i < 256; i++) cached.push_back(i);
+      for (int i = 0; i < 16; i++) hits.push_back(256 + i);
+      for (int i = 0; i < 8; i++) turns.push_back(i);
+      foreach (modes[m]) begin
+        int window = 31 - m;
+
+        // Map the window, whose sweep empties the cache, and cache 256 lines and 16 lines for the hits
+        map_case_window(window, m, 0, 1 << 20);
+        note($sformatf("%s mode: load 272 lines, then load them again as hits", modes[m]));
+        foreach (cached[i]) void'(load(window, cached[i]));
+        foreach (hits[i]) void'(load(window, hits[i]));
+        wait_quiet("272 lines");
+        read_back($sformatf("%s mode, 256 lines", modes[m]), window, cached, 1);
+        read_back($sformatf("%s mode, 16 lines for the hits", modes[m]), window, hits, 1);
+
+        // Measure whole-line stores to the 256 cached lines in turn
+        line_stream(window, cached, WHOLE_LINE, rate);
+        judge_rate($sformatf("%s mode, whole-line stores to 256 cached lines in turn", modes[m]), rate);
+
+        // Measure part-line stores to the cached lines, alone and with a hit between every two. Each entry
+        // takes one store and closes on its timeout of 16 cycles, so every store leaves as a put of its own.
+        note($sformatf("%s mode: part-line stores to the 256 lines, STORE_CTRL timeout 16 and threshold 127", modes[m]));
+        set_store_ctrl(16, 127);
+        line_stream(window, cached, PART_LINE, rate);
+        judge_rate($sformatf("%s mode, part-line stores to 256 cached lines in turn", modes[m]), rate);
+        line_stream(window, cached, PART_LINE, rate, hits);
+        judge_rate($sformatf("%s mode, part-line stores to 256 cached lines and hits", modes[m]), rate);
+        set_store_ctrl(200, 127);
+        if (m == 1) read_back("update mode, 256 stored lines", window, cached, 1);
+
+        // Measure whole-line stores to fresh lines, alone and with a hit between every two
+        if (m == 1) begin
+          store_stream(window, 0, rate);
+          judge_rate("update mode, whole-line stores to fresh lines", rate);
+          store_stream(window, 1, rate);
+          judge_rate("update mode, whole-line stores to fresh lines and hits", rate);
+        end
+
+        // Measure stores to 8 lines in turn, whose entries close on the timeout
+        line_stream(window, turns, OPEN_CHUNK, rate);
+        judge_rate($sformatf("%s mode, stores to 8 lines in turn without chunk 7 whole", modes[m]), rate);
+        read_back($sformatf("%s mode, 256 lines after the streams", modes[m]), window, cached, m == 1);
+      end
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
+
+    // Schedule of requests by cycle; a request planned for a taken cycle moves to the next free one
+    planned_t plan[longint];
+
+    function void plan_request(longint at, bit write, longint offset, mask_t be = '1);
+      planned_t request;
+      if (at < 0) at = 0;
+      while (plan.exists(at)) at++;
+      request.write = write;
+      request.offset = offset;
+      request.be = be;
+      plan[at] = request;
+    endfunction
+
+    // Offer the schedule from the given cycle on and wait for the loads
+    task run_plan(string what, int window, longint base);
+      longint stores = 0;
+      longint at;
+      if (plan.first(at))
+        do begin
+          if (plan[at].write) begin
+            void'(store(window, plan[at].offset, plan[at].be, base + at));
+            stores++;
+          end
+          else void'(load(window, plan[at].offset, base + at));
+        end while (plan.next(at));
+      note($sformatf("%s: %0d requests over %0d cycles, %0d of them stores", what, plan.size(), at + 1, stores));
+      plan.delete();
+      wait_quiet(what, 30000);
+    endtask
+
+    // Any byte enables short of the whole line, or a whole line one time in three
+    function mask_t part_enables();
+      mask_t be = random_be();
+      if (be == '1) be[random_below(64)] = 1'b0;
+      return be;
+    endfunction
+
+    function mask_t mixed_enables();
+      return random_below(3) == 0 ? '1 : part_enables();
+    endfunction
+
+    // Update-mode stores to cached lines while fills of other lines of their sets take ways. Six sets hold eight
+    // lines each, so that fills evict, and loads of two lines kept alone in their sets hit the bank of a set to
+    // hold back the reads of part-line updates. The phases alternate: random stores, each behind a load of its
+    // line and followed by loads of other lines of its set, and sets whose four ways are stored in turn while
+    // the fill of a fifth line arrives. A remap empties the cache before each phase of the second kind, so that
+    // four loads one at a time fill the four ways.
+    task test_update_evictions();
+      localparam int WINDOW = 40;
+      localparam int LINES = 8;
+      int places[6] = '{4, 8, 5, 9, 6, 7};
+      int delays[5][2] = '{'{2, 10}, '{8, 24}, '{16, 16}, '{4, 60}, '{20, 100}};
+      int fixed[4] = '{2, 6, 12, 24};
+      int timeouts[5] = '{4, 8, 16, 40, 100};
+      int thresholds[3] = '{2, 6, 127};
+      longint lines[$];
+      longint hits[$];
+      longint puts = model.put_count;
+      longint fills = model.fill_count;
+      note("update-mode window, six sets of eight lines, twelve phases");
+      map_case_window(WINDOW, 1);
+      foreach (places[p]) for (int k = 0; k < LINES; k++) lines.push_back(places[p] + 128 * k);
+      for (int i = 12; i < 20; i++) hits.push_back(i);
+
+      for (int phase = 0; phase < 12; phase++) begin
+        bit keep = phase % 2 == 1;
+        int pick = random_below(5);
+        int low = keep ? fixed[pick % 4] : delays[pick][0];
+        int high = keep ? low : delays[pick][1];
+        int timeout = timeouts[random_below(keep ? 3 : 5)];
+        int threshold = keep ? 127 : thresholds[random_below(3)];
+        string what = $sformatf("phase %0d, %s", phase, keep ? "four ways of a set stored" : "stores among evictions");
+
+        // Empty the cache for the sets whose ways are stored, set the answer times and store timeout, and load
+        // the lines for the hits
+        wait_drained(what);
+        if (keep) map_case_window(WINDOW, 1);
+        set_store_ctrl(timeout, threshold);
+        network_delays(low, high);
+        note($sformatf("%s: answers after %0d to %0d cycles, STORE_CTRL timeout %0d and threshold %0d", what, low, high, timeout, threshold));
+        foreach (hits[i]) void'(load(WINDOW, hits[i]));
+        wait_quiet(what);
+
+        // Fill four ways of each set one at a time. Then, three times, store to the lines loaded so far in turn
+        // while loads hit the set's bank, load another line of the set, and later load all of them. In each round
+        // four of the stored lines are cached, one in each way. Answers take a fixed time in these phases, so that
+        // the new line's fill can be aimed at the puts, whose updates wait while the hits last.
+        if (keep)
+          foreach (places[p]) begin
+            int order[LINES];
+            longint t = random_below(200);
+            foreach (order[i]) order[i] = i;
+            for (int i = 0; i < LINES; i++) begin
+              int j = i + random_below(LINES - i);
+              int swap = order[i];
+              order[i] = order[j];
+              order[j] = swap;
+            end
+            for (int i = 0; i < 4; i++) begin
+              plan_request(t, 0, places[p] + 128 * order[i]);
+              t += high + 16;
+            end
+            for (int round = 0; round < 3; round++) begin
+              int burst = timeout + random_range(8, 40);
+              t += random_below(10);
+              for (int i = 0; i < 4 + round; i++) plan_request(t + i, 1, places[p] + 128 * order[i], random_below(4) == 0 ? '1 : part_enables());
+              for (int i = 0; i < burst; i++) plan_request(t + 4 + round + i, 0, hits[(places[p] % 4) + 4 * (i % 2)]);
+              plan_request(t + timeout - high + random_range(-8, burst - timeout), 0, places[p] + 128 * order[4 + round]);
+              t += burst + high + 20;
+
+              // Load the round's lines again once the updates and the fill have settled
+              for (int i = 0; i <= 4 + round; i++) plan_request(t + i, 0, places[p] + 128 * order[i]);
+              t += 25;
+            end
+          end
+
+        // Random episodes: a load of a line, a store to it while its get is live or once it is cached, loads of
+        // other lines of its set, now and then a second store to the line, and bursts of hits to one bank
+        else
+          for (int e = 0; e < 40; e++) begin
+            int p = random_below(6);
+            int k = random_below(LINES);
+            int count = random_range(1, 3);
+            int burst = random_range(4, 24);
+            longint t = 15 * e + random_below(15);
+            if (random_below(4) == 0) begin
+              for (int i = 0; i < burst; i++) plan_request(t + i, 0, hits[(places[p] % 4) + 4 * (i % 2)]);
+              continue;
+            end
+            if (random_below(4) != 0) begin
+              plan_request(t, 0, places[p] + 128 * k);
+              t += random_below(2) == 0 ? random_below(4) : high + random_below(20);
+            end
+            plan_request(t, 1, places[p] + 128 * k, mixed_enables());
+            t += random_below(timeout + 10);
+            for (int i = 0; i < count; i++) begin
+              plan_request(t, 0, places[p] + 128 * ((k + 1 + random_below(LINES - 1)) % LINES));
+              t += random_below(8);
+            end
+            if (random_below(3) == 0) plan_request(t + random_below(timeout + 10), 1, places[p] + 128 * k, mixed_enables());
+          end
+        run_plan(what, WINDOW, cycle + 4);
+      end
+
+      // Read every line back, which the model checks
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+      read_back("48 lines after the phases", WINDOW, lines, 0);
+      note($sformatf("%0d puts and %0d fills in all", model.put_count - puts, model.fill_count - fills));
     endtask
 
     // Invalidate mode: a load of a line 1 to 3 cycles behind a store that hits it, with loads of another
@@ -3625,9 +3984,12 @@ module stpw_tb;
         "backpressure": scenarios.test_backpressure();
         "counter_clear": scenarios.test_counter_clear();
         "fault_behind_entry": scenarios.test_fault_behind_entry();
+        "fault_fence": scenarios.test_fault_fence();
         "misses_among_hits": scenarios.test_misses_among_hits();
         "puts_among_hits": scenarios.test_puts_among_hits();
         "store_rate": scenarios.test_store_rate();
+        "update_store_rate": scenarios.test_update_store_rate();
+        "update_evictions": scenarios.test_update_evictions();
         "refetch_after_store": scenarios.test_refetch_after_store();
         "stream_reserve": scenarios.test_stream_reserve();
         "load_after_response": scenarios.test_load_after_response();
