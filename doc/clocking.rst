@@ -43,7 +43,7 @@ Every clock gate is an instance of the RTL, and the layout adds none. A gate cap
 - No enable starts at an input port other than scan_en and test_mode. The egress ports keep their ready inputs off the gates ("stpw specification", section Egress queues), and ``make check-gates`` fails if any data input port reaches an enable, after synthesis and after the clock tree.
 - A gate whose enable comes from far across the die clocks few registers. Each entry of the completion queue, whose push comes from the fill service in the middle of the die, is clocked by 18 gates of 29 bits, so that each gate sits one level above its registers.
 
-``make check-gates`` also lists each gate's worst enable slack. After the clock tree of r47 the tightest enable, at the put register's field gate, had +28.0 ps at SS, the banks' write gates +30.3 ps or more and the completion queue's slices +37.7 ps or more.
+``make check-gates`` also lists each gate's worst enable slack.
 
 Useful skew
 -----------

@@ -344,7 +344,7 @@ A core reset clears the store buffer, get tracker and stream trackers, the windo
 
 After the internal reset releases, a 32-cycle sweep invalidates every tag, and host_req_ready stays low until the sweep ends. A request in the first cycle that host_req_ready is high is served normally. From the release, for 4,096 cycles (the network's longest response time, from "stpw interface", section Network commands and responses), net_cmd_valid stays low and every response is accepted, dropped and counted, because it may answer a command issued before the reset. The drain counter is loaded by reset to keep its state known. Loads that miss during the drain allocate get entries whose gets wait in the get queue for the drain to end. The get queue holds four gets, so a further miss holds S2 until the drain ends. No prefetch is issued during the drain.
 
-The ring station takes no frame while the core is in reset, because the core holds its armed signal low (see Clock domain crossing). A ring write that the core has not taken when the core reset asserts is lost.
+The ring station takes no new frame while the core is in reset, because the core holds its armed signal low (see Clock domain crossing). A read answer that it already holds is still handed out, with the value read before the reset. A ring write that the core has not taken when the core reset asserts is lost.
 
 Ring reset
 ~~~~~~~~~~
