@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,refetch_after_store,update_evictions",
+      "+test=latency,refetch_after_store,update_evictions +seed=3",
       "+test=stores,store_rate,update_store_rate",
       "+test=misses,misses_among_hits",
       "+test=merge,puts_among_hits",

@@ -48,7 +48,7 @@ A control output that is unknown after reset fails the run. At the end of every 
 Runs
 ----
 
-Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs six of the tests at the end of the table behind another test: ``+test=latency,refetch_after_store``, ``+test=stores,store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits``, ``+test=protocol,fault_behind_entry`` and ``+test=ring_reset,stream_reserve``. ``+test=merge`` also runs the cases of ``+test=load_after_response`` after its own. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
+Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs nine of the tests at the end of the table behind another test: ``+test=latency,refetch_after_store,update_evictions +seed=3``, ``+test=stores,store_rate,update_store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits``, ``+test=protocol,fault_behind_entry,fault_fence`` and ``+test=ring_reset,stream_reserve``. ``+test=merge`` also runs the cases of ``+test=load_after_response`` after its own. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Each run is named by its plusargs. ``+test`` can name several tests separated by
    * - Run
      - Coverage
    * - ``+test=workload``
-     - Streaming loads offered every cycle to 3,000 consecutive lines of four windows, all missing, with gets answered after 14 to 20 cycles, then a stream of whole-line stores to fresh lines of an invalidate-mode window as in ``+test=store_rate``, followed by 256 stores. It measures the host request rate and the fill rate over 2,000 cycles and the store request rate over 800 cycles, and prints them as the figures host_req_per_cycle, fill_per_cycle and store_req_per_cycle.
+     - Streaming loads offered every cycle to 3,000 consecutive lines of four windows, all missing, with gets answered after 14 to 20 cycles, then streams of whole-line stores to fresh lines of an invalidate-mode and of an update-mode window as in ``+test=store_rate``, followed by 256 stores. It measures the host request rate and the fill rate over 2,000 cycles and each store request rate over 800 cycles, and prints them as the figures host_req_per_cycle, fill_per_cycle, store_req_per_cycle and update_store_req_per_cycle.
    * - ``+test=latency``
      - A load hit in each bank with nothing else in the block, which must complete exactly 7 cycles after it is taken, two pairs of loads that share a tag, and bursts of 1 to 4 hits, 0 to 3 cycles apart, whose requests must each be taken and completed once, 7 cycles apart.
    * - ``+test=stores``
@@ -84,11 +84,17 @@ Each run is named by its plusargs. ``+test`` can name several tests separated by
    * - ``+test=puts_among_hits``
      - An update-mode window with STORE_CTRL timeout 30 and answers after 20 cycles, once for each bank. Eight lines of the bank are cached, a store with byte enables 0xFF goes to one of them and a store with 0xFF00 to a line of the next bank, and then 400 loads of the eight lines follow one a cycle. Each store must leave as one put within 94 cycles of being taken (the timeout and a margin of 64, which covers the first put's update waiting up to 15 cycles to enter S0), and the updated line must then hit after 7 cycles.
    * - ``+test=store_rate``
-     - Whole-line stores to fresh lines offered one a cycle, with STORE_CTRL timeout 200, net_cmd_ready at 1 and every command answered after 16 cycles, in an invalidate-mode window, then with a load that hits between every two stores, and then both again in an update-mode window. Each stream offers 1,400 requests and counts those taken in 800 cycles from the 500th on, once the store entries have filled at any put rate of a third or less. The invalidate-mode stores must be taken at 0.99 a cycle or more. The three other rates are printed and not judged.
+     - Whole-line stores to fresh lines offered one a cycle, with STORE_CTRL timeout 200, net_cmd_ready at 1 and every command answered after 16 cycles, in an invalidate-mode window, then with a load that hits between every two stores, and then both again in an update-mode window. Each stream offers 1,400 requests and counts those taken in 800 cycles from the 500th on, once the store entries have filled at any put rate of a third or less. The invalidate-mode stores must be taken at 0.99 a cycle or more. The three other rates are printed here and judged in ``+test=update_store_rate``.
    * - ``+test=refetch_after_store``
      - An invalidate-mode window with STORE_CTRL timeout 16. For each bank, a cached line is stored to, and a load of it follows the store 1, 2 or 3 cycles later, with loads of cached lines of the next bank in the cycles between. The store hits and invalidates the line, so the load must fetch it again with exactly one get, and the store's bytes must be laid over the fetched line.
    * - ``+test=stream_reserve``
      - A window with prefetch depth 15 and STREAM_CTRL with prefetch on and a reserve of 32, which leaves no get entry to a stream. A miss starts a stream that is held back, the reserve is then set to 32, 48, 62 or 63, and eight more misses of the window follow 1 to 8 cycles apart, so that one of them meets the held stream's next try. No prefetch get may leave in any of the four rounds.
+   * - ``+test=update_store_rate``
+     - STORE_CTRL timeout 200 and threshold 127, net_cmd_ready at 1 and every command answered after 16 cycles, in an invalidate-mode and then an update-mode window. 256 lines are loaded and loaded again, which must all hit. Then come whole-line stores to the 256 cached lines in turn, each line stored again 256 cycles later, and with STORE_CTRL timeout 16 part-line stores (random byte enables, never all 64) to the same lines, alone and with a load that hits between every two stores. In the update-mode window whole-line stores to fresh lines follow, alone and with hits, and in both windows stores to 8 lines in turn that never write all of chunk 7, so that each entry closes on its timeout. Every stream offers 1,400 requests and must be taken at 0.99 a cycle or more, counted over 800 cycles from the 300th request, and each part-line store must leave as a put of its own. The cached lines are loaded back afterwards, and in the update-mode window they must still hit, so that the model judges the cached data.
+   * - ``+test=fault_fence``
+     - In each window mode, a load misses a line of a valid window and its get is answered 1,500 cycles after its transfer. A ring write of DESC_BASE and of that window's descriptor then starts a fence that waits for the get. About 90 cycles later a faulting load with other window bits goes in, and about 100 cycles later a load to REGION_BASE with bit 40 (or 63) flipped and the fenced window's bits. Both must complete with status 1 within 7 cycles of being offered, and the get must still be outstanding when the second is taken, or the case was not reached.
+   * - ``+test=update_evictions``
+     - An update-mode window, six sets with eight lines each and eight lines kept alone in their sets for hits. Twelve phases, drawn from the seed. Even phases run random episodes: a line is loaded, stored to (whole or part line) while its get is live or once it is cached, and other lines of its set are loaded so that fills evict ways, sometimes with a second store or a burst of hits to one bank, under varied network delays, timeouts of 4 to 100 and thresholds of 2, 6 and 127. Odd phases empty the cache by a remap, fill the four ways of a set one line at a time, and then three times store to those lines back to back while hits hold the bank and a new line of the set is fetched so that its fill lands among the puts. All 48 lines are loaded back at the end, and the model judges every load and the remote memory.
    * - ``+test=load_after_response``
      - An invalidate-mode and an update-mode window in turn, with STORE_CTRL timeout 16 and answers after 20 cycles. A line's get is held, and then the get of a second line with 24 loads waiting on it. The second line is answered first and the line 6 cycles later, so that the line's response waits undecoded in the block while the 24 loads are answered. A load of the line taken 0 to 3 cycles after the port takes that response is followed by a store to the line in the next cycle, and the load must not return the store's bytes. The load must be taken at exactly that cycle and the store before the last of the 24 loads completes, or the case was not reached. Held gets of 31 down to 0 other lines come before the line's get, so that the 32 trials place it on each of the 32 get entries, and every entry must be reached.
 
@@ -314,6 +320,13 @@ Release 2.0
 -----------
 
 Each mend of the RTL defects of 1.2 has a test of its own, written from the defect's report and the documents: fault_behind_entry, misses_among_hits, puts_among_hits, store_rate, refetch_after_store and stream_reserve (see the table of runs). Each was seen to fail on the 1.2 RTL with the sources of 1.1 (commit e371ac2), in exactly those six runs of sign-off's bench check: the faulting load completed after 317 cycles or never, a miss among hits after 308, the second put 409 cycles after its store, whole-line stores were taken at 0.333 per cycle, loads one and two cycles behind an invalidating store hit the old line, and reserve 63 let 3 prefetch gets out. On the mended RTL every run passes, and the workload prints FIGURE store_req_per_cycle 1 against the goal of 0.99. The update-mode store rate (0.50) and the rates with hits between the stores are printed by store_rate and not judged.
+
+Release 2.1
+-----------
+
+The mends of release 2.1 have three tests of their own, written from the defect's report and the documents: update_store_rate, fault_fence and update_evictions (see the table of runs). On the RTL of 2.0 (commit fafbf33) update_store_rate read 0.146 requests per cycle for whole-line stores to cached lines, 0.500 for whole-line stores to fresh lines and 0.669 with hits between them, 0.961 for stores to 8 lines that close on their timeout, and 0.146 and 0.209 for part-line stores to cached lines without and with hits, and fault_fence's load outside the region completed 1,350 cycles after it was offered. update_evictions passes on both RTLs. On the RTL of 2.1 every stream reads 1.000, the load completes in 7 cycles, and the workload prints FIGURE update_store_req_per_cycle 1 against the goal of 0.99. These figures come from simulator runs of the bench (``make bench-run``).
+
+update_evictions aims at the races between a fill and an update that knows its way. A probe outside the project counted them in sign-off's run ``+test=latency,refetch_after_store,update_evictions +seed=3`` on the RTL of 2.1: 96 cycles in which a fill waited with all four ways of its set kept, 36 fills steered off their first way (20 of them by a put slot), 179 fills into a way that a store entry had recorded, one edge at which a fill and a store's mark of the same way met, 105 whole-line and 352 part-line updates from put slots, 72 part-line reads repeated, and 65 updates through the pipeline. With seed 1 the run reached no cycle in which all four ways were kept, which is why the run names seed 3. The bench itself does not see these events, so a later RTL change could stop reaching them without a failure. Copies of the RTL with one fault each (a recorded way never cleared by a fill, fills that ignore the put slots, a fill that does not wait while every way is kept, and a fill and a mark at one edge that leave the way recorded) each failed that run with data mismatches.
 
 The layout checks of 1.2 apply to the layout with its spares under their new names (spares-equiv, spares-scan-shift, spares-reset-x, spares-check-spares). CI also times the flow's final layout and the layout with its spares on extracted wires in both modes (check-slack, spares-check-slack) and fails on negative slack that signoff/pending does not list. tests/check_slack_test.sh gives it eight bad inputs, among them a routed hold miss that only a pending row of the estimate behind the clock tree names, which must still fail.
 
