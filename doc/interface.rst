@@ -233,7 +233,7 @@ Throughput
 
 With four banks the block takes one host request every cycle and installs one returning fill every cycle, as long as the network answers and takes commands at that rate and host_cpl_ready stays 1. With two banks the fill rate is at least half of that.
 
-Stores are taken at the same rate, since the block can send one put every cycle. In an update-mode window each put also updates the cache through the block's request pipeline, which takes one request or update per cycle. Whole-line stores to distinct lines of an update-mode window are therefore taken at 0.5 per cycle at most, and at two requests in three at most when every second request is a load.
+Stores are taken at the same rate in both window modes, since the block can send one put every cycle. In an update-mode window a put updates a cached line beside the block's request pipeline. Only a put whose line was still being fetched when its stores arrived updates the line through the pipeline, one at a time, in a cycle that a host request would otherwise take.
 
 Hits and misses that meet share the cycles. A hit can complete a few cycles later than the 7 cycles of Load-hit latency while a returning line is written into its cache bank or while loads that waited on a get are answered. While the host sends a request every cycle and host_cpl_ready stays 1, every load still completes within a bounded time after its get's response is taken.
 
