@@ -76,7 +76,7 @@ Units
      - 32 sequential stream trackers, assigned to windows
      - Flops
    * - stpw_rsp_merge
-     - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port, four put slots and the cache updates written from them, queue and write-back register of the updates that look their line up
+     - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port, four put slots and the update line register of their cache updates, queue and write-back register of the updates that look their line up
      - Flops
    * - stpw_net_if
      - Network ingress registers and 3-slot response queue, egress registers and one held command, command arbiter for puts and gets, post-reset drain counter
@@ -254,7 +254,7 @@ In an invalidate-mode window, a store that hits the cache clears the valid bit o
 In an update-mode window the cache is updated once for each put, not for each store. Each store marks its entry from S3 with what its lookup found: whether the line was in the cache or in a live get entry, and the way in which it hit. The last store's hit decides the way, and a fill that writes that way clears it. At the grant the put takes one of three paths:
 
 - No store of the entry found the line cached or fetched. The put owes no update, because a fill of the line while the entry is live lays the entry's bytes over it, and a get issued after the acknowledgment reads the put.
-- The way is known. The put's slot updates the line beside the pipeline. A whole line goes from the slot to the bank's write register as it is. For a part line the slot reads the way in a cycle in which S2 may not read that bank and the bank's held write does not go first, and two cycles later it lays the put's bytes over the line read and sends the result to the write register. If the register cannot take the line in that cycle, the slot reads it again. The slot stays in use until its line has gone to the bank. A fill that takes the way at the edge of the grant has evicted the line, and the put owes no update.
+- The way is known. The put's slot updates the line beside the pipeline. For a part line the slot reads the way in a cycle in which S2 may not read that bank and the bank's held write does not go first, and two cycles later it lays the put's bytes over the line read. A whole line needs no read. The result goes into the update line register of stpw_rsp_merge, which waits for the write line, and the slot is then free. If that register is still full, the slot reads the line again. A fill that takes the way at the edge of the grant has evicted the line, and the put owes no update.
 - The line was found only in a live get. When the command arbiter takes the put, its entry and line join the 4-place queue of updates in stpw_rsp_merge. Such a put is granted only while the queue has a place for it, which the put keeps from its grant. The update at the head of the queue enters S0 (see Pipeline) and follows the hit path. If the line is present, its bank reads it, and the line goes into the write-back register of stpw_rsp_merge at S4. In the next cycle the put's bytes are read again from the entry through the store-data read port and laid over the line, and the merged line goes to the bank's write register.
 
 Each write register records the store entry of the update that it holds (see Bank writes). The entry is not freed until the macros have taken the update or the update has missed. A load that reads the line before then still lays the put's bytes over the old line, because the entry is live.
@@ -282,14 +282,14 @@ Each entry also has a flag that is set at the edge at which net_rsp takes its ge
 
 Responses wait in the 3-slot response queue of stpw_net_if and are served one at a time in arrival order. When the queue is full, net_rsp_ready falls. When a get response is served, stpw_rsp_merge lays the bytes of the pending store entries for the line over it, the issued entry first and the open one above it. The merged line is installed in its bank and goes to the completion queue once for each waiting load, one load in each cycle in which S5 pushes no completion and the queue has room. A waiting load that has been kept out for four cycles is starved. S2 then starts no completion until the load is pushed, and the completions already in S3 to S5 leave within three cycles. While host_cpl_ready stays high, each waiting load is therefore pushed within eight cycles of the one before it, whatever the host sends. A response with net_rsp_err set is not installed, and its waiting loads complete with the error status.
 
-A fill writes the way chosen at the miss and reads no tags. It takes another way only if a lookup in S2 hit that way or an update will write it, and it waits while all four ways of its set are kept so. A line is still never held in two ways, because its get entry stays live until the install is settled, and a lookup that could miss the line meanwhile returns to S0 or replays (rules 4 and 5). A fill loads its bank's write register in a cycle in which no update from the pipeline loads one, because all banks share one write line. The put slots' updates take the line only in a cycle that no fill or other update uses, a part line ahead of a whole line. It also waits during a tag sweep, while an invalidation is written to its bank, and for one cycle at most while its bank's write register holds a line that a hit in S2 keeps there. There is no fill queue per bank. A fill that waits holds the response queue, and the responses behind it wait in their slots.
+A fill writes the way chosen at the miss and reads no tags. It takes another way only if a lookup in S2 hit that way or an update will write it, and it waits while all four ways of its set are kept so. A line is still never held in two ways, because its get entry stays live until the install is settled, and a lookup that could miss the line meanwhile returns to S0 or replays (rules 4 and 5). A fill loads its bank's write register in a cycle in which no update from the pipeline loads one, because all banks share one write line. The update line register of the put slots takes the write line only in a cycle in which neither a fill nor an update from the pipeline wants it. Which of them takes the line depends on who wants it, not on whether the bank's register can take it in that cycle, so the choice stays off the timing of S2. It also waits during a tag sweep, while an invalidation is written to its bank, and for one cycle at most while its bank's write register holds a line that a hit in S2 keeps there. There is no fill queue per bank. A fill that waits holds the response queue, and the responses behind it wait in their slots.
 
 Bank writes
 ~~~~~~~~~~~
 
 The write line runs from stpw_rsp_merge to a write register in each bank at its channel mouth. A fill or an update loads the register of its bank with the line, the word address and the enables of the macro pair, and the macros are written from the register. Their write pins therefore see only the wire from the register, and the decision to load it depends on no compare made in the same cycle.
 
-A hit read goes to the macros ahead of the held write, so a write in a cycle without a hit costs a hit no latency. A put slot's read of a part line's way counts as a hit read here. A write that a hit has kept back goes first in the next cycle. The bank sets its write-first flag at that edge, the macros take no read in that cycle, and a load or update in S2 that may read the bank waits one cycle. No write therefore waits behind more than one hit. The register takes a new line when it is empty, when no request in S2 hits the bank and could read it, or when its write goes first, because then the held write leaves at the same edge. It is closed to a new line for one cycle at most, so a waiting fill or update from the pipeline loads it within two cycles. A fill writes its tag at the edge at which it loads the register, one or more cycles before its data reaches the macros. A lookup of that set in S1 therefore returns to S0 while the fill waits in the register, so that no hit reads the macros before the data is there. An update changes no tag. It counts as done only when the macros take it, and until then its store entry stays live and every load lays the entry's bytes over the old line.
+A hit read goes to the macros ahead of the held write, so a write in a cycle without a hit costs a hit no latency. A put slot's read of a part line's way counts as a hit read here, and while a slot waits to read a bank, that bank's register takes a new line only when it is empty or its write goes first. A write that a hit has kept back goes first in the next cycle. The bank sets its write-first flag at that edge, the macros take no read in that cycle, and a load or update in S2 that may read the bank waits one cycle. No write therefore waits behind more than one hit. The register takes a new line when it is empty, when no request in S2 hits the bank and could read it, or when its write goes first, because then the held write leaves at the same edge. It is closed to a new line for one cycle at most, so a waiting fill or update from the pipeline loads it within two cycles. A fill writes its tag at the edge at which it loads the register, one or more cycles before its data reaches the macros. A lookup of that set in S1 therefore returns to S0 while the fill waits in the register, so that no hit reads the macros before the data is there. An update changes no tag. It counts as done only when the macros take it, and until then its store entry stays live and every load lays the entry's bytes over the old line.
 
 The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges, put issue and the write-back of an update from the pipeline that hit. Its arbiter is in stpw_rsp_merge. That update's read goes first, because one such update at a time is in flight. The put slots' updates use the bytes that the slot read at put issue. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. A store writes its entry at the end of S1. No read for a load or fill is granted while a store to its line is in S1, and put issue skips an entry that a store in S1, S2 or S3 targets, since S3 still writes the entry's node and address or marks its cache state, because the register file's output is undefined when a read and a write meet. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
 
@@ -313,7 +313,7 @@ The store buffer, get tracker and banks follow these rules. Each rule is followe
 
 4. A get entry is live from allocation until its install is settled (installed or cancelled) and every load waiting on it has been handed to the completion queue. Once net_rsp has taken the get's response, no load joins the entry. A load that matched it in S1 and finds its response taken in S2 returns to S0 as a replay and looks up again, until the entry is no longer live. A store in S2 that matches an entry that is merged but not yet installed cancels the install. The get is no longer outstanding once its response is taken ("stpw interface", section Outcomes where requests meet), and a load taken after that must not see a later store, which the fill would lay over the line for every load that joined. The merged line lacks the stores taken after the merge, so a later load must see such a store through a fresh lookup, and the line must not be installed without it.
 
-5. A fill never takes the way that a lookup in S2 hit or that a pending update will write, including an update held in the bank's write register or owed by a put slot, and it waits while all four ways of its set are kept. A request whose tag read falls on the same edge as a tag write to the same word, that is in S1 while a fill waits to install in its set, or whose set has a fill in the bank's write register, returns to S0 and reads the tags again. A lookup must read the data of the line whose tag it matched, and the register file's output is undefined when a read and a write meet on one word.
+5. A fill never takes the way that a lookup in S2 hit or that a pending update will write, including an update held in the bank's write register, owed by a put slot or waiting in the update line register, and it waits while all four ways of its set are kept. A request whose tag read falls on the same edge as a tag write to the same word, that is in S1 while a fill waits to install in its set, or whose set has a fill in the bank's write register, returns to S0 and reads the tags again. A lookup must read the data of the line whose tag it matched, and the register file's output is undefined when a read and a write meet on one word.
 
 6. A fill whose get was issued before a tag sweep is returned to its waiting loads but not installed. A stream stops at its window's size, and a descriptor write stops the window's streams before it waits for the window's gets (see Descriptor writes). A line fetched under an old mapping, or from outside its window, must never enter the cache.
 

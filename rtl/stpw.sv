@@ -294,17 +294,14 @@ module stpw
   logic                  sb_mark_hit;
   logic [1:0]            sb_mark_way;
   logic [1:0]            sb_put_way;
-  logic                  direct_request;
-  logic [6:0]            direct_place;
-  logic [1:0]            direct_way;
-  logic [SB_INDEX_W-1:0] direct_entry;
-  logic                  direct_go;
-  logic [3:0]            guard_valid;
-  logic [3:0][6:0]       guard_place;
-  logic [3:0][1:0]       guard_way;
+  logic [1:0]            write_pick;
+  logic [4:0]            guard_valid;
+  logic [4:0][6:0]       guard_place;
+  logic [4:0][1:0]       guard_way;
   logic                  sb_put_known;
   logic                  sb_put_full;
   logic [BANKS-1:0]      bank_read_free;
+  logic [BANKS-1:0]      side_wanted;
   logic                  side_read;
   logic [6:0]            side_place;
   logic [1:0]            side_way;
@@ -718,6 +715,7 @@ module stpw
     .s4_update_bank      (s4_update_bank),
     .bank_lines          (bank_lines),
     .update_write        (update_write),
+    .write_pick          (write_pick),
     .update_write_entry  (update_write_entry),
     .update_merged       (update_merged),
     .cpl_push            (cpl_push),
@@ -747,6 +745,7 @@ module stpw
     .update_entry        (update_entry),
     .update_injected     (update_injected),
     .bank_read_free      (bank_read_free),
+    .side_wanted         (side_wanted),
     .side_read           (side_read),
     .side_place          (side_place),
     .side_way            (side_way),
@@ -755,11 +754,6 @@ module stpw
     .merge_way           (merge_way),
     .merge_entry         (merge_entry),
     .merge_go            (merge_go),
-    .direct_request      (direct_request),
-    .direct_place        (direct_place),
-    .direct_way          (direct_way),
-    .direct_entry        (direct_entry),
-    .direct_go           (direct_go),
     .guard_valid         (guard_valid),
     .guard_place         (guard_place),
     .guard_way           (guard_way),
@@ -945,6 +939,7 @@ module stpw
     .update_merged         (update_merged),
     .update_done           (update_done),
     .bank_read_free        (bank_read_free),
+    .side_wanted           (side_wanted),
     .side_read             (side_read),
     .side_place            (side_place),
     .side_way              (side_way),
@@ -953,11 +948,7 @@ module stpw
     .merge_way             (merge_way),
     .merge_entry           (merge_entry),
     .merge_go              (merge_go),
-    .direct_request        (direct_request),
-    .direct_place          (direct_place),
-    .direct_way            (direct_way),
-    .direct_entry          (direct_entry),
-    .direct_go             (direct_go),
+    .write_pick            (write_pick),
     .guard_valid           (guard_valid),
     .guard_place           (guard_place),
     .guard_way             (guard_way),

@@ -167,6 +167,7 @@ module stpw_req_pipe
 
   // Updates of a known way from the put slots
   output logic [BANKS-1:0]      bank_read_free,
+  input  logic [BANKS-1:0]      side_wanted,
   input  logic                  side_read,
   input  logic [6:0]            side_place,
   input  logic [1:0]            side_way,
@@ -175,14 +176,10 @@ module stpw_req_pipe
   input  logic [1:0]            merge_way,
   input  logic [SB_INDEX_W-1:0] merge_entry,
   output logic                  merge_go,
-  input  logic                  direct_request,
-  input  logic [6:0]            direct_place,
-  input  logic [1:0]            direct_way,
-  input  logic [SB_INDEX_W-1:0] direct_entry,
-  output logic                  direct_go,
-  input  logic [3:0]            guard_valid,
-  input  logic [3:0][6:0]       guard_place,
-  input  logic [3:0][1:0]       guard_way,
+  input  logic [4:0]            guard_valid,
+  input  logic [4:0][6:0]       guard_place,
+  input  logic [4:0][1:0]       guard_way,
+  output logic [1:0]            write_pick,
 
   // Fill install
   input  logic                  fill_request,
@@ -366,8 +363,9 @@ module stpw_req_pipe
   logic                  s2_update_miss;
   logic [SB_INDEX_W-1:0] s2_update_entry_q;
   logic [SB_INDEX_W-1:0] writeback_entry_q;
-  logic [BANK_W-1:0]     direct_bank;
-  logic [BANK_SET_W-1:0] direct_set;
+  logic                  writeback_wants;
+  logic                  fill_wants;
+  logic [3:0]            fill_kept;
   logic [BANKS-1:0][SB_INDEX_W-1:0] write_entry_q;
 
   // Fill install
@@ -839,7 +837,7 @@ module stpw_req_pipe
   for (genvar b = 0; b < BANKS; b++) begin : gen_write_ready
     assign s2_may_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && s2_hit
                          && (s2_load && !s2_fault || s2_source_q == SOURCE_UPDATE);
-    assign bank_write_ready[b] = !bank_write_pending[b] || !s2_may_read[b] && !bank_update_read[b] || bank_write_first[b];
+    assign bank_write_ready[b] = !bank_write_pending[b] || !s2_may_read[b] && !side_wanted[b] || bank_write_first[b];
     assign update_written[b] = bank_write_pending[b] && !bank_write_fill[b] && !bank_read[b] && !bank_update_read[b];
   end
 
@@ -866,24 +864,22 @@ module stpw_req_pipe
     end
   end
 
-  // Send the line to the write register once the put's bytes are laid over it. The updates from the
-  // put slots take the write line in a cycle that no update through the pipeline or fill uses, a
-  // part line first, since its read of the line is good for this cycle only.
-  assign writeback_go = writeback_q && update_merged && bank_write_ready[writeback_bank_q];
+  // The write line serves in turn of priority whoever wants it: the update through the pipeline once
+  // the put's bytes are laid over its line, a fill, then the merged line of a put slot. The choice
+  // waits on no bank's readiness, which then only decides whether the chosen line loads.
+  assign writeback_wants = writeback_q && update_merged;
+  assign writeback_go = writeback_wants && bank_write_ready[writeback_bank_q];
   assign update_write_entry = writeback_entry_q;
   assign merge_bank = merge_place[BANK_W-1:0];
-  assign merge_go = merge_request && !writeback_go && !fill_go && bank_write_ready[merge_bank];
-  assign direct_bank = direct_place[BANK_W-1:0];
-  assign direct_set = direct_place[6:BANK_W];
-  assign direct_go = direct_request && !writeback_go && !fill_go && !merge_go && bank_write_ready[direct_bank];
+  assign merge_go = merge_request && !writeback_wants && !fill_wants && bank_write_ready[merge_bank];
+  assign write_pick = writeback_wants ? 2'd0 : fill_wants ? 2'd1 : 2'd2;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_update
-    assign bank_update[b] = writeback_go && writeback_bank_q == BANK_W'(b) || merge_go && merge_bank == BANK_W'(b)
-                         || direct_go && direct_bank == BANK_W'(b);
+    assign bank_update[b] = writeback_go && writeback_bank_q == BANK_W'(b) || merge_go && merge_bank == BANK_W'(b);
   end
 
-  assign bank_update_set = writeback_go ? writeback_set_q : merge_go ? merge_place[6:BANK_W] : direct_set;
-  assign bank_update_way = writeback_go ? writeback_way_q : merge_go ? merge_way : direct_way;
+  assign bank_update_set = writeback_go ? writeback_set_q : merge_place[6:BANK_W];
+  assign bank_update_way = writeback_go ? writeback_way_q : merge_way;
 
   // Entry of the update in each write register. An update is done when the macros take it, and a
   // miss in S2 ends it at once. The entry stays live until then, so a load before the write lays
@@ -891,7 +887,7 @@ module stpw_req_pipe
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (bank_update[b]) begin
-        write_entry_q[b] <= writeback_go ? writeback_entry_q : merge_go ? merge_entry : direct_entry;
+        write_entry_q[b] <= writeback_go ? writeback_entry_q : merge_entry;
       end
     end
   end
@@ -930,26 +926,27 @@ module stpw_req_pipe
 
   // Fill install: wait for the data port, and never take a way that a lookup or update still uses
   always_comb begin
-    fill_protected = '0;
-    if (s2_valid_q && s2_bank == fill_bank && s2_set == fill_set && s2_hit && !s2_fault) begin
-      fill_protected[s2_hit_way] = 1'b1;
-    end
+    fill_kept = '0;
     if (s3_update_q && u3_bank_q == fill_bank && u3_set_q == fill_set) begin
-      fill_protected[u3_way_q] = 1'b1;
+      fill_kept[u3_way_q] = 1'b1;
     end
     if (s4_update_q && u4_bank_q == fill_bank && u4_set_q == fill_set) begin
-      fill_protected[u4_way_q] = 1'b1;
+      fill_kept[u4_way_q] = 1'b1;
     end
     if (writeback_q && writeback_bank_q == fill_bank && writeback_set_q == fill_set) begin
-      fill_protected[writeback_way_q] = 1'b1;
+      fill_kept[writeback_way_q] = 1'b1;
     end
     if (bank_write_pending[fill_bank] && !bank_write_fill[fill_bank] && bank_write_set[fill_bank] == fill_set) begin
-      fill_protected[bank_write_way[fill_bank]] = 1'b1;
+      fill_kept[bank_write_way[fill_bank]] = 1'b1;
     end
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       if (guard_valid[k] && guard_place[k] == {fill_set, fill_bank}) begin
-        fill_protected[guard_way[k]] = 1'b1;
+        fill_kept[guard_way[k]] = 1'b1;
       end
+    end
+    fill_protected = fill_kept;
+    if (s2_valid_q && s2_bank == fill_bank && s2_set == fill_set && s2_hit && !s2_fault) begin
+      fill_protected[s2_hit_way] = 1'b1;
     end
     fill_way_final = fill_way;
     if (fill_protected[fill_way]) begin
@@ -961,9 +958,10 @@ module stpw_req_pipe
     end
   end
 
-  // A fill waits while every way of its set is kept for a lookup or an update
-  assign fill_go = fill_request && !sweep_active && !writeback_go && bank_write_ready[fill_bank] && !(&fill_protected)
-                && !(s3_invalidate_q && s3_bank_q == fill_bank);
+  // A fill waits while every way of its set is kept for a lookup or an update. It wants the write
+  // line unless updates keep every way, since a lookup in S2 moves on by itself.
+  assign fill_wants = fill_request && !sweep_active && !(&fill_kept) && !(s3_invalidate_q && s3_bank_q == fill_bank);
+  assign fill_go = fill_wants && !writeback_wants && bank_write_ready[fill_bank] && !(&fill_protected);
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_fill
     assign bank_fill[b] = fill_go && fill_bank == BANK_W'(b);
@@ -1005,14 +1003,14 @@ module stpw_req_pipe
         else $error("S2 get entry state out of step");
       assert (!(s2_valid_q && s2_source_q == SOURCE_UPDATE && update_busy))
         else $error("update in S2 while the one before it is merged");
-      assert (!(direct_go && (writeback_go || fill_go)))
-        else $error("whole-line update meets another write on the write line");
       assert (!(|(bank_read & bank_update_read)))
         else $error("update read and hit read in one bank at one edge");
       assert (!(fill_go && fill_protected[fill_way_final]))
         else $error("fill took a way kept for a lookup or an update");
       assert (!(merge_go && (writeback_go || fill_go)))
-        else $error("part-line update meets another write on the write line");
+        else $error("slot update meets another write on the write line");
+      assert (!(|(bank_update_read & ~side_wanted)))
+        else $error("update read in a bank that no slot asked for");
       assert (!(s2_valid_q && s2_reads_bank && s2_write_wait_q != bank_write_first[s2_bank]))
         else $error("S2 copy of the bank's write-first flag out of step");
       assert (!(sb_write && !sb_entry_open[sb_write_index]))

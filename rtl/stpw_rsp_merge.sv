@@ -33,6 +33,7 @@ module stpw_rsp_merge
   input  logic [BANK_W-1:0]     s4_update_bank,
   input  logic [BANKS-1:0][511:0] bank_lines,
   input  logic                  update_write,
+  input  logic [1:0]            write_pick,
   input  logic [SB_INDEX_W-1:0] update_write_entry,
   output logic                  update_merged,
 
@@ -68,6 +69,7 @@ module stpw_rsp_merge
 
   // Updates of a known way, written from the put slots
   input  logic [BANKS-1:0]      bank_read_free,
+  output logic [BANKS-1:0]      side_wanted,
   output logic                  side_read,
   output logic [6:0]            side_place,
   output logic [1:0]            side_way,
@@ -76,16 +78,11 @@ module stpw_rsp_merge
   output logic [1:0]            merge_way,
   output logic [SB_INDEX_W-1:0] merge_entry,
   input  logic                  merge_go,
-  output logic                  direct_request,
-  output logic [6:0]            direct_place,
-  output logic [1:0]            direct_way,
-  output logic [SB_INDEX_W-1:0] direct_entry,
-  input  logic                  direct_go,
 
-  // Ways that a slot will write, which no fill may take
-  output logic [3:0]            guard_valid,
-  output logic [3:0][6:0]       guard_place,
-  output logic [3:0][1:0]       guard_way,
+  // Ways that a slot or the merged line will write, which no fill may take
+  output logic [4:0]            guard_valid,
+  output logic [4:0][6:0]       guard_place,
+  output logic [4:0][1:0]       guard_way,
 
   // Responses
   input  logic                  drain_active,
@@ -185,10 +182,18 @@ module stpw_rsp_merge
   logic [PUT_SLOTS-1:0][511:0]          slot_data;
   logic [PUT_SLOTS-1:0]                 owed_q;
   logic [PUT_SLOTS-1:0]                 reading_q;
-  logic [PUT_SLOTS-1:0]                 direct_ready;
+  logic [PUT_SLOTS-1:0]                 slot_full;
   logic [PUT_SLOTS-1:0]                 side_ready;
   logic [PUT_SLOTS-1:0]                 slot_busy;
   logic [1:0]   side_slot;
+  logic         side_go;
+  logic         m5_capture;
+  logic         m5_clk;
+  logic         m5_valid_q;
+  logic [6:0]   m5_place_q;
+  logic [1:0]   m5_way_q;
+  logic [SB_INDEX_W-1:0] m5_entry_q;
+  logic [511:0] m5_line_q;
   logic         put_evicted;
   logic         m3_valid_q;
   logic [1:0]   m3_slot_q;
@@ -199,7 +204,6 @@ module stpw_rsp_merge
   logic [1:0]   grant_slot_q;
   logic [1:0]   head_slot_q;
   logic [1:0]   read_slot_q;
-  logic [1:0]   direct_slot;
   logic         put_room;
 
   // Updates waiting for the pipeline, from the put's transfer to its injection
@@ -434,8 +438,8 @@ module stpw_rsp_merge
     assign slot_data[k] = data_q;
     assign slot_busy[k] = slot_valid_q[k] || owed_q[k] || put_read_q && read_slot_q == 2'(k);
     assign bank_free = bank_read_free[line_q[BANK_W-1:0]];
-    assign direct_ready[k] = owed_q[k] && full_q && !(put_read_q && read_slot_q == 2'(k));
-    assign side_ready[k] = owed_q[k] && !full_q && !reading_q[k] && bank_free;
+    assign slot_full[k] = full_q;
+    assign side_ready[k] = owed_q[k] && !reading_q[k] && (full_q || bank_free);
     assign guard_valid[k] = owed_q[k];
     assign guard_place[k] = line_q[6:0];
     assign guard_way[k] = way_q;
@@ -451,6 +455,7 @@ module stpw_rsp_merge
       read_slot_q <= '0;
       m3_valid_q <= 1'b0;
       m4_valid_q <= 1'b0;
+      m5_valid_q <= 1'b0;
     end
     else begin
       for (int k = 0; k < PUT_SLOTS; k++) begin
@@ -463,10 +468,10 @@ module stpw_rsp_merge
         if (put_grant && grant_slot_q == 2'(k)) begin
           owed_q[k] <= put_known && !put_evicted;
         end
-        else if (direct_go && direct_slot == 2'(k) || merge_go && m4_slot_q == 2'(k)) begin
+        else if (m5_capture && m4_slot_q == 2'(k)) begin
           owed_q[k] <= 1'b0;
         end
-        if (side_read && side_slot == 2'(k)) begin
+        if (side_go && side_slot == 2'(k)) begin
           reading_q[k] <= 1'b1;
         end
         else if (m4_valid_q && m4_slot_q == 2'(k)) begin
@@ -480,8 +485,9 @@ module stpw_rsp_merge
       if (put_taken) begin
         head_slot_q <= head_slot_q + 2'd1;
       end
-      m3_valid_q <= side_read;
+      m3_valid_q <= side_go;
       m4_valid_q <= m3_valid_q;
+      m5_valid_q <= m5_capture || m5_valid_q && !merge_go;
     end
   end
 
@@ -493,17 +499,31 @@ module stpw_rsp_merge
   // A fill that takes the granted put's way at this edge evicts its line
   assign put_evicted = fill_go && put_line[6:0] == {fill_set, fill_bank} && put_way == install_way;
 
-  // Whole-line update of a ready slot; no two slots hold updates of one line
-  assign direct_slot = direct_ready[0] ? 2'd0 : direct_ready[1] ? 2'd1 : direct_ready[2] ? 2'd2 : 2'd3;
-  assign direct_request = |direct_ready;
-  assign direct_place = slot_line[direct_slot][6:0];
-  assign direct_way = slot_way[direct_slot];
-  assign direct_entry = slot_entry[direct_slot];
+  assign put_valid = slot_valid_q[head_slot_q];
+  assign put_entry = slot_entry[head_slot_q];
+  assign put_out_node = slot_node[head_slot_q];
+  assign put_out_remote = slot_remote[head_slot_q];
+  assign put_be = slot_be[head_slot_q];
+  assign put_data = slot_data[head_slot_q];
 
-  // Part-line update: read the way in a cycle in which S2 leaves its bank free, and two cycles
-  // later lay the put's bytes over the line. If the line cannot go to the bank then, it is read again.
+  // Update from a slot: read the way of a part line in a cycle in which S2 leaves its bank free,
+  // and two cycles later lay the put's bytes over the line read. A whole line goes the same way
+  // without the read. The merged line waits in a register of its own for the write line, so the
+  // slot is free at once; when that register stays full, the slot reads its line again.
+  // Banks that a part line waits to read, from registers alone, since a write register that such a read
+  // may keep back takes no new line
+  always_comb begin
+    side_wanted = '0;
+    for (int k = 0; k < PUT_SLOTS; k++) begin
+      if (owed_q[k] && !reading_q[k] && !slot_full[k]) begin
+        side_wanted[slot_line[k][BANK_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
   assign side_slot = side_ready[0] ? 2'd0 : side_ready[1] ? 2'd1 : side_ready[2] ? 2'd2 : 2'd3;
-  assign side_read = |side_ready;
+  assign side_go = |side_ready;
+  assign side_read = side_go && !slot_full[side_slot];
   assign side_place = slot_line[side_slot][6:0];
   assign side_way = slot_way[side_slot];
   assign m4_bank = slot_line[m4_slot_q][BANK_W-1:0];
@@ -512,17 +532,29 @@ module stpw_rsp_merge
     assign merged_line[8*b +: 8] = slot_be[m4_slot_q][b] ? slot_data[m4_slot_q][8*b +: 8] : bank_lines[m4_bank][8*b +: 8];
   end
 
-  assign merge_request = m4_valid_q;
-  assign merge_place = slot_line[m4_slot_q][6:0];
-  assign merge_way = slot_way[m4_slot_q];
-  assign merge_entry = slot_entry[m4_slot_q];
+  assign m5_capture = m4_valid_q && (!m5_valid_q || merge_go);
 
-  assign put_valid = slot_valid_q[head_slot_q];
-  assign put_entry = slot_entry[head_slot_q];
-  assign put_out_node = slot_node[head_slot_q];
-  assign put_out_remote = slot_remote[head_slot_q];
-  assign put_be = slot_be[head_slot_q];
-  assign put_data = slot_data[head_slot_q];
+  stpw_clock_gate u_m5_gate (
+    .clk         (clk),
+    .enable      (m5_capture),
+    .test_enable (scan_en),
+    .gated_clk   (m5_clk)
+  );
+
+  always_ff @(posedge m5_clk) begin
+    m5_line_q <= merged_line;
+    m5_place_q <= slot_line[m4_slot_q][6:0];
+    m5_way_q <= slot_way[m4_slot_q];
+    m5_entry_q <= slot_entry[m4_slot_q];
+  end
+
+  assign merge_request = m5_valid_q;
+  assign merge_place = m5_place_q;
+  assign merge_way = m5_way_q;
+  assign merge_entry = m5_entry_q;
+  assign guard_valid[PUT_SLOTS] = m5_valid_q;
+  assign guard_place[PUT_SLOTS] = m5_place_q;
+  assign guard_way[PUT_SLOTS] = m5_way_q;
 
   // Queue an update-mode put's update when the command arbiter takes the put. Its place is kept
   // from the grant, so a taken put always finds one.
@@ -711,7 +743,7 @@ module stpw_rsp_merge
   assign serve_index = serve_index_q;
 
   // One write bus for all banks
-  assign write_line = update_write ? update_data_q : merge_go ? merged_line : direct_go ? slot_data[direct_slot] : fill_merged;
+  assign write_line = write_pick == 2'd0 ? update_data_q : write_pick == 2'd1 ? fill_merged : m5_line_q;
 
   // Merge checks
   always_ff @(posedge clk) begin
@@ -722,16 +754,14 @@ module stpw_rsp_merge
         else $error("put read with no slot free");
       assert (!(put_grant && slot_busy[grant_slot_q] && !(put_taken && head_slot_q == grant_slot_q)))
         else $error("put granted into a slot in use");
-      assert (!(direct_go && !direct_request))
-        else $error("whole-line update written from no slot");
       assert (!(put_grant && put_known && put_update))
         else $error("put owes an update from its slot and one through the pipeline");
-      assert ($countones({update_write, merge_go, direct_go}) <= 1)
+      assert (!(update_write && merge_go))
         else $error("two updates on the write line");
-      assert (!(merge_go && !m4_valid_q))
-        else $error("part-line update written without its line");
+      assert (!(merge_go && !m5_valid_q))
+        else $error("slot update written without its line");
       assert (!(m4_valid_q && (!owed_q[m4_slot_q] || m4_slot_q == read_slot_q && put_read_q)))
-        else $error("part-line update laid over a slot without its bytes");
+        else $error("slot update laid over a slot without its bytes");
       assert (!(put_grant && put_update && !update_room))
         else $error("update-mode put granted with the update queue full");
       assert (!(update_write && !update_merged_q))
