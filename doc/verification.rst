@@ -326,7 +326,7 @@ Release 2.1
 
 The mends of release 2.1 have three tests of their own, written from the defect's report and the documents: update_store_rate, fault_fence and update_evictions (see the table of runs). On the RTL of 2.0 (commit fafbf33) update_store_rate read 0.146 requests per cycle for whole-line stores to cached lines, 0.500 for whole-line stores to fresh lines and 0.669 with hits between them, 0.961 for stores to 8 lines that close on their timeout, and 0.146 and 0.209 for part-line stores to cached lines without and with hits, and fault_fence's load outside the region completed 1,350 cycles after it was offered. update_evictions passes on both RTLs. On the RTL of 2.1 every stream reads 1.000, the load completes in 7 cycles, and the workload prints FIGURE update_store_req_per_cycle 1 against the goal of 0.99. These figures come from simulator runs of the bench (``make bench-run``).
 
-update_evictions aims at the races between a fill and an update that knows its way. A probe outside the project counted them in sign-off's run ``+test=latency,refetch_after_store,update_evictions +seed=3`` on the RTL of 2.1: 96 cycles in which a fill waited with all four ways of its set kept, 36 fills steered off their first way (20 of them by a put slot), 179 fills into a way that a store entry had recorded, one edge at which a fill and a store's mark of the same way met, 105 whole-line and 352 part-line updates from put slots, 72 part-line reads repeated, and 65 updates through the pipeline. With seed 1 the run reached no cycle in which all four ways were kept, which is why the run names seed 3. The bench itself does not see these events, so a later RTL change could stop reaching them without a failure. Copies of the RTL with one fault each (a recorded way never cleared by a fill, fills that ignore the put slots, a fill that does not wait while every way is kept, and a fill and a mark at one edge that leave the way recorded) each failed that run with data mismatches.
+update_evictions aims at the races between a fill and an update that knows its way. A probe outside the project counted them in sign-off's run ``+test=latency,refetch_after_store,update_evictions +seed=3`` on the RTL of 2.1 (commit 34967a9): 42 cycles in which a fill waited with all four ways of its set kept, 34 fills steered off their first way (13 of them by a put slot or the update line register), 199 fills into a way that a store entry had recorded, 8 edges at which a fill and a store's mark of the same way met, 123 whole-line and 353 part-line slot updates, 6 merged lines dropped because the update line register was still full, and 73 updates through the pipeline. The bench itself does not see these events, so a later RTL change could stop reaching them without a failure. Copies of that RTL with one fault each (a recorded way never cleared by a fill, fills that ignore the put slots and the update line register, a fill that does not wait while every way is kept, and a fill and a mark at one edge that leave the way recorded) each failed that run with data mismatches.
 
 The layout checks of 1.2 apply to the layout with its spares under their new names (spares-equiv, spares-scan-shift, spares-reset-x, spares-check-spares). CI also times the flow's final layout and the layout with its spares on extracted wires in both modes (check-slack, spares-check-slack) and fails on negative slack that signoff/pending does not list. tests/check_slack_test.sh gives it eight bad inputs, among them a routed hold miss that only a pending row of the estimate behind the clock tree names, which must still fail.
 
