@@ -48,7 +48,7 @@ A control output that is unknown after reset fails the run. At the end of every 
 Runs
 ----
 
-Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs nine of the tests at the end of the table behind another test: ``+test=latency,refetch_after_store,update_evictions +seed=3``, ``+test=stores,store_rate,update_store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits``, ``+test=protocol,fault_behind_entry,fault_fence`` and ``+test=ring_reset,stream_reserve``. ``+test=merge`` also runs the cases of ``+test=load_after_response`` after its own. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
+Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs ten of the tests at the end of the table behind another test: ``+test=latency,refetch_after_store,update_evictions +seed=3``, ``+test=stores,store_rate,update_store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits,update_behind_stores``, ``+test=protocol,fault_behind_entry,fault_fence`` and ``+test=ring_reset,stream_reserve``. ``+test=merge`` also runs the cases of ``+test=load_after_response`` after its own. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
 
 .. list-table::
    :header-rows: 1
@@ -90,11 +90,13 @@ Each run is named by its plusargs. ``+test`` can name several tests separated by
    * - ``+test=stream_reserve``
      - A window with prefetch depth 15 and STREAM_CTRL with prefetch on and a reserve of 32, which leaves no get entry to a stream. A miss starts a stream that is held back, the reserve is then set to 32, 48, 62 or 63, and eight more misses of the window follow 1 to 8 cycles apart, so that one of them meets the held stream's next try. No prefetch get may leave in any of the four rounds.
    * - ``+test=update_store_rate``
-     - STORE_CTRL timeout 200 and threshold 127, net_cmd_ready at 1 and every command answered after 16 cycles, in an invalidate-mode and then an update-mode window. 256 lines are loaded and loaded again, which must all hit. Then come whole-line stores to the 256 cached lines in turn, each line stored again 256 cycles later, and with STORE_CTRL timeout 16 part-line stores (random byte enables, never all 64) to the same lines, alone and with a load that hits between every two stores. In the update-mode window whole-line stores to fresh lines follow, alone and with hits, and in both windows stores to 8 lines in turn that never write all of chunk 7, so that each entry closes on its timeout. Every stream offers 1,400 requests and must be taken at 0.99 a cycle or more, counted over 800 cycles from the 300th request, and each part-line store must leave as a put of its own. The cached lines are loaded back afterwards, and in the update-mode window they must still hit, so that the model judges the cached data.
+     - STORE_CTRL timeout 200 and threshold 127, net_cmd_ready at 1 and every command answered after 16 cycles, in an invalidate-mode and then an update-mode window. 256 lines are loaded and loaded again, which must all hit. Then come whole-line stores to the 256 cached lines in turn, each line stored again 256 cycles later, and with STORE_CTRL timeout 16 part-line stores (random byte enables, never all 64) to the same lines, alone and with a load that hits between every two stores. In the update-mode window whole-line stores to fresh lines follow, alone, with hits, and with every command answered after 44 cycles, so that 56 or more store entries must carry puts (read from the put tags), and in both windows stores to 8 lines in turn that never write all of chunk 7, so that each entry closes on its timeout. Every stream offers 1,400 requests and must be taken at 0.99 a cycle or more, counted over 800 cycles from the 300th request, and each part-line store must leave as a put of its own. The cached lines are loaded back afterwards, and in the update-mode window they must still hit, so that the model judges the cached data.
    * - ``+test=fault_fence``
      - In each window mode, a load misses a line of a valid window and its get is answered 1,500 cycles after its transfer. A ring write of DESC_BASE and of that window's descriptor then starts a fence that waits for the get. About 90 cycles later a faulting load with other window bits goes in, and about 100 cycles later a load to REGION_BASE with bit 40 (or 63) flipped and the fenced window's bits. Both must complete with status 1 within 7 cycles of being offered, and the get must still be outstanding when the second is taken, or the case was not reached.
    * - ``+test=update_evictions``
      - An update-mode window, six sets with eight lines each and eight lines kept alone in their sets for hits. Twelve phases, drawn from the seed. Even phases run random episodes: a line is loaded, stored to (whole or part line) while its get is live or once it is cached, and other lines of its set are loaded so that fills evict ways, sometimes with a second store or a burst of hits to one bank, under varied network delays, timeouts of 4 to 100 and thresholds of 2, 6 and 127. Odd phases empty the cache by a remap, fill the four ways of a set one line at a time, and then three times store to those lines back to back while hits hold the bank and a new line of the set is fetched so that its fill lands among the puts. All 48 lines are loaded back at the end, and the model judges every load and the remote memory.
+   * - ``+test=update_behind_stores``
+     - Two cases of an update that looks its line up through S0, in an update-mode window. In the first a load misses a line and its get is held, a store goes to that line, and 47 whole-line stores to fresh lines follow one a cycle. The put's update must cost the host exactly one request cycle, 15 to 20 cycles after the put's transfer, since S0 takes the update only after it has waited 15 cycles while the host request moves. In the second, 63 entries hold fresh lines whose puts are held, a store goes to a line whose get is held, and one more store waits for an entry. The line's get is answered 6 cycles after its store and its put at once. The waiting store must reuse the line's entry and its put must leave at most 24 cycles after the line's put, a bound set from the 16 cycles measured, since S0 takes the update at once while the host request waits.
    * - ``+test=load_after_response``
      - An invalidate-mode and an update-mode window in turn, with STORE_CTRL timeout 16 and answers after 20 cycles. A line's get is held, and then the get of a second line with 24 loads waiting on it. The second line is answered first and the line 6 cycles later, so that the line's response waits undecoded in the block while the 24 loads are answered. A load of the line taken 0 to 3 cycles after the port takes that response is followed by a store to the line in the next cycle, and the load must not return the store's bytes. The load must be taken at exactly that cycle and the store before the last of the 24 loads completes, or the case was not reached. Held gets of 31 down to 0 other lines come before the line's get, so that the 32 trials place it on each of the 32 get entries, and every entry must be reached.
 
@@ -340,9 +342,11 @@ An earlier coverage-instrumented run of the bench reported a host request twice.
 Mutants
 -------
 
-Sign-off draws mutants of the RTL and runs the bench on each. On the current RTL, ``signoff run signoff/stpw.toml --only mutants`` with its default draw found that the bench caught 29 of the 30 mutants of the whole design and 20 of the 20 of the control logic. The two that lose the mark of a taken get response (number 6 for get entry 9 alone, number 100 for every entry) fail ``+test=merge,puts_among_hits`` in the cases of ``+test=load_after_response``.
+Sign-off draws mutants of the RTL and runs the bench on each. On the RTL of 2.0, ``signoff run signoff/stpw.toml --only mutants`` with its default draw found that the bench caught 29 of the 30 mutants of the whole design and 20 of the 20 of the control logic. The two that lose the mark of a taken get response (number 6 for get entry 9 alone, number 100 for every entry) fail ``+test=merge,puts_among_hits`` in the cases of ``+test=load_after_response``.
 
-The survivor (number 10) holds cmd_valid_q at 1 in the enable of the held command's data gate, so that the held data register is also written when a put goes straight to a free egress register. A put is held only while the egress register is occupied, and the gate is then enabled with or without the mutant, so every held put leaves with its own data. The register is otherwise read only for a held get, whose net_cmd_data can then show a later put's data in place of an earlier one's. "stpw interface", Ports, gives the data of a get no meaning, so that difference is not a behaviour of the block. The term only saves the power of the write, so the mutant is equivalent and no test is written for it.
+The RTL of 2.1 changes the draw. On 34967a9 with the bench of 0513e42 it caught 28 of 30 and 19 of 20. Number 29 inverts store entry 51's flag of a line found cached or fetched, so that the entry's put of a fresh line sends an update through S0. Entry 51 is allocated only when about 52 entries are live, so update_store_rate now also streams fresh lines with every command answered after 44 cycles, which reaches it: that stream reads 0.984 requests per cycle with the mutant against 1.000. Number 107 holds the store-entry term of the host-stuck condition at 0, which makes every host store count as stuck, so S0 takes an update at once ahead of a store that would move. update_behind_stores' first case sees the lost request cycle 2 cycles after the put with the mutant, against 17. Both figures come from the simulator on hand-made copies of each mutant, and from sign-off's mutated netlist in the bench's other simulator with the mutant selected.
+
+The survivor of the held command's data gate (number 10 in the draw of 2.0, number 9 in that of 2.1) holds cmd_valid_q at 1 in the enable of the held command's data gate, so that the held data register is also written when a put goes straight to a free egress register. A put is held only while the egress register is occupied, and the gate is then enabled with or without the mutant, so every held put leaves with its own data. The register is otherwise read only for a held get, whose net_cmd_data can then show a later put's data in place of an earlier one's. "stpw interface", Ports, gives the data of a get no meaning, so that difference is not a behaviour of the block. The term only saves the power of the write, so the mutant is equivalent and no test is written for it.
 
 Equivalence
 -----------

@@ -200,6 +200,8 @@ module stpw_tb;
   int tag_users[256];
   bit [7:0] next_tag = 0;
   longint requests_taken = 0;
+  longint entry_puts[64];
+  bit [7:0] put_tags[key_t];
   longint loads_completed = 0;
 
   int cpl_ready_percent = 100;
@@ -678,6 +680,8 @@ module stpw_tb;
 
       // Command
       if (cmd_fire) begin
+        if (net_cmd_put && net_cmd_tag[7:6] == 2'b10) entry_puts[net_cmd_tag[5:0]]++;
+        if (net_cmd_put) put_tags[key_of(net_cmd_node, net_cmd_addr)] = net_cmd_tag;
         why = model.command(cycle, net_cmd_put, net_cmd_node, net_cmd_addr, net_cmd_be, net_cmd_data, net_cmd_tag);
         if (why != "") fail(why);
         network_command();
@@ -3568,6 +3572,143 @@ module stpw_tb;
       if (BANKS == 4 && rate < 0.99) fail($sformatf("%s: %0.3f requests per cycle, below 0.99", what, rate));
     endfunction
 
+    // Whole-line stores to fresh lines with every command answered after 44 cycles. An entry then lives about
+    // 58 cycles, so nearly all 64 entries are live at once and each is reused about every 58 cycles. None of the
+    // puts owes an update. The entries still suffice at 48 cycles and run out at 50.
+    task fresh_stream_long_answers(int window);
+      localparam int DELAY = 44;
+      localparam int REACH = 56;
+      longint start[64];
+      int used = 0;
+      int highest = -1;
+      real rate;
+      note($sformatf("update mode: whole-line stores to fresh lines, every command answered after %0d cycles", DELAY));
+      network_delays(DELAY, DELAY);
+      start = entry_puts;
+      store_stream(window, 0, rate);
+      foreach (start[e])
+        if (entry_puts[e] != start[e]) begin
+          used++;
+          highest = e;
+        end
+      note($sformatf("update mode, fresh lines, answers after %0d cycles: %0d store entries carried puts, the highest %0d", DELAY, used, highest));
+      if (used < REACH) fail($sformatf("fresh lines, answers after %0d cycles: only %0d store entries carried puts, fewer than %0d", DELAY, used, REACH));
+      judge_rate($sformatf("update mode, whole-line stores to fresh lines, answers after %0d cycles", DELAY), rate);
+      network_delays(16, 16);
+    endtask
+
+    // Give the cycles at which the host's requests were turned away, from the gaps between their transfers
+    function void lost_cycles(longint seqs[$], output longint lost[$]);
+      lost.delete();
+      for (int i = 1; i < seqs.size(); i++)
+        for (longint at = accepted_at[seqs[i - 1]] + 1; at < accepted_at[seqs[i]]; at++) lost.push_back(at);
+    endfunction
+
+    task wait_taken(longint seq, string what, int limit = 2000);
+      longint start = cycle;
+      while (!accepted_at.exists(seq)) begin
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: request %0d not taken after %0d cycles", what, seq, limit));
+          return;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // The cache update of a put whose line a store found only in a live get takes one S0 cycle. Among host
+    // stores that find a free entry, S0 takes the update only once it has waited 15 cycles. Ahead of a host
+    // store that waits for a free entry, S0 takes it at once.
+    task test_update_behind_stores();
+      localparam int WINDOW = 41;
+      localparam int STORES = 48;
+      localparam int WAIT = 15;
+      localparam int SLACK = 5;
+      localparam int GET_AT = 6;
+      localparam int FREE_BOUND = 24;
+      longint line = 8;
+      longint fresh = 1024;
+      longint stores[$];
+      longint lost[$];
+      longint miss;
+      longint put_at;
+      longint base;
+      longint lag;
+      key_t key;
+      key_t waiting_key;
+      key_t held[$];
+      string what;
+      map_case_window(WINDOW, 1);
+      set_store_ctrl(200, 127);
+      network_delays(16, 16);
+
+      // Miss the line and hold its get, so that the store finds the line in the live get
+      what = "update among stores";
+      note($sformatf("%s: a store to a line whose get is held, then %0d whole-line stores to fresh lines one a cycle", what, STORES - 1));
+      key = line_key(WINDOW, line);
+      hold_get[key] = 1;
+      miss = load(WINDOW, line);
+      wait_gets(key, 1);
+      wait_cycles(8);
+      base = cycle + 4;
+      stores.push_back(store(WINDOW, line, '1, base));
+      for (int i = 1; i < STORES; i++) stores.push_back(store(WINDOW, fresh + i, '1, base + i));
+      wait_taken(stores[STORES - 1], what);
+
+      // The put's update enters the queue when the put leaves, and the port turns a request away a cycle or two
+      // after S0 has given its cycle to the update
+      lost_cycles(stores, lost);
+      put_at = model.lines[key].last_put;
+      if (lost.size() > 0)
+        note($sformatf("%s: the put left at %0d, request cycles lost: %0d, the first %0d cycles after the put", what, put_at, lost.size(), lost[0] - put_at));
+      if (lost.size() != 1) fail($sformatf("%s: %0d request cycles lost, expected the one of the update", what, lost.size()));
+      else if (lost[0] - put_at < WAIT || lost[0] - put_at > WAIT + SLACK)
+        fail($sformatf("%s: a request was turned away %0d cycles after the put, expected %0d to %0d", what, lost[0] - put_at, WAIT, WAIT + SLACK));
+      release_held(key, 0, cycle + 2);
+      wait_done('{miss}, what);
+      wait_drained(what);
+
+      // Fill the other 63 entries with fresh lines whose puts are held, then store to a line whose get is held,
+      // and in the next cycle to one more fresh line, which waits for a free entry. The line's get is answered
+      // 6 cycles after its store, once the store has looked it up, and its put at once, so that its entry, the
+      // only one to be freed, waits for the update alone.
+      what = "update ahead of a waiting store";
+      note($sformatf("%s: 63 entries whose puts are held, a store to a line whose get is held, then a store that waits for an entry", what));
+      line += 64;
+      fresh += 64;
+      key = line_key(WINDOW, line);
+      hold_get[key] = 1;
+      miss = load(WINDOW, line);
+      wait_gets(key, 1);
+      for (int i = 0; i < 63; i++) begin
+        held.push_back(line_key(WINDOW, fresh + i));
+        hold_put[held[i]] = 1;
+        void'(store(WINDOW, fresh + i, '1));
+      end
+      foreach (held[i]) wait_puts(held[i], 1);
+      put_delay_min = 1;
+      put_delay_max = 1;
+      base = cycle + 4;
+      void'(store(WINDOW, line, '1, base));
+      waiting_key = line_key(WINDOW, fresh + 63);
+      void'(store(WINDOW, fresh + 63, '1, base + 1));
+      release_held(key, 0, base + GET_AT);
+      wait_puts(waiting_key, 1, 200);
+      lag = model.lines[waiting_key].last_put - model.lines[key].last_put;
+      note($sformatf("%s: the waiting store's put left %0d cycles after the line's put, with tag 0x%02h against 0x%02h", what, lag,
+                     put_tags[waiting_key], put_tags[key]));
+
+      // Check the bound. The RTL gives 16 cycles, and an update that waited its 15 cycles in S0 would add them.
+      if (put_tags[waiting_key] != put_tags[key])
+        fail($sformatf("%s: the waiting store took entry 0x%02h, not the line's entry 0x%02h, so the case was not reached", what, put_tags[waiting_key], put_tags[key]));
+      else if (lag > FREE_BOUND)
+        fail($sformatf("%s: the waiting store's put left %0d cycles after the line's put, more than %0d", what, lag, FREE_BOUND));
+      foreach (held[i]) release_held(held[i], 1, cycle + 2 + i);
+      wait_done('{miss}, what);
+      wait_drained(what);
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
+
     // Stores in an update-mode window at one request a cycle: to cached lines, to fresh lines, and to a few
     // lines whose entries close on the timeout. An invalidate-mode window takes the streams to cached lines and
     // the last stream first, for reference.
@@ -3616,6 +3757,7 @@ module stpw_tb;
           judge_rate("update mode, whole-line stores to fresh lines", rate);
           store_stream(window, 1, rate);
           judge_rate("update mode, whole-line stores to fresh lines and hits", rate);
+          fresh_stream_long_answers(window);
         end
 
         // Measure stores to 8 lines in turn, whose entries close on the timeout
@@ -3989,6 +4131,7 @@ module stpw_tb;
         "puts_among_hits": scenarios.test_puts_among_hits();
         "store_rate": scenarios.test_store_rate();
         "update_store_rate": scenarios.test_update_store_rate();
+        "update_behind_stores": scenarios.test_update_behind_stores();
         "update_evictions": scenarios.test_update_evictions();
         "refetch_after_store": scenarios.test_refetch_after_store();
         "stream_reserve": scenarios.test_stream_reserve();
