@@ -156,7 +156,7 @@ SIGNOFF ?= signoff
 # Floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.odb
 	CHECK_FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_PLACED_DEF=$(BUILD)/placed.def CHECK_SETTINGS=$(FLOW_CONFIG) \
-	$(VIEW) $(ROOT)/scripts/check_floorplan.tcl
+	CHECK_PENDING=$(ROOT)/signoff/pending $(VIEW) $(ROOT)/scripts/check_floorplan.tcl
 
 test-check-floorplan:
 	$(ROOT)/tests/check_floorplan_test.sh

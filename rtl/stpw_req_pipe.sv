@@ -864,9 +864,9 @@ module stpw_req_pipe
     end
   end
 
-  // The write line serves in turn of priority whoever wants it: the update through the pipeline once
-  // the put's bytes are laid over its line, a fill, then the merged line of a put slot. The choice
-  // waits on no bank's readiness, which then only decides whether the chosen line loads.
+  // The write line goes to the first that wants it: the update through the pipeline once the put's
+  // bytes are laid over its line, then a fill, then the merged line of a put slot. The choice waits
+  // on no bank's readiness, which only decides whether the chosen line loads.
   assign writeback_wants = writeback_q && update_merged;
   assign writeback_go = writeback_wants && bank_write_ready[writeback_bank_q];
   assign update_write_entry = writeback_entry_q;

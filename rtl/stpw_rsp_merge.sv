@@ -386,8 +386,7 @@ module stpw_rsp_merge
 
   // Put slots: fields at the grant, data one cycle later, shown to the command arbiter in grant
   // order. The slots are filled and emptied in turn. A slot whose put updates a cached line of known
-  // way stays in use until the line has gone to the bank: a whole line is written as it is, and a
-  // part line is laid over the line that the bank reads beside the pipeline. Four slots keep a put
+  // way stays in use until its merged line is in the update line register, and four slots keep a put
   // leaving every cycle with such updates.
   for (genvar k = 0; k < PUT_SLOTS; k++) begin : gen_slot
     logic                  data_clk;
@@ -509,9 +508,10 @@ module stpw_rsp_merge
   // Update from a slot: read the way of a part line in a cycle in which S2 leaves its bank free,
   // and two cycles later lay the put's bytes over the line read. A whole line goes the same way
   // without the read. The merged line waits in a register of its own for the write line, so the
-  // slot is free at once; when that register stays full, the slot reads its line again.
-  // Banks that a part line waits to read, from registers alone, since a write register that such a read
-  // may keep back takes no new line
+  // slot is free at once. When that register stays full, the slot reads its line again.
+
+  // Banks that a part line waits to read, from registers alone, since a write register that such a
+  // read may keep back takes no new line
   always_comb begin
     side_wanted = '0;
     for (int k = 0; k < PUT_SLOTS; k++) begin

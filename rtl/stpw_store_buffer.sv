@@ -351,7 +351,7 @@ module stpw_store_buffer
   assign put_node = node_q[pick_index];
   assign put_remote = remote_q[pick_index];
   // An update-mode put updates the cache only if a store of its entry found the line cached or
-  // fetched; any later fill merges the entry. A put whose way is known updates the line from its
+  // fetched, since any later fill merges the entry. A put whose way is known updates the line from its
   // put slot, and the others look the line up through the pipeline. A fill that takes the known way
   // at the grant has evicted the line, and the put owes no update.
   assign put_known = update_q[pick_index] && way_known_q[pick_index];
@@ -504,7 +504,7 @@ module stpw_store_buffer
           update_done_q[e] <= 1'b1;
         end
 
-        // Cache state of the line as the entry's stores found it; a fill into the known way ends it
+        // Cache state of the line, as the entry's stores found it
         if (allocated_here) begin
           cached_q[e] <= 1'b0;
           way_known_q[e] <= 1'b0;

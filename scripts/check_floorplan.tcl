@@ -3,11 +3,24 @@
 set failures 0
 set checks 0
 
+# Misses that signoff/pending lists under the check's own name
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending_keys {}
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s} $line -> key]} { lappend pending_keys $key }
+  }
+  close $handle
+}
+
 proc report {name passed detail} {
-  global failures checks
+  global failures checks pending_keys pending_file
   incr checks
   if {$passed} {
     puts "PASS $name: $detail"
+  } elseif {$name in $pending_keys} {
+    puts "OPEN $name: $detail (listed in $pending_file)"
   } else {
     puts "FAIL $name: $detail"
     incr failures

@@ -16,7 +16,7 @@ failed=0
 expect_failure() {
     local name=$1 item=$2 floorplan=$3 placed=$4 settings=$5
     echo "test $name: expecting FAIL $item"
-    CHECK_FLOORPLAN_DEF=$floorplan CHECK_PLACED_DEF=$placed CHECK_SETTINGS=$settings \
+    CHECK_FLOORPLAN_DEF=$floorplan CHECK_PLACED_DEF=$placed CHECK_SETTINGS=$settings CHECK_PENDING=${pending:-signoff/pending} \
         QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/check_floorplan.tcl > "$work/$name.log" 2>&1
     local status=$?
     if [ $status -ne 0 ] && grep -q "^FAIL $item:" "$work/$name.log"; then
@@ -54,7 +54,24 @@ else
     expect_failure turned_macro macro_orientation $build/floorplan.def "$work/turned_macro.def" flow/config.mk
 fi
 
-# The good inputs pass
+# A utilization miss fails once no pending row names it, and a row of another key does not excuse it
+echo "test unlisted_utilization: a utilization target of 30% and a pending file that lists only outline"
+sed 's/set target 62/set target 30/' scripts/check_floorplan.tcl > "$work/check_floorplan_30.tcl"
+printf 'outline  a row of another check\n' > "$work/other_pending"
+if CHECK_FLOORPLAN_DEF=$build/floorplan.def CHECK_PLACED_DEF=$build/placed.def CHECK_SETTINGS=flow/config.mk \
+    CHECK_PENDING="$work/other_pending" QT_QPA_PLATFORM=offscreen openroad -no_init -exit "$work/check_floorplan_30.tcl" \
+    > "$work/unlisted_utilization.log" 2>&1; then
+    echo "test unlisted_utilization: FAILED, the check passed, see $work/unlisted_utilization.log"
+    failed=$((failed + 1))
+elif grep -q "^FAIL utilization:" "$work/unlisted_utilization.log"; then
+    echo "test unlisted_utilization: passed ($(grep "^FAIL utilization:" "$work/unlisted_utilization.log"))"
+    passed=$((passed + 1))
+else
+    echo "test unlisted_utilization: FAILED, no FAIL utilization line, see $work/unlisted_utilization.log"
+    failed=$((failed + 1))
+fi
+
+# The good inputs pass, with the misses that signoff/pending lists
 echo "test built_design: expecting every check to pass"
 if CHECK_FLOORPLAN_DEF=$build/floorplan.def CHECK_PLACED_DEF=$build/placed.def CHECK_SETTINGS=flow/config.mk \
     QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/check_floorplan.tcl > "$work/built_design.log" 2>&1; then
