@@ -1,6 +1,24 @@
 stpw release notes
 ==================
 
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of stpw from its RTL, which mends two RTL defects of release 2.0. The outline, pins, pin order, LEF abstract, supply grid and floorplan are those of 1.0 to 2.0. The function changes as follows ("stpw specification" and "stpw interface" give the behaviour):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Defect of 2.0
+     - Behaviour of 2.1
+   * - Stores to an update-mode window were taken at 0.14 to 0.96 requests per cycle (0.146 to rewrite 256 cached lines, 0.500 to write fresh lines, 0.961 to 8 lines that close on their timeout), because each put's cache update took an S0 slot and updates passed one at a time
+     - A put owes no update when no store of its entry found the line cached or fetched. A put whose way its stores found updates the line from its put slot beside the pipeline, a part line over a read of the way in a cycle that S2 leaves the bank free. Such updates overlap, and four put slots keep a put leaving every cycle. Every stream of the issue's inputs, and part-line stores to cached lines, is taken at 1.000 per cycle. Only a put whose line was found in a live get still updates it through S0
+   * - A load outside the region waited for a descriptor fence of the window that its address bits name
+     - A host request that fails the region check is in no window and does not wait at a fence, so such a load completes with status 1 in 7 cycles
+
+Synthesis gives 109,071 cells (100,569 for 2.0), 31,960 of them registers: the two added put slots, the update line register and its merge, and each store entry's cache state. Global routing overflows by 6,616 tracks after the clock tree (8,174 in 2.0).
+
 Release 2.0
 -----------
 
