@@ -12,6 +12,15 @@ estimate_parasitics -placement
 # Free the hold delay cells, which the platform's bar on weak cells also takes away
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
+# Keep the buffer or inverter that placement put behind each input port. Setup repair would otherwise fold
+# it into the logic of a tight port path, and sign-off wants a buffer at every port.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Repair the worst setup paths for a few passes, then hold at both corners with margin, only where it is missed
 repair_timing -setup -repair_tns 0 -max_passes 10
 repair_hold $::env(HOLD_SLACK_MARGIN)
