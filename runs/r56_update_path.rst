@@ -86,6 +86,39 @@ Layout b (34967a9)
 
 Behind the tree the estimate of layout b misses by 6.0 ps into the store buffer's entry states and S2's joinable flag, which signoff/pending lists under tree_setup_slack. The routed layout meets setup. On layout b every check of ``make ci`` after the flow passed: check-route, check-rules, check-gates (225 gates, no port-fed enable), report-clock (skew 28.6 ps at FF), equiv (EQUIVALENT), scan-shift, reset-x, and on the layout with its spares spares-check-route, spares-check-slack, spares-equiv, spares-check-final, spares-check-spares, spares-report-clock, spares-check-rules, spares-scan-shift and spares-reset-x.
 
+Layout c (6c5fe82)
+------------------
+
+A closing run of layout b (``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 42dca3e, stopped once this was seen) failed sign-off's electrical check:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 1298 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: host_cpl_ready, net_cmd_ready
+
+Placement had put an inverter behind each of the two ports (INVx4 and INVx6). The setup repair after the clock tree folded them into the logic of their port paths, so each port drove an AO21 and an AND2, or an OA21 and a hold cell. In 2.0 both ports met a BUFx6f. The repair after the tree now marks the single buffer, inverter or hold cell behind each input port dont-touch before it runs (flow/clock_repair.tcl), and the mark stays on the database for the routed ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout b
+     - Layout c
+   * - Setup after the tree (check-flow), SS
+     - -6.0 ps
+     - +2.8 ps
+   * - Overflow after the tree
+     - 6,616 tracks
+     - 6,486 tracks
+   * - Routed setup and hold, flow's extraction (check-slack)
+     - +3.1 and +7.8 ps
+     - +5.7 and +5.3 ps
+   * - Ports whose net meets anything but one buffer, inverter, hold cell or tie
+     - 2 of 2,533
+     - 0 of 2,533
+
+The estimate behind the tree now meets setup, so its pending row was taken out.
+
 Mutants
 -------
 
