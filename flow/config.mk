@@ -77,11 +77,12 @@ ifneq ($(ROUTE_TIME_LIMIT),)
 export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5 -droute_time_limit $(ROUTE_TIME_LIMIT)
 endif
 
-# Timing ECO on the routed wires. Its hold margin covers the 3 ps by which the flow's extraction read the
-# worst hold better than the sign-off parasitics did (4.4 against 1.3 ps at FF, r47), and the earlier reference
-# pin of the port budgets once the spare flops join the clock tree (5 ps less hold at the host inputs, r55), and
-# pads far fewer endpoints than the tree's margin.
-export ECO_HOLD_MARGIN = 12
+# Timing ECO on the routed wires. Its hold margin covers the 3 to 4 ps by which the flow's extraction read the
+# worst hold better than the sign-off parasitics did (4.4 against 1.3 ps at FF in r47, +2.2 against -1.4 ps at
+# the host inputs of the 2.1 layout in r57), and the earlier reference pin of the port budgets once the spare
+# flops join the clock tree (5 ps less hold at the host inputs, r55), and pads far fewer endpoints than the
+# tree's margin.
+export ECO_HOLD_MARGIN = 16
 # Percent of the slew and capacitance limits that the ECO's design rule repair keeps in hand
 export ECO_SLEW_MARGIN = 10
 # Setup margin of the ECO repair (ps), and the percent of cell area that one percent of the period is worth to it
