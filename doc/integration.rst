@@ -6,11 +6,11 @@ stpw is delivered as a hard block for the chip floorplan beside the PCIe Gen5 x1
 Release 2.1
 -----------
 
-Release 2.1 is a new layout from the RTL, with the mends that "stpw release notes", section Release 2.1, lists. For the chip, it changes this:
+Release 2.1 is a new layout from the RTL, with the mends that "stpw release notes", section Release 2.1, lists. It is the layout of commit 9c95737, which is not signed off: a whole sign-off ran on the layout before it, whose hold at FF missed by 1.4 ps at two host inputs, and sign-off's slack, electrical and frozen checks passed on this one (run r57). For the chip, it changes this:
 
 - The outline, pins, pin order, LEF abstract and supply grid are those of 1.0 to 2.0, and views/stpw.lef is unchanged. A top built on the 2.0 abstract needs no change of floorplan or routing.
 - The function at the ports changes only as the release note says: stores to an update-mode window are taken at one per cycle, and a load outside the region completes at once during a descriptor fence. Firmware and the host driver need no change.
-- Use the timing models in views/ (stpw_ss.lib, stpw_tt.lib, stpw_ff.lib) of 2.1. ``make spares-compare-views`` found them within 0.7 ps of flat timing of the layout at each of the 66 compared port figures (r56, layout b).
+- Use the timing models in views/ (stpw_ss.lib, stpw_tt.lib, stpw_ff.lib) of 2.1. ``make spares-compare-views`` found them within 0.4 ps of flat timing of the layout at each of the 66 compared port figures (r57, layout d). Hold at the host inputs is thin inside the block (+1.3 ps at FF at sign-off), so leave the host request inputs the hold margin that the top's flat timing needs.
 - The spare cells keep the plan of 1.2 ("Spare cells") on the new layout, and views/stpw_spares.tsv lists them.
 
 Release 2.0

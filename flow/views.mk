@@ -23,8 +23,9 @@ VIEWS_RUN = $(VIEWS_ENV) $(PNR_EXE) -threads $(VIEWS_THREADS) -exit
 views: $(VIEWS_DIR)/stpw.v $(VIEWS_DIR)/stpw.spef $(VIEWS_DIR)/stpw.gds $(VIEWS_DIR)/stpw.lef $(VIEWS_LIBS) $(VIEWS_SDCS)
 	@echo "views of stpw in $(VIEWS_DIR)"
 
-# Netlist without the physical-only cells
-$(VIEWS_DIR)/stpw.v: $(VIEWS_DATABASE) $(ROOT)/flow/views_netlist.tcl
+# Netlist without the physical-only cells. The layout with its spares names its database as old (make -o), so
+# the netlist also follows the layout's DEF, which changes with every new layout.
+$(VIEWS_DIR)/stpw.v: $(VIEWS_DATABASE) $(VIEWS_DEF) $(ROOT)/flow/views_netlist.tcl
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: netlist"
 	VIEWS_VERILOG=$@ $(VIEWS_RUN) $(ROOT)/flow/views_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }

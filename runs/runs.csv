@@ -76,3 +76,8 @@ r54,layout,ca05617,8.0,,8.2,5208,0,,,,trial layout of the merged 1.1 sources; sp
 r54,layout,559e44e,9.3,,8.0,,0,,,,trial layout with items 1 5 6 mended; spare stage failed on a flop 24.2 um from its grid point; spread 25 um; rerun passed
 r55,layout,1740161,1.9,,5.0,8174,0,20330,100569,22.7,first layout of the mended RTL; tree estimate -1.3 ps; with spares hold -1.2 ps on the flow's extraction (port budget reference moved 5.1 ps); sign-off subset +5.1 and +2.3 ps
 r55,sign-off,1f2cde8,6.2,,1.5,8174,0,20575,100569,22.2,make signoff SIGNOFF_ARGS=--record on a clean checkout: ECO hold margin 12 ps; spares 2015 cells 465 nets; stpw SIGNOFF PASS 30 passed in 2:31:24
+r56,layout,293fe92,-84.8,-113.857,12.0,9477,0,22100,108650,23.7,layout a of the update path; write line select behind bank readiness; repair stalled (RSZ-0062)
+r56,layout,34967a9,3.1,,7.8,6616,0,22399,109071,25.0,layout b; write line chosen by who wants it and update line register; tree estimate -6.0 ps; sign-off electrical failed port buffers on net_cmd_ready and host_cpl_ready
+r56,layout,6c5fe82,5.7,,5.3,6486,0,22308,109071,23.4,layout c; port buffers kept dont-touch through the repair after the tree; tree estimate +2.8 ps; with spares +6.4 and +2.2 ps
+r57,sign-off,6c5fe82,29.2,,-1.4,6486,0,22514,109071,23.1,make signoff SIGNOFF_ARGS=--record on a clean clone (views of cc5d6bd); every project check passed; sign-off failed slack alone (hold at FF on two host inputs)
+r57,layout,9c95737,5.6,,7.4,6486,0,22580,109071,22.7,layout d with ECO hold margin 16 ps; with spares +6.2 and +6.3 ps; signoff --only slack electrical frozen passed (setup +28.7 ps hold +1.3 ps)

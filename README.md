@@ -8,33 +8,38 @@ The picture shows the floorplan by unit: the four bank blocks of data macros at 
 
 ## Current release
 
-The current release is 2.0, commit 1f2cde8. It is a new layout from the RTL, which mends the RTL defects found in 1.2: a faulting load that could hang the block, misses and update-mode puts starved by streams of hits, whole-line stores taken at one per 3 cycles, a load that missed an invalidation two cycles ahead of it, and a stream reserve of 63 that wrapped. The outline, pins and LEF abstract are those of 1.0 to 1.2, and the layout carries the spare cells of 1.2 as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour. The closing run r55 (`make signoff SIGNOFF_ARGS=--record` on a clean checkout of 1f2cde8 with build/ empty) ran the flow and the spare stage, passed every project check and ended SIGNOFF PASS on signoff/stpw.toml with 30 checks passed. Release 2.0 is signed off. No release run (`--release`) has been made for it.
+The current release is 2.1, the layout of commit 9c95737. It is a new layout from the RTL, which mends two RTL defects of 2.0: stores to an update-mode window were taken at 0.14 to 0.96 requests per cycle, and a load outside the region waited for a descriptor fence of the window that its address bits name. Update-mode stores are now taken at one per cycle, as in an invalidate-mode window. The outline, pins and LEF abstract are those of 1.0 to 2.0, and the layout carries the spare cells as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour.
 
-Still open: the estimate behind the clock tree misses setup by 1.3 ps on two port paths and global routing overflows by 8,174 tracks (the two rows of signoff/pending; the routed layout meets timing and routes with 0 violations), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin (+1.5 ps, into a data macro whose view is typical only). In an update-mode window whole-line stores are taken at 0.50 per cycle, since each update takes a pipeline slot. No run has been made on a machine twice as slow.
+**Release 2.1 is not signed off.** The closing run r57 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of 6c5fe82 with build/ empty) passed every project check and every sign-off check but slack, where two host inputs missed hold at FF by 1.4 ps: `SIGNOFF FAIL stpw (not signed off): 29 passed; failed: slack`. The routed ECO's hold margin then went from 12 to 16 ps (9c95737), and on that layout sign-off's slack, electrical and frozen checks passed (`--only`, on the development build). A whole sign-off of 9c95737 has not been run.
+
+Still open: global routing overflows by 6,486 tracks and the starting utilization is 65.9% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin (+1.3 ps into a host-interface slot on 9c95737). An update-mode put whose line its stores found only in a live get still updates the line through the pipeline, one at a time. No run has been made on a machine twice as slow, and no release run (`--release`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Host requests, fills and whole-line stores per cycle, sustained | 0.99 or more | 1.00, 1.00 and 1.00 | r55 sign-off bench |
-| Load-hit latency | 7 cycles or less | 7 | r55 sign-off bench |
-| Cells after synthesis | about 82,000 | 100,569 | r55 sign-off |
-| Final layout cells, SLVT share | 28% SLVT or less | 130,025 with 2,015 spares and ties, 22.2% | r55 spares-check-final |
-| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r55 sign-off |
-| Setup at SS, TT and FF, func | 0 ps | +6.2, +79.9 and +120.4 ps | r55 sign-off |
-| Setup at SS, TT and FF, shift | 0 ps | +3,453.6, +3,604.2 and +3,666.5 ps | r55 sign-off |
-| Hold at SS, TT and FF, both modes | 0 ps | +8.5, +11.1 and +1.5 ps | r55 sign-off |
-| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 38.1 and 320.2 ps, 29.3 and 212.2 ps | r55 spares-report-clock |
-| Slew, capacitance, port buffers | within the limits | 13 of 13 | r55 sign-off electrical |
-| Global-route overflow over the 25% reserve | 0 | 8,174 tracks (open) | r55 check-flow |
-| Setup behind the clock tree (estimate) | 0 ps | -1.3 ps (open) | r55 check-flow |
-| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r55 spares-check-route |
-| Static drop per rail, power | 3% or less | VDD 2.13%, VSS 2.44%, 320.1 mW | r55 sign-off |
-| DRC, LVS | clean | pass (160 of 800 windows), pass | r55 sign-off |
-| Equivalence | proved | spares-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r55 |
-| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64 (spare flops off them), none unknown | r55 spares-scan-shift, spares-reset-x |
-| Coverage, lines and branches | 90% or more | 99.6% and 99.4% | r55 sign-off |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r55 sign-off |
-| Spare stage: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | 2,015, 0, 0, 0, 465 | r55 sign-off frozen |
-| Largest distance from a cell to a spare of each kind | 33 um or less | 23.9 to 26.1 um | r55 spares-check-spares |
+| Host requests, fills and whole-line stores per cycle, sustained | 0.99 or more | 1.00, 1.00 and 1.00 | r57 sign-off bench |
+| Whole-line stores per cycle in an update-mode window | 0.99 or more | 1.00 (0.50 in 2.0) | r57 sign-off bench |
+| Load-hit latency | 7 cycles or less | 7 | r57 sign-off bench |
+| Cells after synthesis | about 82,000 | 109,071 | r57 |
+| Final layout cells, SLVT share | 28% SLVT or less | 147,089 with 2,015 spares and ties, 22.4% | r57 layout d, spares-check-slack |
+| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r57 sign-off |
+| Setup at SS, TT and FF, func and shift | 0 ps | +10.0, +93.3 and +136.0 ps; +3,482.5, +3,603.6 and +3,670.6 ps | r57 layout d, sign-off slack |
+| Hold at SS, TT and FF, both modes | 0 ps | +11.4, +8.6 and +1.3 ps (layout c: +7.3, +4.3 and -1.4 ps) | r57 layout d, sign-off slack |
+| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 37.8 and 342.7 ps, 28.1 and 227.8 ps | r57 layout d, spares-report-clock |
+| Slew, capacitance, port buffers | within the limits | 13 of 13 | r57 layout d, sign-off electrical |
+| Global-route overflow over the 25% reserve | 0 | 6,486 tracks (open) | r57 check-flow |
+| Starting utilization | 62% within 2 points | 65.9% (open) | r57 check-floorplan |
+| Setup behind the clock tree (estimate) | 0 ps | +2.8 ps | r57 check-flow |
+| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r57 spares-check-route |
+| Static drop per rail, power | 3% or less | VDD 2.13%, VSS 2.45%, 324.7 mW | r57 sign-off, layout c |
+| DRC, LVS | clean | pass (160 of 800 windows), pass | r57 sign-off, layout c |
+| Equivalence | proved | spares-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r57, layout c |
+| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64, none unknown | r57 spares-scan-shift, spares-reset-x |
+| Coverage, lines and branches | 90% or more | 99.6% and 99.5% | r57 sign-off |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r57 sign-off |
+| Spare stage: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | pass at those targets | r57 sign-off frozen, layouts c and d |
+| Largest distance from a cell to a spare of each kind | 33 um or less | 25.0 to 27.9 um | r57 layout d, spares-check-spares |
+
+Layout c is that of 6c5fe82 and cc5d6bd, which r57's whole sign-off read; layout d is that of 9c95737, on which the `--only` checks ran. runs/r57_closing_2_1.rst gives the report lines.
 
 doc/release.rst holds the notes of every release, with the closing and release runs that each rests on, and runs/ the record of each run.
 
