@@ -21,5 +21,7 @@ bench-run:
 		--timescale 1ns/1ps --threads $(BENCH_THREADS) --seed 1 --cache $(BENCH_DIR)/cache \
 		$(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1; status=$$?; \
 	grep -E "^\[[0-9]+\] [a-z_]+: |^BENCH|FIGURE" $(BENCH_DIR)/run.log | tail -40; \
+	grep -E -A1 "^(ERROR|FATAL)" $(BENCH_DIR)/run.log | head -20; \
+	[ $$status -eq 0 ] || echo "bench: the simulator exits $$status (an \$$error, a failed assertion or a crash)"; \
 	tail -1 $(BENCH_DIR)/run.log | grep -q "^BENCH PASS" && exit $$status; \
 	echo "bench: no BENCH PASS at the end of the run (exit $$status)"; exit 1
