@@ -6,7 +6,7 @@ stpw is delivered as a hard block for the chip floorplan beside the PCIe Gen5 x1
 Release 2.1
 -----------
 
-Release 2.1 is a new layout from the RTL, with the mends that "stpw release notes", section Release 2.1, lists. It is the layout of commit 9c95737, which is not signed off: a whole sign-off ran on the layout before it, whose hold at FF missed by 1.4 ps at two host inputs, and sign-off's slack, electrical and frozen checks passed on this one (run r57). For the chip, it changes this:
+Release 2.1 is a new layout from the RTL, with the mends that "stpw release notes", section Release 2.1, lists. It is the layout of commit 9c95737, signed off by the closing run r58 on commit f9b5b86. For the chip, it changes this:
 
 - The outline, pins, pin order, LEF abstract and supply grid are those of 1.0 to 2.0, and views/stpw.lef is unchanged. A top built on the 2.0 abstract needs no change of floorplan or routing.
 - The function at the ports changes only as the release note says: stores to an update-mode window are taken at one per cycle, and a load outside the region completes at once during a descriptor fence. Firmware and the host driver need no change.

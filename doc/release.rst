@@ -19,14 +19,14 @@ Release 2.1 is a new layout of stpw from its RTL, which mends two RTL defects of
 
 Synthesis gives 109,071 cells (100,569 for 2.0), 31,960 of them registers: the two added put slots, the update line register and its merge, and each store entry's cache state. Global routing overflows by 6,486 tracks after the clock tree (8,174 in 2.0), and the starting utilization in the fixed outline is 65.9%, beyond the floorplan check's 62% within 2 points. Both stand in signoff/pending. The repair after the clock tree now keeps the buffer or inverter behind each input port, which sign-off's port-buffer check wants.
 
-Release 2.1 is not signed off. The closing run r57 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 6c5fe82 (layout c). Every project check passed, and sign-off failed slack alone: two host inputs into slot 2 of the host interface missed hold at FF by 1.4 ps. The routed ECO's hold margin then went from 12 to 16 ps (9c95737, layout d), and sign-off's slack, electrical and frozen checks passed on layout d. A whole sign-off of 9c95737 has not been run, and no release run (``--release``) was made. runs/r56_update_path.rst and runs/r57_closing_2_1.rst give the report lines.
+The release is commit f9b5b86, whose layout is that of 9c95737. The closing run r58 built it from a clean clone with build/ empty, at 8 threads: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts (the utilization and overflow items open, as signoff/pending lists them), the views and the whole sign-off, which ended ``SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record``. The closing run r57 before it read the layout of 6c5fe82, whose routed ECO kept a hold margin of 12 ps, and failed slack alone: two host inputs into slot 2 of the host interface missed hold at FF by 1.4 ps. The margin has been 16 ps since 9c95737. runs/r56_update_path.rst, runs/r57_closing_2_1.rst and runs/r58_closing_2_1.rst give the report lines.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Setup SS, TT, FF (layout d)
-     - Hold SS, TT, FF (layout d)
+     - Setup SS, TT, FF (r58)
+     - Hold SS, TT, FF (r58)
    * - func
      - +10.0, +93.3, +136.0 ps (2.0: +6.2, +79.9, +120.4)
      - +11.4, +8.6, +1.3 ps (2.0: +8.5, +11.1, +1.5)
@@ -34,9 +34,9 @@ Release 2.1 is not signed off. The closing run r57 ran ``make signoff SIGNOFF_AR
      - +3,482.5, +3,603.6, +3,670.6 ps
      - +11.4, +8.6, +1.3 ps
 
-The worst hold at FF is a host input into the host interface's slot 2. The layout has 147,089 cells with its 2,015 spare and tie cells, 22.4% of them SLVT, and 12,053 hold delay cells. Clock skew and insertion are 37.8 and 342.7 ps at SS and 28.1 and 227.8 ps at FF. On layout c sign-off measured 324.7 mW at TT (2.0: 320.1 mW) and a static drop of 2.13% on VDD and 2.45% on VSS, passed DRC on 160 of 800 windows and LVS, and caught 29 of 30 mutants and 20 of 20 in control logic.
+The worst hold at FF is a host input into the host interface's slot 2. The layout has 147,089 cells with its 2,015 spare and tie cells, 22.4% of them SLVT, and 12,053 hold delay cells. Clock skew and insertion are 37.8 and 342.7 ps at SS and 28.1 and 227.8 ps at FF. Sign-off measured 324.8 mW at TT (2.0: 320.1 mW) and a static drop of 2.13% on VDD and 2.45% on VSS, passed DRC on 160 of 800 windows and LVS, and caught 29 of 30 mutants and 20 of 20 in control logic (r58).
 
-Not run for 2.1: a whole sign-off of the released layout, DRC on the windows that sign-off leaves out, LVS with device extraction, a release run with ``--release``, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
+Not run for 2.1: DRC on the windows that sign-off leaves out, LVS with device extraction, a release run with ``--release``, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
 
 Release 2.0
 -----------

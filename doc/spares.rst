@@ -155,7 +155,7 @@ Targets of the frozen check:
      - 465 at most
      - the 310 new tie nets and at most 155 clock leaf nets that gain a spare flop. The wires of every other net are held, so no allowance is kept for neighbours
 
-On the 2.0 layout the closing run r55 measured 2,015 cells added, 0 removed, resized and moved, and 465 nets rerouted (310 tie nets and 155 clock leaves, one flop to a leaf), and every standard cell within 23.9 to 26.1 um of a spare of each kind. On the 2.1 layout (run r57) sign-off's frozen check passed at the same targets, and spares-check-spares found every standard cell within 25.0 to 27.9 um of a spare of each kind.
+On the 2.0 layout the closing run r55 measured 2,015 cells added, 0 removed, resized and moved, and 465 nets rerouted (310 tie nets and 155 clock leaves, one flop to a leaf), and every standard cell within 23.9 to 26.1 um of a spare of each kind. On the 2.1 layout (runs r57 and r58) sign-off's frozen check passed at the same targets, and spares-check-spares found every standard cell within 25.0 to 27.9 um of a spare of each kind.
 
 The first draft of the plan had ten spares in a group (a DFFHQNx1 flop and no delay cell), 1,860 cells and 489 rerouted nets with a 5% allowance for neighbours that the router moves. The review (rows P2 to P5 of "Design review") and the first trials on the 1.1 layout changed the flop, added the delay cell and the preference for ungated leaves, and replaced the allowance by held wires. The trials on the first 2.0 layouts (run r54) added the SI and SE pins to the leaf rule, gave a leaf one flop at most and let a flop stand 25 um from its grid point.
 

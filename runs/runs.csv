@@ -79,5 +79,6 @@ r55,sign-off,1f2cde8,6.2,,1.5,8174,0,20575,100569,22.2,make signoff SIGNOFF_ARGS
 r56,layout,293fe92,-84.8,-113.857,12.0,9477,0,22100,108650,23.7,layout a of the update path; write line select behind bank readiness; repair stalled (RSZ-0062)
 r56,layout,34967a9,3.1,,7.8,6616,0,22399,109071,25.0,layout b; write line chosen by who wants it and update line register; tree estimate -6.0 ps; sign-off electrical failed port buffers on net_cmd_ready and host_cpl_ready
 r56,layout,6c5fe82,5.7,,5.3,6486,0,22308,109071,23.4,layout c; port buffers kept dont-touch through the repair after the tree; tree estimate +2.8 ps; with spares +6.4 and +2.2 ps
-r57,sign-off,6c5fe82,29.2,,-1.4,6486,0,22514,109071,23.1,make signoff SIGNOFF_ARGS=--record on a clean clone (views of cc5d6bd); every project check passed; sign-off failed slack alone (hold at FF on two host inputs)
-r57,layout,9c95737,5.6,,7.4,6486,0,22580,109071,22.7,layout d with ECO hold margin 16 ps; with spares +6.2 and +6.3 ps; signoff --only slack electrical frozen passed (setup +28.7 ps hold +1.3 ps)
+r57,sign-off,6c5fe82,10.3,,-1.4,6486,0,22514,109071,23.1,make signoff SIGNOFF_ARGS=--record on a clean clone (views of cc5d6bd); every project check passed; sign-off failed slack alone (hold at FF on two host inputs)
+r57,layout,9c95737,5.6,,7.4,6486,0,22580,109071,22.7,layout d with ECO hold margin 16 ps; with spares +6.2 and +6.3 ps; signoff --only slack electrical frozen passed (setup +10.0 ps hold +1.3 ps)
+r58,sign-off,f9b5b86,10.0,,1.3,6486,0,22786,109071,22.4,make signoff SIGNOFF_ARGS=--record on a clean clone; layout d again; SIGNOFF PASS 30 passed

@@ -8,38 +8,38 @@ The picture shows the floorplan by unit: the four bank blocks of data macros at 
 
 ## Current release
 
-The current release is 2.1, the layout of commit 9c95737. It is a new layout from the RTL, which mends two RTL defects of 2.0: stores to an update-mode window were taken at 0.14 to 0.96 requests per cycle, and a load outside the region waited for a descriptor fence of the window that its address bits name. Update-mode stores are now taken at one per cycle, as in an invalidate-mode window. The outline, pins and LEF abstract are those of 1.0 to 2.0, and the layout carries the spare cells as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour.
+The current release is 2.1, commit f9b5b86, whose layout is that of commit 9c95737. It is a new layout from the RTL, which mends two RTL defects of 2.0: stores to an update-mode window were taken at 0.14 to 0.96 requests per cycle, and a load outside the region waited for a descriptor fence of the window that its address bits name. Update-mode stores are now taken at one per cycle, as in an invalidate-mode window. The outline, pins and LEF abstract are those of 1.0 to 2.0, and the layout carries the spare cells as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour.
 
-**Release 2.1 is not signed off.** The closing run r57 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of 6c5fe82 with build/ empty) passed every project check and every sign-off check but slack, where two host inputs missed hold at FF by 1.4 ps: `SIGNOFF FAIL stpw (not signed off): 29 passed; failed: slack`. The routed ECO's hold margin then went from 12 to 16 ps (9c95737), and on that layout sign-off's slack, electrical and frozen checks passed (`--only`, on the development build). A whole sign-off of 9c95737 has not been run.
+**Release 2.1 is signed off.** The closing run r58 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of f9b5b86 with build/ empty, at 8 threads) passed every project check of both layouts (with the utilization and overflow items open, as signoff/pending lists them) and ended `SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`, 141 minutes for the whole target. The run before it, r57, read the layout with the routed ECO's hold margin at 12 ps and failed slack by 1.4 ps of hold at FF; the margin is 16 ps since 9c95737.
 
-Still open: global routing overflows by 6,486 tracks and the starting utilization is 65.9% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin (+1.3 ps into a host-interface slot on 9c95737). An update-mode put whose line its stores found only in a live get still updates the line through the pipeline, one at a time. No run has been made on a machine twice as slow, and no release run (`--release`).
+Still open: global routing overflows by 6,486 tracks and the starting utilization is 65.9% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin (+1.3 ps into a host-interface slot). An update-mode put whose line its stores found only in a live get still updates the line through the pipeline, one at a time. No run has been made on a machine twice as slow, and no release run (`--release`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Host requests, fills and whole-line stores per cycle, sustained | 0.99 or more | 1.00, 1.00 and 1.00 | r57 sign-off bench |
-| Whole-line stores per cycle in an update-mode window | 0.99 or more | 1.00 (0.50 in 2.0) | r57 sign-off bench |
-| Load-hit latency | 7 cycles or less | 7 | r57 sign-off bench |
-| Cells after synthesis | about 82,000 | 109,071 | r57 |
-| Final layout cells, SLVT share | 28% SLVT or less | 147,089 with 2,015 spares and ties, 22.4% | r57 layout d, spares-check-slack |
-| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r57 sign-off |
-| Setup at SS, TT and FF, func and shift | 0 ps | +10.0, +93.3 and +136.0 ps; +3,482.5, +3,603.6 and +3,670.6 ps | r57 layout d, sign-off slack |
-| Hold at SS, TT and FF, both modes | 0 ps | +11.4, +8.6 and +1.3 ps (layout c: +7.3, +4.3 and -1.4 ps) | r57 layout d, sign-off slack |
-| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 37.8 and 342.7 ps, 28.1 and 227.8 ps | r57 layout d, spares-report-clock |
-| Slew, capacitance, port buffers | within the limits | 13 of 13 | r57 layout d, sign-off electrical |
-| Global-route overflow over the 25% reserve | 0 | 6,486 tracks (open) | r57 check-flow |
-| Starting utilization | 62% within 2 points | 65.9% (open) | r57 check-floorplan |
-| Setup behind the clock tree (estimate) | 0 ps | +2.8 ps | r57 check-flow |
-| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r57 spares-check-route |
-| Static drop per rail, power | 3% or less | VDD 2.13%, VSS 2.45%, 324.7 mW | r57 sign-off, layout c |
-| DRC, LVS | clean | pass (160 of 800 windows), pass | r57 sign-off, layout c |
-| Equivalence | proved | spares-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r57, layout c |
-| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64, none unknown | r57 spares-scan-shift, spares-reset-x |
-| Coverage, lines and branches | 90% or more | 99.6% and 99.5% | r57 sign-off |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r57 sign-off |
-| Spare stage: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | pass at those targets | r57 sign-off frozen, layouts c and d |
-| Largest distance from a cell to a spare of each kind | 33 um or less | 25.0 to 27.9 um | r57 layout d, spares-check-spares |
+| Host requests, fills and whole-line stores per cycle, sustained | 0.99 or more | 1.00, 1.00 and 1.00 | r58 sign-off bench |
+| Whole-line stores per cycle in an update-mode window | 0.99 or more | 1.00 (0.50 in 2.0) | r58 sign-off bench |
+| Load-hit latency | 7 cycles or less | 7 | r58 sign-off bench |
+| Cells after synthesis | about 82,000 | 109,071 | r58 synthesis |
+| Final layout cells, SLVT share | 28% SLVT or less | 147,089 with 2,015 spares and ties, 22.4% | r58 spares-check-final |
+| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r58 sign-off |
+| Setup at SS, TT and FF, func and shift | 0 ps | +10.0, +93.3 and +136.0 ps; +3,482.5, +3,603.6 and +3,670.6 ps | r58 sign-off slack |
+| Hold at SS, TT and FF, both modes | 0 ps | +11.4, +8.6 and +1.3 ps | r58 sign-off slack |
+| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 37.8 and 342.7 ps, 28.1 and 227.8 ps | r58 spares-report-clock |
+| Slew, capacitance, port buffers | within the limits | 13 of 13 | r58 sign-off electrical |
+| Global-route overflow over the 25% reserve | 0 | 6,486 tracks (open) | r58 check-flow |
+| Starting utilization | 62% within 2 points | 65.9% (open) | r58 check-floorplan |
+| Setup behind the clock tree (estimate) | 0 ps | +2.8 ps | r58 check-flow |
+| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r58 spares-check-route |
+| Static drop per rail, power | 3% or less | VDD 2.13%, VSS 2.45%, 324.8 mW | r58 sign-off |
+| DRC, LVS | clean | pass (160 of 800 windows), pass | r58 sign-off |
+| Equivalence | proved | spares-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r58 |
+| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64, none unknown | r58 spares-scan-shift, spares-reset-x |
+| Coverage, lines and branches | 90% or more | 99.6% and 99.5% | r58 sign-off |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r58 sign-off |
+| Spare stage: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | 2,015, 0, 0, 0, 465 | r58 sign-off frozen and goals |
+| Largest distance from a cell to a spare of each kind | 33 um or less | 25.0 to 27.9 um | r58 spares-check-spares |
 
-Layout c is that of 6c5fe82 and cc5d6bd, which r57's whole sign-off read; layout d is that of 9c95737, on which the `--only` checks ran. runs/r57_closing_2_1.rst gives the report lines.
+r58 built the layout of 9c95737 again exactly (layout d of r57): the same slack at each stage, and views equal to the committed ones (rebuilt 5 of 5). runs/r58_closing_2_1.rst gives the report lines.
 
 doc/release.rst holds the notes of every release, with the closing and release runs that each rests on, and runs/ the record of each run.
 
