@@ -3769,6 +3769,122 @@ module stpw_tb;
       network_delays(6, 40);
     endtask
 
+    // Lines for the live-get cases, a fresh block of 256 for each case
+    longint live_next = 64'h2_0000;
+
+    // Miss the given number of fresh lines and keep their gets live, then offer stores to them one a cycle in
+    // rounds, followed by loads that hit the given lines. Gives the requests taken per cycle from the first
+    // request taken to the last.
+    task live_get_case(string what, int window, int lines, int rounds, mask_t be, int hit_loads, longint hits[$], output real rate);
+      longint offsets[$];
+      longint seqs[$];
+      longint lost[$];
+      longint base;
+      longint span;
+      longint gets;
+      longint stores_taken;
+      int stores = lines * rounds;
+      int among_hits = 0;
+
+      // Miss the lines, whose gets are answered 1500 cycles after they leave
+      wait_drained(what);
+      for (int i = 0; i < lines; i++) offsets.push_back(live_next + i);
+      live_next += 256;
+      get_delay_min = 1500;
+      get_delay_max = 1500;
+      put_delay_min = 16;
+      put_delay_max = 16;
+      gets = model.get_count;
+      foreach (offsets[i]) void'(load(window, offsets[i]));
+      foreach (offsets[i]) wait_gets(line_key(window, offsets[i]), 1);
+      wait_cycles(8);
+      if (model.get_count - gets != lines) fail($sformatf("%s: %0d gets for %0d lines", what, model.get_count - gets, lines));
+
+      // Offer the stores one a cycle, then the hit loads
+      gets = model.get_count;
+      base = cycle + 4;
+      for (int r = 0; r < rounds; r++)
+        foreach (offsets[i]) seqs.push_back(store(window, offsets[i], be, base + seqs.size()));
+      for (int i = 0; i < hit_loads; i++) seqs.push_back(load(window, hits[i % hits.size()], base + seqs.size()));
+      wait_taken(seqs[seqs.size() - 1], what, 3000);
+
+      // Check that every store was taken while its line's get was live, and that the loads hit
+      stores_taken = accepted_at[seqs[stores - 1]];
+      foreach (offsets[i]) begin
+        key_t key = line_key(window, offsets[i]);
+        if (model.lines[key].last_get_response >= 0 && model.lines[key].last_get_response <= stores_taken) begin
+          fail($sformatf("%s: the get of line 0x%0h was answered at %0d, before the last store was taken at %0d, so the case was not reached",
+                         what, offsets[i], model.lines[key].last_get_response, stores_taken));
+          break;
+        end
+      end
+      if (model.get_count != gets) fail($sformatf("%s: %0d gets during the stream, so the loads did not all hit", what, model.get_count - gets));
+
+      // Count the cycles lost, and those among the hit loads
+      span = accepted_at[seqs[seqs.size() - 1]] - accepted_at[seqs[0]] + 1;
+      rate = real'(seqs.size()) / real'(span);
+      lost_cycles(seqs, lost);
+      foreach (lost[i]) if (lost[i] > stores_taken) among_hits++;
+      note($sformatf("%s: %0d requests (%0d stores, %0d hit loads) over %0d cycles, %0d cycles lost (%0d among the hit loads), %0.3f requests per cycle",
+                     what, seqs.size(), stores, hit_loads, span, lost.size(), among_hits, rate));
+
+      // Wait for the answers and check the lines' data
+      wait_quiet(what, 5000);
+      wait_drained(what);
+      get_delay_min = 16;
+      get_delay_max = 16;
+      read_back($sformatf("%s, lines loaded back", what), window, offsets, 1);
+    endtask
+
+    // Stores to lines whose gets are still live, in an invalidate-mode and an update-mode window, each taken at
+    // one request a cycle with four banks. Every case is run and printed before any is judged.
+    task test_live_get_store_rate();
+      string modes[2] = '{"invalidate", "update"};
+      string cases[5] = '{"whole-line stores, 32 lines x 2 rounds", "whole-line stores, 32 lines x 1",
+                          "whole-line stores, 24 lines, then 200 hit loads", "part-line stores, 24 lines, then 400 hit loads",
+                          "part-line stores, 24 lines x 2 rounds, then 400 hit loads"};
+      int lines[5] = '{32, 32, 24, 24, 24};
+      int rounds[5] = '{2, 1, 1, 1, 2};
+      int hit_loads[5] = '{0, 0, 200, 400, 400};
+      mask_t whole = '1;
+      mask_t part = 64'h00ff_ffff_ffff_ffff;
+      real rates[2][5];
+      longint hits[$];
+      string missed = "";
+      int misses = 0;
+      note("STORE_CTRL timeout 200 and threshold 127, gets answered 1500 cycles after they leave, puts after 16");
+      set_store_ctrl(200, 127);
+      network_delays(16, 16);
+      for (int i = 0; i < 16; i++) hits.push_back(320 + i);
+      foreach (modes[m]) begin
+        int window = 51 - m;
+
+        // Map the window and cache the lines for the hits
+        map_case_window(window, m, 0, 1 << 20);
+        note($sformatf("%s mode: load 16 lines for the hits", modes[m]));
+        foreach (hits[i]) void'(load(window, hits[i]));
+        wait_quiet("16 lines for the hits");
+
+        // Run the cases, the last two with chunk 7 never written
+        foreach (cases[c])
+          live_get_case($sformatf("%s mode, %s", modes[m], cases[c]), window, lines[c], rounds[c], c < 3 ? whole : part, hit_loads[c], hits, rates[m][c]);
+        read_back($sformatf("%s mode, 16 lines for the hits", modes[m]), window, hits, 1);
+      end
+
+      // Print both modes side by side, then judge
+      foreach (cases[c]) begin
+        note($sformatf("%s: %0.3f requests per cycle in invalidate mode, %0.3f in update mode", cases[c], rates[0][c], rates[1][c]));
+        foreach (modes[m])
+          if (rates[m][c] < 0.99) begin
+            missed = {missed, misses > 0 ? "; " : "", $sformatf("%s mode, %s (%0.3f)", modes[m], cases[c], rates[m][c])};
+            misses++;
+          end
+      end
+      if (BANKS == 4 && misses > 0) fail($sformatf("%0d of %0d cases below 0.99 requests per cycle: %s", misses, 2 * $size(cases), missed));
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
+
     // Schedule of requests by cycle; a request planned for a taken cycle moves to the next free one
     planned_t plan[longint];
 
@@ -4076,7 +4192,7 @@ module stpw_tb;
   function automatic longint test_cycles(string name);
     case (name)
       "workload": return 20000;
-      "stores", "misses", "counter_clear": return 40000;
+      "stores", "misses", "counter_clear", "live_get_store_rate": return 40000;
       "ring": return 80000;
       "backpressure": return 90000;
       default: return 30000;
@@ -4131,6 +4247,7 @@ module stpw_tb;
         "puts_among_hits": scenarios.test_puts_among_hits();
         "store_rate": scenarios.test_store_rate();
         "update_store_rate": scenarios.test_update_store_rate();
+        "live_get_store_rate": scenarios.test_live_get_store_rate();
         "update_behind_stores": scenarios.test_update_behind_stores();
         "update_evictions": scenarios.test_update_evictions();
         "refetch_after_store": scenarios.test_refetch_after_store();
