@@ -36,6 +36,8 @@ The release is commit f9b5b86, whose layout is that of 9c95737. The closing run 
 
 The worst hold at FF is a host input into the host interface's slot 2. The layout has 147,089 cells with its 2,015 spare and tie cells, 22.4% of them SLVT, and 12,053 hold delay cells. Clock skew and insertion are 37.8 and 342.7 ps at SS and 28.1 and 227.8 ps at FF. Sign-off measured 324.8 mW at TT (2.0: 320.1 mW) and a static drop of 2.13% on VDD and 2.45% on VSS, passed DRC on 160 of 800 windows and LVS, and caught 29 of 30 mutants and 20 of 20 in control logic (r58).
 
+Open in 2.1: a put whose line its stores found only in a live get still updates it through S0, and while such updates wait they take every other cycle from the host. Stores to lines whose gets are live are taken at 0.63 to 0.95 requests per cycle in an update-mode window in the testbench's ``+test=live_get_store_rate``, which fails on 2.1 and stands as a listed miss outside sign-off's runs.
+
 Not run for 2.1: DRC on the windows that sign-off leaves out, LVS with device extraction, a release run with ``--release``, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
 
 Release 2.0
