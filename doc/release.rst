@@ -19,7 +19,7 @@ Release 2.1 is a new layout of stpw from its RTL, which mends two RTL defects of
 
 Synthesis gives 109,071 cells (100,569 for 2.0), 31,960 of them registers: the two added put slots, the update line register and its merge, and each store entry's cache state. Global routing overflows by 6,486 tracks after the clock tree (8,174 in 2.0), and the starting utilization in the fixed outline is 65.9%, beyond the floorplan check's 62% within 2 points. Both stand in signoff/pending. The repair after the clock tree now keeps the buffer or inverter behind each input port, which sign-off's port-buffer check wants.
 
-The release is commit f9b5b86, whose layout is that of 9c95737. The closing run r58 built it from a clean clone with build/ empty, at 8 threads: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts (the utilization and overflow items open, as signoff/pending lists them), the views and the whole sign-off, which ended ``SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record``. The closing run r57 before it read the layout of 6c5fe82, whose routed ECO kept a hold margin of 12 ps, and failed slack alone: two host inputs into slot 2 of the host interface missed hold at FF by 1.4 ps. The margin has been 16 ps since 9c95737. runs/r56_update_path.rst, runs/r57_closing_2_1.rst and runs/r58_closing_2_1.rst give the report lines.
+The release is commit f9b5b86, whose layout is that of 9c95737. The closing run r58 built it from a clean clone with build/ empty, at 8 threads: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts (the utilization and overflow items open, as signoff/pending lists them), the views and the whole sign-off, which ended ``SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record``. The closing run r57 before it read the layout of 6c5fe82, whose routed ECO kept a hold margin of 12 ps, and failed slack alone: two host inputs into slot 2 of the host interface missed hold at FF by 1.4 ps. The margin has been 16 ps since 9c95737. A release run, ``make signoff SIGNOFF_ARGS=--release`` on the same build, then ended ``SIGNOFF PASS stpw: 31 passed; not applicable: antenna, levels, faults``. runs/r56_update_path.rst, runs/r57_closing_2_1.rst and runs/r58_closing_2_1.rst give the report lines.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ The worst hold at FF is a host input into the host interface's slot 2. The layou
 
 Open in 2.1: a put whose line its stores found only in a live get still updates it through S0, and while such updates wait they take every other cycle from the host. Stores to lines whose gets are live are taken at 0.63 to 0.95 requests per cycle in an update-mode window in the testbench's ``+test=live_get_store_rate``, which fails on 2.1 and stands as a listed miss outside sign-off's runs.
 
-Not run for 2.1: DRC on the windows that sign-off leaves out, LVS with device extraction, a release run with ``--release``, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
+Not run for 2.1: DRC on the windows that sign-off leaves out, LVS with device extraction, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
 
 Release 2.0
 -----------

@@ -66,4 +66,7 @@ Figures from its report:
 
 Power 324.8 mW at TT (macros 271.3 mW); static drop 2.13% on VDD (14.9 mV) and 2.45% on VSS (17.2 mV); clock skew 36.9 ps and latency 310.3 ps by sign-off's count; coverage 99.6% of lines and 99.5% of branches; mutants 29 of 30 and 20 of 20; 109,036 synthesized cells by sign-off's count (109,071 by the flow's); cell area 22,785.8 um2; wire length 2.25 m; DRC 0 violations on 160 of 800 windows; router violations 0. The rtl check notes that 7 of 103,620 compare points rest on 20,000 random cycles rather than a proof. runs/signoff.csv holds the figures that the run recorded.
 
-After it, ``make signoff SIGNOFF_ARGS=--release`` ran on the same build; release.rst and the README give its verdict.
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` then ran on the same build in 138 minutes. Every project check passed again, and sign-off ended ``SIGNOFF PASS stpw: 31 passed; not applicable: antenna, levels, faults``, with the same figures as above. Its record check compared them with runs/signoff.csv as committed at f9b5b86, which still held the figures of r57, and passed 22 of 22 within its tolerances (hold 0.001343 ns against -0.001402, within 0.0142). The figures of r58 are committed since.

@@ -82,3 +82,4 @@ r56,layout,6c5fe82,5.7,,5.3,6486,0,22308,109071,23.4,layout c; port buffers kept
 r57,sign-off,6c5fe82,10.3,,-1.4,6486,0,22514,109071,23.1,make signoff SIGNOFF_ARGS=--record on a clean clone (views of cc5d6bd); every project check passed; sign-off failed slack alone (hold at FF on two host inputs)
 r57,layout,9c95737,5.6,,7.4,6486,0,22580,109071,22.7,layout d with ECO hold margin 16 ps; with spares +6.2 and +6.3 ps; signoff --only slack electrical frozen passed (setup +10.0 ps hold +1.3 ps)
 r58,sign-off,f9b5b86,10.0,,1.3,6486,0,22786,109071,22.4,make signoff SIGNOFF_ARGS=--record on a clean clone; layout d again; SIGNOFF PASS 30 passed
+r58,release,f9b5b86,10.0,,1.3,6486,0,22786,109071,22.4,make signoff SIGNOFF_ARGS=--release on the r58 build; SIGNOFF PASS 31 passed (record compared with the r57 figures of f9b5b86)

@@ -10,9 +10,9 @@ The picture shows the floorplan by unit: the four bank blocks of data macros at 
 
 The current release is 2.1, commit f9b5b86, whose layout is that of commit 9c95737. It is a new layout from the RTL, which mends two RTL defects of 2.0: stores to an update-mode window were taken at 0.14 to 0.96 requests per cycle, and a load outside the region waited for a descriptor fence of the window that its address bits name. Update-mode stores are now taken at one per cycle, as in an invalidate-mode window. The outline, pins and LEF abstract are those of 1.0 to 2.0, and the layout carries the spare cells as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour.
 
-**Release 2.1 is signed off.** The closing run r58 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of f9b5b86 with build/ empty, at 8 threads) passed every project check of both layouts (with the utilization and overflow items open, as signoff/pending lists them) and ended `SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`, 141 minutes for the whole target. The run before it, r57, read the layout with the routed ECO's hold margin at 12 ps and failed slack by 1.4 ps of hold at FF; the margin is 16 ps since 9c95737.
+**Release 2.1 is signed off.** The closing run r58 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of f9b5b86 with build/ empty, at 8 threads) passed every project check of both layouts (with the utilization and overflow items open, as signoff/pending lists them) and ended `SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`, 141 minutes for the whole target. `make signoff SIGNOFF_ARGS=--release` on the same build then ended `SIGNOFF PASS stpw: 31 passed; not applicable: antenna, levels, faults` in 138 minutes. The run before r58, r57, read the layout with the routed ECO's hold margin at 12 ps and failed slack by 1.4 ps of hold at FF; the margin is 16 ps since 9c95737.
 
-Still open: global routing overflows by 6,486 tracks and the starting utilization is 65.9% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin (+1.3 ps into a host-interface slot). An update-mode put whose line its stores found only in a live get still updates the line through the pipeline, one at a time, ahead of the host: stores to lines whose gets are live are taken at 0.63 to 0.95 requests per cycle in an update-mode window (1.00 in an invalidate-mode one), and the testbench's `+test=live_get_store_rate` fails on it as a listed miss outside sign-off's runs (doc/verification.rst, Release 2.1). No run has been made on a machine twice as slow, and no release run (`--release`).
+Still open: global routing overflows by 6,486 tracks and the starting utilization is 65.9% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin (+1.3 ps into a host-interface slot). An update-mode put whose line its stores found only in a live get still updates the line through the pipeline, one at a time, ahead of the host: stores to lines whose gets are live are taken at 0.63 to 0.95 requests per cycle in an update-mode window (1.00 in an invalidate-mode one), and the testbench's `+test=live_get_store_rate` fails on it as a listed miss outside sign-off's runs (doc/verification.rst, Release 2.1). No run has been made on a machine twice as slow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
