@@ -233,7 +233,7 @@ Throughput
 
 With four banks the block takes one host request every cycle and installs one returning fill every cycle, as long as the network answers and takes commands at that rate and host_cpl_ready stays 1. With two banks the fill rate is at least half of that.
 
-Stores are taken at the same rate in both window modes, since the block can send one put every cycle. In an update-mode window a put updates a cached line beside the block's request pipeline. Only a put whose line was still being fetched when its stores arrived updates the line through the pipeline, one at a time, in a cycle that a host request would otherwise take. While such updates wait, they take every other cycle, so stores to lines whose gets are still outstanding are taken at about 0.6 to 0.95 requests per cycle in an update-mode window, against one in an invalidate-mode window. This falls short of one host request per cycle and is an open defect of release 2.1.
+Stores are taken at the same rate in both window modes, since the block can send one put every cycle. In an update-mode window a put updates a cached line beside the block's request pipeline, and a line that is still being fetched takes the put's bytes with its fill, so no update takes a cycle from host requests.
 
 Hits and misses that meet share the cycles. A hit can complete a few cycles later than the 7 cycles of Load-hit latency while a returning line is written into its cache bank or while loads that waited on a get are answered. While the host sends a request every cycle and host_cpl_ready stays 1, every load still completes within a bounded time after its get's response is taken.
 

@@ -76,7 +76,7 @@ Units
      - 32 sequential stream trackers, assigned to windows
      - Flops
    * - stpw_rsp_merge
-     - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port, four put slots and the update line register of their cache updates, queue and write-back register of the updates that look their line up
+     - Merge of pending-store bytes over cache data or fill data, arbiter of the store-data read port, four put slots and the update line register of their cache updates
      - Flops
    * - stpw_net_if
      - Network ingress registers and 3-slot response queue, egress registers and one held command, command arbiter for puts and gets, post-reset drain counter
@@ -184,7 +184,7 @@ A request moves through seven stages. In the table, edge n is the edge at which 
 
 The tags are read at edge n + 1 with the address formed in S0. S1 compares the four ways straight from the tag outputs, and the hit of each way is registered at edge n + 2. S2 forms the data macro address from these registers, and the data is read at edge n + 3. The read goes to the macros while S2 holds a hit that no fill can be waiting on and whose bank's held write does not go first, before the completion credit and the store-data grant are known. A load that then stays in S2 reads the line again in the next cycle. The egress register drives host_cpl_valid from edge n + 6, and with host_cpl_ready high the completion is taken at edge n + 7. This meets the 7-cycle load-hit limit with no cycle to spare, because the tag read and the data read must run in series. A stage added anywhere on the hit path breaks the limit.
 
-S0 takes a replay first. It takes an update next if the host has no request, if the host request waits, if two or more updates are queued, or if the update has waited 15 cycles. Then it takes the host request, and a prefetch only in a cycle with none of these. These are the updates that look their line up (see Stores). An update enters S0 only once the update before it has left S1 and has either missed in S2 or gone to its bank's write register, so one such update at a time is in the pipeline.
+S0 takes a replay first, then the host request, and a prefetch only in a cycle with neither. Cache updates of puts never enter the pipeline (see Stores).
 
 The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completion until the host takes it. S1 never holds. A request there moves on to S2 or returns to S0 and reads the tags again, and the request behind it stays in S0, so the order is kept. host_req_ready falls when the 3-slot ingress queue, which holds the host requests in S0 and S1, is full.
 
@@ -216,7 +216,7 @@ The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completi
      - it is a load and a load waiting on a fill is starved of the completion queue (see Load misses and fills)
      - the waiting load is pushed
    * - S2
-     - it is a load or an update, and its bank's held write goes first in this cycle (see Bank writes)
+     - it is a load, and its bank's held write goes first in this cycle (see Bank writes)
      - the next cycle
 
 .. list-table::
@@ -251,13 +251,12 @@ A store may still coalesce into an entry that is marked but not yet claimed for 
 
 In an invalidate-mode window, a store that hits the cache clears the valid bit of its way through the tag write mask, one cycle after S2. The next load of the line misses and fetches it again.
 
-In an update-mode window the cache is updated once for each put, not for each store. Each store marks its entry from S3 with what its lookup found: whether the line was in the cache or in a live get entry, and the way in which it hit. The last store's hit decides the way, and a fill that writes that way clears it. At the grant the put takes one of three paths:
+In an update-mode window the cache is updated once for each put, not for each store. Each store marks its entry from S3 with the way in which its lookup hit, if it hit. The last store's hit decides the way, and a fill that writes that way clears it. At the grant the put takes one of two paths:
 
-- No store of the entry found the line cached or fetched. The put owes no update, because a fill of the line while the entry is live lays the entry's bytes over it, and a get issued after the acknowledgment reads the put.
+- The way is not known. The put owes no update, because the cache either holds the entry's bytes already or does not hold the line. A line that the stores found in a live get, or that a get fetches while the entry is live, is installed with the entry's bytes laid over it, or its install is cancelled, since the entry stays live until the get has ended (rule 3). A get issued after the acknowledgment reads the put.
 - The way is known. The put's slot updates the line beside the pipeline. For a part line the slot reads the way in a cycle in which S2 may not read that bank and the bank's held write does not go first, and two cycles later it lays the put's bytes over the line read. A whole line needs no read. The result goes into the update line register of stpw_rsp_merge, which waits for the write line, and the slot is then free. If that register is still full, the slot reads the line again. A fill that takes the way at the edge of the grant has evicted the line, and the put owes no update.
-- The line was found only in a live get. When the command arbiter takes the put, its entry and line join the 4-place queue of updates in stpw_rsp_merge. Such a put is granted only while the queue has a place for it, which the put keeps from its grant. The update at the head of the queue enters S0 (see Pipeline) and follows the hit path. If the line is present, its bank reads it, and the line goes into the write-back register of stpw_rsp_merge at S4. In the next cycle the put's bytes are read again from the entry through the store-data read port and laid over the line, and the merged line goes to the bank's write register.
 
-Each write register records the store entry of the update that it holds (see Bank writes). The entry is not freed until the macros have taken the update or the update has missed. A load that reads the line before then still lays the put's bytes over the old line, because the entry is live.
+Each write register records the store entry of the update that it holds (see Bank writes). The entry is not freed until the macros have taken the update. A load that reads the line before then still lays the put's bytes over the old line, because the entry is live.
 
 Load misses and fills
 ---------------------
@@ -282,21 +281,21 @@ Each entry also has a flag that is set at the edge at which net_rsp takes its ge
 
 Responses wait in the 3-slot response queue of stpw_net_if and are served one at a time in arrival order. When the queue is full, net_rsp_ready falls. When a get response is served, stpw_rsp_merge lays the bytes of the pending store entries for the line over it, the issued entry first and the open one above it. The merged line is installed in its bank and goes to the completion queue once for each waiting load, one load in each cycle in which S5 pushes no completion and the queue has room. A waiting load that has been kept out for four cycles is starved. S2 then starts no completion until the load is pushed, and the completions already in S3 to S5 leave within three cycles. While host_cpl_ready stays high, each waiting load is therefore pushed within eight cycles of the one before it, whatever the host sends. A response with net_rsp_err set is not installed, and its waiting loads complete with the error status.
 
-A fill writes the way chosen at the miss and reads no tags. It takes another way only if a lookup in S2 hit that way or an update will write it, and it waits while all four ways of its set are kept so. A line is still never held in two ways, because its get entry stays live until the install is settled, and a lookup that could miss the line meanwhile returns to S0 or replays (rules 4 and 5). A fill loads its bank's write register in a cycle in which no update from the pipeline loads one, because all banks share one write line. The update line register of the put slots takes the write line only in a cycle in which neither a fill nor an update from the pipeline wants it. Which of them takes the line depends on who wants it, not on whether the bank's register can take it in that cycle, so the choice stays off the timing of S2. It also waits during a tag sweep, while an invalidation is written to its bank, and for one cycle at most while its bank's write register holds a line that a hit in S2 keeps there. There is no fill queue per bank. A fill that waits holds the response queue, and the responses behind it wait in their slots.
+A fill writes the way chosen at the miss and reads no tags. It takes another way only if a lookup in S2 hit that way or an update will write it, and it waits while all four ways of its set are kept so. A line is still never held in two ways, because its get entry stays live until the install is settled, and a lookup that could miss the line meanwhile returns to S0 or replays (rules 4 and 5). All banks share one write line, and the update line register of the put slots takes it only in a cycle in which no fill wants it. Which of them takes the line depends on who wants it, not on whether the bank's register can take it in that cycle, so the choice stays off the timing of S2. It also waits during a tag sweep, while an invalidation is written to its bank, and for one cycle at most while its bank's write register holds a line that a hit in S2 keeps there. There is no fill queue per bank. A fill that waits holds the response queue, and the responses behind it wait in their slots.
 
 Bank writes
 ~~~~~~~~~~~
 
 The write line runs from stpw_rsp_merge to a write register in each bank at its channel mouth. A fill or an update loads the register of its bank with the line, the word address and the enables of the macro pair, and the macros are written from the register. Their write pins therefore see only the wire from the register, and the decision to load it depends on no compare made in the same cycle.
 
-A hit read goes to the macros ahead of the held write, so a write in a cycle without a hit costs a hit no latency. A put slot's read of a part line's way counts as a hit read here, and while a slot waits to read a bank, that bank's register takes a new line only when it is empty or its write goes first. A write that a hit has kept back goes first in the next cycle. The bank sets its write-first flag at that edge, the macros take no read in that cycle, and a load or update in S2 that may read the bank waits one cycle. No write therefore waits behind more than one hit. The register takes a new line when it is empty, when no request in S2 hits the bank and could read it, or when its write goes first, because then the held write leaves at the same edge. It is closed to a new line for one cycle at most, so a waiting fill or update from the pipeline loads it within two cycles. A fill writes its tag at the edge at which it loads the register, one or more cycles before its data reaches the macros. A lookup of that set in S1 therefore returns to S0 while the fill waits in the register, so that no hit reads the macros before the data is there. An update changes no tag. It counts as done only when the macros take it, and until then its store entry stays live and every load lays the entry's bytes over the old line.
+A hit read goes to the macros ahead of the held write, so a write in a cycle without a hit costs a hit no latency. A put slot's read of a part line's way counts as a hit read here, and while a slot waits to read a bank, that bank's register takes a new line only when it is empty or its write goes first. A write that a hit has kept back goes first in the next cycle. The bank sets its write-first flag at that edge, the macros take no read in that cycle, and a load in S2 that may read the bank waits one cycle. No write therefore waits behind more than one hit. The register takes a new line when it is empty, when no request in S2 hits the bank and could read it, or when its write goes first, because then the held write leaves at the same edge. It is closed to a new line for one cycle at most, so a waiting fill loads it within two cycles. A fill writes its tag at the edge at which it loads the register, one or more cycles before its data reaches the macros. A lookup of that set in S1 therefore returns to S0 while the fill waits in the register, so that no hit reads the macros before the data is there. An update changes no tag. It counts as done only when the macros take it, and until then its store entry stays live and every load lays the entry's bytes over the old line.
 
-The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges, put issue and the write-back of an update from the pipeline that hit. Its arbiter is in stpw_rsp_merge. That update's read goes first, because one such update at a time is in flight. The put slots' updates use the bytes that the slot read at put issue. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. A store writes its entry at the end of S1. No read for a load or fill is granted while a store to its line is in S1, and put issue skips an entry that a store in S1, S2 or S3 targets, since S3 still writes the entry's node and address or marks its cache state, because the register file's output is undefined when a read and a write meet. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
+The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges and put issue. Its arbiter is in stpw_rsp_merge. The put slots' updates use the bytes that the slot read at put issue. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. A store writes its entry at the end of S1. No read for a load or fill is granted while a store to its line is in S1, and put issue skips an entry that a store in S1, S2 or S3 targets, since S3 still writes the entry's node and address or marks its cache state, because the register file's output is undefined when a read and a write meet. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
 
 Prefetch streams
 ----------------
 
-Each of the 32 stream trackers follows one window at a time. A load miss that allocates a get starts its window's stream again at the next line, if STREAM_CTRL enables prefetch and the window's prefetch depth is not zero. It takes the window's tracker, or a free one, or else the next tracker in round-robin order. Hits and prefetches do not restart a stream. A stream then issues gets for the following lines, up to the prefetch depth, and skips a line that hits or already has a live get. One prefetch is in flight at a time, and it enters S0 only in a cycle that has no replay, update or host request.
+Each of the 32 stream trackers follows one window at a time. A load miss that allocates a get starts its window's stream again at the next line, if STREAM_CTRL enables prefetch and the window's prefetch depth is not zero. It takes the window's tracker, or a free one, or else the next tracker in round-robin order. Hits and prefetches do not restart a stream. A stream then issues gets for the following lines, up to the prefetch depth, and skips a line that hits or already has a live get. One prefetch is in flight at a time, and it enters S0 only in a cycle that has no replay or host request.
 
 A stream allocates a get entry only while more entries are free than STREAM_CTRL reserves for demand misses (8 after reset). The reserve is then still free after the allocation. Otherwise the stream tries the same line again later. A stream stops at the last line of its window, because its request past the window's size faults in S2 and ends the stream, so it issues no get past the window's size. No prefetch is issued during the drain after a core reset.
 
@@ -332,11 +331,11 @@ A descriptor write is a fence for its window. It runs in these steps:
 
 1. The ring write reaches the core and STATUS shows the fence. Later frames come back not taken, because the ring handshake stays busy.
 2. The window's stream trackers are cleared, and no new stream starts in the window until the write is applied. A prefetch already chosen for issue may still be issued after the write, under the new mapping.
-3. The window's open store entries are marked for issue. New host and prefetch requests to the window wait in S0. A host request that fails the region check is in no window and does not wait. Replays and updates still pass, because the fence may wait for an update, and a waiting replay would hold it back.
+3. The window's open store entries are marked for issue. New host and prefetch requests to the window wait in S0. A host request that fails the region check is in no window and does not wait. Replays still pass, because a replay was taken before the fence began.
 4. Once no store entry and no get entry of the window is live, no request leaves S0. When S1 and S2 are empty, no invalidation is pending and the window still has no live entry, both halves of the descriptor and its valid bit are written at the edge at which the sweep starts, in a cycle in which no request reads the window table. A load that missed before the fence has therefore allocated its get under the old mapping, and the fence waits for that get. If an entry of the window became live meanwhile, the fence goes back to waiting for the window's entries.
 5. All tags of all banks are invalidated by a 32-cycle sweep, during which no request leaves S0 and no fill is installed. Requests that waited then continue under the new mapping.
 
-Requests to other windows keep moving until a request to the fenced window reaches S0. That request holds the requests behind it until step 5 ends. A request that waits in S0 for the fence holds no store entry and does not block put issue (rule 2), and updates enter S0 ahead of it, so the window's entries can drain.
+Requests to other windows keep moving until a request to the fenced window reaches S0. That request holds the requests behind it until step 5 ends. A request that waits in S0 for the fence holds no store entry and does not block put issue (rule 2), so the window's entries can drain.
 
 Resets
 ------
@@ -686,6 +685,6 @@ Throughput
 
 With four banks the block takes one host request and installs one returning fill every cycle. A streaming load reads its line once and the line is filled once. Each line costs two data accesses against four available per cycle, and each bank is busy half the time. With two banks the fill rate is at least half of that. At half the rate, (1 + 0.5) / 2 = 75% of each bank's cycles are busy. The remaining cycles absorb uneven spread over the banks and update writes.
 
-Stores take one host request per cycle as well, because a put can leave every cycle and a whole-line store to a new line needs one put. In an update-mode window this holds too, because a put whose line is cached updates it from its put slot beside the pipeline: a whole line costs its bank one write and a part line one read and one write, against four data accesses per cycle over the banks. Only a put whose line was found in a live get, and not in the cache, takes an S0 slot for its update, and while such updates wait S0 takes one in every other cycle ahead of the host. Stores to lines whose gets are live therefore fall short of one request per cycle in an update-mode window, which is open in release 2.1.
+Stores take one host request per cycle as well, because a put can leave every cycle and a whole-line store to a new line needs one put. In an update-mode window this holds too, because a put whose line is cached updates it from its put slot beside the pipeline: a whole line costs its bank one write and a part line one read and one write, against four data accesses per cycle over the banks. A put whose line was found in a live get owes no update, because the fill lays its bytes over the line, so no update ever takes a cycle of S0.
 
 A get entry is held for about the network round trip plus a few cycles to issue the get and merge the fill. At one fill per cycle the 32 entries therefore cover a round trip below about 30 cycles. The 8 entries reserved for demand misses count toward the 32, because the loads of a stream miss and allocate them when the reserve holds the stream's gets back. The sustained workload run assumes a round trip within that bound. A longer round trip lowers the fill rate in proportion, down to 32 fills per 4,096 cycles at the network's longest response time.

@@ -150,7 +150,6 @@ module stpw
   logic                  sb_put_grant;
   logic [15:0]           sb_put_node;
   logic [REMOTE_W-1:0]   sb_put_remote;
-  logic                  sb_put_update;
   logic [LINE_W-1:0]     sb_put_line;
   logic                  sb_read_enable;
   logic [SB_INDEX_W-1:0] sb_read_index;
@@ -278,23 +277,13 @@ module stpw
   logic [1:0]            s4_status;
   logic [BANK_W-1:0]     s4_bank;
   logic                  s4_overlay;
-  logic                  s4_update;
-  logic                  update_write;
-  logic                  update_pending;
-  logic                  update_backlog;
-  logic [LINE_W-1:0]     update_line;
-  logic [SB_INDEX_W-1:0] update_entry;
-  logic                  update_injected;
-  logic [SB_INDEX_W-1:0] update_write_entry;
-  logic                  update_merged;
   logic [SB_ENTRIES-1:0] update_done;
   logic                  sb_mark;
   logic [SB_INDEX_W-1:0] sb_mark_index;
-  logic                  sb_mark_cached;
   logic                  sb_mark_hit;
   logic [1:0]            sb_mark_way;
   logic [1:0]            sb_put_way;
-  logic [1:0]            write_pick;
+  logic                  write_line_fill;
   logic [4:0]            guard_valid;
   logic [4:0][6:0]       guard_place;
   logic [4:0][1:0]       guard_way;
@@ -310,7 +299,6 @@ module stpw
   logic [1:0]            merge_way;
   logic [SB_INDEX_W-1:0] merge_entry;
   logic                  merge_go;
-  logic [BANK_W-1:0]     s4_update_bank;
   logic [BANKS-1:0]      bank_update_read;
   logic [BANK_SET_W-1:0] bank_update_read_set;
   logic [1:0]            bank_update_read_way;
@@ -527,7 +515,6 @@ module stpw
     .capture_update    (sb_capture_update),
     .mark              (sb_mark),
     .mark_index        (sb_mark_index),
-    .mark_cached       (sb_mark_cached),
     .mark_hit          (sb_mark_hit),
     .mark_way          (sb_mark_way),
     .install           (fill_go),
@@ -539,7 +526,6 @@ module stpw
     .put_grant         (sb_put_grant),
     .put_node          (sb_put_node),
     .put_remote        (sb_put_remote),
-    .put_update        (sb_put_update),
     .put_known         (sb_put_known),
     .put_full          (sb_put_full),
     .put_way           (sb_put_way),
@@ -711,13 +697,8 @@ module stpw
     .s4_status           (s4_status),
     .s4_bank             (s4_bank),
     .s4_overlay          (s4_overlay),
-    .s4_update           (s4_update),
-    .s4_update_bank      (s4_update_bank),
     .bank_lines          (bank_lines),
-    .update_write        (update_write),
-    .write_pick          (write_pick),
-    .update_write_entry  (update_write_entry),
-    .update_merged       (update_merged),
+    .write_line_fill     (write_line_fill),
     .cpl_push            (cpl_push),
     .cpl_push_unreserved (cpl_push_unreserved),
     .cpl_push_tag        (cpl_push_tag),
@@ -727,7 +708,6 @@ module stpw
     .fill_starved        (fill_starved),
     .put_node            (sb_put_node),
     .put_remote          (sb_put_remote),
-    .put_update          (sb_put_update),
     .put_known           (sb_put_known),
     .put_full            (sb_put_full),
     .put_way             (sb_put_way),
@@ -739,11 +719,6 @@ module stpw
     .put_be              (put_be),
     .put_data            (put_data),
     .put_taken           (put_taken),
-    .update_pending      (update_pending),
-    .update_backlog      (update_backlog),
-    .update_line         (update_line),
-    .update_entry        (update_entry),
-    .update_injected     (update_injected),
     .bank_read_free      (bank_read_free),
     .side_wanted         (side_wanted),
     .side_read           (side_read),
@@ -849,7 +824,6 @@ module stpw
     .sb_capture_remote     (sb_capture_remote),
     .sb_mark               (sb_mark),
     .sb_mark_index         (sb_mark_index),
-    .sb_mark_cached        (sb_mark_cached),
     .sb_mark_hit           (sb_mark_hit),
     .sb_mark_way           (sb_mark_way),
     .sb_capture_update     (sb_capture_update),
@@ -927,16 +901,6 @@ module stpw
     .s4_status             (s4_status),
     .s4_bank               (s4_bank),
     .s4_overlay            (s4_overlay),
-    .s4_update             (s4_update),
-    .s4_update_bank        (s4_update_bank),
-    .update_write          (update_write),
-    .update_pending        (update_pending),
-    .update_backlog        (update_backlog),
-    .update_line           (update_line),
-    .update_entry          (update_entry),
-    .update_injected       (update_injected),
-    .update_write_entry    (update_write_entry),
-    .update_merged         (update_merged),
     .update_done           (update_done),
     .bank_read_free        (bank_read_free),
     .side_wanted           (side_wanted),
@@ -948,7 +912,7 @@ module stpw
     .merge_way             (merge_way),
     .merge_entry           (merge_entry),
     .merge_go              (merge_go),
-    .write_pick            (write_pick),
+    .write_line_fill       (write_line_fill),
     .guard_valid           (guard_valid),
     .guard_place           (guard_place),
     .guard_way             (guard_way),

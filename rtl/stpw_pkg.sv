@@ -36,8 +36,7 @@ package stpw_pkg;
   typedef enum logic [1:0] {
     SOURCE_HOST     = 2'd0,
     SOURCE_REPLAY   = 2'd1,
-    SOURCE_UPDATE   = 2'd2,
-    SOURCE_PREFETCH = 2'd3
+    SOURCE_PREFETCH = 2'd2
   } source_t;
 
   // Store entry states

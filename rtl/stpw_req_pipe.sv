@@ -66,7 +66,6 @@ module stpw_req_pipe
   output logic                  sb_capture_update,
   output logic                  sb_mark,
   output logic [SB_INDEX_W-1:0] sb_mark_index,
-  output logic                  sb_mark_cached,
   output logic                  sb_mark_hit,
   output logic [1:0]            sb_mark_way,
   output logic [SB_ENTRIES-1:0] sb_busy,
@@ -151,21 +150,9 @@ module stpw_req_pipe
   output logic [1:0]            s4_status,
   output logic [BANK_W-1:0]     s4_bank,
   output logic                  s4_overlay,
-  output logic                  s4_update,
-  output logic [BANK_W-1:0]     s4_update_bank,
-  output logic                  update_write,
-
-  // Update of a put
-  input  logic                  update_pending,
-  input  logic                  update_backlog,
-  input  logic [LINE_W-1:0]     update_line,
-  input  logic [SB_INDEX_W-1:0] update_entry,
-  output logic                  update_injected,
-  output logic [SB_INDEX_W-1:0] update_write_entry,
-  input  logic                  update_merged,
-  output logic [SB_ENTRIES-1:0] update_done,
 
   // Updates of a known way from the put slots
+  output logic [SB_ENTRIES-1:0] update_done,
   output logic [BANKS-1:0]      bank_read_free,
   input  logic [BANKS-1:0]      side_wanted,
   input  logic                  side_read,
@@ -179,7 +166,7 @@ module stpw_req_pipe
   input  logic [4:0]            guard_valid,
   input  logic [4:0][6:0]       guard_place,
   input  logic [4:0][1:0]       guard_way,
-  output logic [1:0]            write_pick,
+  output logic                  write_line_fill,
 
   // Fill install
   input  logic                  fill_request,
@@ -201,10 +188,6 @@ module stpw_req_pipe
 );
 
   // S0 selection
-  logic                  update_ready;
-  logic                  host_stuck;
-  logic                  update_first;
-  logic [3:0]            update_wait_q;
   logic                  s0_valid;
   source_t               s0_source;
   logic [LINE_W-1:0]     s0_line;
@@ -319,7 +302,6 @@ module stpw_req_pipe
   logic [1:0]            s3_status_q;
   logic [BANK_W-1:0]     s3_bank_q;
   logic                  s3_overlay_q;
-  logic                  s3_update_q;
   logic                  s3_invalidate_q;
   logic [BANK_SET_W-1:0] s3_set_q;
   logic [1:0]            s3_way_q;
@@ -331,27 +313,14 @@ module stpw_req_pipe
   logic [REMOTE_W-1:0]   s3_remote_q;
   logic                  s3_update_mode_q;
   logic                  s3_mark_q;
-  logic                  s3_cached_q;
   logic                  s3_hit_q;
   logic                  s4_cpl_q;
   logic [7:0]            s4_tag_q;
   logic [1:0]            s4_status_q;
   logic [BANK_W-1:0]     s4_bank_q;
   logic                  s4_overlay_q;
-  logic                  s4_update_q;
-  logic [BANK_W-1:0]     u3_bank_q;
-  logic [BANK_SET_W-1:0] u3_set_q;
-  logic [1:0]            u3_way_q;
-  logic [BANK_W-1:0]     u4_bank_q;
-  logic [BANK_SET_W-1:0] u4_set_q;
-  logic [1:0]            u4_way_q;
   logic [BANK_W-1:0]     side_bank;
   logic [BANK_W-1:0]     merge_bank;
-  logic                  writeback_q;
-  logic [BANK_W-1:0]     writeback_bank_q;
-  logic [BANK_SET_W-1:0] writeback_set_q;
-  logic [1:0]            writeback_way_q;
-  logic                  writeback_go;
   logic [BANKS-1:0]      s2_may_read;
   logic [BANKS-1:0]      bank_write_ready;
   logic [BANKS-1:0]      update_written;
@@ -359,11 +328,6 @@ module stpw_req_pipe
   logic                  s2_reads_bank;
   logic [BANKS-1:0]      write_first_next;
   logic                  s2_write_wait_q;
-  logic                  update_busy;
-  logic                  s2_update_miss;
-  logic [SB_INDEX_W-1:0] s2_update_entry_q;
-  logic [SB_INDEX_W-1:0] writeback_entry_q;
-  logic                  writeback_wants;
   logic                  fill_wants;
   logic [3:0]            fill_kept;
   logic [BANKS-1:0][SB_INDEX_W-1:0] write_entry_q;
@@ -372,28 +336,7 @@ module stpw_req_pipe
   logic [3:0]            fill_protected;
   logic [1:0]            fill_way_final;
 
-  // Let an update go first when the host head is stuck, two updates wait or the update has waited
-  // long. An update enters only once the update before it has missed in S2 or has been written, so
-  // that one write-back register serves them all and no update waits for another in S2.
-  assign update_ready = update_pending && !(s1_valid_q && s1_source_q == SOURCE_UPDATE) && !update_busy
-                     && !(s2_valid_q && s2_source_q == SOURCE_UPDATE && s2_hit);
-  assign host_stuck = head_write && !sb_alloc_ready
-                   || fence_active && head_line[LINE_W-1:OFFSET_W] == fence_window && head_region == region_base;
-  assign update_first = update_ready && (!head_valid || host_stuck || update_backlog || update_wait_q == '1);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_wait_q <= '0;
-    end
-    else if (!update_ready || update_first) begin
-      update_wait_q <= '0;
-    end
-    else begin
-      update_wait_q <= update_wait_q + 4'd1;
-    end
-  end
-
-  // Choose the request for S0: a replay, then the host, then an update, then a prefetch
+  // Choose the request for S0: a replay, then the host, then a prefetch
   always_comb begin
     s0_valid = 1'b0;
     s0_source = SOURCE_HOST;
@@ -405,12 +348,6 @@ module stpw_req_pipe
       s0_source = SOURCE_REPLAY;
       s0_line = s2_line_q;
       s0_tag = s2_tag_q;
-      s0_write = 1'b0;
-    end
-    else if (update_first) begin
-      s0_valid = 1'b1;
-      s0_source = SOURCE_UPDATE;
-      s0_line = update_line;
       s0_write = 1'b0;
     end
     else if (head_valid) begin
@@ -431,8 +368,8 @@ module stpw_req_pipe
   assign s0_store = s0_source == SOURCE_HOST && s0_write;
   assign s0_region_fault = s0_source == SOURCE_HOST && head_region != region_base;
   assign s0_invalid = !window_valid[s0_line[LINE_W-1:OFFSET_W]];
-  // A replay was taken before the fence, and it must not hold up the update that the fence waits for.
-  // A host request outside the region is in no window and only faults.
+  // A replay was taken before the fence, so it passes. A host request outside the region is in no
+  // window and only faults.
   assign s0_fenced = fence_active && s0_line[LINE_W-1:OFFSET_W] == fence_window && !s0_region_fault
                   && (s0_source == SOURCE_HOST || s0_source == SOURCE_PREFETCH);
 
@@ -489,7 +426,7 @@ module stpw_req_pipe
     s1_tag_q <= s0_tag;
     s1_write_q <= s0_store;
     s1_region_fault_q <= s0_region_fault;
-    s1_invalid_q <= s0_invalid && s0_source != SOURCE_UPDATE;
+    s1_invalid_q <= s0_invalid;
     s1_collided_q <= s0_collided || s0_fill_held;
     s1_alloc_index_q <= sb_alloc_index;
     if (s0_source == SOURCE_HOST) begin
@@ -538,7 +475,6 @@ module stpw_req_pipe
   assign s1_advance = s1_valid_q && !s1_bounce_any;
   assign s1_retire = s1_advance && s1_source_q == SOURCE_HOST;
   assign s1_bounce = s1_valid_q && !s1_advance && s1_source_q == SOURCE_HOST;
-  assign update_injected = s1_advance && s1_source_q == SOURCE_UPDATE;
 
   // Write the store's bytes as it leaves S1; a bounced store gives back its new entry
   assign s1_held_live = s1_match_held_q & ~freed_onehot;
@@ -697,14 +633,13 @@ module stpw_req_pipe
   assign s2_leave = s2_advance || s2_replay;
 
   // Outcomes
-  assign s2_read_now = s2_advance && s2_hit && (s2_load && !s2_fault || s2_source_q == SOURCE_UPDATE);
+  assign s2_read_now = s2_advance && s2_hit && s2_load && !s2_fault;
 
   // Read the hit line before S2 knows whether it leaves: the macros see only the checks that a
   // fill could wait on, not the completion credit or the store-data grant. A read that S2 then
   // repeats only costs the write register a cycle, and nothing the load waits for needs that write.
-  assign s2_read_ready = s2_source_q == SOURCE_UPDATE
-                      || s2_load && !s2_fault && !s2_stale_gt && gt_waiter_ready
-                         && (s2_gt_valid_q || (gt_alloc_ready && gt_get_queue_ready));
+  assign s2_read_ready = s2_load && !s2_fault && !s2_stale_gt && gt_waiter_ready
+                      && (s2_gt_valid_q || (gt_alloc_ready && gt_get_queue_ready));
   assign s2_invalidating = s2_valid_q && s2_source_q == SOURCE_HOST && s2_write_q && !s2_fault && s2_hit && !s2_update_mode;
   assign s2_invalidate_now = s2_advance && s2_invalidating;
   assign s2_load_alloc = s2_advance && s2_load && !s2_fault && !s2_hit && !s2_gt_valid_q;
@@ -745,30 +680,19 @@ module stpw_req_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_cpl_q <= 1'b0;
-      s3_update_q <= 1'b0;
       s3_invalidate_q <= 1'b0;
       s3_capture_q <= 1'b0;
       s3_mark_q <= 1'b0;
       s3_get_q <= 1'b0;
       s4_cpl_q <= 1'b0;
-      s4_update_q <= 1'b0;
-      writeback_q <= 1'b0;
     end
     else begin
       s3_cpl_q <= cpl_reserve;
-      s3_update_q <= s2_advance && s2_source_q == SOURCE_UPDATE && s2_hit;
       s3_invalidate_q <= s2_invalidate_now;
       s3_capture_q <= s2_advance && s2_alloc_q && !s2_fault;
       s3_mark_q <= s2_advance && s2_source_q == SOURCE_HOST && s2_write_q && !s2_fault;
       s3_get_q <= gt_alloc;
       s4_cpl_q <= s3_cpl_q;
-      s4_update_q <= s3_update_q;
-      if (s4_update_q) begin
-        writeback_q <= 1'b1;
-      end
-      else if (writeback_go) begin
-        writeback_q <= 1'b0;
-      end
     end
   end
 
@@ -784,23 +708,11 @@ module stpw_req_pipe
     s3_node_q <= s2_node_q;
     s3_remote_q <= s2_remote;
     s3_update_mode_q <= s2_update_mode;
-    s3_cached_q <= s2_hit || s2_gt_valid_q;
     s3_hit_q <= s2_hit;
     s4_tag_q <= s3_tag_q;
     s4_status_q <= s3_status_q;
     s4_bank_q <= s3_bank_q;
     s4_overlay_q <= s3_overlay_q;
-    u3_bank_q <= s2_bank;
-    u3_set_q <= s2_set;
-    u3_way_q <= s2_hit_way;
-    u4_bank_q <= u3_bank_q;
-    u4_set_q <= u3_set_q;
-    u4_way_q <= u3_way_q;
-    if (s4_update_q) begin
-      writeback_bank_q <= u4_bank_q;
-      writeback_set_q <= u4_set_q;
-      writeback_way_q <= u4_way_q;
-    end
   end
 
   assign s4_cpl = s4_cpl_q;
@@ -808,9 +720,6 @@ module stpw_req_pipe
   assign s4_status = s4_status_q;
   assign s4_bank = s4_bank_q;
   assign s4_overlay = s4_overlay_q;
-  assign s4_update = s4_update_q;
-  assign s4_update_bank = u4_bank_q;
-  assign update_write = writeback_go;
 
   // New store entries and gets take the descriptor's node and remote line address
   assign sb_capture = s3_capture_q;
@@ -819,11 +728,10 @@ module stpw_req_pipe
   assign sb_capture_remote = s3_remote_q;
   assign sb_capture_update = s3_update_mode_q;
 
-  // Tell the store's entry whether its line was cached or fetched, and in which way it hit. A fill
-  // that takes that way at this edge leaves the way unknown.
+  // Tell the store's entry in which way it hit. A fill that takes that way at this edge leaves the
+  // way unknown.
   assign sb_mark = s3_mark_q;
   assign sb_mark_index = s3_sb_index_q;
-  assign sb_mark_cached = s3_cached_q;
   assign sb_mark_hit = s3_hit_q && !(fill_go && fill_bank == s3_bank_q && fill_set == s3_set_q && fill_way_final == s3_way_q);
   assign sb_mark_way = s3_way_q;
   assign gt_get_push = s3_get_q;
@@ -835,8 +743,7 @@ module stpw_req_pipe
   // does unless S2 holds a hit that may read the bank and the held write has not yet waited for one.
   // The decision uses no part of the S2 outcome.
   for (genvar b = 0; b < BANKS; b++) begin : gen_write_ready
-    assign s2_may_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && s2_hit
-                         && (s2_load && !s2_fault || s2_source_q == SOURCE_UPDATE);
+    assign s2_may_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && s2_hit && s2_load && !s2_fault;
     assign bank_write_ready[b] = !bank_write_pending[b] || !s2_may_read[b] && !side_wanted[b] || bank_write_first[b];
     assign update_written[b] = bank_write_pending[b] && !bank_write_fill[b] && !bank_read[b] && !bank_update_read[b];
   end
@@ -844,9 +751,8 @@ module stpw_req_pipe
   // Hold a request that may read a bank whose held write goes first in this cycle. The bank's flag
   // is set at the edge after a read kept the write back, and S2's copy of it is registered beside
   // the S1 decision, which only picks the request that S2 holds next, to keep it off the S2 decision.
-  assign s1_reads_bank = s1_source_q == SOURCE_HOST && !s1_write_q || s1_source_q == SOURCE_REPLAY
-                      || s1_source_q == SOURCE_UPDATE;
-  assign s2_reads_bank = s2_load || s2_source_q == SOURCE_UPDATE;
+  assign s1_reads_bank = s1_source_q == SOURCE_HOST && !s1_write_q || s1_source_q == SOURCE_REPLAY;
+  assign s2_reads_bank = s2_load;
   assign write_first_next = bank_write_pending & (bank_read | bank_update_read);
 
   always_ff @(posedge clk) begin
@@ -854,40 +760,25 @@ module stpw_req_pipe
                                   : s2_reads_bank && write_first_next[s2_bank];
   end
 
-  // Entry of the update in S2, and of the update being written
-  always_ff @(posedge clk) begin
-    if (s1_advance && s1_source_q == SOURCE_UPDATE) begin
-      s2_update_entry_q <= update_entry;
-    end
-    if (s2_advance && s2_source_q == SOURCE_UPDATE) begin
-      writeback_entry_q <= s2_update_entry_q;
-    end
-  end
-
-  // The write line goes to the first that wants it: the update through the pipeline once the put's
-  // bytes are laid over its line, then a fill, then the merged line of a put slot. The choice waits
-  // on no bank's readiness, which only decides whether the chosen line loads.
-  assign writeback_wants = writeback_q && update_merged;
-  assign writeback_go = writeback_wants && bank_write_ready[writeback_bank_q];
-  assign update_write_entry = writeback_entry_q;
+  // The write line goes to a fill first, then to the merged line of a put slot. The choice waits on
+  // no bank's readiness, which only decides whether the chosen line loads.
   assign merge_bank = merge_place[BANK_W-1:0];
-  assign merge_go = merge_request && !writeback_wants && !fill_wants && bank_write_ready[merge_bank];
-  assign write_pick = writeback_wants ? 2'd0 : fill_wants ? 2'd1 : 2'd2;
+  assign merge_go = merge_request && !fill_wants && bank_write_ready[merge_bank];
+  assign write_line_fill = fill_wants;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_update
-    assign bank_update[b] = writeback_go && writeback_bank_q == BANK_W'(b) || merge_go && merge_bank == BANK_W'(b);
+    assign bank_update[b] = merge_go && merge_bank == BANK_W'(b);
   end
 
-  assign bank_update_set = writeback_go ? writeback_set_q : merge_place[6:BANK_W];
-  assign bank_update_way = writeback_go ? writeback_way_q : merge_way;
+  assign bank_update_set = merge_place[6:BANK_W];
+  assign bank_update_way = merge_way;
 
-  // Entry of the update in each write register. An update is done when the macros take it, and a
-  // miss in S2 ends it at once. The entry stays live until then, so a load before the write lays
-  // the put's bytes over the old line.
+  // Entry of the update in each write register. An update is done when the macros take it. The
+  // entry stays live until then, so a load before the write lays the put's bytes over the old line.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (bank_update[b]) begin
-        write_entry_q[b] <= writeback_go ? writeback_entry_q : merge_entry;
+        write_entry_q[b] <= merge_entry;
       end
     end
   end
@@ -899,12 +790,7 @@ module stpw_req_pipe
         update_done[write_entry_q[b]] = 1'b1;
       end
     end
-    if (s2_update_miss) begin
-      update_done[s2_update_entry_q] = 1'b1;
-    end
   end
-
-  assign update_busy = s3_update_q || s4_update_q || writeback_q;
 
   // A put slot reads the line of a part-line update in a bank that S2 may not read in this cycle and
   // whose held write does not go first
@@ -917,7 +803,6 @@ module stpw_req_pipe
 
   assign bank_update_read_set = side_place[6:BANK_W];
   assign bank_update_read_way = side_way;
-  assign s2_update_miss = s2_advance && s2_source_q == SOURCE_UPDATE && !s2_hit;
 
   // Entries whose store has yet to write its bytes or descriptor
   assign sb_busy = s1_target_onehot
@@ -927,15 +812,6 @@ module stpw_req_pipe
   // Fill install: wait for the data port, and never take a way that a lookup or update still uses
   always_comb begin
     fill_kept = '0;
-    if (s3_update_q && u3_bank_q == fill_bank && u3_set_q == fill_set) begin
-      fill_kept[u3_way_q] = 1'b1;
-    end
-    if (s4_update_q && u4_bank_q == fill_bank && u4_set_q == fill_set) begin
-      fill_kept[u4_way_q] = 1'b1;
-    end
-    if (writeback_q && writeback_bank_q == fill_bank && writeback_set_q == fill_set) begin
-      fill_kept[writeback_way_q] = 1'b1;
-    end
     if (bank_write_pending[fill_bank] && !bank_write_fill[fill_bank] && bank_write_set[fill_bank] == fill_set) begin
       fill_kept[bank_write_way[fill_bank]] = 1'b1;
     end
@@ -961,7 +837,7 @@ module stpw_req_pipe
   // A fill waits while every way of its set is kept for a lookup or an update. It wants the write
   // line unless updates keep every way, since a lookup in S2 moves on by itself.
   assign fill_wants = fill_request && !sweep_active && !(&fill_kept) && !(s3_invalidate_q && s3_bank_q == fill_bank);
-  assign fill_go = fill_wants && !writeback_wants && bank_write_ready[fill_bank] && !(&fill_protected);
+  assign fill_go = fill_wants && bank_write_ready[fill_bank] && !(&fill_protected);
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_fill
     assign bank_fill[b] = fill_go && fill_bank == BANK_W'(b);
@@ -975,15 +851,11 @@ module stpw_req_pipe
   assign bank_sweep = sweep_active;
   assign bank_sweep_index = sweep_index;
 
-  // A write register is closed to a new line for one cycle at most, and an update's line waits for
-  // its bank no longer than that
+  // A write register is closed to a new line for one cycle at most
   for (genvar b = 0; b < BANKS; b++) begin : gen_write_bound
     assert property (@(posedge clk) disable iff (!rst_n) !bank_write_ready[b] |=> bank_write_ready[b])
       else $error("write register closed to new lines for two cycles");
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) writeback_q && update_merged && !writeback_go |=> writeback_go)
-    else $error("update waited two cycles for its bank");
 
   // The sweep starts only with S1 and S2 empty and no invalidation left to write
   assign pipe_quiet = !s1_valid_q && !s2_valid_q && !s3_invalidate_q;
@@ -1001,13 +873,11 @@ module stpw_req_pipe
                 && s2_joinable != (gt_entry_live[s2_gt_index_q] && !gt_entry_merged[s2_gt_index_q]
                                      && !gt_entry_responded[s2_gt_index_q])))
         else $error("S2 get entry state out of step");
-      assert (!(s2_valid_q && s2_source_q == SOURCE_UPDATE && update_busy))
-        else $error("update in S2 while the one before it is merged");
       assert (!(|(bank_read & bank_update_read)))
         else $error("update read and hit read in one bank at one edge");
       assert (!(fill_go && fill_protected[fill_way_final]))
         else $error("fill took a way kept for a lookup or an update");
-      assert (!(merge_go && (writeback_go || fill_go)))
+      assert (!(merge_go && fill_go))
         else $error("slot update meets another write on the write line");
       assert (!(|(bank_update_read & ~side_wanted)))
         else $error("update read in a bank that no slot asked for");

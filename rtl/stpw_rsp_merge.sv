@@ -29,13 +29,8 @@ module stpw_rsp_merge
   input  logic [1:0]            s4_status,
   input  logic [BANK_W-1:0]     s4_bank,
   input  logic                  s4_overlay,
-  input  logic                  s4_update,
-  input  logic [BANK_W-1:0]     s4_update_bank,
   input  logic [BANKS-1:0][511:0] bank_lines,
-  input  logic                  update_write,
-  input  logic [1:0]            write_pick,
-  input  logic [SB_INDEX_W-1:0] update_write_entry,
-  output logic                  update_merged,
+  input  logic                  write_line_fill,
 
   // Completion queue
   output logic                  cpl_push,
@@ -46,10 +41,9 @@ module stpw_rsp_merge
   input  logic                  cpl_fill_ok,
   output logic                  fill_starved,
 
-  // Put slots and the queue of updates
+  // Put slots
   input  logic [15:0]           put_node,
   input  logic [REMOTE_W-1:0]   put_remote,
-  input  logic                  put_update,
   input  logic                  put_known,
   input  logic                  put_full,
   input  logic [1:0]            put_way,
@@ -61,11 +55,6 @@ module stpw_rsp_merge
   output logic [63:0]           put_be,
   output logic [511:0]          put_data,
   input  logic                  put_taken,
-  output logic                  update_pending,
-  output logic                  update_backlog,
-  output logic [LINE_W-1:0]     update_line,
-  output logic [SB_INDEX_W-1:0] update_entry,
-  input  logic                  update_injected,
 
   // Updates of a known way, written from the put slots
   input  logic [BANKS-1:0]      bank_read_free,
@@ -135,7 +124,6 @@ module stpw_rsp_merge
 );
 
   localparam int PUT_SLOTS = 4;
-  localparam int UPDATE_DEPTH = 4;
   localparam int FILL_PATIENCE = 4;
 
   // Arbiter
@@ -151,8 +139,6 @@ module stpw_rsp_merge
   logic       put_read_q;
   logic       fill_wants_q;
   logic       put_wants_q;
-  logic       update_read_grant;
-  logic       update_read_q;
 
   // Load overlay
   logic         load_overlay_clk;
@@ -166,7 +152,6 @@ module stpw_rsp_merge
   logic [1:0]   s5_status_q;
   logic [511:0] s5_data_q;
   logic [511:0] s4_line;
-  logic [511:0] s4_update_line;
   logic [63:0]  s4_over_be;
   logic [511:0] s4_merged;
 
@@ -176,7 +161,6 @@ module stpw_rsp_merge
   logic [PUT_SLOTS-1:0][15:0]           slot_node;
   logic [PUT_SLOTS-1:0][REMOTE_W-1:0]   slot_remote;
   logic [PUT_SLOTS-1:0][LINE_W-1:0]     slot_line;
-  logic [PUT_SLOTS-1:0]                 slot_update;
   logic [PUT_SLOTS-1:0][1:0]            slot_way;
   logic [PUT_SLOTS-1:0][63:0]           slot_be;
   logic [PUT_SLOTS-1:0][511:0]          slot_data;
@@ -205,21 +189,6 @@ module stpw_rsp_merge
   logic [1:0]   head_slot_q;
   logic [1:0]   read_slot_q;
   logic         put_room;
-
-  // Updates waiting for the pipeline, from the put's transfer to its injection
-  logic [UPDATE_DEPTH-1:0][SB_INDEX_W-1:0] queue_entry_q;
-  logic [UPDATE_DEPTH-1:0][LINE_W-1:0]     queue_line_q;
-  logic [2:0]   queue_head_q;
-  logic [2:0]   queue_tail_q;
-  logic [2:0]   updates_owed_q;
-  logic         update_room;
-  logic         update_push;
-  logic         update_backlog_q;
-
-  // Line of the update being written
-  logic         update_clk;
-  logic         update_merged_q;
-  logic [511:0] update_data_q;
 
   // Loads waiting on a fill that the conveyor keeps out of the completion queue
   logic         fill_blocked;
@@ -260,16 +229,15 @@ module stpw_rsp_merge
   logic [511:0] fill_merged;
 
   // Grant the read port in turn; no read meets the write of the store leaving S1. A put needs a
-  // slot, which the put leaving at this edge frees, and an update-mode put a place in the queue.
-  assign load_ok = load_read_request && !load_read_blocked && !update_read_grant;
-  assign fill_ok = fill_read_request && !(s1_write_valid && s1_write_line == serve_line_q) && !update_read_grant;
+  // slot, which the put leaving at this edge frees.
+  assign load_ok = load_read_request && !load_read_blocked;
+  assign fill_ok = fill_read_request && !(s1_write_valid && s1_write_line == serve_line_q);
   assign put_room = !slot_busy[grant_slot_q]
                  || put_taken && head_slot_q == grant_slot_q && !owed_q[grant_slot_q];
-  assign put_ok = put_request && put_room && (!put_update || update_room) && !update_read_grant;
+  assign put_ok = put_request && put_room;
 
-  // An update reads its put's bytes in the cycle after S4 and goes first, since one update at a
-  // time is in flight. A load yields to the others by their registered requests, which keeps the
-  // grant that S2 waits for shallow; a put or fill that is not ready in its turn leaves the cycle unused.
+  // A load yields to the others by their registered requests, which keeps the grant that S2 waits
+  // for shallow; a put or fill that is not ready in its turn leaves the cycle unused.
   always_comb begin
     load_read_grant = load_ok && (turn_q == 2'd0 || !fill_wants_q && !put_wants_q);
     fill_grant = 1'b0;
@@ -290,9 +258,8 @@ module stpw_rsp_merge
     endcase
   end
 
-  assign read_enable = update_read_grant || load_read_grant || fill_grant || put_grant;
-  assign read_index = update_read_grant ? update_write_entry : load_read_grant ? load_read_index
-                    : fill_grant ? fill_read_index : put_index;
+  assign read_enable = load_read_grant || fill_grant || put_grant;
+  assign read_index = load_read_grant ? load_read_index : fill_grant ? fill_read_index : put_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,8 +267,6 @@ module stpw_rsp_merge
       load_read_q <= 1'b0;
       fill_read_q <= 1'b0;
       put_read_q <= 1'b0;
-      update_read_grant <= 1'b0;
-      update_read_q <= 1'b0;
       fill_wants_q <= 1'b0;
       put_wants_q <= 1'b0;
     end
@@ -320,8 +285,6 @@ module stpw_rsp_merge
       load_read_q <= load_read_grant;
       fill_read_q <= fill_grant;
       put_read_q <= put_grant;
-      update_read_grant <= s4_update;
-      update_read_q <= update_read_grant;
     end
   end
 
@@ -347,7 +310,6 @@ module stpw_rsp_merge
 
   // Merge pending-store bytes over the bank's line (S5)
   assign s4_line = bank_lines[s4_bank];
-  assign s4_update_line = bank_lines[s4_update_bank];
   assign s4_over_be = s4_overlay ? load_be_q : '0;
 
   for (genvar b = 0; b < 64; b++) begin : gen_s4_merge
@@ -386,7 +348,7 @@ module stpw_rsp_merge
 
   // Put slots: fields at the grant, data one cycle later, shown to the command arbiter in grant
   // order. The slots are filled and emptied in turn. A slot whose put updates a cached line of known
-  // way stays in use until its merged line is in the update line register, and four slots keep a put
+  // way stays in use until its merged line is in the merged-line register, and four slots keep a put
   // leaving every cycle with such updates.
   for (genvar k = 0; k < PUT_SLOTS; k++) begin : gen_slot
     logic                  data_clk;
@@ -394,7 +356,6 @@ module stpw_rsp_merge
     logic [15:0]           node_q;
     logic [REMOTE_W-1:0]   remote_q;
     logic [LINE_W-1:0]     line_q;
-    logic                  update_q;
     logic                  full_q;
     logic [1:0]            way_q;
     logic [63:0]           be_q;
@@ -409,7 +370,6 @@ module stpw_rsp_merge
         node_q <= put_node;
         remote_q <= put_remote;
         line_q <= put_line;
-        update_q <= put_update;
         full_q <= put_full;
         way_q <= put_way;
       end
@@ -431,7 +391,6 @@ module stpw_rsp_merge
     assign slot_node[k] = node_q;
     assign slot_remote[k] = remote_q;
     assign slot_line[k] = line_q;
-    assign slot_update[k] = update_q;
     assign slot_way[k] = way_q;
     assign slot_be[k] = be_q;
     assign slot_data[k] = data_q;
@@ -555,68 +514,6 @@ module stpw_rsp_merge
   assign guard_valid[PUT_SLOTS] = m5_valid_q;
   assign guard_place[PUT_SLOTS] = m5_place_q;
   assign guard_way[PUT_SLOTS] = m5_way_q;
-
-  // Queue an update-mode put's update when the command arbiter takes the put. Its place is kept
-  // from the grant, so a taken put always finds one.
-  assign update_push = put_taken && slot_update[head_slot_q];
-  assign update_room = updates_owed_q < 3'(UPDATE_DEPTH);
-
-  always_ff @(posedge clk) begin
-    if (update_push) begin
-      queue_entry_q[queue_tail_q[1:0]] <= slot_entry[head_slot_q];
-      queue_line_q[queue_tail_q[1:0]] <= slot_line[head_slot_q];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_head_q <= '0;
-      queue_tail_q <= '0;
-      updates_owed_q <= '0;
-      update_backlog_q <= 1'b0;
-    end
-    else begin
-      update_backlog_q <= 3'(queue_tail_q - queue_head_q) >= 3'd2;
-      if (update_push) begin
-        queue_tail_q <= queue_tail_q + 3'd1;
-      end
-      if (update_injected) begin
-        queue_head_q <= queue_head_q + 3'd1;
-      end
-      updates_owed_q <= updates_owed_q + 3'(put_grant && put_update) - 3'(update_injected);
-    end
-  end
-
-  assign update_pending = queue_head_q != queue_tail_q;
-  assign update_backlog = update_backlog_q;
-  assign update_line = queue_line_q[queue_head_q[1:0]];
-  assign update_entry = queue_entry_q[queue_head_q[1:0]];
-
-  // Update write-back: the cached line from S4, then the put's bytes read again from its entry,
-  // which stays live until the macros take the line
-  stpw_clock_gate u_update_gate (
-    .clk         (clk),
-    .enable      (s4_update || update_read_q),
-    .test_enable (scan_en),
-    .gated_clk   (update_clk)
-  );
-
-  always_ff @(posedge update_clk) begin
-    for (int b = 0; b < 64; b++) begin
-      update_data_q[8*b +: 8] <= !update_read_q ? s4_update_line[8*b +: 8] : read_be[b] ? read_data[8*b +: 8] : update_data_q[8*b +: 8];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_merged_q <= 1'b0;
-    end
-    else begin
-      update_merged_q <= update_read_q || update_merged_q && !s4_update;
-    end
-  end
-
-  assign update_merged = update_merged_q;
 
   // Decode the next response (FA)
   assign decode_put = decode_tag[7:6] == 2'b10;
@@ -743,31 +640,21 @@ module stpw_rsp_merge
   assign serve_index = serve_index_q;
 
   // One write bus for all banks
-  assign write_line = write_pick == 2'd0 ? update_data_q : write_pick == 2'd1 ? fill_merged : m5_line_q;
+  assign write_line = write_line_fill ? fill_merged : m5_line_q;
 
   // Merge checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($countones({update_read_grant, load_read_grant, fill_grant, put_grant}) <= 1)
+      assert ($countones({load_read_grant, fill_grant, put_grant}) <= 1)
         else $error("store-data read port granted twice");
       assert (!(put_grant && !put_room))
         else $error("put read with no slot free");
       assert (!(put_grant && slot_busy[grant_slot_q] && !(put_taken && head_slot_q == grant_slot_q)))
         else $error("put granted into a slot in use");
-      assert (!(put_grant && put_known && put_update))
-        else $error("put owes an update from its slot and one through the pipeline");
-      assert (!(update_write && merge_go))
-        else $error("two updates on the write line");
       assert (!(merge_go && !m5_valid_q))
         else $error("slot update written without its line");
       assert (!(m4_valid_q && (!owed_q[m4_slot_q] || m4_slot_q == read_slot_q && put_read_q)))
         else $error("slot update laid over a slot without its bytes");
-      assert (!(put_grant && put_update && !update_room))
-        else $error("update-mode put granted with the update queue full");
-      assert (!(update_write && !update_merged_q))
-        else $error("update written before the put's bytes are laid over it");
-      assert (!(s4_update && (update_read_grant || update_read_q)))
-        else $error("second update reached S4 while one is merged");
     end
   end
 

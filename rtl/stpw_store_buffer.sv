@@ -49,7 +49,6 @@ module stpw_store_buffer
   // Cache state that each store found for its line, from S3
   input  logic                  mark,
   input  logic [SB_INDEX_W-1:0] mark_index,
-  input  logic                  mark_cached,
   input  logic                  mark_hit,
   input  logic [1:0]            mark_way,
 
@@ -67,7 +66,6 @@ module stpw_store_buffer
   input  logic                  put_grant,
   output logic [15:0]           put_node,
   output logic [REMOTE_W-1:0]   put_remote,
-  output logic                  put_update,
   output logic                  put_known,
   output logic                  put_full,
   output logic [1:0]            put_way,
@@ -112,7 +110,6 @@ module stpw_store_buffer
   logic [SB_ENTRIES-1:0][REMOTE_W-1:0]        remote_q;
   logic [SB_ENTRIES-1:0]                      update_q;
   logic [SB_ENTRIES-1:0]                      update_done_q;
-  logic [SB_ENTRIES-1:0]                      cached_q;
   logic [SB_ENTRIES-1:0]                      way_known_q;
   logic [SB_ENTRIES-1:0][1:0]                 way_q;
   logic [SB_ENTRIES-1:0]                      way_lost;
@@ -350,13 +347,13 @@ module stpw_store_buffer
   assign put_index = pick_index;
   assign put_node = node_q[pick_index];
   assign put_remote = remote_q[pick_index];
-  // An update-mode put updates the cache only if a store of its entry found the line cached or
-  // fetched, since any later fill merges the entry. A put whose way is known updates the line from its
-  // put slot, and the others look the line up through the pipeline. A fill that takes the known way
-  // at the grant has evicted the line, and the put owes no update.
+
+  // An update-mode put updates the cache from its put slot, and only where its last store hit. A line
+  // that a store found in a live get needs no update, since the entry stays live while the get does
+  // and the fill lays the entry's bytes over the line. A fill that takes the known way at the grant
+  // has evicted the line.
   assign put_known = update_q[pick_index] && way_known_q[pick_index];
   assign put_full = full[pick_index];
-  assign put_update = update_q[pick_index] && cached_q[pick_index] && !put_known;
   assign put_way = way_q[pick_index];
   assign put_line = line_q[pick_index];
 
@@ -433,7 +430,6 @@ module stpw_store_buffer
       if (!rst_n) begin
         state_q[e] <= STORE_FREE;
         update_done_q[e] <= 1'b0;
-        cached_q[e] <= 1'b0;
         way_known_q[e] <= 1'b0;
         older_valid_q[e] <= 1'b0;
         chunks_q[e] <= '0;
@@ -500,17 +496,15 @@ module stpw_store_buffer
         else if (capture && capture_index == SB_INDEX_W'(e)) begin
           update_done_q[e] <= !capture_update;
         end
-        else if (update_done[e] || put_grant && pick_q[e] && (!cached_q[e] || way_known_q[e] && way_lost[e])) begin
+        else if (update_done[e] || put_grant && pick_q[e] && (!way_known_q[e] || way_lost[e])) begin
           update_done_q[e] <= 1'b1;
         end
 
-        // Cache state of the line, as the entry's stores found it
+        // Way of the line, if the entry's last store hit
         if (allocated_here) begin
-          cached_q[e] <= 1'b0;
           way_known_q[e] <= 1'b0;
         end
         else if (mark && mark_index == SB_INDEX_W'(e)) begin
-          cached_q[e] <= cached_q[e] || mark_cached;
           way_known_q[e] <= mark_hit;
         end
         else if (way_lost[e]) begin
