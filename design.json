@@ -60,10 +60,10 @@
       "+test=latency,refetch_after_store,update_evictions +seed=3",
       "+test=stores,store_rate,update_store_rate",
       "+test=misses,misses_among_hits",
-      "+test=merge,puts_among_hits,update_behind_stores",
+      "+test=merge,puts_among_hits,live_get_puts",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset,stream_reserve",
+      "+test=ring_reset,stream_reserve,live_get_store_rate",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=protocol,fault_behind_entry,fault_fence",

@@ -48,7 +48,7 @@ A control output that is unknown after reset fails the run. At the end of every 
 Runs
 ----
 
-Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs ten of the tests at the end of the table behind another test: ``+test=latency,refetch_after_store,update_evictions +seed=3``, ``+test=stores,store_rate,update_store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits,update_behind_stores``, ``+test=protocol,fault_behind_entry,fault_fence`` and ``+test=ring_reset,stream_reserve``. ``+test=merge`` also runs the cases of ``+test=load_after_response`` after its own. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
+Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs eleven of the tests at the end of the table behind another test: ``+test=latency,refetch_after_store,update_evictions +seed=3``, ``+test=stores,store_rate,update_store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits,live_get_puts``, ``+test=protocol,fault_behind_entry,fault_fence`` and ``+test=ring_reset,stream_reserve,live_get_store_rate``. ``+test=merge`` also runs the cases of ``+test=load_after_response`` after its own. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +95,10 @@ Each run is named by its plusargs. ``+test`` can name several tests separated by
      - In each window mode, a load misses a line of a valid window and its get is answered 1,500 cycles after its transfer. A ring write of DESC_BASE and of that window's descriptor then starts a fence that waits for the get. About 90 cycles later a faulting load with other window bits goes in, and about 100 cycles later a load to REGION_BASE with bit 40 (or 63) flipped and the fenced window's bits. Both must complete with status 1 within 7 cycles of being offered, and the get must still be outstanding when the second is taken, or the case was not reached.
    * - ``+test=update_evictions``
      - An update-mode window, six sets with eight lines each and eight lines kept alone in their sets for hits. Twelve phases, drawn from the seed. Even phases run random episodes: a line is loaded, stored to (whole or part line) while its get is live or once it is cached, and other lines of its set are loaded so that fills evict ways, sometimes with a second store or a burst of hits to one bank, under varied network delays, timeouts of 4 to 100 and thresholds of 2, 6 and 127. Odd phases empty the cache by a remap, fill the four ways of a set one line at a time, and then three times store to those lines back to back while hits hold the bank and a new line of the set is fetched so that its fill lands among the puts. All 48 lines are loaded back at the end, and the model judges every load and the remote memory.
-   * - ``+test=update_behind_stores``
-     - Two cases of an update that looks its line up through S0, in an update-mode window. In the first a load misses a line and its get is held, a store goes to that line, and 47 whole-line stores to fresh lines follow one a cycle. The put's update must cost the host exactly one request cycle, 15 to 20 cycles after the put's transfer, since S0 takes the update only after it has waited 15 cycles while the host request moves. In the second, 63 entries hold fresh lines whose puts are held, a store goes to a line whose get is held, and one more store waits for an entry. The line's get is answered 6 cycles after its store and its put at once. The waiting store must reuse the line's entry and its put must leave at most 24 cycles after the line's put, a bound set from the 16 cycles measured, since S0 takes the update at once while the host request waits.
+   * - ``+test=live_get_puts``
+     - Two cases of a put whose line its stores found only in a live get, in an update-mode window. In the first a load misses a line and its get is held, with an answer that carries the line as it was before the store. A store goes to that line, and 63 whole-line stores to fresh lines follow one a cycle. The put must leave while the get is live and at least 32 cycles before the last store, and no request cycle may be lost. After the get is answered the line is loaded again: it must hit with no get sent, and the model judges its bytes. In the second, 63 entries hold fresh lines whose puts are held, a store goes to a line whose get is held, and one more store waits for an entry. The line's get is answered 6 cycles after its store and its put at once. Both puts must leave, the waiting store must reuse the line's entry, and its put must leave at most 20 cycles after the line's put, a bound set from the 16 cycles measured (the put's answer, the four-step free check and the store's own way to its put).
    * - ``+test=live_get_store_rate``
-     - Listed miss: not among sign-off's runs, and it fails on the RTL of 2.1. STORE_CTRL timeout 200 and threshold 127, gets answered 1,500 cycles after they leave and puts after 16, in an invalidate-mode and then an update-mode window. In each case fresh lines are missed and, while all their gets are live, stores go to them one a cycle: whole lines to 32 lines twice and once, whole lines to 24 lines followed by 200 loads that hit, and part lines (chunk 7 never written) to 24 lines once and twice followed by 400 hits. Every case must be taken at 0.99 a cycle or more, every store must be taken before its line's get is answered, the hits must send no get, and the lines are loaded back afterwards. Both modes are printed before any case is judged.
+     - STORE_CTRL timeout 200 and threshold 127, gets answered 1,500 cycles after they leave and puts after 16, in an invalidate-mode and then an update-mode window. In each case fresh lines are missed and, while all their gets are live, stores go to them one a cycle: whole lines to 32 lines twice and once, whole lines to 24 lines followed by 200 loads that hit, and part lines (chunk 7 never written) to 24 lines once and twice followed by 400 hits. Every case must be taken at 0.99 a cycle or more, every store must be taken before its line's get is answered, the hits must send no get, and the lines are loaded back afterwards. Both modes are printed before any case is judged.
    * - ``+test=load_after_response``
      - An invalidate-mode and an update-mode window in turn, with STORE_CTRL timeout 16 and answers after 20 cycles. A line's get is held, and then the get of a second line with 24 loads waiting on it. The second line is answered first and the line 6 cycles later, so that the line's response waits undecoded in the block while the 24 loads are answered. A load of the line taken 0 to 3 cycles after the port takes that response is followed by a store to the line in the next cycle, and the load must not return the store's bytes. The load must be taken at exactly that cycle and the store before the last of the 24 loads completes, or the case was not reached. Held gets of 31 down to 0 other lines come before the line's get, so that the 32 trials place it on each of the 32 get entries, and every entry must be reached.
 
@@ -328,11 +328,18 @@ Each mend of the RTL defects of 1.2 has a test of its own, written from the defe
 Release 2.1
 -----------
 
-The mends of release 2.1 have three tests of their own, written from the defect's report and the documents: update_store_rate, fault_fence and update_evictions (see the table of runs). On the RTL of 2.0 (commit fafbf33) update_store_rate read 0.146 requests per cycle for whole-line stores to cached lines, 0.500 for whole-line stores to fresh lines and 0.669 with hits between them, 0.961 for stores to 8 lines that close on their timeout, and 0.146 and 0.209 for part-line stores to cached lines without and with hits, and fault_fence's load outside the region completed 1,350 cycles after it was offered. update_evictions passes on both RTLs. On the RTL of 2.1 every stream reads 1.000, the load completes in 7 cycles, and the workload prints FIGURE update_store_req_per_cycle 1 against the goal of 0.99. These figures come from simulator runs of the bench (``make bench-run``). One instance of the cause is left in 2.1: a put whose line its stores found only in a live get still updates the line through S0, and ``+test=live_get_store_rate`` fails on it. It reads 1.000 in every case in an invalidate-mode window, and in an update-mode window 0.667 and 0.627 for whole-line stores to 32 lines twice and once, 0.903 with hits after 24 whole-line stores, and 0.946 and 0.949 with hits after part-line stores, where the cycles lost fall among the hits once the puts leave on their timeout. While such updates wait, S0 takes one every other cycle ahead of the host. The test stays in the bench as a listed miss, outside sign-off's runs, and update_behind_stores still measures the cost of one such update as it is.
+The mends of release 2.1 have three tests of their own, written from the defect's report and the documents: update_store_rate, fault_fence and update_evictions (see the table of runs). On the RTL of 2.0 (commit fafbf33) update_store_rate read 0.146 requests per cycle for whole-line stores to cached lines, 0.500 for whole-line stores to fresh lines and 0.669 with hits between them, 0.961 for stores to 8 lines that close on their timeout, and 0.146 and 0.209 for part-line stores to cached lines without and with hits, and fault_fence's load outside the region completed 1,350 cycles after it was offered. update_evictions passes on both RTLs. On the RTL of 2.1 every stream reads 1.000, the load completes in 7 cycles, and the workload prints FIGURE update_store_req_per_cycle 1 against the goal of 0.99. These figures come from simulator runs of the bench (``make bench-run``). One instance of the cause was left in 2.1: a put whose line its stores found only in a live get still updated the line through S0 (see Release 2.2).
 
 update_evictions aims at the races between a fill and an update that knows its way. A probe outside the project counted them in sign-off's run ``+test=latency,refetch_after_store,update_evictions +seed=3`` on the RTL of 2.1 (commit 34967a9): 42 cycles in which a fill waited with all four ways of its set kept, 34 fills steered off their first way (13 of them by a put slot or the update line register), 199 fills into a way that a store entry had recorded, 8 edges at which a fill and a store's mark of the same way met, 123 whole-line and 353 part-line slot updates, 6 merged lines dropped because the update line register was still full, and 73 updates through the pipeline. The bench itself does not see these events, so a later RTL change could stop reaching them without a failure. Copies of that RTL with one fault each (a recorded way never cleared by a fill, fills that ignore the put slots and the update line register, a fill that does not wait while every way is kept, and a fill and a mark at one edge that leave the way recorded) each failed that run with data mismatches.
 
 The layout checks of 1.2 apply to the layout with its spares under their new names (spares-equiv, spares-scan-shift, spares-reset-x, spares-check-spares). CI also times the flow's final layout and the layout with its spares on extracted wires in both modes (check-slack, spares-check-slack) and fails on negative slack that signoff/pending does not list. tests/check_slack_test.sh gives it eight bad inputs, among them a routed hold miss that only a pending row of the estimate behind the clock tree names, which must still fail.
+
+Release 2.2
+-----------
+
+Release 2.2 removes the last updates through S0, and its two tests were written from the defect's report and the documents: live_get_store_rate and live_get_puts (see the table of runs), now in sign-off's runs ``+test=ring_reset,stream_reserve,live_get_store_rate`` and ``+test=merge,puts_among_hits,live_get_puts``. On the RTL of 2.1 (commit f9b5b86) live_get_store_rate read 1.000 in every case in an invalidate-mode window, and in an update-mode window 0.667 and 0.627 for whole-line stores to 32 lines twice and once, 0.903 with hits after 24 whole-line stores, and 0.946 and 0.949 with hits after part-line stores, where the cycles lost fall among the hits once the puts leave on their timeout. live_get_puts lost one request cycle 17 cycles after the put in its first case. On the RTL of 2.2 every case of live_get_store_rate reads 1.000, and live_get_puts loses no cycle, its line is loaded back as a hit in 7 cycles with no get, and its waiting store's put leaves 16 cycles after the line's put, as on 2.1. These figures come from simulator runs of the bench (``make bench-run``).
+
+Each new check was seen to fail on a copy of the bench or the RTL: the read-back check on an RTL copy that never installs a fill of a line with stores (the line was fetched again) and on one that installs the raw answer (a data mismatch on the read-back load), the check that the case was reached on a bench copy whose get is not held, the bound of the second case on a 2.1 copy in which no update goes ahead of a stuck host request (37 cycles), and the check that both puts leave on a copy that keeps 2.1's condition for an update's end at the grant, so the entry is never freed. The first case does not notice that last copy, and only the second case catches a stuck entry.
 
 Not covered
 -----------

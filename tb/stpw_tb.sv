@@ -3615,24 +3615,26 @@ module stpw_tb;
       end
     endtask
 
-    // The cache update of a put whose line a store found only in a live get takes one S0 cycle. Among host
-    // stores that find a free entry, S0 takes the update only once it has waited 15 cycles. Ahead of a host
-    // store that waits for a free entry, S0 takes it at once.
-    task test_update_behind_stores();
+    // A put whose line its stores found only in a live get owes no cache update, because the get's fill lays the
+    // entry's bytes over the line. Such a put takes no request cycle from the host, the fill leaves the stored
+    // line in the cache, and the entry is freed for a waiting store once its put is answered and the get is done.
+    task test_live_get_puts();
       localparam int WINDOW = 41;
-      localparam int STORES = 48;
-      localparam int WAIT = 15;
-      localparam int SLACK = 5;
+      localparam int STORES = 64;
+      localparam int REACH = 32;
       localparam int GET_AT = 6;
-      localparam int FREE_BOUND = 24;
+      localparam int FREE_BOUND = 20;
       longint line = 8;
       longint fresh = 1024;
       longint stores[$];
       longint lost[$];
       longint miss;
+      longint back;
       longint put_at;
+      longint last_at;
       longint base;
       longint lag;
+      int gets;
       key_t key;
       key_t waiting_key;
       key_t held[$];
@@ -3641,11 +3643,12 @@ module stpw_tb;
       set_store_ctrl(200, 127);
       network_delays(16, 16);
 
-      // Miss the line and hold its get, so that the store finds the line in the live get
-      what = "update among stores";
+      // Miss the line and hold its get, whose answer carries the line as it was before the store
+      what = "store into a live get";
       note($sformatf("%s: a store to a line whose get is held, then %0d whole-line stores to fresh lines one a cycle", what, STORES - 1));
       key = line_key(WINDOW, line);
       hold_get[key] = 1;
+      stale_snapshot[key] = 1;
       miss = load(WINDOW, line);
       wait_gets(key, 1);
       wait_cycles(8);
@@ -3654,24 +3657,35 @@ module stpw_tb;
       for (int i = 1; i < STORES; i++) stores.push_back(store(WINDOW, fresh + i, '1, base + i));
       wait_taken(stores[STORES - 1], what);
 
-      // The put's update enters the queue when the put leaves, and the port turns a request away a cycle or two
-      // after S0 has given its cycle to the update
-      lost_cycles(stores, lost);
+      // Check that the put left with the get still live and well before the last store, then count the lost cycles.
+      // An update through S0 took its cycle 15 to 20 cycles after the put, so the stream runs 32 cycles past it.
       put_at = model.lines[key].last_put;
+      last_at = accepted_at[stores[STORES - 1]];
+      lost_cycles(stores, lost);
+      note($sformatf("%s: the put left at %0d, %0d stores over %0d cycles, %0d request cycles lost", what, put_at, STORES,
+                     last_at - accepted_at[stores[0]] + 1, lost.size()));
+      if (put_at < 0 || last_at - put_at < REACH || model.lines[key].live_gets == 0)
+        fail($sformatf("%s: the put left at %0d, the last store was taken at %0d, so the case was not reached", what, put_at, last_at));
       if (lost.size() > 0)
-        note($sformatf("%s: the put left at %0d, request cycles lost: %0d, the first %0d cycles after the put", what, put_at, lost.size(), lost[0] - put_at));
-      if (lost.size() != 1) fail($sformatf("%s: %0d request cycles lost, expected the one of the update", what, lost.size()));
-      else if (lost[0] - put_at < WAIT || lost[0] - put_at > WAIT + SLACK)
-        fail($sformatf("%s: a request was turned away %0d cycles after the put, expected %0d to %0d", what, lost[0] - put_at, WAIT, WAIT + SLACK));
+        fail($sformatf("%s: %0d request cycles lost, the first %0d cycles after the put", what, lost.size(), lost[0] - put_at));
+
+      // Release the get, then load the line back. It must hit, and the model judges the stored bytes.
       release_held(key, 0, cycle + 2);
       wait_done('{miss}, what);
+      wait_drained(what);
+      stale_snapshot.delete(key);
+      gets = model.gets_of(key);
+      back = load(WINDOW, line);
+      wait_done('{back}, what, 200);
+      if (completed_at.exists(back))
+        note($sformatf("%s: line loaded back in %0d cycles, %0d gets", what, completed_at[back] - accepted_at[back], model.gets_of(key) - gets));
+      if (model.gets_of(key) != gets) fail($sformatf("%s: the line was fetched again, so its fill did not leave the stored line in the cache", what));
       wait_drained(what);
 
       // Fill the other 63 entries with fresh lines whose puts are held, then store to a line whose get is held,
       // and in the next cycle to one more fresh line, which waits for a free entry. The line's get is answered
-      // 6 cycles after its store, once the store has looked it up, and its put at once, so that its entry, the
-      // only one to be freed, waits for the update alone.
-      what = "update ahead of a waiting store";
+      // 6 cycles after its store, once the store has looked it up, and its put at once.
+      what = "store behind a live get";
       note($sformatf("%s: 63 entries whose puts are held, a store to a line whose get is held, then a store that waits for an entry", what));
       line += 64;
       fresh += 64;
@@ -3693,15 +3707,20 @@ module stpw_tb;
       void'(store(WINDOW, fresh + 63, '1, base + 1));
       release_held(key, 0, base + GET_AT);
       wait_puts(waiting_key, 1, 200);
-      lag = model.lines[waiting_key].last_put - model.lines[key].last_put;
-      note($sformatf("%s: the waiting store's put left %0d cycles after the line's put, with tag 0x%02h against 0x%02h", what, lag,
-                     put_tags[waiting_key], put_tags[key]));
 
-      // Check the bound. The RTL gives 16 cycles, and an update that waited its 15 cycles in S0 would add them.
-      if (put_tags[waiting_key] != put_tags[key])
-        fail($sformatf("%s: the waiting store took entry 0x%02h, not the line's entry 0x%02h, so the case was not reached", what, put_tags[waiting_key], put_tags[key]));
-      else if (lag > FREE_BOUND)
-        fail($sformatf("%s: the waiting store's put left %0d cycles after the line's put, more than %0d", what, lag, FREE_BOUND));
+      // Check the bound. The RTL gives 16 cycles: the put's answer, the four-step free check and the waiting
+      // store's pass to its own put. Four cycles of slack leave room for a small change in the put path.
+      if (!put_tags.exists(key) || !put_tags.exists(waiting_key))
+        fail($sformatf("%s: %0d puts of the line and %0d of the waiting store", what, model.puts_of(key), model.puts_of(waiting_key)));
+      else begin
+        lag = model.lines[waiting_key].last_put - model.lines[key].last_put;
+        note($sformatf("%s: get answered at %0d, the line's put left at %0d, the waiting store's put %0d cycles later, with tag 0x%02h against 0x%02h",
+                       what, model.lines[key].last_get_response, model.lines[key].last_put, lag, put_tags[waiting_key], put_tags[key]));
+        if (put_tags[waiting_key] != put_tags[key])
+          fail($sformatf("%s: the waiting store took entry 0x%02h, not the line's entry 0x%02h, so the case was not reached", what, put_tags[waiting_key], put_tags[key]));
+        else if (lag > FREE_BOUND)
+          fail($sformatf("%s: the waiting store's put left %0d cycles after the line's put, more than %0d", what, lag, FREE_BOUND));
+      end
       foreach (held[i]) release_held(held[i], 1, cycle + 2 + i);
       wait_done('{miss}, what);
       wait_drained(what);
@@ -4248,7 +4267,7 @@ module stpw_tb;
         "store_rate": scenarios.test_store_rate();
         "update_store_rate": scenarios.test_update_store_rate();
         "live_get_store_rate": scenarios.test_live_get_store_rate();
-        "update_behind_stores": scenarios.test_update_behind_stores();
+        "live_get_puts": scenarios.test_live_get_puts();
         "update_evictions": scenarios.test_update_evictions();
         "refetch_after_store": scenarios.test_refetch_after_store();
         "stream_reserve": scenarios.test_stream_reserve();
