@@ -19,6 +19,12 @@ if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
 } else {
   extract_for_timing $::env(RCX_RULES)
 }
+
+# Count the port budgets from the mean clock arrival of the routed tree, as sign-off does. The stage's SDC keeps
+# the reference register chosen after the clock tree, whose arrival routing has moved by up to 10 ps.
+set ::clock_tree_built 1
+source $::env(STPW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
