@@ -50,6 +50,14 @@ if {[info exists ::env(REPORT_EXTRACT)]} {
   estimate_parasitics -placement
 }
 
+# Behind a clock tree, read the constraints again on these parasitics, so that the port budgets count from the
+# mean clock arrival of the wires timed, as sign-off does. Taken before, on bare pins, the reference register
+# was off the routed mean by up to 8 ps (the layout of 2.2, run r59).
+if {$tree} {
+  read_sdc $::env(REPORT_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Summary
 puts "setup wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.0f [sta::total_negative_slack -max]] ps"
 foreach corner {slow fast} {
