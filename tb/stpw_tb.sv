@@ -3402,8 +3402,8 @@ module stpw_tb;
       network_delays(6, 40);
     endtask
 
-    // Update-mode puts while hits read the first put's bank every cycle. The second put must leave within
-    // the timeout and a margin that covers the first put's update, whose entry to S0 may wait 15 cycles.
+    // Update-mode puts while hits read the first put's bank every cycle. Each put must leave within the
+    // timeout and a margin for the update of the put before it, which waits for the bank between the hits.
     task test_puts_among_hits();
       localparam int TIMEOUT = 30;
       localparam int MARGIN = 64;
