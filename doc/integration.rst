@@ -3,6 +3,16 @@ stpw integration guide
 
 stpw is delivered as a hard block for the chip floorplan beside the PCIe Gen5 x16 controller. This guide gives what you need to place it, connect it, time it and test it at the chip level. The views come from the final routed database of the sign-off run named in the release note, and ``make spares-views`` rebuilds them.
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout from the RTL, with the mend that "stpw release notes", section Release 2.2, gives. It is commit 40058e8, signed off by the closing run r60. For the chip, it changes this:
+
+- The outline, pins, pin order, LEF abstract and supply grid are those of 1.0 to 2.1, and views/stpw.lef is unchanged. A top built on the 2.1 abstract needs no change of floorplan or routing.
+- The function at the ports changes only as the release note says: stores to lines whose gets are still outstanding are taken at one per cycle in an update-mode window too. Firmware and the host driver need no change.
+- Use the timing models in views/ (stpw_ss.lib, stpw_tt.lib, stpw_ff.lib) of 2.2. ``make spares-compare-views`` found them within 0.6 ps of flat timing of the layout at each of the 66 compared port figures (r59). The worst hold inside the block is +10.3 ps at FF at sign-off (r60), against +1.3 ps at the host inputs in 2.1.
+- The spare cells keep the plan of 1.2 ("Spare cells") on the new layout, and views/stpw_spares.tsv lists them.
+
 Release 2.1
 -----------
 

@@ -1,6 +1,41 @@
 stpw release notes
 ==================
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of stpw from its RTL, which mends the case of the update-mode store rate that release 2.1 left open. The outline, pins, pin order, LEF abstract, supply grid and floorplan are those of 1.0 to 2.1. The function changes as follows ("stpw specification" and "stpw interface" give the behaviour):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Defect of 2.1
+     - Behaviour of 2.2
+   * - A put whose line its stores found only in a live get updated the line through S0, one update at a time, and while such updates waited S0 took every other cycle from the host. Stores to lines whose gets were live were taken at 0.63 to 0.95 requests per cycle in an update-mode window
+     - Such a put owes no update, because its entry stays live while the get does and the fill lays the entry's bytes over the line. A put updates the cache only where its last store hit, from its put slot, and no update enters the pipeline. Every case of ``+test=live_get_store_rate`` is taken at 1.000 requests per cycle
+
+Synthesis gives 104,159 cells (109,071 for 2.1), 31,092 of them registers, since the update queue, the update stages of the pipeline, the write-back register and each store entry's cached flag are gone. Global routing overflows by 5,053 tracks after the clock tree (6,486 in 2.1), and the starting utilization in the fixed outline is 64.7%, beyond the floorplan check's 62% within 2 points. Both stand in signoff/pending. The routed ECO and the project's timing report now count the port budgets from the mean clock arrival on the routed wires, as sign-off does.
+
+The release is commit 40058e8. The closing run r60 built it from a clean clone with build/ empty, at 8 threads: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts (the utilization and overflow items open, as signoff/pending lists them), the views and the whole sign-off, which ended ``SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`` in 153 minutes for the whole target. runs/r59_live_get_puts.rst and runs/r60_closing_2_2.rst give the report lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF (r60)
+     - Hold SS, TT, FF (r60)
+   * - func
+     - +11.3, +92.5, +138.0 ps (2.1: +10.0, +93.3, +136.0)
+     - +14.5, +15.9, +10.3 ps (2.1: +11.4, +8.6, +1.3)
+   * - shift
+     - +3,464.1, +3,605.6, +3,669.7 ps
+     - +14.5, +15.9, +10.3 ps
+
+The worst hold at FF is +10.3 ps, against +1.3 ps at the host inputs in 2.1. The layout has 142,350 cells with its 2,015 spare and tie cells, 22.9% of them SLVT, and 12,471 hold delay cells. Clock skew and insertion are 44.0 and 341.8 ps at SS and 39.2 and 234.5 ps at FF. Sign-off measured 322.7 mW at TT (2.1: 324.8 mW) and a static drop of 2.14% on VDD and 2.44% on VSS, passed DRC on 160 of 800 windows and LVS, and caught 29 of 30 mutants and 20 of 20 in control logic (r60).
+
+Not run for 2.2: a release run (``--release``), DRC on the windows that sign-off leaves out, LVS with device extraction, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
+
 Release 2.1
 -----------
 
@@ -36,7 +71,7 @@ The release is commit f9b5b86, whose layout is that of 9c95737. The closing run 
 
 The worst hold at FF is a host input into the host interface's slot 2. The layout has 147,089 cells with its 2,015 spare and tie cells, 22.4% of them SLVT, and 12,053 hold delay cells. Clock skew and insertion are 37.8 and 342.7 ps at SS and 28.1 and 227.8 ps at FF. Sign-off measured 324.8 mW at TT (2.0: 320.1 mW) and a static drop of 2.13% on VDD and 2.45% on VSS, passed DRC on 160 of 800 windows and LVS, and caught 29 of 30 mutants and 20 of 20 in control logic (r58).
 
-Open in 2.1: a put whose line its stores found only in a live get still updates it through S0, and while such updates wait they take every other cycle from the host. Stores to lines whose gets are live are taken at 0.63 to 0.95 requests per cycle in an update-mode window in the testbench's ``+test=live_get_store_rate``, which fails on 2.1 and stands as a listed miss outside sign-off's runs.
+Open in 2.1, and mended in 2.2: a put whose line its stores found only in a live get still updated it through S0, and while such updates waited they took every other cycle from the host. Stores to lines whose gets were live were taken at 0.63 to 0.95 requests per cycle in an update-mode window in the testbench's ``+test=live_get_store_rate``, which failed on 2.1.
 
 Not run for 2.1: DRC on the windows that sign-off leaves out, LVS with device extraction, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
 

@@ -106,7 +106,7 @@ Grid
 
 The groups stand on a regular grid with a pitch of 18.9 um in x and y (350 sites and 70 rows) over the core. A grid point that falls under a macro, or within 3 um of a macro's edge (its 2 um halo and one more micron), moves to the nearest point of a standard-cell row outside that clearance, within half a pitch; a point with none is dropped. The middle band, the bank channels, the gaps beside the store register files and the window table, and the rows at the die's edges all hold groups.
 
-On the 2.1 layout flow/spares.py gives 155 groups, 52 of them moved off a macro by up to 5.7 um. The largest distance from the centre of any standard cell to the nearest grid point is 24.4 um (Manhattan), and the mean is 8.9 um.
+On the 2.2 layout flow/spares.py gives 155 groups, 52 of them moved off a macro by up to 5.7 um. The largest distance from the centre of any standard cell to the nearest grid point is 24.3 um (Manhattan), and the mean is 9.0 um (2.1: 24.4 and 8.9 um).
 
 Placement and routing
 ---------------------
@@ -125,7 +125,7 @@ Every spare and tie cell is named spare_rRR_cCC_KIND, where RR and CC are the gr
 Share
 -----
 
-155 groups hold 1,705 spare cells and 310 tie cells. The spares are 1.2% of the 145,074 standard cells of the flow's 2.1 layout, and 1.4% with the ties. They take 205 um2 of cell area, 0.9% of the 22,580 um2 of that layout. About 1 to 2% of the logic cells is usual for a block of this size. The spares take fill sites, so the utilization of the core rises by about a quarter of a point. Their leakage at SS is about 20 uW, and the spare flops' clock pins and branches add about 0.3 mW at the workload (estimates of the 1.2 review), each below 0.1% of the block's power.
+155 groups hold 1,705 spare cells and 310 tie cells. The spares are 1.2% of the 140,335 standard cells of the flow's 2.2 layout, and 1.4% with the ties. They take 205 um2 of cell area, 0.9% of the 21,739 um2 of that layout. About 1 to 2% of the logic cells is usual for a block of this size. The spares take fill sites, so the utilization of the core rises by about a quarter of a point. Their leakage at SS is about 20 uW, and the spare flops' clock pins and branches add about 0.3 mW at the workload (estimates of the 1.2 review), each below 0.1% of the block's power.
 
 Targets
 -------
@@ -155,7 +155,7 @@ Targets of the frozen check:
      - 465 at most
      - the 310 new tie nets and at most 155 clock leaf nets that gain a spare flop. The wires of every other net are held, so no allowance is kept for neighbours
 
-On the 2.0 layout the closing run r55 measured 2,015 cells added, 0 removed, resized and moved, and 465 nets rerouted (310 tie nets and 155 clock leaves, one flop to a leaf), and every standard cell within 23.9 to 26.1 um of a spare of each kind. On the 2.1 layout (runs r57 and r58) sign-off's frozen check passed at the same targets, and spares-check-spares found every standard cell within 25.0 to 27.9 um of a spare of each kind.
+On the 2.0 layout the closing run r55 measured 2,015 cells added, 0 removed, resized and moved, and 465 nets rerouted (310 tie nets and 155 clock leaves, one flop to a leaf), and every standard cell within 23.9 to 26.1 um of a spare of each kind. On the 2.1 layout (runs r57 and r58) sign-off's frozen check passed at the same targets, and spares-check-spares found every standard cell within 25.0 to 27.9 um of a spare of each kind. On the 2.2 layout (run r60) the frozen check passed again with 2,015 cells added, 0 removed, resized and moved, and 465 nets rerouted, and spares-check-spares found every standard cell within 24.4 to 30.7 um of a spare of each kind, the flop's 30.7 um being the largest.
 
 The first draft of the plan had ten spares in a group (a DFFHQNx1 flop and no delay cell), 1,860 cells and 489 rerouted nets with a 5% allowance for neighbours that the router moves. The review (rows P2 to P5 of "Design review") and the first trials on the 1.1 layout changed the flop, added the delay cell and the preference for ungated leaves, and replaced the allowance by held wires. The trials on the first 2.0 layouts (run r54) added the SI and SE pins to the leaf rule, gave a leaf one flop at most and let a flop stand 25 um from its grid point.
 

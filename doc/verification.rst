@@ -82,7 +82,7 @@ Each run is named by its plusargs. ``+test`` can name several tests separated by
    * - ``+test=misses_among_hits``
      - Streams of 400 loads, one a cycle, with host_cpl_ready at 1 and every get answered after 20 cycles. In the first kind the loads hit 16 cached lines over all banks and the 100th misses, once in each bank. In the second they hit eight cached lines of one bank, and the 100th to 102nd miss two lines of that bank and one of the next, once for each bank. The missing lines take sets that no cached line uses. Every load must complete within 200 cycles of being taken, several times the 30 or so that a miss takes without contention.
    * - ``+test=puts_among_hits``
-     - An update-mode window with STORE_CTRL timeout 30 and answers after 20 cycles, once for each bank. Eight lines of the bank are cached, a store with byte enables 0xFF goes to one of them and a store with 0xFF00 to a line of the next bank, and then 400 loads of the eight lines follow one a cycle. Each store must leave as one put within 94 cycles of being taken (the timeout and a margin of 64, which covers the first put's update waiting up to 15 cycles to enter S0), and the updated line must then hit after 7 cycles.
+     - An update-mode window with STORE_CTRL timeout 30 and answers after 20 cycles, once for each bank. Eight lines of the bank are cached, a store with byte enables 0xFF goes to one of them and a store with 0xFF00 to a line of the next bank, and then 400 loads of the eight lines follow one a cycle. Each store must leave as one put within 94 cycles of being taken (the timeout and a margin of 64 for the update of the put before it), and the updated line must then hit after 7 cycles.
    * - ``+test=store_rate``
      - Whole-line stores to fresh lines offered one a cycle, with STORE_CTRL timeout 200, net_cmd_ready at 1 and every command answered after 16 cycles, in an invalidate-mode window, then with a load that hits between every two stores, and then both again in an update-mode window. Each stream offers 1,400 requests and counts those taken in 800 cycles from the 500th on, once the store entries have filled at any put rate of a third or less. The invalidate-mode stores must be taken at 0.99 a cycle or more. The three other rates are printed here and judged in ``+test=update_store_rate``.
    * - ``+test=refetch_after_store``
@@ -354,6 +354,8 @@ Mutants
 Sign-off draws mutants of the RTL and runs the bench on each. On the RTL of 2.0, ``signoff run signoff/stpw.toml --only mutants`` with its default draw found that the bench caught 29 of the 30 mutants of the whole design and 20 of the 20 of the control logic. The two that lose the mark of a taken get response (number 6 for get entry 9 alone, number 100 for every entry) fail ``+test=merge,puts_among_hits`` in the cases of ``+test=load_after_response``.
 
 The RTL of 2.1 changes the draw. On 34967a9 with the bench of 0513e42 it caught 28 of 30 and 19 of 20. Number 29 inverts store entry 51's flag of a line found cached or fetched, so that the entry's put of a fresh line sends an update through S0. Entry 51 is allocated only when about 52 entries are live, so update_store_rate now also streams fresh lines with every command answered after 44 cycles, which reaches it: that stream reads 0.984 requests per cycle with the mutant against 1.000. Number 107 holds the store-entry term of the host-stuck condition at 0, which makes every host store count as stuck, so S0 takes an update at once ahead of a store that would move. update_behind_stores' first case sees the lost request cycle 2 cycles after the put with the mutant, against 17. Both figures come from the simulator on hand-made copies of each mutant, and from sign-off's mutated netlist in the bench's other simulator with the mutant selected. In the closing runs r57 (bench of 42dca3e) and r58 (f9b5b86) the draw caught 29 of 30 and 20 of 20, and survivor 9 alone was left.
+
+The RTL of 2.2 removes the update path through S0, where numbers 29 and 107 of the 2.1 draw lay, and changes the draw again. On the RTL of ab867f0 with the bench of 76f135f, ``signoff run signoff/stpw.toml --only mutants`` caught 29 of 30 and 20 of 20, and survivor 9 alone was left (r59). The closing run r60 gave the same.
 
 The survivor of the held command's data gate (number 10 in the draw of 2.0, number 9 in that of 2.1) holds cmd_valid_q at 1 in the enable of the held command's data gate, so that the held data register is also written when a put goes straight to a free egress register. A put is held only while the egress register is occupied, and the gate is then enabled with or without the mutant, so every held put leaves with its own data. The register is otherwise read only for a held get, whose net_cmd_data can then show a later put's data in place of an earlier one's. "stpw interface", Ports, gives the data of a get no meaning, so that difference is not a behaviour of the block. The term only saves the power of the write, so the mutant is equivalent and no test is written for it.
 

@@ -83,3 +83,5 @@ r57,sign-off,6c5fe82,10.3,,-1.4,6486,0,22514,109071,23.1,make signoff SIGNOFF_AR
 r57,layout,9c95737,5.6,,7.4,6486,0,22580,109071,22.7,layout d with ECO hold margin 16 ps; with spares +6.2 and +6.3 ps; signoff --only slack electrical frozen passed (setup +10.0 ps hold +1.3 ps)
 r58,sign-off,f9b5b86,10.0,,1.3,6486,0,22786,109071,22.4,make signoff SIGNOFF_ARGS=--record on a clean clone; layout d again; SIGNOFF PASS 30 passed
 r58,release,f9b5b86,10.0,,1.3,6486,0,22786,109071,22.4,make signoff SIGNOFF_ARGS=--release on the r58 build; SIGNOFF PASS 31 passed (record compared with the r57 figures of f9b5b86)
+r59,layout,40058e8,8.0,,16.0,5053,0,21739,104159,23.3,first layout of the 2.2 RTL (no update through S0); first pass read -1.5 ps in check-slack against +8.1 in the ECO (port-budget reference); with c5aced9 and 13c0efd +8.0 ps; with spares +7.9 and +11.8 ps; signoff --only slack +11.3 and +10.3 ps
+r60,sign-off,40058e8,11.3,,10.3,5053,0,21945,104159,22.9,make signoff SIGNOFF_ARGS=--record on a clean clone; layout of r59 again; SIGNOFF PASS 30 passed in 153 minutes

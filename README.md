@@ -8,38 +8,39 @@ The picture shows the floorplan by unit: the four bank blocks of data macros at 
 
 ## Current release
 
-The current release is 2.1, commit f9b5b86, whose layout is that of commit 9c95737. It is a new layout from the RTL, which mends two RTL defects of 2.0: stores to an update-mode window were taken at 0.14 to 0.96 requests per cycle, and a load outside the region waited for a descriptor fence of the window that its address bits name. Update-mode stores are now taken at one per cycle, as in an invalidate-mode window. The outline, pins and LEF abstract are those of 1.0 to 2.0, and the layout carries the spare cells as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour.
+The current release is 2.2, commit 40058e8. It is a new layout from the RTL, which mends the case of the update-mode store rate that 2.1 left open: a put whose line its stores found only in a live get updated the line through the pipeline, one update at a time, ahead of the host, so stores to lines whose gets were still outstanding were taken at 0.63 to 0.95 requests per cycle in an update-mode window. Such a put now owes no update, since the get's fill lays the entry's bytes over the line, and no update enters the pipeline. Stores are taken at one per cycle in both window modes in every case of the testbench's `+test=live_get_store_rate`. The outline, pins and LEF abstract are those of 1.0 to 2.1, and the layout carries the spare cells as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour.
 
-**Release 2.1 is signed off.** The closing run r58 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of f9b5b86 with build/ empty, at 8 threads) passed every project check of both layouts (with the utilization and overflow items open, as signoff/pending lists them) and ended `SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`, 141 minutes for the whole target. `make signoff SIGNOFF_ARGS=--release` on the same build then ended `SIGNOFF PASS stpw: 31 passed; not applicable: antenna, levels, faults` in 138 minutes. The run before r58, r57, read the layout with the routed ECO's hold margin at 12 ps and failed slack by 1.4 ps of hold at FF; the margin is 16 ps since 9c95737.
+**Release 2.2 is signed off.** The closing run r60 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of 40058e8 with build/ empty, at 8 threads) passed every project check of both layouts (with the utilization and overflow items open, as signoff/pending lists them) and ended `SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`, 153 minutes for the whole target. No release run (`--release`) was made for 2.2. Later commits change documents, run records and one testbench comment only.
 
-Still open: global routing overflows by 6,486 tracks and the starting utilization is 65.9% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. Hold at FF is thin (+1.3 ps into a host-interface slot). An update-mode put whose line its stores found only in a live get still updates the line through the pipeline, one at a time, ahead of the host: stores to lines whose gets are live are taken at 0.63 to 0.95 requests per cycle in an update-mode window (1.00 in an invalidate-mode one), and the testbench's `+test=live_get_store_rate` fails on it as a listed miss outside sign-off's runs (doc/verification.rst, Release 2.1). No run has been made on a machine twice as slow.
+Still open: global routing overflows by 5,053 tracks and the starting utilization is 64.7% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. No run has been made on a machine twice as slow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Host requests, fills and whole-line stores per cycle, sustained | 0.99 or more | 1.00, 1.00 and 1.00 | r58 sign-off bench |
-| Whole-line stores per cycle in an update-mode window | 0.99 or more | 1.00 (0.50 in 2.0) | r58 sign-off bench |
-| Load-hit latency | 7 cycles or less | 7 | r58 sign-off bench |
-| Cells after synthesis | about 82,000 | 109,071 | r58 synthesis |
-| Final layout cells, SLVT share | 28% SLVT or less | 147,089 with 2,015 spares and ties, 22.4% | r58 spares-check-final |
-| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r58 sign-off |
-| Setup at SS, TT and FF, func and shift | 0 ps | +10.0, +93.3 and +136.0 ps; +3,482.5, +3,603.6 and +3,670.6 ps | r58 sign-off slack |
-| Hold at SS, TT and FF, both modes | 0 ps | +11.4, +8.6 and +1.3 ps | r58 sign-off slack |
-| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 37.8 and 342.7 ps, 28.1 and 227.8 ps | r58 spares-report-clock |
-| Slew, capacitance, port buffers | within the limits | 13 of 13 | r58 sign-off electrical |
-| Global-route overflow over the 25% reserve | 0 | 6,486 tracks (open) | r58 check-flow |
-| Starting utilization | 62% within 2 points | 65.9% (open) | r58 check-floorplan |
-| Setup behind the clock tree (estimate) | 0 ps | +2.8 ps | r58 check-flow |
-| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r58 spares-check-route |
-| Static drop per rail, power | 3% or less | VDD 2.13%, VSS 2.45%, 324.8 mW | r58 sign-off |
-| DRC, LVS | clean | pass (160 of 800 windows), pass | r58 sign-off |
-| Equivalence | proved | spares-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r58 |
-| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64, none unknown | r58 spares-scan-shift, spares-reset-x |
-| Coverage, lines and branches | 90% or more | 99.6% and 99.5% | r58 sign-off |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r58 sign-off |
-| Spare stage: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | 2,015, 0, 0, 0, 465 | r58 sign-off frozen and goals |
-| Largest distance from a cell to a spare of each kind | 33 um or less | 25.0 to 27.9 um | r58 spares-check-spares |
+| Host requests, fills and whole-line stores per cycle, sustained | 0.99 or more | 1.00, 1.00 and 1.00 | r60 sign-off bench |
+| Whole-line stores per cycle in an update-mode window | 0.99 or more | 1.00 (0.50 in 2.0) | r60 sign-off bench |
+| Stores to lines whose gets are outstanding, update-mode window | 0.99 or more (one request per cycle) | 1.000 in every case (0.63 to 0.95 in 2.1) | r59 `make bench-run`, `+test=live_get_store_rate`, which passes in r60's sign-off bench |
+| Load-hit latency | 7 cycles or less | 7 | r60 sign-off bench |
+| Cells after synthesis | about 82,000 | 104,159 | r60 synthesis |
+| Final layout cells, SLVT share | 28% SLVT or less | 142,350 with 2,015 spares and ties, 22.9% | r60 spares-check-final |
+| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r60 sign-off |
+| Setup at SS, TT and FF, func and shift | 0 ps | +11.3, +92.5 and +138.0 ps; +3,464.1, +3,605.6 and +3,669.7 ps | r60 sign-off slack |
+| Hold at SS, TT and FF, both modes | 0 ps | +14.5, +15.9 and +10.3 ps | r60 sign-off slack |
+| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 44.0 and 341.8 ps, 39.2 and 234.5 ps | r60 spares-report-clock |
+| Slew, capacitance, port buffers | within the limits | 13 of 13 | r60 sign-off electrical |
+| Global-route overflow over the 25% reserve | 0 | 5,053 tracks (open) | r60 check-flow |
+| Starting utilization | 62% within 2 points | 64.7% (open) | r60 check-floorplan |
+| Setup behind the clock tree (estimate) | 0 ps | +5.6 ps | r60 check-flow |
+| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r60 spares-check-route |
+| Static drop per rail, power | 3% or less | VDD 2.14%, VSS 2.44%, 322.7 mW | r60 sign-off |
+| DRC, LVS | clean | pass (160 of 800 windows), pass | r60 sign-off |
+| Equivalence | proved | spares-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r60 |
+| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64, none unknown | r60 spares-scan-shift, spares-reset-x |
+| Coverage, lines and branches | 90% or more | 99.6% and 99.4% | r60 sign-off |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r60 sign-off |
+| Spare stage: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | 2,015, 0, 0, 0, 465 | r60 sign-off frozen and goals |
+| Largest distance from a cell to a spare of each kind | 33 um or less | 24.4 to 30.7 um | r60 spares-check-spares |
 
-r58 built the layout of 9c95737 again exactly (layout d of r57): the same slack at each stage, and views equal to the committed ones (rebuilt 5 of 5). runs/r58_closing_2_1.rst gives the report lines.
+r60 built the layout of r59 again, with views equal to the committed ones (rebuilt 5 of 5). runs/r59_live_get_puts.rst gives the cause, the mend and the first layout, including a port-budget mismatch between the routed ECO and the timing report that the flow and the report now avoid, and runs/r60_closing_2_2.rst the report lines of the closing run.
 
 doc/release.rst holds the notes of every release, with the closing and release runs that each rests on, and runs/ the record of each run.
 
