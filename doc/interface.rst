@@ -235,7 +235,7 @@ With four banks the block takes one host request every cycle and installs one re
 
 Stores are taken at the same rate in both window modes, since the block can send one put every cycle. In an update-mode window a put updates a cached line beside the block's request pipeline, and a line that is still being fetched takes the put's bytes with its fill, so no update takes a cycle from host requests.
 
-Hits and misses that meet share the cycles. A hit can complete a few cycles later than the 7 cycles of Load-hit latency while a returning line is written into its cache bank or while loads that waited on a get are answered. While the host sends a request every cycle and host_cpl_ready stays 1, every load still completes within a bounded time after its get's response is taken.
+Hits and misses that meet share the cycles. A hit can complete a few cycles later than the 7 cycles of Load-hit latency while a returning line is written into its cache bank, while a put in an update-mode window reads a cached line of its bank to update part of it, or while loads that waited on a get are answered. While the host sends a request every cycle and host_cpl_ready stays 1, every load still completes within a bounded time after its get's response is taken.
 
 Network commands and responses
 ------------------------------

@@ -216,7 +216,7 @@ The pipeline is in order. Only S0 and S2 hold a request, and S6 holds a completi
      - it is a load and a load waiting on a fill is starved of the completion queue (see Load misses and fills)
      - the waiting load is pushed
    * - S2
-     - it is a load, and its bank's held write goes first in this cycle (see Bank writes)
+     - it is a load, and its bank's held write or a put slot's read of the bank goes first in this cycle (see Bank writes)
      - the next cycle
 
 .. list-table::
@@ -254,7 +254,7 @@ In an invalidate-mode window, a store that hits the cache clears the valid bit o
 In an update-mode window the cache is updated once for each put, not for each store. Each store marks its entry from S3 with the way in which its lookup hit, if it hit. The last store's hit decides the way, and a fill that writes that way clears it. At the grant the put takes one of two paths:
 
 - The way is not known. The put owes no update, because the cache either holds the entry's bytes already or does not hold the line. A line that the stores found in a live get, or that a get fetches while the entry is live, is installed with the entry's bytes laid over it, or its install is cancelled, since the entry stays live until the get has ended (rule 3). A get issued after the acknowledgment reads the put.
-- The way is known. The put's slot updates the line beside the pipeline. For a part line the slot reads the way in a cycle in which S2 may not read that bank and the bank's held write does not go first, and two cycles later it lays the put's bytes over the line read. A whole line needs no read. The result goes into the update line register of stpw_rsp_merge, which waits for the write line, and the slot is then free. If that register is still full, the slot reads the line again. A fill that takes the way at the edge of the grant has evicted the line, and the put owes no update.
+- The way is known. The put's slot updates the line beside the pipeline. For a part line the slot reads the way in a cycle in which the bank's held write does not go first and either S2 may not read the bank or a slot's read of it goes first (see Bank writes). Two cycles later it lays the put's bytes over the line read. A whole line needs no read. The result goes into the update line register of stpw_rsp_merge, which waits for the write line, and the slot is then free. If that register is still full, the slot reads the line again. A fill that takes the way at the edge of the grant has evicted the line, and the put owes no update.
 
 Each write register records the store entry of the update that it holds (see Bank writes). The entry is not freed until the macros have taken the update. A load that reads the line before then still lays the put's bytes over the old line, because the entry is live.
 
@@ -288,7 +288,7 @@ Bank writes
 
 The write line runs from stpw_rsp_merge to a write register in each bank at its channel mouth. A fill or an update loads the register of its bank with the line, the word address and the enables of the macro pair, and the macros are written from the register. Their write pins therefore see only the wire from the register, and the decision to load it depends on no compare made in the same cycle.
 
-A hit read goes to the macros ahead of the held write, so a write in a cycle without a hit costs a hit no latency. A put slot's read of a part line's way counts as a hit read here, and while a slot waits to read a bank, that bank's register takes a new line only when it is empty or its write goes first. A write that a hit has kept back goes first in the next cycle. The bank sets its write-first flag at that edge, the macros take no read in that cycle, and a load in S2 that may read the bank waits one cycle. No write therefore waits behind more than one hit. The register takes a new line when it is empty, when no request in S2 hits the bank and could read it, or when its write goes first, because then the held write leaves at the same edge. It is closed to a new line for one cycle at most, so a waiting fill loads it within two cycles. A fill writes its tag at the edge at which it loads the register, one or more cycles before its data reaches the macros. A lookup of that set in S1 therefore returns to S0 while the fill waits in the register, so that no hit reads the macros before the data is there. An update changes no tag. It counts as done only when the macros take it, and until then its store entry stays live and every load lays the entry's bytes over the old line.
+A hit read goes to the macros ahead of the held write, so a write in a cycle without a hit costs a hit no latency. A put slot's read of a part line's way counts as a hit read here, and while a slot waits to read a bank, that bank's register takes a new line only when it is empty or its write goes first. A write that a hit has kept back goes first in the next cycle. The bank sets its write-first flag at that edge, the macros take no read in that cycle, and a load in S2 that may read the bank waits one cycle. No write therefore waits behind more than one hit. In the same way, a slot's read that a hit in S2 has kept back goes first from the next cycle. The bank sets its side-first flag at that edge and clears it at the edge after a slot reads it, and while the flag is set, S2 takes no hit read of the bank and a load in S2 that may read it waits. No slot therefore waits behind more than one hit, and a load waits behind each slot read of its bank. The register takes a new line when it is empty, when no request in S2 hits the bank and could read it, or when its write goes first, because then the held write leaves at the same edge. It is closed to a new line for one cycle at most, so a waiting fill loads it within two cycles. A fill writes its tag at the edge at which it loads the register, one or more cycles before its data reaches the macros. A lookup of that set in S1 therefore returns to S0 while the fill waits in the register, so that no hit reads the macros before the data is there. An update changes no tag. It counts as done only when the macros take it, and until then its store entry stays live and every load lays the entry's bytes over the old line.
 
 The store-data and byte-enable register files are read together, at one entry per cycle, and that read is shared by load merges, fill merges and put issue. Its arbiter is in stpw_rsp_merge. The put slots' updates use the bytes that the slot read at put issue. A load or fill reads the port only when its line has a pending store entry. A matched load that loses the port waits in S2. When more than one kind of reader waits, the grant rotates between loads, fills and puts, and each waiting kind is served at least once in three cycles. A store writes its entry at the end of S1. No read for a load or fill is granted while a store to its line is in S1, and put issue skips an entry that a store in S1, S2 or S3 targets, since S3 still writes the entry's node and address or marks its way, because the register file's output is undefined when a read and a write meet. The rotation keeps a loop that rewrites and rereads the same lines from starving the puts and fills of those lines.
 
@@ -685,6 +685,6 @@ Throughput
 
 With four banks the block takes one host request and installs one returning fill every cycle. A streaming load reads its line once and the line is filled once. Each line costs two data accesses against four available per cycle, and each bank is busy half the time. With two banks the fill rate is at least half of that. At half the rate, (1 + 0.5) / 2 = 75% of each bank's cycles are busy. The remaining cycles absorb uneven spread over the banks and update writes.
 
-Stores take one host request per cycle as well, because a put can leave every cycle and a whole-line store to a new line needs one put. In an update-mode window this holds too, because a put whose line is cached updates it from its put slot beside the pipeline: a whole line costs its bank one write and a part line one read and one write, against four data accesses per cycle over the banks. A put whose line was found in a live get owes no update, because the fill lays its bytes over the line, so no update ever takes a cycle of S0.
+Stores take one host request per cycle as well, because a put can leave every cycle and a whole-line store to a new line needs one put. In an update-mode window this holds too, because a put whose line is cached updates it from its put slot beside the pipeline: a whole line costs its bank one write and a part line one read and one write, against four data accesses per cycle over the banks. While hits to the bank come every cycle, the part line's read goes first in the cycle after one of them, and the hit behind it waits that cycle in S2 (see Bank writes). A put whose line was found in a live get owes no update, because the fill lays its bytes over the line, so no update ever takes a cycle of S0.
 
 A get entry is held for about the network round trip plus a few cycles to issue the get and merge the fill. At one fill per cycle the 32 entries therefore cover a round trip below about 30 cycles. The 8 entries reserved for demand misses count toward the 32, because the loads of a stream miss and allocate them when the reserve holds the stream's gets back. The sustained workload run assumes a round trip within that bound. A longer round trip lowers the fill rate in proportion, down to 32 fills per 4,096 cycles at the network's longest response time.

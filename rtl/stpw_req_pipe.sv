@@ -327,7 +327,10 @@ module stpw_req_pipe
   logic                  s1_reads_bank;
   logic                  s2_reads_bank;
   logic [BANKS-1:0]      write_first_next;
-  logic                  s2_write_wait_q;
+  logic [BANKS-1:0]      side_first_q;
+  logic [BANKS-1:0]      side_first_next;
+  logic [BANKS-1:0]      bank_first_next;
+  logic                  s2_bank_wait_q;
   logic                  fill_wants;
   logic [3:0]            fill_kept;
   logic [BANKS-1:0][SB_INDEX_W-1:0] write_entry_q;
@@ -629,7 +632,7 @@ module stpw_req_pipe
   assign s2_load_ok = cpl_launch_ok && s2_reads_complete && gt_waiter_ready
                    && (s2_gt_valid_q || (gt_alloc_ready && gt_get_queue_ready));
   assign s2_replay = s2_valid_q && s2_load && s2_stale_gt;
-  assign s2_advance = s2_valid_q && !s2_write_wait_q && (!s2_load || s2_load_ok && !s2_stale_gt);
+  assign s2_advance = s2_valid_q && !s2_bank_wait_q && (!s2_load || s2_load_ok && !s2_stale_gt);
   assign s2_leave = s2_advance || s2_replay;
 
   // Outcomes
@@ -651,7 +654,7 @@ module stpw_req_pipe
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_s2_bank
     assign bank_read[b] = s2_valid_q && s2_bank == BANK_W'(b) && |bank_hit_ways[b] && s2_read_ready
-                       && !bank_write_first[b];
+                       && !bank_write_first[b] && !side_first_q[b];
     assign bank_invalidate[b] = s3_invalidate_q && s3_bank_q == BANK_W'(b);
     assign bank_victim_used[b] = (s2_load_alloc || s2_prefetch_alloc) && s2_bank == BANK_W'(b);
   end
@@ -748,16 +751,29 @@ module stpw_req_pipe
     assign update_written[b] = bank_write_pending[b] && !bank_write_fill[b] && !bank_read[b] && !bank_update_read[b];
   end
 
-  // Hold a request that may read a bank whose held write goes first in this cycle. The bank's flag
-  // is set at the edge after a read kept the write back, and S2's copy of it is registered beside
-  // the S1 decision, which only picks the request that S2 holds next, to keep it off the S2 decision.
+  // Hold a request that may read a bank whose held write or waiting slot read goes first in this cycle. A
+  // bank's write-first flag is set at the edge after a read kept the write back, and its side-first flag at
+  // the edge after a hit in S2 kept a put slot's read of the bank back, and it stays set until a slot reads.
+  // S2's copy of them is registered beside the S1 decision, which only picks the request that S2 holds next,
+  // to keep it off the S2 decision.
   assign s1_reads_bank = s1_source_q == SOURCE_HOST && !s1_write_q || s1_source_q == SOURCE_REPLAY;
   assign s2_reads_bank = s2_load;
   assign write_first_next = bank_write_pending & (bank_read | bank_update_read);
+  assign side_first_next = side_wanted & (side_first_q & ~bank_update_read | ~side_first_q & s2_may_read);
+  assign bank_first_next = write_first_next | side_first_next;
 
   always_ff @(posedge clk) begin
-    s2_write_wait_q <= s1_advance ? s1_reads_bank && write_first_next[s1_bank]
-                                  : s2_reads_bank && write_first_next[s2_bank];
+    if (!rst_n) begin
+      side_first_q <= '0;
+    end
+    else begin
+      side_first_q <= side_first_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_bank_wait_q <= s1_advance ? s1_reads_bank && bank_first_next[s1_bank]
+                                 : s2_reads_bank && bank_first_next[s2_bank];
   end
 
   // The write line goes to a fill first, then to the merged line of a put slot. The choice waits on
@@ -792,9 +808,9 @@ module stpw_req_pipe
     end
   end
 
-  // A put slot reads the line of a part-line update in a bank that S2 may not read in this cycle and
-  // whose held write does not go first
-  assign bank_read_free = ~s2_may_read & ~bank_write_first;
+  // A put slot reads the line of a part-line update in a bank that S2 may not read in this cycle, or whose
+  // slot read goes first, and whose held write does not go first
+  assign bank_read_free = (~s2_may_read | side_first_q) & ~bank_write_first;
   assign side_bank = side_place[BANK_W-1:0];
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_side
@@ -855,6 +871,11 @@ module stpw_req_pipe
   for (genvar b = 0; b < BANKS; b++) begin : gen_write_bound
     assert property (@(posedge clk) disable iff (!rst_n) !bank_write_ready[b] |=> bank_write_ready[b])
       else $error("write register closed to new lines for two cycles");
+    assert property (@(posedge clk) disable iff (!rst_n)
+      side_first_q[b] && $past(side_first_q[b]) && $past(side_first_q[b], 2) && $past(side_first_q[b], 3)
+      && $past(side_first_q[b], 4) && $past(side_first_q[b], 5) && $past(side_first_q[b], 6)
+      |-> !$past(side_first_q[b], 7))
+      else $error("bank held for slot reads for eight cycles");
   end
 
   // The sweep starts only with S1 and S2 empty and no invalidation left to write
@@ -881,8 +902,10 @@ module stpw_req_pipe
         else $error("slot update meets another write on the write line");
       assert (!(|(bank_update_read & ~side_wanted)))
         else $error("update read in a bank that no slot asked for");
-      assert (!(s2_valid_q && s2_reads_bank && s2_write_wait_q != bank_write_first[s2_bank]))
-        else $error("S2 copy of the bank's write-first flag out of step");
+      assert (!(s2_valid_q && s2_reads_bank && s2_bank_wait_q != (bank_write_first[s2_bank] || side_first_q[s2_bank])))
+        else $error("S2 copy of the bank's first flags out of step");
+      assert (!(|(bank_read & side_first_q)))
+        else $error("hit read in a bank whose slot read goes first");
       assert (!(sb_write && !sb_entry_open[sb_write_index]))
         else $error("store written into a closed entry");
       assert (!(gt_waiter_add && !gt_waiter_ready))
