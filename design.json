@@ -60,7 +60,7 @@
       "+test=latency,refetch_after_store,update_evictions +seed=3",
       "+test=stores,store_rate,update_store_rate",
       "+test=misses,misses_among_hits",
-      "+test=merge,puts_among_hits,live_get_puts",
+      "+test=merge,puts_among_hits,live_get_puts,update_read_behind_hits",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset,stream_reserve,live_get_store_rate",

@@ -48,7 +48,7 @@ A control output that is unknown after reset fails the run. At the end of every 
 Runs
 ----
 
-Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs eleven of the tests at the end of the table behind another test: ``+test=latency,refetch_after_store,update_evictions +seed=3``, ``+test=stores,store_rate,update_store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits,live_get_puts``, ``+test=protocol,fault_behind_entry,fault_fence`` and ``+test=ring_reset,stream_reserve,live_get_store_rate``. ``+test=merge`` also runs the cases of ``+test=load_after_response`` after its own. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
+Each run is named by its plusargs. ``+test`` can name several tests separated by commas, which then run in turn after one start-up. All runs end with the drain and the comparisons above. Sign-off takes twelve runs at most, so it runs twelve of the tests at the end of the table behind another test: ``+test=latency,refetch_after_store,update_evictions +seed=3``, ``+test=stores,store_rate,update_store_rate``, ``+test=misses,misses_among_hits``, ``+test=merge,puts_among_hits,live_get_puts,update_read_behind_hits``, ``+test=protocol,fault_behind_entry,fault_fence`` and ``+test=ring_reset,stream_reserve,live_get_store_rate``. ``+test=merge`` also runs the cases of ``+test=load_after_response`` after its own. Each test also runs alone, and ``make bench-run BENCH_ARGS='+test=NAME'`` runs one in the simulator (see "Tools of the stpw build", Files).
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +99,8 @@ Each run is named by its plusargs. ``+test`` can name several tests separated by
      - Two cases of a put whose line its stores found only in a live get, in an update-mode window. In the first a load misses a line and its get is held, with an answer that carries the line as it was before the store. A store goes to that line, and 63 whole-line stores to fresh lines follow one a cycle. The put must leave while the get is live and at least 32 cycles before the last store, and no request cycle may be lost. After the get is answered the line is loaded again: it must hit with no get sent, and the model judges its bytes. In the second, 63 entries hold fresh lines whose puts are held, a store goes to a line whose get is held, and one more store waits for an entry. The line's get is answered 6 cycles after its store and its put at once. Both puts must leave, the waiting store must reuse the line's entry, and its put must leave at most 20 cycles after the line's put, a bound set from the 16 cycles measured (the put's answer, the four-step free check and the store's own way to its put).
    * - ``+test=live_get_store_rate``
      - STORE_CTRL timeout 200 and threshold 127, gets answered 1,500 cycles after they leave and puts after 16, in an invalidate-mode and then an update-mode window. In each case fresh lines are missed and, while all their gets are live, stores go to them one a cycle: whole lines to 32 lines twice and once, whole lines to 24 lines followed by 200 loads that hit, and part lines (chunk 7 never written) to 24 lines once and twice followed by 400 hits. Every case must be taken at 0.99 a cycle or more, every store must be taken before its line's get is answered, the hits must send no get, and the lines are loaded back afterwards. Both modes are printed before any case is judged.
+   * - ``+test=update_read_behind_hits``
+     - In each bank, twelve lines of an update-mode window are cached (prefetch off, STORE_CTRL timeout 30 and threshold 127, answers after 20 cycles), 1 to 4 stores of one 8-byte chunk go to the first of them and four to lines of the next bank, and 320 loads of lines 6 to 11 follow one a cycle. Every put must leave within 60 cycles of its store (36 for an entry closed by its timeout and 6 for each put slot ahead of it), and the loads may lose at most two request cycles for each read and each write of an update in their bank. Four stores in an invalidate-mode window and four whole-line stores run as controls under the same bounds, and the stored lines are loaded back so that the model judges them.
    * - ``+test=load_after_response``
      - An invalidate-mode and an update-mode window in turn, with STORE_CTRL timeout 16 and answers after 20 cycles. A line's get is held, and then the get of a second line with 24 loads waiting on it. The second line is answered first and the line 6 cycles later, so that the line's response waits undecoded in the block while the 24 loads are answered. A load of the line taken 0 to 3 cycles after the port takes that response is followed by a store to the line in the next cycle, and the load must not return the store's bytes. The load must be taken at exactly that cycle and the store before the last of the 24 loads completes, or the case was not reached. Held gets of 31 down to 0 other lines come before the line's get, so that the 32 trials place it on each of the 32 get entries, and every entry must be reached.
 
@@ -340,6 +342,13 @@ Release 2.2
 Release 2.2 removes the last updates through S0, and its two tests were written from the defect's report and the documents: live_get_store_rate and live_get_puts (see the table of runs), now in sign-off's runs ``+test=ring_reset,stream_reserve,live_get_store_rate`` and ``+test=merge,puts_among_hits,live_get_puts``. On the RTL of 2.1 (commit f9b5b86) live_get_store_rate read 1.000 in every case in an invalidate-mode window, and in an update-mode window 0.667 and 0.627 for whole-line stores to 32 lines twice and once, 0.903 with hits after 24 whole-line stores, and 0.946 and 0.949 with hits after part-line stores, where the cycles lost fall among the hits once the puts leave on their timeout. live_get_puts lost one request cycle 17 cycles after the put in its first case. On the RTL of 2.2 every case of live_get_store_rate reads 1.000, and live_get_puts loses no cycle, its line is loaded back as a hit in 7 cycles with no get, and its waiting store's put leaves 16 cycles after the line's put, as on 2.1. These figures come from simulator runs of the bench (``make bench-run``).
 
 Each new check was seen to fail on a copy of the bench or the RTL: the read-back check on an RTL copy that never installs a fill of a line with stores (the line was fetched again) and on one that installs the raw answer (a data mismatch on the read-back load), the check that the case was reached on a bench copy whose get is not held, the bound of the second case on a 2.1 copy in which no update goes ahead of a stuck host request (37 cycles), and the check that both puts leave on a copy that keeps 2.1's condition for an update's end at the grant, so the entry is never freed. The first case does not notice that last copy, and only the second case catches a stuck entry.
+
+Release 2.3
+-----------
+
+The mend of release 2.3 has one test of its own, written from the defect's report and the documents: update_read_behind_hits (see the table of runs), in sign-off's run ``+test=merge,puts_among_hits,live_get_puts,update_read_behind_hits``. On the RTL of 2.2 (commit 40058e8) it failed in every bank with one to four part-line stores: k of the other bank's four puts and every later put stayed in their entries while the loads went on, and left 330 to 335 cycles after their stores, once the loads stopped. Its controls passed there, with every put of the invalidate-mode case 36 cycles after its store and 0 request cycles lost. On the RTL of 2.3 every put leaves 36 to 43 cycles after its store, and the loads lose 4, 4, 6 and 8 request cycles for one to four part-line updates (0.976 to 0.988 loads per cycle). A hit that waits a cycle in S2 costs two request cycles, because the request in S1 returns to S0. These figures come from simulator runs of the bench (``make bench-run``), with the package's BANKS at 4 and, in a scratch copy that is not committed, at 2, where the case behaves the same.
+
+The put bound failed on the RTL of 2.2. The rate bound failed on a scratch copy of the 2.3 RTL that holds the bank for two more cycles after each slot read (6 cycles lost for one update, against 4 allowed). It is tight only for one update: for four the copy lost 10 against the 16 allowed. The bound of 60 cycles rests on the 36 cycles of the invalidate-mode control, which is a measured figure. The other bank's lines are not cached, so none of their puts owes an update. The RTL also asserts that no bank is held for slot reads for eight cycles in a row, and the bench runs never fired it.
 
 Not covered
 -----------

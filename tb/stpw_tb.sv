@@ -3904,6 +3904,116 @@ module stpw_tb;
       network_delays(6, 40);
     endtask
 
+    // Lines for the cases of update_read_behind_hits, a fresh block of 512 for each case
+    longint update_read_next = 0;
+
+    // Store to the first lines of twelve cached lines of one bank and to four lines of the next bank, then load
+    // lines 6 to 11 of the twelve one a cycle, so that every load hits the bank. Each put must leave within the
+    // bound after its store. A hit waits one cycle in S2 at most for each read and each write of an update in
+    // its bank, and each such wait costs two request cycles, because the request in S1 returns to S0.
+    task update_read_case(string what, int window, bit update, int bank, int parts, bit whole, int put_bound);
+      localparam int LOADS = 320;
+      longint cached[$];
+      longint stored[$];
+      longint stores[$];
+      key_t keys[$];
+      longint seqs[$];
+      longint gaps[$];
+      longint base;
+      longint span;
+      longint lag;
+      longint worst = 0;
+      int waits = update ? (whole ? parts : 2 * parts) : 0;
+      longint gets;
+      int lost;
+      int late = 0;
+      string lags = "";
+      string lost_at = "";
+      real rate;
+
+      // Cache the twelve lines, each in a set of its own
+      wait_drained(what);
+      for (int i = 0; i < 12; i++) cached.push_back(update_read_next + (7 * i + 1) * BANKS + bank);
+      foreach (cached[i]) void'(load(window, cached[i]));
+      wait_quiet(what);
+      wait_cycles(20);
+
+      // Offer the stores one a cycle, then the loads
+      gets = model.get_count;
+      base = cycle + 4;
+      for (int i = 0; i < parts; i++) begin
+        stored.push_back(cached[i]);
+        stores.push_back(store(window, cached[i], whole ? '1 : chunk(i), base + i));
+        keys.push_back(line_key(window, cached[i]));
+      end
+      for (int j = 0; j < 4; j++) begin
+        longint offset = update_read_next + BANKS * (100 + j) + (bank + 1) % BANKS;
+        stores.push_back(store(window, offset, chunk(j), base + parts + j));
+        keys.push_back(line_key(window, offset));
+      end
+      for (int t = 0; t < LOADS; t++) seqs.push_back(load(window, cached[6 + t % 6], base + parts + 4 + t));
+      update_read_next += 512;
+      wait_taken(seqs[LOADS - 1], what, 5000);
+      wait_quiet(what);
+      wait_drained(what);
+
+      // Measure the loads and the time from each store to its put
+      span = accepted_at[seqs[LOADS - 1]] - accepted_at[seqs[0]] + 1;
+      lost = int'(span) - LOADS;
+      rate = real'(LOADS) / real'(span);
+      lost_cycles(seqs, gaps);
+      foreach (gaps[i]) lost_at = {lost_at, $sformatf(" %0d", gaps[i] - accepted_at[stores[0]])};
+      if (lost > 0) lost_at = {" at", lost_at, " after the first store"};
+      foreach (keys[i]) begin
+        if (model.puts_of(keys[i]) != 1) begin
+          fail($sformatf("%s: store %0d left as %0d puts", what, i + 1, model.puts_of(keys[i])));
+          continue;
+        end
+        lag = model.lines[keys[i]].last_put - accepted_at[stores[i]];
+        if (i == parts) lags = {lags, " |"};
+        lags = {lags, $sformatf(" %0d", lag)};
+        if (lag > worst) worst = lag;
+        if (lag > put_bound) late++;
+      end
+      note($sformatf("%s: puts left%s cycles after their stores (bank %0d | bank %0d), %0d loads over %0d cycles, %0d lost%s, %0.3f loads per cycle",
+                     what, lags, bank, (bank + 1) % BANKS, LOADS, span, lost, lost_at, rate));
+
+      // Judge the puts, the loads and the lines
+      if (late > 0) fail($sformatf("%s: %0d of %0d puts left more than %0d cycles after their stores, the last after %0d", what, late, keys.size(), put_bound, worst));
+      if (lost > 2 * waits)
+        fail($sformatf("%s: %0.3f loads per cycle, %0d cycles lost, more than 2 for each of %0d waits behind update reads and writes (%0.3f)",
+                       what, rate, lost, waits, real'(LOADS) / real'(LOADS + 2 * waits)));
+      if (model.get_count != gets) fail($sformatf("%s: %0d gets during the loads, so they did not all hit", what, model.get_count - gets));
+      read_back($sformatf("%s, stored lines", what), window, stored, update);
+    endtask
+
+    // Part-line updates of cached lines while loads hit their bank every cycle, for one to four updates, with an
+    // invalidate-mode window and whole-line stores as controls. An entry that closes on the timeout of 30 leaves
+    // 36 cycles after its store in the invalidate-mode window. In update mode a put may also wait for the four
+    // slots ahead of it, each for up to 6 cycles (a read behind one hit, two cycles to the merge and the update
+    // line register's wait for the bank), which gives the bound of 36 + 4 x 6 = 60.
+    task test_update_read_behind_hits();
+      localparam int TIMEOUT = 30;
+      localparam int PUT_BOUND = 60;
+      note($sformatf("prefetch off, STORE_CTRL timeout %0d and threshold 127, every command answered after 20 cycles", TIMEOUT));
+      ring_write(REG_STREAM_CTRL, 64'h800);
+      ring_settle();
+      map_case_window(80, 1, 0, 1 << 20);
+      map_case_window(81, 0, 0, 1 << 20);
+      set_store_ctrl(TIMEOUT, 127);
+      network_delays(20, 20);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int parts = 1; parts <= 4; parts++)
+          update_read_case($sformatf("bank %0d, %0d part-line stores, update mode", bank, parts), 80, 1, bank, parts, 0, PUT_BOUND);
+        update_read_case($sformatf("bank %0d, 4 part-line stores, invalidate mode", bank), 81, 0, bank, 4, 0, PUT_BOUND);
+        update_read_case($sformatf("bank %0d, 4 whole-line stores, update mode", bank), 80, 1, bank, 4, 1, PUT_BOUND);
+      end
+      ring_write(REG_STREAM_CTRL, STREAM_CTRL_RESET);
+      ring_settle();
+      set_store_ctrl(256, 32);
+      network_delays(6, 40);
+    endtask
+
     // Schedule of requests by cycle; a request planned for a taken cycle moves to the next free one
     planned_t plan[longint];
 
@@ -4212,6 +4322,7 @@ module stpw_tb;
     case (name)
       "workload": return 20000;
       "stores", "misses", "counter_clear", "live_get_store_rate": return 40000;
+      "update_read_behind_hits": return 20000;
       "ring": return 80000;
       "backpressure": return 90000;
       default: return 30000;
@@ -4268,6 +4379,7 @@ module stpw_tb;
         "update_store_rate": scenarios.test_update_store_rate();
         "live_get_store_rate": scenarios.test_live_get_store_rate();
         "live_get_puts": scenarios.test_live_get_puts();
+        "update_read_behind_hits": scenarios.test_update_read_behind_hits();
         "update_evictions": scenarios.test_update_evictions();
         "refetch_after_store": scenarios.test_refetch_after_store();
         "stream_reserve": scenarios.test_stream_reserve();
