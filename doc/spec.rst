@@ -518,7 +518,7 @@ The outline is fixed at the value that the frozen RTL's first layout gave, and t
    * - Starting utilization
      - 62.1% (16,808 um2 of cells and 28,544 um2 of macros in 73,064 um2 of core, r39)
 
-Starting utilization is now a result of the outline, which the floorplan check reports and holds within 2 points of 62%. A miss fails the check unless signoff/pending lists it. The RTL of 2.1 starts at 65.9% in the same outline, which signoff/pending lists.
+Starting utilization is now a result of the outline, which the floorplan check reports and holds within 2 points of 62%. A miss fails the check unless signoff/pending lists it. The RTL of 2.3 starts at 64.9% in the same outline (run r61), which signoff/pending lists.
 
 Bank channels and middle band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
