@@ -106,7 +106,7 @@ Grid
 
 The groups stand on a regular grid with a pitch of 18.9 um in x and y (350 sites and 70 rows) over the core. A grid point that falls under a macro, or within 3 um of a macro's edge (its 2 um halo and one more micron), moves to the nearest point of a standard-cell row outside that clearance, within half a pitch; a point with none is dropped. The middle band, the bank channels, the gaps beside the store register files and the window table, and the rows at the die's edges all hold groups.
 
-On the 2.2 layout flow/spares.py gives 155 groups, 52 of them moved off a macro by up to 5.7 um. The largest distance from the centre of any standard cell to the nearest grid point is 24.3 um (Manhattan), and the mean is 9.0 um (2.1: 24.4 and 8.9 um).
+On the 2.3 layout flow/spares.py gives 155 groups, 52 of them moved off a macro by up to 5.7 um. The largest distance from the centre of any standard cell to the nearest grid point is 24.6 um (Manhattan), and the mean is 9.0 um (2.2: 24.3 and 9.0 um, r61 and r59).
 
 Placement and routing
 ---------------------
@@ -125,7 +125,7 @@ Every spare and tie cell is named spare_rRR_cCC_KIND, where RR and CC are the gr
 Share
 -----
 
-155 groups hold 1,705 spare cells and 310 tie cells. The spares are 1.2% of the 140,335 standard cells of the flow's 2.2 layout, and 1.4% with the ties. They take 205 um2 of cell area, 0.9% of the 21,739 um2 of that layout. About 1 to 2% of the logic cells is usual for a block of this size. The spares take fill sites, so the utilization of the core rises by about a quarter of a point. Their leakage at SS is about 20 uW, and the spare flops' clock pins and branches add about 0.3 mW at the workload (estimates of the 1.2 review), each below 0.1% of the block's power.
+155 groups hold 1,705 spare cells and 310 tie cells. The spares are 1.2% of the 138,273 standard cells of the flow's 2.3 layout, and 1.5% with the ties. They take 205 um2 of cell area, 1.0% of the 21,553 um2 of that layout (r61). About 1 to 2% of the logic cells is usual for a block of this size. The spares take fill sites, so the utilization of the core rises by about a quarter of a point. Their leakage at SS is about 20 uW, and the spare flops' clock pins and branches add about 0.3 mW at the workload (estimates of the 1.2 review), each below 0.1% of the block's power.
 
 Targets
 -------

@@ -685,6 +685,6 @@ Throughput
 
 With four banks the block takes one host request and installs one returning fill every cycle. A streaming load reads its line once and the line is filled once. Each line costs two data accesses against four available per cycle, and each bank is busy half the time. With two banks the fill rate is at least half of that. At half the rate, (1 + 0.5) / 2 = 75% of each bank's cycles are busy. The remaining cycles absorb uneven spread over the banks and update writes.
 
-Stores take one host request per cycle as well, because a put can leave every cycle and a whole-line store to a new line needs one put. In an update-mode window this holds too, because a put whose line is cached updates it from its put slot beside the pipeline: a whole line costs its bank one write and a part line one read and one write, against four data accesses per cycle over the banks. While hits to the bank come every cycle, the part line's read goes first in the cycle after one of them, and the hit behind it waits that cycle in S2 (see Bank writes). A put whose line was found in a live get owes no update, because the fill lays its bytes over the line, so no update ever takes a cycle of S0.
+Stores take one host request per cycle as well, because a put can leave every cycle and a whole-line store to a new line needs one put. In an update-mode window this holds too, because a put whose line is cached updates it from its put slot beside the pipeline: a whole line costs its bank one write and a part line one read and one write, against four data accesses per cycle over the banks. While hits to the bank come every cycle, the part line's read goes first in the cycle after one of them, and the hit behind it waits that cycle in S2 (see Bank writes). The request in S1 then returns to S0, so each such read costs the host two request cycles. A put whose line was found in a live get owes no update, because the fill lays its bytes over the line, so no update ever takes a cycle of S0.
 
 A get entry is held for about the network round trip plus a few cycles to issue the get and merge the fill. At one fill per cycle the 32 entries therefore cover a round trip below about 30 cycles. The 8 entries reserved for demand misses count toward the 32, because the loads of a stream miss and allocate them when the reserve holds the stream's gets back. The sustained workload run assumes a round trip within that bound. A longer round trip lowers the fill rate in proportion, down to 32 fills per 4,096 cycles at the network's longest response time.
