@@ -3,6 +3,16 @@ stpw integration guide
 
 stpw is delivered as a hard block for the chip floorplan beside the PCIe Gen5 x16 controller. This guide gives what you need to place it, connect it, time it and test it at the chip level. The views come from the final routed database of the sign-off run named in the release note, and ``make spares-views`` rebuilds them.
 
+Release 2.3
+-----------
+
+Release 2.3 is a new layout from the RTL, with the mend that "stpw release notes", section Release 2.3, gives. It is commit c8844fc, signed off by the closing run r62. For the chip, it changes this:
+
+- The outline, pins, pin order, LEF abstract and supply grid are those of 1.0 to 2.2, and views/stpw.lef is unchanged. A top built on the 2.2 abstract needs no change of floorplan or routing.
+- The function at the ports changes only as the release note says: in an update-mode window, a put whose stores hit a cached line now leaves soon after its entry closes while loads hit the line's bank every cycle, and such a load may wait a cycle for the put's read of the bank. Firmware and the host driver need no change.
+- Use the timing models in views/ (stpw_ss.lib, stpw_tt.lib, stpw_ff.lib) of 2.3. ``make spares-compare-views`` found them within 0.7 ps of flat timing of the layout at each of the 66 compared port figures (r61). The worst hold inside the block is +9.5 ps at FF at sign-off (r62), into a data macro's write data, against +10.3 ps in 2.2.
+- The spare cells keep the plan of 1.2 ("Spare cells") on the new layout, and views/stpw_spares.tsv lists them.
+
 Release 2.2
 -----------
 

@@ -1,6 +1,41 @@
 stpw release notes
 ==================
 
+Release 2.3
+-----------
+
+Release 2.3 is a new layout of stpw from its RTL, which mends a defect of release 2.2 in the cache update of update-mode puts. The outline, pins, pin order, LEF abstract, supply grid and floorplan are those of 1.0 to 2.2. The function changes as follows ("stpw specification" and "stpw interface" give the behaviour):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Defect of 2.2
+     - Behaviour of 2.3
+   * - A put slot that owed a part-line update read the line only in a cycle in which no hit in S2 could read its bank. While loads hit that bank every cycle the read never came, the slot stayed busy, and once the slots' turn reached it no put of any line was issued, although the entries had closed
+     - A slot's read that a hit has kept back goes first in the next cycle, and a load in S2 that may read the bank waits that cycle. Every put of ``+test=update_read_behind_hits`` leaves 36 to 43 cycles after its store while the loads hit the bank, which then run at 0.976 to 0.988 per cycle (two request cycles for each read that goes first)
+
+Synthesis gives 104,834 cells (104,159 for 2.2), 31,096 of them registers. Global routing overflows by 4,714 tracks after the clock tree (5,053 in 2.2), and the starting utilization in the fixed outline is 64.9%, beyond the floorplan check's 62% within 2 points. Both stand in signoff/pending.
+
+The release is commit c8844fc. The closing run r62 built it from a clean clone with build/ empty, at 8 threads: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts (the utilization and overflow items open, as signoff/pending lists them), the views and the whole sign-off, which ended ``SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`` in 145 minutes for the whole target. runs/r61_update_read_first.rst and runs/r62_closing_2_3.rst give the report lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS, TT, FF (r62)
+     - Hold SS, TT, FF (r62)
+   * - func
+     - +13.2, +96.1, +141.1 ps (2.2: +11.3, +92.5, +138.0)
+     - +16.5, +20.9, +9.5 ps (2.2: +14.5, +15.9, +10.3)
+   * - shift
+     - +3,433.3, +3,592.4, +3,656.4 ps
+     - +16.5, +20.9, +9.5 ps
+
+The worst hold at FF is +9.5 ps, from a bank's write register into a data macro's write data, whose view is typical only. The layout has 140,288 cells with its 2,015 spare and tie cells, 19.3% of them SLVT, and 11,899 hold delay cells. Clock skew and insertion are 35.7 and 330.1 ps at SS and 27.9 and 219.9 ps at FF. Sign-off measured 322.0 mW at TT (2.2: 322.7 mW) and a static drop of 2.14% on VDD and 2.45% on VSS, passed DRC on 160 of 800 windows and LVS, and caught 29 of 30 mutants and 20 of 20 in control logic (r62).
+
+Not run for 2.3: a release run (``--release``), DRC on the windows that sign-off leaves out, LVS with device extraction, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
+
 Release 2.2
 -----------
 
@@ -33,6 +68,8 @@ The release is commit 40058e8. The closing run r60 built it from a clean clone w
      - +14.5, +15.9, +10.3 ps
 
 The worst hold at FF is +10.3 ps, against +1.3 ps at the host inputs in 2.1. The layout has 142,350 cells with its 2,015 spare and tie cells, 22.9% of them SLVT, and 12,471 hold delay cells. Clock skew and insertion are 44.0 and 341.8 ps at SS and 39.2 and 234.5 ps at FF. Sign-off measured 322.7 mW at TT (2.1: 324.8 mW) and a static drop of 2.14% on VDD and 2.44% on VSS, passed DRC on 160 of 800 windows and LVS, and caught 29 of 30 mutants and 20 of 20 in control logic (r60).
+
+Open in 2.1 and 2.2, and mended in 2.3: a put slot that owed a part-line update read the line only in a cycle without a hit to its bank, so loads hitting that bank every cycle stopped every put after the slot's turn. The testbench's ``+test=update_read_behind_hits`` fails on 2.2.
 
 Not run for 2.2: a release run (``--release``), DRC on the windows that sign-off leaves out, LVS with device extraction, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
 

@@ -346,9 +346,9 @@ Each new check was seen to fail on a copy of the bench or the RTL: the read-back
 Release 2.3
 -----------
 
-The mend of release 2.3 has one test of its own, written from the defect's report and the documents: update_read_behind_hits (see the table of runs), in sign-off's run ``+test=merge,puts_among_hits,live_get_puts,update_read_behind_hits``. On the RTL of 2.2 (commit 40058e8) it failed in every bank with one to four part-line stores: k of the other bank's four puts and every later put stayed in their entries while the loads went on, and left 330 to 335 cycles after their stores, once the loads stopped. Its controls passed there, with every put of the invalidate-mode case 36 cycles after its store and 0 request cycles lost. On the RTL of 2.3 every put leaves 36 to 43 cycles after its store, and the loads lose 4, 4, 6 and 8 request cycles for one to four part-line updates (0.976 to 0.988 loads per cycle). A hit that waits a cycle in S2 costs two request cycles, because the request in S1 returns to S0. These figures come from simulator runs of the bench (``make bench-run``), with the package's BANKS at 4 and, in a scratch copy that is not committed, at 2, where the case behaves the same.
+The mend of release 2.3 has one test of its own, written from the defect's report and the documents: update_read_behind_hits (see the table of runs), in sign-off's run ``+test=merge,puts_among_hits,live_get_puts,update_read_behind_hits``. On the RTL of 2.2 (commit 40058e8) it failed in every bank with one to four part-line stores: k of the other bank's four puts and every later put stayed in their entries while the loads went on, and left 330 to 335 cycles after their stores, once the loads stopped. Its controls passed there, with every put of the invalidate-mode case 36 cycles after its store and 0 request cycles lost. On the RTL of 2.3 every put leaves 36 to 43 cycles after its store, and the loads lose 4, 4, 6 and 8 request cycles for one to four part-line updates (0.976 to 0.988 loads per cycle). A hit that waits a cycle in S2 costs two request cycles, because the request in S1 returns to S0. These figures come from simulator runs of the bench (``make bench-run``), with the package's BANKS at 4 and, in a scratch copy that is not committed, at 2, where the case behaves the same. On the RTL of 2.3 the twelve runs of sign-off's bench, ``+test=random`` at seeds 3 to 14 and ``+test=update_evictions`` at seeds 1, 2 and 4 to 7 passed in the simulator as well.
 
-The put bound failed on the RTL of 2.2. The rate bound failed on a scratch copy of the 2.3 RTL that holds the bank for two more cycles after each slot read (6 cycles lost for one update, against 4 allowed). It is tight only for one update: for four the copy lost 10 against the 16 allowed. The bound of 60 cycles rests on the 36 cycles of the invalidate-mode control, which is a measured figure. The other bank's lines are not cached, so none of their puts owes an update. The RTL also asserts that no bank is held for slot reads for eight cycles in a row, and the bench runs never fired it.
+The put bound failed on the RTL of 2.2. The rate bound failed on a scratch copy of the 2.3 RTL that holds the bank for two more cycles after each slot read (6 cycles lost for one update, against 4 allowed). It is tight only for one update: for four the copy lost 10 against the 16 allowed. The bound of 60 cycles rests on the 36 cycles of the invalidate-mode control, which is a measured figure. The other bank's lines are not cached, so none of their puts owes an update. The RTL also asserts that no bank is held for slot reads for eight cycles in a row. None of the runs named in this section fired it, nor did the twelve runs of sign-off's bench in the closing run r62.
 
 Not covered
 -----------
@@ -364,7 +364,7 @@ Sign-off draws mutants of the RTL and runs the bench on each. On the RTL of 2.0,
 
 The RTL of 2.1 changes the draw. On 34967a9 with the bench of 0513e42 it caught 28 of 30 and 19 of 20. Number 29 inverts store entry 51's flag of a line found cached or fetched, so that the entry's put of a fresh line sends an update through S0. Entry 51 is allocated only when about 52 entries are live, so update_store_rate now also streams fresh lines with every command answered after 44 cycles, which reaches it: that stream reads 0.984 requests per cycle with the mutant against 1.000. Number 107 holds the store-entry term of the host-stuck condition at 0, which makes every host store count as stuck, so S0 takes an update at once ahead of a store that would move. update_behind_stores' first case sees the lost request cycle 2 cycles after the put with the mutant, against 17. Both figures come from the simulator on hand-made copies of each mutant, and from sign-off's mutated netlist in the bench's other simulator with the mutant selected. In the closing runs r57 (bench of 42dca3e) and r58 (f9b5b86) the draw caught 29 of 30 and 20 of 20, and survivor 9 alone was left.
 
-The RTL of 2.2 removes the update path through S0, where numbers 29 and 107 of the 2.1 draw lay, and changes the draw again. On the RTL of ab867f0 with the bench of 76f135f, ``signoff run signoff/stpw.toml --only mutants`` caught 29 of 30 and 20 of 20, and survivor 9 alone was left (r59). The closing run r60 gave the same.
+The RTL of 2.2 removes the update path through S0, where numbers 29 and 107 of the 2.1 draw lay, and changes the draw again. On the RTL of ab867f0 with the bench of 76f135f, ``signoff run signoff/stpw.toml --only mutants`` caught 29 of 30 and 20 of 20, and survivor 9 alone was left (r59). The closing run r60 gave the same. On the RTL of 2.3 (5cf7262) with the bench of 04f9728 the draw caught 29 of 30 and 20 of 20 again, with survivor 9 left, in r61 and in the closing run r62. None of its mutants lies in the side-first flag's logic, so the draw does not test that logic, and update_read_behind_hits stands for it.
 
 The survivor of the held command's data gate (number 10 in the draw of 2.0, number 9 in that of 2.1) holds cmd_valid_q at 1 in the enable of the held command's data gate, so that the held data register is also written when a put goes straight to a free egress register. A put is held only while the egress register is occupied, and the gate is then enabled with or without the mutant, so every held put leaves with its own data. The register is otherwise read only for a held get, whose net_cmd_data can then show a later put's data in place of an earlier one's. "stpw interface", Ports, gives the data of a get no meaning, so that difference is not a behaviour of the block. The term only saves the power of the write, so the mutant is equivalent and no test is written for it.
 

@@ -86,3 +86,4 @@ r58,release,f9b5b86,10.0,,1.3,6486,0,22786,109071,22.4,make signoff SIGNOFF_ARGS
 r59,layout,40058e8,8.0,,16.0,5053,0,21739,104159,23.3,first layout of the 2.2 RTL (no update through S0); first pass read -1.5 ps in check-slack against +8.1 in the ECO (port-budget reference); with c5aced9 and 13c0efd +8.0 ps; with spares +7.9 and +11.8 ps; signoff --only slack +11.3 and +10.3 ps
 r60,sign-off,40058e8,11.3,,10.3,5053,0,21945,104159,22.9,make signoff SIGNOFF_ARGS=--record on a clean clone; layout of r59 again; SIGNOFF PASS 30 passed in 153 minutes
 r61,layout,5cf7262,7.4,,12.7,4714,0,21553,104834,19.5,first layout of the 2.3 RTL (a slot read goes first after a hit kept it back); with spares +7.2 and +13.4 ps; signoff --only slack +13.2 and +9.5 ps; models within 0.7 ps of flat timing
+r62,sign-off,c8844fc,13.2,,9.5,4714,0,21759,104834,19.3,make signoff SIGNOFF_ARGS=--record on a clean clone; layout of r61 again; SIGNOFF PASS 30 passed in 145 minutes

@@ -5,20 +5,20 @@ stpw,bench_host_req_per_cycle,1
 stpw,bench_load_hit_cycles,7
 stpw,bench_store_req_per_cycle,1
 stpw,bench_update_store_req_per_cycle,1
-stpw,cell_area_um2,21945
+stpw,cell_area_um2,21759.1
 stpw,core_area_um2,73064.3
 stpw,die_area_um2,75368.7
 stpw,excepted_endpoints,1056
 stpw,exceptions,35
 stpw,fill_rate_of_bank_share,1
-stpw,hold_slack_ns,0.010294
+stpw,hold_slack_ns,0.009517
 stpw,max_delays_ns,9.709
 stpw,period_ns,0.709
-stpw,power_mw,322.66
-stpw,setup_slack_ns,0.011298
-stpw,synth_cells,104124
-stpw,timed_endpoints,171544
-stpw,wire_length_um,2.19901e+06
+stpw,power_mw,321.96
+stpw,setup_slack_ns,0.013248
+stpw,synth_cells,104799
+stpw,timed_endpoints,171564
+stpw,wire_length_um,2.17044e+06
 stpw_eco1,bench_banks,4
 stpw_eco1,bench_fill_per_cycle,1
 stpw_eco1,bench_host_req_per_cycle,1

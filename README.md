@@ -8,39 +8,40 @@ The picture shows the floorplan by unit: the four bank blocks of data macros at 
 
 ## Current release
 
-The current release is 2.2, commit 40058e8. It is a new layout from the RTL, which mends the case of the update-mode store rate that 2.1 left open: a put whose line its stores found only in a live get updated the line through the pipeline, one update at a time, ahead of the host, so stores to lines whose gets were still outstanding were taken at 0.63 to 0.95 requests per cycle in an update-mode window. Such a put now owes no update, since the get's fill lays the entry's bytes over the line, and no update enters the pipeline. Stores are taken at one per cycle in both window modes in every case of the testbench's `+test=live_get_store_rate`. The outline, pins and LEF abstract are those of 1.0 to 2.1, and the layout carries the spare cells as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour.
+The current release is 2.3, commit c8844fc. It is a new layout from the RTL, which mends a defect of 2.2 in the cache update of update-mode puts: a put slot that owed a part-line update read the line only in a cycle in which no load could read its bank, so while loads hit that bank every cycle the read never came, the slot stayed busy, and no later put of any line was issued although the entries had closed. A slot's read that a hit has kept back now goes first in the next cycle, and the load waits that cycle. The outline, pins and LEF abstract are those of 1.0 to 2.2, and the layout carries the spare cells as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour.
 
-**Release 2.2 is signed off.** The closing run r60 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of 40058e8 with build/ empty, at 8 threads) passed every project check of both layouts (with the utilization and overflow items open, as signoff/pending lists them) and ended `SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`, 153 minutes for the whole target. No release run (`--release`) was made for 2.2. Later commits change documents, run records and one testbench comment only.
+**Release 2.3 is signed off.** The closing run r62 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of c8844fc with build/ empty, at 8 threads) passed every project check of both layouts (with the utilization and overflow items open, as signoff/pending lists them) and ended `SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`, 145 minutes for the whole target. No release run (`--release`) has been made for 2.3. Later commits change documents and run records only.
 
-Still open: global routing overflows by 5,053 tracks and the starting utilization is 64.7% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. No run has been made on a machine twice as slow.
+Still open: global routing overflows by 4,714 tracks and the starting utilization is 64.9% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. The worst hold, +9.5 ps at FF, ends at a data macro's write data, whose view is typical only. No run has been made on a machine twice as slow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Host requests, fills and whole-line stores per cycle, sustained | 0.99 or more | 1.00, 1.00 and 1.00 | r60 sign-off bench |
-| Whole-line stores per cycle in an update-mode window | 0.99 or more | 1.00 (0.50 in 2.0) | r60 sign-off bench |
-| Stores to lines whose gets are outstanding, update-mode window | 0.99 or more (one request per cycle) | 1.000 in every case (0.63 to 0.95 in 2.1) | r59 `make bench-run`, `+test=live_get_store_rate`, which passes in r60's sign-off bench |
-| Load-hit latency | 7 cycles or less | 7 | r60 sign-off bench |
-| Cells after synthesis | about 82,000 | 104,159 | r60 synthesis |
-| Final layout cells, SLVT share | 28% SLVT or less | 142,350 with 2,015 spares and ties, 22.9% | r60 spares-check-final |
-| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r60 sign-off |
-| Setup at SS, TT and FF, func and shift | 0 ps | +11.3, +92.5 and +138.0 ps; +3,464.1, +3,605.6 and +3,669.7 ps | r60 sign-off slack |
-| Hold at SS, TT and FF, both modes | 0 ps | +14.5, +15.9 and +10.3 ps | r60 sign-off slack |
-| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 44.0 and 341.8 ps, 39.2 and 234.5 ps | r60 spares-report-clock |
-| Slew, capacitance, port buffers | within the limits | 13 of 13 | r60 sign-off electrical |
-| Global-route overflow over the 25% reserve | 0 | 5,053 tracks (open) | r60 check-flow |
-| Starting utilization | 62% within 2 points | 64.7% (open) | r60 check-floorplan |
-| Setup behind the clock tree (estimate) | 0 ps | +5.6 ps | r60 check-flow |
-| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r60 spares-check-route |
-| Static drop per rail, power | 3% or less | VDD 2.14%, VSS 2.44%, 322.7 mW | r60 sign-off |
-| DRC, LVS | clean | pass (160 of 800 windows), pass | r60 sign-off |
-| Equivalence | proved | spares-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r60 |
-| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64, none unknown | r60 spares-scan-shift, spares-reset-x |
-| Coverage, lines and branches | 90% or more | 99.6% and 99.4% | r60 sign-off |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r60 sign-off |
-| Spare stage: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | 2,015, 0, 0, 0, 465 | r60 sign-off frozen and goals |
-| Largest distance from a cell to a spare of each kind | 33 um or less | 24.4 to 30.7 um | r60 spares-check-spares |
+| Host requests, fills and whole-line stores per cycle, sustained | 0.99 or more | 1.00, 1.00 and 1.00 | r62 sign-off bench |
+| Whole-line stores per cycle in an update-mode window | 0.99 or more | 1.00 (0.50 in 2.0) | r62 sign-off bench |
+| Stores to lines whose gets are outstanding, update-mode window | 0.99 or more (one request per cycle) | 1.000 in every case (0.63 to 0.95 in 2.1) | r59 `make bench-run`, `+test=live_get_store_rate`, which passes in r62's sign-off bench |
+| Puts of closed entries while loads hit their bank every cycle, update-mode window | issued when the entry closes | 36 to 43 cycles after the store, timeout 30 (never while the loads went on, in 2.2); loads at 0.976 to 0.988 per cycle | r61 `make bench-run`, `+test=update_read_behind_hits`, which passes in r62's sign-off bench |
+| Load-hit latency | 7 cycles or less | 7 | r62 sign-off bench |
+| Cells after synthesis | about 82,000 | 104,834 | r62 synthesis |
+| Final layout cells, SLVT share | 28% SLVT or less | 140,288 with 2,015 spares and ties, 19.3% | r62 spares-check-final |
+| Die | at most 75,500 um2, 1.3:1 | 75,369 um2, 1.299 | r62 sign-off |
+| Setup at SS, TT and FF, func and shift | 0 ps | +13.2, +96.1 and +141.1 ps; +3,433.3, +3,592.4 and +3,656.4 ps | r62 sign-off slack |
+| Hold at SS, TT and FF, both modes | 0 ps | +16.5, +20.9 and +9.5 ps | r62 sign-off slack |
+| Core clock skew and insertion, SS and FF | 60 ps and 380 ps or less | 35.7 and 330.1 ps, 27.9 and 219.9 ps | r62 spares-report-clock |
+| Slew, capacitance, port buffers | within the limits | 13 of 13 | r62 sign-off electrical |
+| Global-route overflow over the 25% reserve | 0 | 4,714 tracks (open) | r62 check-flow |
+| Starting utilization | 62% within 2 points | 64.9% (open) | r62 check-floorplan |
+| Setup behind the clock tree (estimate) | 0 ps | +4.1 ps | r62 check-flow |
+| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | r62 spares-check-route |
+| Static drop per rail, power | 3% or less | VDD 2.14%, VSS 2.45%, 322.0 mW | r62 sign-off |
+| DRC, LVS | clean | pass (160 of 800 windows), pass | r62 sign-off |
+| Equivalence | proved | spares-equiv EQUIVALENT, equiv 6 of 6, rtl 7 of 7 | r62 |
+| Scan shift, control outputs after reset | all chains, none unknown | 64 of 64, none unknown | r62 spares-scan-shift, spares-reset-x |
+| Coverage, lines and branches | 90% or more | 99.6% and 99.4% | r62 sign-off |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | r62 sign-off |
+| Spare stage: cells added, removed, resized, moved, nets rerouted | 2,015, 0, 0, 0, 465 at most | 2,015, 0, 0, 0, 465 | r62 sign-off frozen and goals |
+| Largest distance from a cell to a spare of each kind | 33 um or less | 24.1 to 30.7 um | r62 spares-check-spares |
 
-r60 built the layout of r59 again, with views equal to the committed ones (rebuilt 5 of 5). runs/r59_live_get_puts.rst gives the cause, the mend and the first layout, including a port-budget mismatch between the routed ECO and the timing report that the flow and the report now avoid, and runs/r60_closing_2_2.rst the report lines of the closing run.
+r62 built the layout of r61 again, with views equal to the committed ones (rebuilt 5 of 5). runs/r61_update_read_first.rst gives the cause, the mend and the first layout, and runs/r62_closing_2_3.rst the report lines of the closing run.
 
 doc/release.rst holds the notes of every release, with the closing and release runs that each rests on, and runs/ the record of each run.
 
