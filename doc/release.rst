@@ -13,7 +13,7 @@ Release 2.3 is a new layout of stpw from its RTL, which mends a defect of releas
    * - Defect of 2.2
      - Behaviour of 2.3
    * - A put slot that owed a part-line update read the line only in a cycle in which no hit in S2 could read its bank. While loads hit that bank every cycle the read never came, the slot stayed busy, and once the slots' turn reached it no put of any line was issued, although the entries had closed
-     - A slot's read that a hit has kept back goes first in the next cycle, and a load in S2 that may read the bank waits that cycle. Every put of ``+test=update_read_behind_hits`` leaves 36 to 43 cycles after its store while the loads hit the bank, which then run at 0.976 to 0.988 per cycle (two request cycles for each read that goes first)
+     - A slot's read that a hit has kept back goes first in the next cycle, and a load in S2 that may read the bank waits that cycle. Every put of ``+test=update_read_behind_hits`` leaves 36 to 43 cycles after its store while the loads hit the bank, which then run at 0.976 to 0.988 per cycle (two request cycles for each cycle that a load waits behind an update's read or write)
 
 Synthesis gives 104,834 cells (104,159 for 2.2), 31,096 of them registers. Global routing overflows by 4,714 tracks after the clock tree (5,053 in 2.2), and the starting utilization in the fixed outline is 64.9%, beyond the floorplan check's 62% within 2 points. Both stand in signoff/pending.
 
