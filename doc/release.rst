@@ -17,7 +17,7 @@ Release 2.3 is a new layout of stpw from its RTL, which mends a defect of releas
 
 Synthesis gives 104,834 cells (104,159 for 2.2), 31,096 of them registers. Global routing overflows by 4,714 tracks after the clock tree (5,053 in 2.2), and the starting utilization in the fixed outline is 64.9%, beyond the floorplan check's 62% within 2 points. Both stand in signoff/pending.
 
-The release is commit c8844fc. The closing run r62 built it from a clean clone with build/ empty, at 8 threads: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts (the utilization and overflow items open, as signoff/pending lists them), the views and the whole sign-off, which ended ``SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`` in 145 minutes for the whole target. runs/r61_update_read_first.rst and runs/r62_closing_2_3.rst give the report lines.
+The release is commit c8844fc. The closing run r62 built it from a clean clone with build/ empty, at 8 threads: ``make signoff SIGNOFF_ARGS=--record`` ran the flow and the spare stage, every project check of both layouts (the utilization and overflow items open, as signoff/pending lists them), the views and the whole sign-off, which ended ``SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`` in 145 minutes for the whole target. A release run, ``make signoff SIGNOFF_ARGS=--release`` on the same build, then ended ``SIGNOFF PASS stpw: 31 passed; not applicable: antenna, levels, faults`` in 151 minutes, its record check passing 22 of 22 items against r62's figures. runs/r61_update_read_first.rst and runs/r62_closing_2_3.rst give the report lines.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ The release is commit c8844fc. The closing run r62 built it from a clean clone w
 
 The worst hold at FF is +9.5 ps, from a bank's write register into a data macro's write data, whose view is typical only. The layout has 140,288 cells with its 2,015 spare and tie cells, 19.3% of them SLVT, and 11,899 hold delay cells. Clock skew and insertion are 35.7 and 330.1 ps at SS and 27.9 and 219.9 ps at FF. Sign-off measured 322.0 mW at TT (2.2: 322.7 mW) and a static drop of 2.14% on VDD and 2.45% on VSS, passed DRC on 160 of 800 windows and LVS, and caught 29 of 30 mutants and 20 of 20 in control logic (r62).
 
-Not run for 2.3: a release run (``--release``), DRC on the windows that sign-off leaves out, LVS with device extraction, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
+Not run for 2.3: DRC on the windows that sign-off leaves out, LVS with device extraction, and a run on a machine twice as slow. The SRAM views are typical only, so every figure through a macro is an estimate. No simulation drives a spare.
 
 Release 2.2
 -----------

@@ -65,3 +65,13 @@ The bench check ran ``+test=merge,puts_among_hits,live_get_puts,update_read_behi
 Power 322.0 mW at TT (macros 271.5 mW); static drop 2.14% on VDD (14.9 mV) and 2.45% on VSS (17.1 mV); clock skew 33.8 ps and latency 300.1 ps by sign-off's count, port skew 20.3 ps against 35.5 ps; coverage 99.6% of lines and 99.4% of branches; mutants 29 of 30 and 20 of 20; 104,799 synthesized cells by sign-off's count (104,834 by the flow's); cell area 21,759.1 um2; wire length 2.17 m; DRC 0 violations on 160 of 800 windows; router violations 0. The rtl check notes that 7 of 101,028 compare points rest on 20,000 random cycles rather than a proof. runs/signoff.csv holds the figures that the run recorded.
 
 The worst hold, +9.5 ps at FF, lies on the path from a bank's write register (gen_bank[1].u_bank.write_data_q[214]) to a data macro's wd_in, whose timing view is typical only. It is 0.8 ps below 2.2's +10.3 ps, and the project's own report on the flow's extraction reads +13.4 ps for the layout with its spares.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` then ran on the same build, in 151 minutes for the whole target. Every project check passed again, and sign-off compared the figures that r62 had recorded::
+
+    PASS  slack        45 of 45 items passed, 1260 s
+    PASS  clocks       16 of 16 items passed, 8614 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS stpw: 31 passed; not applicable: antenna, levels, faults

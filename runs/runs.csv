@@ -87,3 +87,4 @@ r59,layout,40058e8,8.0,,16.0,5053,0,21739,104159,23.3,first layout of the 2.2 RT
 r60,sign-off,40058e8,11.3,,10.3,5053,0,21945,104159,22.9,make signoff SIGNOFF_ARGS=--record on a clean clone; layout of r59 again; SIGNOFF PASS 30 passed in 153 minutes
 r61,layout,5cf7262,7.4,,12.7,4714,0,21553,104834,19.5,first layout of the 2.3 RTL (a slot read goes first after a hit kept it back); with spares +7.2 and +13.4 ps; signoff --only slack +13.2 and +9.5 ps; models within 0.7 ps of flat timing
 r62,sign-off,c8844fc,13.2,,9.5,4714,0,21759,104834,19.3,make signoff SIGNOFF_ARGS=--record on a clean clone; layout of r61 again; SIGNOFF PASS 30 passed in 145 minutes
+r62,release,c8844fc,13.2,,9.5,4714,0,21759,104834,19.3,make signoff SIGNOFF_ARGS=--release on the r62 build; SIGNOFF PASS 31 passed (record compared with the r62 figures of c8844fc) in 151 minutes

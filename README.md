@@ -10,7 +10,7 @@ The picture shows the floorplan by unit: the four bank blocks of data macros at 
 
 The current release is 2.3, commit c8844fc. It is a new layout from the RTL, which mends a defect of 2.2 in the cache update of update-mode puts: a put slot that owed a part-line update read the line only in a cycle in which no load could read its bank, so while loads hit that bank every cycle the read never came, the slot stayed busy, and no later put of any line was issued although the entries had closed. A slot's read that a hit has kept back now goes first in the next cycle, and the load waits that cycle. The outline, pins and LEF abstract are those of 1.0 to 2.2, and the layout carries the spare cells as the flow's last stage (doc/spares.rst). doc/release.rst lists the changes of behaviour.
 
-**Release 2.3 is signed off.** The closing run r62 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of c8844fc with build/ empty, at 8 threads) passed every project check of both layouts (with the utilization and overflow items open, as signoff/pending lists them) and ended `SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`, 145 minutes for the whole target. No release run (`--release`) has been made for 2.3. Later commits change documents and run records only.
+**Release 2.3 is signed off.** The closing run r62 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of c8844fc with build/ empty, at 8 threads) passed every project check of both layouts (with the utilization and overflow items open, as signoff/pending lists them) and ended `SIGNOFF PASS stpw: 30 passed; not applicable: antenna, levels, faults, record`, 145 minutes for the whole target. A release run on the same build, `make signoff SIGNOFF_ARGS=--release`, then ended `SIGNOFF PASS stpw: 31 passed; not applicable: antenna, levels, faults`, with the record check comparing r62's 22 figures (151 minutes). Later commits change documents and run records only.
 
 Still open: global routing overflows by 4,714 tracks and the starting utilization is 64.9% in the fixed outline against 62% within 2 points (the two rows of signoff/pending; the layout routes with 0 violations and meets timing), DRC on 160 of 800 windows, LVS without device extraction, and SRAM views that are typical only, so every figure through a macro is an estimate. The worst hold, +9.5 ps at FF, ends at a data macro's write data, whose view is typical only. No run has been made on a machine twice as slow.
 
